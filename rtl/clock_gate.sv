@@ -1,0 +1,19 @@
+// ============================================================================
+// clock_gate.sv -- integrated clock gate wrapper
+// ============================================================================
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gclk
+);
+
+    ICGx1_ASAP7_75t_R gate (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule
