@@ -1,0 +1,269 @@
+# ============================================================================
+# test_polecat_model.py -- hand-checked cases for the reference model
+# ============================================================================
+
+import unittest
+
+import polecat_model as pm
+
+
+def slot(hex_bytes, prefix=0, length=None):
+    raw = bytes.fromhex(hex_bytes.replace(" ", ""))
+    length = len(raw) if length is None else length
+    return raw + bytes(15 - len(raw)), length, prefix
+
+
+def summary(pcount=0, opsize=0, rep=0, rex_w=0, rex_r=0, rex_b=0):
+    return pcount | opsize << 3 | rep << 4 | rex_w << 5 | rex_r << 6 | rex_b << 7
+
+
+def fields(uop):
+    return (uop.op, uop.dst, uop.src1, uop.src2, uop.mem, uop.size, uop.imm, uop.eoi)
+
+
+class Format(unittest.TestCase):
+    def test_pack(self):
+        uop = pm.Uop(op=0x15, dst=3, src1=3, src2=17, mem=1, size=2, imm=0xFFFFFFF8, eoi=1, ilen=7)
+        # eoi | ilen 7 | op 15h | dst 3 | src1 3 | src2 17 | mem | size 2 | imm
+        expected = 1 << 63 | 7 << 59 | 0x15 << 51 | 3 << 46 | 3 << 41 | 17 << 36 | 1 << 35 | 2 << 33 | 0xFFFFFFF8
+        self.assertEqual(uop.pack(), expected)
+        self.assertEqual(pm.unpack_uop(expected), uop)
+
+    def test_line_fields(self):
+        word = pm.line(seq=3, cond=4, target=0x7FE, op=0xAB, dst=31, src1=1, src2=2, mem=1, size=3,
+                       dst_p=1, imm_p=1, imm=0x10000)
+        fields_ = pm.Line.unpack(word)
+        self.assertEqual((fields_.seq, fields_.cond, fields_.target, fields_.op), (3, 4, 0x7FE, 0xAB))
+        self.assertEqual((fields_.dst, fields_.src1, fields_.src2, fields_.mem, fields_.size), (31, 1, 2, 1, 3))
+        self.assertEqual((fields_.dst_p, fields_.src1_p, fields_.src2_p, fields_.size_p, fields_.imm_p), (1, 0, 0, 0, 1))
+        self.assertEqual(word >> 62, 3)
+        self.assertEqual(word & 0x1FFFF, 0x10000)
+
+
+class Simple(unittest.TestCase):
+    def one(self, hex_bytes, prefix=0):
+        decoded = pm.decode(*slot(hex_bytes, prefix))
+        self.assertEqual(decoded.length, len(bytes.fromhex(hex_bytes.replace(" ", ""))))
+        return decoded
+
+    def test_alu_rm_reg(self):
+        # 01 D8: ADD eax, ebx (mod 3, reg 3, rm 0): dst = src1 = rm, src2 = reg
+        decoded = self.one("01 d8")
+        self.assertEqual(decoded.kind, "S")
+        self.assertEqual(fields(decoded.uops[0]), (0x10, 0, 0, 3, 0, 2, 0, 1))
+
+    def test_alu_reg_mem(self):
+        # 48 2B 4B F0: SUB rcx, [rbx-16] with REX.W: dst = src1 = reg 1, dmem base 3 disp -16
+        decoded = self.one("48 2b 4b f0", summary(pcount=1, rex_w=1))
+        self.assertEqual(fields(decoded.uops[0]), (0x15, 1, 1, 3, 1, 3, 0xFFFFFFF0, 1))
+        self.assertEqual(decoded.uops[0].ilen, 4)
+
+    def test_alu_byte_cmp_mem(self):
+        # 38 04 24: CMP [rsp], al (a 7, o[1] 0, memop, SIB base 4): reg form, byte
+        decoded = self.one("38 04 24")
+        self.assertEqual(decoded.kind, "S")
+        self.assertEqual(fields(decoded.uops[0]), (0x17, 0, 0, 4, 1, 0, 0, 1))
+
+    def test_alu_mem_template(self):
+        # 44 01 7D 08: ADD [rbp+8], r15d (REX.R): LOAD, ALU, STORE
+        decoded = self.one("44 01 7d 08", summary(pcount=1, rex_r=1))
+        self.assertEqual(decoded.kind, "T")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 5, 1, 2, 8, 0),
+            (0x10, 16, 16, 15, 0, 2, 0, 0),
+            (0x31, 0, 16, 5, 1, 2, 8, 1)])
+
+    def test_alu_acc_imm(self):
+        decoded = self.one("66 2d 34 92", summary(pcount=1, opsize=1))
+        self.assertEqual(fields(decoded.uops[0]), (0x15, 0, 0, 0, 0, 1, 0xFFFF9234, 1))
+        decoded = self.one("0c 7f")
+        self.assertEqual(fields(decoded.uops[0]), (0x11, 0, 0, 0, 0, 0, 0x7F, 1))
+
+    def test_push_pop(self):
+        decoded = self.one("41 55", summary(pcount=1, rex_b=1))
+        self.assertEqual(fields(decoded.uops[0]), (0x32, 0, 13, 0, 0, 3, 0, 1))
+        decoded = self.one("5f")
+        self.assertEqual(fields(decoded.uops[0]), (0x33, 7, 0, 0, 0, 3, 0, 1))
+
+    def test_jcc(self):
+        decoded = self.one("74 fe")
+        self.assertEqual(fields(decoded.uops[0]), (0x44, 0, 0, 0, 0, 3, 0xFFFFFFFE, 1))
+        decoded = self.one("0f 8f 00 01 00 00")
+        self.assertEqual(fields(decoded.uops[0]), (0x4F, 0, 0, 0, 0, 3, 0x100, 1))
+
+    def test_group1(self):
+        # 83 C1 FF: ADD ecx, -1
+        decoded = self.one("83 c1 ff")
+        self.assertEqual(fields(decoded.uops[0]), (0x10, 1, 1, 0, 0, 2, 0xFFFFFFFF, 1))
+        # 80 3D 10 00 00 00 05: CMP byte [rip+16], 5 (mod 0, rm 5: disp32): T2
+        decoded = self.one("80 3d 10 00 00 00 05")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 5, 1, 0, 16, 0), (0x17, 0, 16, 0, 0, 0, 5, 1)])
+        # 81 60 04 00 ff 00 00: AND [rax+4], 0xFF00: T3
+        decoded = self.one("81 60 04 00 ff 00 00")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 0, 1, 2, 4, 0), (0x14, 16, 16, 0, 0, 2, 0xFF00, 0), (0x31, 0, 16, 0, 1, 2, 4, 1)])
+
+    def test_test_mov_lea(self):
+        decoded = self.one("85 c9")
+        self.assertEqual(fields(decoded.uops[0]), (0x18, 0, 1, 1, 0, 2, 0, 1))
+        decoded = self.one("88 43 01")
+        self.assertEqual(fields(decoded.uops[0]), (0x31, 0, 0, 3, 1, 0, 1, 1))
+        decoded = self.one("8b c2")
+        self.assertEqual(fields(decoded.uops[0]), (0x20, 0, 2, 0, 0, 2, 0, 1))
+        # 8D 44 8D 10: LEA eax, [rbp+rcx*4+16], SIB base 5
+        decoded = self.one("8d 44 8d 10")
+        self.assertEqual(fields(decoded.uops[0]), (0x22, 0, 0, 5, 0, 2, 16, 1))
+
+    def test_lea_register_form_is_undefined(self):
+        decoded = self.one("8d c0")
+        self.assertEqual((decoded.kind, decoded.entry), ("M", 0))
+        self.assertEqual((decoded.parent.reg, decoded.parent.size, decoded.parent.pimm), (0, 2, 0))
+
+    def test_nop_movi(self):
+        decoded = self.one("90")
+        self.assertEqual(fields(decoded.uops[0]), (0x00, 0, 0, 0, 0, 2, 0, 1))
+        decoded = self.one("49 bb 78 56 34 12", summary(pcount=1, rex_w=1, rex_b=1))
+        self.assertEqual(fields(decoded.uops[0]), (0x21, 11, 0, 0, 0, 3, 0x12345678, 1))
+
+    def test_templates(self):
+        decoded = self.one("c3")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 4, 1, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)])
+        decoded = self.one("c9")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x20, 4, 5, 0, 0, 3, 0, 0), (0x33, 5, 0, 0, 0, 3, 0, 1)])
+        decoded = self.one("e8 fb ff ff ff")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x34, 0, 0, 0, 0, 3, 0, 0), (0x70, 0, 0, 0, 0, 3, 0xFFFFFFFB, 1)])
+        decoded = self.one("c7 40 08 01 00 00 00")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x21, 16, 0, 0, 0, 2, 1, 0), (0x31, 0, 16, 0, 1, 2, 8, 1)])
+        decoded = self.one("c7 c6 ff ff ff ff")
+        self.assertEqual(fields(decoded.uops[0]), (0x21, 6, 0, 0, 0, 2, 0xFFFFFFFF, 1))
+
+    def test_jmp_and_ff(self):
+        decoded = self.one("eb 10")
+        self.assertEqual(fields(decoded.uops[0]), (0x70, 0, 0, 0, 0, 3, 16, 1))
+        decoded = self.one("ff e0")
+        self.assertEqual(fields(decoded.uops[0]), (0x71, 0, 0, 0, 0, 3, 0, 1))
+        decoded = self.one("ff d3")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 3, 0, 0, 3, 0, 1)])
+        decoded = self.one("ff 50 10")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 0, 1, 3, 16, 0), (0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)])
+        decoded = self.one("ff 26")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 6, 1, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)])
+        decoded = self.one("ff 75 f8")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 5, 1, 3, 0xFFFFFFF8, 0), (0x32, 0, 16, 0, 0, 3, 0, 1)])
+        decoded = self.one("ff f1")
+        self.assertEqual(fields(decoded.uops[0]), (0x32, 0, 1, 0, 0, 3, 0, 1))
+        decoded = self.one("ff c0")
+        self.assertEqual((decoded.kind, decoded.entry), ("M", 0))
+
+    def test_test_imm(self):
+        decoded = self.one("f7 c2 00 80 00 00")
+        self.assertEqual(fields(decoded.uops[0]), (0x18, 0, 2, 0, 0, 2, 0x8000, 1))
+        decoded = self.one("66 f7 01 34 12", summary(pcount=1, opsize=1))
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 1, 1, 1, 0, 0), (0x18, 0, 16, 0, 0, 1, 0x1234, 1)])
+
+    def test_strings(self):
+        decoded = self.one("48 a5", summary(pcount=1, rex_w=1))
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x30, 16, 0, 6, 1, 3, 0, 0), (0x31, 0, 16, 7, 1, 3, 0, 0),
+            (0x10, 6, 6, 0, 0, 3, 8, 0), (0x10, 7, 7, 0, 0, 3, 8, 1)])
+        decoded = self.one("aa")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x31, 0, 0, 7, 1, 0, 0, 0), (0x10, 7, 7, 0, 0, 0, 1, 1)])
+
+    def test_two_byte(self):
+        decoded = self.one("0f 44 c8")
+        self.assertEqual(fields(decoded.uops[0]), (0x54, 1, 1, 0, 0, 2, 0, 1))
+        decoded = self.one("0f 94 c0")
+        self.assertEqual(fields(decoded.uops[0]), (0x64, 0, 0, 0, 0, 0, 0, 1))
+        decoded = self.one("0f 9f 03")
+        self.assertEqual([fields(uop) for uop in decoded.uops], [
+            (0x6F, 16, 0, 0, 0, 0, 0, 0), (0x31, 0, 16, 3, 1, 0, 0, 1)])
+        decoded = self.one("0f b6 42 ff")
+        self.assertEqual(fields(decoded.uops[0]), (0x23, 0, 0, 2, 1, 2, 0xFFFFFFFF, 1))
+        decoded = self.one("0f bf ca")
+        self.assertEqual(fields(decoded.uops[0]), (0x24, 1, 2, 0, 0, 2, 0, 1))
+        decoded = self.one("0f af c1")
+        self.assertEqual(fields(decoded.uops[0]), (0x27, 0, 0, 1, 0, 2, 0, 1))
+        decoded = self.one("0f 1f 44 00 00")
+        self.assertEqual(fields(decoded.uops[0]), (0x00, 0, 0, 0, 0, 2, 0, 1))
+
+
+class Microcoded(unittest.TestCase):
+    def test_entries(self):
+        cases = [("0f 0b", 0x000), ("f7 f1", 0x040), ("f7 7d 08", 0x080), ("f3 a4", 0x0C0), ("f3 ab", 0x100),
+                 ("c8 10 00 01", 0x140), ("cc", 0x180), ("cd 80", 0x180), ("0f a2", 0x1C0), ("0f 05", 0x200),
+                 ("06", 0x000), ("f6 c0 01", 0x000), ("82 c0 01", 0x000)]
+        for hex_bytes, entry in cases:
+            pcount = 1 if hex_bytes.startswith("f3") else 0
+            decoded = pm.decode(*slot(hex_bytes, summary(pcount=pcount, rep=pcount)))
+            self.assertEqual((decoded.kind, decoded.entry), ("M", entry), hex_bytes)
+
+    def test_parent_fields(self):
+        # F7 7D 08 with REX.R REX.B: IDIV [r13+8]; reg = {1, 7} = 15, base 13, pimm = disp
+        decoded = pm.decode(*slot("4d f7 7d 08", summary(pcount=1, rex_w=1, rex_r=1, rex_b=1)))
+        parent = decoded.parent
+        self.assertEqual((parent.reg, parent.base, parent.size, parent.memop, parent.pimm), (15, 13, 3, 1, 8))
+        self.assertEqual((parent.ilen, parent.rex_w, parent.byte_form), (4, 1, 0))
+        decoded = pm.decode(*slot("c8 f0 ff 02"))
+        self.assertEqual((decoded.parent.pimm, decoded.parent.size, decoded.length), (0xFFFFFFF0, 2, 4))
+        decoded = pm.decode(*slot("cd fe"))
+        self.assertEqual(decoded.parent.pimm, 0xFFFFFFFE)
+        decoded = pm.decode(*slot("f3 a4", summary(pcount=1, rep=1)))
+        self.assertEqual((decoded.parent.byte_form, decoded.parent.size, decoded.parent.rep), (1, 0, 1))
+
+    def test_pcount_above_four(self):
+        decoded = pm.decode(*slot("66 66 66 66 66 90", summary(pcount=5, opsize=1)))
+        self.assertEqual((decoded.kind, decoded.entry, decoded.parent.size, decoded.parent.opsize), ("M", 0, 1, 1))
+
+    def test_flow_sequencing(self):
+        image = [pm.line(seq=pm.SEQ_END, op=0xEE)] * pm.STORE_LINES
+        image = list(image)
+        image[0x040] = pm.line(op=0x01, dst_p=1, imm_p=1)
+        image[0x041] = pm.line(seq=pm.SEQ_JUMP_IF, cond=pm.COND_MEMOP, target=0x7FE, op=0x02, src2_p=1)
+        image[0x042] = pm.line(seq=pm.SEQ_END, op=0x03, size_p=1, imm=0x1FFFF)
+        image[0x7FE] = pm.line(op=0x04)
+        image[0x7FF] = pm.line(op=0x05, src1_p=1)
+        image[0x000] = pm.line(seq=pm.SEQ_END, op=0x06, imm=0x0FFFF)
+        parent = pm.Parent(reg=6, base=3, size=3, ilen=2, memop=0, pimm=0x1234)
+        trace = pm.run_flow(image, 0x040, parent)
+        self.assertEqual([(u.op, u.dst, u.src2, u.size, u.imm, u.eoi, u.ucode, u.ilen) for u in trace.uops],
+                         [(1, 6, 0, 0, 0x1234, 0, 1, 2), (2, 0, 3, 0, 0, 0, 1, 2), (3, 0, 0, 3, 0xFFFFFFFF, 1, 1, 2)])
+        parent.memop = 1
+        trace = pm.run_flow(image, 0x040, parent)
+        self.assertEqual([u.op for u in trace.uops], [1, 2, 4, 5, 6])
+        self.assertEqual(trace.reads, [0x040, 0x7FE])
+        self.assertEqual((trace.uops[3].src1, trace.uops[4].imm), (6, 0xFFFF))
+
+    def test_patch(self):
+        patch = [0] * 16
+        patch[3] = pm.patch_word(1, 0x080, 0x300)
+        patch[7] = pm.patch_word(1, 0x080, 0x320)
+        patch[1] = pm.patch_word(0, 0x080, 0x340)
+        self.assertEqual(pm.patched_entry(0x080, patch), 0x300)
+        self.assertEqual(pm.patched_entry(0x040, patch), 0x040)
+
+
+class Passes(unittest.TestCase):
+    def test_review_groups(self):
+        simple = pm.Slot(*slot("01 d8"))
+        t4 = pm.Slot(*slot("a5"))
+        t2 = pm.Slot(*slot("c3"))
+        group = [simple, simple, t4, simple, simple, simple]
+        self.assertEqual(pm.passes(group, None, 5), [[0, 1, 2], [3, 4, 5]])
+        self.assertEqual(pm.passes([simple] * 6, None, 3), [[0, 1, 2], [3, 4, 5]])
+        self.assertEqual(pm.passes([simple, t2, simple, t2, simple, simple], None, 5),
+                         [[0, 1, 2], [3, 4, 5]])
+
+
+if __name__ == "__main__":
+    unittest.main()
