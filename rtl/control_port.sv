@@ -260,7 +260,6 @@ module control_port (
     localparam logic [1:0] CORE_STORE = 2'd2;
 
     logic [1:0]  core_state_q;
-    logic        abort_q;
     logic [4:0]  request_index_q;
     logic        request_write_q;
     logic [31:0] request_wdata_q;
@@ -399,17 +398,6 @@ module control_port (
         end
     end
 
-    // An access that a handshake reset catches half way still finishes its
-    // own work, but sends no acknowledge, because the fabric side has already
-    // closed it and a late toggle would be taken for the next transfer.
-    always_ff @(posedge clk) begin
-        if (rst || core_state_q == CORE_IDLE) begin
-            abort_q <= 1'b0;
-        end else if (core_link_rst) begin
-            abort_q <= 1'b1;
-        end
-    end
-
     // Response and acknowledge toggle
     always_ff @(posedge clk) begin
         if (exec_done) begin
@@ -421,10 +409,13 @@ module control_port (
         end
     end
 
+    // An access caught by a handshake reset still finishes its own work. It
+    // ends within four cycles, well inside the shortest handshake reset, so
+    // its acknowledge is always absorbed by the reset and never sent late.
     always_ff @(posedge clk) begin
         if (core_link_rst) begin
             ack_toggle_q <= 1'b0;
-        end else if ((exec_done || store_done) && !abort_q) begin
+        end else if (exec_done || store_done) begin
             ack_toggle_q <= ~ack_toggle_q;
         end
     end

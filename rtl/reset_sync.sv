@@ -29,9 +29,13 @@ module reset_sync #(
     assign stage[0] = sync_q[1];
 
     for (genvar i = 1; i <= EXTRA_STAGES; i++) begin : extra
+        logic stage_q;
+
         always_ff @(posedge clk) begin
-            stage[i] <= stage[i-1];
+            stage_q <= stage[i-1];
         end
+
+        assign stage[i] = stage_q;
     end
 
     assign rst = stage[EXTRA_STAGES];
