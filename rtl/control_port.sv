@@ -326,11 +326,10 @@ module control_port (
     assign store_port_free = ~decode_enable_q & block_empty & ~bist_busy;
     assign command         = request_write_q & select_store_cmd & (request_wdata_q[1:0] != 2'd0);
 
-    assign refuse = request_write_q
-                  & ((select_ctrl & request_wdata_q[0] & bist_busy)
-                   | (select_store_cmd & (request_wdata_q[1:0] != 2'd0) & ~store_port_free)
-                   | (select_bist_ctrl & request_wdata_q[0] & ~store_port_free)
-                   | (select_patch & ~store_port_free));
+    assign refuse = (command & ~store_port_free)
+                  | (request_write_q & select_ctrl & request_wdata_q[0] & bist_busy)
+                  | (request_write_q & select_bist_ctrl & request_wdata_q[0] & ~store_port_free)
+                  | (request_write_q & select_patch & ~store_port_free);
 
     assign accept_write  = (core_state_q == CORE_EXEC) & request_write_q & ~refuse;
     assign store_command = accept_write & command;
@@ -404,7 +403,6 @@ module control_port (
             resp_data_q  <= read_data;
             resp_error_q <= refuse;
         end else if (store_done) begin
-            resp_data_q  <= '0;
             resp_error_q <= 1'b0;
         end
     end

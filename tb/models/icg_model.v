@@ -2,6 +2,7 @@
 // icg_model.v -- behavioural model of the kit clock gate
 // ============================================================================
 
+// verilator lint_off DECLFILENAME
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
     output GCLK;
     input  ENA;
@@ -20,3 +21,4 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
     assign GCLK = CLK & enable_latch;
 
 endmodule
+// verilator lint_on DECLFILENAME
