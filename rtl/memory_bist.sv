@@ -203,12 +203,22 @@ module memory_bist (
         end
     end
 
-    for (genvar k = 0; k < 8; k++) begin : store_compare
-        assign mismatch[k] = check_q[k] & (bist_store_rdata[64*k +: 64] != {32{expect_q}});
-    end
+    // The expected word repeats a two-bit pattern, so the even and the odd
+    // bits of each macro are checked by one AND or OR tree each.
+    logic [895:0] read_data;
 
-    for (genvar b = 0; b < 6; b++) begin : queue_compare
-        assign mismatch[8+b] = check_q[8+b] & (bist_queue_rdata[64*b +: 64] != {32{expect_q}});
+    assign read_data = {bist_queue_rdata, bist_store_rdata};
+
+    for (genvar k = 0; k < 14; k++) begin : compare
+        logic [31:0] even;
+        logic [31:0] odd;
+
+        for (genvar j = 0; j < 32; j++) begin : split
+            assign even[j] = read_data[64*k + 2*j];
+            assign odd[j]  = read_data[64*k + 2*j + 1];
+        end
+
+        assign mismatch[k] = check_q[k] & ((expect_q[0] ? ~&even : |even) | (expect_q[1] ? ~&odd : |odd));
     end
 
     // ========================================================================
