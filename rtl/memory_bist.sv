@@ -134,11 +134,10 @@ module memory_bist (
     logic [7:0]  store_ce_q;
     logic        store_we_q;
     logic [7:0]  port_addr_q;
-    logic [1:0]  wdata_q;
+    logic [1:0]  pattern_q;
     logic        queue_wen_q;
     logic        queue_ren_q;
     logic [13:0] issue_check_q;
-    logic [1:0]  issue_expect_q;
 
     // Store macros k and k+4 share way k, low and high rows
     always_ff @(posedge clk) begin
@@ -162,24 +161,22 @@ module memory_bist (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            port_addr_q    <= '0;
-            wdata_q        <= '0;
-            issue_expect_q <= '0;
+            port_addr_q <= '0;
+            pattern_q   <= '0;
         end else if (running_q) begin
-            port_addr_q    <= address_q;
-            wdata_q        <= pattern;
-            issue_expect_q <= pattern;
+            port_addr_q <= address_q;
+            pattern_q   <= pattern;
         end
     end
 
     assign bist_store_ce    = store_ce_q;
     assign bist_store_we    = store_we_q;
     assign bist_store_addr  = port_addr_q;
-    assign bist_store_wdata = {32{wdata_q}};
+    assign bist_store_wdata = {32{pattern_q}};
     assign bist_queue_wen   = queue_wen_q;
     assign bist_queue_ren   = queue_ren_q;
     assign bist_queue_addr  = port_addr_q[5:0];
-    assign bist_queue_wdata = {32{wdata_q}};
+    assign bist_queue_wdata = {32{pattern_q}};
 
     // ========================================================================
     // Compare
@@ -199,7 +196,7 @@ module memory_bist (
             expect_q <= '0;
         end else begin
             check_q  <= issue_check_q;
-            expect_q <= issue_expect_q;
+            expect_q <= pattern_q;
         end
     end
 
