@@ -500,8 +500,8 @@ the block. From the moment it falls, ``dg_ready`` and ``rn_uop_valid`` are
 low. While it is in effect and until the second rising edge of ``core_clk``
 after it rises, no group is accepted, ``rn_credit_return`` is ignored and
 every stage, the queue and any flow are emptied. Afterwards the credit count
-is 48, ``CTRL``, ``STORE_ADDR``, the holding register, ``BIST_STATUS`` and
-``BIST_FAIL`` are zero, and every patch-table entry is invalid. The store
+is 48, ``CTRL``, ``STORE_ADDR``, the holding register, the BIST bits of
+``STATUS`` and ``BIST_CTRL``, and ``BIST_FAIL`` are zero, and every patch-table entry is invalid. The store
 contents survive. ``dg_ready`` stays low until software sets
 ``CTRL.decode_enable``.
 
@@ -512,6 +512,9 @@ carried may or may not have been made, and no other state changes. The copy
 asserts at
 most four ``fab_clk`` cycles after ``core_rst_n`` falls and releases between
 four and six ``fab_clk`` cycles after ``core_rst_n`` rises.
+
+Each reset must be held asserted for at least four ``fab_clk`` cycles, so
+that both ends of the control-port handshake see it.
 
 7.2 Fabric reset
 ----------------
@@ -563,7 +566,9 @@ presented use none. A credit return in a flush cycle is counted as usual.
 
 The control port is an AHB-Lite slave on ``fab_clk``. Every register lives in
 the core clock domain, and every access crosses to it and back, with
-``hreadyout`` held low until the answer returns. Only 32-bit accesses
+``hreadyout`` held low until the answer returns. ``hreadyout`` and
+``hresp`` pass one AND gate with the slave's fabric reset copy after their
+registers, so that both are low while it is asserted. Only 32-bit accesses
 (``hsize`` 2) to word-aligned addresses in the map are served. Any other
 access, and any access refused below, ends with a two-cycle ERROR response
 and changes nothing. ``haddr[11:0]`` is decoded. Idle and busy transfers get
@@ -600,7 +605,10 @@ Offset     Name             Access  Fields
 =========  ===============  ======  =====================================================
 
 A write with both bits of ``STORE_CMD`` set performs the write only. A
-``STORE_CMD`` or ``BIST_CTRL`` write of zero is accepted and does nothing.
+``STORE_CMD`` or ``BIST_CTRL`` write of zero ends with OKAY and does nothing,
+whatever the state of the store port. Writes to the read-only registers end
+with OKAY and are ignored. ``hrdata`` keeps its last value except in the
+data phase of a read that ends with OKAY.
 
 9.3 BIST
 --------
