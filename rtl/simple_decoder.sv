@@ -1,0 +1,288 @@
+// ============================================================================
+// simple_decoder.sv -- one-micro-op decoder and its D2 registers
+// ============================================================================
+
+module simple_decoder (
+    input  logic        gclk,
+    input  logic        load,
+
+    input  logic [7:0]  opcode,
+    input  logic [7:0]  opcode2,
+    input  logic        two_byte,
+    input  logic [4:0]  reg_index,
+    input  logic [4:0]  base_index,
+    input  logic        memop,
+    input  logic [31:0] disp,
+    input  logic [31:0] imm,
+    input  logic [3:0]  length,
+    input  logic [1:0]  osz,
+    input  logic        rex_b,
+    input  logic [2:0]  slot,
+
+    output logic [63:0] uop_q,
+    output logic [2:0]  slot_q
+);
+
+    // Operations
+    localparam logic [7:0] OP_NOP    = 8'h00;
+    localparam logic [7:0] OP_ALU    = 8'h10;
+    localparam logic [7:0] OP_TEST   = 8'h18;
+    localparam logic [7:0] OP_MOV    = 8'h20;
+    localparam logic [7:0] OP_MOVI   = 8'h21;
+    localparam logic [7:0] OP_LEA    = 8'h22;
+    localparam logic [7:0] OP_MOVZX  = 8'h23;
+    localparam logic [7:0] OP_MOVSX  = 8'h24;
+    localparam logic [7:0] OP_IMUL   = 8'h27;
+    localparam logic [7:0] OP_LOAD   = 8'h30;
+    localparam logic [7:0] OP_STORE  = 8'h31;
+    localparam logic [7:0] OP_PUSH   = 8'h32;
+    localparam logic [7:0] OP_POP    = 8'h33;
+    localparam logic [7:0] OP_JCC    = 8'h40;
+    localparam logic [7:0] OP_CMOVCC = 8'h50;
+    localparam logic [7:0] OP_SETCC  = 8'h60;
+    localparam logic [7:0] OP_JMP    = 8'h70;
+    localparam logic [7:0] OP_JMPI   = 8'h71;
+
+    logic [4:0]  opcode_reg;
+    logic [2:0]  alu;
+    logic [3:0]  condition;
+    logic [1:0]  byte_size;
+
+    logic [7:0]  op;
+    logic [4:0]  dst;
+    logic [4:0]  src1;
+    logic [4:0]  src2;
+    logic        mem;
+    logic [1:0]  size;
+    logic [31:0] value;
+
+    // Operand terms
+    assign opcode_reg = {1'b0, rex_b, opcode[2:0]};
+    assign alu        = opcode[5:3];
+    assign condition  = two_byte ? opcode2[3:0] : opcode[3:0];
+    assign byte_size  = opcode[0] ? osz : 2'd0;
+
+    // ------------------------------------------------------------------------
+    // Instruction table, simple rows
+    // ------------------------------------------------------------------------
+
+    // A register or memory operand always lands in src2 as base_index, with
+    // mem = memop and imm = disp, because the register form has neither SIB
+    // nor displacement.
+    always_comb begin
+        op    = OP_NOP;
+        dst   = 5'd0;
+        src1  = 5'd0;
+        src2  = 5'd0;
+        mem   = 1'b0;
+        size  = osz;
+        value = 32'd0;
+
+        if (two_byte) begin
+            casez (opcode2)
+                // Jcc rel32
+                8'b1000????: begin
+                    op    = OP_JCC | {4'h0, condition};
+                    value = imm;
+                    size  = 2'd3;
+                end
+
+                // CMOVcc
+                8'b0100????: begin
+                    op    = OP_CMOVCC | {4'h0, condition};
+                    dst   = reg_index;
+                    src1  = reg_index;
+                    src2  = base_index;
+                    mem   = memop;
+                    value = disp;
+                end
+
+                // SETcc, register form
+                8'b1001????: begin
+                    op   = OP_SETCC | {4'h0, condition};
+                    dst  = base_index;
+                    size = 2'd0;
+                end
+
+                // MOVZX, MOVSX
+                8'hb6, 8'hb7, 8'hbe, 8'hbf: begin
+                    op    = opcode2[3] ? OP_MOVSX : OP_MOVZX;
+                    dst   = reg_index;
+                    src1  = memop ? 5'd0 : base_index;
+                    src2  = memop ? base_index : 5'd0;
+                    mem   = memop;
+                    value = disp;
+                end
+
+                // IMUL r,r/m
+                8'haf: begin
+                    op    = OP_IMUL;
+                    dst   = reg_index;
+                    src1  = reg_index;
+                    src2  = base_index;
+                    mem   = memop;
+                    value = disp;
+                end
+
+                default: begin
+                end
+            endcase
+        end else begin
+            casez (opcode)
+                // ALU r/m,r and r,r/m
+                8'b00???0??: begin
+                    op   = OP_ALU | {5'h00, alu};
+                    size = byte_size;
+                    if (opcode[1] || (alu == 3'd7 && memop)) begin
+                        dst   = reg_index;
+                        src1  = reg_index;
+                        src2  = base_index;
+                        mem   = memop;
+                        value = disp;
+                    end else begin
+                        dst   = base_index;
+                        src1  = base_index;
+                        src2  = reg_index;
+                    end
+                end
+
+                // ALU acc,imm
+                8'b00???10?: begin
+                    op    = OP_ALU | {5'h00, alu};
+                    value = imm;
+                    size  = byte_size;
+                end
+
+                // PUSH r
+                8'b01010???: begin
+                    op   = OP_PUSH;
+                    src1 = opcode_reg;
+                    size = 2'd3;
+                end
+
+                // POP r
+                8'b01011???: begin
+                    op   = OP_POP;
+                    dst  = opcode_reg;
+                    size = 2'd3;
+                end
+
+                // Jcc rel8
+                8'b0111????: begin
+                    op    = OP_JCC | {4'h0, condition};
+                    value = imm;
+                    size  = 2'd3;
+                end
+
+                // Group 1, register form
+                8'h80, 8'h81, 8'h83: begin
+                    op    = OP_ALU | {5'h00, reg_index[2:0]};
+                    dst   = base_index;
+                    src1  = base_index;
+                    value = imm;
+                    size  = opcode[0] ? osz : 2'd0;
+                end
+
+                // TEST r/m,r
+                8'h84, 8'h85: begin
+                    op    = OP_TEST;
+                    src1  = reg_index;
+                    src2  = base_index;
+                    mem   = memop;
+                    value = disp;
+                    size  = byte_size;
+                end
+
+                // MOV r/m,r
+                8'h88, 8'h89: begin
+                    size = byte_size;
+                    if (memop) begin
+                        op    = OP_STORE;
+                        src1  = reg_index;
+                        src2  = base_index;
+                        mem   = 1'b1;
+                        value = disp;
+                    end else begin
+                        op   = OP_MOV;
+                        dst  = base_index;
+                        src1 = reg_index;
+                    end
+                end
+
+                // MOV r,r/m
+                8'h8a, 8'h8b: begin
+                    size = byte_size;
+                    if (memop) begin
+                        op    = OP_LOAD;
+                        dst   = reg_index;
+                        src2  = base_index;
+                        mem   = 1'b1;
+                        value = disp;
+                    end else begin
+                        op   = OP_MOV;
+                        dst  = reg_index;
+                        src1 = base_index;
+                    end
+                end
+
+                // LEA
+                8'h8d: begin
+                    op    = OP_LEA;
+                    dst   = reg_index;
+                    src2  = base_index;
+                    value = disp;
+                end
+
+                // MOV r,imm
+                8'b10111???: begin
+                    op    = OP_MOVI;
+                    dst   = opcode_reg;
+                    value = imm;
+                end
+
+                // MOV r/m,imm, register form
+                8'hc7: begin
+                    op    = OP_MOVI;
+                    dst   = base_index;
+                    value = imm;
+                end
+
+                // JMP rel32, JMP rel8
+                8'he9, 8'heb: begin
+                    op    = OP_JMP;
+                    value = imm;
+                    size  = 2'd3;
+                end
+
+                // TEST r/m,imm, register form
+                8'hf7: begin
+                    op    = OP_TEST;
+                    src1  = base_index;
+                    value = imm;
+                end
+
+                // JMP r/m and PUSH r/m, register form
+                8'hff: begin
+                    op   = (reg_index[2:0] == 3'd4) ? OP_JMPI : OP_PUSH;
+                    src1 = base_index;
+                    size = 2'd3;
+                end
+
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // D2 registers
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge gclk) begin
+        if (load) begin
+            uop_q  <= {1'b1, length, op, dst, src1, src2, mem, size, 1'b0, value};
+            slot_q <= slot;
+        end
+    end
+
+endmodule
