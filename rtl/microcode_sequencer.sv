@@ -20,8 +20,8 @@ module microcode_sequencer (
     input  logic [22:0]  patch_wdata,
     output logic [22:0]  patch_rdata,
 
-    output logic         read_enable,
-    output logic [35:0]  read_row,
+    output logic [7:0]   read_enable,
+    output logic [31:0]  read_addr,
     input  logic [255:0] read_data,
 
     output logic [3:0]   e_valid_q,
@@ -44,13 +44,16 @@ module microcode_sequencer (
     logic        start;
     logic        advance;
     logic        hold;
-    logic        done;
-    logic [1:0]  next_way;
-    logic [8:0]  next_row [4];
+    logic        proceed;
+    logic        repeat_read;
 
     assign start   = d2_go & d2_flow;
     assign advance = reading_q & space_ok_q;
     assign hold    = reading_q & ~space_ok_q;
+
+    // A flush stops the flow at F+1, so flush_q gates every read term.
+    assign proceed     = advance & ~flush_q;
+    assign repeat_read = (start | hold) & ~flush_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -92,7 +95,7 @@ module microcode_sequencer (
     end
 
     // ------------------------------------------------------------------------
-    // Next-address loop
+    // Line decode
     // ------------------------------------------------------------------------
 
     // The loop works on the lines in way order straight off the macros, and
@@ -110,7 +113,8 @@ module microcode_sequencer (
     logic [3:0]  earlier  [4];
     logic [3:0]  blocked;
     logic [3:0]  take;
-    logic        take_any;
+    logic        straight;
+    logic        done;
 
     // Conditions: 0 rep, 1 opsize, 2 rex_w, 3 memop, 4 byte form, 5 to 7 never
     assign flag = {3'b000, parent_q[20], parent_q[19], parent_q[18], parent_q[16], parent_q[17]};
@@ -139,62 +143,72 @@ module microcode_sequencer (
         end
 
         assign blocked[u] = |(stop & earlier[u]);
-        assign take[u]    = advance & jump[u] & ~blocked[u];
+        assign take[u]    = proceed & jump[u] & ~blocked[u];
     end
 
-    assign take_any = |take;
+    // With no stop among the four lines the first one ends nothing, so the
+    // straight case needs no precedence.
+    assign straight = proceed & ~|stop;
     assign done     = |(finish & ~blocked);
 
+    // ------------------------------------------------------------------------
+    // Next address
+    // ------------------------------------------------------------------------
+
+    // take, straight and repeat_read are exclusive, so each row bit and each
+    // macro enable is one AND-OR of the candidates. The enables are formed
+    // beside the row bits rather than from them to save a gate in the loop.
+    logic [8:0] next_row [4];
+    logic [1:0] next_way;
     logic [1:0] jump_way;
+
+    for (genvar w = 0; w < 4; w++) begin : g_next
+        logic [8:0] jump_row [4];
+        logic [8:0] step_row;
+        logic [8:0] same_row;
+
+        for (genvar u = 0; u < 4; u++) begin : g_target
+            assign jump_row[u] = w < target[u][1:0] ? target_row_next[u] : target[u][10:2];
+        end
+
+        assign step_row = row_q[w] + 9'd1;
+        assign same_row = start ? start_row[w] : row_q[w];
+
+        always_comb begin
+            next_row[w] = ({9{straight}} & step_row) | ({9{repeat_read}} & same_row);
+            for (int u = 0; u < 4; u++) begin
+                next_row[w] = next_row[w] | ({9{take[u]}} & jump_row[u]);
+            end
+        end
+
+        always_comb begin
+            read_enable[w + 4] = straight & step_row[8] | repeat_read & same_row[8];
+            read_enable[w]     = straight & ~step_row[8] | repeat_read & ~same_row[8];
+            for (int u = 0; u < 4; u++) begin
+                read_enable[w + 4] = read_enable[w + 4] | take[u] & jump_row[u][8];
+                read_enable[w]     = read_enable[w] | take[u] & ~jump_row[u][8];
+            end
+        end
+
+        assign read_addr[8*w +: 8] = next_row[w][7:0];
+    end
 
     always_comb begin
         jump_way = '0;
         for (int u = 0; u < 4; u++) begin
-            if (take[u]) begin
-                jump_way = jump_way | target[u][1:0];
-            end
+            jump_way = jump_way | ({2{take[u]}} & target[u][1:0]);
         end
     end
 
     always_comb begin
         if (start) begin
             next_way = start_addr[1:0];
-        end else if (take_any) begin
+        end else if (|take) begin
             next_way = jump_way;
         end else begin
             next_way = way_q;
         end
     end
-
-    for (genvar w = 0; w < 4; w++) begin : g_next_row
-        logic [8:0] base_row;
-        logic [8:0] jump_row;
-
-        always_comb begin
-            if (start) begin
-                base_row = start_row[w];
-            end else if (advance) begin
-                base_row = row_q[w] + 9'd1;
-            end else begin
-                base_row = row_q[w];
-            end
-        end
-
-        always_comb begin
-            jump_row = '0;
-            for (int u = 0; u < 4; u++) begin
-                if (take[u]) begin
-                    jump_row = jump_row | (w < target[u][1:0] ? target_row_next[u] : target[u][10:2]);
-                end
-            end
-        end
-
-        assign next_row[w]        = take_any ? jump_row : base_row;
-        assign read_row[9*w +: 9] = next_row[w];
-    end
-
-    // A flush at F+1 and a flow end leave every macro off.
-    assign read_enable = ~flush_q & (start | hold | advance & ~done);
 
     always_ff @(posedge clk) begin
         if (start | reading_q) begin
@@ -215,8 +229,8 @@ module microcode_sequencer (
             last_q      <= 1'b0;
             flow_busy_q <= 1'b0;
         end else begin
-            reading_q   <= read_enable;
-            last_q      <= ~flush_q & advance & done;
+            reading_q   <= repeat_read | proceed & ~done;
+            last_q      <= proceed & done;
             flow_busy_q <= ~flush_q & (start | flow_busy_q & ~last_q);
         end
     end
@@ -254,7 +268,7 @@ module microcode_sequencer (
         if (rst) begin
             e_valid_q <= '0;
         end else begin
-            e_valid_q <= {4{~flush_q & advance}} & lane_valid;
+            e_valid_q <= {4{proceed}} & lane_valid;
         end
     end
 

@@ -7,8 +7,8 @@ module microcode_store (
     input  logic         rst,
     input  logic         scan_en,
 
-    input  logic         read_enable,
-    input  logic [35:0]  read_row,
+    input  logic [7:0]   read_enable,
+    input  logic [31:0]  read_addr,
     output logic [255:0] read_data,
 
     input  logic         store_req,
@@ -39,18 +39,15 @@ module microcode_store (
     logic [7:0]  way_addr [4];
     logic [63:0] macro_wdata;
     logic [63:0] macro_rdata [8];
-    logic [3:0]  read_high;
 
     for (genvar w = 0; w < 4; w++) begin : g_way
-        assign read_high[w] = read_row[9*w + 8];
-
         always_comb begin
             if (bist_active) begin
                 way_addr[w] = bist_store_addr;
             end else if (store_req) begin
                 way_addr[w] = store_addr[9:2];
             end else begin
-                way_addr[w] = read_row[9*w +: 8];
+                way_addr[w] = read_addr[8*w +: 8];
             end
         end
     end
@@ -65,7 +62,7 @@ module microcode_store (
             end else if (store_req) begin
                 macro_enable[k] = store_addr[1:0] == 2'(WAY) && store_addr[10] == HIGH;
             end else begin
-                macro_enable[k] = read_enable && read_high[WAY] == HIGH;
+                macro_enable[k] = read_enable[k];
             end
         end
     end
@@ -98,9 +95,11 @@ module microcode_store (
     // Half of each way read at the last sequencer edge
     logic [3:0] half_q;
 
-    always_ff @(posedge clk) begin
-        if (read_enable) begin
-            half_q <= read_high;
+    for (genvar w = 0; w < 4; w++) begin : g_half
+        always_ff @(posedge clk) begin
+            if (read_enable[w] | read_enable[w + 4]) begin
+                half_q[w] <= read_enable[w + 4];
+            end
         end
     end
 
@@ -137,11 +136,13 @@ module microcode_store (
     // Checks
     // ------------------------------------------------------------------------
 
-    // At most four macros enabled
-    assert property (@(posedge clk) disable iff (rst || scan_en) $countones(macro_enable) <= 4);
-
-    // One user at a time
-    assert property (@(posedge clk) disable iff (rst || scan_en) !(read_enable && (store_req || bist_active)));
-    assert property (@(posedge clk) disable iff (rst || scan_en) !(store_req && bist_active));
+    // Four-macro rule and one user at a time
+    always @(posedge clk) begin
+        if (!rst && !scan_en) begin
+            assert ($countones(macro_enable) <= 4);
+            assert (!(|read_enable && (store_req || bist_active)));
+            assert (!(store_req && bist_active));
+        end
+    end
 
 endmodule

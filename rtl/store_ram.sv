@@ -38,6 +38,10 @@ module store_ram (
     );
 
     // Scan isolation
-    assert property (@(posedge clk) !scan_en || !macro_enable && !macro_write);
+    always @(posedge clk) begin
+        if (scan_en) begin
+            assert (!macro_enable && !macro_write);
+        end
+    end
 
 endmodule
