@@ -88,6 +88,7 @@ module microcode_sequencer (
         .start_addr  (start_addr)
     );
 
+    // Rows of the first read
     assign start_row_next = start_addr[10:2] + 9'd1;
 
     for (genvar w = 0; w < 4; w++) begin : g_start_row
@@ -131,7 +132,7 @@ module microcode_sequencer (
         assign target_row_next[u] = target[u][10:2] + 9'd1;
     end
 
-    // earlier[u][v] is set when the line in way v comes first.
+    // Program order of the ways
     for (genvar u = 0; u < 4; u++) begin : g_order
         for (genvar v = 0; v < 4; v++) begin : g_other
             logic [1:0] lane_u;
@@ -146,8 +147,8 @@ module microcode_sequencer (
         assign take[u]    = proceed & jump[u] & ~blocked[u];
     end
 
-    // With no stop among the four lines the first one ends nothing, so the
-    // straight case needs no precedence.
+    // The straight step needs no precedence, since it applies only when none
+    // of the four lines ends the read.
     assign straight = proceed & ~|stop;
     assign done     = |(finish & ~blocked);
 
@@ -155,9 +156,10 @@ module microcode_sequencer (
     // Next address
     // ------------------------------------------------------------------------
 
-    // take, straight and repeat_read are exclusive, so each row bit and each
-    // macro enable is one AND-OR of the candidates. The enables are formed
-    // beside the row bits rather than from them to save a gate in the loop.
+    // The terms take, straight and repeat_read are exclusive, and each row
+    // bit and each macro enable is one AND-OR of them. The enables are formed
+    // beside the row bits rather than decoded from bit 8 to keep a gate out
+    // of the loop.
     logic [8:0] next_row [4];
     logic [1:0] next_way;
     logic [1:0] jump_way;
@@ -235,12 +237,14 @@ module microcode_sequencer (
         end
     end
 
+    // Root gate enable
     assign sequencer_active = start | reading_q;
 
     // ------------------------------------------------------------------------
     // E stage
     // ------------------------------------------------------------------------
 
+    // Lanes in program order
     logic [47:0] lane_body [4];
     logic [3:0]  lane_valid;
 
