@@ -501,7 +501,7 @@ low. While it is in effect and until the second rising edge of ``core_clk``
 after it rises, no group is accepted, ``rn_credit_return`` is ignored and
 every stage, the queue and any flow are emptied. Afterwards the credit count
 is 48, ``CTRL``, ``STORE_ADDR``, the holding register, the BIST bits of
-``STATUS`` and ``BIST_CTRL``, and ``BIST_FAIL`` are zero, and every patch-table entry is invalid. The store
+``STATUS`` and ``BIST_CTRL``, and ``BIST_FAIL`` are zero, and every patch-table entry reads as zero (invalid). The store
 contents survive. ``dg_ready`` stays low until software sets
 ``CTRL.decode_enable``.
 
