@@ -151,7 +151,8 @@ datasheet, section 7, gives the full behaviour.
      - ``hreadyout`` low and ``hresp`` OKAY from the moment the reset falls.
        ``hreadyout`` rises at the third ``fab_clk`` edge after release
    * - Registers and store
-     - Registers cleared and patch table invalid. The store contents are kept
+     - Control registers cleared, credit count 48, patch table invalid. The
+       store contents are kept
      - Registers kept. A transfer in its data phase is abandoned and takes
        effect at most once
 
