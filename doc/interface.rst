@@ -513,8 +513,10 @@ asserts at
 most four ``fab_clk`` cycles after ``core_rst_n`` falls and releases between
 four and six ``fab_clk`` cycles after ``core_rst_n`` rises.
 
-Each reset must be held asserted for at least four ``fab_clk`` cycles, so
-that both ends of the control-port handshake see it.
+Each reset must be held asserted for at least four ``fab_clk`` cycles with
+both clocks running, so that both ends of the control-port handshake see it.
+Rename must not return, after a core reset, credits for micro-ops presented
+before it.
 
 7.2 Fabric reset
 ----------------
@@ -522,7 +524,8 @@ that both ends of the control-port handshake see it.
 ``fab_rst_n`` is asserted asynchronously. While the slave's own copy of it is
 asserted, ``hreadyout`` is low, ``hresp`` is OKAY and no address phase is
 taken. The copy releases at the second rising edge of ``fab_clk`` after
-``fab_rst_n`` rises, and ``hreadyout`` rises at the next edge. The
+``fab_rst_n`` rises, and ``hreadyout`` rises at the next edge. ``hrdata`` is
+zero after a fabric reset. The
 interconnect must hold ``hready`` low while ``hreadyout`` is low. A fabric
 reset neither repeats nor loses a completed transfer. A transfer whose data
 phase has not ended when the fabric reset asserts is abandoned, and takes
@@ -550,7 +553,8 @@ instructions only is decoded at S micro-ops per cycle or more.
 8.3 Flush
 ---------
 
-``bf_flush`` is captured at edge F. At edge F+1 every stage and the queue are
+``bf_flush`` is captured at edge F. Every edge at which it is high is a flush
+of its own, so a pulse of several cycles repeats the flush. At edge F+1 every stage and the queue are
 emptied and any flow is cancelled. Groups accepted up to and including edge
 F+1 are discarded, and groups accepted from edge F+2 on are decoded. From
 edge F+1 no micro-op of a discarded group is presented: ``rn_uop_valid`` is
