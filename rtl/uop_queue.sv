@@ -268,8 +268,9 @@ module uop_queue (
     // R stage
     // ------------------------------------------------------------------------
 
+    // A flush holds read_count at zero, which empties R at F+1
     always_ff @(posedge clk) begin
-        if (rst || flush_q) begin
+        if (rst) begin
             r_valid_q <= 6'd0;
         end else begin
             r_valid_q <= lanes_from_count(read_count);
