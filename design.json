@@ -58,7 +58,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=full_load"
+      "+test=full_load",
+      "+test=simple_only",
+      "+test=idle",
+      "+test=latency",
+      "+test=flush",
+      "+test=credits",
+      "+test=boot_patch",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
