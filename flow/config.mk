@@ -22,9 +22,11 @@ export GDS_ALLOW_EMPTY    = fake.*
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# LVT comes first, so flip-flops and clock buffers are LVT. SLVT is left to
-# the critical paths and is held to 32% of cells.
+# LVT comes first, so flip-flops and clock buffers are LVT. Synthesis maps
+# SLVT only in the units listed here, which keeps SLVT well under 32% of
+# cells and leaves room for timing repair after placement.
 export ASAP7_USE_VT       = LVT RVT SLVT
+export SLVT_UNITS         = u_steer
 export CORNER             = WC
 
 # ----------------------------------------------------------------------------

@@ -33,6 +33,7 @@ opt -purge
 # Every enable shared by four or more flip-flops becomes an ICG ahead of them.
 # The test pin is tied low here and joined to scan_en when scan is inserted.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+renames -enumerate -pattern leaf_gate_% t:ICGx1_ASAP7_75t_R clock_gate* %d
 
 # ----------------------------------------------------------------------------
 # Mapping
@@ -41,7 +42,16 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-abc {*}$abc_args
+
+# SLVT is mapped only in the units named in SLVT_UNITS, whose paths need it.
+# Everywhere else ABC picks from LVT and RVT.
+set fast_units {}
+foreach unit $::env(SLVT_UNITS) {
+    lappend fast_units *.$unit *.$unit.*
+}
+select -set fast_units {*}$fast_units
+abc {*}$abc_args -dont_use *_ASAP7_75t_SL @fast_units %n
+abc {*}$abc_args @fast_units
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

@@ -45,6 +45,8 @@ set units [dict create]
 set vts   [dict create]
 set total_cells 0
 set total_area  0.0
+set clock_gates 0
+set flip_flops  0
 foreach inst [get_cells -hierarchical *] {
     if {[get_property $inst is_hierarchical]} continue
     set lib_cell [get_property $inst liberty_cell]
@@ -53,6 +55,11 @@ foreach inst [get_cells -hierarchical *] {
     set area [get_property $lib_cell area]
     dict incr units $unit
     set cell_name [get_name $lib_cell]
+    if {[string match ICG* $cell_name]} {
+        incr clock_gates
+    } elseif {[string match DFF* $cell_name]} {
+        incr flip_flops
+    }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell_name -> flavour]} {
         dict incr vts $flavour
     } else {
@@ -78,6 +85,8 @@ foreach flavour {L R SL} {
 }
 puts $out [format "%-28s %8d" macros $macros]
 puts $out ""
+puts $out [format "%-28s %8d" flip-flops $flip_flops]
+puts $out [format "%-28s %8d" "clock gates" $clock_gates]
 puts $out [format "cell area %.1f um2, macros included" $total_area]
 close $out
 puts [exec cat $reports/cells.txt]
