@@ -256,7 +256,6 @@ module polecat_ms_tb;
     int credit_mode      = CREDIT_HOLD;
     int credit_rate      = 6;
     int credit_force     = -1;
-    int credit_force_counted = 0;
     int since_release    = 0;
 
     int flush_group      = -1;
@@ -529,6 +528,7 @@ module polecat_ms_tb;
     int          xfer_edge  [0:MAX_TRANSFERS-1];
     int          fab_edges  = 0;
     int          ahb_done_count = 0;
+    logic [31:0] last_hrdata = '0;
 
     always @(posedge fab_clk)
         fab_edges++;
@@ -595,6 +595,11 @@ module polecat_ms_tb;
                     xfer_resp[data_index]  = resp_now ? ERROR : OKAY;
                     if (resp_now && !error_wait)
                         fail($sformatf("AHB %h: ERROR response without its first wait cycle", xfer_addr[data_index]));
+                    if (!xfer_write[data_index] && !resp_now)
+                        last_hrdata = rdata_now;
+                    else if (rdata_now !== last_hrdata)
+                        fail($sformatf("AHB %h: hrdata moved from %h to %h outside a served read",
+                                       xfer_addr[data_index], last_hrdata, rdata_now));
                     finished++;
                     ahb_done_count++;
                 end
@@ -762,6 +767,9 @@ module polecat_ms_tb;
         core_rst_n = 1'b1;
         fab_cycles(12);
         ahb_done_count = 0;
+        if (hrdata !== 32'h0)
+            fail($sformatf("hrdata %h after reset", hrdata));
+        last_hrdata = '0;
         scoreboard_on = 1'b1;
     endtask
 
@@ -1008,6 +1016,8 @@ module polecat_ms_tb;
         ahb_write(STORE_CMD, 32'h2, ERROR, {what, " store read"});
         ahb_write(PATCH + 4 * 4, 32'h8000_0340, ERROR, {what, " patch write"});
         ahb_write(BIST_CTRL, 32'h1, ERROR, {what, " BIST start"});
+        ahb_write(STORE_CMD, 32'h0, OKAY, {what, " STORE_CMD of zero"});
+        ahb_write(BIST_CTRL, 32'h0, OKAY, {what, " BIST_CTRL of zero"});
         ahb_expect(STORE_ADDR, 32'h7FF, line_address, {what, " STORE_ADDR unchanged"});
         ahb_expect(STORE_LO, 32'hFFFF_FFFF, 32'hDEAD_0001, {what, " holding register unchanged"});
         ahb_expect(BIST_CTRL, 32'h7, 32'h0, {what, " BIST not started"});
@@ -1045,6 +1055,12 @@ module polecat_ms_tb;
         ahb_expect(32'h1000, 32'hFFFF_FFFF, 32'h0, "CTRL through haddr[11:0]");
         ahb_write(STORE_ADDR, 32'hFFFF_FFFF, OKAY, "STORE_ADDR all ones");
         ahb_expect(STORE_ADDR, 32'hFFFF_FFFF, 32'h7FF, "STORE_ADDR width");
+        ahb_write(STATUS, 32'hFFFF_FFFF, OKAY, "write to STATUS");
+        ahb_write(BIST_FAIL, 32'hFFFF_FFFF, OKAY, "write to BIST_FAIL");
+        ahb_write(CREDITS, 32'h0, OKAY, "write to CREDITS");
+        ahb_expect(STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS after a write");
+        ahb_expect(BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after a write");
+        ahb_expect(CREDITS, 32'hFFFF_FFFF, 32'd48, "CREDITS after a write");
         ahb_write(PATCH + 4 * 12, 32'h7800_F800, OKAY, "patch unnamed bits");
         ahb_expect(PATCH + 4 * 12, 32'hFFFF_FFFF, 32'h0, "patch unnamed bits");
 
@@ -1178,6 +1194,8 @@ module polecat_ms_tb;
         ahb_write(CTRL, 32'h1, ERROR, "decode enable during BIST");
         ahb_expect(CTRL, 32'h1, 32'h0, "decode enable stays clear");
         ahb_write(BIST_CTRL, 32'h1, ERROR, "BIST start while running");
+        ahb_write(BIST_CTRL, 32'h0, OKAY, "BIST_CTRL of zero while running");
+        ahb_write(STORE_CMD, 32'h0, OKAY, "STORE_CMD of zero during BIST");
         ahb_write(STORE_CMD, 32'h1, ERROR, "store commit during BIST");
         ahb_write(PATCH, 32'h8000_0000, ERROR, "patch write during BIST");
         repeat (4) begin
@@ -1271,7 +1289,8 @@ module polecat_ms_tb;
         core_cycles(10);
         bf_flush = 1'b0;
 
-        // Release between edges; returns before the second edge are ignored
+        // Release between edges; returns up to the first edge after it are ignored, and rename
+        // returns nothing afterwards for micro-ops presented before the reset
         @(posedge core_clk);
         #0.4;
         core_rst_n = 1'b1;
@@ -1281,12 +1300,6 @@ module polecat_ms_tb;
         offer_limit = phase_end(1);
         fork
             begin
-                @(posedge core_clk);
-                #(DRIVE / 2);
-                credit_force = 0;
-                @(posedge core_clk);
-                #(DRIVE / 2);
-                credit_force = 1;
                 @(posedge core_clk);
                 #(DRIVE / 2);
                 credit_force = -1;
@@ -1302,14 +1315,14 @@ module polecat_ms_tb;
         ahb_expect(BIST_CTRL, 32'hFFFF_FFFF, 32'h0, "BIST_CTRL after core reset");
         ahb_expect(BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after core reset");
         ahb_expect(STATUS, 32'hF, 32'h1, "STATUS after core reset");
-        ahb_expect(CREDITS, 32'h3F, 32'd49, "return in the first cycle after the reset counted");
+        ahb_expect(CREDITS, 32'h3F, 32'd48, "returns during the core reset ignored");
         check_patch(0, "patch table after core reset");
 
         // Store survives; decode from the first group offered after the reset
         ahb_write(CTRL, 32'h1);
         credit_mode = CREDIT_RANDOM;
         wait_drain("after core reset");
-        check_credits("core_reset", 49);
+        check_credits("core_reset");
     endtask
 
     task automatic fabric_reset(string what, bit mid_transfer, logic [31:0] ctrl_value);
@@ -1350,6 +1363,9 @@ module polecat_ms_tb;
         fab_rst_n = 1'b1;
         rise_edge = fab_edges;
         ahb_done_count = 0;
+        if (hrdata !== 32'h0)
+            fail($sformatf("%s: hrdata %h after the fabric reset", what, hrdata));
+        last_hrdata = '0;
 
         // Read CTRL from the first cycle after the release; the interconnect waits on hreadyout
         hsel   = 1'b1;
@@ -1381,6 +1397,7 @@ module polecat_ms_tb;
         end while (!ready && edge_index < 200);
         if (!ready || resp || data[0] !== ctrl_value[0])
             fail($sformatf("%s: first access after the reset: ready %b resp %b CTRL %h", what, ready, resp, data));
+        last_hrdata = data;
         ahb_done_count++;
     endtask
 
