@@ -26,7 +26,7 @@ export GDS_ALLOW_EMPTY    = fake.*
 # SLVT only in the units listed here, which keeps SLVT well under 32% of
 # cells and leaves room for timing repair after placement.
 export ASAP7_USE_VT       = LVT RVT SLVT
-export SLVT_UNITS         = u_steer
+export SLVT_UNITS         = u_input u_steer
 export CORNER             = WC
 
 # ----------------------------------------------------------------------------
