@@ -62,7 +62,7 @@ module uop_queue (
         return valid;
     endfunction
 
-    // Position of bank b relative to a bank offset, modulo 6
+    // Lane of a bank counted from a bank offset, modulo 6
     function automatic logic [2:0] lane_of_bank(input logic [2:0] bank, input logic [2:0] offset);
         logic [3:0] lane;
         lane = 4'(bank) + 4'd6 - 4'(offset);
