@@ -38,7 +38,41 @@ $(NETLIST): $(RTL) flow/config.mk flow/synth.tcl flow/synth/report.tcl \
 	    > $(SYNTH_DIR)/report.log
 
 # ----------------------------------------------------------------------------
+# Floorplan, scan swap, power grid and placement
+# ----------------------------------------------------------------------------
+# Each stage reads the previous database from build/pnr and writes its own.
+# OpenROAD runs from the project root, where the SDC finds its includes.
+PNR_DIR   := build/pnr
+PNR_DEPS  := flow/common.tcl constraints/func.sdc constraints/common.tcl
+OPENROAD   = NETLIST=$(NETLIST) openroad -no_init -exit
+
+# Stage script $(1), log $(2)
+run_stage = mkdir -p $(PNR_DIR)/logs && \
+            $(OPENROAD) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || \
+            { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: floorplan place check-floorplan
+
+floorplan: $(PNR_DIR)/4_pdn.odb
+place: $(PNR_DIR)/6_place.odb
+
+$(PNR_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(PNR_DEPS)
+	$(call run_stage,floorplan,2_floorplan)
+
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_floorplan.odb flow/scan.tcl
+	$(call run_stage,scan,3_scan)
+
+$(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/3_scan.odb flow/pdn.tcl
+	$(call run_stage,pdn,4_pdn)
+
+$(PNR_DIR)/6_place.odb: $(PNR_DIR)/4_pdn.odb flow/place.tcl
+	$(call run_stage,place,6_place)
+
+check-floorplan: $(PNR_DIR)/6_place.odb
+	$(OPENROAD) flow/checks/floorplan_check.tcl
+
+# ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 clean:
-	rm -rf $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR)
