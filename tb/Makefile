@@ -4,7 +4,8 @@
 
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD   := $(ROOT)/build/bench
-RTL     := $(shell python3 -c "import json; print(' '.join('$(ROOT)/' + f for f in json.load(open('$(ROOT)/design.json'))['files']))")
+RTL_ROOT ?= $(ROOT)
+RTL     := $(shell python3 -c "import json; print(' '.join('$(RTL_ROOT)/' + f for f in json.load(open('$(RTL_ROOT)/design.json'))['files']))")
 BENCH   := $(ROOT)/tb/polecat_ms_tb.sv
 RUNS    := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(ROOT)/design.json'))['bench']['plusargs']))")
 FAKERAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v

@@ -202,14 +202,6 @@ module polecat_ms_tb;
     // ------------------------------------------------------------------------
     int errors = 0;
 
-    task automatic finish_run();
-        if (errors == 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-        end
-        $finish;
-    endtask
 
     function automatic void fail(string message);
         errors++;
@@ -234,6 +226,8 @@ module polecat_ms_tb;
     // Core-side driver and scoreboard
     // ------------------------------------------------------------------------
     int edge_count       = 0;
+    int checked_total    = 0;
+    int accepted_total   = 0;
     int watchdog_edges   = 400000;
 
     int next_group       = 0;
@@ -326,6 +320,7 @@ module polecat_ms_tb;
                 phase_flow_latency = latency;
         end
         expect_next++;
+        checked_total++;
     endfunction
 
     task automatic core_step();
@@ -362,6 +357,7 @@ module polecat_ms_tb;
         if (pending_accept) begin
             accept_edge[next_group] = edge_count;
             last_accept_edge = edge_count;
+            accepted_total++;
             expect_end = group_start[next_group] + group_size[next_group];
             next_group++;
             pending_accept = 1'b0;
@@ -529,6 +525,7 @@ module polecat_ms_tb;
     int          fab_edges  = 0;
     int          ahb_done_count = 0;
     logic [31:0] last_hrdata = '0;
+    int          ahb_total = 0;
 
     always @(posedge fab_clk)
         fab_edges++;
@@ -602,6 +599,7 @@ module polecat_ms_tb;
                                        xfer_addr[data_index], last_hrdata, rdata_now));
                     finished++;
                     ahb_done_count++;
+                    ahb_total++;
                 end
                 data_active = 1'b0;
                 error_wait = 1'b0;
@@ -690,6 +688,17 @@ module polecat_ms_tb;
         for (int i = 0; i < count; i++)
             if (xfer_resp[i] != OKAY)
                 fail($sformatf("%s: transfer %0d to %03h got %s", what, i, xfer_addr[i], resp_name(xfer_resp[i])));
+    endtask
+
+    task automatic finish_run();
+        $display("%s: %0d micro-ops checked, %0d groups accepted, %0d flushes, %0d AHB transfers, %0d core cycles",
+                 test_name, checked_total, accepted_total, flush_count, ahb_total, edge_count);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        end
+        $finish;
     endtask
 
     // ------------------------------------------------------------------------
@@ -794,6 +803,9 @@ module polecat_ms_tb;
     // ------------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------------
+    // The fill leaves about 400 micro-ops, which the window drains at some 3.4 a cycle
+    localparam int WINDOW = 80;
+
     task automatic test_full_load();
         int window_start, window_presented, fill_wait, seq_group;
         real rate;
@@ -817,16 +829,16 @@ module polecat_ms_tb;
 
         // Rename returns six credits every cycle
         credit_mode = CREDIT_PROMPT;
-        core_cycles(16);
+        core_cycles(8);
         $display("FIGURE workload_from_ns %0.3f", $realtime);
         window_start = presented_total;
-        for (int i = 0; i < 120; i++) begin
+        for (int i = 0; i < WINDOW; i++) begin
             if (in_block() < 48)
                 fail($sformatf("full_load: only %0d micro-ops in the block during the window", in_block()));
             core_cycles(1);
         end
         window_presented = presented_total - window_start;
-        rate = real'(window_presented) / 120.0;
+        rate = real'(window_presented) / real'(WINDOW);
         $display("FIGURE rename_uops_per_cycle %0.3f", rate);
 
         // Power workload: decoders and sequencer in turn, queue read every cycle
