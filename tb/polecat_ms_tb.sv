@@ -258,6 +258,9 @@ module polecat_ms_tb;
     int flush_due        = -1;
     int flush_permille   = 0;
     int flush_count      = 0;
+    int flush_edge_f2    = -1;
+    int accepted_at_f1   = 0;
+    int accepted_at_f2   = 0;
     bit flush_seen       = 1'b0;
     bit flush_captured   = 1'b0;
     bit flush_request    = 1'b0;
@@ -358,6 +361,8 @@ module polecat_ms_tb;
             accept_edge[next_group] = edge_count;
             last_accept_edge = edge_count;
             accepted_total++;
+            if (edge_count == flush_edge_f2)
+                accepted_at_f2++;
             expect_end = group_start[next_group] + group_size[next_group];
             next_group++;
             pending_accept = 1'b0;
@@ -368,6 +373,9 @@ module polecat_ms_tb;
             discard_all();
             quiet_edges = 1;
             flush_count++;
+            flush_edge_f2 = edge_count + 1;
+            if (last_accept_edge == edge_count)
+                accepted_at_f1++;
         end
         flush_captured = bf_flush;
 
@@ -955,6 +963,9 @@ module polecat_ms_tb;
             if (phase % 16 == 15)
                 check_credits($sformatf("flush case %0d", phase));
         end
+        $display("flush: groups accepted at edge F+1 %0d times, at edge F+2 %0d times", accepted_at_f1, accepted_at_f2);
+        if (accepted_at_f1 == 0 || accepted_at_f2 == 0)
+            fail("flush: the sweep never had a group accepted at F+1 or at F+2");
         check_credits("flush");
     endtask
 

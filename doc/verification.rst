@@ -1,0 +1,224 @@
+.. ============================================================================
+.. verification.rst -- Polecat-MS testbench, runs and figures
+.. ============================================================================
+
+===============================
+Polecat-MS verification
+===============================
+
+1 Testbench
+===========
+
+The block is verified at its ports by one self-checking testbench,
+``polecat_ms_tb``, written from the interface datasheet against a Python
+reference model. The model takes the decode groups, the microcode image and
+the patch table, and gives each group's micro-ops in program order
+(interface datasheet, sections 3 to 5). A generator built on the model writes
+every run's groups, the expected micro-ops and the microcode image into
+``tests/cases``, so the bench itself holds no decode logic.
+
+The bench has three parts. The core-side driver offers groups, plays rename
+and drives ``bf_flush``, all at a fixed point after each ``core_clk`` edge. The
+scoreboard compares every presented micro-op, all 64 bits, with the next
+expected one. An AHB-Lite master issues 32-bit single transfers with pipelined
+address phases on ``fab_clk`` and checks each response. ``core_clk`` runs at
+the period given by ``+period_ns`` (1.176 ns in sign-off), and ``fab_clk`` at
+2.0 ns with an unrelated phase. ``scan_en`` and ``scan_in`` are held at zero,
+and ``scan_out`` is not read.
+
+2 Checks in every run
+=====================
+
+The scoreboard applies the rules below on every cycle once the first reset
+has ended.
+
+=================  ==========================================================
+Rule               Check
+=================  ==========================================================
+Order and content  Each presented micro-op equals the next expected one of the
+                   groups accepted so far
+Lanes              ``rn_uop_valid`` is contiguous from lane 0
+Credits            The bench keeps the block's count (48 after reset, less
+                   each micro-op presented, plus each return counted). A
+                   presentation that takes it below zero fails
+Flush              Groups accepted up to and including edge F+1 are dropped
+                   from the expected stream, ``rn_uop_valid`` is low in the
+                   cycle after F+1, and groups from F+2 on are expected
+Core reset         ``dg_ready`` and ``rn_uop_valid`` are low at every edge in
+                   reset, and every accepted group is dropped
+Unknown values     ``dg_ready``, ``rn_uop_valid`` and valid micro-op bits are
+                   never unknown
+AHB-Lite           An ERROR response has its first cycle with ``hreadyout``
+                   low. ``hrdata`` changes only in a read that ends OKAY and
+                   is zero after a fabric reset
+End of run         Every offered group is accepted and presented, and
+                   ``CREDITS`` reads 48 once rename has returned all credits
+=================  ==========================================================
+
+Rename never returns more credits than it holds for micro-ops taken at an
+earlier edge, and at most six in a cycle. A run fails on a mismatch, on a
+watchdog (400,000 core cycles, or a drain that does not finish), and prints
+``BENCH PASS`` only with no error.
+
+3 Runs
+======
+
+The runs below are selected with ``+test=NAME``. Each loads the store over
+the control port with the 182 lines that the flows read, writes a patch
+table and sets ``CTRL.decode_enable``, unless the table says otherwise.
+
+============  ==============================================================
+Run           What it drives and checks
+============  ==============================================================
+full_load     Power workload of 420 groups that keep the decoders and the
+              sequencer busy in turn. Rename first withholds credits until
+              about 400 micro-ops wait, then returns six a cycle for the
+              rename window, then four a cycle. A 64-line straight flow
+              alone from an empty queue gives the sequencer figure
+simple_only   500 groups of simple instructions only, one offered per
+              cycle, credits returned at once. No store load
+idle          Eight groups, drain, then 3,000 cycles with no input. The
+              bench checks ``dg_ready`` high, ``rn_uop_valid`` low,
+              ``hreadyout`` high and ``hresp`` OKAY throughout
+latency       58 groups, each from an empty block with credits returned at
+              once, including T T T T S, T T T T T S and T T T T T M
+flush         80 cases. ``bf_flush`` is captured 0 to 9 edges after a
+              mixed, all-simple, template-heavy, short-flow or INT group,
+              and 0 to 29 edges after a 64-line flow (mid-flow and at its
+              end). Odd cases add a credit return at edge F. The run
+              fails if no group was accepted at F+1 or at F+2
+credits       Rename withholds credits, returns one a cycle, then in
+              bursts. The 48 credits are used up with the queue empty, and
+              groups X and Y of one simple instruction each are accepted
+              two edges apart, with two credits returned 2 to 9 edges after
+              X. Then 150 groups with flushes on 4% of cycles and random
+              returns
+boot_patch    Register values after reset, refused sizes, offsets and
+              alignments, idle and busy transfers, read-only writes. Store
+              load, read-back of every loaded line, ``STORE_ADDR`` wrap and
+              the write-only command of 3. Flows under two patch tables.
+              Store commit, read-back, patch write and BIST start are
+              refused with decode enabled, during a 64-line flow, with a
+              flow stalled by a full queue and decode disabled, and with
+              micro-ops waiting for credits. None changes the store, the
+              patch table, BIST or the stream
+bist          BIST start, busy, refusal of decode enable, of a second
+              start, of store and patch writes, flushes during BIST, done
+              and pass with ``BIST_FAIL`` zero. The store is then loaded
+              again and 80 groups with flows run
+core_reset    Traffic on both ports, an AHB read waiting in its data phase,
+              then ``core_rst_n`` falls 0.3 ns after an edge. Both outputs
+              must be low 0.05 ns later and the read ends with ERROR. A
+              write during reset gets ERROR. Credit returns during reset
+              are ignored. Writes from the first fabric cycle after the
+              release get ERROR up to edge 3 and OKAY from edge 8. Register
+              values, patch table cleared, ``CREDITS`` 48, and flows that
+              run from the unpatched entry points of the surviving store
+fab_reset     Traffic continues through four fabric resets: two in the data
+              phase of a write, after an odd and an even number of
+              transfers, and two after a store commit as the last transfer.
+              ``hreadyout`` must rise after the third fabric edge following
+              the release while an access waits from the first cycle. Read
+              back of decode enable, a patch entry, the holding register and
+              the committed line, and ``STORE_ADDR`` advanced once
+random        The review groups S S T4 S S S, S S S S S T4, S T2 S T2 S S
+              and six simple, each followed by a full simple group, then
+              900 random groups (30% template, 8% microcoded), with random
+              offers, random credit returns and flushes on 0.8% of cycles.
+              ``+seed`` changes the timing, not the groups
+============  ==============================================================
+
+4 Figures
+=========
+
+The runs print the figures below. The latency figure is the largest over
+the groups of the latency run, counted from the accepting edge to the edge
+after which the micro-op is presented, for simple instructions and first
+flow micro-ops with no older flow in their group.
+
+==============================  ==========  ==========  ========
+Figure                          Run         Measured    Goal
+==============================  ==========  ==========  ========
+``rename_uops_per_cycle``       full_load   6.0         6.0 min
+``sequencer_uops_per_cycle``    full_load   4.0         4.0 min
+``simple_latency_cycles``       latency     8           9 max
+``flow_latency_cycles``         latency     11          12 max
+==============================  ==========  ==========  ========
+
+The rename figure counts micro-ops over 80 cycles in which at least 48
+micro-ops wait in the block and rename returns six credits a cycle. The
+sequencer figure divides the 64 micro-ops of the straight flow by the cycles
+from its first to its last presentation, both counted. A figure outside its
+goal does not fail the run, so that sign-off judges it. The runs also print
+``workload_from_ns``, ``workload_to_ns``, ``simple_from_ns``,
+``simple_to_ns``, ``idle_from_ns`` and ``idle_to_ns``, which bound the
+activity windows for power.
+
+5 Microcode image
+=================
+
+The generator writes the 2,048-line image below. Lines that a read fetches
+and must drop hold a filler micro-op (operation EEh), so a line presented in
+error shows as a mismatch.
+
+=======  ===========  =======================================================
+Entry    Flow         Covers
+=======  ===========  =======================================================
+000h     undefined    Jumps on ``opsize`` and ``rex_w``, ends in lanes 2, 1, 0
+040h     DIV          Jump on ``memop`` to a load path, jump in lanes 2 and 3
+080h     IDIV         Jumps on ``opsize`` and ``rep``, never-taken jump (6)
+0C0h     REP MOVS     Jump on byte form, runs from 0FDh across 0FFh to 100h
+100h     REP STOS     Jump on byte form, ends in lane 3 when entered from 0C0h
+140h     ENTER        Both paths cross 3FFh to 400h, the macro boundary
+180h     INT          Never-taken jump (5), wraps from 7FFh to 000h
+1C0h     CPUID        Never-taken jumps (6, 7), jump into the middle of a row
+200h     SYSCALL      64 lines straight, every substitution flag in use
+=======  ===========  =======================================================
+
+The first patch table redirects IDIV to 300h (a second entry with the same
+match loses) and CPUID to 341h, and holds an invalid entry and a valid entry
+that matches no entry point. The second redirects IDIV to 320h, the
+undefined opcode to 360h and SYSCALL to 380h, which jumps into the 64-line
+flow. The generator fails unless the cases reach flow ends in all four
+lanes, every condition code (taken and not taken for 0 to 4), all five
+substitution flags and the three crossings.
+
+6 Running
+=========
+
+Sign-off builds the bench with Verilator and runs each entry of
+``bench.plusargs`` in ``design.json`` from the project's root.
+
+=====================================================  ========================================
+Command                                                Result
+=====================================================  ========================================
+``signoff run signoff/polecat_ms.toml --only bench``   The eleven runs on the RTL
+``make -C tb bench``                                   The same runs, built in ``build/bench/s5``
+``make -C tb bench-s3``                                The runs with ``SIMPLE_DECODERS`` = 3
+``make -C tb model-test``                              Hand-checked cases of the model
+``make -C tb cases``                                   Regenerates ``tests/cases``
+=====================================================  ========================================
+
+All eleven runs take about 1.6 s of processor time on the RTL.
+
+7 Not covered
+=============
+
+The items below are not checked by the bench.
+
+* ``scan_out``, scan shift and the macro enables in shift mode.
+* Unknown values. Verilator simulates two states, so the unknown-value
+  checks act only in a four-state simulator.
+* A BIST failure, which needs a faulty macro. Only the passing case runs.
+* A credit return in the first cycle after a core reset. Rename must not
+  return credits for micro-ops presented before the reset (interface
+  datasheet, section 7.1), so the bench returns credits during the reset
+  only, where they must be ignored.
+* A store line read back across a fabric reset that meets traffic, because
+  the store port is refused while decode runs. The commit cases read the
+  line back with decode disabled.
+* The full 2,048-line store. Only the 182 lines that flows read are loaded
+  and read back, besides lines 600h to 650h written by the tests.
+* Decode of instructions whose ``dg_length`` disagrees with their bytes.
+* Latency is measured for the listed group shapes, not for every shape, and
+  for ``SIMPLE_DECODERS`` = 5 only in sign-off.
