@@ -58,15 +58,14 @@ set ram_height    [expr {double([$store_ram getHeight]) / $dbu}]
 set regfile_width [expr {double([$queue_ram getWidth]) / $dbu}]
 set regfile_height [expr {double([$queue_ram getHeight]) / $dbu}]
 
-# Keep-out around every macro, and the least row width beside one
-set halo      0.5
+# Least row width beside a macro
 set min_rows  14.0
-set channel   [expr {$min_rows + 2 * $halo}]
+set channel   [expr {$min_rows + 2 * $macro_halo}]
 
 # Four store columns and two pin channels must fit the centre band,
 # and two queue columns, their channel and two row strips the east band.
 set store_span    [expr {4 * $ram_width + 2 * $channel}]
-set queue_span    [expr {2 * $regfile_width + $channel + 2 * ($min_rows + $halo)}]
+set queue_span    [expr {2 * $regfile_width + $channel + 2 * ($min_rows + $macro_halo)}]
 set width_by_area [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
 set width_by_store [expr {$store_span / $store_band}]
 set width_by_queue [expr {$queue_span / $queue_band}]
@@ -161,10 +160,10 @@ if {[dict keys $queue_macros] ne {0 1 2 3 4 5}} {
 # Banks 0 to 2 north to south in the west column, pins east; banks 3 to 5
 # in the east column, pins west. The channel between them takes the slack
 # of the band, since it holds both rotations.
-set queue_channel [expr {$queue_band * $core_width - 2 * ($min_rows + $halo) - 2 * $regfile_width}]
+set queue_channel [expr {$queue_band * $core_width - 2 * ($min_rows + $macro_halo) - 2 * $regfile_width}]
 set queue_x [list \
-    [snap [expr {$queue_left + $min_rows + $halo}] $site_width] \
-    [snap [expr {$queue_left + $min_rows + $halo + $regfile_width + $queue_channel}] $site_width]]
+    [snap [expr {$queue_left + $min_rows + $macro_halo}] $site_width] \
+    [snap [expr {$queue_left + $min_rows + $macro_halo + $regfile_width + $queue_channel}] $site_width]]
 set queue_orient {MY R0}
 
 # place_macro puts the M4 pins on track, so stacked banks step by whole
@@ -194,8 +193,8 @@ tapcell \
     -distance        25 \
     -tapcell_master  $tap_master \
     -endcap_master   $tap_master \
-    -halo_width_x    $halo \
-    -halo_width_y    $halo
+    -halo_width_x    $macro_halo \
+    -halo_width_y    $macro_halo
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -1,0 +1,97 @@
+# ============================================================================
+# place.tcl -- global placement, repair and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage $build_dir/4_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set density 0.60
+
+global_placement \
+    -timing_driven \
+    -routability_driven \
+    -density $density
+
+write_db $build_dir/5_gplace.odb
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/6_place.odb
+
+# ============================================================================
+# Placed timing, slow corner, func
+# ============================================================================
+
+estimate_parasitics -placement
+
+set reports $build_dir/reports
+file mkdir $reports
+
+report_design_area
+report_worst_slack -max
+report_tns
+
+proc cells_of_master {name} {
+    return [get_cells -hierarchical -filter "ref_name == $name"]
+}
+
+# Worst path of one class, with its slack on a summary line
+proc report_class {title args} {
+    global reports
+    set file $reports/place_[string map {" " _} $title].rpt
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 {*}$args > $file
+    set path [find_timing_paths -path_delay max {*}$args]
+    set slack [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
+    puts [format "%-24s %10s ps   %s" $title $slack [file tail $file]]
+}
+
+# Root gate enables, on the ICG inside each top-level clock_gate
+proc root_gate_enables {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "u_gate_*/*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]/ENA
+        }
+    }
+    return [get_pins $found]
+}
+
+set store_macros [cells_of_master $store_master]
+set gate_enables [root_gate_enables]
+
+puts ""
+puts "Class                         Slack   Report"
+report_class "next address loop" -from $store_macros -to $store_macros
+report_class "merge"             -to [get_cells u_merge/*]
+report_class "input ports"       -from [all_inputs]
+report_class "output ports"      -to [all_outputs]
+report_class "root gate enables" -to $gate_enables
+report_class "fabric to core"    -from [get_clocks fab_clk] -to [get_clocks core_clk]
+report_class "core to fabric"    -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Supply straps hide the cells, so the picture leaves them out.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.4 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $root/runs/polecat_ms_place.png
