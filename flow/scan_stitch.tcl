@@ -1,0 +1,312 @@
+# ============================================================================
+# scan_stitch.tcl -- scan enable and chains stitched by placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# PNR_DIR moves the stage to another folder, for trials on a copy
+set stage_dir [expr {[info exists ::env(PNR_DIR)] ? [file normalize $::env(PNR_DIR)] : $build_dir}]
+
+read_db $stage_dir/5_gplace.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set core_chains 15
+set fab_chain   15
+set columns     4
+set out_buffer  BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# Input port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Remove a tie cell and its net once nothing reads the net
+proc sweep_tie {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set tie ""
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            return 0
+        }
+        set tie [$pin getInst]
+    }
+    if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+    return 1
+}
+
+# Net on an output pin, made if the pin is open
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine over columns of equal count, northward on even columns
+proc serpentine {entries columns} {
+    set entries [lsort -integer -index 1 $entries]
+    set count [llength $entries]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * $count / $columns}]
+        set last  [expr {($column + 1) * $count / $columns - 1}]
+        set slice [lsort -integer -index 2 [lrange $entries $first $last]]
+        if {$column % 2} {
+            set slice [lreverse $slice]
+        }
+        lappend order {*}$slice
+    }
+    return $order
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock domain
+# ----------------------------------------------------------------------------
+
+# The asynchronous flops mark the synchroniser instances. Every flop under
+# the same instance is left out, so that no chain passes through a stage of a
+# synchroniser or its extra reset stages.
+set sync_prefixes {}
+foreach inst [$block getInsts] {
+    if {[string match DFFASR* [[$inst getMaster] getName]]} {
+        set name [$inst getName]
+        lappend sync_prefixes [string range $name 0 [string last / $name]]
+    }
+}
+set sync_prefixes [lsort -unique $sync_prefixes]
+
+set core_flops {}
+set fab_flops  {}
+set left_out   {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+
+    set in_sync 0
+    foreach prefix $sync_prefixes {
+        if {[string equal -length [string length $prefix] $prefix $name]} {
+            set in_sync 1
+        }
+    }
+    if {$in_sync} {
+        lappend left_out $name
+        continue
+    }
+
+    lassign [centre $inst] x y
+    switch -- [clock_port [$inst findITerm CLK]] {
+        core_clk { lappend core_flops [list $inst $x $y] }
+        fab_clk  { lappend fab_flops  [list $inst $x $y] }
+        default  { error "no clock port found behind $name/CLK" }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chains by location
+# ----------------------------------------------------------------------------
+
+# Core flops go to vertical strips of equal count from west to east, which
+# matches scan_in 0 to 7 on the west and 8 to 14 on the east of the south
+# edge. An even number of columns in each strip brings every chain back to
+# the south edge.
+set chains {}
+set core_flops [lsort -integer -index 1 $core_flops]
+set core_count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $core_count / $core_chains}]
+    set last  [expr {($chain + 1) * $core_count / $core_chains - 1}]
+    lappend chains [serpentine [lrange $core_flops $first $last] $columns]
+}
+lappend chains [serpentine $fab_flops $columns]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+set scan_en [[$block findBTerm scan_en] getNet]
+
+# Flops swapped by the scan stage carry their own tie on SI and SE
+set old_ties {}
+foreach chain $chains {
+    foreach entry $chain {
+        set inst [lindex $entry 0]
+        foreach pin {SI SE} {
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend old_ties $net
+                $iterm disconnect
+            }
+        }
+        [$inst findITerm SE] connect $scan_en
+    }
+}
+
+# Leaf clock gates come from synthesis with SE tied low
+set gates_opened 0
+set leaf_named 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net eq $scan_en} continue
+    if {$net ne "NULL"} {
+        lappend old_ties $net
+        $iterm disconnect
+    }
+    $iterm connect $scan_en
+    incr gates_opened
+    if {[string match *leaf_gate_* [$inst getName]]} {
+        incr leaf_named
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chain connections
+# ----------------------------------------------------------------------------
+
+set buffer_master [$db findMaster $out_buffer]
+set listing {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $bterm connect $net
+    }
+
+    set order 0
+    foreach entry [lindex $chains $chain] {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+        incr order
+        lappend listing [format "%-5d %-5d %-6d %s" $chain [expr {$order - 1}] [expr {$order % 2}] [$inst getName]]
+    }
+
+    # scan_out leaves its tie and takes the last stage through a buffer
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+        $port connect $port_net
+    }
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set old [$driver getInst]
+        if {![regexp {^(BUF|TIE)} [[$old getMaster] getName]]} {
+            error "scan_out\[$chain\] is driven by [$old getName], not by a tie"
+        }
+        foreach pin [$old getITerms] {
+            set input [$pin getNet]
+            if {[$pin isInputSignal] && $input ne "NULL"} {
+                $pin disconnect
+                lappend old_ties $input
+            }
+        }
+        odb::dbInst_destroy $old
+    }
+
+    set last [lindex [lindex $chains $chain] end 0]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set location [$last getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+}
+
+# The flops left out keep their ties. Each tie net shares its name with its
+# tie cell, which a Verilog netlist cannot hold, so the net is renamed.
+foreach name $left_out {
+    set net [[[$block findInst $name] findITerm SE] getNet]
+    if {$net ne "NULL" && [$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
+set ties_removed 0
+foreach net [lsort -unique $old_ties] {
+    incr ties_removed [sweep_tie $net]
+}
+
+# ----------------------------------------------------------------------------
+# Report and listing
+# ----------------------------------------------------------------------------
+
+puts [format "Synchroniser prefixes  %6d" [llength $sync_prefixes]]
+puts [format "Flops left out         %6d" [llength $left_out]]
+puts [format "Clock gates opened     %6d  (%d named leaf_gate)" $gates_opened $leaf_named]
+puts [format "Tie nets removed       %6d" $ties_removed]
+puts ""
+puts "Chain  Clock     Length  Parity  Span (um)"
+set dbu [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set entries [lindex $chains $chain]
+    set length [llength $entries]
+    set clock [expr {$chain == $fab_chain ? "fab_clk" : "core_clk"}]
+    set span 0
+    for {set i 1} {$i < $length} {incr i} {
+        lassign [lindex $entries [expr {$i - 1}]] - x0 y0
+        lassign [lindex $entries $i] - x1 y1
+        incr span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    puts [format "%5d  %-8s  %6d  %6d  %9.0f" $chain $clock $length [expr {$length % 2}] [expr {double($span) / $dbu}]]
+}
+
+set file [open $stage_dir/scan_chains.txt w]
+puts $file "# chain order parity instance"
+puts $file "# parity counts the inversions from scan_in to the flop's QN"
+foreach name $left_out {
+    puts $file "# left out: $name"
+}
+puts $file [join $listing \n]
+close $file
+
+write_db $stage_dir/5_scan.odb
