@@ -76,3 +76,16 @@ check-floorplan: $(PNR_DIR)/6_place.odb
 # ----------------------------------------------------------------------------
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state reset simulations
+# ----------------------------------------------------------------------------
+# scan-shift reads build/pnr/5_scan.odb and build/pnr/scan_chains.txt, or
+# SCAN_NETLIST for a later netlist. four-state reads RTL_DIR, rtl by default.
+.PHONY: scan-shift four-state
+
+scan-shift:
+	tests/scan_shift/run.sh
+
+four-state:
+	tests/four_state/run.sh
