@@ -8,13 +8,13 @@ module complex_decoder (
     input  logic         flow_load,
 
     input  logic [7:0]   opcode,
-    input  logic [7:0]   opcode2,
     input  logic         two_byte,
     input  logic [4:0]   reg_index,
     input  logic [4:0]   base_index,
     input  logic         memop,
-    input  logic [31:0]  disp,
-    input  logic [31:0]  imm,
+    input  logic [63:0]  operand_bytes,
+    input  logic [2:0]   disp_bytes,
+    input  logic [2:0]   imm_bytes,
     input  logic [3:0]   length,
     input  logic [1:0]   osz,
     input  logic         opsize,
@@ -47,6 +47,9 @@ module complex_decoder (
     localparam logic [4:0] TEMP = 5'd16;
 
     logic [2:0]  n;
+    logic [31:0] disp;
+    logic [31:0] imm_raw;
+    logic [31:0] imm;
     logic [1:0]  byte_size;
     logic [31:0] string_bytes;
 
@@ -70,6 +73,35 @@ module complex_decoder (
     assign string_bytes = opcode[0] ? (32'd1 << osz) : 32'd1;
 
     // ------------------------------------------------------------------------
+    // Displacement and immediate
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        case (disp_bytes)
+            3'd1:    disp = {{24{operand_bytes[7]}}, operand_bytes[7:0]};
+            3'd4:    disp = operand_bytes[31:0];
+            default: disp = 32'd0;
+        endcase
+    end
+
+    always_comb begin
+        case (disp_bytes)
+            3'd1:    imm_raw = operand_bytes[39:8];
+            3'd4:    imm_raw = operand_bytes[63:32];
+            default: imm_raw = operand_bytes[31:0];
+        endcase
+    end
+
+    always_comb begin
+        case (imm_bytes)
+            3'd1:    imm = {{24{imm_raw[7]}}, imm_raw[7:0]};
+            3'd2:    imm = {{16{imm_raw[15]}}, imm_raw[15:0]};
+            3'd4:    imm = imm_raw;
+            default: imm = 32'd0;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
     // Templates
     // ------------------------------------------------------------------------
 
@@ -89,8 +121,8 @@ module complex_decoder (
 
         if (two_byte) begin
             // SETcc, memory form
-            if (opcode2[7:4] == 4'h9) begin
-                op[0]    = OP_SETCC | {4'h0, opcode2[3:0]};
+            if (opcode[7:4] == 4'h9) begin
+                op[0]    = OP_SETCC | {4'h0, opcode[3:0]};
                 dst[0]   = TEMP;
                 size[0]  = 2'd0;
                 op[1]    = OP_STORE;

@@ -15,13 +15,13 @@ module inst_classify (
 
     output logic [1:0]   osz,
     output logic [7:0]   opcode,
-    output logic [7:0]   opcode2,
     output logic         two_byte,
     output logic [4:0]   reg_index,
     output logic [4:0]   base_index,
     output logic         memop,
-    output logic [31:0]  disp,
-    output logic [31:0]  imm,
+    output logic [63:0]  operand_bytes,
+    output logic [2:0]   disp_bytes,
+    output logic [2:0]   imm_bytes,
     output logic [10:0]  entry
 );
 
@@ -41,10 +41,13 @@ module inst_classify (
     logic        too_many_prefixes;
     logic [2:0]  iz_bytes;
 
-    logic [7:0]  window [32];
+    logic [151:0] padded;
+    logic [7:0]  instruction [12];
+    logic [7:0]  operand [10];
+    logic [7:0]  after_address [8];
     logic [7:0]  first_byte;
     logic [7:0]  second_byte;
-    logic [7:0]  third_byte;
+    logic [1:0]  third_mod;
 
     logic        one_modrm;
     logic [4:0]  one_class;
@@ -57,16 +60,9 @@ module inst_classify (
 
     logic        has_modrm;
     logic [4:0]  class_hot;
-    logic [2:0]  imm_bytes;
     logic [7:0]  modrm;
     logic [2:0]  sib_base;
     logic        sib;
-    logic [2:0]  disp_bytes;
-    logic [4:0]  after_opcode;
-    logic [4:0]  disp_position;
-    logic [4:0]  imm_position;
-    logic [31:0] disp_raw;
-    logic [31:0] imm_raw;
 
     assign pcount            = prefix[2:0];
     assign opsize            = prefix[3];
@@ -82,23 +78,38 @@ module inst_classify (
     // Opcode bytes
     // ------------------------------------------------------------------------
 
-    // Positions past 14 read as zero
+    // Bytes past 14 read as zero. A pcount above 4 makes the instruction
+    // undefined, so 5 to 7 shift by 4 like pcount 4.
+    assign padded = {32'h0, bytes};
+
     always_comb begin
-        for (int b = 0; b < 15; b++) begin
-            window[b] = bytes[8*b +: 8];
+        logic       shift4;
+        logic       shift2;
+        logic       shift1;
+        logic [7:0] by4 [15];
+        logic [7:0] by2 [13];
+
+        shift4 = pcount[2];
+        shift2 = pcount[1] & ~pcount[2];
+        shift1 = pcount[0] & ~pcount[2];
+        for (int k = 0; k < 15; k++) begin
+            by4[k] = shift4 ? padded[8*(k+4) +: 8] : padded[8*k +: 8];
         end
-        for (int b = 15; b < 32; b++) begin
-            window[b] = 8'h00;
+        for (int k = 0; k < 13; k++) begin
+            by2[k] = shift2 ? by4[k+2] : by4[k];
+        end
+        for (int k = 0; k < 12; k++) begin
+            instruction[k] = shift1 ? by2[k+1] : by2[k];
         end
     end
 
-    assign first_byte  = window[{2'b00, pcount}];
-    assign second_byte = window[{2'b00, pcount} + 5'd1];
-    assign third_byte  = window[{2'b00, pcount} + 5'd2];
+    assign first_byte  = instruction[0];
+    assign second_byte = instruction[1];
+    assign third_mod   = instruction[2][7:6];
+    assign two_byte    = first_byte == 8'h0f;
 
-    assign opcode   = first_byte;
-    assign opcode2  = second_byte;
-    assign two_byte = first_byte == 8'h0f;
+    // The decoders see the last opcode byte and two_byte
+    assign opcode = two_byte ? second_byte : first_byte;
 
     // ------------------------------------------------------------------------
     // One-byte opcodes, ModRM in the second byte
@@ -277,7 +288,7 @@ module inst_classify (
     always_comb begin
         logic mod3;
 
-        mod3          = third_byte[7:6] == 2'b11;
+        mod3          = third_mod == 2'b11;
         two_modrm     = 1'b0;
         two_class     = CLASS_M;
         two_entry     = 11'h000;
@@ -339,13 +350,25 @@ module inst_classify (
     // ModRM, SIB, displacement and immediate
     // ------------------------------------------------------------------------
 
-    assign has_modrm    = two_byte ? two_modrm : one_modrm;
-    assign imm_bytes    = two_byte ? two_imm_bytes : one_imm_bytes;
-    assign modrm        = two_byte ? third_byte : second_byte;
-    assign after_opcode = {2'b00, pcount} + (two_byte ? 5'd2 : 5'd1);
+    assign has_modrm = two_byte ? two_modrm : one_modrm;
+    assign imm_bytes = two_byte ? two_imm_bytes : one_imm_bytes;
 
-    assign memop = has_modrm & (modrm[7:6] != 2'b11);
-    assign sib   = memop & (modrm[2:0] == 3'd4);
+    always_comb begin
+        for (int k = 0; k < 10; k++) begin
+            operand[k] = two_byte ? instruction[k+2] : instruction[k+1];
+        end
+    end
+
+    assign modrm    = operand[0];
+    assign memop    = has_modrm & (modrm[7:6] != 2'b11);
+    assign sib      = (modrm[7:6] != 2'b11) & (modrm[2:0] == 3'd4);
+    assign sib_base = operand[1][2:0];
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            after_address[k] = sib ? operand[k+2] : operand[k+1];
+        end
+    end
 
     always_comb begin
         if (!has_modrm) begin
@@ -359,30 +382,12 @@ module inst_classify (
         end
     end
 
-    assign sib_base      = window[after_opcode + 5'd1][2:0];
-    assign disp_position = after_opcode + (sib ? 5'd2 : 5'd1);
-    assign imm_position  = has_modrm ? disp_position + {2'b00, disp_bytes} : after_opcode;
-
-    assign disp_raw = {window[disp_position + 5'd3], window[disp_position + 5'd2],
-                       window[disp_position + 5'd1], window[disp_position]};
-    assign imm_raw  = {window[imm_position + 5'd3], window[imm_position + 5'd2],
-                       window[imm_position + 5'd1], window[imm_position]};
-
+    // Displacement and immediate stay raw here and are cut and sign-extended
+    // by the decoders, which keeps that work out of the A to D1 cycle
     always_comb begin
-        case (disp_bytes)
-            3'd1:    disp = {{24{disp_raw[7]}}, disp_raw[7:0]};
-            3'd4:    disp = disp_raw;
-            default: disp = 32'd0;
-        endcase
-    end
-
-    always_comb begin
-        case (imm_bytes)
-            3'd1:    imm = {{24{imm_raw[7]}}, imm_raw[7:0]};
-            3'd2:    imm = {{16{imm_raw[15]}}, imm_raw[15:0]};
-            3'd4:    imm = imm_raw;
-            default: imm = 32'd0;
-        endcase
+        for (int k = 0; k < 8; k++) begin
+            operand_bytes[8*k +: 8] = has_modrm ? after_address[k] : operand[k];
+        end
     end
 
     // Rows without a ModRM byte carry no reg or base

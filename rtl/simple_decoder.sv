@@ -7,13 +7,12 @@ module simple_decoder (
     input  logic        load,
 
     input  logic [7:0]  opcode,
-    input  logic [7:0]  opcode2,
     input  logic        two_byte,
     input  logic [4:0]  reg_index,
     input  logic [4:0]  base_index,
     input  logic        memop,
-    input  logic [31:0] disp,
-    input  logic [31:0] imm,
+    input  logic [31:0] value,
+    input  logic [2:0]  value_bytes,
     input  logic [3:0]  length,
     input  logic [1:0]  osz,
     input  logic        rex_b,
@@ -45,7 +44,6 @@ module simple_decoder (
 
     logic [4:0]  opcode_reg;
     logic [2:0]  alu;
-    logic [3:0]  condition;
     logic [1:0]  byte_size;
 
     logic [7:0]  op;
@@ -54,21 +52,31 @@ module simple_decoder (
     logic [4:0]  src2;
     logic        mem;
     logic [1:0]  size;
-    logic [31:0] value;
+    logic [31:0] imm;
+    logic [31:0] imm_field;
 
     // Operand terms
     assign opcode_reg = {1'b0, rex_b, opcode[2:0]};
     assign alu        = opcode[5:3];
-    assign condition  = two_byte ? opcode2[3:0] : opcode[3:0];
     assign byte_size  = opcode[0] ? osz : 2'd0;
+
+    always_comb begin
+        case (value_bytes)
+            3'd1:    imm = {{24{value[7]}}, value[7:0]};
+            3'd2:    imm = {{16{value[15]}}, value[15:0]};
+            3'd4:    imm = value;
+            default: imm = 32'd0;
+        endcase
+    end
 
     // ------------------------------------------------------------------------
     // Instruction table, simple rows
     // ------------------------------------------------------------------------
 
-    // A register or memory operand always lands in src2 as base_index, with
-    // mem = memop and imm = disp, because the register form has neither SIB
-    // nor displacement.
+    // A simple instruction has a displacement or an immediate but never both,
+    // so either one arrives on value, starting at its first byte. A register
+    // or memory operand always lands in src2 as base_index with mem = memop,
+    // because the register form has neither SIB nor displacement.
     always_comb begin
         op    = OP_NOP;
         dst   = 5'd0;
@@ -76,42 +84,42 @@ module simple_decoder (
         src2  = 5'd0;
         mem   = 1'b0;
         size  = osz;
-        value = 32'd0;
+        imm_field = 32'd0;
 
         if (two_byte) begin
-            casez (opcode2)
+            casez (opcode)
                 // Jcc rel32
                 8'b1000????: begin
-                    op    = OP_JCC | {4'h0, condition};
-                    value = imm;
+                    op    = OP_JCC | {4'h0, opcode[3:0]};
+                    imm_field = imm;
                     size  = 2'd3;
                 end
 
                 // CMOVcc
                 8'b0100????: begin
-                    op    = OP_CMOVCC | {4'h0, condition};
+                    op    = OP_CMOVCC | {4'h0, opcode[3:0]};
                     dst   = reg_index;
                     src1  = reg_index;
                     src2  = base_index;
                     mem   = memop;
-                    value = disp;
+                    imm_field = imm;
                 end
 
                 // SETcc, register form
                 8'b1001????: begin
-                    op   = OP_SETCC | {4'h0, condition};
+                    op   = OP_SETCC | {4'h0, opcode[3:0]};
                     dst  = base_index;
                     size = 2'd0;
                 end
 
                 // MOVZX, MOVSX
                 8'hb6, 8'hb7, 8'hbe, 8'hbf: begin
-                    op    = opcode2[3] ? OP_MOVSX : OP_MOVZX;
+                    op    = opcode[3] ? OP_MOVSX : OP_MOVZX;
                     dst   = reg_index;
                     src1  = memop ? 5'd0 : base_index;
                     src2  = memop ? base_index : 5'd0;
                     mem   = memop;
-                    value = disp;
+                    imm_field = imm;
                 end
 
                 // IMUL r,r/m
@@ -121,7 +129,7 @@ module simple_decoder (
                     src1  = reg_index;
                     src2  = base_index;
                     mem   = memop;
-                    value = disp;
+                    imm_field = imm;
                 end
 
                 default: begin
@@ -138,7 +146,7 @@ module simple_decoder (
                         src1  = reg_index;
                         src2  = base_index;
                         mem   = memop;
-                        value = disp;
+                        imm_field = imm;
                     end else begin
                         dst   = base_index;
                         src1  = base_index;
@@ -149,7 +157,7 @@ module simple_decoder (
                 // ALU acc,imm
                 8'b00???10?: begin
                     op    = OP_ALU | {5'h00, alu};
-                    value = imm;
+                    imm_field = imm;
                     size  = byte_size;
                 end
 
@@ -169,8 +177,8 @@ module simple_decoder (
 
                 // Jcc rel8
                 8'b0111????: begin
-                    op    = OP_JCC | {4'h0, condition};
-                    value = imm;
+                    op    = OP_JCC | {4'h0, opcode[3:0]};
+                    imm_field = imm;
                     size  = 2'd3;
                 end
 
@@ -179,7 +187,7 @@ module simple_decoder (
                     op    = OP_ALU | {5'h00, reg_index[2:0]};
                     dst   = base_index;
                     src1  = base_index;
-                    value = imm;
+                    imm_field = imm;
                     size  = opcode[0] ? osz : 2'd0;
                 end
 
@@ -189,7 +197,7 @@ module simple_decoder (
                     src1  = reg_index;
                     src2  = base_index;
                     mem   = memop;
-                    value = disp;
+                    imm_field = imm;
                     size  = byte_size;
                 end
 
@@ -201,7 +209,7 @@ module simple_decoder (
                         src1  = reg_index;
                         src2  = base_index;
                         mem   = 1'b1;
-                        value = disp;
+                        imm_field = imm;
                     end else begin
                         op   = OP_MOV;
                         dst  = base_index;
@@ -217,7 +225,7 @@ module simple_decoder (
                         dst   = reg_index;
                         src2  = base_index;
                         mem   = 1'b1;
-                        value = disp;
+                        imm_field = imm;
                     end else begin
                         op   = OP_MOV;
                         dst  = reg_index;
@@ -230,27 +238,27 @@ module simple_decoder (
                     op    = OP_LEA;
                     dst   = reg_index;
                     src2  = base_index;
-                    value = disp;
+                    imm_field = imm;
                 end
 
                 // MOV r,imm
                 8'b10111???: begin
                     op    = OP_MOVI;
                     dst   = opcode_reg;
-                    value = imm;
+                    imm_field = imm;
                 end
 
                 // MOV r/m,imm, register form
                 8'hc7: begin
                     op    = OP_MOVI;
                     dst   = base_index;
-                    value = imm;
+                    imm_field = imm;
                 end
 
                 // JMP rel32, JMP rel8
                 8'he9, 8'heb: begin
                     op    = OP_JMP;
-                    value = imm;
+                    imm_field = imm;
                     size  = 2'd3;
                 end
 
@@ -258,7 +266,7 @@ module simple_decoder (
                 8'hf7: begin
                     op    = OP_TEST;
                     src1  = base_index;
-                    value = imm;
+                    imm_field = imm;
                 end
 
                 // JMP r/m and PUSH r/m, register form
@@ -280,7 +288,7 @@ module simple_decoder (
 
     always_ff @(posedge gclk) begin
         if (load) begin
-            uop_q  <= {1'b1, length, op, dst, src1, src2, mem, size, 1'b0, value};
+            uop_q  <= {1'b1, length, op, dst, src1, src2, mem, size, 1'b0, imm_field};
             slot_q <= slot;
         end
     end
