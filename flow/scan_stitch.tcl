@@ -12,11 +12,6 @@ read_db $stage_dir/5_gplace.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-set core_chains 15
-set fab_chain   15
-set columns     4
-set out_buffer  BUFx2_ASAP7_75t_R
-
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -155,6 +150,9 @@ foreach inst [$block getInsts] {
 # matches scan_in 0 to 7 on the west and 8 to 14 on the east of the south
 # edge. An even number of columns in each strip brings every chain back to
 # the south edge.
+set core_chains 15
+set columns     4
+
 set chains {}
 set core_flops [lsort -integer -index 1 $core_flops]
 set core_count [llength $core_flops]
@@ -211,7 +209,7 @@ foreach inst [$block getInsts] {
 # Chain connections
 # ----------------------------------------------------------------------------
 
-set buffer_master [$db findMaster $out_buffer]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set listing {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -285,12 +283,12 @@ puts [format "Flops left out         %6d" [llength $left_out]]
 puts [format "Clock gates opened     %6d  (%d named leaf_gate)" $gates_opened $leaf_named]
 puts [format "Tie nets removed       %6d" $ties_removed]
 puts ""
-puts "Chain  Clock     Length  Parity  Span (um)"
+puts "Chain  Clock      Flops  Parity  Wire (um)"
 set dbu [$block getDbUnitsPerMicron]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set entries [lindex $chains $chain]
     set length [llength $entries]
-    set clock [expr {$chain == $fab_chain ? "fab_clk" : "core_clk"}]
+    set clock [expr {$chain < $core_chains ? "core_clk" : "fab_clk"}]
     set span 0
     for {set i 1} {$i < $length} {incr i} {
         lassign [lindex $entries [expr {$i - 1}]] - x0 y0

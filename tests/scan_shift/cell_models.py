@@ -2,13 +2,10 @@
 # ============================================================================
 # cell_models.py -- zero-delay cell models for a netlist
 # ============================================================================
-"""Write Verilog models of the kit cells that a netlist instantiates.
 
-Combinational cells take their output functions from the kit's Liberty.
-Flip-flops and clock gates come from the templates below, and physical cells
-(taps, fillers, decaps) become empty modules. A cell that fits none of these
-stops the script, so that the simulation never runs on a guessed model.
-"""
+# Combinational cells take their functions from the kit's Liberty, and
+# flip-flops and clock gates come from the templates below. A cell that fits
+# neither stops the script, so that no simulation runs on a guessed model.
 
 import gzip
 import pathlib
