@@ -125,7 +125,25 @@ def build_image():
     put(0x360, line(op=0x65, dst=24, size_p=1))
     put(0x361, line(SEQ_END, op=0x67, dst=25, imm=0x00777))
     put(0x380, line(SEQ_JUMP, 0, 0x200, op=0x68, dst=26))
+
+    # Jump chain, 500h: a jump from every way into each macro half, with all four lines
+    # of every target read in use
+    hops = [0x500, 0x6A1, 0x0E2, 0x5B3, 0x250, 0x022, 0x7E1, 0x4C3, 0x2F0, 0x2A2, 0x133, 0x6D0]
+    for number, here in enumerate(hops):
+        for offset in range(4):
+            last = offset == 3
+            if last and number == len(hops) - 1:
+                word = line(SEQ_END, op=0x70 + number, dst=number, src1_p=1)
+            elif last:
+                word = line(SEQ_JUMP, 0, hops[number + 1], op=0x50 + number, src2_p=1, imm=hops[number + 1])
+            else:
+                word = line(op=0x30 + 4 * number + offset, dst=(number + offset) % 32, size=offset, imm=here + offset)
+            put(here + offset, word)
     return image
+
+
+ENTRIES = [pm.ENTRY_UNDEFINED, pm.ENTRY_DIV, pm.ENTRY_IDIV, pm.ENTRY_REP_MOVS, pm.ENTRY_REP_STOS,
+           pm.ENTRY_ENTER, pm.ENTRY_INT, pm.ENTRY_CPUID, pm.ENTRY_SYSCALL]
 
 
 def patch_table(entries):
@@ -137,17 +155,31 @@ def patch_table(entries):
 
 PATCH_P1 = patch_table([(0, 1, 0x080, 0x300), (1, 1, 0x080, 0x320), (2, 0, 0x040, 0x340),
                         (3, 1, 0x1C0, 0x341), (14, 1, 0x7FF, 0x000)])
-PATCH_P2 = patch_table([(5, 1, 0x080, 0x320), (6, 1, 0x000, 0x360), (9, 1, 0x080, 0x300),
-                        (15, 1, 0x200, 0x380)])
+PATCH_P2 = patch_table([(3, 1, 0x140, 0x500), (5, 1, 0x080, 0x320), (6, 1, 0x000, 0x360),
+                        (9, 1, 0x080, 0x300), (15, 1, 0x200, 0x380)])
+REDIRECTS = [0x320, 0x360, 0x500, 0x300, 0x341, 0x380]
+
+
+def sweep_table(phase):
+    """Entry phase matches an entry point; the other entries miss it by one bit."""
+    entries = []
+    for index in range(pm.PATCH_ENTRIES):
+        if index == phase:
+            entries.append((index, 1, ENTRIES[phase % len(ENTRIES)], REDIRECTS[phase % len(REDIRECTS)]))
+        else:
+            near = ENTRIES[phase % len(ENTRIES)] ^ 1 << (index + phase) % 11
+            entries.append((index, 1 if (index + phase) % 3 else 0, near, REDIRECTS[(index + phase) % len(REDIRECTS)]))
+    return patch_table(entries)
+
+
+SWEEP_TABLES = [sweep_table(phase) for phase in range(pm.PATCH_ENTRIES)]
 PATCH_EMPTY = [0] * pm.PATCH_ENTRIES
-ENTRIES = [pm.ENTRY_UNDEFINED, pm.ENTRY_DIV, pm.ENTRY_IDIV, pm.ENTRY_REP_MOVS, pm.ENTRY_REP_STOS,
-           pm.ENTRY_ENTER, pm.ENTRY_INT, pm.ENTRY_CPUID, pm.ENTRY_SYSCALL]
 
 
 def load_runs(image):
     """Lines that any flow reads, for every parent and patch table, as (start, count) runs."""
     used = set()
-    for table in (PATCH_EMPTY, PATCH_P1, PATCH_P2):
+    for table in [PATCH_EMPTY, PATCH_P1, PATCH_P2] + SWEEP_TABLES:
         for entry in ENTRIES:
             for bits in range(32):
                 parent = pm.Parent(rep=bits & 1, opsize=bits >> 1 & 1, rex_w=bits >> 2 & 1,
@@ -760,6 +792,12 @@ def case_boot_patch(image, rng):
         case.add(tokens(ins, ["ML"]), 2, PATCH_P2)
     for _ in range(12):
         case.add(tokens(ins, ["S"] * 6), 3, PATCH_P2)
+    flows = ["div", "idiv", "undefined", "rep_movs", "enter", "int", "cpuid", "rep_stos", "syscall"]
+    for number, table in enumerate(SWEEP_TABLES):
+        phase = 4 + number
+        for first in range(0, len(flows), 3):
+            case.add([ins.make("M", flows[first]), ins.make("S"), ins.make("M", flows[first + 1]),
+                      ins.make("M", flows[first + 2])], phase, table)
     return case
 
 
@@ -852,6 +890,7 @@ def main():
     write_hex(folder / "ucode_load.hex", [start << 16 | count for start, count in runs] + [0xFFFFFFFF], 8)
     write_hex(folder / "patch_p1.hex", PATCH_P1, 8)
     write_hex(folder / "patch_p2.hex", PATCH_P2, 8)
+    write_hex(folder / "patch_sweep.hex", [word for table in SWEEP_TABLES for word in table], 8)
     print(f"image: {sum(count for _, count in runs)} lines to load in {len(runs)} runs")
 
     cases = []

@@ -146,6 +146,7 @@ module polecat_ms_tb;
     logic [31:0]  patch1_mem [0:15];
     logic [31:0]  patch2_mem [0:15];
     logic [31:0]  plan_mem   [0:255];
+    logic [31:0]  sweep_mem  [0:255];
 
     int group_total;
     int group_start [0:MAX_GROUPS];
@@ -168,6 +169,8 @@ module polecat_ms_tb;
         $readmemh("tests/cases/patch_p2.hex", patch2_mem);
         if (test_name == "flush")
             $readmemh({stem, "_plan.hex"}, plan_mem);
+        if (test_name == "boot_patch")
+            $readmemh("tests/cases/patch_sweep.hex", sweep_mem);
         group_total = 0;
         while (group_total < MAX_GROUPS && index_mem[group_total] != '1) begin
             group_start[group_total] = int'(index_mem[group_total][31:0]);
@@ -756,18 +759,29 @@ module polecat_ms_tb;
         end
     endtask
 
+    // Table 0 is empty, 1 and 2 are the two boot tables, 16 on are the sweep tables
+    function automatic logic [31:0] patch_entry(int table_number, int k);
+        if (table_number == 1)
+            return patch1_mem[k];
+        if (table_number == 2)
+            return patch2_mem[k];
+        if (table_number >= 16)
+            return sweep_mem[16 * (table_number - 16) + k];
+        return 32'h0;
+    endfunction
+
     task automatic write_patch(int table_number);
         int count;
         count = 0;
         for (int k = 0; k < 16; k++)
-            queue_write(count, PATCH + 4 * k, table_number == 1 ? patch1_mem[k] : table_number == 2 ? patch2_mem[k] : 32'h0);
+            queue_write(count, PATCH + 4 * k, patch_entry(table_number, k));
         run_queue(count, "patch table");
     endtask
 
     task automatic check_patch(int table_number, string what);
         logic [31:0] expected;
         for (int k = 0; k < 16; k++) begin
-            expected = table_number == 1 ? patch1_mem[k] : table_number == 2 ? patch2_mem[k] : 32'h0;
+            expected = patch_entry(table_number, k);
             ahb_expect(PATCH + 4 * k, 32'hFFFF_FFFF, expected & 32'h87FF_07FF, what);
         end
     endtask
@@ -848,6 +862,8 @@ module polecat_ms_tb;
         window_presented = presented_total - window_start;
         rate = real'(window_presented) / real'(WINDOW);
         $display("FIGURE rename_uops_per_cycle %0.3f", rate);
+        if (rate < 6.0)
+            fail($sformatf("%0.3f micro-ops per cycle to rename, below the six of interface section 8.2", rate));
 
         // Power workload: decoders and sequencer in turn, queue read every cycle
         credit_mode = CREDIT_RATE;
@@ -866,6 +882,8 @@ module polecat_ms_tb;
         $display("full_load: %0d flow micro-ops presented from edge %0d to %0d", group_size[seq_group],
                  first_seen[seq_group], last_seen[seq_group]);
         $display("FIGURE sequencer_uops_per_cycle %0.3f", rate);
+        if (rate < 4.0)
+            fail($sformatf("%0.3f flow micro-ops per cycle, below the four of interface section 8.2", rate));
         check_credits("full_load");
     endtask
 
@@ -939,7 +957,8 @@ module polecat_ms_tb;
         $display("FIGURE simple_latency_cycles %0d", simple_latency);
         $display("FIGURE flow_latency_cycles %0d", flow_latency);
         if (simple_latency > 9 || flow_latency > 12)
-            $display("NOTE latency above the specification of 9 and 12 cycles");
+            fail($sformatf("latency %0d and %0d cycles, above the 9 and 12 of interface section 8.1",
+                           simple_latency, flow_latency));
         check_credits("latency");
     endtask
 
@@ -1204,6 +1223,18 @@ module polecat_ms_tb;
         wait_drain("waiting micro-ops");
         ahb_expect(STATUS, 32'h1, 32'h1, "empty after the queue drains");
         ahb_write(STORE_CMD, 32'h2, OKAY, "store read once empty");
+
+        // Every patch entry hits once, while the others miss by one match bit
+        for (int table_number = 0; table_number < 16; table_number++) begin
+            write_patch(16 + table_number);
+            check_patch(16 + table_number, $sformatf("patch sweep table %0d", table_number));
+            ahb_write(CTRL, 32'h1);
+            credit_mode = CREDIT_PROMPT;
+            run_groups(phase_first(4 + table_number), phase_end(4 + table_number),
+                       $sformatf("patch sweep table %0d", table_number));
+            ahb_write(CTRL, 32'h0);
+            core_cycles(8);
+        end
         check_credits("boot_patch");
     endtask
 
