@@ -64,7 +64,7 @@ watchdog (400,000 core cycles, or a drain that does not finish), and prints
 ======
 
 The runs below are selected with ``+test=NAME``. Each loads the store over
-the control port with the 182 lines that the flows read, writes a patch
+the control port with the 230 lines that the flows read, writes a patch
 table and sets ``CTRL.decode_enable``, unless the table says otherwise.
 
 ============  ==============================================================
@@ -101,7 +101,9 @@ boot_patch    Register values after reset, refused sizes, offsets and
               refused with decode enabled, during a 64-line flow, with a
               flow stalled by a full queue and decode disabled, and with
               micro-ops waiting for credits. None changes the store, the
-              patch table, BIST or the stream
+              patch table, BIST or the stream. Then 16 patch tables, in
+              each of which one entry hits an entry point while the others,
+              most of them valid, miss it by one match bit
 bist          BIST start, busy, refusal of decode enable, of a second
               start, of store and patch writes, flushes during BIST, done
               and pass with ``BIST_FAIL`` zero. The store is then loaded
@@ -148,8 +150,9 @@ Figure                          Run         Measured    Goal
 The rename figure counts micro-ops over 80 cycles in which at least 48
 micro-ops wait in the block and rename returns six credits a cycle. The
 sequencer figure divides the 64 micro-ops of the straight flow by the cycles
-from its first to its last presentation, both counted. A figure outside its
-goal does not fail the run, so that sign-off judges it. The runs also print
+from its first to its last presentation, both counted. Because interface
+sections 8.1 and 8.2 state these values as behaviour, a figure outside its
+goal also fails its run. The runs also print
 ``workload_from_ns``, ``workload_to_ns``, ``simple_from_ns``,
 ``simple_to_ns``, ``idle_from_ns`` and ``idle_to_ns``, which bound the
 activity windows for power.
@@ -173,13 +176,15 @@ Entry    Flow         Covers
 180h     INT          Never-taken jump (5), wraps from 7FFh to 000h
 1C0h     CPUID        Never-taken jumps (6, 7), jump into the middle of a row
 200h     SYSCALL      64 lines straight, every substitution flag in use
+500h     jump chain   Reached by patching. Eleven jumps, from every way into
+                      both macro halves, each target read used in all lanes
 =======  ===========  =======================================================
 
 The first patch table redirects IDIV to 300h (a second entry with the same
 match loses) and CPUID to 341h, and holds an invalid entry and a valid entry
-that matches no entry point. The second redirects IDIV to 320h, the
-undefined opcode to 360h and SYSCALL to 380h, which jumps into the 64-line
-flow. The generator fails unless the cases reach flow ends in all four
+that matches no entry point. The second redirects ENTER to the jump chain,
+IDIV to 320h, the undefined opcode to 360h and SYSCALL to 380h, which jumps
+into the 64-line flow. The generator fails unless the cases reach flow ends in all four
 lanes, every condition code (taken and not taken for 0 to 4), all five
 substitution flags and the three crossings.
 
@@ -217,7 +222,7 @@ The items below are not checked by the bench.
 * A store line read back across a fabric reset that meets traffic, because
   the store port is refused while decode runs. The commit cases read the
   line back with decode disabled.
-* The full 2,048-line store. Only the 182 lines that flows read are loaded
+* The full 2,048-line store. Only the 230 lines that flows read are loaded
   and read back, besides lines 600h to 650h written by the tests.
 * Decode of instructions whose ``dg_length`` disagrees with their bytes.
 * Latency is measured for the listed group shapes, not for every shape, and
