@@ -231,13 +231,12 @@ module polecat_ms #(
 
     logic [S-1:0]    simple_load;
     logic [8*S-1:0]  simple_opcode;
-    logic [8*S-1:0]  simple_opcode2;
     logic [S-1:0]    simple_two_byte;
     logic [5*S-1:0]  simple_reg_index;
     logic [5*S-1:0]  simple_base_index;
     logic [S-1:0]    simple_memop;
-    logic [32*S-1:0] simple_disp;
-    logic [32*S-1:0] simple_imm;
+    logic [32*S-1:0] simple_value;
+    logic [3*S-1:0]  simple_value_bytes;
     logic [4*S-1:0]  simple_length;
     logic [2*S-1:0]  simple_osz;
     logic [S-1:0]    simple_rex_b;
@@ -246,13 +245,13 @@ module polecat_ms #(
     logic            template_load;
     logic            flow_load;
     logic [7:0]      complex_opcode;
-    logic [7:0]      complex_opcode2;
     logic            complex_two_byte;
     logic [4:0]      complex_reg_index;
     logic [4:0]      complex_base_index;
     logic            complex_memop;
-    logic [31:0]     complex_disp;
-    logic [31:0]     complex_imm;
+    logic [63:0]     complex_operand_bytes;
+    logic [2:0]      complex_disp_bytes;
+    logic [2:0]      complex_imm_bytes;
     logic [3:0]      complex_length;
     logic [1:0]      complex_osz;
     logic            complex_opsize;
@@ -292,13 +291,12 @@ module polecat_ms #(
         .head_take          (head_take),
         .simple_load        (simple_load),
         .simple_opcode      (simple_opcode),
-        .simple_opcode2     (simple_opcode2),
         .simple_two_byte    (simple_two_byte),
         .simple_reg_index   (simple_reg_index),
         .simple_base_index  (simple_base_index),
         .simple_memop       (simple_memop),
-        .simple_disp        (simple_disp),
-        .simple_imm         (simple_imm),
+        .simple_value       (simple_value),
+        .simple_value_bytes (simple_value_bytes),
         .simple_length      (simple_length),
         .simple_osz         (simple_osz),
         .simple_rex_b       (simple_rex_b),
@@ -306,13 +304,13 @@ module polecat_ms #(
         .template_load      (template_load),
         .flow_load          (flow_load),
         .complex_opcode     (complex_opcode),
-        .complex_opcode2    (complex_opcode2),
         .complex_two_byte   (complex_two_byte),
         .complex_reg_index  (complex_reg_index),
         .complex_base_index (complex_base_index),
         .complex_memop      (complex_memop),
-        .complex_disp       (complex_disp),
-        .complex_imm        (complex_imm),
+        .complex_operand_bytes (complex_operand_bytes),
+        .complex_disp_bytes (complex_disp_bytes),
+        .complex_imm_bytes  (complex_imm_bytes),
         .complex_length     (complex_length),
         .complex_osz        (complex_osz),
         .complex_opsize     (complex_opsize),
@@ -332,14 +330,13 @@ module polecat_ms #(
         simple_decoder u_simple (
             .gclk       (decode_gclk),
             .load       (simple_load[decoder]),
-            .opcode     (simple_opcode[8*decoder +: 8]),
-            .opcode2    (simple_opcode2[8*decoder +: 8]),
+            .opcode      (simple_opcode[8*decoder +: 8]),
             .two_byte   (simple_two_byte[decoder]),
             .reg_index  (simple_reg_index[5*decoder +: 5]),
             .base_index (simple_base_index[5*decoder +: 5]),
             .memop      (simple_memop[decoder]),
-            .disp       (simple_disp[32*decoder +: 32]),
-            .imm        (simple_imm[32*decoder +: 32]),
+            .value       (simple_value[32*decoder +: 32]),
+            .value_bytes (simple_value_bytes[3*decoder +: 3]),
             .length     (simple_length[4*decoder +: 4]),
             .osz        (simple_osz[2*decoder +: 2]),
             .rex_b      (simple_rex_b[decoder]),
@@ -354,13 +351,13 @@ module polecat_ms #(
         .template_load (template_load),
         .flow_load     (flow_load),
         .opcode        (complex_opcode),
-        .opcode2       (complex_opcode2),
         .two_byte      (complex_two_byte),
         .reg_index     (complex_reg_index),
         .base_index    (complex_base_index),
         .memop         (complex_memop),
-        .disp          (complex_disp),
-        .imm           (complex_imm),
+        .operand_bytes (complex_operand_bytes),
+        .disp_bytes    (complex_disp_bytes),
+        .imm_bytes     (complex_imm_bytes),
         .length        (complex_length),
         .osz           (complex_osz),
         .opsize        (complex_opsize),
