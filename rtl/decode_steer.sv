@@ -106,92 +106,90 @@ module decode_steer #(
     endfunction
 
     // Classifier outputs for the head group
-    logic [5:0]  simple;
-    logic [5:0]  template2;
-    logic [5:0]  template3;
-    logic [5:0]  template4;
-    logic [5:0]  micro;
-    logic [5:0]  complex;
-    logic [5:0]  present;
-    logic [1:0]  osz        [6];
-    logic [7:0]  opcode     [6];
-    logic [5:0]  two_byte;
-    logic [4:0]  reg_index  [6];
-    logic [4:0]  base_index [6];
-    logic [5:0]  memop;
-    logic [63:0] operand_bytes [6];
-    logic [2:0]  disp_bytes [6];
-    logic [2:0]  imm_bytes  [6];
-    logic [10:0] entry      [6];
+    logic [5:0]    simple;
+    logic [5:0]    template2;
+    logic [5:0]    template3;
+    logic [5:0]    template4;
+    logic [5:0]    micro;
+    logic [5:0]    complex;
+    logic [5:0]    present;
+    logic [1:0]    osz              [6];
+    logic [7:0]    opcode           [6];
+    logic [5:0]    two_byte;
+    logic [4:0]    reg_index        [6];
+    logic [4:0]    base_index       [6];
+    logic [5:0]    memop;
+    logic [63:0]   operand_bytes    [6];
+    logic [2:0]    disp_bytes       [6];
+    logic [2:0]    imm_bytes        [6];
+    logic [10:0]   entry            [6];
 
     // Pass plan
-    logic [3:0]  template_mask [6];
-    logic [6:0]  simple_count  [6][6];
-    logic [6:0]  complex_count [6][6];
-    logic        any_t2        [6][6];
-    logic        any_t3        [6][6];
-    logic        any_t4        [6][6];
-    logic        blocked       [6][6];
-    logic        fits          [6][6];
-    logic [5:0]  first_pass;
-    logic [S-1:0] first_lane   [6];
-    logic [2:0]  first_slot    [6];
-    logic        more;
+    logic [6:0]    simple_count     [6][6];
+    logic [6:0]    complex_count    [6][6];
+    logic          any_t2           [6][6];
+    logic          any_t3           [6][6];
+    logic          any_t4           [6][6];
+    logic          blocked          [6][6];
+    logic          fits             [6][6];
+    logic [5:0]    first_pass;
+    logic [S-1:0]  first_lane       [6];
+    logic [2:0]    first_slot       [6];
+    logic          more;
 
     // Next pass, from the D1 registers
-    logic [5:0]  pending_next;
-    logic [5:0]  next_pass;
-    logic [S-1:0] next_lane    [6];
-    logic [2:0]  next_slot     [6];
-    logic        more_next;
+    logic [5:0]    pending_next;
+    logic [5:0]    next_pass;
+    logic [S-1:0]  next_lane        [6];
+    logic [2:0]    next_slot        [6];
+    logic          more_next;
 
     // D1 registers
-    logic        d1_valid_q;
-    logic [7:0]  opcode_q     [6];
-    logic [5:0]  two_byte_q;
-    logic [4:0]  reg_index_q  [6];
-    logic [4:0]  base_index_q [6];
-    logic [5:0]  memop_q;
-    logic [63:0] operand_bytes_q [6];
-    logic [2:0]  disp_bytes_q [6];
-    logic [2:0]  imm_bytes_q  [6];
-    logic [3:0]  length_q     [6];
-    logic [1:0]  osz_q        [6];
-    logic [5:0]  opsize_q;
-    logic [5:0]  rep_q;
-    logic [5:0]  rex_w_q;
-    logic [5:0]  rex_b_q;
-    logic [10:0] entry_q      [6];
-    logic [5:0]  simple_q;
-    logic [5:0]  complex_q;
-    logic [5:0]  micro_q;
-    logic [5:0]  template2_q;
-    logic [5:0]  template3_q;
-    logic [5:0]  template4_q;
-    logic [3:0]  template_mask_q [6];
-    logic        fits_q       [6][6];
-    logic [5:0]  pending_q;
-    logic [5:0]  current_q;
-    logic [S-1:0] lane_hot_q  [6];
-    logic [2:0]  slot_q       [6];
-    logic        more_q;
+    logic          d1_valid_q;
+    logic [7:0]    opcode_q         [6];
+    logic [5:0]    two_byte_q;
+    logic [4:0]    reg_index_q      [6];
+    logic [4:0]    base_index_q     [6];
+    logic [5:0]    memop_q;
+    logic [63:0]   operand_bytes_q  [6];
+    logic [2:0]    disp_bytes_q     [6];
+    logic [2:0]    imm_bytes_q      [6];
+    logic [3:0]    length_q         [6];
+    logic [1:0]    osz_q            [6];
+    logic [5:0]    opsize_q;
+    logic [5:0]    rep_q;
+    logic [5:0]    rex_w_q;
+    logic [5:0]    rex_b_q;
+    logic [10:0]   entry_q          [6];
+    logic [5:0]    simple_q;
+    logic [5:0]    complex_q;
+    logic [5:0]    micro_q;
+    logic [5:0]    template2_q;
+    logic [5:0]    template3_q;
+    logic [5:0]    template4_q;
+    logic          fits_q           [6][6];
+    logic [5:0]    pending_q;
+    logic [5:0]    current_q;
+    logic [S-1:0]  lane_hot_q       [6];
+    logic [2:0]    slot_q           [6];
+    logic          more_q;
 
     // Stage control
-    logic        flush_q;
-    logic        d2_valid_q;
-    logic [S-1:0] d2_simple_valid_q;
-    logic [3:0]  d2_tmpl_valid_q;
-    logic        d2_flow_q;
-    logic        d2_free;
-    logic        issue;
-    logic        last_pass;
+    logic          flush_q;
+    logic          d2_valid_q;
+    logic [S-1:0]  d2_simple_valid_q;
+    logic [3:0]    d2_tmpl_valid_q;
+    logic          d2_flow_q;
+    logic          d2_free;
+    logic          issue;
+    logic          last_pass;
 
     // Steering
-    logic [5:0]  simple_pick [S];
-    logic [5:0]  complex_pick;
-    logic [S-1:0] simple_any;
-    logic [3:0]  template_next;
-    logic        flow_next;
+    logic [5:0]    simple_pick      [S];
+    logic [5:0]    complex_pick;
+    logic [S-1:0]  simple_any;
+    logic [3:0]    template_next;
+    logic          flow_next;
 
     // ------------------------------------------------------------------------
     // Classification
@@ -199,35 +197,29 @@ module decode_steer #(
 
     for (genvar i = 0; i < 6; i++) begin : g_classify
         inst_classify u_classify (
-            .present    (head_inst_valid[i]),
-            .bytes      (head_bytes[120*i +: 120]),
-            .prefix     (head_prefix[8*i +: 8]),
-            .simple     (simple[i]),
-            .template2  (template2[i]),
-            .template3  (template3[i]),
-            .template4  (template4[i]),
-            .micro      (micro[i]),
-            .osz        (osz[i]),
-            .opcode     (opcode[i]),
-            .two_byte   (two_byte[i]),
-            .reg_index  (reg_index[i]),
-            .base_index (base_index[i]),
-            .memop      (memop[i]),
+            .present       (head_inst_valid[i]),
+            .bytes         (head_bytes[120*i +: 120]),
+            .prefix        (head_prefix[8*i +: 8]),
+            .simple        (simple[i]),
+            .template2     (template2[i]),
+            .template3     (template3[i]),
+            .template4     (template4[i]),
+            .micro         (micro[i]),
+            .osz           (osz[i]),
+            .opcode        (opcode[i]),
+            .two_byte      (two_byte[i]),
+            .reg_index     (reg_index[i]),
+            .base_index    (base_index[i]),
+            .memop         (memop[i]),
             .operand_bytes (operand_bytes[i]),
-            .disp_bytes (disp_bytes[i]),
-            .imm_bytes  (imm_bytes[i]),
-            .entry      (entry[i])
+            .disp_bytes    (disp_bytes[i]),
+            .imm_bytes     (imm_bytes[i]),
+            .entry         (entry[i])
         );
     end
 
     assign complex = template2 | template3 | template4 | micro;
     assign present = simple | complex;
-
-    always_comb begin
-        for (int i = 0; i < 6; i++) begin
-            template_mask[i] = {template4[i], template3[i] | template4[i], complex[i] & ~micro[i], complex[i] & ~micro[i]};
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Pass limits over every range of instructions
@@ -256,9 +248,6 @@ module decode_steer #(
     always_comb begin
         logic [5:0] later;
 
-        for (int k = 0; k < 6; k++) begin
-            later[k] = 1'b0;
-        end
         for (int j = 0; j < 6; j++) begin
             for (int i = 0; i < 6; i++) begin
                 blocked[j][i] = 1'b0;
@@ -417,7 +406,6 @@ module decode_steer #(
                 for (int k = 0; k < 6; k++) begin
                     fits_q[k][i]   <= fits[k][i];
                 end
-                template_mask_q[i] <= template_mask[i];
             end
             two_byte_q <= two_byte;
             memop_q    <= memop;
@@ -466,11 +454,12 @@ module decode_steer #(
             simple_any[d] = |simple_pick[d];
         end
 
-        template_next = 4'd0;
-        for (int i = 0; i < 6; i++) begin
-            template_next = template_next | ({4{complex_pick[i]}} & template_mask_q[i]);
-        end
-        flow_next = |(complex_pick & micro_q);
+        // Template micro-ops are valid from 0 up
+        template_next[3] = |(complex_pick & template4_q);
+        template_next[2] = |(complex_pick & (template3_q | template4_q));
+        template_next[1] = |(complex_pick & (template2_q | template3_q | template4_q));
+        template_next[0] = template_next[1];
+        flow_next        = |(complex_pick & micro_q);
     end
 
     always_comb begin

@@ -32,37 +32,37 @@ module inst_classify (
     localparam logic [4:0] CLASS_T4 = 5'b01000;
     localparam logic [4:0] CLASS_M  = 5'b10000;
 
-    logic [2:0]  pcount;
-    logic        opsize;
-    logic        rep;
-    logic        rex_w;
-    logic        rex_r;
-    logic        rex_b;
-    logic        too_many_prefixes;
-    logic [2:0]  iz_bytes;
+    logic [2:0]    pcount;
+    logic          opsize;
+    logic          rep;
+    logic          rex_w;
+    logic          rex_r;
+    logic          rex_b;
+    logic          too_many_prefixes;
+    logic [2:0]    iz_bytes;
 
-    logic [151:0] padded;
-    logic [7:0]  instruction [12];
-    logic [7:0]  operand [10];
-    logic [7:0]  after_address [8];
-    logic [7:0]  first_byte;
-    logic [7:0]  second_byte;
-    logic [1:0]  third_mod;
+    logic [151:0]  padded;
+    logic [7:0]    instruction [12];
+    logic [7:0]    operand [10];
+    logic [7:0]    after_address [8];
+    logic [7:0]    first_byte;
+    logic [7:0]    second_byte;
+    logic [1:0]    third_mod;
 
-    logic        one_modrm;
-    logic [4:0]  one_class;
-    logic [10:0] one_entry;
-    logic [2:0]  one_imm_bytes;
-    logic        two_modrm;
-    logic [4:0]  two_class;
-    logic [10:0] two_entry;
-    logic [2:0]  two_imm_bytes;
+    logic          one_modrm;
+    logic [4:0]    one_class;
+    logic [10:0]   one_entry;
+    logic [2:0]    one_imm_bytes;
+    logic          two_modrm;
+    logic [4:0]    two_class;
+    logic [10:0]   two_entry;
+    logic [2:0]    two_imm_bytes;
 
-    logic        has_modrm;
-    logic [4:0]  class_hot;
-    logic [7:0]  modrm;
-    logic [2:0]  sib_base;
-    logic        sib;
+    logic          has_modrm;
+    logic [4:0]    class_hot;
+    logic [7:0]    modrm;
+    logic [2:0]    sib_base;
+    logic          sib;
 
     assign pcount            = prefix[2:0];
     assign opsize            = prefix[3];
