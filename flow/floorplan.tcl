@@ -51,31 +51,32 @@ set decode_band 0.25
 set store_band  0.45
 set queue_band  0.30
 
-set store_ram [$db findMaster $store_master]
-set queue_ram [$db findMaster $queue_master]
-set ram_width     [expr {double([$store_ram getWidth]) / $dbu}]
-set ram_height    [expr {double([$store_ram getHeight]) / $dbu}]
-set regfile_width [expr {double([$queue_ram getWidth]) / $dbu}]
+set store_ram      [$db findMaster $store_master]
+set queue_ram      [$db findMaster $queue_master]
+set ram_width      [expr {double([$store_ram getWidth]) / $dbu}]
+set ram_height     [expr {double([$store_ram getHeight]) / $dbu}]
+set regfile_width  [expr {double([$queue_ram getWidth]) / $dbu}]
 set regfile_height [expr {double([$queue_ram getHeight]) / $dbu}]
 
-# Least row width beside a macro
-set min_rows  14.0
-set channel   [expr {$min_rows + 2 * $macro_halo}]
+# A pin channel holds 14 um of rows between the halos of its two macros
+set min_rows 14.0
+set channel  [expr {$min_rows + 2 * $macro_halo}]
 
-# Four store columns and two pin channels must fit the centre band,
-# and two queue columns, their channel and two row strips the east band.
-set store_span    [expr {4 * $ram_width + 2 * $channel}]
-set queue_span    [expr {2 * $regfile_width + $channel + 2 * ($min_rows + $macro_halo)}]
-set width_by_area [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
+# Four store columns and two pin channels must fit the centre band, and two
+# queue columns, their channel and a row strip on each side the east band.
+# The widest of the three needs sets the core.
+set store_span     [expr {4 * $ram_width + 2 * $channel}]
+set queue_span     [expr {2 * $regfile_width + $channel + 2 * ($min_rows + $macro_halo)}]
+set width_by_area  [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
 set width_by_store [expr {$store_span / $store_band}]
 set width_by_queue [expr {$queue_span / $queue_band}]
-set core_width  [tcl::mathfunc::max $width_by_area $width_by_store $width_by_queue]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-set margin_x    [expr {40 * $site_width}]
-set margin_y    [expr {8 * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_width     [tcl::mathfunc::max $width_by_area $width_by_store $width_by_queue]
+set core_width     [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height    [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set margin_x       [expr {40 * $site_width}]
+set margin_y       [expr {8 * $row_height}]
+set die_width      [expr {$core_width + 2 * $margin_x}]
+set die_height     [expr {$core_height + 2 * $margin_y}]
 
 puts [format "Cell area after scan  %10.1f um2" $cell_area]
 puts [format "Macro area            %10.1f um2" $macro_area]

@@ -74,11 +74,12 @@ write_db $build_dir/4_pdn.odb
 # Static drop with estimated currents
 # ============================================================================
 
-# The kit gives M8 and M9 no resistance. 0.01 ohm/um at their minimum width
-# is the sign-off's 0.4 ohm a square.
+# The kit gives M8 and M9 no resistance, which stops the analysis. A value
+# of 0.01 here is the 0.4 ohm a square that the sign-off uses.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
+# Typical corner, as the sign-off's power figure
 set supply 0.70
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0

@@ -91,7 +91,7 @@ report_class "core to fabric"    -from [get_clocks core_clk] -to [get_clocks fab
 
 # Supply straps hide the cells, so the picture leaves them out.
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -resolution 0.4 \
+save_image -resolution 0.25 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $root/runs/polecat_ms_place.png
