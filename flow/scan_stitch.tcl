@@ -48,22 +48,33 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Remove a tie cell and its net once nothing reads the net
+# Remove a net that nothing reads, with the tie or buffers that drive it
 proc sweep_tie {net} {
     if {[llength [$net getBTerms]] > 0} {
         return 0
     }
-    set tie ""
+    set driver ""
     foreach pin [$net getITerms] {
         if {[$pin isInputSignal]} {
             return 0
         }
-        set tie [$pin getInst]
+        set driver [$pin getInst]
     }
-    if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+    set input "NULL"
+    if {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(TIE|BUF)} $master]} {
+            return 0
+        }
+        if {[string match BUF* $master]} {
+            set input [[$driver findITerm A] getNet]
+        }
+        odb::dbInst_destroy $driver
     }
     odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+        sweep_tie $input
+    }
     return 1
 }
 
@@ -186,18 +197,33 @@ foreach chain $chains {
     }
 }
 
-# Leaf clock gates come from synthesis with SE tied low
+# Nets that carry scan_en through the buffers that placement added
+set scan_en_nets [list $scan_en]
+for {set i 0} {$i < [llength $scan_en_nets]} {incr i} {
+    foreach pin [[lindex $scan_en_nets $i] getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend scan_en_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+# Leaf clock gates come from synthesis with SE tied low. The root and macro
+# gates already have scan_en.
 set gates_opened 0
 set leaf_named 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm SE]
     set net [$iterm getNet]
-    if {$net eq $scan_en} continue
-    if {$net ne "NULL"} {
-        lappend old_ties $net
-        $iterm disconnect
+    if {[lsearch -exact $scan_en_nets $net] >= 0} continue
+
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]/SE is neither tied nor on scan_en"
     }
+    lappend old_ties $net
+    $iterm disconnect
     $iterm connect $scan_en
     incr gates_opened
     if {[string match *leaf_gate_* [$inst getName]]} {
@@ -244,7 +270,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         foreach pin [$old getITerms] {
             set input [$pin getNet]
             if {[$pin isInputSignal] && $input ne "NULL"} {
-                $pin disconnect
                 lappend old_ties $input
             }
         }
