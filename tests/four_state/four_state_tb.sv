@@ -249,6 +249,7 @@ module four_state_tb;
 
         // Power-up with both resets asserted and no clock. The resets fall
         // from unknown at time zero, which the flops take as an edge.
+        note_prior();
         core_rst_n = 1'b0;
         fab_rst_n  = 1'b0;
         #(SETTLE);
