@@ -56,8 +56,8 @@ proc report_class {title args} {
     global reports
     set file $reports/place_[string map {" " _} $title].rpt
     report_checks -path_delay max -fields {slew cap fanout} -digits 1 {*}$args > $file
-    set path [find_timing_paths -path_delay max {*}$args]
-    set slack [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
+    set slacks [lmap path [find_timing_paths -path_delay max {*}$args] {get_property $path slack}]
+    set slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
     puts [format "%-24s %10s ps   %s" $title $slack [file tail $file]]
 }
 
@@ -77,13 +77,14 @@ set gate_enables [root_gate_enables]
 
 puts ""
 puts "Class                         Slack   Report"
+report_class "any path"
 report_class "next address loop" -from $store_macros -to $store_macros
 report_class "merge"             -to [get_cells u_merge/*]
 report_class "input ports"       -from [all_inputs]
 report_class "output ports"      -to [all_outputs]
 report_class "root gate enables" -to $gate_enables
-report_class "fabric to core"    -from [get_clocks fab_clk] -to [get_clocks core_clk]
-report_class "core to fabric"    -from [get_clocks core_clk] -to [get_clocks fab_clk]
+report_class "fabric to core"    -from [all_registers -clock fab_clk] -to [all_registers -clock core_clk]
+report_class "core to fabric"    -from [all_registers -clock core_clk] -to [all_registers -clock fab_clk]
 
 # ----------------------------------------------------------------------------
 # Picture
