@@ -615,7 +615,8 @@ def token_slot(ins, token):
         return ins.make("T", ins.rng.choice(rows))
     if token == "M":
         return ins.make("M", ins.rng.choice(["div", "idiv", "undefined", "ud2", "int3", "int", "enter",
-                                             "rep_movs", "rep_stos", "cpuid", "pcount", "ext_undefined"]))
+                                             "rep_movs", "rep_stos", "cpuid", "pcount", "ext_undefined",
+                                             "lea_reg"]))
     if token == "ML":
         return ins.make("M", "syscall")
     if token.startswith("M:"):

@@ -1306,7 +1306,7 @@ module polecat_ms_tb;
 
     task automatic test_core_reset();
         logic [31:0] data;
-        int write_value, rise_edge;
+        int write_value, rise_edge, resp;
         bit waiting;
 
         reset_both();
@@ -1371,6 +1371,31 @@ module polecat_ms_tb;
         ahb_expect(STATUS, 32'hF, 32'h1, "STATUS after core reset");
         ahb_expect(CREDITS, 32'h3F, 32'd48, "returns during the core reset ignored");
         check_patch(0, "patch table after core reset");
+
+        // Core reset at each fabric cycle of an access, from its address phase on
+        for (int offset = 0; offset < 8; offset++) begin
+            fork
+                begin
+                    ahb_access(1'b1, STORE_LO, 32'h7777_0000 | 32'(offset), 3'd2, data, resp);
+                    if (resp == ABANDONED)
+                        fail($sformatf("core reset %0d cycles into an access: no response", offset));
+                end
+                begin
+                    do begin
+                        @(posedge fab_clk);
+                        #(DRIVE);
+                    end while (!(hsel === 1'b1 && htrans === 2'b10));
+                    fab_cycles(offset);
+                    #0.3;
+                    core_rst_n = 1'b0;
+                    core_cycles(8);
+                    #0.4;
+                    core_rst_n = 1'b1;
+                end
+            join
+            fab_cycles(10);
+            ahb_expect(STORE_LO, 32'hFFFF_FFFF, 32'h0, $sformatf("holding register after reset %0d cycles into an access", offset));
+        end
 
         // Store survives; decode from the first group offered after the reset
         ahb_write(CTRL, 32'h1);
