@@ -180,6 +180,17 @@ lappend chains [serpentine $fab_flops $columns]
 
 set scan_en [[$block findBTerm scan_en] getNet]
 
+# Nets that carry scan_en through the buffers that placement added
+set scan_en_nets [list $scan_en]
+for {set i 0} {$i < [llength $scan_en_nets]} {incr i} {
+    foreach pin [[lindex $scan_en_nets $i] getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend scan_en_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
 # Flops swapped by the scan stage carry their own tie on SI and SE
 set old_ties {}
 foreach chain $chains {
@@ -193,24 +204,12 @@ foreach chain $chains {
                 $iterm disconnect
             }
         }
-        [$inst findITerm SE] connect $scan_en
-    }
-}
-
-# Nets that carry scan_en through the buffers that placement added
-set scan_en_nets [list $scan_en]
-for {set i 0} {$i < [llength $scan_en_nets]} {incr i} {
-    foreach pin [[lindex $scan_en_nets $i] getITerms] {
-        set inst [$pin getInst]
-        if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend scan_en_nets [[$inst findITerm Y] getNet]
-        }
     }
 }
 
 # Leaf clock gates come from synthesis with SE tied low. The root and macro
 # gates already have scan_en.
-set gates_opened 0
+set leaf_gates {}
 set leaf_named 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -224,11 +223,69 @@ foreach inst [$block getInsts] {
     }
     lappend old_ties $net
     $iterm disconnect
-    $iterm connect $scan_en
-    incr gates_opened
+    lappend leaf_gates $inst
     if {[string match *leaf_gate_* [$inst getName]]} {
         incr leaf_named
     }
+}
+
+# The enable is given its own tree of three levels: a root buffer, one
+# trunk buffer for each chain and one leaf buffer for each run of flops
+# along a chain. Left to repair_design, the 4,800 loads on one net became
+# a string of 17 buffers, 1.5 ns deep.
+proc add_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+proc centroid {entries} {
+    set x 0
+    set y 0
+    foreach entry $entries {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+    }
+    return [list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]]
+}
+
+set leaf_size 24
+set port_box [[$block findBTerm scan_en] getBBox]
+set root [add_buffer BUFx16f_ASAP7_75t_R scan_en_root $scan_en [$port_box xMin] [$port_box yMax]]
+
+set leaves {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set entries [lindex $chains $chain]
+    set trunk [add_buffer BUFx12f_ASAP7_75t_R scan_en_trunk_$chain $root {*}[centroid $entries]]
+    for {set first 0} {$first < [llength $entries]} {incr first $leaf_size} {
+        set run [lrange $entries $first [expr {$first + $leaf_size - 1}]]
+        lassign [centroid $run] x y
+        set leaf [add_buffer BUFx4f_ASAP7_75t_R scan_en_leaf_${chain}_[expr {$first / $leaf_size}] $trunk $x $y]
+        foreach entry $run {
+            [[lindex $entry 0] findITerm SE] connect $leaf
+        }
+        lappend leaves [list $leaf $x $y]
+    }
+}
+
+# Each opened gate joins the nearest leaf
+foreach inst $leaf_gates {
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $leaf 0]
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm SE] connect $best
 }
 
 # ----------------------------------------------------------------------------
@@ -305,7 +362,8 @@ foreach net [lsort -unique $old_ties] {
 
 puts [format "Synchroniser prefixes  %6d" [llength $sync_prefixes]]
 puts [format "Flops left out         %6d" [llength $left_out]]
-puts [format "Clock gates opened     %6d  (%d named leaf_gate)" $gates_opened $leaf_named]
+puts [format "Clock gates opened     %6d  (%d named leaf_gate)" [llength $leaf_gates] $leaf_named]
+puts [format "Enable buffers         %6d" [expr {1 + [llength $chains] + [llength $leaves]}]]
 puts [format "Tie nets removed       %6d" $ties_removed]
 puts ""
 puts "Chain  Clock      Flops  Parity  Wire (um)"
