@@ -163,9 +163,13 @@ module scan_shift_tb;
             end
 
             if (alignments == 1) begin
-                text = $sformatf("chain %2d  length %4d parity %0d, listed %4d parity %0d, %0d bits out %s",
+                text = $sformatf("chain %2d  length %4d parity %0d, listed %4d parity %0d, %0d bits out",
                                  chain, found_delay, found_parity, listed_length[chain], listed_parity[chain],
-                                 cycles - listed_length[chain] + 1, exact ? "exactly as shifted in" : "with errors");
+                                 cycles - listed_length[chain] + 1);
+                if (exact)
+                    text = {text, " exactly as shifted in"};
+                else
+                    text = {text, " with errors"};
                 report(found_delay == listed_length[chain] && found_parity == listed_parity[chain] && exact, text);
             end else begin
                 report(1'b0, $sformatf("chain %2d  shifted pattern not found at scan_out (%0d alignments), listed length %0d parity %0d",
