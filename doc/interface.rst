@@ -394,7 +394,7 @@ The instruction's parent fields are kept for its flow: ``reg``, ``base``
 ``size``, ``ilen``, ``opsize``, ``rep``, ``rex_w``, ``memop`` (0 with no
 ModRM byte), the byte-form flag, and ``pimm``, which is the immediate where
 the instruction has one and otherwise ``disp``. The microcoded rows above
-have a ModRM byte only for F7h. CDh has an ``ib`` immediate, and C8h has two
+have a ModRM byte only for F7h, and ``reg`` is 0 for those without one. CDh has an ``ib`` immediate, and C8h has two
 immediate bytes, taken as ``pimm``, followed by one more. For an undefined
 opcode ``reg``, ``base``, ``memop``, ``pimm`` and the byte-form flag are zero
 and ``size`` is ``osz``. UD2 is 0Fh 0Bh.

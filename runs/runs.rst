@@ -1,0 +1,46 @@
+.. ============================================================================
+.. runs.rst -- table of implementation runs
+.. ============================================================================
+
+==================
+Polecat-MS runs
+==================
+
+Every run that decided something is listed below, newest last. Slacks are at
+the slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% derates
+and the specification's uncertainties. Area is standard-cell area without the
+14 macros (7,022 um2), and hold is at the fast corner once a tree is built.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01 first synthesis
+     - 4b3d1f4
+     - synthesis
+     - +14.5
+     - 0
+     - -12.4 (ideal clocks)
+     - n/a
+     - n/a
+     - 47,243
+     - 5,391
+   * - r02 first placement
+     - 607a88f
+     - detailed placement
+     - -131.7
+     - -10,771
+     - not judged
+     - n/a
+     - n/a
+     - 47,243 and scan
+     - 5,883 after scan swap
