@@ -38,23 +38,30 @@ $(NETLIST): $(RTL) flow/config.mk flow/synth.tcl flow/synth/report.tcl \
 	    > $(SYNTH_DIR)/report.log
 
 # ----------------------------------------------------------------------------
-# Floorplan, scan swap, power grid and placement
+# Floorplan to GDS
 # ----------------------------------------------------------------------------
 # Each stage reads the previous database from build/pnr and writes its own.
 # OpenROAD runs from the project root, where the SDC finds its includes.
 PNR_DIR   := build/pnr
 PNR_DEPS  := flow/common.tcl constraints/func.sdc constraints/common.tcl
-OPENROAD   = NETLIST=$(NETLIST) openroad -no_init -exit
+OPENROAD   = env NETLIST=$(NETLIST) openroad -no_init -exit
 
-# Stage script $(1), log $(2)
+# Stage script $(1), log $(2), timed
 run_stage = mkdir -p $(PNR_DIR)/logs && \
+            /usr/bin/time -f "$(2) %e s, %M kB" -o $(PNR_DIR)/logs/$(2).time \
             $(OPENROAD) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || \
             { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan gplace place drop cts groute route eco finish check-floorplan
 
 floorplan: $(PNR_DIR)/4_pdn.odb
-place: $(PNR_DIR)/6_place.odb
+gplace:    $(PNR_DIR)/5_gplace.odb
+place:     $(PNR_DIR)/6_place.odb
+cts:       $(PNR_DIR)/7_cts.odb
+groute:    $(PNR_DIR)/8_groute.odb
+route:     $(PNR_DIR)/9_route.odb
+eco:       $(PNR_DIR)/10_eco.odb
+finish:    $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(PNR_DEPS)
 	$(call run_stage,floorplan,2_floorplan)
@@ -65,11 +72,41 @@ $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_floorplan.odb flow/scan.tcl
 $(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/3_scan.odb flow/pdn.tcl
 	$(call run_stage,pdn,4_pdn)
 
-$(PNR_DIR)/6_place.odb: $(PNR_DIR)/4_pdn.odb flow/place.tcl
+$(PNR_DIR)/5_gplace.odb: $(PNR_DIR)/4_pdn.odb flow/global_place.tcl
+	$(call run_stage,global_place,5_gplace)
+
+$(PNR_DIR)/5_scan.odb: $(PNR_DIR)/5_gplace.odb flow/scan_stitch.tcl
+	$(call run_stage,scan_stitch,5_scan)
+
+$(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan.odb flow/place.tcl
 	$(call run_stage,place,6_place)
 
-check-floorplan: $(PNR_DIR)/6_place.odb
-	$(OPENROAD) flow/checks/floorplan_check.tcl
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl flow/port_clock.tcl
+	$(call run_stage,cts,7_cts)
+
+$(PNR_DIR)/8_groute.odb: $(PNR_DIR)/7_cts.odb flow/global_route.tcl
+	$(call run_stage,global_route,8_groute)
+
+$(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_groute.odb flow/route.tcl
+	$(call run_stage,route,9_route)
+
+$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl
+	$(call run_stage,eco,10_eco)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb flow/finish.tcl
+	$(call run_stage,finish,11_finish)
+
+# Static drop of the floorplanned grid, outside CI
+drop: $(PNR_DIR)/4_pdn.odb flow/drop.tcl
+	$(call run_stage,drop,4_drop)
+	sed -n '/^Grid /,$$p' $(PNR_DIR)/logs/4_drop.log
+
+# Floorplan and scan targets on a placed database, by default the one that
+# CI stops at
+CHECK_ODB ?= $(PNR_DIR)/5_gplace.odb
+
+check-floorplan: $(CHECK_ODB)
+	ODB=$(CHECK_ODB) $(OPENROAD) flow/checks/floorplan_check.tcl
 
 # ----------------------------------------------------------------------------
 # Cleaning
@@ -89,3 +126,11 @@ scan-shift:
 
 four-state:
 	tests/four_state/run.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: test
+
+test:
+	tests/ci.sh
