@@ -114,8 +114,11 @@ core_reset    Traffic on both ports, an AHB read waiting in its data phase,
               write during reset gets ERROR. Credit returns during reset
               are ignored. Writes from the first fabric cycle after the
               release get ERROR up to edge 3 and OKAY from edge 8. Register
-              values, patch table cleared, ``CREDITS`` 48, and flows that
-              run from the unpatched entry points of the surviving store
+              values, patch table cleared and ``CREDITS`` 48 are read back.
+              Thirteen more resets fall from five fabric cycles ahead of an
+              access to seven cycles into it, each access ending OKAY or
+              ERROR. Flows then run from the unpatched entry points of the
+              surviving store
 fab_reset     Traffic continues through four fabric resets: two in the data
               phase of a write, after an odd and an even number of
               transfers, and two after a store commit as the last transfer.

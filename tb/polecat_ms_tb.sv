@@ -1372,20 +1372,25 @@ module polecat_ms_tb;
         ahb_expect(CREDITS, 32'h3F, 32'd48, "returns during the core reset ignored");
         check_patch(0, "patch table after core reset");
 
-        // Core reset at each fabric cycle of an access, from its address phase on
-        for (int offset = 0; offset < 8; offset++) begin
+        // Core reset from five fabric cycles ahead of an access to seven cycles into it, so that
+        // the fabric copy of the reset meets every state of the access
+        for (int offset = -5; offset < 8; offset++) begin
             fork
                 begin
-                    ahb_access(1'b1, STORE_LO, 32'h7777_0000 | 32'(offset), 3'd2, data, resp);
+                    if (offset < -1)
+                        fab_cycles(-offset - 1);
+                    ahb_access(1'b1, STORE_LO, 32'h7777_0000 | 32'(offset + 5), 3'd2, data, resp);
                     if (resp == ABANDONED)
                         fail($sformatf("core reset %0d cycles into an access: no response", offset));
                 end
                 begin
-                    do begin
-                        @(posedge fab_clk);
-                        #(DRIVE);
-                    end while (!(hsel === 1'b1 && htrans === 2'b10));
-                    fab_cycles(offset);
+                    if (offset >= 0) begin
+                        do begin
+                            @(posedge fab_clk);
+                            #(DRIVE);
+                        end while (!(hsel === 1'b1 && htrans === 2'b10));
+                        fab_cycles(offset);
+                    end
                     #0.3;
                     core_rst_n = 1'b0;
                     core_cycles(8);
@@ -1394,7 +1399,8 @@ module polecat_ms_tb;
                 end
             join
             fab_cycles(10);
-            ahb_expect(STORE_LO, 32'hFFFF_FFFF, 32'h0, $sformatf("holding register after reset %0d cycles into an access", offset));
+            ahb_expect(STORE_LO, 32'hFFFF_FFFF, offset < 0 && resp == OKAY ? 32'h7777_0000 | 32'(offset + 5) : 32'h0,
+                       $sformatf("holding register after a reset %0d cycles into an access", offset));
         end
 
         // Store survives; decode from the first group offered after the reset
