@@ -12,8 +12,10 @@ FAKERAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 MODELS  := $(BUILD)/fakeram_256x64.v $(ROOT)/tb/models/fakeregfile_64x64.v $(ROOT)/tb/models/icg_model.v
 PERIOD  := 1.176
 
+# Light C++ optimisation, as in sign-off: the bench's long processes otherwise take minutes
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                   -Wno-UNOPTFLAT -Wno-MODDUP --top-module polecat_ms_tb -j 2
+                   -Wno-UNOPTFLAT -Wno-MODDUP --top-module polecat_ms_tb -j 2 \
+                   --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O1"
 
 .PHONY: bench bench-s3 cases model-test
 

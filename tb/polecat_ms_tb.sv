@@ -566,7 +566,7 @@ module polecat_ms_tb;
     bit ahb_start_now = 1'b0;
 
     // Runs xfer 0 to count-1; a fabric reset abandons what is left
-    task automatic ahb_run(int count);
+    task automatic ahb_transfers(int count);
         int  issued, finished, data_index, address_index, waited;
         bit  data_active, address_driven, ready_now, resp_now, error_wait;
         logic [31:0] rdata_now;
@@ -638,6 +638,22 @@ module polecat_ms_tb;
                 end
             end
         end
+    endtask
+
+    // One process owns the bus, so that the transfer loop is built once and not at every call
+    bit ahb_busy  = 1'b0;
+    int ahb_asked = 0;
+
+    always begin
+        wait (ahb_busy);
+        ahb_transfers(ahb_asked);
+        ahb_busy = 1'b0;
+    end
+
+    task automatic ahb_run(int count);
+        ahb_asked = count;
+        ahb_busy  = 1'b1;
+        wait (!ahb_busy);
     endtask
 
     task automatic ahb_access(bit write, logic [31:0] addr, logic [31:0] wdata, logic [2:0] size,
@@ -1569,6 +1585,8 @@ module polecat_ms_tb;
     // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
+    bit started = 1'b0;
+
     initial begin
         for (int g = 0; g <= MAX_GROUPS; g++) begin
             accept_edge[g] = 0;
@@ -1582,21 +1600,25 @@ module polecat_ms_tb;
         read_cases();
         $display("%s: %0d groups, %0d micro-ops, SIMPLE_DECODERS %0d", test_name, group_total,
                  group_start[group_total], SIMPLE_DECODERS);
-        case (test_name)
-            "full_load":   test_full_load();
-            "simple_only": test_simple_only();
-            "idle":        test_idle();
-            "latency":     test_latency();
-            "flush":       test_flush();
-            "credits":     test_credits();
-            "boot_patch":  test_boot_patch();
-            "bist":        test_bist();
-            "core_reset":  test_core_reset();
-            "fab_reset":   test_fab_reset();
-            "random":      test_random();
-            default:       fail({"unknown test ", test_name});
-        endcase
-        finish_run();
+        started = 1'b1;
+        if (!(test_name inside {"full_load", "simple_only", "idle", "latency", "flush", "credits", "boot_patch",
+                                "bist", "core_reset", "fab_reset", "random"})) begin
+            fail({"unknown test ", test_name});
+            finish_run();
+        end
     end
+
+    // One process for each run keeps each one's generated code to a size the compiler handles quickly
+    initial begin wait (started); if (test_name == "full_load")   begin test_full_load();   finish_run(); end end
+    initial begin wait (started); if (test_name == "simple_only") begin test_simple_only(); finish_run(); end end
+    initial begin wait (started); if (test_name == "idle")        begin test_idle();        finish_run(); end end
+    initial begin wait (started); if (test_name == "latency")     begin test_latency();     finish_run(); end end
+    initial begin wait (started); if (test_name == "flush")       begin test_flush();       finish_run(); end end
+    initial begin wait (started); if (test_name == "credits")     begin test_credits();     finish_run(); end end
+    initial begin wait (started); if (test_name == "boot_patch")  begin test_boot_patch();  finish_run(); end end
+    initial begin wait (started); if (test_name == "bist")        begin test_bist();        finish_run(); end end
+    initial begin wait (started); if (test_name == "core_reset")  begin test_core_reset();  finish_run(); end end
+    initial begin wait (started); if (test_name == "fab_reset")   begin test_fab_reset();   finish_run(); end end
+    initial begin wait (started); if (test_name == "random")      begin test_random();      finish_run(); end end
 
 endmodule
