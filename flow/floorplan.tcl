@@ -46,11 +46,6 @@ set site        [[$db findMaster $tap_master] getSite]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-# Bands west to east, as fractions of the core width
-set decode_band 0.25
-set store_band  0.45
-set queue_band  0.30
-
 set store_ram      [$db findMaster $store_master]
 set queue_ram      [$db findMaster $queue_master]
 set ram_width      [expr {double([$store_ram getWidth]) / $dbu}]
@@ -58,31 +53,56 @@ set ram_height     [expr {double([$store_ram getHeight]) / $dbu}]
 set regfile_width  [expr {double([$queue_ram getWidth]) / $dbu}]
 set regfile_height [expr {double([$queue_ram getHeight]) / $dbu}]
 
+# Core at exactly the starting utilization, rounded up to whole sites and rows
+set core_width  [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set margin_x    [expr {40 * $site_width}]
+set margin_y    [expr {8 * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+# ----------------------------------------------------------------------------
+# Bands
+# ----------------------------------------------------------------------------
+
 # A pin channel holds 14 um of rows between the halos of its two macros
 set min_rows 14.0
 set channel  [expr {$min_rows + 2 * $macro_halo}]
 
-# Four store columns and two pin channels must fit the centre band, and two
-# queue columns, their channel and a row strip on each side the east band.
-# The widest of the three needs sets the core.
-set store_span     [expr {4 * $ram_width + 2 * $channel}]
-set queue_span     [expr {2 * $regfile_width + $channel + 2 * ($min_rows + $macro_halo)}]
-set width_by_area  [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
-set width_by_store [expr {$store_span / $store_band}]
-set width_by_queue [expr {$queue_span / $queue_band}]
-set core_width     [tcl::mathfunc::max $width_by_area $width_by_store $width_by_queue]
-set core_width     [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height    [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-set margin_x       [expr {40 * $site_width}]
-set margin_y       [expr {8 * $row_height}]
-set die_width      [expr {$core_width + 2 * $margin_x}]
-set die_height     [expr {$core_height + 2 * $margin_y}]
+# Store band, west to east: halo, way 0 with pins east, channel, ways 1
+# and 2 back to back with no rows between them, way 2's pins facing a
+# second channel, way 3, halo. That is 4 x 16.72 + 2 x 14 + 6 x 0.5, or
+# 97.88 um, and nothing more.
+set store_band [expr {4 * $ram_width + 2 * $channel + 2 * $macro_halo}]
+
+# Decode and queue bands share the rest by the area each must hold: the
+# decode units' cells, and the merge and queue cells with the six queue
+# macros. The queue band never shrinks below its two macro columns, their
+# 14 um channel and a 14 um strip of rows on each side.
+set band_area [dict create decode 0.0 queue 0.0]
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] /] 0]
+    set band [switch -glob -- $unit {
+        u_input - u_steer - g_simple* - u_complex { string cat decode }
+        u_merge - u_queue                         { string cat queue }
+        default                                   { continue }
+    }]
+    set master [$inst getMaster]
+    dict set band_area $band [expr {[dict get $band_area $band] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set rest       [expr {$core_width - $store_band}]
+set queue_need [expr {2 * $regfile_width + $channel + 2 * ($min_rows + $macro_halo)}]
+set queue_band [expr {$rest * [dict get $band_area queue] / ([dict get $band_area decode] + [dict get $band_area queue])}]
+set queue_band [expr {max($queue_band, $queue_need)}]
+set decode_band [expr {$rest - $queue_band}]
 
 puts [format "Cell area after scan  %10.1f um2" $cell_area]
 puts [format "Macro area            %10.1f um2" $macro_area]
-puts [format "Width by area         %10.2f um" $width_by_area]
-puts [format "Width by store band   %10.2f um" $width_by_store]
-puts [format "Width by queue band   %10.2f um" $width_by_queue]
+puts [format "Decode band           %10.2f um, %.0f um2 of decode cells" $decode_band [dict get $band_area decode]]
+puts [format "Store band            %10.2f um" $store_band]
+puts [format "Queue band            %10.2f um, %.0f um2 of merge and queue cells and macros, %.2f um needed" \
+    $queue_band [dict get $band_area queue] $queue_need]
 puts [format "Core                  %10.2f x %.2f um" $core_width $core_height]
 puts [format "Die                   %10.2f x %.2f um" $die_width $die_height]
 puts [format "Utilization           %10.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
@@ -97,8 +117,12 @@ set core_left   $margin_x
 set core_bottom $margin_y
 set core_right  [expr {$margin_x + $core_width}]
 set core_top    [expr {$margin_y + $core_height}]
-set store_left  [expr {$core_left + $decode_band * $core_width}]
-set queue_left  [expr {$store_left + $store_band * $core_width}]
+set store_left  [expr {$core_left + $decode_band}]
+set queue_left  [expr {$store_left + $store_band}]
+
+# Band edges stay in the database for the floorplan check
+odb::dbDoubleProperty_create $block store_west $store_left
+odb::dbDoubleProperty_create $block queue_west $queue_left
 
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
@@ -133,7 +157,7 @@ if {[dict keys $store_macros] ne {0 1 2 3 4 5 6 7}} {
 
 # Columns west to east: way 0 faces east across the first channel to way 1,
 # the pinless backs of ways 1 and 2 abut, and way 2 faces way 3.
-set store_x0 [snap [expr {$store_left + ($store_band * $core_width - $store_span) / 2}] $site_width]
+set store_x0 [snap [expr {$store_left + $macro_halo}] $site_width]
 set way_x [list \
     $store_x0 \
     [expr {$store_x0 + $ram_width + $channel}] \
@@ -161,7 +185,7 @@ if {[dict keys $queue_macros] ne {0 1 2 3 4 5}} {
 # Banks 0 to 2 north to south in the west column, pins east; banks 3 to 5
 # in the east column, pins west. The channel between them takes the slack
 # of the band, since it holds both rotations.
-set queue_channel [expr {$queue_band * $core_width - 2 * ($min_rows + $macro_halo) - 2 * $regfile_width}]
+set queue_channel [expr {$queue_band - 2 * ($min_rows + $macro_halo) - 2 * $regfile_width}]
 set queue_x [list \
     [snap [expr {$queue_left + $min_rows + $macro_halo}] $site_width] \
     [snap [expr {$queue_left + $min_rows + $macro_halo + $regfile_width + $queue_channel}] $site_width]]

@@ -29,7 +29,6 @@ proc rule {name ok detail} {
 set aspect          1.6
 set utilization_max 0.55
 set utilization_min 0.40
-set bands           {decode {0.00 0.25} store {0.25 0.70} queue {0.70 1.00}}
 set min_rows        14.0
 set abut            0.05
 set tap_reach       30.0
@@ -79,11 +78,32 @@ proc box_of {inst} {
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-proc band_of {name} {
-    global bands core_left core_width
-    lassign [dict get $bands $name] low high
-    return [list [expr {$core_left + $low * $core_width}] [expr {$core_left + $high * $core_width}]]
+# Band edges as the floorplan wrote them
+proc band_edge {name} {
+    set property [odb::dbDoubleProperty_find [ord::get_db_block] $name]
+    if {$property eq "NULL"} {
+        error "no band edge $name in the database"
+    }
+    return [$property getValue]
 }
+set store_west [band_edge store_west]
+set queue_west [band_edge queue_west]
+
+proc band_of {name} {
+    global core_left core_right store_west queue_west
+    return [dict get [list decode [list $core_left $store_west] store [list $store_west $queue_west] \
+        queue [list $queue_west $core_right]] $name]
+}
+
+# The store band holds four columns, two pin channels and the outer halos
+set ram      [[ord::get_db] findMaster $store_master]
+set regfile  [[ord::get_db] findMaster $queue_master]
+set store_need [expr {4 * [um [$ram getWidth]] + 2 * ($min_rows + 2 * $macro_halo) + 2 * $macro_halo}]
+set queue_need [expr {2 * [um [$regfile getWidth]] + ($min_rows + 2 * $macro_halo) + 2 * ($min_rows + $macro_halo)}]
+rule store_band [expr {abs($queue_west - $store_west - $store_need) < $abut}] \
+    [format "%.2f um wide, %.2f um needed" [expr {$queue_west - $store_west}] $store_need]
+rule queue_band [expr {$core_right - $queue_west >= $queue_need - $abut}] \
+    [format "%.2f um wide, %.2f um needed" [expr {$core_right - $queue_west}] $queue_need]
 
 set counts [dict create $store_master 0 $queue_master 0]
 set bad_orient {}
