@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
         [$flop findITerm $pin] connect $net
     }
 
-    set tie_net  [odb::dbNet_create $block "scan_tie_$swapped"]
+    set tie_net  [odb::dbNet_create $block "scan_tie_net_$swapped"]
     set tie_cell [odb::dbInst_create $block $tie "scan_tie_$swapped"]
     [$tie_cell findITerm L] connect $tie_net
     [$flop findITerm SI] connect $tie_net
