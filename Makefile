@@ -52,7 +52,7 @@ run_stage = mkdir -p $(PNR_DIR)/logs && \
             $(OPENROAD) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || \
             { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: floorplan gplace place drop cts groute route eco finish check-floorplan
+.PHONY: floorplan gplace place drop cts groute route eco finish gds check-floorplan
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 gplace:    $(PNR_DIR)/5_gplace.odb
@@ -95,6 +95,33 @@ $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb flow/finish.tcl
 	$(call run_stage,finish,11_finish)
+
+# GDS by KLayout from the final DEF and the kit's cell layouts. The macros
+# have no layout and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(PNR_DIR)/klayout.lyt \
+	    --lef-files $(KLAYOUT_LEFS) \
+	    --reference-dir $(PNR_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	    -rd design_name=polecat_ms \
+	    -rd in_def=$(PNR_DIR)/final.def \
+	    -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/12_gds.log 2>&1 || \
+	    { tail -20 $(PNR_DIR)/logs/12_gds.log; exit 1; }
 
 # Static drop of the floorplanned grid, outside CI
 drop: $(PNR_DIR)/4_pdn.odb flow/drop.tcl

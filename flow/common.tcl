@@ -12,7 +12,7 @@ set build_dir    $root/build/pnr
 set netlist  [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/synth/polecat_ms.v"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/func.sdc"}]
 
-set_thread_count 4
+set_thread_count 8
 
 # ----------------------------------------------------------------------------
 # Technology, cells and macros
@@ -62,6 +62,9 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set supply_top    M9
 
+# Fast corner, FF 0.77 V 25 C, for hold from the clock tree on
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
 proc read_libraries {} {
     suppress_message STA 1212
     foreach lib [concat $::slow_libs $::macro_libs] {
@@ -69,13 +72,99 @@ proc read_libraries {} {
     }
 }
 
-proc read_stage {odb} {
-    read_libraries
+# Both corners in one session. The macros have one typical view, which
+# serves both.
+proc read_corner_libraries {} {
+    suppress_message STA 1212
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# An object that the constraints name and the netlist lacks stops the run,
+# as does an endpoint or a register without a clock.
+proc read_constraints {} {
+    tee -variable log -quiet [list read_sdc $::sdc_file]
+    set unmatched [regexp -all -inline -line {^.*WARNING STA-[0-9]+.* not found.*$} $log]
+    if {[llength $unmatched] > 0} {
+        puts $log
+        error "constraints name [llength $unmatched] objects that do not exist"
+    }
+}
+
+proc check_constraints {} {
+    tee -variable log -quiet {
+        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    }
+    if {[string trim $log] ne ""} {
+        puts $log
+        error "timing setup is incomplete"
+    }
+}
+
+proc read_stage {odb {corners slow}} {
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $odb
-    read_sdc $::sdc_file
+    read_constraints
     source $::platform_dir/setRC.tcl
     set_dont_use [get_lib_cells $::dont_use_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Setup and hold at each corner, in ps
+proc corner_slack {corner side} {
+    return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
+}
+
+proc report_corners {title} {
+    puts "\n--- $title"
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%-5s setup %8.1f ps  tns %10.1f ps   hold %8.1f ps  tns %10.1f ps" $corner \
+            [corner_slack $corner max] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [corner_slack $corner min] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+
+# Slew, capacitance and fanout violators, one line each in the report
+proc electrical_violations {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -format end > $file
+    set channel [open $file]
+    set count [llength [regexp -all -inline -line {\(VIOLATED\)} [read $channel]]]
+    close $channel
+    return $count
+}
+
+# Every cell's supply pins on VDD and VSS, and both grids whole
+proc check_supplies {args} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [dict get {POWER VDD GROUND VSS} $type]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        error "[llength $open] supply pins off VDD and VSS, first [lrange $open 0 4]"
+    }
+    foreach net {VDD VSS} {
+        if {![check_power_grid -net $net {*}$args]} {
+            error "$net grid is not connected"
+        }
+    }
 }
 
 # Scan twin of a plain flip-flop (DFFHQNx2 gives SDFHx2), or empty

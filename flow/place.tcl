@@ -1,23 +1,10 @@
 # ============================================================================
-# place.tcl -- global placement, repair and detailed placement
+# place.tcl -- port buffers, repair and detailed placement
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage $build_dir/4_pdn.odb
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-set density 0.60
-
-global_placement \
-    -timing_driven \
-    -routability_driven \
-    -density $density
-
-write_db $build_dir/5_gplace.odb
+read_stage $build_dir/5_scan.odb
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -31,6 +18,7 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supplies
 
 write_db $build_dir/6_place.odb
 

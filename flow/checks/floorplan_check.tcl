@@ -219,6 +219,7 @@ rule cells_placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells u
 # ----------------------------------------------------------------------------
 
 set taps_by_row {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tap_master} continue
     set box [$inst getBBox]
@@ -229,9 +230,11 @@ set worst 0.0
 foreach inst $cells {
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    # Row under the cell's centre, since a globally placed cell is off-row
+    set row [expr {[$core yMin] + $row_height * int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height)}]
     set nearest 1e12
-    if {[dict exists $taps_by_row [$box yMin]]} {
-        foreach tap [dict get $taps_by_row [$box yMin]] {
+    if {[dict exists $taps_by_row $row]} {
+        foreach tap [dict get $taps_by_row $row] {
             set nearest [expr {min($nearest, abs($tap - $centre))}]
         }
     }
