@@ -207,9 +207,36 @@ Command                                                Result
 ``make -C tb cases``                                   Regenerates ``tests/cases``
 =====================================================  ========================================
 
-All eleven runs take about 1.6 s of processor time on the RTL.
+All eleven runs take about 1.6 s of processor time on the RTL, and the
+Verilator build about a minute.
 
-7 Not covered
+7 Results
+=========
+
+The sign-off checks below were run on the RTL of the main branch with this
+bench. The gate-level check ran on the synthesized netlist only, because no
+routed database exists yet.
+
+=================================  ==============================================
+Check                              Result
+=================================  ==============================================
+bench                              11 of 11 runs pass
+bench at ``SIMPLE_DECODERS`` 3     11 of 11 runs pass (``make -C tb bench-s3``)
+coverage                           99.4% of lines, 99.3% of branches
+mutants, all modules               29 of 30 caught
+mutants, control logic             19 of 20 caught
+gatesim, synthesized netlist       11 of 11 runs pass from three random starts
+                                   and from all ones
+gatesim, final netlist             not run
+=================================  ==============================================
+
+The uncovered lines are the scan-mode branches of the two macro wrappers,
+which need ``scan_en``, and a case default of the control port that no state
+code reaches. The two surviving mutants hold a queue bank's write clock gate
+open, which costs power only, and reload the core-side request data every
+cycle from a register that the handshake keeps stable.
+
+8 Not covered
 =============
 
 The items below are not checked by the bench.
