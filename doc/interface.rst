@@ -124,7 +124,8 @@ Bits     Name        Meaning
 [31:0]   ``imm``     Immediate, displacement or branch offset, sign-extended
 =======  ==========  ================================================================
 
-Fields that a row of section 4 does not name are zero. The operations that
+Fields that a row of section 4 does not name are zero, except ``size``,
+which follows the rule of section 4.1. The operations that
 the decoders produce are listed below. A microcode line may carry any 8-bit
 value, which is passed on unchanged.
 
@@ -547,8 +548,9 @@ of acceptance and the first micro-op of a flow within 12, for any group.
 --------------
 
 With micro-ops and credits available, six micro-ops are presented per cycle.
-A straight-line flow gives four micro-ops per cycle. A group of simple
-instructions only is decoded at S micro-ops per cycle or more.
+A straight-line flow gives four micro-ops per cycle. The decoders take one
+pass per cycle, so a group of up to S simple instructions is decoded in one
+cycle and a group of six in two when S is below six.
 
 8.3 Flush
 ---------

@@ -6,12 +6,16 @@ include = "signoff/polecat_ms.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The final database by default; an earlier stage with -D layout=6_place
+[vars]
+layout = "final"
+
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/polecat_ms.v"
-odb   = "build/pnr/final.odb"
+odb   = "build/pnr/$layout.odb"
 gds   = "build/pnr/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -51,3 +55,5 @@ reason = "scan flip-flops and chains are added after synthesis"
 [power]
 mode     = "func"
 workload = "test=full_load"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
