@@ -44,3 +44,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 47,243 and scan
      - 5,883 after scan swap
+   * - r03 restructured decode, 48% floorplan
+     - 0c5b435
+     - detailed placement
+     - -2.0
+     - -19.5
+     - not judged
+     - n/a
+     - n/a
+     - 41,031 and scan
+     - 5,315 (12,337 with macros)
