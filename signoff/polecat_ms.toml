@@ -6,9 +6,13 @@ include = "signoff/polecat_ms.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The final database by default; an earlier stage with -D layout=6_place
+# The final database by default; an earlier stage with -D layout=6_place.
+# The power workload is the full-load run; -D selects idle or simple_only.
 [vars]
-layout = "final"
+layout      = "final"
+power_run   = "test=full_load"
+power_from  = "workload_from_ns"
+power_to    = "workload_to_ns"
 
 # ----------------------------------------------------------------------------
 # Built files
@@ -54,6 +58,6 @@ reason = "scan flip-flops and chains are added after synthesis"
 # ----------------------------------------------------------------------------
 [power]
 mode     = "func"
-workload = "test=full_load"
-from_ns  = "workload_from_ns"
-to_ns    = "workload_to_ns"
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
