@@ -41,6 +41,12 @@ step synth      make synth
 step place      make gplace
 step early      signoff run signoff/polecat_ms.toml --early build/pnr/5_gplace.odb --out build/ci/early
 step floorplan  make check-floorplan
+step scan_shift make build/pnr/5_scan.odb scan-shift
+
+# ----------------------------------------------------------------------------
+# Reset behaviour in four states
+# ----------------------------------------------------------------------------
+step four_state make four-state
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
