@@ -2,7 +2,7 @@
 # polecat_ms.toml -- sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/polecat_ms.limits.toml"
+include = ["signoff/polecat_ms.limits.toml", "signoff/polecat_ms_bumps.toml"]
 design  = "design.json"
 patience = 4
 
