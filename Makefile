@@ -161,3 +161,20 @@ four-state:
 
 test:
 	tests/ci.sh
+
+# ----------------------------------------------------------------------------
+# Power, IR feed points and targets outside the sign-off
+# ----------------------------------------------------------------------------
+# Both read the built databases and build none, so each fails while
+# build/pnr/final.odb is missing.
+.PHONY: power targets bumps
+
+power:
+	tests/power/run.sh
+
+targets:
+	$(OPENROAD) tests/targets/targets.tcl
+
+# Feed points of the sign-off IR check, written into signoff/ and committed
+bumps: $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/4_pdn.odb flow/bumps.tcl
+	$(OPENROAD) flow/bumps.tcl
