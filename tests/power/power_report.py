@@ -60,7 +60,10 @@ class Run:
         if status != "0":
             self.problems.append(f"signoff exited with {status or 'nothing'}")
 
-        report = json.loads(self.file("report.json").read_text())
+        try:
+            report = json.loads(self.file("report.json").read_text())
+        except ValueError as error:
+            raise Unreadable(f"{self.folder}/report.json unparsed: {error}")
         power = report.get("checks", {}).get("power")
         if not power or power.get("status") != "pass":
             texts = [item["text"] for item in (power or {}).get("items", []) if item.get("status") != "pass"]
