@@ -13,8 +13,10 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 ![Placed layout](runs/polecat_ms_place.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement exist. Clock tree, routing and the full sign-off run are in
-progress and listed as open below.
+through detailed placement and scan stitching are done and checked in CI.
+Clock tree, routing and the full sign-off run are in progress and listed as
+open below. The figures below come from commit c07f797 and the runs it
+names.
 
 ## Targets and results
 
@@ -27,16 +29,16 @@ figure, with the run or commit that gave it.
 | Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | bench `full_load` on RTL, commit 52cbdf1 |
 | Simple-instruction latency | 9 cycles at most | 8 | bench `latency` on RTL, commit 52cbdf1 |
 | Flow latency | 12 cycles at most | 11 | bench `latency` on RTL, commit 52cbdf1 |
-| Core clock at SS | 1.176 ns, WNS 0 | -131.7 ps placed (r02) | runs/runs.rst |
-| Cells | about 48,000 | 41,031 | synthesis at commit af18c37 |
-| SLVT share | 32% at most | 12.0% at synthesis | synthesis at commit af18c37 |
-| Starting utilization | 48% | 44.5% (r02) | runs/runs.rst |
-| Static IR drop | 2.4% at full load | not measured on a routed database | open |
+| Core clock at SS | 1.176 ns, WNS 0 | -2.0 ps placed, TNS -19.5 ps | run r03 |
+| Cells | about 48,000 | 41,031 | synthesis in run r03 |
+| SLVT share | 32% at most | 12.0% at synthesis | synthesis in run r03 |
+| Starting utilization | 48% | 48% (core 202.07 x 126.36 um) | run r03 |
+| Static IR drop | 2.4% at full load | 3.70% aligned bumps, 2.40% shifted, floorplan estimate at 75 mW | commit 5d4f517; routed figure open |
 | Idle power | 15% of full load | not measured | open |
 | Simple-only sequencer power | 10% of its full-load figure | not measured | open |
 | Store macros enabled per cycle | 4 at most | held by an assertion in every bench run | `microcode_store` |
-| Line and branch coverage | 90% | 99.2% and 98.9% | sign-off `coverage`, commit 52cbdf1 |
-| Mutants caught | 85% and 70% | 90% and 90% | sign-off `mutants`, commit 52cbdf1 |
+| Line and branch coverage | 90% | 99.4% and 99.3% | sign-off `coverage`, commit 6e12a77 |
+| Mutants caught | 85% and 70% | 97% and 95% (29 of 30, 19 of 20) | sign-off `mutants`, commit 6e12a77 |
 
 ## Running
 
@@ -70,11 +72,13 @@ registry.
 
 ## Open items
 
-- Placed setup timing at SS misses by 131.7 ps (r02), in the steering
-  logic of D1. The restructured decode cluster gives +214.5 ps at synthesis
-  and is being placed.
-- Starting utilization is 44.5% against 48%, because the store band was fixed
-  at 45% of the width.
+- Placed setup timing at SS misses by 2.0 ps (r03), to be repaired after the
+  clock tree.
+- The floorplan-stage drop estimate is over 2.4% with the bump grid aligned
+  to the die (3.70% on VSS). The routed figure from the sign-off `ir` check
+  decides.
+- One mutant survives: a queue bank's write clock gate held open, which costs
+  power only and cannot be seen at the ports.
 - Clock tree, routing, ECO, GDS and the full sign-off run are not done.
 - Power figures for the three workloads and the routed IR drop are not
   measured.
