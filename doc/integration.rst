@@ -14,8 +14,9 @@ block is one flat hard macro on one always-on supply, with two clocks and
 full scan. Its ports, formats, registers and timing behaviour are specified
 in the interface datasheet. These notes cover what the chip needs around it.
 
-No implementation run has been recorded yet, so these notes give no measured
-figure. Sizes marked as plan estimates are replaced by the first runs.
+The flow has been run to detailed placement. Measured figures name the run
+of the implementation runs table or the commit that gave them, and the final
+figures come with the routed views.
 
 1 Deliverables
 ==============
@@ -25,14 +26,15 @@ project's flow from a clean checkout and the installed tools.
 
 .. list-table:: Deliverables
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 20 44 36
 
    * - View
      - Content
      - State
    * - GDS
      - Routed layout of ``polecat_ms``
-     - Planned
+     - Scripted (``make gds``). The stages from the clock tree to the final
+       database are being written
    * - LEF abstract
      - Outline, pins, routing obstructions, supply pins on M9
      - Planned
@@ -41,7 +43,8 @@ project's flow from a clean checkout and the installed tools.
      - Planned
    * - Netlist
      - Routed Verilog netlist with scan chains
-     - Planned. A synthesized netlist can be built now, without scan
+     - Synthesized and placed netlists with 16 chains exist (run r03). The
+       routed netlist is planned
    * - SPEF
      - Extracted parasitics of the routed block
      - Planned
@@ -51,7 +54,8 @@ project's flow from a clean checkout and the installed tools.
        resolved to numbers, is planned
    * - Power figures
      - Idle, simple-only and full-load power on the routed database
-     - Planned
+     - Scripted (``make power``), not run, because it needs the routed
+       database
    * - Documents
      - Interface datasheet, implementation plan, these notes
      - Written
@@ -59,10 +63,11 @@ project's flow from a clean checkout and the installed tools.
 2 Outline and pins
 ==================
 
-The outline is a 1.6:1 rectangle, long from west to east. The core is
-estimated at 211.5 x 132.2 um, or 215.3 x 134.7 um if the store macros set
-the width, and the die adds 2.16 um on each side (plan estimates, to be set
-by the first floorplan run). The LEF abstract gives the final figures.
+The outline is a 1.6:1 rectangle, long from west to east, sized for 48%
+starting utilization (implementation plan, section 8.1). In run r03 the core
+is 202.07 x 126.36 um and the die, which adds 2.16 um on each side, is
+206.39 x 130.68 um. The outline follows the cell area, so a later netlist can
+move it by a few sites, and the LEF abstract gives the final figures.
 
 The pins are placed by edge as listed below. Pin order along each edge
 follows the slots and lanes, so the neighbours' pins should follow the same
@@ -81,8 +86,8 @@ South    ``scan_en``, ``scan_in``,             Chains 0 to 7 in the west part, c
          ``scan_out``                          in the east part
 =======  ====================================  ===============================================
 
-Pins are planned on M4 and M6 on the west and east edges and on M5 on the
-north and south edges.
+Pins are on M4 and M6 on the west and east edges and on M5 on the north and
+south edges, and no pin is above M7.
 
 3 Clocks
 ========
@@ -104,8 +109,9 @@ in scan shift is 300 ps on both clocks. Setup is checked at SS (0.63 V,
 
 ``scan_en`` must be 0 in functional operation. In scan shift it is 1, both
 clock ports are driven at 100 MHz, the clock gates inside are open and the
-SRAM macros are disabled. Chains 0 to 14 shift on ``core_clk``
-and chain 15 on ``fab_clk``.
+SRAM macros are disabled. Chains 0 to 14 shift on ``core_clk`` and hold 313
+or 314 flip-flops each, and chain 15 shifts on ``fab_clk`` and holds 78
+(run r03).
 
 4 Resets
 ========
@@ -197,10 +203,29 @@ chip signals route around it.
 
 The block's static IR drop limit is 3% at 1.25 times its full-load power,
 which is 2.4% at full load, counted from its bumps down. Drops above the
-bumps add to it and belong to the chip's share. The alignment of the bump
-grid to the block is set by the chip, so the block's drop analysis is planned
-with the grid in two positions, the second shifted 25 um in x and y.
-Full-load power is estimated at 55 to 75 mW (plan estimate).
+bumps add to it and belong to the chip's share. Full-load power is estimated
+at 55 to 75 mW (plan estimate). The block assumes the bump grid aligned so
+that a VDD and VSS pair stands over the centre of its queue cluster. In run
+r03 that puts a VDD bump at (173.875, 40.312) um and a VSS bump at
+(173.875, 90.312) um in die coordinates, 25 um south and north of the
+centre, and four bumps of each rail over the die.
+
+The drop at the floorplan was analysed at 75 mW with the grid in that
+position and shifted 25 um in x and y (commit 5d4f517, floorplan of run r03),
+with the results below. They are estimates, because the cells are not yet
+placed and the macro power is estimated (implementation plan, section 7.2).
+
+=========  ==========  ==========
+Bumps      VDD drop    VSS drop
+=========  ==========  ==========
+Aligned    3.24%       3.70%
+Shifted    2.18%       2.40%
+Limit      2.4%        2.4%
+=========  ==========  ==========
+
+The aligned estimate exceeds the limit on both rails, with the worst points
+on the queue macros. The routed figure is open, and until it is known the
+grid or the assumed bump position may change.
 
 7 Port budgets
 ==============
@@ -228,6 +253,11 @@ In scan shift each port has 3,000 ps outside. The minimum outside delay is 0
 on all ports. The block expects its inputs to be driven with at least the
 strength of a ``BUFx2_ASAP7_75t_R`` and its outputs to see no more than
 4 fF.
+
+After placement in run r03, with ideal clocks, the worst path from an input
+port has -2.0 ps of slack at SS and the worst path to an output port
++166.2 ps. The port timing of the Liberty model follows the clock tree and
+repair.
 
 8 Neighbours
 ============
@@ -293,8 +323,9 @@ effect on BIST or on a store access.
 ===============
 
 Power will be reported for the three workloads below, on the routed
-database with activity from the block's testbench (planned). The targets are
-those of the implementation plan, section 6.
+database with activity from the block's testbench. The report is scripted
+(``make power``) and has not run, because the routed database does not exist
+yet. The targets are those of the implementation plan, section 6.2.
 
 =============  ===================================================================
 Workload       Activity

@@ -11,14 +11,16 @@ x86 decoder. It takes decode groups of up to six instructions from the length
 decoder, turns each instruction into micro-ops and writes them in program
 order into a 384-entry queue, from which rename reads up to six per cycle
 under credits. The block is implemented flat as one level, ``polecat_ms``, in
-the ASAP7 PDK at 850 MHz. It holds some 48,000 standard cells (a plan
-estimate) and 14 SRAM macros on one always-on supply. What is seen at the
-ports and in the registers is specified in the interface datasheet, and the
-signals between the units in the units and pipeline document.
+the ASAP7 PDK at 850 MHz. It holds 41,031 standard cells after synthesis
+(run r03), against a planned size of about 48,000, and 14 SRAM macros on one
+always-on supply. What is seen at the ports and in the registers is specified
+in the interface datasheet, and the signals between the units in the units
+and pipeline document.
 
-No implementation run has been recorded yet. Figures below are either derived
-from the clock, the macro views and the floorplan rules, or marked as plan
-estimates. Parts of the flow that are not yet written are marked as planned.
+The flow has been run to detailed placement. Measured figures name the run of
+the runs table or the commit that gave them. Other figures are derived from
+the clock, the macro views and the floorplan rules, or are marked as plan
+estimates. Figures that rest on the typical-only macro views are estimates.
 
 1 Design and data flow
 ======================
@@ -52,67 +54,92 @@ BIST. Its accesses cross to ``core_clk`` by a toggle handshake.
 1.2 Units
 ---------
 
-The units are listed below with the planned cell counts at
-``SIMPLE_DECODERS`` = 5. The counts are plan estimates that the first
-synthesis replaces. They sum to 47,600, against a planned size of about
-48,000 cells.
+The units are listed below with their synthesized cell counts at
+``SIMPLE_DECODERS`` = 5 from run r03 (RTL of commit af18c37), beside the plan
+estimates. Synthesis gives 41,031 cells, 4,795 flip-flops and 61 clock gates,
+against an estimate of 47,600 and a planned size of about 48,000. The
+sequencer's count includes the patch table and the four expanders, which are
+instantiated inside it.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 22 14 40 12
+   :widths: 24 10 40 12 12
 
    * - Module
      - Stages
      - Contents
-     - Cells (estimate)
+     - Cells, r03
+     - Plan estimate
    * - ``decode_input``
      - A
      - Two-entry group buffer, input capture gates, ``dg_ready``
+     - 3,413
      - 2,500
    * - ``decode_steer``
      - D1
-     - Six ``inst_classify`` copies, pass plan, steering, D2 valid bits
+     - Six ``inst_classify`` copies, operand extraction, pass plan,
+       steering, D2 valid bits
+     - 11,373
      - 3,000
    * - ``simple_decoder``
      - D2
-     - One micro-op per instruction, 5 copies
+     - One micro-op per instruction, 5 copies of 421 cells
+     - 2,105
      - 14,000
    * - ``complex_decoder``
      - D2
      - Templates of up to four micro-ops, entry points, parent bundle
+     - 1,267
      - 4,500
-   * - ``patch_match``
-     - S
-     - 16 entries, lowest-numbered match wins
-     - 1,200
    * - ``microcode_sequencer``
      - S, E
-     - Flow state and next-address loop
-     - 1,800
+     - Flow state and next-address loop, ``patch_match`` (16 entries,
+       lowest-numbered match wins), four ``uop_expander``
+     - 5,068
+     - 6,600
    * - ``microcode_store``
      - S
      - Eight ``store_ram``, port arbitration, four-macro assertion
+     - 1,689
      - 1,000
-   * - ``uop_expander``
-     - E
-     - Field substitution, 4 copies
-     - 3,600
    * - ``uop_merge``
      - M1
      - Crossbar of ``SIMPLE_DECODERS`` + 5 sources into 6 slots
+     - 4,701
      - 7,000
    * - ``uop_queue``
      - M2, R, O
      - Six ``queue_ram``, pointers, bypass, credits
+     - 9,008
      - 5,500
    * - ``control_port``
      -
      - AHB-Lite slave, registers, handshake, reset synchronisers
+     - 1,318
      - 2,000
    * - ``memory_bist``
      -
      - March C- over the 14 macros
+     - 1,065
      - 1,500
+   * - ``polecat_ms``
+     -
+     - Five root gates and top-level glue
+     - 24
+     -
+   * - Total
+     -
+     -
+     - 41,031
+     - 47,600
+
+Steering is nearly four times its estimate and the simple decoders about a
+seventh of theirs, because the operand extraction of all six instructions
+(opcode position, ModRM, SIB, displacement and immediate fields) is done
+once in D1, where the pass plan needs it. Each simple decoder then only maps
+fields and cuts and sign-extends its displacement and immediate. Run r01
+(commit 4b3d1f4) gave 47,243 cells with a serial pass plan in D1, and the
+restructure of r03 took steering from 17,815 to 11,373 cells.
 
 Macros, clock gates and synchronisers sit behind the wrappers ``store_ram``,
 ``queue_ram``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
@@ -224,7 +251,8 @@ come from registers, as listed in the units and pipeline document, section
 clock and one for its read clock, and ``decode_input`` has one capture gate
 for each buffer entry. Synthesis turns a register enable shared by four
 or more flip-flops into a leaf gate. All gates are ``ICGx1_ASAP7_75t_R``
-behind ``clock_gate`` and take ``scan_en`` as their test enable.
+behind ``clock_gate`` and take ``scan_en`` as their test enable. Run r03 has
+61 gates: the five root gates, 22 macro and capture gates and 34 leaf gates.
 
 3.3 Resets
 ----------
@@ -289,6 +317,8 @@ Left for logic and wire                       776
 
 The wire runs from the macro outputs into the pin channels and back, since
 the loop logic is split between the two store channels (section 8.3).
+After detailed placement in run r03 the loop has +119.0 ps of slack at SS,
+with parasitics estimated from placement.
 
 5 Port budgets
 ==============
@@ -416,31 +446,62 @@ and BIST tests the store four macros at a time. An assertion in
 7 IR drop budget
 ================
 
+7.1 Limit and grid
+------------------
+
 Static IR drop is limited to 3% of the supply at 1.25 times full-load power.
 The drop is linear in current, so the limit at full-load power is 3% / 1.25 =
 2.4%, which is the figure that sign-off judges.
 
-The macro views carry no realistic power, so the analysis takes each
-``fakeram_256x64`` at 1.5 mW and each ``fakeregfile_64x64`` at 1.8 mW, 12.0 mW
-for the store and 10.8 mW for the queue. These are estimates, and so are the
-drop figures that rest on them. Full load is estimated at 55 to 75 mW, or 2
-to 2.7 W/mm2 over the core (plan estimate), so the drop is set by the top
-metal.
+The macro views carry no realistic power, so each ``fakeram_256x64`` is
+charged 1.5 mW and each ``fakeregfile_64x64`` 1.8 mW on top of its Liberty
+power. Full load is estimated at 55 to 75 mW, or 2 to 3 W/mm2 over the core
+(plan estimate), so the drop is set by the top metal. The drop figures that
+rest on these values are estimates.
 
-Bumps lie on a 50 um grid over the block and alternate VDD and VSS, so each
-rail has one bump per 5,000 um2, about six over the core of section 8.1.
-Each bump is taken as a 16 um pad feeding the M9 straps under it. The grid
-has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, denser M5 straps
-over the macros' M4 supply pins, M7 straps at 10.8 um, and M8 and M9 straps
-1.6 um wide that alternate VDD and VSS every 4 um. A 16 um pad therefore
-covers two straps of each rail wherever it lands. The bump grid is aligned so
-that a VDD and VSS pair stands over the centre of the queue cluster.
+The grid has M1 and M2 rails along the rows and M5, M6 and M7 straps at a
+5.4 um pitch. M8 and M9 carry only supply and are filled as far as the
+spacing rules allow: straps 2 um wide on M8, each rail repeating every 6 um,
+and 4 um wide on M9, each rail repeating every 10 um. A 16 um bump pad
+therefore covers a strap of each rail wherever it lands. M5 straps at a
+2.16 um pitch cross the M4 supply pins of every macro, and over the queue
+macros M6 and M7 are dense as well, because a queue macro draws about 6 mW on
+234 um2.
 
-A drop analysis of the grid comes before placement, with the cells spread
-evenly over the rows and sharing the full-load estimate by area, and each
-macro at its Liberty power with its clocks toggling every cycle plus the
-figures above. It is repeated with the bumps shifted 25 um in x and y. The
-analysis is scripted and has not been run.
+7.2 Drop at the floorplan
+-------------------------
+
+The drop stage (``make drop``) analyses the grid database before placement.
+It lays the unplaced cells evenly along the rows and takes full load at
+75 mW, the top of the estimate, with the macros inside that figure. Each
+store macro draws its 1.5 mW and its Liberty clock power at half rate,
+because four of the eight are enabled in a cycle. Each queue macro draws its
+1.8 mW and both clocks every cycle. The cells share the rest by area, which
+in run r03 gives 61.2 mW to the macros and 13.8 mW to the cells. The kit
+gives M8 and M9 no resistance, so the stage sets the 0.4 ohm per square that
+sign-off uses.
+
+Bumps lie on a 50 um grid and alternate VDD and VSS. The grid is aligned so
+that a VDD and VSS pair stands over the centre of the queue cluster, and the
+analysis is repeated with the bumps shifted 25 um in x and y. The results on
+the floorplan of run r03 (commit 5d4f517) are listed below.
+
+=========  ==============  ==========  ==========  =========================
+Bumps      Bumps per rail  VDD drop    VSS drop    Worst point
+=========  ==============  ==========  ==========  =========================
+Aligned    4               3.24%       3.70%       Queue banks 3 and 5
+Shifted    6               2.18%       2.40%       Queue banks 1 and 4
+Limit                      2.4%        2.4%
+=========  ==============  ==========  ==========  =========================
+
+These are estimates from the floorplan-stage analysis. The aligned grid
+exceeds the limit on both rails, and the shifted grid meets it on VDD and
+reaches it on VSS. The worst points are the queue banks farthest from a bump
+of their rail, which the aligned grid leaves at four bumps a rail over the
+die. The routed figure is
+open. It comes from the sign-off IR check, which feeds the routed grid at 30
+points on M9 under the four VDD and four VSS pads of the aligned grid (commit
+0817382).
 
 8 Floorplan
 ===========
@@ -449,43 +510,59 @@ analysis is scripted and has not been run.
 -----------
 
 The outline is a 1.6:1 rectangle, long along the data flow from west to
-east, at 48% starting utilization. The macros take 8 x 16.72 x 42.0 um2 plus
-6 x 8.36 x 28.0 um2, which is 5,618 + 1,404 = 7,022 um2. The cells after the
-scan swap are estimated at 6,400 um2 (plan estimate), so the core needs
-(6,400 + 7,022) / 0.48 = 27,960 um2, or 211.5 x 132.2 um.
+east, at exactly 48% starting utilization. The floorplan stage takes the cell
+area after the scan swap, counting each plain flip-flop at its SDFH twin, and
+the macro area, which is 8 x 16.72 x 42.0 um2 plus 6 x 8.36 x 28.0 um2, or
+7,022.4 um2. In run r03 the cells come to 5,222.1 um2, so the core needs
+(5,222.1 + 7,022.4) / 0.48 = 25,509 um2. At 1.6:1 that is 202.03 um wide,
+rounded up to 3,742 sites of 0.054 um (202.07 um), and 126.29 um high,
+rounded up to 468 rows of 0.27 um (126.36 um). The utilization is then
+12,244.5 / 25,533 = 47.95%. The die adds 40 sites and 8 rows (2.16 um) on
+each side, which gives 206.39 x 130.68 um. The figures of run r03 are listed
+below.
 
-The centre band must also hold four store columns and two pin channels.
-Each channel is 14 um of rows plus a 0.5 um keep-out on each side, so the
-store needs 4 x 16.72 + 2 x 15.0 = 96.9 um, which at 45% of the width asks
-for a 215.3 um core. The east band needs 2 x 8.36 + 15.0 + 2 x 14.5 =
-60.7 um, which at 30% asks for 202.4 um. The core width is the largest of the
-three, rounded to the 0.054 um site, and the height follows from the aspect
-ratio, rounded to the 0.27 um row. With the estimated cell area the store
-band sets the width at 215.3 um, the core is 215.3 x 134.7 um, and
-utilization falls to 46% unless the cells after scan exceed about
-6,900 um2. The die adds 40 sites and 8 rows (2.16 um) on each side.
+=============================  ===================
+Figure                         Run r03
+=============================  ===================
+Cell area after scan swap      5,222.1 um2
+Macro area                     7,022.4 um2
+Core                           202.07 x 126.36 um
+Die                            206.39 x 130.68 um
+Utilization at the floorplan   48.0%
+Utilization after placement    48%
+=============================  ===================
 
-The cell area, the three widths, the outline and the utilization wait for the
-first synthesis. The first floorplan run on that netlist prints them, and
-the run table records them.
+8.2 Bands
+---------
 
-8.2 Regions
------------
+The core is divided into three bands from west to east. The store band is
+sized from the macro geometry alone. It holds four columns of 16.72 um, two
+pin channels of 14 um of rows between 0.5 um halos, and a halo at each outer
+edge, so it is 4 x 16.72 + 2 x 15.0 + 2 x 0.5 = 97.88 um wide. The queue band
+holds two columns of 8.36 um, a channel of 15.0 um between them and a strip
+of 14 um of rows and a halo on each side, so it needs 2 x 8.36 + 15.0 +
+2 x 14.5 = 60.72 um. The remaining 104.19 um are shared between the decode
+and queue bands by the area each must hold (2,370 um2 of decode cells against
+2,842 um2 of merge and queue cells and macros in run r03). That share would
+give the queue band 56.8 um, less than it needs, so it takes 60.72 um and
+decode takes the rest. The bands of run r03 are listed below.
 
-The core is divided into three bands from west to east, as listed below,
-with widths given at the 211.5 um estimate.
+=================  =====================  =========================================================
+Band               Width, r03             Contents
+=================  =====================  =========================================================
+Decode             43.47 um, 21.5%        Input registers against the west pins in slot order,
+                                          classification and steering, decoders in slot rows
+Store and control  97.88 um, 48.4%        Eight store macros on the south edge, sequencer and patch
+                                          table in the pin channels and north of the store, control
+                                          port against its north pins, BIST, expanders on the east
+                                          side
+Merge and queue    60.72 um, 30.0%        Merge crossbar, six queue macros, output registers against
+                                          the east pins
+=================  =====================  =========================================================
 
-=================  ===========  =============================================================
-Band               Width        Contents
-=================  ===========  =============================================================
-Decode             25%, 53 um   Input registers against the west pins in slot order,
-                                classification and steering, decoders in slot rows
-Store and control  45%, 95 um   Eight store macros on the south edge, sequencer and patch
-                                table in the pin channels and north of the store, control
-                                port against its north pins, BIST, expanders on the east side
-Merge and queue    30%, 64 um   Merge crossbar, six queue macros, output registers against
-                                the east pins
-=================  ===========  =============================================================
+The band edges are kept in the database, so that the floorplan check can
+hold the macros to their bands. The check passes on the placed database of
+run r03.
 
 8.3 Macros
 ----------
@@ -496,19 +573,21 @@ or MY (pins east). A macro sits flush with a core edge or leaves at least
 buffers. The store macros stand in two rows of four on the south edge, the
 low half of each way (rows 0 to 255, macros 0 to 3) on the edge and the high
 half (rows 256 to 511, macros 4 to 7) above it, 84 um in all. Their columns
-are listed below from west to east.
+are listed below from west to east, with their west edges in die
+coordinates from run r03.
 
-======  =====  ========  ===========  ==============================
-Column  Way    Macros    Orientation  Pins face
-======  =====  ========  ===========  ==============================
-1       0      0, 4      MY           East, into channel 1
-2       1      1, 5      R0           West, into channel 1
-3       2      2, 6      MY           East, into channel 2
-4       3      3, 7      R0           West, into channel 2
-======  =====  ========  ===========  ==============================
+======  =====  ========  ===========  ========================  ===========
+Column  Way    Macros    Orientation  Pins face                 West edge
+======  =====  ========  ===========  ========================  ===========
+1       0      0, 4      MY           East, into channel 1      46.116 um
+2       1      1, 5      R0           West, into channel 1      77.836 um
+3       2      2, 6      MY           East, into channel 2      94.556 um
+4       3      3, 7      R0           West, into channel 2      126.276 um
+======  =====  ========  ===========  ========================  ===========
 
 The pinless backs of ways 1 and 2 abut. Each channel holds half of the loop
-logic for its two ways, and the columns are centred in the band.
+logic for its two ways. The band is exactly as wide as the columns, channels
+and halos, so the columns fill it.
 
 The queue macros stand in two columns of three, centred vertically in the
 east band with 14.5 um of rows between each column and the band's edge. The
@@ -516,13 +595,15 @@ west column holds banks 0 to 2 from north to south in MY, and the east column
 banks 3 to 5 in R0, so both face the channel between them, which takes the
 rest of the band (at least 15 um) and holds the write and read rotations.
 The banks stack at 28.032 um, a whole number of M4 pitches, because the
-placer puts their pins on track.
+placer puts their pins on track. In run r03 the band is at its minimum, so
+the channel is 15.0 um, the columns start at 158.004 and 181.386 um and the
+banks span 23.28 to 107.34 um in y.
 
 8.4 Pins
 --------
 
-The pin edges and their order are listed below. Signals route on M1 to M7,
-and M8 and M9 carry only supply.
+The pin edges and their order are listed below. Signals route on M2 to M7
+and clocks on M4 to M7, and M8 and M9 carry only supply.
 
 =======  ===============================  ==================================================  ========
 Edge     Ports                            Order                                               Layers
@@ -537,67 +618,222 @@ South    ``scan_en``, scan chains         Chains 0 to 7 under the decode band, 8
                                           under the merge and queue band
 =======  ===============================  ==================================================  ========
 
-On the west edge 800 pins over about 132 um alternate between M4 and M6,
-400 on each, so each pin has about 0.33 um of edge on its layer.
+Pins are kept 2 um from the core corners. On the west edge 800 pins over
+122.4 um (run r03) alternate between M4 and M6, 400 on each, so each pin has
+about 0.31 um of edge on its layer.
 
 9 Scan
 ======
 
 All flip-flops but the first two stages of each synchroniser are replaced by
 their SDFH scan twins after the floorplan, with the scan input and scan enable
-tied low until the chains are stitched. That leaves 12 flip-flops out of the
-chains (two in each of the four reset synchronisers and two in each of the
-two toggle synchronisers). The chains are stitched by location after global
-placement (planned).
+tied low until the chains are stitched. In run r03 the scan stage swaps 4,783
+flip-flops and leaves the 12 asynchronous ones (two in each of the four reset
+synchronisers and two in each of the two toggle synchronisers). Stitching
+also leaves out the two extra stages of each reset brought into the other
+domain, so 4,779 flip-flops are in chains.
 
-There are 16 chains. Chains 0 to 14 hold the ``core_clk`` flip-flops and
-chain 15 the ``fab_clk`` ones. No chain mixes clocks, and no chain ends on
-the first stage of a synchroniser. ``scan_en`` drives the scan enables and
-the test enables of the clock gates, and it forces the macro enables low in
-the wrappers. A scan shift simulation through all chains checks the
-stitched netlist (planned). Chain lengths follow from the flip-flop count of
-the first synthesis.
+There are 16 chains, stitched by location after global placement. Chains 0
+to 14 hold the ``core_clk`` flip-flops in vertical strips of equal count
+from west to east, and chain 15 the ``fab_clk`` ones. Each strip has an even
+number of columns, so every chain starts and ends at the south edge. No chain
+mixes clocks, and no chain passes through a synchroniser. ``scan_en`` drives
+the scan enables and the test enables of the clock gates through its own
+tree of a root buffer, a trunk buffer for each chain and a leaf buffer for
+each 24 flip-flops along it, and it forces the macro enables low in the
+wrappers. Synthesis ties the test enables of the leaf gates low, so
+stitching moves them onto the tree. The chains of run r03 are listed below.
+
+============  ============  ===============  ====================
+Chains        Clock         Flip-flops each  Wire, r03 (um)
+============  ============  ===============  ====================
+0 to 14       ``core_clk``  313 or 314       488 to 1,393
+15            ``fab_clk``   78               243
+============  ============  ===============  ====================
+
+A scan shift simulation (``make scan-shift``) shifts through every chain of
+the stitched netlist and checks each chain's length and parity against the
+stitching listing, with the macro enables watched.
 
 10 Flow
 =======
 
+10.1 Stages
+-----------
+
 Synthesis runs in OpenROAD-flow-scripts with the unit hierarchy kept. The
 stages after it are the project's own Tcl scripts on OpenROAD, each reading
-the previous database. The stages are listed below. None has a recorded run
-yet.
+the previous database from the build folder and writing its own, on eight
+threads. The stages are listed below with their run times in run r03. The
+stages from the clock tree on are being written and have not run.
 
-=====================  ===========================================================  =================  ===========
-Stage                  Work                                                         Database           State
-=====================  ===========================================================  =================  ===========
-Synthesis              Yosys through ORFS, units kept, leaf clock gates, LVT and    netlist            Scripted
-                       RVT cells, SLVT only in the units that need it
-Floorplan              Outline from the areas, macros, rows, taps and pins          ``2_floorplan``    Scripted
-Scan                   Scan twins in place of plain flip-flops                      ``3_scan``         Scripted
-Power grid             Rails, straps and mesh, drop analysis before placement       ``4_pdn``          Scripted
-Placement              Global placement, repair, detailed placement                 ``5_gplace``,      Scripted
-                                                                                    ``6_place``
-Scan chains            Chains stitched by location after global placement                              Planned
-Clock tree             Macros on the register tree, port registers padded to the                       Planned
-                       mean arrival
-Routing                Signals on M1 to M7                                                             Planned
-ECO                    Timing and electrical repair                                                    Planned
-Hand-off               GDS, LEF abstract, Liberty model, netlist, SPEF, SDC         ``final``          Planned
-=====================  ===========================================================  =================  ===========
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 16 42 16 14 12
 
-The input capture gates and the root gate of the output stage are to sit at
-the same depth beside the clock root, so that the port registers of both
-edges start close to the mean arrival before padding. SLVT cells are held to
-32% of the cells. CI is planned to run the flow through global placement.
+   * - Stage
+     - Work
+     - Database
+     - State
+     - Time, r03
+   * - Synthesis
+     - Yosys through ORFS, units kept, leaf clock gates, LVT and RVT cells,
+       SLVT only in ``u_input`` and ``u_steer``
+     - netlist
+     - Scripted
+     -
+   * - Floorplan
+     - Outline and bands from the areas, macros, rows, taps and pins
+     - ``2_floorplan``
+     - Scripted
+     - 18 s
+   * - Scan swap
+     - SDFH twins in place of plain flip-flops
+     - ``3_scan``
+     - Scripted
+     - 16 s
+   * - Power grid
+     - Rails, straps and mesh, both supplies checked
+     - ``4_pdn``
+     - Scripted
+     - 105 s
+   * - Drop analysis
+     - Static drop of the grid at full load, bumps aligned and shifted
+       (section 7.2). Writes no database and runs outside CI
+     - log ``4_drop``
+     - Scripted
+     - 201 s
+   * - Global placement
+     - Timing- and routability-driven, target density 0.60
+     - ``5_gplace``
+     - Scripted
+     - 529 s
+   * - Scan stitching
+     - 16 chains by location, scan enable tree (section 9)
+     - ``5_scan``
+     - Scripted
+     - 3 s
+   * - Detailed placement
+     - Port buffers, electrical repair, legalization, mirroring, placed
+       timing by class
+     - ``6_place``
+     - Scripted
+     - 161 s
+   * - Clock tree
+     - Macros on the register tree, port registers padded to the mean
+       arrival
+     - ``7_cts``
+     - Being written
+     -
+   * - Global routing
+     - Signals on M2 to M7, clocks on M4 to M7
+     - ``8_groute``
+     - Being written
+     -
+   * - Routing
+     - Detailed routing
+     - ``9_route``
+     - Being written
+     -
+   * - ECO
+     - Timing and electrical repair on the routed database
+     - ``10_eco``
+     - Being written
+     -
+   * - Finishing
+     - Hand-off views, GDS by KLayout (``make gds``)
+     - ``final``
+     - Being written
+     -
+
+The flow stops on an object that the constraints name and the netlist
+lacks, on a finding of the timing setup check, on a supply pin off VDD or VSS
+and on a broken grid. The input capture gates and the root gate of the output
+stage are to sit at the same depth beside the clock root, so that the port
+registers of both edges start close to the mean arrival before padding.
+SLVT cells are held to 32% of the cells, and synthesis gives 12.0% in run
+r03.
+
+10.2 Timing after placement
+---------------------------
+
+The aim for the trial netlist after placement is a WNS at SS in ``func`` no
+worse than -59 ps (5% of the period), which leaves the rest to repair after
+the clock tree. Run r03 gives a WNS of -2.0 ps and a TNS of -19.5 ps, with
+ideal clocks and parasitics estimated from placement. The worst slack of
+each class of path is listed below. Hold is not judged before the clock
+tree.
+
+===============================  ============
+Class                            Slack (ps)
+===============================  ============
+Any path                         -2.0
+Next-address loop                +119.0
+Into the merge                   -2.0
+From input ports                 -2.0
+To output ports                  +166.2
+Root gate enables                +636.6
+Fabric to core registers         +1,014.7
+Core to fabric registers         +873.3
+===============================  ============
+
+10.3 Continuous integration
+---------------------------
+
+CI (``make test``) runs the steps below in order and fails if any fails. The
+flow steps stop at global placement, to keep the run short.
+
+.. list-table:: CI steps
+   :header-rows: 1
+   :widths: 14 56 14
+
+   * - Step
+     - What it runs
+     - Trial (s)
+   * - ``model``
+     - Unit tests of the Python reference model
+     - 1
+   * - ``function``
+     - Sign-off lock, design, bench, coverage and mutant checks on the RTL
+     - 132
+   * - ``bench_s3``
+     - The testbench runs at ``SIMPLE_DECODERS`` = 3
+     - 92
+   * - ``synth``
+     - Synthesis
+     - 258
+   * - ``place``
+     - Floorplan, scan swap, power grid and global placement
+     - 749
+   * - ``early``
+     - Early sign-off check on the globally placed database
+     - 100
+   * - ``floorplan``
+     - Floorplan and scan check of the globally placed database
+     - 7
+   * - ``scan_shift``
+     - Scan stitching and the scan shift simulation
+     - not timed
+   * - ``four_state``
+     - Four-state reset simulation in Icarus
+     - not timed
+
+A trial on a clean clone, of the seven steps that CI held before the scan
+shift and four-state steps were added (commit 9c996ff), passed 7 of 7 in
+about 22 minutes. The two added steps have not been timed on a clean clone.
 
 11 Sizing parameter
 ===================
 
 ``SIMPLE_DECODERS`` sets the number of simple decoders, and with it the size
-of the decode band and of the crossbar. Five are planned and three to five
-are allowed, the choice being made once the first synthesis gives the area.
-The parameter sets the number of ``simple_decoder`` copies, the limit of
-simple instructions in a pass, and the merge sources (``SIMPLE_DECODERS`` +
-5). A group of simple instructions only is decoded at ``SIMPLE_DECODERS`` or
-more micro-ops per cycle. The latency worst cases of section 2.3 do not
+of the decode band and of the crossbar. Three to five are allowed, and five
+are kept, because five gives the cell count nearest the estimate (41,031
+against about 48,000 in run r03). Each decoder fewer removes its 421 cells
+and a source of the crossbar and takes the count further below. The
+parameter sets the number of ``simple_decoder`` copies, the limit of simple
+instructions in a pass, and the merge sources (``SIMPLE_DECODERS`` + 5). The
+decoders take one pass a cycle, so a group of up to ``SIMPLE_DECODERS``
+simple instructions is decoded in one cycle and a group of six in two when
+the parameter is below six. The latency worst cases of section 2.3 do not
 depend on it, because the groups that set them hold only one simple
-instruction. The testbench is planned to run at 5 and at 3.
+instruction. The testbench passes at 5 in sign-off and at 3 in CI.
