@@ -124,12 +124,21 @@ proc corner_slack {corner side} {
     return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
 }
 
+# Setup is read with scan_en held low, as in the functional mode, and hold
+# with it free, so that shift paths count too.
 proc report_corners {title} {
     puts "\n--- $title"
+    set_case_analysis 0 [get_ports scan_en]
+    set setup {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        dict set setup $corner [list [corner_slack $corner max] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+    }
+    unset_case_analysis [get_ports scan_en]
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
         puts [format "%-5s setup %8.1f ps  tns %10.1f ps   hold %8.1f ps  tns %10.1f ps" $corner \
-            [corner_slack $corner max] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            {*}[dict get $setup $corner] \
             [corner_slack $corner min] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
     }
 }
@@ -164,6 +173,62 @@ proc check_supplies {args} {
         if {![check_power_grid -net $net {*}$args]} {
             error "$net grid is not connected"
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree walks
+# ----------------------------------------------------------------------------
+
+proc is_clock_buffer {inst} {
+    return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# Net at the top of a clock domain, reached from a clock net through
+# buffers and inverters: a port's net or a clock gate's output
+proc clock_domain {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Nets of one domain below its top that clock at least one register
+proc register_leaves {net} {
+    set leaves {}
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_clock_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[register_leaves $output]
+            }
+        } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Remove buffers left with nothing to drive, up the tree
+proc sweep_clock_net {net} {
+    while {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} return
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
     }
 }
 

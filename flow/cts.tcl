@@ -1,0 +1,334 @@
+# ============================================================================
+# cts.tcl -- clock tree, port register balance and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage $build_dir/6_place.odb both
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Root gates beside the root
+# ----------------------------------------------------------------------------
+
+# The region gates and both input capture gates stand in one row just
+# inside the core under the clock pin, so that each hangs off the root net
+# at the same depth and its own subtree starts from the same point.
+proc root_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {[string match u_gate_*/* $name] || [string match u_input/*u_gate_capture/* $name]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set clock_pin  [lindex [[$block findBTerm core_clk] getBPins] 0]
+set clock_x    [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
+set core       [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_y     [expr {[$core yMax] - 2 * $row_height}]
+
+set gates [root_gates]
+set gate_pitch [expr {[[[lindex $gates 0] getMaster] getWidth] + 2 * [[[lindex $gates 0] getMaster] getWidth] / 3}]
+set gate_x     [expr {$clock_x - [llength $gates] * $gate_pitch / 2}]
+foreach gate $gates {
+    $gate setLocation [expr {int($gate_x)}] $gate_y
+    $gate setPlacementStatus PLACED
+    set gate_x [expr {$gate_x + $gate_pitch}]
+}
+detailed_placement
+puts "Root and capture gates beside the root: [llength $gates]"
+
+# ----------------------------------------------------------------------------
+# Macro gates beside their macros
+# ----------------------------------------------------------------------------
+
+# Each macro clock has its own gate. The gate moves into the pin channel
+# beside the macro's clock pin, so that it drives a short wire, and is
+# sized up to a low-threshold x4, since an x1 takes about 200 ps to drive
+# the 25 fF clock pin at SS.
+set macro_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        $gate swapMaster $macro_gate
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set step [expr {int(($macro_halo + 1.0) * $dbu)}]
+        set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+        set gate_x [expr {$side > 0 ? $pin_x + $step : $pin_x - $step - [[$gate getMaster] getWidth]}]
+        $gate setLocation $gate_x [expr {$pin_y - $pin_y % $row_height}]
+        $gate setPlacementStatus PLACED
+        lappend macro_clocks $iterm [$iterm getNet] $gate
+    }
+}
+detailed_placement
+
+# The tree builder would put the macros on a tree of their own, balanced
+# apart from the registers. Their clock pins are taken off before the tree
+# and put back on their own gate's net after it.
+foreach {iterm net gate} $macro_clocks {
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire estimate is 51 ohm/um, M5 has 19.
+set_wire_rc -clock -layer M5
+
+set clock_buffer BUFx12f_ASAP7_75t_L
+
+clock_tree_synthesis \
+    -root_buf       $clock_buffer \
+    -buf_list       $clock_buffer \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr      none
+
+foreach {iterm net gate} $macro_clocks {
+    $iterm connect $net
+}
+
+# The tree builder saw each macro gate as a sink with nothing below it, and
+# clocked it either near the root or behind a long chain of delay buffers.
+# Each macro gate is hung instead on the nearest register leaf of its own
+# clock domain that is clocked near the mean register arrival, so that its
+# enable has the registers' full cycle and the macro is clocked one gate
+# after them. What fed the gate before is swept.
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk slow]
+set leaf_window {-40.0 20.0}
+
+set leaves_of {}
+set rehung 0
+set unhung {}
+foreach {iterm net gate} $macro_clocks {
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    set domain [clock_domain $old]
+    if {![dict exists $leaves_of [$domain getName]]} {
+        set timed {}
+        foreach leaf [register_leaves $domain] {
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set offset [expr {[arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] - $register_mean}]
+            lappend timed [list $leaf $offset {*}[[$driver getInst] getLocation]]
+        }
+        dict set leaves_of [$domain getName] $timed
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_cost 1e18
+    foreach entry [dict get $leaves_of [$domain getName]] {
+        lassign $entry leaf offset x y
+        set cost [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$offset < [lindex $leaf_window 0] || $offset > [lindex $leaf_window 1]} {
+            set cost [expr {$cost + 1e12 * abs($offset)}]
+        }
+        if {$cost < $best_cost} {
+            set best $leaf
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        lappend unhung $gate
+        continue
+    }
+    if {$best eq $old} continue
+    $clock_pin disconnect
+    $clock_pin connect $best
+    sweep_clock_net $old
+    incr rehung
+}
+puts "Macro gates hung on register leaves: $rehung of [expr {[llength $macro_clocks] / 3}]"
+
+# A domain with no register of its own, such as the queue write gates
+# under the merge gate, keeps the builder's chain, shortened until the
+# gate is clocked no later than the mean register.
+proc cone_registers {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_clock_buffer $inst] || [string match ICG* [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr count [cone_registers [$output getNet]]
+                }
+            }
+        } elseif {![$master isBlock]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc chain_above {gate} {
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+        set inst [$driver getInst]
+        if {[cone_registers $net] > 0} break
+        if {[string match delaybuf_* [$inst getName]]} {
+            lappend chain $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+estimate_parasitics -placement
+set shortened 0
+for {set round 0} {$round < 3 && [llength $unhung] > 0} {incr round} {
+    set doomed {}
+    foreach gate $unhung {
+        set late [expr {[arrival [$gate getName]/CLK] - $register_mean}]
+        set chain [chain_above $gate]
+        if {$late <= 0 || [llength $chain] == 0} continue
+        set nearest [[lindex $chain 0] getName]
+        set step [expr {max([arrival $nearest/Y] - [arrival $nearest/A], 1.0)}]
+        foreach buffer [lrange $chain 0 [expr {min([llength $chain], int($late / $step)) - 1}]] {
+            dict set doomed $buffer 1
+        }
+    }
+    if {[dict size $doomed] == 0} break
+    foreach buffer [dict keys $doomed] {
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load getInst] ne $buffer} {
+                $load disconnect
+                $load connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr shortened
+    }
+    estimate_parasitics -placement
+}
+puts [format "Delay buffers taken off chains: %d, register mean %.1f ps" $shortened $register_mean]
+
+# ----------------------------------------------------------------------------
+# Trunk rules
+# ----------------------------------------------------------------------------
+
+# Clock nets that reach no register or macro are trunks, and route at
+# twice the width and spacing. The tree is walked from each clock port
+# through buffers, inverters and gates.
+proc clock_trunks {} {
+    set trunks {}
+    set pending {}
+    foreach port {core_clk fab_clk} {
+        lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunks [clock_trunks]
+foreach net $trunks {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Clock trunks on the double rule: [llength $trunks]"
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+source [file join $root flow port_clock.tcl]
+report_corners "after the tree"
+
+write_db $build_dir/7_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Timing repair, both corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired with scan_en held low, as sign-off times the
+# functional mode, because scan shift runs at 100 MHz. Hold is repaired
+# with it free, so that shift paths are covered too.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+
+# Each macro input needs 50 ps of hold, so hold repair may stack a few
+# buffers there. A small margin covers the change to routed parasitics.
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+write_db $build_dir/7_cts.odb
+
+# ============================================================================
+# Clock tree report
+# ============================================================================
+
+estimate_parasitics -placement
+
+set reports $build_dir/reports
+report_design_area
+report_corners "clock tree"
+puts "Slew, capacitance and fanout violations: [electrical_violations $reports/cts_electrical.rpt]"
+foreach gate [root_gates] {
+    puts [format "%-52s clock in %6.1f ps at SS" [$gate getName] [arrival [$gate getName]/CLK]]
+}
+foreach {iterm net gate} $macro_clocks {
+    set macro_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "%-52s clock in %6.1f ps at SS, gate %6.1f ps" $macro_pin [arrival $macro_pin] [arrival [$gate getName]/CLK]]
+}
+foreach corner {slow fast} {
+    report_clock_skew -setup -scenes $corner
+    puts [format "core_clk mean insertion at %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $reports/cts_setup_slow.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $reports/cts_hold_fast.rpt
