@@ -54,3 +54,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 41,031 and scan
      - 5,315 (12,337 with macros)
+   * - r04 floorplan drop at 75 mW
+     - 5d4f517
+     - power grid, drop 3.24% and 3.70% aligned, 2.18% and 2.40% shifted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 41,031 and scan
+     - 5,222 after scan swap
+   * - r05 clock tree, macros on register leaves
+     - 5c1592e
+     - clock tree and repair
+     - -46.1
+     - -363
+     - -36.5
+     - n/a
+     - n/a
+     - 49,588
+     - 6,098 (13,120 with macros)
