@@ -74,3 +74,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 49,588
      - 6,098 (13,120 with macros)
+   * - r04 floorplan drop analysis
+     - 5d4f517
+     - power grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 41,031 and scan
+     - drop 3.70% aligned, 2.40% shifted (estimate)
+   * - r05 clock tree
+     - 5c1592e
+     - clock tree and repair
+     - -46.1
+     - -363.2
+     - -36.5
+     - n/a
+     - n/a
+     - 41,031, scan, tree, 8,308 hold buffers
+     - hold buffers 4.8% of cell area
