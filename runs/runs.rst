@@ -94,3 +94,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 41,031, scan, tree, 8,308 hold buffers
      - hold buffers 4.8% of cell area
+   * - r06 global route and repair
+     - defe2e4
+     - global route
+     - -10.3
+     - -17.9
+     - -9.3
+     - 0
+     - n/a
+     - 50,728
+     - 6,198 (13,220 with macros)
