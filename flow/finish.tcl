@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# FINISH_ODB finishes another stage's database, such as the routed one
+# while the ECO stage runs.
 set ::clock_tree_built 1
-read_stage $build_dir/10_eco.odb
+read_stage [expr {[info exists ::env(FINISH_ODB)] ? $::env(FINISH_ODB) : "$build_dir/10_eco.odb"}]
 
 set block [ord::get_db_block]
 

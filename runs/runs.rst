@@ -102,5 +102,5 @@ and the specification's uncertainties. Area is standard-cell area without the
      - -9.3
      - 0
      - n/a
-     - 50,728
+     - 50,743
      - 6,198 (13,220 with macros)
