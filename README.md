@@ -14,9 +14,9 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow
 through detailed placement and scan stitching are done and checked in CI.
-Clock tree, routing and the full sign-off run are in progress and listed as
-open below. The figures below come from commit c07f797 and the runs it
-names.
+The clock tree (r05) and global route (r06) are built, detailed routing is
+scripted, and the full sign-off run has not been made. The figures below
+come from commit a28bb3c and the runs they name (runs/runs.rst).
 
 ## Targets and results
 
@@ -29,7 +29,9 @@ figure, with the run or commit that gave it.
 | Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | bench `full_load` on RTL, commit 52cbdf1 |
 | Simple-instruction latency | 9 cycles at most | 8 | bench `latency` on RTL, commit 52cbdf1 |
 | Flow latency | 12 cycles at most | 11 | bench `latency` on RTL, commit 52cbdf1 |
-| Core clock at SS | 1.176 ns, WNS 0 | -2.0 ps placed, TNS -19.5 ps | run r03 |
+| Core clock at SS | 1.176 ns, WNS 0 | -2.0 ps placed (r03); -10.3 ps, TNS -17.9 ps after global route and repair | runs r03 and r06 |
+| Hold at FF | 0 | -9.3 ps, TNS -21.4 ps after global route and repair | run r06 |
+| Routing overflow | 0 | 0 at global route, 27% of resources | run r06 |
 | Cells | about 48,000 | 41,031 | synthesis in run r03 |
 | SLVT share | 32% at most | 12.0% at synthesis | synthesis in run r03 |
 | Starting utilization | 48% | 48% (core 202.07 x 126.36 um) | run r03 |
@@ -53,6 +55,9 @@ registry.
 | `make test` | The continuous-integration checks: reference model, sign-off function checks, the bench at three simple decoders, synthesis, floorplan to global placement, the early sign-off check and the floorplan check |
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
+| `make cts`, `make groute`, `make route`, `make eco`, `make finish` | Clock tree, global route, detailed route, routed ECO, fill and GDS, each stage to its own database in `build/pnr/` |
+| `make drop` | Drop analysis of the floorplanned grid at the bumps |
+| `make power`, `make targets` | Workload power ratios and the targets that the sign-off command does not judge, on the final database |
 | `make scan-shift` | Scan shift simulation through every chain |
 | `make four-state` | Four-state reset simulation in Icarus |
 
@@ -72,8 +77,14 @@ registry.
 
 ## Open items
 
-- Placed setup timing at SS misses by 2.0 ps (r03), to be repaired after the
-  clock tree.
+- Setup at SS misses by 10.3 ps and hold at FF by 9.3 ps after global route
+  and repair (r06). Detailed routing, the routed ECO and the final database
+  have not completed, so no sign-off timing exists yet.
+- The clock tree needs 8,308 hold buffers (r05), most on the decode-group
+  inputs and the store macro inputs.
+- The full `signoff run`, `make signoff`, the hand-off views (LEF, Liberty,
+  SPEF), the routed IR drop, the three workload powers and RTL freeze are
+  not done.
 - The floorplan-stage drop estimate is over 2.4% with the bump grid aligned
   to the die (3.70% on VSS). The routed figure from the sign-off `ir` check
   decides.
