@@ -74,26 +74,6 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 49,588
      - 6,098 (13,120 with macros)
-   * - r04 floorplan drop analysis
-     - 5d4f517
-     - power grid
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 41,031 and scan
-     - drop 3.70% aligned, 2.40% shifted (estimate)
-   * - r05 clock tree
-     - 5c1592e
-     - clock tree and repair
-     - -46.1
-     - -363.2
-     - -36.5
-     - n/a
-     - n/a
-     - 41,031, scan, tree, 8,308 hold buffers
-     - hold buffers 4.8% of cell area
    * - r06 global route and repair
      - defe2e4
      - global route
@@ -102,5 +82,15 @@ and the specification's uncertainties. Area is standard-cell area without the
      - -9.3
      - 0
      - n/a
+     - 50,743
+     - 6,198 (13,220 with macros)
+   * - r07 first detailed route
+     - a28bb3c
+     - detailed route, first pass
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 29,371 after the first pass
      - 50,743
      - 6,198 (13,220 with macros)
