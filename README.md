@@ -14,9 +14,12 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow
 through detailed placement and scan stitching are done and checked in CI.
-The clock tree (r05) and global route (r06) are built, detailed routing is
-scripted, and the full sign-off run has not been made. The figures below
-come from commit a28bb3c and the runs they name (runs/runs.rst).
+The clock tree (r05) and global route (r06) are built. The first detailed
+route (r07) left 29,371 markers after its first pass of 54 minutes and had
+not converged, so no routed database, GDS or full sign-off run exists. The
+figures below come from commit a47caaa and the runs they name
+(runs/runs.rst). CI on a clean clone passed all nine steps in 22 minutes at
+commit b0a2f48.
 
 ## Targets and results
 
@@ -78,8 +81,9 @@ registry.
 ## Open items
 
 - Setup at SS misses by 10.3 ps and hold at FF by 9.3 ps after global route
-  and repair (r06). Detailed routing, the routed ECO and the final database
-  have not completed, so no sign-off timing exists yet.
+  and repair (r06). Detailed routing did not converge in its first run (r07:
+  29,371 markers after the first pass, half of them on M2), so the routed
+  ECO, the final database and sign-off timing do not exist yet.
 - The clock tree needs 8,308 hold buffers (r05), most on the decode-group
   inputs and the store macro inputs.
 - The full `signoff run`, `make signoff`, the hand-off views (LEF, Liberty,
