@@ -498,8 +498,9 @@ micro-op is ever dropped for want of room.
 
 ``core_rst_n`` is asserted asynchronously and released synchronously inside
 the block. From the moment it falls, ``dg_ready`` and ``rn_uop_valid`` are
-low. While it is in effect and until the second rising edge of ``core_clk``
-after it rises, no group is accepted, ``rn_credit_return`` is ignored and
+low. While it is in effect and up to and including the second rising edge of
+``core_clk`` after it rises, no group is accepted, ``rn_credit_return`` is
+ignored and
 every stage, the queue and any flow are emptied. Afterwards the credit count
 is 48, ``CTRL``, ``STORE_ADDR``, the holding register, the BIST bits of
 ``STATUS`` and ``BIST_CTRL``, and ``BIST_FAIL`` are zero, and every patch-table entry reads as zero (invalid). The store

@@ -112,13 +112,14 @@ module uop_queue (
         flush_q <= bf_flush;
     end
 
-    // Credits returned while the reset is in effect are ignored
+    // The credit return is captured with no logic ahead of it. Credits
+    // returned while the reset is in effect are dropped one edge later, by
+    // the reset copy in credit_hold_q.
+    logic credit_hold_q;
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            credit_return_q <= 3'd0;
-        end else begin
-            credit_return_q <= rn_credit_return;
-        end
+        credit_return_q <= rn_credit_return;
+        credit_hold_q   <= rst;
     end
 
     // ------------------------------------------------------------------------
@@ -328,7 +329,7 @@ module uop_queue (
         if (rst) begin
             credit_q <= CREDITS;
         end else begin
-            credit_q <= credit_q + 6'(credit_return_q) - 6'(o_load_count);
+            credit_q <= credit_q + (credit_hold_q ? 6'd0 : 6'(credit_return_q)) - 6'(o_load_count);
         end
     end
 

@@ -253,6 +253,7 @@ module polecat_ms_tb;
     int credit_mode      = CREDIT_HOLD;
     int credit_rate      = 6;
     int credit_force     = -1;
+    bit reset_returns    = 1'b0;
     int since_release    = 0;
 
     int flush_group      = -1;
@@ -299,6 +300,17 @@ module polecat_ms_tb;
             default:       value = 0;
         endcase
         return value < returnable ? value : returnable;
+    endfunction
+
+    // Non-zero returns cycling through 1 to 6
+    function automatic logic [2:0] ignored_return();
+        return 3'(1 + edge_count % 6);
+    endfunction
+
+    function automatic void assert_core_reset();
+        core_rst_n = 1'b0;
+        if (reset_returns)
+            rn_credit_return = ignored_return();
     endfunction
 
     function automatic void check_lane(int lane, logic [63:0] uop);
@@ -353,7 +365,9 @@ module polecat_ms_tb;
             since_release   = 0;
             flush_captured  = 1'b0;
             flush_due       = -1;
-            if (credit_force >= 0)
+            if (reset_returns)
+                rn_credit_return = ignored_return();
+            else if (credit_force >= 0)
                 rn_credit_return = 3'(credit_force);
             return;
         end
@@ -411,8 +425,12 @@ module polecat_ms_tb;
         // Credit return, sampled at the next edge
         returnable = presented_total - returned_total;
         presented_total += count;
+
+        // Returns sampled up to and including the second edge after the core reset release are ignored
         counted = since_release >= 2;
-        if (credit_force >= 0) begin
+        if (!counted && reset_returns) begin
+            rn_credit_return = ignored_return();
+        end else if (credit_force >= 0) begin
             rn_credit_return = 3'(credit_force);
             if (counted)
                 credit_count += credit_force;
@@ -1322,11 +1340,12 @@ module polecat_ms_tb;
 
     task automatic test_core_reset();
         logic [31:0] data;
-        int write_value, rise_edge, resp;
+        int write_value, rise_edge, resp, waited;
         bit waiting;
 
         reset_both();
         boot(1'b1, 1);
+        reset_returns = 1'b1;
         credit_mode = CREDIT_RANDOM;
         offer_mode  = OFFER_ALL;
         next_group  = 0;
@@ -1346,21 +1365,20 @@ module polecat_ms_tb;
                 end
                 @(posedge core_clk);
                 #0.3;
-                core_rst_n = 1'b0;
+                assert_core_reset();
                 #0.05;
                 if (dg_ready !== 1'b0 || rn_uop_valid !== 6'd0)
                     fail($sformatf("core reset: dg_ready %b rn_uop_valid %b before the next edge", dg_ready, rn_uop_valid));
             end
         join
-        credit_force = 3;
         bf_flush = 1'b1;
         fab_cycles(6);
         ahb_write(STORE_ADDR, 32'h055, ERROR, "access during core reset");
         core_cycles(10);
         bf_flush = 1'b0;
 
-        // Release between edges; returns up to the first edge after it are ignored, and rename
-        // returns nothing afterwards for micro-ops presented before the reset
+        // Release between edges. Rename keeps returning credits up to the second edge after it,
+        // and nothing afterwards for micro-ops presented before the reset.
         @(posedge core_clk);
         #0.4;
         core_rst_n = 1'b1;
@@ -1368,14 +1386,7 @@ module polecat_ms_tb;
         next_group = phase_first(1);
         discard_all();
         offer_limit = phase_end(1);
-        fork
-            begin
-                @(posedge core_clk);
-                #(DRIVE / 2);
-                credit_force = -1;
-            end
-            release_accesses(rise_edge, write_value);
-        join
+        release_accesses(rise_edge, write_value);
         ahb_expect(STORE_ADDR, 32'h7FF, 32'(write_value), "STORE_ADDR after the first served access");
         if (dg_ready !== 1'b0)
             fail("dg_ready high after core reset before decode enable");
@@ -1408,7 +1419,7 @@ module polecat_ms_tb;
                         fab_cycles(offset);
                     end
                     #0.3;
-                    core_rst_n = 1'b0;
+                    assert_core_reset();
                     core_cycles(8);
                     #0.4;
                     core_rst_n = 1'b1;
@@ -1420,7 +1431,21 @@ module polecat_ms_tb;
         end
 
         // Store survives; decode from the first group offered after the reset
+        reset_returns = 1'b0;
+        credit_mode = CREDIT_HOLD;
         ahb_write(CTRL, 32'h1);
+
+        // With no returns, exactly the 48 credits of the reset are used
+        waited = 0;
+        while (presented_total < CREDITS_AT_RESET && waited < 2000) begin
+            core_cycles(1);
+            waited++;
+        end
+        core_cycles(100);
+        if (presented_total != CREDITS_AT_RESET)
+            fail($sformatf("core reset: %0d micro-ops presented with no credits returned, expected %0d",
+                           presented_total, CREDITS_AT_RESET));
+        ahb_expect(CREDITS, 32'h3F, 32'h0, "credits used up after the core reset");
         credit_mode = CREDIT_RANDOM;
         wait_drain("after core reset");
         check_credits("core_reset");
