@@ -325,7 +325,7 @@ with parasitics estimated from placement.
 
 Port budgets count from the mean clock arrival at the port registers. Each
 ``core_clk`` input goes into a register at its edge with no logic ahead of it
-other than a clock-gate enable or a reset term. The AHB-Lite address phase is
+other than a clock-gate enable. The AHB-Lite address phase is
 decoded in the cycle in which it is taken, within the time that the fabric
 clock leaves. Each output comes from a register, through the reset AND gate
 for ``dg_ready``, ``rn_uop_valid``, ``hreadyout`` and ``hresp``. The time
@@ -513,24 +513,25 @@ The outline is a 1.6:1 rectangle, long along the data flow from west to
 east, at exactly 48% starting utilization. The floorplan stage takes the cell
 area after the scan swap, counting each plain flip-flop at its SDFH twin, and
 the macro area, which is 8 x 16.72 x 42.0 um2 plus 6 x 8.36 x 28.0 um2, or
-7,022.4 um2. In run r03 the cells come to 5,222.1 um2, so the core needs
-(5,222.1 + 7,022.4) / 0.48 = 25,509 um2. At 1.6:1 that is 202.03 um wide,
-rounded up to 3,742 sites of 0.054 um (202.07 um), and 126.29 um high,
-rounded up to 468 rows of 0.27 um (126.36 um). The utilization is then
-12,244.5 / 25,533 = 47.95%. The die adds 40 sites and 8 rows (2.16 um) on
-each side, which gives 206.39 x 130.68 um. The figures of run r03 are listed
-below.
+7,022.4 um2. The frozen RTL (section 8.5) synthesizes to 41,859 cells and
+11,805.1 um2 with the macros, and its cells come to 5,274.1 um2 after the
+scan swap, so the core needs (5,274.1 + 7,022.4) / 0.48 = 25,618 um2. At
+1.6:1 that is 202.46 um wide, rounded up to 3,750 sites of 0.054 um
+(202.50 um), and 126.53 um high, rounded up to 469 rows of 0.27 um
+(126.63 um). The utilization is then 12,296.5 / 25,643 = 47.95%. The die
+adds 40 sites and 8 rows (2.16 um) on each side, which gives 206.82 x
+130.95 um. The figures of the frozen RTL and of run r03 are listed below.
 
-=============================  ===================
-Figure                         Run r03
-=============================  ===================
-Cell area after scan swap      5,222.1 um2
-Macro area                     7,022.4 um2
-Core                           202.07 x 126.36 um
-Die                            206.39 x 130.68 um
-Utilization at the floorplan   48.0%
-Utilization after placement    48%
-=============================  ===================
+=============================  ===================  ===================
+Figure                         Frozen RTL           Run r03
+=============================  ===================  ===================
+Cells at synthesis             41,859               41,031
+Cell area after scan swap      5,274.1 um2          5,222.1 um2
+Macro area                     7,022.4 um2          7,022.4 um2
+Core                           202.50 x 126.63 um   202.07 x 126.36 um
+Die                            206.82 x 130.95 um   206.39 x 130.68 um
+Utilization at the floorplan   48.0%                48.0%
+=============================  ===================  ===================
 
 8.2 Bands
 ---------
@@ -621,6 +622,22 @@ South    ``scan_en``, scan chains         Chains 0 to 7 under the decode band, 8
 Pins are kept 2 um from the core corners. On the west edge 800 pins over
 122.4 um (run r03) alternate between M4 and M6, 400 on each, so each pin has
 about 0.31 um of edge on its layer.
+
+8.5 RTL freeze
+--------------
+
+The RTL is frozen at commit db4e792. Its synthesized area and the outline
+that it gives at 48% utilization are listed in section 8.1. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+and is recorded in the runs with that reason. Coverage and mutants run in CI
+from the freeze on.
+
+One departure from the capture rule of section 5 stays in the frozen RTL.
+The AHB-Lite slave decodes the address phase (``hsel``, ``htrans``,
+``haddr``, ``hsize``) ahead of its transfer-state and response registers,
+because the protocol requires a zero-wait OKAY for an IDLE transfer and a
+wait state or ERROR from the edge that ends the address phase. The paths run
+on ``fab_clk`` with 800 ps of input budget in a 2,000 ps period.
 
 9 Scan
 ======
