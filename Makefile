@@ -81,8 +81,11 @@ $(PNR_DIR)/5_scan.odb: $(PNR_DIR)/5_gplace.odb flow/scan_stitch.tcl
 $(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan.odb flow/place.tcl
 	$(call run_stage,place,6_place)
 
-$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl flow/port_clock.tcl
-	$(call run_stage,cts,7_cts)
+$(PNR_DIR)/7_1_tree.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl flow/port_clock.tcl
+	$(call run_stage,cts,7_1_tree)
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_1_tree.odb flow/cts_repair.tcl
+	$(call run_stage,cts_repair,7_cts)
 
 $(PNR_DIR)/8_groute.odb: $(PNR_DIR)/7_cts.odb flow/global_route.tcl
 	$(call run_stage,global_route,8_groute)
@@ -122,6 +125,37 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
 	    -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/12_gds.log 2>&1 || \
 	    { tail -20 $(PNR_DIR)/logs/12_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The layout session writes the SDC that both corners' timing models are
+# made from, and each corner then gets an OpenROAD session of its own.
+VIEWS_DIR := build/views
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/polecat_ms,.gds .lef .v .sdc \
+               $(foreach corner,slow fast,_$(corner).spef _$(corner).lib))
+
+# Views script for corner $(1), or the layout views when empty, log $(2)
+run_views = mkdir -p $(VIEWS_DIR)/logs && \
+            env ODB=$(PNR_DIR)/final.odb VIEWS=$(VIEWS_DIR) VIEW_CORNER=$(1) \
+            $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
+            { tail -20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	ls -l $^
+
+$(VIEWS_DIR)/polecat_ms.sdc $(VIEWS_DIR)/polecat_ms.lef $(VIEWS_DIR)/polecat_ms.v &: \
+        $(PNR_DIR)/final.odb flow/views.tcl $(PNR_DEPS)
+	$(call run_views,,layout)
+
+$(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_%.lib: \
+        $(VIEWS_DIR)/polecat_ms.sdc $(PNR_DIR)/final.odb flow/views.tcl
+	$(call run_views,$*,$*)
+
+$(VIEWS_DIR)/polecat_ms.gds: $(PNR_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR) && cp $< $@
 
 # Static drop of the floorplanned grid, outside CI
 drop: $(PNR_DIR)/4_pdn.odb flow/drop.tcl
@@ -178,3 +212,36 @@ targets:
 # Feed points of the sign-off IR check, written into signoff/ and committed
 bumps: $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/4_pdn.odb flow/bumps.tcl
 	$(OPENROAD) flow/bumps.tcl
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did. The views wait for a good layout step, since their rule
+# would otherwise start the failed stages again.
+SIGNOFF_DIR    := build/signoff
+SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
+SIGNOFF_STEPS  := 7
+
+# Step $(1) runs command $(2) and records its result
+signoff_step = mkdir -p $(SIGNOFF_DIR); echo "=== $(1)"; \
+               if $(2); then result=passed; else result=FAILED; fi; \
+               printf '%-12s %s\n' $(1) $$result >> $(SIGNOFF_STATUS)
+
+.PHONY: signoff
+
+signoff:
+	@rm -f $(SIGNOFF_STATUS)
+	@$(call signoff_step,layout,$(MAKE) gds)
+	@if grep -qx 'layout *passed' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) views); \
+	 else printf '%-12s %s\n' views 'not run' >> $(SIGNOFF_STATUS); fi
+	@$(call signoff_step,signoff,signoff run signoff/polecat_ms.toml --out $(SIGNOFF_DIR)/full)
+	@$(call signoff_step,power,$(MAKE) power)
+	@$(call signoff_step,targets,$(MAKE) targets)
+	@$(call signoff_step,scan-shift,env SCAN_NETLIST=$(VIEWS_DIR)/polecat_ms.v \
+	    SCAN_OUT=$(SIGNOFF_DIR)/scan_shift tests/scan_shift/run.sh)
+	@$(call signoff_step,four-state,$(MAKE) four-state)
+	@echo; cat $(SIGNOFF_STATUS); \
+	 passed=$$(grep -c ' passed$$' $(SIGNOFF_STATUS)); \
+	 echo "$$passed passed, $$(( $(SIGNOFF_STEPS) - passed )) failed"; \
+	 [ "$$passed" -eq $(SIGNOFF_STEPS) ]

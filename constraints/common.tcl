@@ -39,8 +39,9 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# Both resets assert asynchronously and reach only the reset synchronisers and
-# the gates that force dg_ready and rn_uop_valid low, so they are bounded
-# instead of clocked and have no hold or removal check.
+# Both resets assert asynchronously and reach only the reset synchronisers,
+# whose set pins force the internal resets (and through them dg_ready and
+# rn_uop_valid) at once, so they are bounded instead of clocked and have no
+# hold or removal check.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

@@ -54,6 +54,13 @@ set site_name    asap7sc7p5t
 # Keep-out around every macro, in rows and in the macro power grids
 set macro_halo 0.5
 
+# One free site each side of every cell in global and detailed placement.
+# Abutting cells crowd their M1 pins' M2 access: the first detailed route
+# without padding (r07) left half of its markers on M2, most of them
+# end-of-line keep-outs. The padding is set in every stage, since the
+# placers do not keep it in the database.
+set cell_padding 1
+
 # ----------------------------------------------------------------------------
 # Routing layers and parasitics
 # ----------------------------------------------------------------------------
@@ -62,7 +69,7 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set supply_top    M9
 
-# Fast corner, FF 0.77 V 25 C, for hold from the clock tree on
+# Fast corner, FF 0.77 V 0 C, for hold from the clock tree on
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 
 proc read_libraries {} {
@@ -117,6 +124,19 @@ proc read_stage {odb {corners slow}} {
     source $::platform_dir/setRC.tcl
     set_dont_use [get_lib_cells $::dont_use_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+}
+
+# Hold repair may also use the kit's delay cells (HB1xp67 to HB4xp67), which
+# the general rule for *xp* cells bars: each gives several buffers' delay,
+# so far fewer cells are added. They are freed for hold repair alone, in
+# the low and regular thresholds.
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells $::hold_cells]
 }
 
 # Setup and hold at each corner, in ps
@@ -238,4 +258,17 @@ proc scan_twin {master_name} {
         return $twin
     }
     return ""
+}
+
+# Region gates and both input capture gates, by name
+proc root_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {[string match u_gate_*/* $name] || [string match u_input/*u_gate_capture/* $name]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }

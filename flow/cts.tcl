@@ -16,17 +16,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # The region gates and both input capture gates stand in one row just
 # inside the core under the clock pin, so that each hangs off the root net
 # at the same depth and its own subtree starts from the same point.
-proc root_gates {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set name [$inst getName]
-        if {[string match u_gate_*/* $name] || [string match u_input/*u_gate_capture/* $name]} {
-            lappend found $inst
-        }
-    }
-    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
 
 set clock_pin  [lindex [[$block findBTerm core_clk] getBPins] 0]
 set clock_x    [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
@@ -101,10 +90,30 @@ foreach {iterm net gate} $macro_clocks {
 
 # The tree builder saw each macro gate as a sink with nothing below it, and
 # clocked it either near the root or behind a long chain of delay buffers.
-# Each macro gate is hung instead on the nearest register leaf of its own
-# clock domain that is clocked near the mean register arrival, so that its
-# enable has the registers' full cycle and the macro is clocked one gate
-# after them. What fed the gate before is swept.
+# Each macro gate is hung instead on the nearest net of its own clock
+# domain, a register leaf or a buffer's output above it, that is clocked
+# near the mean register arrival, so that its enable has the registers'
+# full cycle and the macro is clocked one gate after them. What fed the
+# gate before is swept. The register leaves of the ungated domain, which
+# feeds the store gates, sit behind the builder's balancing chain, 83 to
+# 123 ps after the mean (r05): a store macro clocked there needed over
+# 200 ps of hold delay on each input, so the nets inside the chain count
+# as well.
+proc domain_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets {*}[domain_nets $output]
+            }
+        }
+    }
+    return $nets
+}
+
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -123,7 +132,7 @@ foreach {iterm net gate} $macro_clocks {
     set domain [clock_domain $old]
     if {![dict exists $leaves_of [$domain getName]]} {
         set timed {}
-        foreach leaf [register_leaves $domain] {
+        foreach leaf [domain_nets $domain] {
             set driver [$leaf getFirstOutput]
             if {$driver eq "NULL"} continue
             set offset [expr {[arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] - $register_mean}]
@@ -283,52 +292,3 @@ source [file join $root flow port_clock.tcl]
 report_corners "after the tree"
 
 write_db $build_dir/7_1_tree.odb
-
-# ----------------------------------------------------------------------------
-# Timing repair, both corners
-# ----------------------------------------------------------------------------
-
-# Setup is repaired with scan_en held low, as sign-off times the
-# functional mode, because scan shift runs at 100 MHz. Hold is repaired
-# with it free, so that shift paths are covered too.
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-
-# Each macro input needs 50 ps of hold, so hold repair may stack a few
-# buffers there. A small margin covers the change to routed parasitics.
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_supplies
-
-write_db $build_dir/7_cts.odb
-
-# ============================================================================
-# Clock tree report
-# ============================================================================
-
-estimate_parasitics -placement
-
-set reports $build_dir/reports
-report_design_area
-report_corners "clock tree"
-puts "Slew, capacitance and fanout violations: [electrical_violations $reports/cts_electrical.rpt]"
-foreach gate [root_gates] {
-    puts [format "%-52s clock in %6.1f ps at SS" [$gate getName] [arrival [$gate getName]/CLK]]
-}
-foreach {iterm net gate} $macro_clocks {
-    set macro_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    puts [format "%-52s clock in %6.1f ps at SS, gate %6.1f ps" $macro_pin [arrival $macro_pin] [arrival [$gate getName]/CLK]]
-}
-foreach corner {slow fast} {
-    report_clock_skew -setup -scenes $corner
-    puts [format "core_clk mean insertion at %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
-}
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $reports/cts_setup_slow.rpt
-report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $reports/cts_hold_fast.rpt

@@ -61,7 +61,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # Only new and resized cells move in legalization.
 set held {}

@@ -11,7 +11,11 @@ check_constraints
 # Global placement
 # ----------------------------------------------------------------------------
 
-set density 0.60
+# Standard cells take about a third of the area that the macros leave free.
+# At a target density of 0.60 the placer packed them into clusters with
+# wide empty areas beside them (r03 picture), and the first detailed route
+# did not converge (r07), so the target is lowered to spread them.
+set density 0.50
 
 global_placement \
     -timing_driven \

@@ -26,9 +26,14 @@ check_placement -verbose
 # Global route
 # ----------------------------------------------------------------------------
 
-# A quarter of each layer's tracks is held back for pin access and the
-# detailed router's detours, as in the platform's own setting.
-set_global_routing_layer_adjustment M2-M7 0.25
+# Part of each layer's tracks is held back for pin access and the detailed
+# router's detours. M2 and M3 carry the cells' pin access, and the first
+# detailed route with a quarter held back on every layer (r07) left half of
+# its markers on M2, so more is held back there. Global route used 27% of
+# the resources, which leaves room for it.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 
 # An overflow stops the stage, since detailed routing would not converge.
 global_route \
@@ -52,7 +57,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \

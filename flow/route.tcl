@@ -14,8 +14,14 @@ file mkdir $reports
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Ten threads, since the route runs alone. The passes are capped, so that
+# a routed database with its markers listed is written even if the router
+# does not converge: the ECO stage and the sign-off then show what is left.
+set_thread_count 10
 detailed_route \
     -output_drc           $reports/route_drc.rpt \
+    -droute_end_iter      40 \
+    -drc_report_iter_step 5 \
     -save_guide_updates \
     -verbose 1
 
