@@ -54,6 +54,49 @@ stage  = "layout"
 reason = "scan flip-flops and chains are added after synthesis"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The resets are listed for the functional mode only. Shift has no reset
+# bypass, and sign-off searches no crossing in a mode that only shifts.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_control.u_core_reset.sync_q", "u_control.u_core_reset_fab.sync_q"]
+modes  = ["func"]
+reason = "asynchronous core reset, released by reset_sync on core_clk and again on fab_clk for the fabric end"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_control.u_fab_reset.sync_q", "u_control.u_fab_reset_core.sync_q"]
+modes  = ["func"]
+reason = "asynchronous fabric reset, released by reset_sync on fab_clk and again on core_clk for the core end"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.req_toggle_q"]
+to     = ["u_control.u_req_sync.sync_q"]
+reason = "request toggle of the control-port handshake, two-flop sync_cell on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.ack_toggle_q"]
+to     = ["u_control.u_ack_sync.sync_q"]
+reason = "acknowledge toggle of the control-port handshake, two-flop sync_cell on fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.fab_index_q", "u_control.fab_write_q", "u_control.fab_wdata_q"]
+to     = ["u_control.request_index_q", "u_control.request_write_q", "u_control.request_wdata_q"]
+reason = "request held on fab_clk from the toggle until the acknowledge, captured on core_clk only when the synchronised request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.resp_data_q", "u_control.resp_error_q"]
+to     = ["u_control.hrdata", "u_control.hresp_q", "u_control.hreadyout_q", "u_control.fab_state_q"]
+reason = "response held on core_clk from the acknowledge toggle until the next request, read on fab_clk only when the synchronised acknowledge matches the request toggle"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
