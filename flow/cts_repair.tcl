@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] common.tcl]
 # had built the tree and edited its nets.
 set ::clock_tree_built 1
 read_stage $build_dir/7_1_tree.odb both
+set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
