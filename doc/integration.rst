@@ -205,10 +205,14 @@ The block's static IR drop limit is 3% at 1.25 times its full-load power,
 which is 2.4% at full load, counted from its bumps down. Drops above the
 bumps add to it and belong to the chip's share. Full-load power is estimated
 at 55 to 75 mW (plan estimate). The block assumes the bump grid aligned so
-that a VDD and VSS pair stands over the centre of its queue cluster. In run
-r03 that puts a VDD bump at (173.875, 40.312) um and a VSS bump at
-(173.875, 90.312) um in die coordinates, 25 um south and north of the
-centre, and four bumps of each rail over the die.
+that a VSS and VDD pair stands side by side over the centre of its queue
+cluster, 25 um west and east of it. For the frozen RTL's floorplan that puts
+a VSS bump at (99.307, 65.456) um and a VDD bump at (149.307, 65.456) um in
+die coordinates, with rows of bumps at y = 15.456, 65.456 and 115.456 um and
+six bumps of each rail over the die. ``make bumps`` writes these positions
+and their feed points on the M9 straps into the sign-off configuration. An
+earlier alignment with the pair one above the other gave two rows and four
+bumps of each rail.
 
 The drop at the floorplan was analysed at 75 mW with the grid in that
 position and shifted 25 um in x and y (commit 5d4f517, floorplan of run r03),
@@ -223,9 +227,10 @@ Shifted    2.18%       2.40%
 Limit      2.4%        2.4%
 =========  ==========  ==========
 
-The aligned estimate exceeds the limit on both rails, with the worst points
-on the queue macros. The routed figure is open, and until it is known the
-grid or the assumed bump position may change.
+The estimate with the pair one above the other (the earlier alignment)
+exceeds the limit on both rails, with the worst points on the queue macros.
+The shifted grid has three rows of bumps over the die, as the alignment
+above does. The routed figure comes from the sign-off ``ir`` check.
 
 7 Port budgets
 ==============

@@ -35,21 +35,40 @@ if {[llength $queue_xs] == 0} {
 }
 set queue_x [expr {([tcl::mathfunc::min {*}$queue_xs] + [tcl::mathfunc::max {*}$queue_xs]) / 2.0 / $dbu}]
 set queue_y [expr {([tcl::mathfunc::min {*}$queue_ys] + [tcl::mathfunc::max {*}$queue_ys]) / 2.0 / $dbu}]
-set origin_x [expr {fmod($queue_x, 2 * $bump_pitch)}]
-set origin_y [expr {fmod($queue_y - $bump_pitch / 2, 2 * $bump_pitch)}]
 
 set die [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 # Bump centres over the die, as {x y} in um, by rail
-set bumps [dict create VDD {} VSS {}]
-for {set i -1} {$origin_x + $i * $bump_pitch < $die_width} {incr i} {
-    for {set j -1} {$origin_y + $j * $bump_pitch < $die_height} {incr j} {
-        set x [expr {$origin_x + $i * $bump_pitch}]
-        set y [expr {$origin_y + $j * $bump_pitch}]
-        if {$x < 0 || $y < 0} continue
-        dict lappend bumps [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}] [list $x $y]
+proc bump_grid {origin_x origin_y} {
+    global bump_pitch die_width die_height
+    set bumps [dict create VDD {} VSS {}]
+    for {set i -1} {$origin_x + $i * $bump_pitch < $die_width} {incr i} {
+        for {set j -1} {$origin_y + $j * $bump_pitch < $die_height} {incr j} {
+            set x [expr {$origin_x + $i * $bump_pitch}]
+            set y [expr {$origin_y + $j * $bump_pitch}]
+            if {$x < 0 || $y < 0} continue
+            dict lappend bumps [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}] [list $x $y]
+        }
+    }
+    return $bumps
+}
+
+# The pair over the queue cluster stands either one above the other or side
+# by side. The die is 131 um high, so the side-by-side pair puts three rows
+# of bumps over it where the other gives two, and the grid with more bumps
+# on its poorer rail is kept.
+set best_count -1
+foreach {origin_x origin_y} [list \
+        [expr {fmod($queue_x, 2 * $bump_pitch)}] [expr {fmod($queue_y - $bump_pitch / 2, 2 * $bump_pitch)}] \
+        [expr {fmod($queue_x - $bump_pitch / 2, 2 * $bump_pitch)}] [expr {fmod($queue_y, 2 * $bump_pitch)}]] {
+    set grid  [bump_grid $origin_x $origin_y]
+    set count [expr {min([llength [dict get $grid VDD]], [llength [dict get $grid VSS]])}]
+    puts [format "Grid origin (%.3f, %.3f): %d bumps on the poorer rail" $origin_x $origin_y $count]
+    if {$count > $best_count} {
+        set bumps $grid
+        set best_count $count
     }
 }
 
