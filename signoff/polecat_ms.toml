@@ -54,6 +54,19 @@ stage  = "layout"
 reason = "scan flip-flops and chains are added after synthesis"
 
 # ----------------------------------------------------------------------------
+# Structure and RTL comparison
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+          "htrans[0]", "hburst", "hprot", "hmastlock"]
+reason = "AHB-Lite slave of a 4 KB region: the interconnect decodes the upper address bits, and single word transfers need no burst, protection or lock information; htrans[0] only tells SEQ from NONSEQ"
+
+[[retimed]]
+registers = ["u_steer.slot_q", "u_steer.lane_hot_q", "u_steer.fits_q", "e_uop_q", "d2_simple_uop"]
+reason    = "synthesis renames bits of the steering unit's two-dimensional slot, lane and fit arrays under flat indices, merges equal copies of them, and drops the constant bits of the template and simple micro-op registers"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # The resets are listed for the functional mode only. Shift has no reset
