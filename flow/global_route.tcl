@@ -26,14 +26,11 @@ check_placement -verbose
 # Global route
 # ----------------------------------------------------------------------------
 
-# Part of each layer's tracks is held back for pin access and the detailed
-# router's detours. M2 and M3 carry the cells' pin access, and the first
-# detailed route with a quarter held back on every layer (r07) left half of
-# its markers on M2, so more is held back there. Global route used 27% of
-# the resources, which leaves room for it.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+# A quarter of each layer's tracks is held back for pin access and the
+# detailed router's detours, as in the platform's own setting. Holding back
+# half of M2 and a third of M3 left overflow that 14 extra iterations of
+# 2 minutes each did not remove, since every pin is reached from M2.
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # An overflow stops the stage, since detailed routing would not converge.
 global_route \
@@ -53,11 +50,26 @@ report_corners "global route"
 global_route -start_incremental
 repair_design
 
-# Setup with scan_en held low, as in the clock tree stage
+# Setup with scan_en held low, as in the clock tree stage. Hold is repaired
+# with plain buffers here: with the delay cells, 359 hold buffers put four
+# HB4 cells on the steering-to-template path and left setup at -273.6 ps
+# once they were legalized and routed.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_hold $hold_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+    -congestion_report_file $reports/groute_congestion_repair.rpt
+
+# Setup again on the legalized and routed repair, keeping the hold buffers
+estimate_parasitics -global_routing
+report_corners "global route, first repair"
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \
