@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_stage $build_dir/9_route.odb both
 
 set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -55,13 +56,68 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Slow clock leaves
+# A leaf whose sinks see a slew near the 320 ps limit on the extracted
+# wires is split: the sinks beyond the median distance from its buffer get
+# a buffer of their own at their centre. The tree stage judged these
+# leaves on its M5 estimate, and the routed wires are slower.
+set leaf_slew  300.0
+set leaf_cell  BUFx12f_ASAP7_75t_L
+set split 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {[llength $sinks] < 4 || $worst < $leaf_slew} continue
+    set sinks [lsort -real -index 0 $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        lassign $sink distance x y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+    insert_buffer -buffer_cell $leaf_cell -net [get_nets [$net getName]] -load_pins $pins \
+        -location $centre -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
+    incr split
+}
+puts "Clock leaves split: $split"
+
+# Tie cells
+# Synthesis gives each unit one tie cell of each kind, so a tie net can
+# reach 69 pins across 84 um and miss the slew limit. Each load gets a tie
+# cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_L/H TIEHIx1_ASAP7_75t_R/H} {
+    if {[[ord::get_db] findMaster [lindex [split $tie /] 0]] ne "NULL"} {
+        repair_tie_fanout -separation 0.5 $tie
+    }
+}
+
 repair_design
 
-# Setup with scan_en held low, as in the clock tree stage
+# Setup with scan_en held low, as in the clock tree stage. Hold is repaired
+# with plain buffers, as at global route, and setup once more after it.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_hold 5
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
 
 # Only new and resized cells move in legalization.
 set held {}
