@@ -94,3 +94,33 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 29,371 after the first pass
      - 50,743
      - 6,198 (13,220 with macros)
+   * - r08 frozen RTL, spread placement
+     - 5a11755
+     - detailed placement
+     - -51.2
+     - not read
+     - not judged
+     - n/a
+     - n/a
+     - 41,381
+     - 5,256 (12,420 with macros and taps)
+   * - r08 clock tree, delay cells for hold
+     - 5a11755
+     - clock tree and repair
+     - +3.4
+     - 0
+     - +1.7
+     - n/a
+     - n/a
+     - 45,627
+     - 5,782 (12,946 with macros and taps)
+   * - r08 global route, plain hold buffers
+     - 90afb72
+     - global route
+     - 0.0
+     - 0
+     - -52.9
+     - 0
+     - n/a
+     - 46,592
+     - 5,867 (13,032 with macros and taps)
