@@ -14,9 +14,8 @@ block is one flat hard macro on one always-on supply, with two clocks and
 full scan. Its ports, formats, registers and timing behaviour are specified
 in the interface datasheet. These notes cover what the chip needs around it.
 
-The flow has been run to detailed placement. Measured figures name the run
-of the implementation runs table or the commit that gave them, and the final
-figures come with the routed views.
+Measured figures name the run of the implementation runs table or the
+commit that gave them.
 
 1 Deliverables
 ==============
@@ -33,25 +32,25 @@ project's flow from a clean checkout and the installed tools.
      - State
    * - GDS
      - Routed layout of ``polecat_ms``
-     - Scripted (``make gds``). The stages from the clock tree to the final
-       database are being written
+     - ``make gds``, copied by ``make views``
    * - LEF abstract
      - Outline, pins, routing obstructions, supply pins on M9
-     - Planned
+     - ``make views`` (``write_abstract_lef``)
    * - Liberty model
      - Port timing at the slow and fast corners, clock insertion delay
-     - Planned
+     - ``make views``, one OpenROAD session for each corner, from the
+       hand-off SDC without driving cells
    * - Netlist
-     - Routed Verilog netlist with scan chains
-     - Synthesized and placed netlists with 16 chains exist (run r03). The
-       routed netlist is planned
+     - Routed Verilog netlist with scan chains, without taps and fill
+     - ``make views``
    * - SPEF
      - Extracted parasitics of the routed block
-     - Planned
+     - ``make views``, one file for each corner from the kit's one rule set
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
-     - Written for both modes. The hand-off copy, with the port delays
-       resolved to numbers, is planned
+     - Constraints of the ``func`` mode, as read by the timing models
+     - ``make views`` writes the ``func`` mode without driving cells. The
+       ``shift`` mode is handed over as ``constraints/shift.sdc``. Port
+       delays still refer to a register clock pin
    * - Power figures
      - Idle, simple-only and full-load power on the routed database
      - Scripted (``make power``), not run, because it needs the routed
@@ -64,10 +63,9 @@ project's flow from a clean checkout and the installed tools.
 ==================
 
 The outline is a 1.6:1 rectangle, long from west to east, sized for 48%
-starting utilization (implementation plan, section 8.1). In run r03 the core
-is 202.07 x 126.36 um and the die, which adds 2.16 um on each side, is
-206.39 x 130.68 um. The outline follows the cell area, so a later netlist can
-move it by a few sites, and the LEF abstract gives the final figures.
+starting utilization (implementation plan, section 8.1). For the frozen RTL
+the core is 202.50 x 126.63 um and the die, which adds 2.16 um on each side,
+is 206.82 x 130.95 um. The LEF abstract gives the final figures.
 
 The pins are placed by edge as listed below. Pin order along each edge
 follows the slots and lanes, so the neighbours' pins should follow the same
