@@ -91,7 +91,8 @@ and the test or run that covers it. Bench runs are named as ``+test=NAME``.
        coarsely, against a port window of 30 ps
      - Input capture and output root gates at the same depth beside the root, and port registers padded to the mean
        arrival after the tree
-     - Post-tree report of every ``core_clk`` port register against the mean at SS and FF. Sign-off ``clocks``
+     - Clock report (``tests/clock/clock_report.tcl``) of every ``core_clk`` port register against the mean at SS and FF,
+       seen to fail on a moved register. Sign-off ``clocks``
    * - R10
      - medium
      - In scan shift every clock gate opens, so all 14 macros are clocked with enables from shifting registers

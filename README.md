@@ -12,14 +12,17 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 ![Placed layout](runs/polecat_ms_place.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through detailed placement and scan stitching are done and checked in CI.
-The clock tree (r05) and global route (r06) are built. The first detailed
-route (r07) left 29,371 markers after its first pass of 54 minutes and had
-not converged, so no routed database, GDS or full sign-off run exists. The
-figures below come from commit a47caaa and the runs they name
-(runs/runs.rst). CI on a clean clone passed all nine steps in 22 minutes at
-commit b0a2f48.
+**Status: not signed off.** The RTL is frozen at commit db4e792 (implementation
+plan, section 8.5). The testbench, constraints and every flow stage to GDS and
+the hand-off views are scripted, and CI covers the function checks and the
+flow through global placement. Run r08 took the frozen RTL through the clock
+tree and global route with no overflow, setup met at SS and hold 52.9 ps short
+at FF. Its detailed route was still running when these figures were written,
+after a first pass of 44 minutes that left 24,952 markers, so there is no
+routed database, no ECO, no GDS and no full sign-off run of the layout yet.
+The figures below come from commit 90afb72 and the runs they name
+(runs/runs.rst). CI on a clean clone of commit d511e06 passed; see the end of
+this file.
 
 ## Targets and results
 
@@ -28,22 +31,36 @@ figure, with the run or commit that gave it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Rename throughput | 6.0 micro-ops per cycle | 6.0 | bench `full_load` on RTL, commit 52cbdf1 |
-| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | bench `full_load` on RTL, commit 52cbdf1 |
-| Simple-instruction latency | 9 cycles at most | 8 | bench `latency` on RTL, commit 52cbdf1 |
-| Flow latency | 12 cycles at most | 11 | bench `latency` on RTL, commit 52cbdf1 |
-| Core clock at SS | 1.176 ns, WNS 0 | -2.0 ps placed (r03); -10.3 ps, TNS -17.9 ps after global route and repair | runs r03 and r06 |
-| Hold at FF | 0 | -9.3 ps, TNS -21.4 ps after global route and repair | run r06 |
-| Routing overflow | 0 | 0 at global route, 27% of resources | run r06 |
-| Cells | about 48,000 | 41,031 | synthesis in run r03 |
-| SLVT share | 32% at most | 12.0% at synthesis | synthesis in run r03 |
-| Starting utilization | 48% | 48% (core 202.07 x 126.36 um) | run r03 |
-| Static IR drop | 2.4% at full load | 3.70% aligned bumps, 2.40% shifted, floorplan estimate at 75 mW | commit 5d4f517; routed figure open |
-| Idle power | 15% of full load | not measured | open |
-| Simple-only sequencer power | 10% of its full-load figure | not measured | open |
-| Store macros enabled per cycle | 4 at most | held by an assertion in every bench run | `microcode_store` |
-| Line and branch coverage | 90% | 99.4% and 99.3% | sign-off `coverage`, commit 6e12a77 |
-| Mutants caught | 85% and 70% | 97% and 95% (29 of 30, 19 of 20) | sign-off `mutants`, commit 6e12a77 |
+| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench` on RTL, commit db4e792 |
+| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench` on RTL, commit db4e792 |
+| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench` on RTL, commit db4e792 |
+| Flow latency | 12 cycles at most | 11 | sign-off `bench` on RTL, commit db4e792 |
+| Core clock at SS | 1.176 ns, WNS 0 | +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics) | run r08 |
+| Hold at FF | 0 | +1.7 ps after the tree, -52.9 ps (TNS -178.4 ps) after global route and repair | run r08 |
+| Routing overflow | 0 | 0 at global route, 26.6% of resources | run r08 |
+| Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass, route still iterating | run r08 |
+| Cells | about 48,000 | 41,859 at synthesis, 46,592 after global route (taps aside) | runs r08 |
+| SLVT share | 32% at most | 11.6% at synthesis | synthesis of the frozen RTL |
+| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | floorplan of the frozen RTL |
+| Static IR drop | 2.4% at full load | routed figure open; floorplan estimate 3.70% with four bumps a rail (r04), now six a rail | runs r04, commit f9fe132 |
+| Idle power | 15% of full load | not measured (needs the routed database) | open |
+| Simple-only sequencer power | 10% of its full-load figure | not measured (needs the routed database) | open |
+| Store macros enabled per cycle | 4 at most | assertion in `microcode_store` in every bench run; mean 1.95 a cycle in full load on the placed netlist | bench, `make power` on r08 placement |
+| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, commit db4e792 |
+| Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, commit db4e792 |
+
+The sign-off checks run so far on intermediate databases of run r08 (each
+with its own output folder, `-D layout=` naming the stage):
+
+| Check | Database | Result |
+| --- | --- | --- |
+| lock, design, bench, coverage, mutants, size | RTL and synthesis | pass |
+| equiv | clock tree (7_cts) | pass, with `scan_en` = 0 |
+| structure | clock tree | pass, 29 AHB inputs listed as unread |
+| crossings | placement and clock tree | pass, 8 of 8 |
+| gatesim | clock tree | pass, 22 of 22 |
+| rtl | clock tree | fail: registers proved, 5 differences in the random runs (pending row, see below) |
+| early (constraints, taps) | global placement | pass |
 
 ## Running
 
@@ -58,9 +75,13 @@ registry.
 | `make test` | The continuous-integration checks: reference model, sign-off function checks, the bench at three simple decoders, synthesis, floorplan to global placement, the early sign-off check and the floorplan check |
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make finish` | Clock tree, global route, detailed route, routed ECO, fill and GDS, each stage to its own database in `build/pnr/` |
+| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO, fill and the final database, and GDS, each stage to its own database in `build/pnr/` |
+| `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC, and SPEF and Liberty for each corner |
+| `make signoff` | Everything from a clean checkout to GDS, the views, the full `signoff run`, power, targets, scan shift on the routed netlist and the four-state simulation, with a pass or fail line for each |
+| `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
 | `make drop` | Drop analysis of the floorplanned grid at the bumps |
 | `make power`, `make targets` | Workload power ratios and the targets that the sign-off command does not judge, on the final database |
+| `tests/clock/clock_report.tcl` | Skew, insertion delay, gate arrivals and port registers against the mean at SS and FF (`openroad -no_init -exit`, database in `ODB`) |
 | `make scan-shift` | Scan shift simulation through every chain |
 | `make four-state` | Four-state reset simulation in Icarus |
 
@@ -80,20 +101,39 @@ registry.
 
 ## Open items
 
-- Setup at SS misses by 10.3 ps and hold at FF by 9.3 ps after global route
-  and repair (r06). Detailed routing did not converge in its first run (r07:
-  29,371 markers after the first pass, half of them on M2), so the routed
-  ECO, the final database and sign-off timing do not exist yet.
-- The clock tree needs 8,308 hold buffers (r05), most on the decode-group
-  inputs and the store macro inputs.
-- The full `signoff run`, `make signoff`, the hand-off views (LEF, Liberty,
-  SPEF), the routed IR drop, the three workload powers and RTL freeze are
-  not done.
-- The floorplan-stage drop estimate is over 2.4% with the bump grid aligned
-  to the die (3.70% on VSS). The routed figure from the sign-off `ir` check
-  decides.
+- Detailed routing of r08 had not finished when this was written: the first
+  pass took 44 minutes and left 24,952 markers (7,308 end-of-line keep-outs
+  on M2), and the second pass runs at about an hour. The routed ECO (split
+  slow clock leaves, one tie cell for each tie load, hold repair), fill,
+  GDS, the hand-off views and the full `signoff run` follow it, so slack,
+  electrical, routing, antenna, power, IR, DRC and LVS of the layout are not
+  known yet.
+- Hold at FF is 52.9 ps short after global route, on template registers of
+  `u_complex` whose clock leaves spread over 52 x 18 um and reach 387 ps of
+  slew against 320 ps; 56 slew misses remain, most on those leaves and on
+  one tie net of 69 pins. The ECO stage is written for them and has not run.
+- The sign-off `rtl` comparison fails in its random runs on bit 4 of the
+  dst, src1 and src2 fields: registers without reset that only ever load 0
+  fold to constants in the RTL reading and stay flip-flops in the unit-kept
+  netlist. A reset start cannot reach the difference (a one-off induction
+  run, not part of the project scripts). It stands in `signoff/pending`;
+  narrowing those registers is the RTL change it calls for.
+- The root gates are not at one depth: the input capture gates are clocked
+  at 262 ps and the output root gate at 136 ps (r08, SS).
+- The power targets, the SLVT share and utilization of the final database,
+  the scan shift of the routed netlist and the routed IR drop wait for the
+  routed database.
 - One mutant survives: a queue bank's write clock gate held open, which costs
   power only and cannot be seen at the ports.
-- Clock tree, routing, ECO, GDS and the full sign-off run are not done.
-- Power figures for the three workloads and the routed IR drop are not
-  measured.
+- The AHB-Lite address phase is decoded ahead of its registers, the one
+  departure from the capture rule (implementation plan, section 8.5).
+- No limit of the specification was found to misstate the requirements.
+
+## Continuous integration
+
+`.ci/run` checks the installed tools, sets an empty home and runs `make
+test`, which is `tests/ci.sh`: the model's unit tests, `signoff run --only
+lock,design,bench,coverage,mutants`, the bench at three simple decoders,
+synthesis, floorplan to global placement, `signoff run --early` on the
+placed database, the floorplan check, scan shift through all 16 chains and
+the four-state simulation.
