@@ -21,8 +21,8 @@ at FF. Its detailed route was still running when these figures were written,
 after a first pass of 44 minutes that left 24,952 markers, so there is no
 routed database, no ECO, no GDS and no full sign-off run of the layout yet.
 The figures below come from commit 90afb72 and the runs they name
-(runs/runs.rst). CI on a clean clone of commit d511e06 passed; see the end of
-this file.
+(runs/runs.rst). CI on a clean clone of commit d511e06 with an empty home
+passed all nine steps in 22 minutes, while a detailed route ran beside it.
 
 ## Targets and results
 
