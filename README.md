@@ -101,13 +101,16 @@ registry.
 
 ## Open items
 
-- Detailed routing of r08 had not finished when this was written: the first
-  pass took 44 minutes and left 24,952 markers (7,308 end-of-line keep-outs
-  on M2), and the second pass runs at about an hour. The routed ECO (split
-  slow clock leaves, one tie cell for each tie load, hold repair), fill,
-  GDS, the hand-off views and the full `signoff run` follow it, so slack,
-  electrical, routing, antenna, power, IR, DRC and LVS of the layout are not
-  known yet.
+- Detailed routing of the r08 database (run r09) had not finished when this
+  was written: the first pass took 44 minutes and left 24,952 markers
+  (7,308 end-of-line keep-outs on M2), the second took an hour and left
+  6,179. The routed ECO (split slow clock leaves, one tie cell for each tie
+  load, hold repair), fill, GDS, the hand-off views and the full `signoff
+  run` follow it, so slack, electrical, routing, antenna, power, IR, DRC and
+  LVS of the layout are not known yet. The strip within 12 um of the west
+  edge holds 5,319 cells (801 input buffers, 2,190 hold buffers of the
+  decode-group inputs, 1,077 flip-flops) at the highest density of the
+  core, and is the first place to relieve before the next route.
 - Hold at FF is 52.9 ps short after global route, on template registers of
   `u_complex` whose clock leaves spread over 52 x 18 um and reach 387 ps of
   slew against 320 ps; 56 slew misses remain, most on those leaves and on
