@@ -124,3 +124,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 46,592
      - 5,867 (13,032 with macros and taps)
+   * - r09 detailed route of r08
+     - 90afb72
+     - detailed route, fourth pass running
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 24,952, 6,179 and 5,299 after the first three passes
+     - 46,592
+     - 5,867 (13,032 with macros and taps)
+   * - r10 west strip blockage, placement trial
+     - edb1751
+     - detailed placement
+     - -3.5
+     - -10.0
+     - not judged
+     - n/a
+     - n/a
+     - 41,381
+     - as r08

@@ -1,0 +1,41 @@
+.. ============================================================================
+.. r10_west_strip.rst -- partial blockage over the west-edge strip
+.. ============================================================================
+
+==========================================
+r10 Partial blockage over the west strip
+==========================================
+
+Run r09 showed the strip within 12 um of the west edge as the densest part
+of the core after global route: the input buffers of the 800 decode-group
+pins, their hold buffers and the input capture registers. This trial
+placed the frozen floorplan of r08 again with a partial blockage of 30%
+over the 15 um strip along the west edge, for global placement only. The
+blockage is taken off before the database is written, since it would
+otherwise cover the endcaps of the west rows; the first trial left it in
+and detailed placement failed its row check on all 469 of them::
+
+    [WARNING DPL-0004] Placed in rows check failed (469).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The placed databases compare as follows. The strip figures count the cells
+whose outline ends within 12 um of the die's west edge, taps aside, and
+setup is read at SS on placement parasitics with ``scan_en`` held low.
+
+=================================  ==============  ==============
+Figure                             r08             r10
+=================================  ==============  ==============
+Input buffers in the strip         801             801
+Flip-flops in the strip            1,076           316
+Other cells in the strip           1,153           317
+Setup at SS (ps)                   -51.2           -3.5
+Setup TNS at SS (ps)               -433.5          -10.0
+=================================  ==============  ==============
+
+The capture registers now stand east of the strip, which leaves room for
+the hold buffers that the tree stage puts between each pin and its
+register, and the steering paths from the input buffer got shorter. The
+floorplan check and the early sign-off passed on this placement. The change
+is kept in ``global_place.tcl``. The tree, global route and detailed route
+of this placement were not run in this record, so whether the detailed
+router converges faster is still open.

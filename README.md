@@ -35,7 +35,7 @@ figure, with the run or commit that gave it.
 | Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench` on RTL, commit db4e792 |
 | Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench` on RTL, commit db4e792 |
 | Flow latency | 12 cycles at most | 11 | sign-off `bench` on RTL, commit db4e792 |
-| Core clock at SS | 1.176 ns, WNS 0 | +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics) | run r08 |
+| Core clock at SS | 1.176 ns, WNS 0 | +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics); -3.5 ps placed with the west strip blockage | runs r08 and r10 |
 | Hold at FF | 0 | +1.7 ps after the tree, -52.9 ps (TNS -178.4 ps) after global route and repair | run r08 |
 | Routing overflow | 0 | 0 at global route, 26.6% of resources | run r08 |
 | Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass, route still iterating | run r08 |
@@ -104,13 +104,16 @@ registry.
 - Detailed routing of the r08 database (run r09) had not finished when this
   was written: the first pass took 44 minutes and left 24,952 markers
   (7,308 end-of-line keep-outs on M2), the second took an hour and left
-  6,179. The routed ECO (split slow clock leaves, one tie cell for each tie
+  6,179, the third 46 minutes and left 5,299. The routed ECO (split slow clock leaves, one tie cell for each tie
   load, hold repair), fill, GDS, the hand-off views and the full `signoff
   run` follow it, so slack, electrical, routing, antenna, power, IR, DRC and
   LVS of the layout are not known yet. The strip within 12 um of the west
   edge holds 5,319 cells (801 input buffers, 2,190 hold buffers of the
   decode-group inputs, 1,077 flip-flops) at the highest density of the
-  core, and is the first place to relieve before the next route.
+  core. A partial blockage over that strip during global placement (run
+  r10, now in the flow) took the flip-flops in it from 1,076 to 316 and
+  placed setup from -51.2 to -3.5 ps; the tree and routes of that
+  placement have not run.
 - Hold at FF is 52.9 ps short after global route, on template registers of
   `u_complex` whose clock leaves spread over 52 x 18 um and reach 387 ps of
   slew against 320 ps; 56 slew misses remain, most on those leaves and on
