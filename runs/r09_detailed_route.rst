@@ -23,7 +23,8 @@ hour::
     [INFO DRT-0267] cpu time = 09:04:04, elapsed time = 00:59:30, memory = 21539.73 (MB), peak = 25150.57 (MB)
 
 The markers after the second pass (the 1st optimization iteration) by type
-and layer are these::
+and layer are these. ``Rect Only`` markers, about 1,470 of them on M2, M4
+and M5, fell only slowly over the next pass::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     CutSpcTbl            0      0      0      0     68      0     51      0     16      0
@@ -41,10 +42,14 @@ First pass, time (minutes)         54              44
 First pass, markers                29,371          24,952
 Second pass, time (minutes)        not reached     60
 Second pass, markers               not reached     6,179
+Third pass, time (minutes)         not reached     46
+Third pass, markers                not reached     5,299
+Fourth pass, time (minutes)        not reached     34
+Fourth pass, markers               not reached     1,542
 =================================  ==============  ==============
 
-The third pass was still running when this record was written, so there
-is no routed database, and the ECO, fill, GDS, hand-off views and full
+The fifth pass was still running at the end of the session (1,158 markers
+at 80% of it), so there is no routed database, and the ECO, fill, GDS, hand-off views and full
 sign-off run of the layout did not run. Where the remaining markers lie was
 not read, because the router writes its marker file only every five passes
 and at the end.

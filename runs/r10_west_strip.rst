@@ -35,7 +35,22 @@ Setup TNS at SS (ps)               -433.5          -10.0
 The capture registers now stand east of the strip, which leaves room for
 the hold buffers that the tree stage puts between each pin and its
 register, and the steering paths from the input buffer got shorter. The
-floorplan check and the early sign-off passed on this placement. The change
-is kept in ``global_place.tcl``. The tree, global route and detailed route
-of this placement were not run in this record, so whether the detailed
-router converges faster is still open.
+floorplan check and the early sign-off passed on this placement, and the
+change is kept in ``global_place.tcl``.
+
+The tree stage, run on this placement with the r08 scripts, gives the
+figures below against r08's tree.
+
+=================================  ==============  ==============
+After the tree and its repair      r08             r10
+=================================  ==============  ==============
+Setup at SS (ps)                   +3.4            -1.7
+Hold at SS and FF (ps)             +12.5, +1.7     +16.1, +5.4
+Hold buffers                       3,381           2,794
+Cells in the strip, taps aside     5,317           2,646
+Hold buffers in the strip          2,187           1,163
+Design area with macros (um2)      12,946          12,902
+=================================  ==============  ==============
+
+Global and detailed route of this placement were not run, so whether the
+detailed router converges faster is still open.

@@ -126,12 +126,12 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 5,867 (13,032 with macros and taps)
    * - r09 detailed route of r08
      - 90afb72
-     - detailed route, fourth pass running
+     - detailed route, fifth pass running
      - not extracted
      - not extracted
      - not extracted
      - 0
-     - 24,952, 6,179 and 5,299 after the first three passes
+     - 24,952, 6,179, 5,299 and 1,542 after the first four passes
      - 46,592
      - 5,867 (13,032 with macros and taps)
    * - r10 west strip blockage, placement trial
@@ -144,3 +144,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 41,381
      - as r08
+   * - r10 west strip blockage, clock tree
+     - edb1751
+     - clock tree and repair
+     - -1.7
+     - -1.7
+     - +5.4
+     - n/a
+     - n/a
+     - not counted
+     - 12,902 with macros and taps

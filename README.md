@@ -10,7 +10,7 @@ micro-ops in program order and writes them into a 384-entry queue of six
 AHB-Lite port on its own clock loads the microcode store, the patch table and
 runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
-![Placed layout](runs/polecat_ms_place.png)
+![Placed layout of run r10, with the west strip kept light](runs/polecat_ms_place.png)
 
 **Status: not signed off.** The RTL is frozen at commit db4e792 (implementation
 plan, section 8.5). The testbench, constraints and every flow stage to GDS and
@@ -20,9 +20,10 @@ tree and global route with no overflow, setup met at SS and hold 52.9 ps short
 at FF. Its detailed route was still running when these figures were written,
 after a first pass of 44 minutes that left 24,952 markers, so there is no
 routed database, no ECO, no GDS and no full sign-off run of the layout yet.
-The figures below come from commit 90afb72 and the runs they name
-(runs/runs.rst). CI on a clean clone of commit d511e06 with an empty home
-passed all nine steps in 22 minutes, while a detailed route ran beside it.
+The figures below come from commits 90afb72 and edb1751 and the runs they
+name (runs/runs.rst). CI on clean clones of commits d511e06 and edb1751 with
+an empty home passed all nine steps in 22 and 23 minutes, while a detailed
+route ran beside it.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ figure, with the run or commit that gave it.
 | Core clock at SS | 1.176 ns, WNS 0 | +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics); -3.5 ps placed with the west strip blockage | runs r08 and r10 |
 | Hold at FF | 0 | +1.7 ps after the tree, -52.9 ps (TNS -178.4 ps) after global route and repair | run r08 |
 | Routing overflow | 0 | 0 at global route, 26.6% of resources | run r08 |
-| Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass, route still iterating | run r08 |
+| Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass and 1,542 after the fourth, route still iterating | run r09 |
 | Cells | about 48,000 | 41,859 at synthesis, 46,592 after global route (taps aside) | runs r08 |
 | SLVT share | 32% at most | 11.6% at synthesis | synthesis of the frozen RTL |
 | Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | floorplan of the frozen RTL |
@@ -104,7 +105,8 @@ registry.
 - Detailed routing of the r08 database (run r09) had not finished when this
   was written: the first pass took 44 minutes and left 24,952 markers
   (7,308 end-of-line keep-outs on M2), the second took an hour and left
-  6,179, the third 46 minutes and left 5,299. The routed ECO (split slow clock leaves, one tie cell for each tie
+  6,179, the third 46 minutes and left 5,299, the fourth 34 minutes and
+  left 1,542. The routed ECO (split slow clock leaves, one tie cell for each tie
   load, hold repair), fill, GDS, the hand-off views and the full `signoff
   run` follow it, so slack, electrical, routing, antenna, power, IR, DRC and
   LVS of the layout are not known yet. The strip within 12 um of the west
@@ -112,8 +114,9 @@ registry.
   decode-group inputs, 1,077 flip-flops) at the highest density of the
   core. A partial blockage over that strip during global placement (run
   r10, now in the flow) took the flip-flops in it from 1,076 to 316 and
-  placed setup from -51.2 to -3.5 ps; the tree and routes of that
-  placement have not run.
+  placed setup from -51.2 to -3.5 ps; after its tree the strip holds half
+  the cells of r08 (2,646 against 5,317) with 2,794 hold buffers in all,
+  setup -1.7 ps at SS and hold +5.4 ps at FF. Its routes have not run.
 - Hold at FF is 52.9 ps short after global route, on template registers of
   `u_complex` whose clock leaves spread over 52 x 18 um and reach 387 ps of
   slew against 320 ps; 56 slew misses remain, most on those leaves and on
