@@ -17,9 +17,11 @@ plan, section 8.5). The testbench, constraints and every flow stage to GDS and
 the hand-off views are scripted, and CI covers the function checks and the
 flow through global placement. Run r08 took the frozen RTL through the clock
 tree and global route with no overflow, setup met at SS and hold 52.9 ps short
-at FF. Its detailed route was still running when these figures were written,
-after a first pass of 44 minutes that left 24,952 markers, so there is no
-routed database, no ECO, no GDS and no full sign-off run of the layout yet.
+at FF. Its detailed route (r09) was still running when these figures were
+written, with 1,542 markers left after four passes of 34 to 60 minutes, so
+there is no routed database, no ECO, no GDS and no full sign-off run of the
+layout yet. Run r10 relieved the densest strip of the placement, and its
+change is in the flow; its routes have not run.
 The figures below come from commits 90afb72 and edb1751 and the runs they
 name (runs/runs.rst). CI on clean clones of commits d511e06 and edb1751 with
 an empty home passed all nine steps in 22 and 23 minutes, while a detailed
@@ -36,8 +38,8 @@ figure, with the run or commit that gave it.
 | Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench` on RTL, commit db4e792 |
 | Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench` on RTL, commit db4e792 |
 | Flow latency | 12 cycles at most | 11 | sign-off `bench` on RTL, commit db4e792 |
-| Core clock at SS | 1.176 ns, WNS 0 | +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics); -3.5 ps placed with the west strip blockage | runs r08 and r10 |
-| Hold at FF | 0 | +1.7 ps after the tree, -52.9 ps (TNS -178.4 ps) after global route and repair | run r08 |
+| Core clock at SS | 1.176 ns, WNS 0 | r08: +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics). r10: -3.5 ps placed, -1.7 ps after the tree | runs r08 and r10 |
+| Hold at FF | 0 | r08: +1.7 ps after the tree, -52.9 ps (TNS -178.4 ps) after global route and repair. r10: +5.4 ps after the tree | runs r08 and r10 |
 | Routing overflow | 0 | 0 at global route, 26.6% of resources | run r08 |
 | Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass and 1,542 after the fourth, route still iterating | run r09 |
 | Cells | about 48,000 | 41,859 at synthesis, 46,592 after global route (taps aside) | runs r08 |
