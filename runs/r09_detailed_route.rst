@@ -48,8 +48,8 @@ Fourth pass, time (minutes)        not reached     34
 Fourth pass, markers               not reached     1,542
 =================================  ==============  ==============
 
-The fifth pass was still running at the end of the session (1,158 markers
-at 80% of it), so there is no routed database, and the ECO, fill, GDS, hand-off views and full
+The fifth pass left 1,043 markers, and the sixth was still running at the
+end of the session, so there is no routed database, and the ECO, fill, GDS, hand-off views and full
 sign-off run of the layout did not run. Where the remaining markers lie was
 not read, because the router writes its marker file only every five passes
 and at the end.

@@ -52,5 +52,9 @@ Hold buffers in the strip          2,187           1,163
 Design area with macros (um2)      12,946          12,902
 =================================  ==============  ==============
 
-Global and detailed route of this placement were not run, so whether the
-detailed router converges faster is still open.
+Global route of this tree had no overflow, at 26.0% of the resources and
+562,084 um of wire (r08: 26.6% and 576,262 um). Before its repair the
+routed estimate read setup -106.3 ps at SS and hold -100.9 ps at FF (r08:
+-107.1 and -126.1 ps). The repair had not ended at the close of the
+session, and the detailed route of this placement has not run, so whether
+the detailed router converges faster is still open.

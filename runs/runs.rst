@@ -126,12 +126,12 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 5,867 (13,032 with macros and taps)
    * - r09 detailed route of r08
      - 90afb72
-     - detailed route, fifth pass running
+     - detailed route, sixth pass running
      - not extracted
      - not extracted
      - not extracted
      - 0
-     - 24,952, 6,179, 5,299 and 1,542 after the first four passes
+     - 24,952, 6,179, 5,299, 1,542 and 1,043 after the first five passes
      - 46,592
      - 5,867 (13,032 with macros and taps)
    * - r10 west strip blockage, placement trial

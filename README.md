@@ -18,7 +18,7 @@ the hand-off views are scripted, and CI covers the function checks and the
 flow through global placement. Run r08 took the frozen RTL through the clock
 tree and global route with no overflow, setup met at SS and hold 52.9 ps short
 at FF. Its detailed route (r09) was still running when these figures were
-written, with 1,542 markers left after four passes of 34 to 60 minutes, so
+written, with 1,043 markers left after five passes of 25 to 60 minutes, so
 there is no routed database, no ECO, no GDS and no full sign-off run of the
 layout yet. Run r10 relieved the densest strip of the placement, and its
 change is in the flow; its routes have not run.
@@ -41,7 +41,7 @@ figure, with the run or commit that gave it.
 | Core clock at SS | 1.176 ns, WNS 0 | r08: +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics). r10: -3.5 ps placed, -1.7 ps after the tree | runs r08 and r10 |
 | Hold at FF | 0 | r08: +1.7 ps after the tree, -52.9 ps (TNS -178.4 ps) after global route and repair. r10: +5.4 ps after the tree | runs r08 and r10 |
 | Routing overflow | 0 | 0 at global route, 26.6% of resources | run r08 |
-| Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass and 1,542 after the fourth, route still iterating | run r09 |
+| Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass and 1,043 after the fifth, route still iterating | run r09 |
 | Cells | about 48,000 | 41,859 at synthesis, 46,592 after global route (taps aside) | runs r08 |
 | SLVT share | 32% at most | 11.6% at synthesis | synthesis of the frozen RTL |
 | Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | floorplan of the frozen RTL |
@@ -105,20 +105,21 @@ registry.
 ## Open items
 
 - Detailed routing of the r08 database (run r09) had not finished when this
-  was written: the first pass took 44 minutes and left 24,952 markers
-  (7,308 end-of-line keep-outs on M2), the second took an hour and left
-  6,179, the third 46 minutes and left 5,299, the fourth 34 minutes and
-  left 1,542. The routed ECO (split slow clock leaves, one tie cell for each tie
-  load, hold repair), fill, GDS, the hand-off views and the full `signoff
-  run` follow it, so slack, electrical, routing, antenna, power, IR, DRC and
-  LVS of the layout are not known yet. The strip within 12 um of the west
-  edge holds 5,319 cells (801 input buffers, 2,190 hold buffers of the
-  decode-group inputs, 1,077 flip-flops) at the highest density of the
-  core. A partial blockage over that strip during global placement (run
-  r10, now in the flow) took the flip-flops in it from 1,076 to 316 and
-  placed setup from -51.2 to -3.5 ps; after its tree the strip holds half
-  the cells of r08 (2,646 against 5,317) with 2,794 hold buffers in all,
-  setup -1.7 ps at SS and hold +5.4 ps at FF. Its routes have not run.
+  was written: the first pass took 44 minutes and left 24,952 markers (7,308
+  end-of-line keep-outs on M2), the second took an hour and left 6,179, the
+  third 46 minutes and left 5,299, the fourth 34 minutes and left 1,542, the
+  fifth left 1,043. The routed ECO (split slow clock leaves, one tie cell
+  for each tie load, hold repair), fill, GDS, the hand-off views and the
+  full `signoff run` follow it, so slack, electrical, routing, antenna,
+  power, IR, DRC and LVS of the layout are not known yet. The strip within
+  12 um of the west edge holds 5,319 cells (801 input buffers, 2,190 hold
+  buffers of the decode-group inputs, 1,077 flip-flops) at the highest
+  density of the core. A partial blockage over that strip during global
+  placement (run r10, now in the flow) took the flip-flops in it from 1,076
+  to 316 and placed setup from -51.2 to -3.5 ps; after its tree the strip
+  holds half the cells of r08 (2,646 against 5,317) with 2,794 hold buffers
+  in all, setup -1.7 ps at SS and hold +5.4 ps at FF. Its routes have not
+  run.
 - Hold at FF is 52.9 ps short after global route, on template registers of
   `u_complex` whose clock leaves spread over 52 x 18 um and reach 387 ps of
   slew against 320 ps; 56 slew misses remain, most on those leaves and on
