@@ -157,8 +157,10 @@ puts "Nets routed again: $touched"
 global_route -end_incremental \
     -congestion_report_file $reports/eco_congestion.rpt
 
+set_thread_count 14
 detailed_route \
     -output_drc           $reports/eco_drc.rpt \
+    -droute_end_iter      20 \
     -verbose 1
 
 check_supplies

@@ -14,10 +14,11 @@ file mkdir $reports
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Ten threads, since the route runs alone. The passes are capped, so that
+# Fourteen of the fifteen cores, since the route runs alone (r09 used ten:
+# 44 minutes and 22 GB for the first pass). The passes are capped, so that
 # a routed database with its markers listed is written even if the router
 # does not converge: the ECO stage and the sign-off then show what is left.
-set_thread_count 10
+set_thread_count 14
 detailed_route \
     -output_drc           $reports/route_drc.rpt \
     -droute_end_iter      40 \
