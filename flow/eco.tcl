@@ -157,10 +157,12 @@ puts "Nets routed again: $touched"
 global_route -end_incremental \
     -congestion_report_file $reports/eco_congestion.rpt
 
+# Fourteen threads and six passes, as the routed stage is capped: the
+# router starts from the routed wires and repairs the touched nets.
 set_thread_count 14
 detailed_route \
     -output_drc           $reports/eco_drc.rpt \
-    -droute_end_iter      20 \
+    -droute_end_iter      6 \
     -verbose 1
 
 check_supplies
