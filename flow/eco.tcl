@@ -37,9 +37,38 @@ set worst_hold  [expr {min([corner_slack slow min], [corner_slack fast min])}]
 set electrical  [electrical_violations $reports/route_electrical.rpt]
 puts "Slew, capacitance and fanout violations: $electrical"
 
+# Trunk wires at the plain width
+# The clock tree stage gives the trunks a rule of twice the width and
+# spacing. Where a wide trunk wire meets a via or a cell pin of the plain
+# width, the joined shape is no rectangle, which M2 to M7 forbid: in r11,
+# 1,334 of the 1,406 'Rect Only' markers after the third pass lay on clock
+# nets, none of them cleared by the router's passes. The rule keeps its
+# double spacing and takes the layers' own width, and the trunks route
+# again.
+set tech [[ord::get_db] getTech]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set widened 0
+if {$trunk_rule ne "NULL"} {
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set rule [$trunk_rule getLayerRule $layer]
+        if {$rule ne "NULL" && [$rule getWidth] != [$layer getWidth]} {
+            $rule setWidth [$layer getWidth]
+            incr widened
+        }
+    }
+}
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend trunk_nets $net
+    }
+}
+puts "Trunk rule layers set to the plain width: $widened, trunk nets: [llength $trunk_nets]"
+
 # A clean routed database passes through unchanged, since rewriting it
 # after extraction would drop the router's patches.
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $widened == 0} {
     puts "No repair needed"
     file copy -force $build_dir/9_route.odb $build_dir/10_eco.odb
     exit
@@ -56,6 +85,21 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The detailed placer's grid is built once with every cell held, since
+# insert_buffer -location legalizes through it and crashes (signal 8 in
+# pointOffMacro) on a database read from disk.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # Slow clock leaves
 # A leaf whose sinks see a slew near the 320 ps limit on the extracted
@@ -135,10 +179,20 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Nets whose pins are new, resized or moved lose their wires and route again
+# Nets whose pins are new, resized or moved lose their wires and route
+# again, as do the trunks once their rule has changed.
 set touched 0
+if {$widened > 0} {
+    foreach net $trunk_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL"} continue
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set name [$inst getName]
@@ -157,9 +211,10 @@ puts "Nets routed again: $touched"
 global_route -end_incremental \
     -congestion_report_file $reports/eco_congestion.rpt
 
-# Fourteen threads and six passes, as the routed stage is capped: the
-# router starts from the routed wires and repairs the touched nets.
-set_thread_count 14
+# Ten threads, so that a sign-off run of the routed database fits beside
+# it, and six passes, as the routed stage is capped: the router starts from
+# the routed wires and routes the touched nets.
+set_thread_count 10
 detailed_route \
     -output_drc           $reports/eco_drc.rpt \
     -droute_end_iter      6 \

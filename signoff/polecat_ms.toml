@@ -6,7 +6,8 @@ include = ["signoff/polecat_ms.limits.toml", "signoff/polecat_ms_bumps.toml"]
 design  = "design.json"
 patience = 4
 
-# The final database by default; an earlier stage with -D layout=6_place.
+# The final database by default; an earlier stage with -D layout=6_place,
+# or a copy of a finished database and its GDS under another name.
 # The power workload is the full-load run; -D selects idle or simple_only.
 [vars]
 layout      = "final"
@@ -20,7 +21,7 @@ power_to    = "workload_to_ns"
 [files]
 synth = "build/synth/polecat_ms.v"
 odb   = "build/pnr/$layout.odb"
-gds   = "build/pnr/final.gds"
+gds   = "build/pnr/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
