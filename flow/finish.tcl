@@ -42,5 +42,5 @@ set ::env(QT_QPA_PLATFORM) offscreen
 save_image -resolution 0.25 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/Fill cells false} \
+    -display_option [list "Instances/Physical/Fill cell" false] \
     $root/runs/polecat_ms_layout.png
