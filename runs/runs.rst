@@ -154,3 +154,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - not counted
      - 12,902 with macros and taps
+   * - r11 global route of r10
+     - 57aee53
+     - global route and repair
+     - +0.1
+     - 0.0
+     - +9.1
+     - 0
+     - n/a
+     - 46,008
+     - 12,981 with macros and taps
+   * - r11 detailed route of r10
+     - 8cd212f
+     - detailed route (nine passes), fill
+     - -24.1 (extracted)
+     - -87.4
+     - -14.8 (extracted); sign-off -8.6
+     - 0
+     - 592 router markers (568 Rect Only)
+     - 46,008
+     - 12,981 with macros and taps
