@@ -131,3 +131,56 @@ place. The run was stopped there, and no ECO database exists. The routed
 database, finished with fill, is therefore the one that the sign-off run of
 this record judges; the ECO stage needs a route of the touched nets alone
 before it can serve.
+
+Sign-off of the routed database
+===============================
+
+The routed database was finished with fill (``FINISH_ODB`` set to the
+routed stage, 425,791 fill cells), streamed to GDS, copied to
+``final_route.odb`` and ``final_route.gds``, and judged by the full run
+``signoff run signoff/polecat_ms.toml -D layout=final_route -j 5`` (36
+minutes)::
+
+    SIGNOFF FAIL polecat_ms (not signed off): 22 passed; failed: rtl, routing, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its failing items::
+
+    rtl      pending/random: nothing fails under the pending row polecat_ms:rtl:random: remove the row
+    routing  rules/Rect_Only/M2 160, M3 6, M4 243, M5 159; rules/Metal_Spacing/M3 1, M4 16, M5 7
+    drc      rule/M4.AUX.3 62, M4.W.3 183, M5.AUX.3 23, M5.W.3 31, M6.W.3 10, M7.W.3 2 (59 of 294 windows)
+    slack    setup/func/SS: -0.024133 ns, 10 of 10633 endpoints miss, by 0.08737 ns in all
+             hold/func/FF and hold/shift/FF: -0.0086 ns, 99 endpoints miss, by 0.345 ns in all
+    clocks   port_skew/func/SS/core_clk: 0.10032 ns (at most 0.0588), u_queue/rn_uop[19]
+             port_skew TT 0.10186 ns, FF 0.1052 ns; slew/func/TT and slew/shift/TT: 361.18 ps (at most 60), 327 of 4796 pins
+    electrical slew SS 85 pins, TT 14, FF 31 over 0.32 ns in each mode; worst u_queue/g_bank[1].u_ram/_188_/A2 0.4096 ns
+    record   listed: 12 figures are not in runs/signoff.csv (--record writes them)
+
+The ``rtl`` comparison proved every register and ran its random cycles
+without a difference this time, so its pending row was removed. The
+``record`` item failed because the run had no ``--record``; a second run
+of the checks whose figures are recorded (placement, routing, power, slack,
+constrained, exceptions) with ``--record`` wrote them. Passing figures:
+power 54.2 mW at full load, IR drop 1.23% (8.6 mV) at the bumps, wire
+length 471,780 um with 564,413 vias, coverage 99.47% of lines and 99.34% of
+branches, mutants 96.7% and 100%, LVS pass with the macros as black boxes.
+
+The project's own checks on the same database:
+
+==============================  =====================================================
+Check                           Result
+==============================  =====================================================
+Scan shift, routed netlist      20 of 20 pass, all 16 chains
+Four-state simulation           23 of 23 pass
+SLVT share                      8.9% (4,098 of 46,049 cells), pass
+Utilization                     47.95% at the floorplan, pass
+Floorplan drop, six bumps       VDD 2.36% pass, VSS 2.50% fail (at most 2.4%)
+Idle cell power                 1.188 of 10.665 mW, 11.1%, pass (at most 15%)
+Sequencer, simple-only          0.134 of 0.604 mW, 22.2%, fail (at most 10%)
+Store macros per cycle          mean 1.95 in full load, pass (at most 4)
+Clock report                    skew 143.3 ps SS and 140.5 ps FF; mean insertion
+                                401.4 and 236.2 ps; 67 of 1,997 port registers
+                                outside +-30 ps of the mean, fail
+==============================  =====================================================
+
+Sign-off power of the three workloads: 54.2 mW full load, 37.1 mW simple
+only and 25.8 mW idle, each with the macros at the specification's adder.

@@ -10,22 +10,25 @@ micro-ops in program order and writes them into a 384-entry queue of six
 AHB-Lite port on its own clock loads the microcode store, the patch table and
 runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
-![Placed layout of run r10, with the west strip kept light](runs/polecat_ms_place.png)
+![Routed layout of run r11, fill and supply straps hidden](runs/polecat_ms_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit db4e792 (implementation
-plan, section 8.5). The testbench, constraints and every flow stage to GDS and
-the hand-off views are scripted, and CI covers the function checks and the
-flow through global placement. Run r08 took the frozen RTL through the clock
-tree and global route with no overflow, setup met at SS and hold 52.9 ps short
-at FF. Its detailed route (r09) was still running when these figures were
-written, with 1,043 markers left after five passes of 25 to 60 minutes, so
-there is no routed database, no ECO, no GDS and no full sign-off run of the
-layout yet. Run r10 relieved the densest strip of the placement, and its
-change is in the flow; its routes have not run.
-The figures below come from commits 90afb72 and edb1751 and the runs they
-name (runs/runs.rst). CI on clean clones of commits d511e06 and edb1751 with
-an empty home passed all nine steps in 22 and 23 minutes, while a detailed
-route ran beside it.
+plan, section 8.5). Run r11 took the frozen RTL through every stage to a
+routed, filled database and its GDS, and the full `signoff run` judged it:
+SIGNOFF FAIL, 22 checks passed and 7 failed (rtl, routing, drc, slack,
+clocks, electrical, record). Each miss but two stands in `signoff/pending`
+with its figure: the `rtl` failure is the pending row of the earlier
+comparison, which this run no longer needs (the row is removed), and the
+`record` failure is this run's figures not yet in `runs/signoff.csv`, which a
+second run with `--record` wrote. The routed ECO stage ran, but its router
+rerouted every net over the routed wires and was stopped, so the signed
+database is the detailed route with fill and no ECO. The figures below come
+from commit 347666c and the runs they name (runs/runs.rst, runs/r11_route.rst);
+the full sign-off run read `-D layout=final_route`, the routed database of
+r11 finished with `FINISH_ODB=build/pnr/9_route.odb`. CI on a clean clone
+of commit edb1751 with an empty home passed all nine steps in 23 minutes;
+the later commits change the flow after global placement, the runs, the
+pending list and the GDS entry of the sign-off configuration.
 
 ## Targets and results
 
@@ -34,36 +37,51 @@ figure, with the run or commit that gave it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench` on RTL, commit db4e792 |
-| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench` on RTL, commit db4e792 |
-| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench` on RTL, commit db4e792 |
-| Flow latency | 12 cycles at most | 11 | sign-off `bench` on RTL, commit db4e792 |
-| Core clock at SS | 1.176 ns, WNS 0 | r08: +3.4 ps after the tree, 0.0 ps after global route and repair (estimated parasitics). r10: -3.5 ps placed, -1.7 ps after the tree | runs r08 and r10 |
-| Hold at FF | 0 | r08: +1.7 ps after the tree, -52.9 ps (TNS -178.4 ps) after global route and repair. r10: +5.4 ps after the tree | runs r08 and r10 |
-| Routing overflow | 0 | 0 at global route, 26.6% of resources | run r08 |
-| Routed DRC | 0 | not reached: 24,952 markers after the first detailed-route pass and 1,043 after the fifth, route still iterating | run r09 |
-| Cells | about 48,000 | 41,859 at synthesis, 46,592 after global route (taps aside) | runs r08 |
-| SLVT share | 32% at most | 11.6% at synthesis | synthesis of the frozen RTL |
-| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | floorplan of the frozen RTL |
-| Static IR drop | 2.4% at full load | routed figure open; floorplan estimate 3.70% with four bumps a rail (r04), now six a rail | runs r04, commit f9fe132 |
-| Idle power | 15% of full load | not measured (needs the routed database) | open |
-| Simple-only sequencer power | 10% of its full-load figure | not measured (needs the routed database) | open |
-| Store macros enabled per cycle | 4 at most | assertion in `microcode_store` in every bench run; mean 1.95 a cycle in full load on the placed netlist | bench, `make power` on r08 placement |
-| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, commit db4e792 |
-| Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, commit db4e792 |
+| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r11 |
+| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r11 |
+| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r11 |
+| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r11 |
+| Core clock at SS | 1.176 ns, WNS 0 | -24.1 ps (10 endpoints, TNS -87.4 ps), extracted | sign-off `slack`, run r11 |
+| Hold at FF | 0 | -8.6 ps (99 endpoints, TNS -345 ps) in func and shift | sign-off `slack`, run r11 |
+| Routing overflow | 0 | 0 at global route, 26.0% of resources | run r11 |
+| Routed DRC | 0 | 592 router markers (568 Rect Only on double-width clock trunks, 24 spacing); deck: 311 markers in 59 of 294 windows (width W.3 and bend AUX.3 rules at the same trunks) | sign-off `routing` and `drc`, run r11 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the macros are black boxes) | sign-off `lvs`, run r11 |
+| Clock slew at registers (TT) | 60 ps | 361 ps, 327 of 4,796 pins over | sign-off `clocks`, run r11 |
+| Port register skew | 58.8 ps | 100.3 ps SS, 105.2 ps FF (u_queue/rn_uop) | sign-off `clocks`, run r11 |
+| Skew and insertion of core_clk | (reported) | skew 143.3 ps SS, 140.5 ps FF; mean insertion 401.4 ps SS, 236.2 ps FF; port registers -23.9 to +100.3 ps SS from the mean, 67 outside +-30 ps | `tests/clock/clock_report.tcl`, run r11 |
+| Cells | about 48,000 | 41,859 at synthesis, 46,049 routed (taps, fill and macros aside) | runs r08 and r11 |
+| SLVT share | 32% at most | 8.9% of the routed database and netlist | `make targets`, run r11 |
+| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | `make targets`, run r11 |
+| Static IR drop | 2.4% at full load | 1.23% (8.6 mV) at the six bumps of each rail, routed; floorplan estimate 2.50% (pending) | sign-off `ir` and `make targets`, run r11 |
+| Full-load power | (reported) | 54.2 mW (cells and macros, macros at the specification's adder) | sign-off `power`, run r11 |
+| Idle power | 15% of full load | 11.1% of cell power (1.188 against 10.665 mW) | `make power`, run r11 |
+| Simple-only sequencer power | 10% of its full-load figure | 22.2% (0.134 against 0.604 mW), pending | `make power`, run r11 |
+| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; assertion in every bench run | `make power`, run r11 |
+| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, run r11 |
+| Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, run r11 |
 
-The sign-off checks run so far on intermediate databases of run r08 (each
-with its own output folder, `-D layout=` naming the stage):
+The full sign-off run of the r11 routed database, check by check:
 
-| Check | Database | Result |
-| --- | --- | --- |
-| lock, design, bench, coverage, mutants, size | RTL and synthesis | pass |
-| equiv | clock tree (7_cts) | pass, with `scan_en` = 0 |
-| structure | clock tree | pass, 29 AHB inputs listed as unread |
-| crossings | placement and clock tree | pass, 8 of 8 |
-| gatesim | clock tree | pass, 22 of 22 |
-| rtl | clock tree | fail: registers proved, 5 differences in the random runs (pending row, see below) |
-| early (constraints, taps) | global placement | pass |
+| Check | Result |
+| --- | --- |
+| lock, size, design, bench, coverage, mutants, structure, crossings, equiv, gatesim | pass |
+| rtl | registers proved, random runs without a difference; failed only because its pending row had nothing under it (removed) |
+| placement, macros, grid, lvs, parasitics, corners, sdc, constrained, exceptions, goals | pass |
+| power, ir | pass: 54.2 mW, 1.23% drop |
+| routing | fail: 592 markers (pending) |
+| drc | fail: 311 markers in the sampled windows (pending) |
+| slack | fail: setup -24.1 ps SS, hold -8.6 ps FF (pending) |
+| clocks | fail: clock slew 361 ps at TT, port skew 105.2 ps (pending) |
+| electrical | fail: 85 slews over 320 ps at SS (pending) |
+| record | fail: the run had no `--record`; a second run (placement, routing, power, slack, constrained, exceptions) recorded the figures |
+| antenna, levels, frozen, rebuilt, faults | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view, no fault list) |
+
+The project's own checks on the same database: scan shift of the routed
+netlist through all 16 chains, 20 of 20 pass; four-state simulation, 23 of
+23 pass; `make targets` passes SLVT and utilization and fails the floorplan
+drop estimate (pending); `make power` passes 11 of 12 (the simple-only
+sequencer ratio is pending); the clock report fails its port window
+(pending).
 
 ## Running
 
@@ -104,37 +122,46 @@ registry.
 
 ## Open items
 
-- Detailed routing of the r08 database (run r09) had not finished when this
-  was written: the first pass took 44 minutes and left 24,952 markers (7,308
-  end-of-line keep-outs on M2), the second took an hour and left 6,179, the
-  third 46 minutes and left 5,299, the fourth 34 minutes and left 1,542, the
-  fifth left 1,043. The routed ECO (split slow clock leaves, one tie cell
-  for each tie load, hold repair), fill, GDS, the hand-off views and the
-  full `signoff run` follow it, so slack, electrical, routing, antenna,
-  power, IR, DRC and LVS of the layout are not known yet. The strip within
-  12 um of the west edge holds 5,319 cells (801 input buffers, 2,190 hold
-  buffers of the decode-group inputs, 1,077 flip-flops) at the highest
-  density of the core. A partial blockage over that strip during global
-  placement (run r10, now in the flow) took the flip-flops in it from 1,076
-  to 316 and placed setup from -51.2 to -3.5 ps; after its tree the strip
-  holds half the cells of r08 (2,646 against 5,317) with 2,794 hold buffers
-  in all, setup -1.7 ps at SS and hold +5.4 ps at FF. Its routes have not
-  run.
-- Hold at FF is 52.9 ps short after global route, on template registers of
-  `u_complex` whose clock leaves spread over 52 x 18 um and reach 387 ps of
-  slew against 320 ps; 56 slew misses remain, most on those leaves and on
-  one tie net of 69 pins. The ECO stage is written for them and has not run.
-- The sign-off `rtl` comparison fails in its random runs on bit 4 of the
-  dst, src1 and src2 fields: registers without reset that only ever load 0
-  fold to constants in the RTL reading and stay flip-flops in the unit-kept
-  netlist. A reset start cannot reach the difference (a one-off induction
-  run, not part of the project scripts). It stands in `signoff/pending`;
-  narrowing those registers is the RTL change it calls for.
-- The root gates are not at one depth: the input capture gates are clocked
-  at 262 ps and the output root gate at 136 ps (r08, SS).
-- The power targets, the SLVT share and utilization of the final database,
-  the scan shift of the routed netlist and the routed IR drop wait for the
-  routed database.
+- Clock trunks: the tree stage routes 268 trunk nets at twice the width and
+  spacing. Twice the minimum width is itself barred on M4 to M7 (W.3), and
+  where such a wire meets a via or pin of the plain width the shape is no
+  rectangle: these give 568 of the 592 router markers and all 311 deck
+  markers. The routed ECO stage sets the rule's width to the layers' own
+  and routes the trunks again; the tree stage itself should create the rule
+  with the double spacing alone.
+- The routed ECO stage (trunk width, a slow clock leaf split, one tie cell a
+  tie load, slew, setup and hold repair) repaired on its estimates to setup
+  +1.7 ps and hold +5.0 ps, but the detailed router then rerouted every net
+  from its guides over the routed wires (835,228 markers at 30% of the first
+  pass) and was stopped. It needs a route of the touched nets alone, for
+  example by routing them in a copy with every other net's wiring held.
+- Timing of the routed database without ECO: setup -24.1 ps at SS on 10
+  endpoints (store macro read data to the next macro's clock-gate enable),
+  hold -8.6 ps at FF on 99 endpoints, 85 slew misses at SS (u_queue bank
+  write data and the u_queue/rn_uop clock leaves).
+- Clock tree: clock slew at the registers reaches 361 ps at TT against the
+  sign-off bar of 60 ps (327 pins over); the tree was built to the Liberty
+  limit of 320 ps with BUFx12 leaves at the tree builder's default
+  clustering. Port registers of
+  u_queue/rn_uop sit up to 105 ps after the mean. The root and capture gate
+  rows of the clock report came out empty on the routed database, so the
+  gates' depth is not read there (r08: capture gates 262 ps, output root
+  gate 136 ps at SS).
+- Detailed routing takes 3 h 21 min on fourteen threads (nine passes,
+  26.7 GB), most of it in the first three passes.
+- The sequencer's simple-only power is 22.2% of its full-load figure
+  against 10%: its floor with the root gate closed (0.134 mW, the same when
+  idle) is above the target, so the target needs less leakage or fewer
+  ungated clock pins there.
+- The floorplan-stage drop estimate reads 2.50% on VSS with six bumps; the
+  routed sign-off IR check reads 1.23%.
+- The `rtl` comparison passed its random runs on this netlist, but the cause
+  of the earlier five differences stays: bit 4 of the dst, src1 and src2
+  fields sits in registers without reset that only ever load 0, which the
+  RTL reading folds to constants and the unit-kept netlist keeps as
+  flip-flops that a random start can set (a reset start cannot reach it).
+  Narrowing those registers is the RTL change this calls for, with a new
+  layout.
 - One mutant survives: a queue bank's write clock gate held open, which costs
   power only and cannot be seen at the ports.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
