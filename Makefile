@@ -96,7 +96,14 @@ $(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_groute.odb flow/route.tcl
 $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl
 	$(call run_stage,eco,10_eco)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/10_eco.odb flow/finish.tcl
+# Fill and the final database start from FINISH_STAGE. The routed ECO's
+# detailed route rerouted every net over the routed wires in run r11 and was
+# stopped, so the final database is the routed one until that is mended;
+# FINISH_STAGE=10_eco takes the ECO's database.
+FINISH_STAGE ?= 9_route
+
+$(PNR_DIR)/final.odb: export FINISH_ODB = $(PNR_DIR)/$(FINISH_STAGE).odb
+$(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINISH_STAGE).odb flow/finish.tcl
 	$(call run_stage,finish,11_finish)
 
 # GDS by KLayout from the final DEF and the kit's cell layouts. The macros

@@ -24,8 +24,9 @@ second run with `--record` wrote. The routed ECO stage ran, but its router
 rerouted every net over the routed wires and was stopped, so the signed
 database is the detailed route with fill and no ECO. The figures below come
 from commit 347666c and the runs they name (runs/runs.rst, runs/r11_route.rst);
-the full sign-off run read `-D layout=final_route`, the routed database of
-r11 finished with `FINISH_ODB=build/pnr/9_route.odb`. CI on a clean clone
+the full sign-off run read `-D layout=final_route`, a copy of the routed
+database of r11 finished with fill; `make finish` now starts from the routed
+stage by default (`FINISH_STAGE=9_route`) and gives the same database. CI on a clean clone
 of commit edb1751 with an empty home passed all nine steps in 23 minutes;
 the later commits change the flow after global placement, the runs, the
 pending list and the GDS entry of the sign-off configuration.
@@ -96,7 +97,7 @@ registry.
 | `make test` | The continuous-integration checks: reference model, sign-off function checks, the bench at three simple decoders, synthesis, floorplan to global placement, the early sign-off check and the floorplan check |
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO, fill and the final database, and GDS, each stage to its own database in `build/pnr/` |
+| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO, fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`9_route` until the ECO's route is mended, `10_eco` for the ECO's database) |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC, and SPEF and Liberty for each corner |
 | `make signoff` | Everything from a clean checkout to GDS, the views, the full `signoff run`, power, targets, scan shift on the routed netlist and the four-state simulation, with a pass or fail line for each |
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
