@@ -82,7 +82,9 @@ netlist through all 16 chains, 20 of 20 pass; four-state simulation, 23 of
 23 pass; `make targets` passes SLVT and utilization and fails the floorplan
 drop estimate (pending); `make power` passes 11 of 12 (the simple-only
 sequencer ratio is pending); the clock report fails its port window
-(pending).
+(pending). The views script wrote the hand-off LEF, netlist, SDC, and SPEF
+and Liberty of each corner (each corner in its own session) from the same
+database; the GDS is the one that the sign-off read.
 
 ## Running
 
