@@ -27,7 +27,7 @@ from commit 347666c and the runs they name (runs/runs.rst, runs/r11_route.rst);
 the full sign-off run read `-D layout=final_route`, a copy of the routed
 database of r11 finished with fill; `make finish` now starts from the routed
 stage by default (`FINISH_STAGE=9_route`) and gives the same database. CI on a clean clone
-of commit 347666c with an empty home passed all nine steps in about 24
+of commit 347666c with an empty home passed all nine steps in 22
 minutes, beside a sign-off run; the later commits change the pending list,
 the Makefile's finish rule and this file.
 
