@@ -93,14 +93,20 @@ $(PNR_DIR)/8_groute.odb: $(PNR_DIR)/7_cts.odb flow/global_route.tcl
 $(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_groute.odb flow/route.tcl
 	$(call run_stage,route,9_route)
 
-$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_route.odb flow/eco.tcl
-	$(call run_stage,eco,10_eco)
+# Extraction runs in a session of its own, which never writes the database
+$(PNR_DIR)/9_route.spef: $(PNR_DIR)/9_route.odb flow/extract.tcl
+	mkdir -p $(PNR_DIR)/logs && env ODB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl \
+	    > $(PNR_DIR)/logs/9_extract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/9_extract.log; exit 1; }
 
-# Fill and the final database start from FINISH_STAGE. The routed ECO's
-# detailed route rerouted every net over the routed wires in run r11 and was
-# stopped, so the final database is the routed one until that is mended;
-# FINISH_STAGE=10_eco takes the ECO's database.
-FINISH_STAGE ?= 9_route
+$(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/eco.tcl flow/eco_common.tcl
+	$(call run_stage,eco,10_1_eco)
+
+$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/10_1_eco.odb flow/eco_route.tcl
+	$(call run_stage,eco_route,10_eco)
+
+# Fill and the final database start from FINISH_STAGE, the routed ECO's
+# database; FINISH_STAGE=9_route finishes the detailed route without it.
+FINISH_STAGE ?= 10_eco
 
 $(PNR_DIR)/final.odb: export FINISH_ODB = $(PNR_DIR)/$(FINISH_STAGE).odb
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINISH_STAGE).odb flow/finish.tcl

@@ -1,33 +1,21 @@
 # ============================================================================
-# eco.tcl -- setup, hold and slew repair on the routed database
+# eco.tcl -- setup, hold, slew and clock-pin slew repair on the routed database
 # ============================================================================
+#
+# Writes 10_1_eco.odb: the repaired and legalized database, whose changed
+# nets have lost their wires and carry new global routes; eco_route.tcl
+# routes them.
 
-source [file join [file dirname [info script]] common.tcl]
-
-set ::clock_tree_built 1
-read_stage $build_dir/9_route.odb both
+source [file join [file dirname [info script]] eco_common.tcl]
+read_eco_stage $build_dir/9_route.odb
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
+read_extracted $build_dir/9_route.spef
 
-# The kit has one extraction rule set, read by each corner.
-proc extract {} {
-    global platform_dir build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/eco.spef
-    }
-}
-
-extract
 report_corners "routed"
 
 set_case_analysis 0 [get_ports scan_en]
@@ -36,6 +24,13 @@ unset_case_analysis [get_ports scan_en]
 set worst_hold  [expr {min([corner_slack slow min], [corner_slack fast min])}]
 set electrical  [electrical_violations $reports/route_electrical.rpt]
 puts "Slew, capacitance and fanout violations: $electrical"
+puts "Register clock pins over $clock_pin_slew_limit ps at the typical corner: [clock_pins_over $clock_pin_slew_limit]"
+
+# Leaves are split from 50 ps on, which leaves 10 ps for the change of
+# wires in the ECO's own route.
+set leaf_slew_target 50.0
+set slow_clocks [slow_clock_nets $leaf_slew_target]
+puts "Clock nets with register pins over $leaf_slew_target ps at the typical corner: [dict size $slow_clocks]"
 
 # Trunk wires at the plain width
 # The clock tree stage gives the trunks a rule of twice the width and
@@ -68,9 +63,10 @@ puts "Trunk rule layers set to the plain width: $widened, trunk nets: [llength $
 
 # A clean routed database passes through unchanged, since rewriting it
 # after extraction would drop the router's patches.
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $widened == 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $widened == 0
+    && [dict size $slow_clocks] == 0} {
     puts "No repair needed"
-    file copy -force $build_dir/9_route.odb $build_dir/10_eco.odb
+    file copy -force $build_dir/9_route.odb $build_dir/10_1_eco.odb
     exit
 }
 
@@ -78,10 +74,21 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $widened == 0} 
 # Repair
 # ----------------------------------------------------------------------------
 
-# Cells as they were, to tell new, resized and moved cells afterwards
+# Cells and nets as they were, to tell new, resized and moved cells and
+# nets whose pins changed afterwards (repair swaps commutative pins and
+# removes buffers without moving any cell)
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 global_route -start_incremental
@@ -101,45 +108,126 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
+# Delay chains above clock gates
+# The tree builder balanced shallow gated branches with chains of delay
+# buffers ahead of their gates, on the ungated clock, where they toggle in
+# every cycle whatever the gate's enable: in r11 the sequencer's two leaf
+# gates had chains of 8 and 11 BUFx12f, 0.113 of the 0.134 mW that the
+# sequencer drew with its gates closed (make power, idle and simple-only
+# runs). A chain moves below its gate, so that the gate feeds it and it
+# feeds the gate's loads: the registers keep their arrival, and the gate's
+# clock comes earlier by the chain's delay, so a chain moves only where the
+# enable's setup slack at SS exceeds that delay by chain_margin; where it
+# does not, the buffers nearest the gate move, as many as it allows.
+set chain_margin 50.0
+set chains_moved 0
+set_case_analysis 0 [get_ports scan_en]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gate_clock [$gate findITerm CLK]
+    set gate_net   [$gate_clock getNet]
+    set chain {}
+    set net $gate_net
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *delaybuf_* [[$driver getInst] getName]]} break
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} break
+        set chain [linsert $chain 0 [$driver getInst]]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength $chain] == 0} continue
+    # The buffers nearest the gate move, as many as the enable's slack
+    # allows.
+    set name  [$gate getName]
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    set clock_at [get_property [get_pins $name/CLK] arrival_max_rise]
+    set first ""
+    foreach buffer $chain {
+        set delay [expr {$clock_at - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+        if {$slack - $delay >= $chain_margin} {
+            set first $buffer
+            break
+        }
+    }
+    if {$first eq ""} {
+        puts [format "Chain of %d above %s stays: enable slack %.1f ps" [llength $chain] $name $slack]
+        continue
+    }
+    set moving [expr {[llength $chain] - [lsearch $chain $first]}]
+    set source [[$first findITerm A] getNet]
+    set output [[$gate findITerm GCLK] getNet]
+    set first_input [$first findITerm A]
+    $first_input disconnect
+    $gate_clock disconnect
+    $gate_clock connect $source
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $gate_net
+        }
+    }
+    $first_input connect $output
+    puts [format "%d of a chain of %d moved below %s: %.1f ps of delay, enable slack %.1f ps" \
+        $moving [llength $chain] $name $delay $slack]
+    incr chains_moved
+}
+unset_case_analysis [get_ports scan_en]
+puts "Delay chains moved below their gates: $chains_moved"
+
 # Slow clock leaves
-# A leaf whose sinks see a slew near the 320 ps limit on the extracted
-# wires is split: the sinks beyond the median distance from its buffer get
-# a buffer of their own at their centre. The tree stage judged these
-# leaves on its M5 estimate, and the routed wires are slower.
-set leaf_slew  300.0
+# In r11 the register clock pins of 20 leaf nets had 63 to 361 ps of slew
+# at the typical corner against the 60 ps limit, while their buffers'
+# outputs had 6 to 80 ps: the leaves' sinks spread over up to 100 um (the
+# port registers along the east edge) and the router laid those nets on
+# M2 and M3, whose resistance gave single segments of 1.8 kohm. Each such
+# net's sinks are divided by halving along the longer side until a group
+# spans at most leaf_span um (half perimeter) and holds at most leaf_sinks
+# pins, and each group gets a buffer at its centre, driven by the net.
 set leaf_cell  BUFx12f_ASAP7_75t_L
+set leaf_span  20.0
+set leaf_sinks 12
+
+proc sink_groups {sinks span count} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {([llength $sinks] <= $count && $dx + $dy <= $span) || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+                   [sink_groups [lrange $sorted $half end] $span $count]]
+}
+
 set split 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
+set split_nets 0
+dict for {net worst} $slow_clocks {
     set sinks {}
-    set worst 0.0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+            [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     }
-    if {[llength $sinks] < 4 || $worst < $leaf_slew} continue
-    set sinks [lsort -real -index 0 $sinks]
-    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-        lassign $sink distance x y iterm
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+    set groups [sink_groups $sinks $leaf_span $leaf_sinks]
+    puts [format "Clock net %s: %d sinks, %.1f ps at the typical corner, %d groups" \
+        [$net getName] [llength $sinks] $worst [llength $groups]]
+    foreach group $groups {
+        set xs [lmap sink $group {lindex $sink 0}]
+        set ys [lmap sink $group {lindex $sink 1}]
+        set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+        insert_buffer -buffer_cell $leaf_cell -net [get_nets [$net getName]] \
+            -load_pins [lmap sink $group {lindex $sink 2}] \
+            -location $centre -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
+        incr split
     }
-    set centre [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
-    insert_buffer -buffer_cell $leaf_cell -net [get_nets [$net getName]] -load_pins $pins \
-        -location $centre -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
-    incr split
+    incr split_nets
 }
-puts "Clock leaves split: $split"
+puts "Clock nets split: $split_nets, leaf buffers added: $split"
 
 # Tie cells
 # Synthesis gives each unit one tie cell of each kind, so a tie net can
@@ -193,17 +281,20 @@ if {$widened > 0} {
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL"} continue
+    set changed [expr {![dict exists $pins_before [$net getName]]
+                       || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
+        if {$changed} break
         set inst [$iterm getInst]
         set name [$inst getName]
         if {![dict exists $before $name] ||
             [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr touched
-            break
+            set changed 1
         }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
     }
 }
 puts "Nets routed again: $touched"
@@ -211,18 +302,24 @@ puts "Nets routed again: $touched"
 global_route -end_incremental \
     -congestion_report_file $reports/eco_congestion.rpt
 
-# Ten threads, so that a sign-off run of the routed database fits beside
-# it, and six passes, as the routed stage is capped: the router starts from
-# the routed wires and routes the touched nets.
-set_thread_count 10
-detailed_route \
-    -output_drc           $reports/eco_drc.rpt \
-    -droute_end_iter      6 \
-    -verbose 1
+# The routed stage saved its guides for every net, and the detailed router
+# routes every net that has guides: run r11's ECO so rerouted the whole
+# block over its wires (835,228 markers at 30% of the first pass). Nets
+# that keep their wires lose their guides, so that only the nets without
+# wires are routed.
+set cleared 0
+set to_route 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        if {[llength [$net getGuides]] > 0} {
+            $net clearGuides
+            incr cleared
+        }
+    } elseif {[llength [$net getGuides]] > 0} {
+        incr to_route
+    }
+}
+puts "Guides cleared on routed nets: $cleared, nets to route: $to_route"
 
-check_supplies
-write_db $build_dir/10_eco.odb
-
-extract
-report_corners "after repair"
-puts "Slew, capacitance and fanout violations: [electrical_violations $reports/eco_electrical.rpt]"
+write_db $build_dir/10_1_eco.odb
