@@ -25,13 +25,17 @@ if {$to_route == 0} {
     exit
 }
 
-# Fourteen threads, as in the routed stage, and six passes: the markers
-# that are left are listed and judged by the sign-off.
+# Fourteen threads, as in the routed stage, and two passes. In run r12 the
+# first two passes took 29 and 37 minutes (2,889 and then 286 markers), and
+# the third stopped after 12 minutes with DRT-1231 (no access point) on two
+# register pins of u_input, which writes no database. The router repeats
+# exactly at a fixed thread count, so the cap at two passes gives the
+# routed database of those two passes; the markers that are left are
+# listed and judged by the sign-off.
 set_thread_count 14
 detailed_route \
     -output_drc           $reports/eco_drc.rpt \
-    -droute_end_iter      6 \
-    -drc_report_iter_step 2 \
+    -droute_end_iter      1 \
     -verbose 1
 
 set channel [open $reports/eco_drc.rpt]

@@ -174,3 +174,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 592 router markers (568 Rect Only)
      - 46,008
      - 12,981 with macros and taps
+   * - r12 routed ECO of r11
+     - e773852
+     - ECO repair, route of the changed nets (two passes)
+     - +1.7 (stage estimate)
+     - 0.0
+     - +5.0 (stage estimate)
+     - 0
+     - 286 router markers after two passes (no Rect Only)
+     - not counted
+     - +0.4% hold buffers

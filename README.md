@@ -20,16 +20,23 @@ clocks, electrical, record). Each miss but two stands in `signoff/pending`
 with its figure: the `rtl` failure is the pending row of the earlier
 comparison, which this run no longer needs (the row is removed), and the
 `record` failure is this run's figures not yet in `runs/signoff.csv`, which a
-second run with `--record` wrote. The routed ECO stage ran, but its router
-rerouted every net over the routed wires and was stopped, so the signed
-database is the detailed route with fill and no ECO. The figures below come
-from commit 347666c and the runs they name (runs/runs.rst, runs/r11_route.rst);
-the full sign-off run read `-D layout=final_route`, a copy of the routed
-database of r11 finished with fill; `make finish` now starts from the routed
-stage by default (`FINISH_STAGE=9_route`) and gives the same database. CI on a clean clone
-of commit 347666c with an empty home passed all nine steps in 22
-minutes, beside a sign-off run; the later commits change the pending list,
-the Makefile's finish rule and this file.
+second run with `--record` wrote. The figures below come from commit 347666c
+and the runs they name (runs/runs.rst, runs/r11_route.rst); the full
+sign-off run read `-D layout=final_route`, the routed database of r11
+finished with fill without ECO (`make finish FINISH_STAGE=9_route`).
+
+Run r12 (runs/r12_eco.rst, commit e773852 and later) mended the routed ECO
+stage, whose router had met over 800,000 markers: extraction now runs in a
+session that never writes the database, and only the changed nets keep
+guides. Its repair split the 22 slow clock leaves, moved three delay chains
+below their clock gates and repaired setup, hold and slew on the extracted
+r11 database; its route of the 2,425 changed nets left 286 router markers
+after two passes and no `Rect Only` marker, and its third pass stopped on
+two pins without access point (DRT-1231). `make finish` now starts from the
+ECO's database (`FINISH_STAGE=10_eco`). CI on a clean clone of commit
+347666c with an empty home passed all nine steps in 22 minutes; the later
+commits change the layout stages after detailed route, the pending list,
+the records and this file.
 
 ## Targets and results
 
@@ -99,7 +106,7 @@ registry.
 | `make test` | The continuous-integration checks: reference model, sign-off function checks, the bench at three simple decoders, synthesis, floorplan to global placement, the early sign-off check and the floorplan check |
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO, fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`9_route` until the ECO's route is mended, `10_eco` for the ECO's database) |
+| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO (extraction in its own session, repair to `10_1_eco.odb`, route of the changed nets to `10_eco.odb`), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_eco` by default, `9_route` for the database without ECO) |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC, and SPEF and Liberty for each corner |
 | `make signoff` | Everything from a clean checkout to GDS, the views, the full `signoff run`, power, targets, scan shift on the routed netlist and the four-state simulation, with a pass or fail line for each |
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
@@ -132,12 +139,11 @@ registry.
   markers. The routed ECO stage sets the rule's width to the layers' own
   and routes the trunks again; the tree stage itself should create the rule
   with the double spacing alone.
-- The routed ECO stage (trunk width, a slow clock leaf split, one tie cell a
-  tie load, slew, setup and hold repair) repaired on its estimates to setup
-  +1.7 ps and hold +5.0 ps, but the detailed router then rerouted every net
-  from its guides over the routed wires (835,228 markers at 30% of the first
-  pass) and was stopped. It needs a route of the touched nets alone, for
-  example by routing them in a copy with every other net's wiring held.
+- The routed ECO stage (run r12) routes the changed nets alone now, but
+  each of its passes reads the whole die (29 and 37 minutes for the first
+  two), and its third pass stopped with DRT-1231 on two u_input register
+  pins that had lost their access points; the stage is capped at two
+  passes, which leave 286 router markers (102 shorts on M2).
 - Timing of the routed database without ECO: setup -24.1 ps at SS on 10
   endpoints (store macro read data to the next macro's clock-gate enable),
   hold -8.6 ps at FF on 99 endpoints, 85 slew misses at SS (u_queue bank
