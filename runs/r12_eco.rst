@@ -107,9 +107,91 @@ two passes (``-droute_end_iter 1``) and run again from the same
 markers. The cause of the two pins' lost access (new cells legalized beside
 them, most likely) was not read.
 
-Sign-off
-========
+The capped run repeated both passes exactly (2,889 and 286 markers; 27.7
+and 36.5 minutes beside a CI run) and wrote ``10_eco.odb``: 70 minutes for
+the stage and 27.0 GB, 473,626 um of wire.
 
-The capped route of the ECO database was running when this record was
-written; no sign-off run has judged the ECO database yet, and the r11
-sign-off of the database without ECO (runs/r11_route.rst) stands.
+Timing after the ECO
+====================
+
+``flow/eco_route.tcl`` extracted the written database in a session that
+writes nothing more, and read it at three corners (``scan_en`` held low
+for setup)::
+
+    --- after the ECO
+    slow  setup     -1.1 ps  tns       -2.1 ps   hold     -4.8 ps  tns       -8.9 ps
+    fast  setup    291.7 ps  tns        0.0 ps   hold     -7.6 ps  tns      -15.5 ps
+    Slew, capacitance and fanout violations: 34
+    Register clock pins over 60.0 ps at the typical corner: 0
+
+against -24.1 ps setup, -14.8 ps hold at FF, 103 electrical misses and 327
+clock pins over 60 ps before it. The 34 left are slews of 321 to 366 ps on
+data nets (``g_simple[4].u_simple/_615_/A`` the worst), left after the
+stage's repair on the parasitics of the database before it.
+
+The clock report (``tests/clock/clock_report.tcl`` on the finished
+database with the ECO's SPEF) reads register skew 135.2 ps at SS and 114.2
+ps at FF (r11: 143.3 and 140.5), mean insertion 399.9 and 234.3 ps, and
+port registers from -26.1 to +46.2 ps of the mean at SS and -16.7 to +24.7
+ps at FF (r11: up to +100.3 and +105.2). 113 of 1,997 lie outside the
+project's own window of +-30 ps at SS (r11: 67), none at FF, all of them
+``u_queue/rn_uop`` registers behind the new leaf buffers. The
+root and capture gate rows are read with the SPEF given: u_gate_merge's
+clock now comes at 149.5 ps SS (r11 200.4), since its delay chain moved
+below it.
+
+Sign-off of the ECO database
+============================
+
+``make finish`` (fill from ``10_eco.odb``) and ``make gds`` gave
+``final.odb`` and ``final.gds``, and the full run ``signoff run
+signoff/polecat_ms.toml -j 5 --record`` (35 minutes, beside the power runs
+and the views) judged them::
+
+    SIGNOFF FAIL polecat_ms (not signed off): 22 passed; failed: routing, lvs, slack, clocks; open: drc, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its failing items::
+
+    routing    210 rule markers: Short M2 102, M3 8, M4 2; Cut_Short V2 2; cut spacing V3 8, V4 10, V5 18, V6 3;
+               EOL keep-out M2 24, M3 3, M4 6; end-of-line spacing 8; metal spacing 16; 110 shorts between nets;
+               pending rows Rect_Only (nothing under it now) and Metal_Spacing of r11 stale
+    lvs        102 shorts, the router's unfinished shorts (r11's database passed)
+    slack      setup/func/SS -1.052 ps, 2 of 10,633 endpoints; hold -4.8 ps SS, -4.6 ps TT, -7.6 ps FF, 2 to 4 endpoints
+    clocks     port_skew/func/SS 59.46 ps against 58.8 ps (1 of 2,013); pending row slew/* stale: clock slew passes
+    drc        8 markers in 59 of 294 windows (M4.AUX.3 2, M4.S.1 2, V4.S.1-2-3 4), open under its row
+    electrical 18 slews over 320 ps at SS and 16 at FF in each mode (worst 366.0 ps), open under its row
+
+Passing figures: clock slew at the registers within 60 ps at TT (r11: 361
+ps), port skew at TT and FF within 58.8 ps, setup +226.3 ps TT and +288.9
+ps FF, power 54.4 mW at full load, IR drop 1.23% (8.6 mV), wire 473,627 um
+with 571,466 vias, cell area 5,916.5 um2, coverage, mutants, gate-level
+simulation, equivalence and the ``rtl`` comparison (every register
+proved). The pending rows were then rewritten to the items above.
+
+The project's own checks on the same database:
+
+==============================  =====================================================
+Check                           Result
+==============================  =====================================================
+Scan shift, routed netlist      20 of 20 pass, all 16 chains
+SLVT share                      8.7% (4,118 of 47,409 cells), pass
+Utilization                     47.95% at the floorplan, pass
+Floorplan drop, six bumps       VDD 2.36% pass, VSS 2.50% fail (at most 2.4%)
+Idle cell power                 1.072 of 10.856 mW, 9.9%, pass (at most 15%)
+Sequencer, simple-only          0.035 of 0.533 mW, 6.5%, pass (at most 10%); 4.7%
+                                with its clock tree (r11: 22.2%, fail)
+Store macros per cycle          mean 1.948 in full load, 0 in the others, pass
+Clock report                    skew 135.2 ps SS and 114.2 ps FF; 113 of 1,997
+                                port registers outside +-30 ps at SS, fail
+==============================  =====================================================
+
+Sign-off power of the three workloads: 54.4 mW full load, 37.3 mW simple
+only and 25.7 mW idle, each with the macros at the specification's adder.
+The views (LEF, netlist, SDC, SPEF and Liberty of each corner, each corner
+in its own session) were written from the same database.
+
+The ECO database trades r11's LVS pass for the router's unfinished shorts:
+two passes of the ECO's route leave 110 shorts, where r11's nine passes of
+a full route left none. More passes of the ECO's route need the DRT-1231
+stop mended first; taking the wires off the nets of the two pins without
+access point and routing again is the next attempt.

@@ -175,12 +175,12 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 46,008
      - 12,981 with macros and taps
    * - r12 routed ECO of r11
-     - e773852
-     - ECO repair, route of the changed nets (two passes)
-     - +1.7 (stage estimate)
-     - 0.0
-     - +5.0 (stage estimate)
+     - d93c550
+     - ECO repair, route of the changed nets (two passes), fill, full sign-off
+     - -1.1 (sign-off)
+     - -2.1
+     - -7.6 FF (sign-off)
      - 0
-     - 286 router markers after two passes (no Rect Only)
-     - not counted
-     - +0.4% hold buffers
+     - 286 router markers, 210 at sign-off (112 shorts); deck 8 in 59 windows
+     - 47,409
+     - 5,916.5 cell area (sign-off)

@@ -10,33 +10,28 @@ micro-ops in program order and writes them into a 384-entry queue of six
 AHB-Lite port on its own clock loads the microcode store, the patch table and
 runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
-![Routed layout of run r11, fill and supply straps hidden](runs/polecat_ms_layout.png)
+![Routed ECO layout of run r12, fill and supply straps hidden](runs/polecat_ms_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit db4e792 (implementation
-plan, section 8.5). Run r11 took the frozen RTL through every stage to a
-routed, filled database and its GDS, and the full `signoff run` judged it:
-SIGNOFF FAIL, 22 checks passed and 7 failed (rtl, routing, drc, slack,
-clocks, electrical, record). Each miss but two stands in `signoff/pending`
-with its figure: the `rtl` failure is the pending row of the earlier
-comparison, which this run no longer needs (the row is removed), and the
-`record` failure is this run's figures not yet in `runs/signoff.csv`, which a
-second run with `--record` wrote. The figures below come from commit 347666c
-and the runs they name (runs/runs.rst, runs/r11_route.rst); the full
-sign-off run read `-D layout=final_route`, the routed database of r11
-finished with fill without ECO (`make finish FINISH_STAGE=9_route`).
-
-Run r12 (runs/r12_eco.rst, commit e773852 and later) mended the routed ECO
-stage, whose router had met over 800,000 markers: extraction now runs in a
-session that never writes the database, and only the changed nets keep
-guides. Its repair split the 22 slow clock leaves, moved three delay chains
-below their clock gates and repaired setup, hold and slew on the extracted
-r11 database; its route of the 2,425 changed nets left 286 router markers
-after two passes and no `Rect Only` marker, and its third pass stopped on
-two pins without access point (DRT-1231). `make finish` now starts from the
-ECO's database (`FINISH_STAGE=10_eco`). CI on a clean clone of commit
-347666c with an empty home passed all nine steps in 22 minutes; the later
-commits change the layout stages after detailed route, the pending list,
-the records and this file.
+plan, section 8.5). Run r12 (runs/r12_eco.rst) took the routed database of
+run r11 through the routed ECO stages (repair, then a route of the 2,425
+changed nets capped at two passes), fill and GDS, and the full `signoff
+run` judged it: SIGNOFF FAIL, 22 checks passed; failed: routing (210 rule
+markers, 110 shorts), lvs (102 shorts, the same unfinished router shorts),
+slack (setup -1.1 ps SS at 2 endpoints, hold -7.6 ps FF at 4), clocks (port
+skew 59.5 ps against 58.8 ps at one register); open under their pending
+rows: drc (8 markers) and electrical (18 slews at SS). The stale pending
+rows of r11 that the run named (Rect Only, clock slew) are removed, and
+every miss stands in `signoff/pending` with its figure. The figures below
+come from commit d93c550 and the runs they name (runs/runs.rst,
+runs/r12_eco.rst, runs/r11_route.rst); `make finish` starts from the ECO's
+database (`FINISH_STAGE=10_eco`), the one judged. The ECO database trades
+r11's LVS pass (routed database without ECO, 592 router markers, setup
+-24.1 ps) for the shorts of its unfinished route; `make finish
+FINISH_STAGE=9_route` rebuilds r11's. CI on a clean clone of commit
+d93c550 with an empty home passed all nine steps in 35 minutes, beside the
+ECO's route; the later commits change the records, the pending list and
+this file.
 
 ## Targets and results
 
@@ -45,53 +40,52 @@ figure, with the run or commit that gave it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r11 |
-| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r11 |
-| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r11 |
-| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r11 |
-| Core clock at SS | 1.176 ns, WNS 0 | -24.1 ps (10 endpoints, TNS -87.4 ps), extracted | sign-off `slack`, run r11 |
-| Hold at FF | 0 | -8.6 ps (99 endpoints, TNS -345 ps) in func and shift | sign-off `slack`, run r11 |
-| Routing overflow | 0 | 0 at global route, 26.0% of resources | run r11 |
-| Routed DRC | 0 | 592 router markers (568 Rect Only on double-width clock trunks, 24 spacing); deck: 311 markers in 59 of 294 windows (width W.3 and bend AUX.3 rules at the same trunks) | sign-off `routing` and `drc`, run r11 |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the macros are black boxes) | sign-off `lvs`, run r11 |
-| Clock slew at registers (TT) | 60 ps | 361 ps, 327 of 4,796 pins over | sign-off `clocks`, run r11 |
-| Port register skew | 58.8 ps | 100.3 ps SS, 105.2 ps FF (u_queue/rn_uop) | sign-off `clocks`, run r11 |
-| Skew and insertion of core_clk | (reported) | skew 143.3 ps SS, 140.5 ps FF; mean insertion 401.4 ps SS, 236.2 ps FF; port registers -23.9 to +100.3 ps SS from the mean, 67 outside +-30 ps | `tests/clock/clock_report.tcl`, run r11 |
-| Cells | about 48,000 | 41,859 at synthesis, 46,049 routed (taps, fill and macros aside) | runs r08 and r11 |
-| SLVT share | 32% at most | 8.9% of the routed database and netlist | `make targets`, run r11 |
-| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | `make targets`, run r11 |
-| Static IR drop | 2.4% at full load | 1.23% (8.6 mV) at the six bumps of each rail, routed; floorplan estimate 2.50% (pending) | sign-off `ir` and `make targets`, run r11 |
-| Full-load power | (reported) | 54.2 mW (cells and macros, macros at the specification's adder) | sign-off `power`, run r11 |
-| Idle power | 15% of full load | 11.1% of cell power (1.188 against 10.665 mW) | `make power`, run r11 |
-| Simple-only sequencer power | 10% of its full-load figure | 22.2% (0.134 against 0.604 mW), pending | `make power`, run r11 |
-| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; assertion in every bench run | `make power`, run r11 |
-| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, run r11 |
-| Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, run r11 |
+| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, runs r11 and r12 |
+| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, runs r11 and r12 |
+| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, runs r11 and r12 |
+| Flow latency | 12 cycles at most | 11 | sign-off `bench`, runs r11 and r12 |
+| Core clock at SS | 1.176 ns, WNS 0 | -1.1 ps (2 endpoints, TNS -2.1 ps), extracted; r11 -24.1 ps | sign-off `slack`, run r12 |
+| Hold at FF | 0 | -7.6 ps (4 endpoints, TNS -15.1 ps) in func and shift; -4.8 ps SS, -4.6 ps TT | sign-off `slack`, run r12 |
+| Routing overflow | 0 | 0 at global route, 26.0% of resources | run r11 (the ECO routes over it) |
+| Routed DRC | 0 | 210 rule markers (112 shorts, 39 cut spacing, 41 end-of-line, 16 spacing) after two ECO route passes, no Rect Only; deck: 8 markers in 59 of 294 windows | sign-off `routing` and `drc`, run r12 |
+| LVS | clean | 102 shorts (the ECO route's unfinished shorts); r11 without ECO passed | sign-off `lvs`, run r12 |
+| Clock slew at registers (TT) | 60 ps | pass (r11: 361 ps, 327 of 4,796 pins over) | sign-off `clocks`, run r12 |
+| Port register skew | 58.8 ps | 59.5 ps SS at one register (u_sequencer lane 3), TT and FF pass | sign-off `clocks`, run r12 |
+| Skew and insertion of core_clk | (reported) | skew 135.2 ps SS, 114.2 ps FF; mean insertion 399.9 ps SS, 234.3 ps FF; port registers -26.1 to +46.2 ps SS from the mean, 113 outside the project's +-30 ps (pending) | `tests/clock/clock_report.tcl`, run r12 |
+| Cells | about 48,000 | 41,859 at synthesis, 47,409 after the ECO (taps, fill and macros aside) | runs r08 and r12 |
+| SLVT share | 32% at most | 8.7% (4,118 of 47,409 cells) of the ECO database and netlist | `make targets`, run r12 |
+| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | `make targets`, run r12 |
+| Static IR drop | 2.4% at full load | 1.23% (8.6 mV) at the six bumps of each rail, routed; floorplan estimate 2.50% (pending) | sign-off `ir` and `make targets`, run r12 |
+| Full-load power | (reported) | 54.4 mW (cells and macros, macros at the specification's adder) | sign-off `power`, run r12 |
+| Idle power | 15% of full load | 9.9% of cell power (1.072 against 10.856 mW) | `make power`, run r12 |
+| Simple-only sequencer power | 10% of its full-load figure | 6.5% (0.035 against 0.533 mW; 4.7% with its clock tree) | `make power`, run r12 |
+| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; assertion in every bench run | `make power`, run r12 |
+| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, runs r11 and r12 |
+| Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, runs r11 and r12 |
 
-The full sign-off run of the r11 routed database, check by check:
+The full sign-off run of the r12 ECO database, check by check:
 
 | Check | Result |
 | --- | --- |
-| lock, size, design, bench, coverage, mutants, structure, crossings, equiv, gatesim | pass |
-| rtl | registers proved, random runs without a difference; failed only because its pending row had nothing under it (removed) |
-| placement, macros, grid, lvs, parasitics, corners, sdc, constrained, exceptions, goals | pass |
-| power, ir | pass: 54.2 mW, 1.23% drop |
-| routing | fail: 592 markers (pending) |
-| drc | fail: 311 markers in the sampled windows (pending) |
-| slack | fail: setup -24.1 ps SS, hold -8.6 ps FF (pending) |
-| clocks | fail: clock slew 361 ps at TT, port skew 105.2 ps (pending) |
-| electrical | fail: 85 slews over 320 ps at SS (pending) |
-| record | fail: the run had no `--record`; a second run (placement, routing, power, slack, constrained, exceptions) recorded the figures |
-| antenna, levels, frozen, rebuilt, faults | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view, no fault list) |
+| lock, size, design, bench, coverage, mutants, structure, crossings, equiv, gatesim, rtl | pass |
+| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, goals | pass |
+| power, ir | pass: 54.4 mW, 1.23% drop |
+| routing | fail: 210 rule markers, 110 shorts (pending) |
+| lvs | fail: 102 shorts (pending) |
+| drc | open: 8 markers in the sampled windows |
+| slack | fail: setup -1.1 ps SS, hold -4.8 ps SS, -4.6 ps TT, -7.6 ps FF (pending) |
+| clocks | fail: port skew 59.5 ps SS at one register (pending); clock slew passes |
+| electrical | open: 18 slews over 320 ps at SS, 16 at FF |
+| antenna, levels, frozen, rebuilt, faults, record | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view, no fault list; the run recorded its figures with `--record`) |
 
 The project's own checks on the same database: scan shift of the routed
-netlist through all 16 chains, 20 of 20 pass; four-state simulation, 23 of
-23 pass; `make targets` passes SLVT and utilization and fails the floorplan
-drop estimate (pending); `make power` passes 11 of 12 (the simple-only
-sequencer ratio is pending); the clock report fails its port window
-(pending). The views script wrote the hand-off LEF, netlist, SDC, and SPEF
-and Liberty of each corner (each corner in its own session) from the same
-database; the GDS is the one that the sign-off read.
+netlist through all 16 chains, 20 of 20 pass; `make targets` passes SLVT
+(8.7%) and utilization and fails the floorplan drop estimate (pending);
+the checks of `make power` pass 12 of 12 (idle 9.9%, sequencer simple-only 6.5%; its three workloads were run side by side); the
+clock report fails its own +-30 ps port window at SS (pending). The
+four-state simulation (RTL, 23 of 23) passed in the CI run of d93c550. The
+views script wrote the hand-off LEF, netlist, SDC, and SPEF and Liberty of
+each corner (each corner in its own session) from the same database.
 
 ## Running
 
@@ -132,45 +126,32 @@ registry.
 
 ## Open items
 
-- Clock trunks: the tree stage routes 268 trunk nets at twice the width and
-  spacing. Twice the minimum width is itself barred on M4 to M7 (W.3), and
-  where such a wire meets a via or pin of the plain width the shape is no
-  rectangle: these give 568 of the 592 router markers and all 311 deck
-  markers. The routed ECO stage sets the rule's width to the layers' own
-  and routes the trunks again; the tree stage itself should create the rule
-  with the double spacing alone.
-- The routed ECO stage (run r12) routes the changed nets alone now, but
-  each of its passes reads the whole die (29 and 37 minutes for the first
-  two), and its third pass stopped with DRT-1231 on two u_input register
-  pins that had lost their access points; the stage is capped at two
-  passes, which leave 286 router markers (102 shorts on M2).
-- Timing of the routed database without ECO: setup -24.1 ps at SS on 10
-  endpoints (store macro read data to the next macro's clock-gate enable),
-  hold -8.6 ps at FF on 99 endpoints, 85 slew misses at SS (u_queue bank
-  write data and the u_queue/rn_uop clock leaves).
-- Clock tree: clock slew at the registers reaches 361 ps at TT against the
-  sign-off bar of 60 ps (327 pins over); the tree was built to the Liberty
-  limit of 320 ps with BUFx12 leaves at the tree builder's default
-  clustering. Port registers of
-  u_queue/rn_uop sit up to 105 ps after the mean. The root and capture gate
-  rows of the clock report came out empty on the routed database, so the
-  gates' depth is not read there (r08: capture gates 262 ps, output root
-  gate 136 ps at SS).
-- Detailed routing takes 3 h 21 min on fourteen threads (nine passes,
-  26.7 GB), most of it in the first three passes.
-- The sequencer's simple-only power is 22.2% of its full-load figure
-  against 10%: its floor with the root gate closed (0.134 mW, the same when
-  idle) is above the target, so the target needs less leakage or fewer
-  ungated clock pins there.
+- Routed ECO: each pass of its route reads the whole die (29 and 37
+  minutes for the first two), and its third pass stopped with DRT-1231 (no
+  access point) on two u_input register pins, so the stage is capped at
+  two passes. They leave 210 rule markers with 110 shorts, which also fail
+  LVS (102 shorts); r11's database without ECO passed LVS. Next: take the
+  wires off those pins' nets and route again with more passes.
+- Timing of the ECO database: setup -1.1 ps at SS on 2 endpoints, hold
+  -7.6 ps at FF on 4 (scan-in pins behind the ECO's new leaf buffers), 18
+  slews over 320 ps at SS on g_simple and u_queue data nets.
+- Port skew: one u_sequencer lane 3 register at 59.5 ps from the mean at
+  SS against 58.8 ps; the project's own +-30 ps window has 113 u_queue/rn_uop
+  registers outside at SS, behind the ECO's leaf buffers.
+- Clock tree stage: it still creates the trunk rule at twice the width (the
+  ECO sets it to the layers' own width and routes the trunks again), builds
+  leaves that the router lays on M2 and M3 over up to 100 um (the ECO split
+  22 of them), and balances shallow gated branches with delay chains ahead
+  of their gates (the ECO moved three). A new tree and route would take
+  these into the tree stage itself.
+- Detailed routing of the whole block takes 3 h 21 min on fourteen threads
+  (run r11, nine passes, 26.7 GB).
 - The floorplan-stage drop estimate reads 2.50% on VSS with six bumps; the
   routed sign-off IR check reads 1.23%.
-- The `rtl` comparison passed its random runs on this netlist, but the cause
-  of the earlier five differences stays: bit 4 of the dst, src1 and src2
-  fields sits in registers without reset that only ever load 0, which the
-  RTL reading folds to constants and the unit-kept netlist keeps as
-  flip-flops that a random start can set (a reset start cannot reach it).
-  Narrowing those registers is the RTL change this calls for, with a new
-  layout.
+- The unreset always-0 bit-4 registers of the dst, src1 and src2 fields
+  remain (the `rtl` comparison proved every register in r12 and found no
+  difference in its random runs); narrowing them is the RTL change for the
+  next layout.
 - One mutant survives: a queue bank's write clock gate held open, which costs
   power only and cannot be seen at the ports.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
