@@ -166,7 +166,9 @@ ps), port skew at TT and FF within 58.8 ps, setup +226.3 ps TT and +288.9
 ps FF, power 54.4 mW at full load, IR drop 1.23% (8.6 mV), wire 473,627 um
 with 571,466 vias, cell area 5,916.5 um2, coverage, mutants, gate-level
 simulation, equivalence and the ``rtl`` comparison (every register
-proved). The pending rows were then rewritten to the items above.
+proved). The pending rows were then rewritten to the items above, and a
+run of routing, drc, lvs, slack, clocks and electrical alone (``--only``,
+same database) read all six as open under them (SIGNOFF PARTIAL).
 
 The project's own checks on the same database:
 

@@ -22,7 +22,9 @@ slack (setup -1.1 ps SS at 2 endpoints, hold -7.6 ps FF at 4), clocks (port
 skew 59.5 ps against 58.8 ps at one register); open under their pending
 rows: drc (8 markers) and electrical (18 slews at SS). The stale pending
 rows of r11 that the run named (Rect Only, clock slew) are removed, and
-every miss stands in `signoff/pending` with its figure. The figures below
+every miss stands in `signoff/pending` with its figure: a run of
+routing, drc, lvs, slack, clocks and electrical alone with those rows read
+all six as open (SIGNOFF PARTIAL). The figures below
 come from commit d93c550 and the runs they name (runs/runs.rst,
 runs/r12_eco.rst, runs/r11_route.rst); `make finish` starts from the ECO's
 database (`FINISH_STAGE=10_eco`), the one judged. The ECO database trades
