@@ -7,7 +7,7 @@ set root         [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lef_dir      $platform_dir/lef
 set lib_dir      $platform_dir/lib/NLDM
-set build_dir    $root/build/pnr
+set build_dir    [expr {[info exists ::env(PNR_DIR)] ? [file normalize $::env(PNR_DIR)] : "$root/build/pnr"}]
 
 set netlist  [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/synth/polecat_ms.v"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/func.sdc"}]
@@ -271,4 +271,73 @@ proc root_gates {} {
         }
     }
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# ----------------------------------------------------------------------------
+# Delay chains above clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder balances shallow gated branches with chains of delay
+# buffers ahead of their gates, on the ungated clock, where they toggle in
+# every cycle whatever the enable (in r11 the sequencer's two leaf gates
+# had chains of 8 and 11 BUFx12f, 0.113 of its 0.134 mW with the gates
+# closed). A chain moves below its gate: the registers keep their arrival
+# and the gate's clock comes earlier by the chain's delay, so the buffers
+# nearest the gate move only as far as the enable's setup slack at SS
+# exceeds their delay by the margin. Returns the number of chains moved.
+proc move_gate_chains {margin} {
+    set moved 0
+    set_case_analysis 0 [get_ports scan_en]
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set gate_clock [$gate findITerm CLK]
+        set gate_net   [$gate_clock getNet]
+        set chain {}
+        set net $gate_net
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match *delaybuf_* [[$driver getInst] getName]]} break
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} break
+            set chain [linsert $chain 0 [$driver getInst]]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {[llength $chain] == 0} continue
+
+        set name     [$gate getName]
+        set slack    [get_property [get_pins $name/ENA] slack_max]
+        set clock_at [get_property [get_pins $name/CLK] arrival_max_rise]
+        set first ""
+        foreach buffer $chain {
+            set delay [expr {$clock_at - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+            if {$slack - $delay >= $margin} {
+                set first $buffer
+                break
+            }
+        }
+        if {$first eq ""} {
+            puts [format "Chain of %d above %s stays: enable slack %.1f ps" [llength $chain] $name $slack]
+            continue
+        }
+
+        set moving [expr {[llength $chain] - [lsearch $chain $first]}]
+        set source [[$first findITerm A] getNet]
+        set output [[$gate findITerm GCLK] getNet]
+        set first_input [$first findITerm A]
+        $first_input disconnect
+        $gate_clock disconnect
+        $gate_clock connect $source
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                $load disconnect
+                $load connect $gate_net
+            }
+        }
+        $first_input connect $output
+        puts [format "%d of a chain of %d moved below %s: %.1f ps of delay, enable slack %.1f ps" \
+            $moving [llength $chain] $name $delay $slack]
+        incr moved
+    }
+    unset_case_analysis [get_ports scan_en]
+    return $moved
 }

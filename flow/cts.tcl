@@ -77,12 +77,21 @@ set_wire_rc -clock -layer M5
 
 set clock_buffer BUFx12f_ASAP7_75t_L
 
+# Leaves are bounded in sinks and span. Clustered by the buffer's load
+# alone, r11's leaves held up to 31 sinks over 100 um of M2 and M3, whose
+# register pins reached 361 ps of slew at TT against 60 ps, and r12's ECO
+# split 22 of them into groups of at most 12 within 20 um. Levels are
+# balanced across the gates, so that gated branches get their depth below
+# the gate rather than as delay chains on the ungated clock above it.
 clock_tree_synthesis \
-    -root_buf       $clock_buffer \
-    -buf_list       $clock_buffer \
+    -root_buf                     $clock_buffer \
+    -buf_list                     $clock_buffer \
     -sink_clustering_enable \
+    -sink_clustering_size         12 \
+    -sink_clustering_max_diameter 20 \
+    -balance_levels \
     -repair_clock_nets \
-    -apply_ndr      none
+    -apply_ndr                    none
 
 foreach {iterm net gate} $macro_clocks {
     $iterm connect $net
@@ -236,13 +245,23 @@ for {set round 0} {$round < 3 && [llength $unhung] > 0} {incr round} {
 }
 puts [format "Delay buffers taken off chains: %d, register mean %.1f ps" $shortened $register_mean]
 
+# Chains still above a gate move below it where the enable allows, with
+# 25 ps more margin than in the routed ECO for the change from placement
+# estimates to extracted wires (r11: setup 24 ps worse extracted than at
+# global route).
+estimate_parasitics -placement
+puts "Delay chains moved below their gates: [move_gate_chains 75.0]"
+
 # ----------------------------------------------------------------------------
 # Trunk rules
 # ----------------------------------------------------------------------------
 
 # Clock nets that reach no register or macro are trunks, and route at
-# twice the width and spacing. The tree is walked from each clock port
-# through buffers, inverters and gates.
+# twice the spacing. The tree is walked from each clock port through
+# buffers, inverters and gates. The width stays the layer's own: where a
+# double-width wire met a via or a pin of plain width, the joined shape
+# was no rectangle, which M2 to M7 forbid (r11, 1,334 Rect Only markers on
+# clock nets that no router pass cleared).
 proc clock_trunks {} {
     set trunks {}
     set pending {}
@@ -273,7 +292,7 @@ proc clock_trunks {} {
     return $trunks
 }
 
-create_ndr -name clock_trunk -spacing *2 -width *2
+create_ndr -name clock_trunk -spacing *2
 set trunks [clock_trunks]
 foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -109,70 +109,9 @@ foreach inst $held {
 }
 
 # Delay chains above clock gates
-# The tree builder balanced shallow gated branches with chains of delay
-# buffers ahead of their gates, on the ungated clock, where they toggle in
-# every cycle whatever the gate's enable: in r11 the sequencer's two leaf
-# gates had chains of 8 and 11 BUFx12f, 0.113 of the 0.134 mW that the
-# sequencer drew with its gates closed (make power, idle and simple-only
-# runs). A chain moves below its gate, so that the gate feeds it and it
-# feeds the gate's loads: the registers keep their arrival, and the gate's
-# clock comes earlier by the chain's delay, so a chain moves only where the
-# enable's setup slack at SS exceeds that delay by chain_margin; where it
-# does not, the buffers nearest the gate move, as many as it allows.
-set chain_margin 50.0
-set chains_moved 0
-set_case_analysis 0 [get_ports scan_en]
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set gate_clock [$gate findITerm CLK]
-    set gate_net   [$gate_clock getNet]
-    set chain {}
-    set net $gate_net
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match *delaybuf_* [[$driver getInst] getName]]} break
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] != 1} break
-        set chain [linsert $chain 0 [$driver getInst]]
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {[llength $chain] == 0} continue
-    # The buffers nearest the gate move, as many as the enable's slack
-    # allows.
-    set name  [$gate getName]
-    set slack [get_property [get_pins $name/ENA] slack_max]
-    set clock_at [get_property [get_pins $name/CLK] arrival_max_rise]
-    set first ""
-    foreach buffer $chain {
-        set delay [expr {$clock_at - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-        if {$slack - $delay >= $chain_margin} {
-            set first $buffer
-            break
-        }
-    }
-    if {$first eq ""} {
-        puts [format "Chain of %d above %s stays: enable slack %.1f ps" [llength $chain] $name $slack]
-        continue
-    }
-    set moving [expr {[llength $chain] - [lsearch $chain $first]}]
-    set source [[$first findITerm A] getNet]
-    set output [[$gate findITerm GCLK] getNet]
-    set first_input [$first findITerm A]
-    $first_input disconnect
-    $gate_clock disconnect
-    $gate_clock connect $source
-    foreach load [$output getITerms] {
-        if {[$load isInputSignal]} {
-            $load disconnect
-            $load connect $gate_net
-        }
-    }
-    $first_input connect $output
-    puts [format "%d of a chain of %d moved below %s: %.1f ps of delay, enable slack %.1f ps" \
-        $moving [llength $chain] $name $delay $slack]
-    incr chains_moved
-}
-unset_case_analysis [get_ports scan_en]
+# The tree stage moves them already; the ECO moves what that left, with
+# the slack of the routed wires.
+set chains_moved [move_gate_chains 50.0]
 puts "Delay chains moved below their gates: $chains_moved"
 
 # Slow clock leaves
@@ -239,7 +178,9 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_L/H T
     }
 }
 
-repair_design
+# Slews with the margin of global route, since the rerouted nets change
+# again in the ECO's own route (r12 left 18 slews repaired without it)
+repair_design -slew_margin 15
 
 # Setup with scan_en held low, as in the clock tree stage. Hold is repaired
 # with plain buffers, as at global route, and setup once more after it.

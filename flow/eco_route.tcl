@@ -6,7 +6,10 @@
 # routes them among the routed wires and writes 10_eco.odb.
 
 source [file join [file dirname [info script]] eco_common.tcl]
-read_eco_stage $build_dir/10_1_eco.odb
+
+# A stopped route resumes from its last saved database (ECO_ROUTE_FROM)
+set source_odb [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : "$build_dir/10_1_eco.odb"}]
+read_eco_stage $source_odb
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
@@ -19,28 +22,68 @@ foreach net [$block getNets] {
     }
 }
 puts "Nets to route: $to_route"
-if {$to_route == 0} {
-    puts "Nothing to route"
-    file copy -force $build_dir/10_1_eco.odb $build_dir/10_eco.odb
-    exit
+
+# ----------------------------------------------------------------------------
+# Route in rounds
+# ----------------------------------------------------------------------------
+
+# Each round is two router passes over the routed database, and rounds go
+# on until no marker is left. A round that stops with DRT-1231 (a pin with
+# no access point, in r12 on two u_input register pins that the ECO had
+# not touched, in the third pass) takes the wires off the nets of the pins
+# named, gives them global routes again and starts once more.
+proc route_markers {file} {
+    set channel [open $file]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $markers
 }
 
-# Fourteen threads, as in the routed stage, and two passes. In run r12 the
-# first two passes took 29 and 37 minutes (2,889 and then 286 markers), and
-# the third stopped after 12 minutes with DRT-1231 (no access point) on two
-# register pins of u_input, which writes no database. The router repeats
-# exactly at a fixed thread count, so the cap at two passes gives the
-# routed database of those two passes; the markers that are left are
-# listed and judged by the sign-off.
-set_thread_count 14
-detailed_route \
-    -output_drc           $reports/eco_drc.rpt \
-    -droute_end_iter      1 \
-    -verbose 1
+proc reroute_pins {pins} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set nets {}
+    foreach pin $pins {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL"} {
+            error "DRT-1231 names $pin, which is not in the database"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend nets [$net getName]
+        }
+    }
+    global_route -end_incremental
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+            $net clearGuides
+        }
+    }
+    puts "Wires taken off for access: [join $nets {, }]"
+}
 
-set channel [open $reports/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
+set route_threads 14
+set max_rounds    6
+set_thread_count $route_threads
+set markers -1
+for {set round 1} {$round <= $max_rounds && $markers != 0} {incr round} {
+    set failed [catch {tee -variable route_log [list detailed_route \
+        -output_drc      $reports/eco_drc.rpt \
+        -droute_end_iter 1 \
+        -verbose 1]} message]
+    if {$failed} {
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+        if {$message ne "DRT-1231" || [llength $pins] == 0} {
+            error $message
+        }
+        reroute_pins [dict values $pins]
+        continue
+    }
+    set markers [route_markers $reports/eco_drc.rpt]
+    puts "Router markers after round $round: $markers"
+    write_db $build_dir/10_eco_round.odb
+}
 puts "Router markers: $markers"
 
 check_supplies

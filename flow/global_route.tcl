@@ -42,20 +42,25 @@ global_route \
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-set hold_margin 10
+# Margins from the gap between global-route estimates and extracted wires
+# in r11: setup read +0.1 ps here and -24.1 ps extracted, hold at FF +9.1
+# and -14.8 ps, and 85 slews over the limit appeared at routing.
+set setup_margin 25
+set hold_margin  30
+set slew_margin  15
 
 estimate_parasitics -global_routing
 report_corners "global route"
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Setup with scan_en held low, as in the clock tree stage. Hold is repaired
 # with plain buffers here: with the delay cells, 359 hold buffers put four
 # HB4 cells on the steering-to-template path and left setup at -273.6 ps
 # once they were legalized and routed.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -68,7 +73,7 @@ estimate_parasitics -global_routing
 report_corners "global route, first repair"
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement -verbose

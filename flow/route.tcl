@@ -14,19 +14,18 @@ file mkdir $reports
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Fourteen of the fifteen cores, since the route runs alone (r09 used ten:
-# 44 minutes and 22 GB for the first pass). The passes are capped at eight,
-# so that a routed database with its markers listed is written even if the
-# router does not converge: in r09 about 900 'Rect Only' markers stayed
-# from the fourth pass on, while each pass still took 20 to 30 minutes.
-# The ECO stage's detailed route goes on from the routed wires, and the
-# sign-off then shows what is left. The markers are written every second
-# pass, so that where they lie can be read while the route runs.
+# Fourteen of the fifteen cores, since the route runs alone (r11: 26
+# minutes for the first pass, 23 GB). Markers are written after every
+# pass, so that where they lie can be read while the route runs. The
+# passes are capped at sixteen, so that a route that stalls still writes
+# its database with the markers listed (r11 took nine passes and 3 h 21
+# min, 2,015 of its first pass's 23,357 markers Rect Only on the
+# double-width trunks).
 set_thread_count 14
 detailed_route \
     -output_drc           $reports/route_drc.rpt \
-    -droute_end_iter      8 \
-    -drc_report_iter_step 2 \
+    -droute_end_iter      16 \
+    -drc_report_iter_step 1 \
     -save_guide_updates \
     -verbose 1
 

@@ -103,3 +103,10 @@ max = 9
 [[goal]]
 figure = "bench_flow_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 48% starting utilization on a 1.6:1 core of
+# 202.50 x 126.63 um, die 206.82 x 130.95 um (27,083.1 um2), with room
+# for rounding to the site and track grid
+[[goal]]
+figure = "die_area_um2"
+max = 27100
