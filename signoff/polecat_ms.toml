@@ -118,3 +118,11 @@ mode     = "func"
 workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The stuck bit goes into the queue bank model, because the store model is the kit's
+[[fault]]
+patch = "tests/faults/queue_bank_stuck_bit.patch"
+fails = "bench:run/test=bist"

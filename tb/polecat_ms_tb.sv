@@ -1302,7 +1302,13 @@ module polecat_ms_tb;
         if (data[2:0] !== 3'b110)
             fail($sformatf("BIST_CTRL %b, expected done and pass", data[2:0]));
         ahb_expect(STATUS, 32'hE, 32'hC, "STATUS after BIST");
-        ahb_expect(BIST_FAIL, 32'h3FFF, 32'h0, "BIST_FAIL");
+        ahb_read(BIST_FAIL, data, OKAY, "BIST_FAIL");
+        for (int k = 0; k < 14; k++) begin
+            if (data[k] !== 1'b0 && k < 8)
+                fail($sformatf("BIST failed store macro u_store/g_macro[%0d], BIST_FAIL %h", k, data));
+            else if (data[k] !== 1'b0)
+                fail($sformatf("BIST failed queue bank u_queue/g_bank[%0d], BIST_FAIL %h", k - 8, data));
+        end
         boot(1'b1, 1);
         credit_mode = CREDIT_RANDOM;
         offer_mode  = OFFER_ALL;
