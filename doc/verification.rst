@@ -244,7 +244,10 @@ The items below are not checked by the bench.
 * ``scan_out``, scan shift and the macro enables in shift mode.
 * Unknown values. Verilator simulates two states, so the unknown-value
   checks act only in a four-state simulator.
-* A BIST failure, which needs a faulty macro. Only the passing case runs.
+* A BIST failure in the bench's own runs, which needs a faulty macro. The
+  sign-off's fault list plants a stuck data bit in queue bank 3 of the
+  macro model, and the BIST run must then fail and name that bank. No
+  store macro is faulted, since its model is the PDK's.
 * A credit return in the first cycle after a core reset. Rename must not
   return credits for micro-ops presented before the reset (interface
   datasheet, section 7.1), so the bench returns credits during the reset
