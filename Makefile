@@ -142,33 +142,48 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The layout session writes the SDC that both corners' timing models are
-# made from, and each corner then gets an OpenROAD session of its own.
-VIEWS_DIR := build/views
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/polecat_ms,.gds .lef .v .sdc \
-               $(foreach corner,slow fast,_$(corner).spef _$(corner).lib))
+# Every view has an OpenROAD session of its own: the layout views, the SPEF
+# of each corner, the SDC of each mode on the slow corner's SPEF, and the
+# timing model of each corner from the func SDC, which has no driving cells.
+VIEWS_DIR    ?= build/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_FILES    = $(addprefix $(VIEWS_DIR)/polecat_ms,.gds .lef .v \
+                  $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+                  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 
-# Views script for corner $(1), or the layout views when empty, log $(2)
+# Views script with settings $(1), log $(2)
 run_views = mkdir -p $(VIEWS_DIR)/logs && \
-            env ODB=$(PNR_DIR)/final.odb VIEWS=$(VIEWS_DIR) VIEW_CORNER=$(1) \
+            env ODB=$(PNR_DIR)/final.odb VIEWS=$(VIEWS_DIR) $(1) \
             $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
             { tail -20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: views
+.PHONY: views views-check
 
 views: $(VIEW_FILES)
 	ls -l $^
 
-$(VIEWS_DIR)/polecat_ms.sdc $(VIEWS_DIR)/polecat_ms.lef $(VIEWS_DIR)/polecat_ms.v &: \
-        $(PNR_DIR)/final.odb flow/views.tcl $(PNR_DEPS)
-	$(call run_views,,layout)
+$(VIEWS_DIR)/polecat_ms.lef $(VIEWS_DIR)/polecat_ms.v &: $(PNR_DIR)/final.odb flow/views.tcl
+	$(call run_views,VIEW_STEP=layout,layout)
 
-$(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_%.lib: \
-        $(VIEWS_DIR)/polecat_ms.sdc $(PNR_DIR)/final.odb flow/views.tcl
-	$(call run_views,$*,$*)
+$(VIEWS_DIR)/polecat_ms_%.spef: $(PNR_DIR)/final.odb flow/views.tcl
+	$(call run_views,VIEW_STEP=spef VIEW_CORNER=$*,spef_$*)
+
+$(VIEWS_DIR)/polecat_ms_%.sdc: constraints/%.sdc constraints/common.tcl $(VIEWS_DIR)/polecat_ms_slow.spef \
+        $(PNR_DIR)/final.odb flow/views.tcl
+	$(call run_views,VIEW_STEP=sdc VIEW_MODE=$*,sdc_$*)
+
+$(VIEWS_DIR)/polecat_ms_%.lib: $(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_func.sdc \
+        $(PNR_DIR)/final.odb flow/views.tcl
+	$(call run_views,VIEW_STEP=model VIEW_CORNER=$*,model_$*)
 
 $(VIEWS_DIR)/polecat_ms.gds: $(PNR_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+# Read-back of every view in the tools, beside flat timing of the netlist.
+# It reads what is in VIEWS_DIR and builds nothing.
+views-check:
+	VIEWS=$(VIEWS_DIR) tests/views/run.sh
 
 # Static drop of the floorplanned grid, outside CI
 drop: $(PNR_DIR)/4_pdn.odb flow/drop.tcl
@@ -234,7 +249,7 @@ bumps: $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/4_pdn.odb flow/bumps.tcl
 # would otherwise start the failed stages again.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
-SIGNOFF_STEPS  := 7
+SIGNOFF_STEPS  := 8
 
 # Step $(1) runs command $(2) and records its result
 signoff_step = mkdir -p $(SIGNOFF_DIR); echo "=== $(1)"; \
@@ -248,6 +263,7 @@ signoff:
 	@$(call signoff_step,layout,$(MAKE) gds)
 	@if grep -qx 'layout *passed' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) views); \
 	 else printf '%-12s %s\n' views 'not run' >> $(SIGNOFF_STATUS); fi
+	@$(call signoff_step,views-check,$(MAKE) views-check)
 	@$(call signoff_step,signoff,signoff run signoff/polecat_ms.toml --out $(SIGNOFF_DIR)/full)
 	@$(call signoff_step,power,$(MAKE) power)
 	@$(call signoff_step,targets,$(MAKE) targets)

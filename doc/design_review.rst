@@ -20,11 +20,14 @@ interface datasheet were fixed before the RTL was written.
 ==========
 
 Each finding is listed below with its failing case, its severity, the fix
-and the test or run that covers it. Bench runs are named as ``+test=NAME``.
+and what covers it: a testbench run (``+test=NAME``), a script of the
+project, a sign-off check or a run record. Where a row is covered only in
+part, the last column says what is missing. Figures are those of run r12,
+the routed ECO database.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 5 8 35 30 22
+   :widths: 5 8 30 27 30
 
    * - Id
      - Severity
@@ -37,67 +40,88 @@ and the test or run that covers it. Bench runs are named as ``+test=NAME``.
        feed point per bump gives about 5% static drop at 1.25 times full load, against 3%
      - Each bump feeds the M9 straps under a 16 um pad. Dense wide M8 and M9 mesh with a strap of each rail under every
        bump. Queue macros under a VDD and VSS bump pair. Drop analysis of the floorplanned grid before placement
-     - Floorplan-stage drop analysis with estimated currents, repeated with the bumps shifted 25 um in x and y. Sign-off
-       ``ir`` on the routed full-load database against 2.4%
+     - Floorplan-stage drop analysis (``make drop``) with estimated currents at 75 mW, on the bump grid in both
+       alignments 25 um apart, judged by ``make targets`` (run r04, and again on the frozen floorplan). Sign-off ``ir``
+       on the routed full-load database against 2.4%: 1.23% in run r12. The floorplan estimate of the six-bump grid
+       that sign-off uses reads 2.50% on VSS and fails, and stands in the pending list
    * - R2
      - high
      - A control-port store write, read-back or BIST start during a flow enables a fifth store macro or hits a macro being
        read, and BIST data reaches rename
      - The store wrapper grants its port to one user. Store access, patch writes and BIST start are refused with ERROR
        unless decode is disabled and the block is empty. Assertion on the four-macro rule
-     - ``+test=boot_patch`` (commit, read-back, patch write and BIST start during a 64-micro-op flow). Assertion in
-       ``microcode_store`` in every run
+     - ``+test=boot_patch`` (store commit, read-back, patch write and BIST start during a 64-line flow, with a flow
+       stalled by a full queue and with micro-ops waiting for credits, each refused and the stream unchanged). The
+       four-macro assertion in ``microcode_store`` in every RTL run of the bench. ``make power`` on the routed
+       database, 1.95 store macros enabled per cycle on average at full load and none in the other workloads (run r12).
+       In part: the bound in every cycle is held by the RTL assertion alone, since the power runs give only the mean
    * - R3
      - high
      - Each end of the toggle handshake was reset only by its own domain. A fabric reset after an odd number of transfers
        replays the last command. A core reset during a waiting access ends it with OKAY and stale data
      - Each reset is synchronised into the other domain. Both ends are held in reset while either reset is asserted. A
        core-side access during a core reset ends with ERROR
-     - ``+test=fab_reset`` after odd and even transfer counts with read-back. ``+test=core_reset`` with a waiting access.
-       Four-state reset simulation on ``hreadyout``
+     - ``+test=fab_reset`` (resets in a data phase after an odd and after an even number of transfers and after a store
+       commit, each followed by a read-back of decode enable, a patch entry, the holding register and the committed
+       line, with an access waiting from the first cycle after the release). ``+test=core_reset`` (a read waiting when
+       the reset falls ends with ERROR, writes from the first fabric cycle after the release, thirteen resets placed
+       around one access). The four-state simulation (``make four-state``) on ``hreadyout`` and ``hresp``. In part:
+       the odd and even transfer counts are run for the fabric reset only
    * - R4
      - high
      - ``dg_ready`` and ``rn_uop_valid`` came from synchronously reset registers, so a reset between edges let a group or
        six micro-ops transfer while the logic was already in reset
      - Both outputs pass one AND gate with the asynchronously asserted core reset
-     - ``+test=core_reset`` (reset between edges with traffic on both ports). Four-state simulation with the clock stopped
-       in reset
+     - ``+test=core_reset`` (reset 0.3 ns after an edge with traffic on both ports, both outputs checked low 0.05 ns
+       later). The four-state simulation with both clocks stopped through each reset alone and both together
    * - R5
      - high
      - The flush cleared only the queue, the flow and the decode stages, so a pass in D2 or a line read at the flush edge
        reached rename after the flush
      - At edge F+1 the flush clears every stage from A to O and blocks that edge's captures
-     - ``+test=flush`` (flush swept 0 to 9 cycles after acceptance, mid-flow, at a flow end, with a credit return)
+     - ``+test=flush`` (80 cases, ``bf_flush`` 0 to 9 edges after mixed, simple, template, short-flow and INT groups and
+       0 to 29 edges into a 64-line flow, odd cases with a credit return at edge F, checked against the reference
+       model). Every run ends with ``CREDITS`` read back at 48 once rename has returned all credits
    * - R6
      - high
      - No stall held program order for a template mid-group, more than six micro-ops in a group, two templates in a group,
        or six simple instructions with three simple decoders
      - Passes planned in D1 (interface datasheet, section 4.4), one per cycle. Registered holds on D2
-     - ``+test=random`` with the directed groups S S T4 S S S, S S S S S T4 and S T2 S T2 S S. The bench at
-       ``SIMPLE_DECODERS`` = 3 (``make -C tb bench-s3``)
+     - ``+test=random`` (S S T4 S S S, S S S S S T4, S T2 S T2 S S and six simple, each followed by a full simple group,
+       then 900 random groups with 30% templates) and ``+test=latency``, which holds the same groups. The whole bench at
+       ``SIMPLE_DECODERS`` = 3 (``make -C tb bench-s3``, in CI)
    * - R7
      - medium
      - The single complex decoder serialises templates: T T T T S took 10 cycles and T T T T T M took 13
      - Templates skip the E register, and M1 goes straight to O when the queue is empty
-     - ``+test=latency`` with T T T T S, T T T T T S and T T T T T M, printing the figures that the limits judge
+     - ``+test=latency`` (58 groups from an empty block, T T T T S, T T T T T S and T T T T T M among them), whose
+       largest latencies the limits judge: 8 and 11 cycles in runs r11 and r12, against 9 and 12
    * - R8
      - medium
      - Four store columns with two 14 um channels did not fit the centre band
      - Backs of ways 1 and 2 abut, the loop logic sits in the two channels and north of the store, bands of 25%, 45% and 30%
-     - Floorplan check in CI (regions, spacing, rows, orientation). Density per region after global placement
+     - The CI floorplan check (``make check-floorplan``: macro bands, orientation, spacing, rows beside macros,
+       keep-outs, pins). In part: no script checks the density of each region after global placement. It was read by
+       hand in runs r09 and r10, where the west strip stood at 0.58 to 0.61 against at most 0.52 elsewhere and was given
+       a partial blockage
    * - R9
      - medium
      - Port registers hang below different gates across 212 um, and the tree builder balances gated against free branches
        coarsely, against a port window of 30 ps
      - Input capture and output root gates at the same depth beside the root, and port registers padded to the mean
        arrival after the tree
-     - Clock report (``tests/clock/clock_report.tcl``) of every ``core_clk`` port register against the mean at SS and FF,
-       seen to fail on a moved register. Sign-off ``clocks``
+     - The clock report (``tests/clock/clock_report.tcl``) of every ``core_clk`` port register against the mean at SS
+       and FF, seen to fail on a moved register, and the sign-off ``clocks`` check with its port skew. Both fail in run
+       r12: 113 of 1,997 port registers lie outside +-30 ps at SS (up to +46.2 ps), and one stands 59.5 ps from the
+       mean against 58.8 ps. Both stand in the pending list
    * - R10
      - medium
      - In scan shift every clock gate opens, so all 14 macros are clocked with enables from shifting registers
      - ``scan_en`` forces every macro enable and write enable low in the wrappers
-     - Assertions in ``store_ram`` and ``queue_ram``, exercised by the scan shift simulation
+     - The scan shift simulation (``make scan-shift``) of the routed netlist, whose macro stand-ins count every enable
+       that is high or unknown while ``scan_en`` is 1 (20 of 20 checks in run r12). In part: the assertions in
+       ``store_ram`` and ``queue_ram`` never see ``scan_en`` at 1, because the bench holds it at 0 and the scan
+       simulation runs the netlist, which has no assertions
    * - R11
      - low
      - Counts in the plan were off (macro pins, AHB-Lite pins, unit total)
@@ -108,32 +132,44 @@ and the test or run that covers it. Bench runs are named as ``+test=NAME``.
      - Six micro-ops read at the flush edge are never presented, so rename never returns their credits. Eight such flushes
        leave no credit
      - Credits fall when O is loaded, so a read cancelled by the flush costs nothing
-     - ``+test=credits`` (many flushes with reads in flight, then 48 credits). ``+test=flush``
+     - ``+test=credits`` (150 groups with flushes on 4% of cycles and random returns, then ``CREDITS`` read back at 48)
+       and ``+test=flush``
    * - S2
      - high
      - The M1-to-O bypass was allowed with a queue read still in R, so two micro-ops reached O at one edge
      - The bypass also needs R empty
-     - ``+test=credits`` (the directed X and Y case)
+     - ``+test=credits`` (groups X and Y of one simple instruction each, accepted two edges apart with the credits used
+       up, and two credits returned 2 to 9 edges after X)
    * - S3
      - high
      - The other domain's reset copy reached running logic with an asynchronous edge, so the ERROR response or the request
        toggle could be sampled differently by different registers
      - Each foreign reset copy passes two more flops on the receiving clock before running logic reads it
-     - ``+test=core_reset`` and ``+test=fab_reset``. Sign-off ``crossings``
+     - The sign-off ``crossings`` check, which passed in run r12, and ``+test=core_reset`` and ``+test=fab_reset`` for
+       the behaviour around each release. In part: no simulation can show the failing case, which needs registers that
+       sample one asynchronous edge differently, so the fix is covered by structure alone
    * - S4
      - high
      - BIST or a store write was accepted with micro-ops still in the queue or a microcoded instruction not yet started, so
        test patterns reached rename
      - Store access, patch writes and BIST start need decode disabled and the whole block empty. Setting decode enable during
        BIST is refused
-     - ``+test=boot_patch`` (queue held full by withheld credits). ``+test=bist``
+     - ``+test=boot_patch`` (refusals with a flow stalled by a full queue and decode disabled, and with micro-ops waiting
+       for credits). ``+test=bist`` (decode enable, a second start, store and patch writes refused during BIST)
    * - S5
      - medium
      - The fate of a group accepted at edge F+1 was undefined
      - Groups accepted up to and including F+1 are discarded, those from F+2 kept (interface datasheet, section 8.3)
-     - ``+test=flush``
+     - ``+test=flush``, which fails unless its cases accept groups both at edge F+1 and at edge F+2
    * - S6
      - medium
      - ``hreadyout`` had no reset value, so a transfer in the first cycle after a fabric reset could be taken and lost
      - ``hreadyout`` is low while the slave's fabric reset copy is asserted, and the interconnect must follow it
-     - ``+test=fab_reset`` (access in the first cycle after the reset ends)
+     - ``+test=fab_reset`` (an access waiting from the first cycle after each release, ``hreadyout`` checked to rise
+       after the third fabric edge). The four-state simulation on ``hreadyout``
+
+In run r12 the checks that cover R1 (the floorplan drop estimate) and R9
+(the port registers against the mean) fail, and their figures stand in the
+pending list. Every other covering run passed there, or in the CI run of the
+same commit for the four-state simulation and the bench at three simple
+decoders.

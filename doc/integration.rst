@@ -1,5 +1,5 @@
 .. ============================================================================
-.. integration.rst -- Polecat-MS notes for chip integration
+.. integration.rst -- Polecat-MS datasheet for chip integration
 .. ============================================================================
 
 ==============================
@@ -9,234 +9,147 @@ Polecat-MS integration notes
 Polecat-MS sits between the length decoder and rename in each of the 64
 cores. It takes decode groups on its west edge and presents up to six
 micro-ops per cycle to rename on its east edge, under credits. The branch
-unit's flush and a 32-bit AHB-Lite control port enter on the north edge. The
-block is one flat hard macro on one always-on supply, with two clocks and
-full scan. Its ports, formats, registers and timing behaviour are specified
-in the interface datasheet. These notes cover what the chip needs around it.
+unit's flush and a 32-bit AHB-Lite control port enter on the north edge, and
+the scan ports sit on the south edge. The block is one flat hard macro on one
+always-on supply, with two asynchronous clocks and full scan. Its ports,
+formats and registers are specified in the interface datasheet, and these
+notes give what the chip needs around it.
 
-Measured figures name the run of the implementation runs table or the
-commit that gave them.
+Every figure below comes from the routed ECO database of run r12 (fill
+included), from which the hand-off views of section 10 were written and read
+back. Run r12 did not sign the block off. Its sign-off run left 110 shorts
+between nets (102 of them also found by LVS), setup at -1.1 ps on 2
+endpoints at SS, hold at -7.6 ps on 4 endpoints at FF and one port register
+0.7 ps outside the port skew window, so the views describe a layout that
+will still change.
 
-1 Deliverables
-==============
-
-The block is handed over as the views listed below. Each is built by the
-project's flow from a clean checkout and the installed tools.
-
-.. list-table:: Deliverables
-   :header-rows: 1
-   :widths: 20 44 36
-
-   * - View
-     - Content
-     - State
-   * - GDS
-     - Routed layout of ``polecat_ms``
-     - ``make gds``, copied by ``make views``
-   * - LEF abstract
-     - Outline, pins, routing obstructions, supply pins on M9
-     - ``make views`` (``write_abstract_lef``)
-   * - Liberty model
-     - Port timing at the slow and fast corners, clock insertion delay
-     - ``make views``, one OpenROAD session for each corner, from the
-       hand-off SDC without driving cells
-   * - Netlist
-     - Routed Verilog netlist with scan chains, without taps and fill
-     - ``make views``
-   * - SPEF
-     - Extracted parasitics of the routed block
-     - ``make views``, one file for each corner from the kit's one rule set
-   * - SDC
-     - Constraints of the ``func`` mode, as read by the timing models
-     - ``make views`` writes the ``func`` mode without driving cells. The
-       ``shift`` mode is handed over as ``constraints/shift.sdc``. Port
-       delays still refer to a register clock pin
-   * - Power figures
-     - Idle, simple-only and full-load power on the routed database
-     - Scripted (``make power``), not run, because it needs the routed
-       database
-   * - Documents
-     - Interface datasheet, implementation plan, these notes
-     - Written
-
-2 Outline and pins
+1 Outline and pins
 ==================
 
-The outline is a 1.6:1 rectangle, long from west to east, sized for 48%
-starting utilization (implementation plan, section 8.1). For the frozen RTL
-the core is 202.50 x 126.63 um and the die, which adds 2.16 um on each side,
-is 206.82 x 130.95 um. The LEF abstract gives the final figures.
+The block is a rectangle of 206.82 x 130.95 um, with its origin at the
+south-west corner. The core inside it is 202.50 x 126.63 um, 2.16 um in from
+each side. The abstract obstructs every layer from M1 to M9 over the whole
+outline, so chip signals route around the block.
 
-The pins are placed by edge as listed below. Pin order along each edge
-follows the slots and lanes, so the neighbours' pins should follow the same
-order to keep the buses straight.
+The pin groups are listed below as the read-back of the abstract gives them.
+Positions run from south to north on the west and east edges and from west
+to east on the north and south edges, in um from the block's origin.
 
-=======  ====================================  ===============================================
-Edge     Ports                                 Order
-=======  ====================================  ===============================================
-West     ``dg_valid``, ``dg_ready``, group     ``dg_valid`` and ``dg_ready`` at the north end,
-         fields, 800 pins                      then slot 0 to slot 5 from north to south
-East     ``rn_uop_valid``, ``rn_uop``,         Lane 0 to lane 5 from north to south, then
-         ``rn_credit_return``, 393 pins        ``rn_credit_return`` at the south end
-North    AHB-Lite, clocks and resets           At the centre of the edge
-North    ``bf_flush``                          In the east half
-South    ``scan_en``, ``scan_in``,             Chains 0 to 7 in the west part, chains 8 to 15
-         ``scan_out``                          in the east part
-=======  ====================================  ===============================================
+=======  ===================================  =====  =========  ===================
+Edge     Ports                                Pins   Layers     Position (um)
+=======  ===================================  =====  =========  ===================
+West     ``dg_valid``, ``dg_ready``           2      M4, M6     126.6 to 126.8
+West     Slot 0 fields (``dg_bytes[119:0]``   133    M4, M6     106.2 to 126.5
+         and its length, prefix and valid)
+West     Slot 5 fields                        133    M4, M6     4.2 to 24.4
+East     Lane 0 (``rn_uop[63:0]``,            65     M4, M6     106.8 to 126.8
+         ``rn_uop_valid[0]``)
+East     Lane 5                               65     M4, M6     5.1 to 25.1
+East     ``rn_credit_return[2:0]``            3      M4, M6     4.1 to 4.8
+North    AHB-Lite inputs                      80     M5         80.7 to 112.9
+North    ``core_clk``, ``core_rst_n``,        4      M5         99.3 to 100.5
+         ``fab_clk``, ``fab_rst_n``, between
+         ``haddr`` and ``hwdata``
+North    AHB-Lite outputs                     34     M5         113.3 to 126.1
+North    ``bf_flush``                         1      M5         154.0
+South    ``scan_en``                          1      M5         4.1
+South    Chains 0 to 7                        16     M5         6.6 to 44.1
+South    Chains 8 to 15                       16     M5         145.9 to 202.7
+=======  ===================================  =====  =========  ===================
 
-Pins are on M4 and M6 on the west and east edges and on M5 on the north and
-south edges, and no pin is above M7.
+Slots 1 to 4 and lanes 1 to 4 lie in order between the rows shown, about
+20.4 um apart. Each slot's fields and each lane's micro-op are grouped
+together, so the length decoder's and rename's pins should follow the same
+order. On the south edge each chain's ``scan_in`` and ``scan_out`` stand
+side by side. The block has 1,345 signal pins, and every one is a port of the
+hand-off netlist.
+
+2 Supply and bumps
+==================
+
+The block has one always-on supply, with no power switch, retention or power
+intent file. Its supply pins are M9 straps 4 um wide that run the height of
+the core, VSS straps starting at x = 2.16 + 10k um and VDD straps at
+x = 7.16 + 10k um. M8 and M9 carry only supply.
+
+The block is fed from bumps on a 50 um grid directly above it, alternating
+VDD and VSS. The drop analysis and the sign-off IR check assume the twelve
+bump positions below, in um from the block's origin, so that a VDD and VSS
+pair stands side by side over the queue cluster. The chip's bump grid must be
+aligned to them, with the block placed unrotated.
+
+==========  ====================================================================
+Rail        Bump centres (um)
+==========  ====================================================================
+VDD         (49.307, 65.456), (99.307, 15.456), (99.307, 115.456),
+            (149.307, 65.456), (199.307, 15.456), (199.307, 115.456)
+VSS         (49.307, 15.456), (49.307, 115.456), (99.307, 65.456),
+            (149.307, 15.456), (149.307, 115.456), (199.307, 65.456)
+==========  ====================================================================
+
+Each bump is taken as a 16 um pad that feeds the M9 straps of its rail where
+they cross the M8 straps under it, which gives 48 feed points in all.
+``make bumps`` derives the positions from the queue macros of the
+floorplan and writes the feed points into the sign-off configuration. The
+floorplan-stage estimate of this grid (``make drop``, at 75 mW) reads 2.36%
+on VDD and 2.50% on VSS, over the limit on VSS, where the routed sign-off
+check reads 1.23% (section 9). Shifted by 25 um in x and y, the grid would
+give the block four bumps a rail, and the same estimate then reads 3.3% on
+both rails.
+
+The block's static drop limit is 2.4% at full-load power (3% at 1.25 times
+that power), counted from its bumps down. Drop above the bumps adds to it and
+belongs to the chip's share.
 
 3 Clocks
 ========
 
-The block has the two clocks below. They are asynchronous, and no phase or
-frequency relation is needed between them, because all crossings are
-synchronised inside the block.
+The block has the two clocks below. They are asynchronous to each other, and
+every crossing is synchronised inside the block, so no phase or frequency
+relation is needed between them.
 
-============  =============  ==============  ==================  ======
-Port          Functional     Scan shift      Setup uncertainty   Hold
-============  =============  ==============  ==================  ======
-``core_clk``  850 MHz        100 MHz         35 ps               8 ps
-``fab_clk``   500 MHz        100 MHz         60 ps               8 ps
-============  =============  ==============  ==================  ======
+============  ============  ============  ===================  ======
+Port          ``func``      ``shift``     Setup uncertainty    Hold
+============  ============  ============  ===================  ======
+``core_clk``  850 MHz       100 MHz       35 ps, shift 300 ps  8 ps
+``fab_clk``   500 MHz       100 MHz       60 ps, shift 300 ps  8 ps
+============  ============  ============  ===================  ======
 
-Both clock pins are at the centre of the north edge. The setup uncertainty
-in scan shift is 300 ps on both clocks. Setup is checked at SS (0.63 V,
-100 C) and hold at every corner, with these uncertainties.
+The insertion delay from each clock pin to the block's registers is listed
+below, from flat timing of the hand-off netlist with its SPEF in a session
+of one corner, with the block's 5% derates. Clock gates and macros are left
+out, and each register counts midway between its early and late arrival,
+except in the first and last columns. The port budgets of section 4 count
+from the mean.
 
-``scan_en`` must be 0 in functional operation. In scan shift it is 1, both
-clock ports are driven at 100 MHz, the clock gates inside are open and the
-SRAM macros are disabled. Chains 0 to 14 shift on ``core_clk`` and hold 313
-or 314 flip-flops each, and chain 15 shifts on ``fab_clk`` and holds 78
-(run r03).
+============  ======  ==========  =========  =========  =========  ==========
+Clock         Corner  Early min   Mid min    Mean       Mid max    Late max
+============  ======  ==========  =========  =========  =========  ==========
+``core_clk``  SS      279.7       308.0      349.8      443.3      481.8
+``core_clk``  TT      207.5       226.8      262.6      347.6      376.3
+``core_clk``  FF      167.0       181.7      214.5      295.9      319.5
+``fab_clk``   SS      92.1        101.3      105.9      108.8      119.1
+``fab_clk``   TT      67.3        73.4       78.6       80.0       86.0
+``fab_clk``   FF      53.4        58.0       63.5       65.9       70.5
+============  ======  ==========  =========  =========  =========  ==========
 
-4 Resets
-========
+All figures are in ps, over 4,710 ``core_clk`` and 86 ``fab_clk``
+registers. The timing models state the same spread without derates as their
+clock tree paths (``core_clk`` 294.5 to 458.9 ps at SS and 175.8 to
+304.3 ps at FF, ``fab_clk`` 96.9 to 113.5 ps and 56.2 to 67.1 ps). A chip
+tree that takes the block as one sink should balance it to the mean, because
+the port budgets of the neighbours are counted from there.
 
-4.1 Requirements
-----------------
+4 Port timing
+=============
 
-``core_rst_n`` resets the core clock domain and ``fab_rst_n`` the fabric clock
-domain. Both are active low. They may be asserted and released at any time,
-asynchronously to both clocks, and each may be asserted alone. Each must be
-held low for at least four ``fab_clk`` cycles (8 ns at 500 MHz), with both
-clocks running, so that both ends of the control-port handshake see it. The
-synchronisers inside release each reset on its own clock.
+4.1 Budgets
+-----------
 
-4.2 Effect at the ports
------------------------
-
-The effect of each reset at the ports is listed below. The interface
-datasheet, section 7, gives the full behaviour.
-
-.. list-table:: Resets at the ports
-   :header-rows: 1
-   :widths: 22 42 36
-
-   * - Ports
-     - ``core_rst_n`` low
-     - ``fab_rst_n`` low
-   * - ``dg_ready``
-     - Low from the moment the reset falls, also with the clock stopped.
-       After release it stays low until software sets ``CTRL.decode_enable``
-     - Unaffected
-   * - ``rn_uop_valid``
-     - Low from the moment the reset falls. Every stage and the queue are
-       emptied
-     - Unaffected
-   * - ``rn_credit_return``
-     - Ignored up to the second ``core_clk`` edge after release. The count
-       then restarts at 48
-     - Counted as usual
-   * - ``hreadyout``, ``hresp``
-     - An access to a register ends with ERROR, including one that is waiting
-       when the reset asserts
-     - ``hreadyout`` low and ``hresp`` OKAY from the moment the reset falls.
-       ``hreadyout`` rises at the third ``fab_clk`` edge after release
-   * - Registers and store
-     - Control registers cleared, credit count 48, patch table invalid. The
-       store contents are kept
-     - Registers kept. A transfer in its data phase is abandoned and takes
-       effect at most once
-
-After a core reset, software must write the patch table again and set
-``CTRL.decode_enable`` before decoding resumes. At power-up the store must
-first be loaded over the control port.
-
-5 Control port
-==============
-
-The control port is an AHB-Lite slave on ``fab_clk`` with 32-bit address and
-data. Only 32-bit accesses to word-aligned addresses of its map are served,
-``haddr[11:0]`` is decoded, and any other access ends with a two-cycle
-ERROR. ``hburst``, ``hprot`` and ``hmastlock`` are not used. All registers
-live on ``core_clk``, so each access holds ``hreadyout`` low until its
-answer returns across the handshake. Idle and busy transfers get a zero-wait
-OKAY.
-
-The port departs from AHB-Lite in one respect. ``hreadyout`` is low, not high,
-while the slave's copy of the fabric reset is asserted, and the slave takes
-no address phase then. The interconnect must hold ``hready`` low while
-``hreadyout`` is low, so that no transfer to the block completes while the
-block cannot take it.
-
-The store is loaded by one write of ``STORE_ADDR`` and then three writes for
-each line (``STORE_LO``, ``STORE_HI`` and ``STORE_CMD``), because the address
-advances with each command, which makes 6,145 writes for the 2,048 lines.
-Store access, patch writes and a BIST start are refused with ERROR unless
-decode is disabled, the block is empty and BIST is idle (interface datasheet,
-section 9.1). BIST leaves the store contents undefined, so the store must be
-loaded again after it.
-
-6 Supply and layers
-===================
-
-The block has one always-on supply, VDD and VSS, with no power switch,
-retention or power intent file. Bumps lie on a 50 um grid over the block,
-alternating VDD and VSS, and each bump feeds the block's M9 straps under a
-16 um pad. M8 and M9 carry the block's supply mesh, and signals use M1 to M7.
-The block therefore takes all layers from M1 to M9 over its outline, and
-chip signals route around it.
-
-The block's static IR drop limit is 3% at 1.25 times its full-load power,
-which is 2.4% at full load, counted from its bumps down. Drops above the
-bumps add to it and belong to the chip's share. Full-load power is estimated
-at 55 to 75 mW (plan estimate). The block assumes the bump grid aligned so
-that a VSS and VDD pair stands side by side over the centre of its queue
-cluster, 25 um west and east of it. For the frozen RTL's floorplan that puts
-a VSS bump at (99.307, 65.456) um and a VDD bump at (149.307, 65.456) um in
-die coordinates, with rows of bumps at y = 15.456, 65.456 and 115.456 um and
-six bumps of each rail over the die. ``make bumps`` writes these positions
-and their feed points on the M9 straps into the sign-off configuration. An
-earlier alignment with the pair one above the other gave two rows and four
-bumps of each rail.
-
-The drop at the floorplan was analysed at 75 mW with the grid in that
-position and shifted 25 um in x and y (commit 5d4f517, floorplan of run r03),
-with the results below. They are estimates, because the cells are not yet
-placed and the macro power is estimated (implementation plan, section 7.2).
-
-=========  ==========  ==========
-Bumps      VDD drop    VSS drop
-=========  ==========  ==========
-Aligned    3.24%       3.70%
-Shifted    2.18%       2.40%
-Limit      2.4%        2.4%
-=========  ==========  ==========
-
-The estimate with the pair one above the other (the earlier alignment)
-exceeds the limit on both rails, with the worst points on the queue macros.
-The shifted grid has three rows of bumps over the die, as the alignment
-above does. The routed figure comes from the sign-off ``ir`` check.
-
-7 Port budgets
-==============
-
-Port budgets count from the block's mean clock arrival at its port
-registers, which the Liberty model will give. The outside budget is the part
-of the cycle left to the neighbour: clock to output and wire for an input,
-wire and setup for an output. The budgets are listed below.
+The outside budgets of the interface are listed below. Each counts from the
+block's mean register arrival of section 3, which is the clock at the
+block's pin delayed by the mean. The minimum outside delay is 0 on every
+port, so hold at the port registers is met inside the block.
 
 ==============================================  =========  ============  ============
 Ports                                           Clock      Input (ps)    Output (ps)
@@ -252,92 +165,314 @@ AHB-Lite                                        fabric     800           800
 Chain 15                                        fabric     530           590
 ==============================================  =========  ============  ============
 
-In scan shift each port has 3,000 ps outside. The minimum outside delay is 0
-on all ports. The block expects its inputs to be driven with at least the
-strength of a ``BUFx2_ASAP7_75t_R`` and its outputs to see no more than
-4 fF.
+In ``shift`` every port has 3,000 ps outside. The block expects each input to
+be driven at least as strongly as a ``BUFx2_ASAP7_75t_R`` and each output to
+see at most 4 fF.
 
-After placement in run r03, with ideal clocks, the worst path from an input
-port has -2.0 ps of slack at SS and the worst path to an output port
-+166.2 ps. The port timing of the Liberty model follows the clock tree and
-repair.
+4.2 Timing models
+-----------------
 
-8 Neighbours
-============
+The Liberty models give the port arcs below, in ps against the clock pin's
+edge. Each figure is the worst of its port group, and the clock to output
+is read at 4 fF. The models were written without driving cells on the ports,
+so the chip's own drivers add their delay once. The figures hold with
+propagated clocks. With ideal clocks OpenSTA takes the model's clock tree
+path out of every arc (``rn_uop[0]`` then reads 23.6 ps at SS), as it clocks
+the registers inside at the pin's edge.
 
-8.1 Length decoder
-------------------
+==============================  =========  ===============  ======  ======  ======
+Ports                           Clock      Arc              SS      TT      FF
+==============================  =========  ===============  ======  ======  ======
+Decode group inputs             core       setup            115.4   56.0    24.1
+Decode group inputs             core       hold             239.7   186.6   159.5
+``rn_credit_return``            core       setup            -131.0  -108.1  -96.6
+``rn_credit_return``            core       hold             187.1   152.5   136.8
+``bf_flush``                    core       setup            -41.4   -49.4   -53.2
+``bf_flush``                    core       hold             227.3   180.9   156.4
+AHB-Lite inputs                 fabric     setup            256.5   160.4   109.7
+AHB-Lite inputs                 fabric     hold             17.9    18.3    22.3
+``scan_in[14:0]``               core       setup            -67.5   -78.5   -81.9
+``scan_in[14:0]``               core       hold             277.2   210.7   172.5
+``scan_in[15]``                 fabric     setup            61.4    49.7    42.1
+``scan_in[15]``                 fabric     hold             -20.7   -18.7   -16.7
+``dg_ready``                    core       clock to output  637.2   467.8   372.5
+``rn_uop_valid``                core       clock to output  735.9   556.3   453.9
+``rn_uop``                      core       clock to output  561.5   406.6   321.2
+AHB-Lite outputs                fabric     clock to output  289.6   206.4   159.4
+``scan_out[14:0]``              core       clock to output  627.1   448.6   354.9
+``scan_out[15]``                fabric     clock to output  376.7   276.5   217.7
+==============================  =========  ===============  ======  ======  ======
 
-The length decoder is adjacent on the west edge. The block expects it to:
+The read-back (``make views-check``) times the same paths in the flat
+netlist with its SPEF and the ``func`` SDC, one corner in each session. With
+the derates taken out, every setup, hold and latest clock-to-output figure
+of the models matches the flat timing within 0.3 ps at all three corners.
 
-- drive ``dg_valid`` and the group fields from registers on ``core_clk``,
-  within the 530 ps budget, and capture ``dg_ready`` within the same budget
-- hold a group unchanged until the edge at which ``dg_valid`` and
-  ``dg_ready`` are both high
-- give the slots in program order, slot 0 first, each with 15 bytes from the
-  instruction's first byte, its length and the prefix summary of the interface
-  datasheet, section 2.2
-- not count on a group accepted at or before edge F+1 of a flush, because the
-  block discards it, and send the redirected stream from edge F+2 on
+Two differences from the block's own timing must be allowed for at the chip:
 
-Valid slots need not be contiguous, and a group with no valid slot is
-accepted and yields nothing. ``dg_ready`` is low through a core reset and
-until software enables decode.
+- The models carry none of the block's 5% derates. With them, the flat
+  timing is later than the models by up to 37.1 ps at SS (``rn_uop_valid``
+  clock to output), 28.1 ps at TT and 23.0 ps at FF. The models'
+  clock-to-output figures are the flat figures divided by 1.05, so a 5% late
+  cell derate on the model restores them. The setup and hold figures are
+  check values and take no cell derate, so they need a margin of their own
+  of 31 ps at SS, 23 ps at TT and 18 ps at FF (``bf_flush`` setup the
+  largest).
+- Each output has one arc, its latest path. The earliest change is earlier,
+  by up to 154 ps at SS and 111 ps at FF without derates, on
+  ``rn_uop_valid``. Its latest path starts at the core reset synchroniser
+  and passes the reset gate, while the lane valid registers switch earlier.
+  Hold at rename and at the length decoder must be checked against the
+  earliest figures below, or against the flat netlist.
 
-8.2 Rename
-----------
+The earliest output changes in the flat timing, with the block's derates,
+are listed below in ps.
 
-Rename is on the east edge. The block expects it to:
+==============================  =========  ======  ======  ======
+Ports                           Clock      SS      TT      FF
+==============================  =========  ======  ======  ======
+``dg_ready``                    core       540.3   400.5   321.3
+``rn_uop_valid``                core       464.6   343.4   275.0
+``rn_uop``                      core       408.8   300.2   236.8
+AHB-Lite outputs                fabric     198.7   144.7   113.3
+``scan_out[14:0]``              core       420.5   306.2   241.5
+``scan_out[15]``                fabric     344.0   251.1   197.7
+==============================  =========  ======  ======  ======
 
-- take every presented micro-op in the cycle in which it is presented, since
-  the block has no other back-pressure than credits
-- have room for 48 micro-ops, the credit count after a core reset and the
-  most that the block can have outstanding
-- return credits on ``rn_credit_return``, at most one for each micro-op
-  presented and at most six in a cycle, from a register within the 590 ps
-  budget
-- return the credits of micro-ops presented before a flush as usual, since
-  they count as sent
-- return no credit after a core reset for micro-ops presented before it,
-  because the block restarts its count at 48
+5 Resets
+========
 
-Micro-ops are presented in program order from lane 0, the valid lanes are
-contiguous from lane 0, and ``eoi`` marks the last micro-op of each
-instruction (interface datasheet, sections 3 and 6).
+``core_rst_n`` resets the core clock domain and ``fab_rst_n`` the fabric
+clock domain. Both are active low and may be asserted at any time,
+asynchronously to both clocks, and each may be asserted alone. Each must be
+held low for at least four ``fab_clk`` cycles (8 ns) with both clocks
+running, so that both ends of the control-port handshake see it. The block
+releases each reset on its own clock.
 
-8.3 Branch unit
----------------
+The effect of each reset alone at the ports is listed below (interface
+datasheet, section 7).
 
-The branch unit is across the core, which is why the flush has the largest
-budget. The block expects it to:
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 22 42 36
 
-- drive ``bf_flush`` from a register on ``core_clk`` within the 650 ps budget
-- raise ``bf_flush`` for one cycle for each flush, because every cycle in
-  which it is high is taken as a flush of its own
+   * - Ports
+     - ``core_rst_n`` low
+     - ``fab_rst_n`` low
+   * - ``dg_ready``
+     - Low from the moment the reset falls, with or without a clock. After
+       the release it stays low until software sets ``CTRL.decode_enable``
+     - Unaffected
+   * - ``rn_uop_valid``
+     - Low from the moment the reset falls. Every stage, the queue and any
+       flow are emptied
+     - Unaffected
+   * - ``rn_credit_return``
+     - Ignored up to and including the second ``core_clk`` edge after the
+       release. The count then restarts at 48
+     - Counted as usual
+   * - ``hreadyout``, ``hresp``
+     - An access to a register ends with ERROR, including one already
+       waiting when the reset asserts, from at most four ``fab_clk`` cycles
+       after the reset falls to four to six cycles after it rises
+     - Low, and OKAY, from the moment the reset falls. ``hreadyout`` rises
+       at the third ``fab_clk`` edge after the release
+   * - Registers and store
+     - ``CTRL``, ``STORE_ADDR``, the holding register and the BIST
+       registers cleared, credit count 48, patch table invalid. The store
+       contents are kept
+     - Registers kept, decode goes on. A transfer in its data phase is
+       abandoned and takes effect at most once
 
-The block captures the flush at edge F. From edge F+1 no micro-op older than
-the flush is presented, and any running flow is cancelled (interface
-datasheet, section 8.3). The block makes no branch prediction. Branch
-micro-ops go to rename like any other, and a redirect reaches the block
-as a flush followed by new groups from the length decoder. A flush has no
-effect on BIST or on a store access.
+AHB-Lite expects a slave to drive ``hreadyout`` high in reset. This block
+drives it low while its copy of the fabric reset is asserted, so that no
+transfer is taken while the logic behind the port is in reset. The
+interconnect must hold ``hready`` low while ``hreadyout`` is low, so that no
+transfer to the block completes before the third ``fab_clk`` edge after
+``fab_rst_n`` rises. After a core reset, software must write the patch table
+again and set ``CTRL.decode_enable``. At power-up the store must first be
+loaded over the control port.
 
-9 Power figures
-===============
+6 Rename credits and flush
+==========================
 
-Power will be reported for the three workloads below, on the routed
-database with activity from the block's testbench. The report is scripted
-(``make power``) and has not run, because the routed database does not exist
-yet. The targets are those of the implementation plan, section 6.2.
+Rename takes every presented micro-op in the cycle in which it is presented,
+since credits are the block's only back-pressure. The block holds 48 credits
+after a core reset, uses one for each micro-op presented and regains
+``rn_credit_return`` (0 to 6) in each cycle. Rename must have room for 48
+micro-ops, return at most one credit for each micro-op presented and at most
+six in a cycle, and return no credit after a core reset for micro-ops
+presented before it. Micro-ops are presented in program order from lane 0,
+with the valid lanes contiguous (interface datasheet, section 6).
 
-=============  ===================================================================
-Workload       Activity
-=============  ===================================================================
-Idle           No input, queue drained, control port quiet
-Simple-only    A stream of simple instructions at full rate, no microcode read
-Full load      Decoders and sequencer busy in turn, queue written and read every
-               cycle
-=============  ===================================================================
+``bf_flush`` is captured at edge F, and every edge at which it is high is a
+flush of its own, so the branch unit must raise it for one cycle. At edge
+F+1 every stage and the queue are emptied and any flow is cancelled.
+Groups accepted up to and including edge F+1 are discarded, and the length
+decoder must send the redirected stream so that it is accepted from edge
+F+2. ``rn_uop_valid`` is low in the cycle after edge F+1. Micro-ops
+presented before edge F+1 count as sent, so rename returns their credits as
+usual, and a credit return in the flush cycle is counted (interface
+datasheet, section 8.3). A flush has no effect on BIST or on a store access.
 
-In any workload at most four of the eight store macros are enabled in a
-cycle.
+7 Control port and BIST
+=======================
+
+The control port is an AHB-Lite slave on ``fab_clk`` with its registers on
+``core_clk``, so each access holds ``hreadyout`` low until its answer
+returns across the handshake. Only 32-bit accesses to word-aligned addresses
+of the map are served, ``haddr[11:0]`` is decoded, and any other access
+ends with a two-cycle ERROR. ``hburst``, ``hprot``, ``hmastlock``,
+``htrans[0]`` and ``haddr[31:12]`` are not read. The store is loaded with one
+write of ``STORE_ADDR`` and then ``STORE_LO``, ``STORE_HI`` and
+``STORE_CMD`` = 1 for each line, since the address advances with each
+command.
+
+BIST tests all 14 macros with March C- and two data backgrounds. It is run by
+the register sequence below, with the offsets of the interface datasheet,
+section 9.2.
+
+=====  ==============================  ===========================================================
+Step   Access                          Expected
+=====  ==============================  ===========================================================
+1      Write ``CTRL`` = 0              Decode disabled. Then read ``STATUS`` until ``empty`` (bit 0)
+                                       is 1
+2      Write ``BIST_CTRL`` = 1         OKAY. ERROR if decode is enabled, the block is not empty or
+                                       BIST runs
+3      Read ``BIST_CTRL``              Bit 0 (busy) is 1. ``STATUS.bist_busy`` reads 1
+4      Read ``BIST_CTRL`` until        11,523 ``core_clk`` cycles (13.6 us at 850 MHz)
+       bit 0 is 0
+5      Read ``BIST_CTRL``              Bits 2:0 = 110b (pass, done, not busy). ``STATUS[3:1]``
+                                       = 110b
+6      Read ``BIST_FAIL``              0. Bit k set for store macro k (bits 7:0) or queue bank k-8
+                                       (bits 13:8), held until the next start or a core reset
+7      Load the store, write the       Each line as above. BIST leaves the store contents undefined
+       patch table
+8      Write ``CTRL`` = 1              ``dg_ready`` rises and decode resumes
+=====  ==============================  ===========================================================
+
+While BIST runs, a write that sets ``CTRL.decode_enable``, a second start, a
+``STORE_CMD`` and a ``PATCH`` write end with ERROR and change nothing, and
+``dg_ready`` stays low. The testbench's BIST run issues this sequence from
+reset, including those refusals, and passed on the final netlist of run r12
+from four starting states (run r13). A test takes 2 x (2 x 256 + 64) x 10
+operations plus 3 cycles to drain the last compare.
+
+8 Scan
+======
+
+The block has 16 scan chains, stitched by location, that hold every
+flip-flop except the 16 stages of the six synchronisers. The chains of the
+hand-off netlist are listed below.
+
+=========================  ============  =======  ====================
+Chains                     Clock         Length   ``scan_out``
+=========================  ============  =======  ====================
+0, 1, 3, 5, 7, 9, 11, 13   ``core_clk``  313      ``scan_in`` inverted
+2, 4, 6, 8, 10, 12, 14     ``core_clk``  314      ``scan_in``
+15                         ``fab_clk``   78       ``scan_in``
+=========================  ============  =======  ====================
+
+The chains hold 4,780 flip-flops. ``scan_out`` is the last flip-flop's QN
+through a buffer, and each ASAP7 scan flip-flop inverts, so a chain of odd
+length returns its input inverted.
+
+In shift, as simulated, ``scan_en`` is 1, both resets are released and
+both clock ports are driven together at 100 MHz. ``scan_en`` opens every
+clock gate through its test enable and forces every macro enable and write
+enable low, so the arrays are neither read nor written. Every port then has 3,000 ps of
+input and output delay and the setup uncertainty is 300 ps (the ``shift``
+SDC of the hand-off). In ``func``, ``scan_en`` must be held at 0, and the
+``func`` SDC and the timing models hold it there by case analysis. The scan
+shift simulation (``make scan-shift``) passed on the routed netlist of run
+r12 through all 16 chains.
+
+9 Power and IR drop
+===================
+
+The figures of this section are those of run r12 and were not measured for
+these notes. They are estimates, because the macros have typical-only views
+and each store macro is charged 1.5 mW and each queue macro 1.8 mW on top of
+its Liberty power.
+
+The power of the three workloads of the testbench on the routed database is
+listed below, cells and macros together.
+
+=============  ==========  ===========================================================
+Workload       Power (mW)  Activity
+=============  ==========  ===========================================================
+Full load      54.4        Decoders and sequencer busy in turn, queue written and read
+                           every cycle
+Simple-only    37.3        Simple instructions at full rate, no store macro enabled
+Idle           25.7        No input, queue drained, control port quiet
+=============  ==========  ===========================================================
+
+Idle cell power, clock tree included, is 9.9% of the full-load cell power,
+and the sequencer and expanders draw 6.5% of their full-load power in the
+simple-only run, against limits of 15% and 10% (``make power``).
+
+Static IR drop at full load is 1.23% (8.6 mV) with the twelve bumps of
+section 2, against the block's limit of 2.4%.
+
+10 Hand-off views
+=================
+
+The views are built from ``build/pnr/final.odb`` into ``build/views`` (or
+``VIEWS_DIR``) by the commands below, each in an OpenROAD session of its
+own. ``make views`` builds them all.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 12 24 36 28
+
+   * - View
+     - File
+     - Content
+     - Command
+   * - GDS
+     - ``polecat_ms.gds``
+     - Routed layout, macros as empty cells
+     - ``make gds``, copied by ``make views``
+   * - LEF abstract
+     - ``polecat_ms.lef``
+     - Outline, pins, M9 supply straps, obstructions on M1 to M9
+     - ``make build/views/polecat_ms.lef``
+   * - Netlist
+     - ``polecat_ms.v``
+     - Routed netlist with scan, without taps and fill
+     - ``make build/views/polecat_ms.v``
+   * - SPEF
+     - ``polecat_ms_slow.spef``, ``polecat_ms_typical.spef``,
+       ``polecat_ms_fast.spef``
+     - Extracted parasitics. The kit has one rule set, so the three files
+       are the same
+     - ``make build/views/polecat_ms_slow.spef``, and likewise for each
+       corner
+   * - SDC
+     - ``polecat_ms_func.sdc``, ``polecat_ms_shift.sdc``
+     - Each mode's constraints on the hand-off netlist, port budgets at the
+       register nearest the mean arrival, no driving cells
+     - ``make build/views/polecat_ms_func.sdc``, and likewise for ``shift``
+   * - Liberty
+     - ``polecat_ms_slow.lib``, ``polecat_ms_typical.lib``,
+       ``polecat_ms_fast.lib``
+     - Timing model of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+     - ``make build/views/polecat_ms_slow.lib``, and likewise for each
+       corner
+
+Each timing model is written in a session with only its own corner loaded,
+because with several corners the fast model takes the slow clock-to-output.
+The SDC of each mode is written after the slow corner's SPEF is read, so
+that its port budgets refer to the register nearest the mean arrival on
+extracted wires, and without ``set_driving_cell``, because a driving cell
+would be counted into every arc of the models.
+
+``make views-check`` reads every view back. It reads the GDS in KLayout and
+the LEF in OpenROAD and checks the outline, the pin edges and the supply
+pins against the netlist's ports, reads each Liberty model in OpenSTA, and
+times the netlist with each corner's SPEF and the ``func`` SDC (the
+``shift`` SDC at SS) to print the tables of section 4.2. It fails on a
+missing or unreadable view, a missing report section, or a model arc more
+than 2 ps from the flat timing without derates. On the views of run r12 it
+passed 13 of 13 checks, and with a truncated fast model it failed.
