@@ -24,31 +24,26 @@ foreach net [$block getNets] {
 puts "Nets to route: $to_route"
 
 # ----------------------------------------------------------------------------
-# Route in rounds
+# Route
 # ----------------------------------------------------------------------------
 
-# Each round is two router passes over the routed database, and rounds go
-# on until no marker is left. A round that stops with DRT-1231 (a pin with
-# no access point, in r12 on two u_input register pins that the ECO had
-# not touched, in the third pass) takes the wires off the nets of the pins
-# named, gives them global routes again and starts once more.
-proc route_markers {file} {
-    set channel [open $file]
-    set markers [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $markers
-}
-
+# One call of up to sixteen passes. Calls in rounds do not converge: each
+# starts the router's schedule again, and a second call of two passes on
+# r12's routed ECO (286 markers) read 773 after its first pass. A call
+# that stops with DRT-1231 (a pin with no access point, in r12 on two
+# u_input register pins that the ECO had not touched, in the third pass)
+# takes the wires off the nets of the pins named, gives them global
+# routes again and starts once more.
 proc reroute_pins {pins} {
     set block [ord::get_db_block]
     global_route -start_incremental
     set nets {}
     foreach pin $pins {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-        if {$iterm eq "NULL"} {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
             error "DRT-1231 names $pin, which is not in the database"
         }
-        set net [$iterm getNet]
+        set net [[$inst findITerm [file tail $pin]] getNet]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             lappend nets [$net getName]
@@ -63,27 +58,25 @@ proc reroute_pins {pins} {
     puts "Wires taken off for access: [join $nets {, }]"
 }
 
-set route_threads 14
-set max_rounds    6
-set_thread_count $route_threads
-set markers -1
-for {set round 1} {$round <= $max_rounds && $markers != 0} {incr round} {
+set_thread_count 14
+set attempts 4
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set failed [catch {tee -variable route_log [list detailed_route \
-        -output_drc      $reports/eco_drc.rpt \
-        -droute_end_iter 1 \
+        -output_drc           $reports/eco_drc.rpt \
+        -droute_end_iter      16 \
+        -drc_report_iter_step 1 \
         -verbose 1]} message]
-    if {$failed} {
-        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
-        if {$message ne "DRT-1231" || [llength $pins] == 0} {
-            error $message
-        }
-        reroute_pins [dict values $pins]
-        continue
+    if {!$failed} break
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == $attempts} {
+        error $message
     }
-    set markers [route_markers $reports/eco_drc.rpt]
-    puts "Router markers after round $round: $markers"
-    write_db $build_dir/10_eco_round.odb
+    reroute_pins [dict values $pins]
 }
+
+set channel [open $reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
 puts "Router markers: $markers"
 
 check_supplies
