@@ -266,7 +266,7 @@ signoff:
 	@$(call signoff_step,views-check,$(MAKE) views-check)
 	@$(call signoff_step,signoff,signoff run signoff/polecat_ms.toml --out $(SIGNOFF_DIR)/full)
 	@$(call signoff_step,power,$(MAKE) power)
-	@$(call signoff_step,targets,$(MAKE) targets)
+	@$(call signoff_step,targets,$(MAKE) drop targets)
 	@$(call signoff_step,scan-shift,env SCAN_NETLIST=$(VIEWS_DIR)/polecat_ms.v \
 	    SCAN_OUT=$(SIGNOFF_DIR)/scan_shift tests/scan_shift/run.sh)
 	@$(call signoff_step,four-state,$(MAKE) four-state)

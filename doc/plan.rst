@@ -455,9 +455,10 @@ The drop is linear in current, so the limit at full-load power is 3% / 1.25 =
 
 The macro views carry no realistic power, so each ``fakeram_256x64`` is
 charged 1.5 mW and each ``fakeregfile_64x64`` 1.8 mW on top of its Liberty
-power. Full load is estimated at 55 to 75 mW, or 2 to 3 W/mm2 over the core
-(plan estimate), so the drop is set by the top metal. The drop figures that
-rest on these values are estimates.
+power. Full load measures 54.4 mW at the typical corner on the routed
+database of run r12, of which 43.5 mW is in the macros, or 2.1 W/mm2 over
+the core, so the drop is set by the top metal. Every power and drop figure
+that rests on the macro values is an estimate.
 
 The grid has M1 and M2 rails along the rows and M5, M6 and M7 straps at a
 5.4 um pitch. M8 and M9 carry only supply and are filled as far as the
@@ -465,43 +466,110 @@ spacing rules allow: straps 2 um wide on M8, each rail repeating every 6 um,
 and 4 um wide on M9, each rail repeating every 10 um. A 16 um bump pad
 therefore covers a strap of each rail wherever it lands. M5 straps at a
 2.16 um pitch cross the M4 supply pins of every macro, and over the queue
-macros M6 and M7 are dense as well, because a queue macro draws about 6 mW on
-234 um2.
+macros M6 and M7 are dense as well, because a queue macro draws about 4.3 mW
+on 234 um2.
 
 7.2 Drop at the floorplan
 -------------------------
 
-The drop stage (``make drop``) analyses the grid database before placement.
-It lays the unplaced cells evenly along the rows and takes full load at
-75 mW, the top of the estimate, with the macros inside that figure. Each
-store macro draws its 1.5 mW and its Liberty clock power at half rate,
-because four of the eight are enabled in a cycle. Each queue macro draws its
-1.8 mW and both clocks every cycle. The cells share the rest by area, which
-in run r03 gives 61.2 mW to the macros and 13.8 mW to the cells. The kit
-gives M8 and M9 no resistance, so the stage sets the 0.4 ohm per square that
-sign-off uses.
-
-Bumps lie on a 50 um grid and alternate VDD and VSS. The grid is aligned so
-that a VDD and VSS pair stands over the centre of the queue cluster, and the
-analysis is repeated with the bumps shifted 25 um in x and y. The results on
-the floorplan of run r03 (commit 5d4f517) are listed below.
+The drop stage (``make drop``) analyses the grid database before placement
+with the bumps aligned over the queue cluster, shifted 25 um in x and y,
+and as the sign-off feeds them (section 7.3). It lays the unplaced cells
+evenly along the rows. The early estimate takes full load at 75 mW, with
+the macros inside that figure. Each store macro draws its 1.5 mW and its
+Liberty clock power at half rate, because four of the eight are enabled in
+a cycle, and each queue macro draws its 1.8 mW and both clocks every cycle.
+The cells share the rest by area, which gives 61.2 mW to the macros and
+13.8 mW to the cells. Every current is then scaled to the full-load power
+that sign-off recorded for the routed database, 54.4 mW, and each drop is
+judged against 2.4%. The estimate puts 82% of the power in the macros,
+near the measured 80%. The macro power is estimated in a session with
+Liberty, and the grid is analysed in a second session that reads the
+database alone, as the sign-off check does (section 7.4).
+The results on the frozen floorplan (run r13) are listed below.
 
 =========  ==============  ==========  ==========  =========================
 Bumps      Bumps per rail  VDD drop    VSS drop    Worst point
 =========  ==============  ==========  ==========  =========================
-Aligned    4               3.24%       3.70%       Queue banks 3 and 5
-Shifted    6               2.18%       2.40%       Queue banks 1 and 4
+Aligned    4               1.39%       1.38%       Queue banks 3 and 5
+Shifted    6               1.00%       1.06%       Queue banks 1 and 4
+Sign-off   6               1.00%       1.01%       Queue banks 4 and 1
 Limit                      2.4%        2.4%
 =========  ==============  ==========  ==========  =========================
 
-These are estimates from the floorplan-stage analysis. The aligned grid
-exceeds the limit on both rails, and the shifted grid meets it on VDD and
-reaches it on VSS. The worst points are the queue banks farthest from a bump
-of their rail, which the aligned grid leaves at four bumps a rail over the
-die. The routed figure is
-open. It comes from the sign-off IR check, which feeds the routed grid at 30
-points on M9 under the four VDD and four VSS pads of the aligned grid (commit
-0817382).
+7.3 Bumps
+---------
+
+Bumps lie on a 50 um grid and alternate VDD and VSS, so each rail has one
+bump for every 5,000 um2. The grid is placed so that a VDD and VSS pair
+stands side by side over the centre of the queue cluster, which puts three
+rows of bumps over the 131 um die and six bumps on each rail. Each bump
+feeds the M9 straps of its rail where they cross the rail's M8 straps under
+its 16 um pad. The sign-off IR check takes these crossings as its ideal
+sources (``make bumps``), 16 points on VDD and 32 on VSS, listed below in
+block coordinates.
+
+=====  ==================  ===================================================
+Rail   Bump centre (um)    Feed points on M9 (um)
+=====  ==================  ===================================================
+VDD    (49.307, 65.456)    x 49.160, y 61.160, 67.160, 73.160
+VDD    (99.307, 15.456)    x 99.160, y 13.160, 19.160
+VDD    (99.307, 115.456)   x 99.160, y 109.160, 115.160, 121.160
+VDD    (149.307, 65.456)   x 149.160, y 61.160, 67.160, 73.160
+VDD    (199.307, 15.456)   x 199.160, y 13.160, 19.160
+VDD    (199.307, 115.456)  x 199.160, y 109.160, 115.160, 121.160
+VSS    (49.307, 15.456)    x 44.160 and 54.160, y 10.160, 16.160, 22.160
+VSS    (49.307, 115.456)   x 44.160 and 54.160, y 112.160, 118.160
+VSS    (99.307, 65.456)    x 94.160 and 104.160, y 58.160, 64.160, 70.160
+VSS    (149.307, 15.456)   x 144.160 and 154.160, y 10.160, 16.160, 22.160
+VSS    (149.307, 115.456)  x 144.160 and 154.160, y 112.160, 118.160
+VSS    (199.307, 65.456)   x 194.160 and 204.160, y 58.160, 64.160, 70.160
+=====  ==================  ===================================================
+
+7.4 Drop of the routed database
+-------------------------------
+
+The sign-off ``ir`` check of the routed database at full load is the figure
+that signs the drop off. Its 1.25 times figure comes from the same check
+with the VDD supply set to 0.70 V / 1.25, at which every instance draws 1.25
+times its full-load current, and the drop is taken against 0.70 V. Both are
+listed below (estimates, runs r12 and r13).
+
+=====  ====================  ====================  ==========================
+Rail   Full load (2.4%)      1.25 times (3%)       Worst point
+=====  ====================  ====================  ==========================
+VDD    1.23%, 8.6 mV         1.54%, 10.8 mV        Clock buffer of the decode
+                                                   root gate, (92.8, 86.7)
+VSS    0.97%, 6.8 mV         1.21%, 8.5 mV         Queue bank 1, (162.6, 65.4)
+=====  ====================  ====================  ==========================
+
+Before run r13 the floorplan stage read 2.36% on VDD and 2.50% on VSS with
+the shifted bumps (floorplan of runs r11 and r12), against the routed 1.23%
+and 0.97%. The steps between the two are listed below.
+
+=================================================  ==========  ==========
+Step                                               VDD drop    VSS drop
+=================================================  ==========  ==========
+Earlier stage, 75 mW, shifted bumps                2.36%       2.50%
+Solver in a session without Liberty                1.38%       1.46%
+Scaled to the measured 54.4 mW                     1.00%       1.06%
+Bumps as the sign-off feeds them                   1.00%       1.01%
+Routed database, sign-off ``ir`` check             1.23%       0.97%
+=================================================  ==========  ==========
+
+Most of the difference came from the analysis itself. With Liberty read in
+the same session, the solver drew current beyond the power that was set,
+from the timer's own figures for each instance: with every set power at
+zero the VDD drop still read 0.98%, and the drop fell far less than the
+power. In a session without Liberty the drop is linear in the charged
+power. The 75 mW estimate was 38% above the measured full load. The shifted
+grid and the sign-off's grid have the bumps in the same places with the
+rails swapped. The routed VSS drop stays at queue bank 1 and is lower than
+the estimate, because the estimate charges each queue macro 4.8 mW against
+the 4.3 mW measured. The routed VDD drop moves to a clock buffer, since the
+buffers of the clock tree draw far more for their area than the evenly
+spread cells of the estimate. Both rails stay below the 2.4% limit, and the
+routed figure is the one that signs off.
 
 8 Floorplan
 ===========

@@ -14,6 +14,7 @@ set floorplan_odb [setting FLOORPLAN_ODB $build_dir/2_floorplan.odb]
 set grid_odb      [setting GRID_ODB      $build_dir/4_pdn.odb]
 set drop_log      [setting DROP_LOG      $build_dir/logs/4_drop.log]
 set limits_file   $root/signoff/polecat_ms.limits.toml
+set record_file   [setting SIGNOFF_RECORD $root/runs/signoff.csv]
 
 set slvt_max         0.32
 set utilization      0.48
@@ -132,8 +133,9 @@ if {[catch {
 # Floorplan drop of the bump-fed grid
 # ----------------------------------------------------------------------------
 
-# The drop analysis runs both bump alignments on each rail, and every one
-# of the four must meet the specification's limit at full load.
+# The drop analysis runs three bump arrangements on each rail, and every
+# one must meet the specification's limit at the full-load power that the
+# sign-off recorded. A log charged with any other power fails.
 if {[catch {
     set channel [open $limits_file]
     set limits [read $channel]
@@ -141,6 +143,14 @@ if {[catch {
     if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $limits -> drop_limit]} {
         error "no ir_drop_pct in $limits_file"
     }
+
+    set channel [open $record_file]
+    set record [read $channel]
+    close $channel
+    if {![regexp -line "^$design,power_mw,(\[0-9.eE+-\]+)\$" $record -> recorded]} {
+        error "no power_mw of $design in $record_file"
+    }
+
     if {![file isfile $drop_log]} { error "no drop log $drop_log" }
     if {[file isfile $grid_odb] && [file mtime $drop_log] < [file mtime $grid_odb]} {
         error "$drop_log is older than [file tail $grid_odb]"
@@ -148,14 +158,23 @@ if {[catch {
     set channel [open $drop_log]
     set log [read $channel]
     close $channel
-    set rows [regexp -all -inline -line {^(aligned|shifted)\s+(VDD|VSS)\s+(\d+)\s+([0-9.]+) %\s+(.*)$} $log]
+
+    if {![regexp -line {^Full load\s+([0-9.]+) mW, power_mw (\S+) in } $log -> charged charged_record]} {
+        error "$drop_log states no full-load power from the sign-off record"
+    }
+    rule drop_power [expr {$charged_record == $recorded}] \
+        [format "grid charged with %.1f mW, sign-off full load %s mW (power_mw in %s)" $charged $recorded \
+            [file tail $record_file]]
+
+    set rows [regexp -all -inline -line {^(aligned|shifted|signoff)\s+(VDD|VSS)\s+(\d+)\s+([0-9.]+) %\s+(.*)$} $log]
     set seen {}
     foreach {line grid net bumps drop place} $rows {
         lappend seen "$grid $net"
         rule "drop_${grid}_$net" [expr {$drop <= $drop_limit}] \
-            [format "%.2f%% with %d bumps (at most %.1f%%), worst at %s" $drop $bumps $drop_limit $place]
+            [format "%.2f%% with %d bumps (at most %.1f%%; %.2f%% at 1.25 times against 3%%), worst at %s" \
+                $drop $bumps $drop_limit [expr {1.25 * $drop}] $place]
     }
-    foreach grid {aligned shifted} {
+    foreach grid {aligned shifted signoff} {
         foreach net {VDD VSS} {
             if {"$grid $net" ni $seen} { rule "drop_${grid}_$net" 0 "no figure in $drop_log" }
         }
