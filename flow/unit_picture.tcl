@@ -25,6 +25,8 @@ set units {
 }
 set counts {}
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
+        || [regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} continue
     set box  [$inst getBBox]
     set unit [lindex [split [$inst getName] {/[\\}] 0]
     if {[[$inst getMaster] isBlock]} {
