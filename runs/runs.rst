@@ -184,3 +184,33 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 286 router markers, 210 at sign-off (112 shorts); deck 8 in 59 windows
      - 47,409
      - 5,916.5 cell area (sign-off)
+   * - r12b sign-off of r12 under the current configuration
+     - 48f1d05
+     - full sign-off (fault list, die-area goal), SIGNOFF OPEN, 24 passed
+     - -1.1 (sign-off)
+     - -2.1
+     - -7.6 FF (sign-off)
+     - 0
+     - 210 at sign-off (110 shorts); deck 8 in 59 windows
+     - 47,409
+     - 5,916.5 cell area (sign-off)
+   * - r13 tree stage from the frozen placement
+     - dd6073f
+     - clock tree and repair
+     - +3.0
+     - 0
+     - +7.2
+     - n/a
+     - n/a
+     - not counted
+     - 12,964 with macros and taps
+   * - r13 global route, margins 25, 30 and 15%
+     - dd6073f
+     - global route and repair
+     - +20.0
+     - 0
+     - -27.4
+     - 0
+     - n/a
+     - 7,668 hold buffers
+     - 13,372 with macros and taps

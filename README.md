@@ -10,30 +10,37 @@ micro-ops in program order and writes them into a 384-entry queue of six
 AHB-Lite port on its own clock loads the microcode store, the patch table and
 runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
-![Routed ECO layout of run r12, fill and supply straps hidden](runs/polecat_ms_layout.png)
+![Units, macros and signal pins of the r12 database](runs/polecat_ms_units.png)
 
-**Status: not signed off.** The RTL is frozen at commit db4e792 (implementation
-plan, section 8.5). Run r12 (runs/r12_eco.rst) took the routed database of
-run r11 through the routed ECO stages (repair, then a route of the 2,425
-changed nets capped at two passes), fill and GDS, and the full `signoff
-run` judged it: SIGNOFF FAIL, 22 checks passed; failed: routing (210 rule
-markers, 110 shorts), lvs (102 shorts, the same unfinished router shorts),
-slack (setup -1.1 ps SS at 2 endpoints, hold -7.6 ps FF at 4), clocks (port
-skew 59.5 ps against 58.8 ps at one register); open under their pending
-rows: drc (8 markers) and electrical (18 slews at SS). The stale pending
-rows of r11 that the run named (Rect Only, clock slew) are removed, and
-every miss stands in `signoff/pending` with its figure: a run of
-routing, drc, lvs, slack, clocks and electrical alone with those rows read
-all six as open (SIGNOFF PARTIAL). The figures below
-come from commit d93c550 and the runs they name (runs/runs.rst,
-runs/r12_eco.rst, runs/r11_route.rst); `make finish` starts from the ECO's
-database (`FINISH_STAGE=10_eco`), the one judged. The ECO database trades
-r11's LVS pass (routed database without ECO, 592 router markers, setup
--24.1 ps) for the shorts of its unfinished route; `make finish
-FINISH_STAGE=9_route` rebuilds r11's. CI on a clean clone of commit
-d93c550 with an empty home passed all nine steps in 35 minutes, beside the
-ECO's route; the later commits change the records, the pending list and
-this file.
+The picture shows the routed ECO database of run r12 with its cells
+coloured by unit: the input buffer (orange) and steering (yellow) along
+the west edge beside the decode-group pins, the simple decoders (green),
+complex decoder (teal), sequencer (blue) and merge (violet) across the
+top, the eight store macros (grey-blue) and the queue with its six banks
+(pink) in the east. Signal pins are yellow on the die edge. The routed
+layout is in `runs/polecat_ms_layout.png`.
+
+**Status: not signed off, not released.** The RTL is frozen at commit
+db4e792 (implementation plan, section 8.5). The judged database is still
+the routed ECO database of run r12 (runs/r12_eco.rst). A full `signoff
+run` of it under the current configuration (run r12b, commit 48f1d05,
+with the fault list and the die-area goal of the lock) reads SIGNOFF
+OPEN: 24 checks pass, faults, goals and record among them, and routing
+(210 rule markers, 110 shorts), lvs (102 shorts), drc (8 markers), slack
+(setup -1.1 ps SS, hold -7.6 ps FF), clocks (port skew 59.5 ps against
+58.8 ps at one register) and electrical (18 slews) are open, each under
+its row in `signoff/pending`.
+
+Run r13 (runs/r13_tree_route.rst) rebuilds the layout from the frozen
+placement with the tree stage's own leaf bounds, trunk rule and chain
+moves, and global-route repair with margins; its detailed route was
+still running when these figures were written, so no r13 database is
+judged yet. The hand-off material is in place and was run on the r12
+database: memory BIST on the final netlist (runs/r13_bist.rst), power of
+the three workloads by unit and IR drop at 1.25 times full load
+(runs/r13_power_ir.rst), the views with their read-back and the
+integration notes (doc/integration.rst). Release 1.0 waits for a signed
+database.
 
 ## Targets and results
 
@@ -57,37 +64,51 @@ figure, with the run or commit that gave it.
 | Cells | about 48,000 | 41,859 at synthesis, 47,409 after the ECO (taps, fill and macros aside) | runs r08 and r12 |
 | SLVT share | 32% at most | 8.7% (4,118 of 47,409 cells) of the ECO database and netlist | `make targets`, run r12 |
 | Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | `make targets`, run r12 |
-| Static IR drop | 2.4% at full load | 1.23% (8.6 mV) at the six bumps of each rail, routed; floorplan estimate 2.50% (pending) | sign-off `ir` and `make targets`, run r12 |
+| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.23% VDD and 0.97% VSS at full load, 1.54% and 1.21% at 1.25 times, at the six bumps of each rail, routed; floorplan estimate 1.39% at the recorded full-load power | sign-off `ir`, `make power` and `make targets`, runs r12 and r13 (runs/r13_power_ir.rst) |
 | Full-load power | (reported) | 54.4 mW (cells and macros, macros at the specification's adder) | sign-off `power`, run r12 |
 | Idle power | 15% of full load | 9.9% of cell power (1.072 against 10.856 mW) | `make power`, run r12 |
 | Simple-only sequencer power | 10% of its full-load figure | 6.5% (0.035 against 0.533 mW; 4.7% with its clock tree) | `make power`, run r12 |
-| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; assertion in every bench run | `make power`, run r12 |
+| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist in all 11 bench runs; assertion in every RTL bench run | `make power`, runs r12 and r13 |
+| Memory BIST | all 14 macros, pass over AHB-Lite | March C- with two backgrounds, 11,523 cycles, BIST_CTRL 0x6 and BIST_FAIL 0 on the final netlist from all four starts; a stuck bit in queue bank 3 fails it | sign-off `gatesim` and `faults`, runs r12b and r13 (runs/r13_bist.rst) |
+| Die area | 27,100 um2 at most | 27,083.1 um2 (206.82 x 130.95 um) | sign-off `goals`, run r12b |
 | Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, runs r11 and r12 |
 | Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, runs r11 and r12 |
 
-The full sign-off run of the r12 ECO database, check by check:
+The full sign-off run of the r12 ECO database under the current
+configuration (run r12b, `signoff run signoff/polecat_ms.toml -j 5`),
+check by check:
 
 | Check | Result |
 | --- | --- |
 | lock, size, design, bench, coverage, mutants, structure, crossings, equiv, gatesim, rtl | pass |
-| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, goals | pass |
+| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | pass |
+| goals | pass: die area 27,083.1 um2 against 27,100, and the four bench goals |
+| faults | pass: the stuck data bit planted in queue bank 3 fails the bench's BIST run |
+| record | pass: the main figures lie within 2% of `runs/signoff.csv` (recorded by run r12) |
 | power, ir | pass: 54.4 mW, 1.23% drop |
-| routing | fail: 210 rule markers, 110 shorts (pending) |
-| lvs | fail: 102 shorts (pending) |
+| routing | open: 210 rule markers, 110 shorts |
+| lvs | open: 102 shorts |
 | drc | open: 8 markers in the sampled windows |
-| slack | fail: setup -1.1 ps SS, hold -4.8 ps SS, -4.6 ps TT, -7.6 ps FF (pending) |
-| clocks | fail: port skew 59.5 ps SS at one register (pending); clock slew passes |
+| slack | open: setup -1.1 ps SS, hold -4.8 ps SS, -4.6 ps TT, -7.6 ps FF |
+| clocks | open: port skew 59.5 ps SS at one register; clock slew passes |
 | electrical | open: 18 slews over 320 ps at SS, 16 at FF |
-| antenna, levels, frozen, rebuilt, faults, record | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view, no fault list; the run recorded its figures with `--record`) |
+| antenna, levels, frozen, rebuilt | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view) |
 
 The project's own checks on the same database: scan shift of the routed
-netlist through all 16 chains, 20 of 20 pass; `make targets` passes SLVT
-(8.7%) and utilization and fails the floorplan drop estimate (pending);
-the checks of `make power` pass 12 of 12 (idle 9.9%, sequencer simple-only 6.5%; its three workloads were run side by side); the
-clock report fails its own +-30 ps port window at SS (pending). The
-four-state simulation (RTL, 23 of 23) passed in the CI run of d93c550. The
-views script wrote the hand-off LEF, netlist, SDC, and SPEF and Liberty of
-each corner (each corner in its own session) from the same database.
+netlist through all 16 chains, 20 of 20 pass; `make targets` passes 10 of
+10 (SLVT 8.7%, utilization, and the floorplan drop estimate charged with
+the recorded 54.4 mW: 1.39% worst with four bumps, 1.00% and 1.01% at the
+sign-off's bumps); `make power` passes 33 of 33 (idle 9.9%, sequencer
+simple-only 6.5%, at most four store macros enabled at any edge in all 11
+bench runs on the final netlist, IR drop at 1.25 times full load 1.54% on
+VDD and 1.21% on VSS against 3%); the clock report fails its own +-30 ps
+port window at SS (pending). The sign-off `gatesim` runs the bench's BIST
+test on the final netlist from all four starts and passes (11,523 cycles,
+all 14 macros). `make views-check` passes 13 of 13 on the views of the
+same database, with every model arc within 0.3 ps of the flat timing
+without derates (the models carry none of the block's 5% derates, which
+the integration notes give). The four-state simulation (RTL, 23 of 23)
+passed in the CI run of 1ca821e.
 
 ## Running
 
@@ -103,11 +124,13 @@ registry.
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
 | `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO (extraction in its own session, repair to `10_1_eco.odb`, route of the changed nets to `10_eco.odb`), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_eco` by default, `9_route` for the database without ECO) |
-| `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC, and SPEF and Liberty for each corner |
-| `make signoff` | Everything from a clean checkout to GDS, the views, the full `signoff run`, power, targets, scan shift on the routed netlist and the four-state simulation, with a pass or fail line for each |
+| `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and Liberty of SS, TT and FF, each view in an OpenROAD session of its own |
+| `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and prints port arcs of each model beside the flat timing |
+| `make pictures` | Units picture of the final database and the first detailed-route pass's markers over the placement, into `runs/` |
+| `make signoff` | Everything from a clean checkout to GDS, the views and their read-back, the full `signoff run`, power, the drop estimate and targets, scan shift on the routed netlist and the four-state simulation, with a pass or fail line for each |
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
 | `make drop` | Drop analysis of the floorplanned grid at the bumps |
-| `make power`, `make targets` | Workload power ratios and the targets that the sign-off command does not judge, on the final database |
+| `make power`, `make targets` | Power of the three workloads by unit, the ratios, store enables on the final netlist and the IR drop at 1.25 times full load; the targets that the sign-off command does not judge, on the final database |
 | `tests/clock/clock_report.tcl` | Skew, insertion delay, gate arrivals and port registers against the mean at SS and FF (`openroad -no_init -exit`, database in `ODB`) |
 | `make scan-shift` | Scan shift simulation through every chain |
 | `make four-state` | Four-state reset simulation in Icarus |
@@ -128,34 +151,44 @@ registry.
 
 ## Open items
 
-- Routed ECO: each pass of its route reads the whole die (29 and 37
-  minutes for the first two), and its third pass stopped with DRT-1231 (no
-  access point) on two u_input register pins, so the stage is capped at
-  two passes. They leave 210 rule markers with 110 shorts, which also fail
-  LVS (102 shorts); r11's database without ECO passed LVS. Next: take the
-  wires off those pins' nets and route again with more passes.
-- Timing of the ECO database: setup -1.1 ps at SS on 2 endpoints, hold
-  -7.6 ps at FF on 4 (scan-in pins behind the ECO's new leaf buffers), 18
-  slews over 320 ps at SS on g_simple and u_queue data nets.
-- Port skew: one u_sequencer lane 3 register at 59.5 ps from the mean at
-  SS against 58.8 ps; the project's own +-30 ps window has 113 u_queue/rn_uop
-  registers outside at SS, behind the ECO's leaf buffers.
-- Clock tree stage: it still creates the trunk rule at twice the width (the
-  ECO sets it to the layers' own width and routes the trunks again), builds
-  leaves that the router lays on M2 and M3 over up to 100 um (the ECO split
-  22 of them), and balances shallow gated branches with delay chains ahead
-  of their gates (the ECO moved three). A new tree and route would take
-  these into the tree stage itself.
-- Detailed routing of the whole block takes 3 h 21 min on fourteen threads
-  (run r11, nine passes, 26.7 GB).
-- The floorplan-stage drop estimate reads 2.50% on VSS with six bumps; the
-  routed sign-off IR check reads 1.23%.
+- Closure: no database since r12 has been judged. The judged r12 ECO
+  database leaves routing (210 rule markers, 110 shorts) and LVS (102
+  shorts) open because its ECO route stopped after two passes, and setup
+  -1.1 ps, hold -7.6 ps at FF, 18 slews and one port register at 59.5 ps
+  open in timing.
+- Run r13's detailed route was stopped at the end of this session,
+  before it finished, so the route, the routed ECO, fill, GDS and
+  sign-off of the new tree stay to be run (runs/r13_tree_route.rst gives
+  its first passes).
+- Clock skew: the tree stage now bounds leaves, keeps the trunks at the
+  layers' width and moves delay chains below gates, and the port registers
+  stay within 30 ps at SS, but register skew is unchanged (setup skew
+  149.7 ps SS, 112.5 ps FF on placement estimates), set by the region
+  gates' arrivals (150.7 to 386.0 ps at SS). Hold repair pays for it
+  (3,267 buffers in the tree stage).
+- Global-route hold margin: at 30 ps (the measured gap of r11) the repair
+  took about an hour, doubled the hold buffers to 7,668 and still left
+  -27.4 ps at FF where setup allows no more delay. A 15 ps margin is being
+  compared; the skew above is the cause to remove.
+- ECO route: it now makes one call of up to sixteen passes and takes the
+  wires off nets whose pins lose access (DRT-1231). Neither has run to the
+  end yet.
+- `make signoff` from a clean checkout would take longer than a session:
+  r11's whole-block route took 3 h 21 min, and r13's global route 105
+  minutes. The stage times of the next rebuild are to be recorded.
+- Release 1.0 (`signoff run --release`) waits for a database with nothing
+  open. The release notes will then give the commit and the verdict.
+- The timing models carry none of the block's 5% derates; the integration
+  notes give the margins to add. Each output has one arc, its latest path;
+  the earliest changes are tabled in the integration notes.
 - The unreset always-0 bit-4 registers of the dst, src1 and src2 fields
   remain (the `rtl` comparison proved every register in r12 and found no
   difference in its random runs); narrowing them is the RTL change for the
   next layout.
 - One mutant survives: a queue bank's write clock gate held open, which costs
   power only and cannot be seen at the ports.
+- The fault list plants a fault in a queue bank only; the store macros'
+  model is the PDK's and is not patched.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
   departure from the capture rule (implementation plan, section 8.5).
 - No limit of the specification was found to misstate the requirements.
