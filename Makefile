@@ -200,15 +200,16 @@ check-floorplan: $(CHECK_ODB)
 # ----------------------------------------------------------------------------
 # Pictures for runs/
 # ----------------------------------------------------------------------------
-# Units, macros and pins of the final database, and the markers of the
-# detailed route's first pass over the placement that it started from
+# Units, macros and pins of the final database, and the markers after the
+# detailed route's second pass over the placement that it started from
+# (the router writes no report of its first pass)
 .PHONY: pictures
 
 pictures: $(PNR_DIR)/final.odb $(PNR_DIR)/8_groute.odb
 	env ODB=$(PNR_DIR)/final.odb PNG=runs/polecat_ms_units.png \
 	    $(OPENROAD) flow/unit_picture.tcl > $(PNR_DIR)/logs/picture_units.log 2>&1
-	env ODB=$(PNR_DIR)/8_groute.odb DRC=$(PNR_DIR)/reports/route_drc.rpt-0.rpt \
-	    PNG=runs/route_markers_first_pass.png \
+	env ODB=$(PNR_DIR)/8_groute.odb DRC=$(PNR_DIR)/reports/route_drc.rpt-1.rpt \
+	    PNG=runs/route_markers_second_pass.png \
 	    $(OPENROAD) flow/marker_picture.tcl > $(PNR_DIR)/logs/picture_markers.log 2>&1
 
 # ----------------------------------------------------------------------------

@@ -101,14 +101,59 @@ ran for about an hour on one thread (the whole stage 105 minutes, r11 31). It ra
 database from 3,257 (r11 routed) to 7,668, the cell area from 12,981 to
 13,372 um2 with macros, and still left -27.4 ps at FF, where the paths'
 setup at SS would not allow more delay. A second global route with a
-hold margin of 15 ps was started from the same tree for comparison.
+hold margin of 15 ps was started from the same tree for comparison, and
+was stopped still in its setup repair after 66 minutes beside the
+detailed route, so it gave no figure.
 
 3. Detailed route
 =================
 
-Markers are written after every pass, and ``make pictures`` draws the
-first pass's markers by layer over the placement
-(``runs/route_markers_first_pass.png``).
+The first pass left 20,336 markers in 47.5 minutes (r11: 23,357 in 26
+minutes, with the route alone on the machine; r13's pass shared it with a
+sign-off run for its first 25 minutes)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    169      0    246      0     82      0     22      0
+    EOL                  0   1435      0    208      0     91      0     15      0     11      0      0
+    Metal Spacing      105    509      0    981      0    335      0    179      0     29      0     12
+    Recheck              2   2442      0   1404      0    428      0    145      0     28      0      2
+    Short                0   1563     31    423     16    379     29    172     13    171      1      6
+    eolKeepOut           0   7260      0    729      0    523      0    111      0     24      0      0
+
+The table compares the first pass with r11's.
+
+.. list-table:: First detailed-route pass, r11 and r13
+   :header-rows: 1
+
+   * - Markers
+     - r11
+     - r13
+   * - All
+     - 23,357
+     - 20,336
+   * - Rect Only
+     - 2,015
+     - 0
+   * - M2 end-of-line keep-out
+     - 7,245
+     - 7,260
+   * - M2 shorts
+     - 1,585
+     - 1,563
+   * - Wire length (um)
+     - 472,704
+     - 481,836
+   * - Vias
+     - 569,660
+     - 597,886
+
+The trunk rule at the layers' own width removed every Rect Only marker.
+The M2 end-of-line keep-outs and shorts did not move, although the hold
+buffers more than doubled, so they do not come from the hold buffers.
+They lie where r11's did, in the band above the store macros and in the
+channels between them (``runs/route_markers_second_pass.png``, drawn by
+``make pictures`` from the report after the second pass, since the router
+writes none of its first pass).
 
 4. Not done
 ===========

@@ -168,8 +168,9 @@ registry.
   (3,267 buffers in the tree stage).
 - Global-route hold margin: at 30 ps (the measured gap of r11) the repair
   took about an hour, doubled the hold buffers to 7,668 and still left
-  -27.4 ps at FF where setup allows no more delay. A 15 ps margin is being
-  compared; the skew above is the cause to remove.
+  -27.4 ps at FF where setup allows no more delay. A run with a 15 ps margin
+  was stopped before its hold repair; the skew above is the cause to
+  remove.
 - ECO route: it now makes one call of up to sixteen passes and takes the
   wires off nets whose pins lose access (DRT-1231). Neither has run to the
   end yet.
