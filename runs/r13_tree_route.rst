@@ -99,8 +99,8 @@ The hold margin was costly. 3,547 endpoints were under 30 ps at FF, and
 the repair, which reroutes the changed nets globally after every buffer,
 ran for about an hour on one thread (the whole stage 105 minutes, r11 31). It raised the hold buffers in the
 database from 3,257 (r11 routed) to 7,668, the cell area from 12,981 to
-13,372 um2 with macros, and still left -27.4 ps at FF, where the paths'
-setup at SS would not allow more delay. A second global route with a
+13,372 um2 with macros, and still left -27.4 ps at FF (RSZ-0064, not every hold check repaired
+within the margin; which limit stopped it was not read). A second global route with a
 hold margin of 15 ps was started from the same tree for comparison, and
 was stopped still in its setup repair after 66 minutes beside the
 detailed route, so it gave no figure.
@@ -150,10 +150,26 @@ The table compares the first pass with r11's.
 The trunk rule at the layers' own width removed every Rect Only marker.
 The M2 end-of-line keep-outs and shorts did not move, although the hold
 buffers more than doubled, so they do not come from the hold buffers.
-They lie where r11's did, in the band above the store macros and in the
-channels between them (``runs/route_markers_second_pass.png``, drawn by
-``make pictures`` from the report after the second pass, since the router
-writes none of its first pass).
+The second pass took 52.7 minutes and left 3,834 markers (r11: 5,431
+after its second pass), 2,523 of them on M2 (end-of-line keep-out 1,746,
+end-of-line 408, shorts 229) and 830 on M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     47      0     25      0     17      0      1      0
+    EOL                  0    408      0     51      0     37      0      1      0      3      0      0
+    Metal Spacing       55     79      0    424      0     62      0      6      0      6      0      2
+    Short                0    229      5    132      1     37      0      0      0      4      0      0
+    eolKeepOut           0   1746      0    187      0    155      0      3      0      9      0      0
+
+``runs/route_markers_second_pass.png`` draws these markers by layer (M2
+red, M3 yellow, M4 blue, M1 white) over the cells of the global-route
+database, with ``make pictures``; the router writes no report of its
+first pass. They crowd the band just above the store macros, where the
+sequencer, merge and complex decoder meet the macros' pins, and the two
+channels between the store macros, as in r11's report after its third
+pass. Thinner vertical lines of markers run through the steering and
+queue regions at a few fixed x positions; whether they follow supply
+straps was not checked.
 
 4. Not done
 ===========

@@ -126,7 +126,7 @@ registry.
 | `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO (extraction in its own session, repair to `10_1_eco.odb`, route of the changed nets to `10_eco.odb`), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_eco` by default, `9_route` for the database without ECO) |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and Liberty of SS, TT and FF, each view in an OpenROAD session of its own |
 | `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and prints port arcs of each model beside the flat timing |
-| `make pictures` | Units picture of the final database and the first detailed-route pass's markers over the placement, into `runs/` |
+| `make pictures` | Units picture of the final database and the detailed route's markers after its second pass over the placement, into `runs/` |
 | `make signoff` | Everything from a clean checkout to GDS, the views and their read-back, the full `signoff run`, power, the drop estimate and targets, scan shift on the routed netlist and the four-state simulation, with a pass or fail line for each |
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
 | `make drop` | Drop analysis of the floorplanned grid at the bumps |
@@ -168,7 +168,7 @@ registry.
   (3,267 buffers in the tree stage).
 - Global-route hold margin: at 30 ps (the measured gap of r11) the repair
   took about an hour, doubled the hold buffers to 7,668 and still left
-  -27.4 ps at FF where setup allows no more delay. A run with a 15 ps margin
+  -27.4 ps at FF (RSZ-0064). A run with a 15 ps margin
   was stopped before its hold repair; the skew above is the cause to
   remove.
 - ECO route: it now makes one call of up to sixteen passes and takes the
