@@ -44,9 +44,13 @@ global_route \
 
 # Margins from the gap between global-route estimates and extracted wires
 # in r11: setup read +0.1 ps here and -24.1 ps extracted, hold at FF +9.1
-# and -14.8 ps, and 85 slews over the limit appeared at routing.
+# and -14.8 ps, and 85 slews over the limit appeared at routing. The hold
+# margin covers most of the 24 ps gap and leaves the rest to the routed
+# ECO: at 30 ps (r13) 3,547 endpoints fell under the margin at FF, the
+# repair took about an hour and 4,400 buffers more than r11, crowding M2,
+# and still stopped at -27.4 ps (RSZ-0064).
 set setup_margin 25
-set hold_margin  30
+set hold_margin  20
 set slew_margin  15
 
 estimate_parasitics -global_routing
