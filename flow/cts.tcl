@@ -130,48 +130,84 @@ proc arrival {pin} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival core_clk slow]
-set leaf_window {-40.0 20.0}
 
-set leaves_of {}
+# Store macros read each other's addresses in one cycle (the next-address
+# loop), so their clocks must agree: hung on leaves anywhere in the wide
+# window, r13's eight store clocks spread over 69 ps at the tree stage
+# and the loop read -145.9 ps at global route. Their gates take leaves
+# within 10 ps of the register mean. Arrivals are read again after every
+# move, since each gate loads its new leaf and unloads its old one (r13
+# read them once, and three store gates ended 53 ps early).
+set leaf_window  {-40.0 20.0}
+set store_window {-10.0 10.0}
+
+proc domain_leaves {domain} {
+    set timed {}
+    foreach leaf [domain_nets $domain] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set offset [expr {[arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] - $::register_mean}]
+        lappend timed [list $leaf $offset {*}[[$driver getInst] getLocation]]
+    }
+    return $timed
+}
+
+# Each gate also loads the net it joins, by up to 25 ps where several
+# gates share a leaf (r13 with the narrow window: four store gates on one
+# leaf ended 25 to 28 ps after the mean). A move is therefore measured
+# after it is made, and the next candidate is tried while the gate's
+# clock lies outside its window, up to four; the gate stays on the
+# candidate that came nearest.
+proc window_miss {offset window} {
+    return [expr {max([lindex $window 0] - $offset, $offset - [lindex $window 1], 0.0)}]
+}
+
 set rehung 0
 set unhung {}
 foreach {iterm net gate} $macro_clocks {
     set clock_pin [$gate findITerm CLK]
     set old [$clock_pin getNet]
     set domain [clock_domain $old]
-    if {![dict exists $leaves_of [$domain getName]]} {
-        set timed {}
-        foreach leaf [domain_nets $domain] {
-            set driver [$leaf getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set offset [expr {[arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] - $register_mean}]
-            lappend timed [list $leaf $offset {*}[[$driver getInst] getLocation]]
-        }
-        dict set leaves_of [$domain getName] $timed
-    }
+    set window [expr {[[[$iterm getInst] getMaster] getName] eq $store_master ? $store_window : $leaf_window}]
     lassign [$gate getLocation] gate_x gate_y
-    set best ""
-    set best_cost 1e18
-    foreach entry [dict get $leaves_of [$domain getName]] {
+    set ranked {}
+    foreach entry [domain_leaves $domain] {
         lassign $entry leaf offset x y
-        set cost [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$offset < [lindex $leaf_window 0] || $offset > [lindex $leaf_window 1]} {
-            set cost [expr {$cost + 1e12 * abs($offset)}]
-        }
-        if {$cost < $best_cost} {
-            set best $leaf
-            set best_cost $cost
-        }
+        set cost [expr {abs($x - $gate_x) + abs($y - $gate_y) + 1e12 * [window_miss $offset $window]}]
+        lappend ranked [list $cost $leaf]
     }
-    if {$best eq ""} {
+    if {[llength $ranked] == 0} {
         lappend unhung $gate
         continue
     }
-    if {$best eq $old} continue
-    $clock_pin disconnect
-    $clock_pin connect $best
-    sweep_clock_net $old
-    incr rehung
+    set best ""
+    set best_miss 1e18
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+        set leaf [lindex $entry 1]
+        if {[$clock_pin getNet] ne $leaf} {
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+            estimate_parasitics -placement
+        }
+        set miss [window_miss [expr {[arrival [$gate getName]/CLK] - $register_mean}] $window]
+        if {$miss < $best_miss} {
+            set best $leaf
+            set best_miss $miss
+        }
+        if {$miss == 0.0} break
+    }
+    if {[$clock_pin getNet] ne $best} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        estimate_parasitics -placement
+    }
+    if {$best ne $old} {
+        sweep_clock_net $old
+        incr rehung
+        estimate_parasitics -placement
+    }
+    puts [format "%-48s on %-36s clock %+6.1f ps from the mean" [$gate getName] [$best getName] \
+        [expr {[arrival [$gate getName]/CLK] - $register_mean}]]
 }
 puts "Macro gates hung on register leaves: $rehung of [expr {[llength $macro_clocks] / 3}]"
 
