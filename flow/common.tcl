@@ -113,6 +113,23 @@ proc check_constraints {} {
     }
 }
 
+# Once the tree is built, the port budgets count from the register nearest
+# the mean clock arrival, which the constraints choose when they are read
+# and which cannot be changed in the session. Read before any wire
+# parasitics, r14's tree repair chose u_queue/rn_uop[197], and hold at FF
+# read -70.9 ns of TNS on the tree database, against -58.5 ns from
+# u_input/g_entry[1].bytes_q[143], chosen on placement estimates. Sign-off
+# chooses on extracted wires, so each stage estimates the wires first,
+# clock wires on M5 as in the tree stage.
+set clock_wire_layer M5
+
+proc estimate_for_constraints {} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+        estimate_parasitics -placement
+    }
+}
+
 proc read_stage {odb {corners slow}} {
     if {$corners eq "both"} {
         read_corner_libraries
@@ -120,8 +137,9 @@ proc read_stage {odb {corners slow}} {
         read_libraries
     }
     read_db $odb
-    read_constraints
     source $::platform_dir/setRC.tcl
+    estimate_for_constraints
+    read_constraints
     set_dont_use [get_lib_cells $::dont_use_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_placement_padding -global -left $::cell_padding -right $::cell_padding

@@ -340,6 +340,7 @@ puts "Clock trunks on the double rule: [llength $trunks]"
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
+estimate_for_constraints
 read_constraints
 estimate_parasitics -placement
 

@@ -7,14 +7,12 @@
 # routes them.
 
 source [file join [file dirname [info script]] eco_common.tcl]
-read_eco_stage $build_dir/9_route.odb
+read_eco_stage $build_dir/9_route.odb $build_dir/9_route.spef
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
-
-read_extracted $build_dir/9_route.spef
 
 report_corners "routed"
 

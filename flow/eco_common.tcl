@@ -11,7 +11,10 @@ set ::clock_tree_built 1
 # (60 ps on this kit). The macros have one typical view, which serves all.
 set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
 
-proc read_eco_stage {odb} {
+# The constraints are read after the extracted parasitics (SPEF), where a
+# stage has them, so that the port budgets count from the same register as
+# in sign-off (see estimate_for_constraints in common.tcl).
+proc read_eco_stage {odb {spef ""}} {
     suppress_message STA 1212
     define_corners slow fast typical
     foreach {corner libs} [list slow $::slow_libs fast $::fast_libs typical $::typical_libs] {
@@ -20,8 +23,11 @@ proc read_eco_stage {odb} {
         }
     }
     read_db $odb
-    read_constraints
     source $::platform_dir/setRC.tcl
+    if {$spef ne ""} {
+        read_extracted $spef
+    }
+    read_constraints
     set_dont_use [get_lib_cells $::dont_use_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_placement_padding -global -left $::cell_padding -right $::cell_padding
