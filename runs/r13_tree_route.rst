@@ -161,7 +161,9 @@ end-of-line 408, shorts 229) and 830 on M3::
     Short                0    229      5    132      1     37      0      0      0      4      0      0
     eolKeepOut           0   1746      0    187      0    155      0      3      0      9      0      0
 
-``runs/route_markers_second_pass.png`` draws these markers by layer (M2
+The marker picture, ``runs/route_markers_second_pass.png``, now shows
+run r14's second pass (runs/r14_rebuild.rst), whose markers lie where
+r13's did. Drawn from r13's report, it showed these markers by layer (M2
 red, M3 yellow, M4 blue, M1 white) over the cells of the global-route
 database, with ``make pictures``; the router writes no report of its
 first pass. They crowd the band just above the store macros, where the

@@ -214,3 +214,33 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 7,668 hold buffers
      - 13,372 with macros and taps
+   * - r14 rebuild from an empty build folder, to the tree stage
+     - 9656a6c
+     - clock tree and repair
+     - +3.0
+     - 0
+     - +7.2
+     - n/a
+     - n/a
+     - not counted
+     - 12,964 with macros and taps (as r13)
+   * - r14 global route, hold margin 20 ps
+     - 9656a6c
+     - global route and repair
+     - +20.0
+     - 0
+     - +17.3
+     - 0
+     - n/a
+     - 2,765 hold buffers at this stage
+     - 13,215 with macros and taps
+   * - r14 detailed route
+     - 9656a6c
+     - detailed route, not finished in the session
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 20,302 after pass 1, 3,621 after pass 2
+     - as above
+     - as above

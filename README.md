@@ -31,11 +31,18 @@ OPEN: 24 checks pass, faults, goals and record among them, and routing
 58.8 ps at one register) and electrical (18 slews) are open, each under
 its row in `signoff/pending`.
 
-Run r13 (runs/r13_tree_route.rst) rebuilds the layout from the frozen
+Run r13 (runs/r13_tree_route.rst) rebuilt the layout from the frozen
 placement with the tree stage's own leaf bounds, trunk rule and chain
-moves, and global-route repair with margins; its detailed route was
-still running when these figures were written, so no r13 database is
-judged yet. The hand-off material is in place and was run on the r12
+moves, and global-route repair with margins. Run r14
+(runs/r14_rebuild.rst, commit 9656a6c) rebuilt every stage with `make`
+from an empty build folder on a new machine: synthesis to the tree stage
+repeats r13 to the last digit; global route with a hold margin of 20 ps
+took 58 minutes (r13 105) and reads setup +20.0 ps at SS and hold +17.3
+ps at FF on its estimates, with no overflow; the detailed route left
+20,302 markers after its first pass and 3,621 after its second
+(it was still running when these figures were written). No r13 or r14 database is routed to the end, so none is
+extracted or judged, and the r12 figures below are the latest sign-off
+figures. The hand-off material is in place and was run on the r12
 database: memory BIST on the final netlist (runs/r13_bist.rst), power of
 the three workloads by unit and IR drop at 1.25 times full load
 (runs/r13_power_ir.rst), the views with their read-back and the
@@ -156,27 +163,45 @@ registry.
   shorts) open because its ECO route stopped after two passes, and setup
   -1.1 ps, hold -7.6 ps at FF, 18 slews and one port register at 59.5 ps
   open in timing.
-- Run r13's detailed route was stopped at the end of this session,
-  before it finished, so the route, the routed ECO, fill, GDS and
-  sign-off of the new tree stay to be run (runs/r13_tree_route.rst gives
-  its first passes).
-- Clock skew: the tree stage now bounds leaves, keeps the trunks at the
-  layers' width and moves delay chains below gates, and the port registers
-  stay within 30 ps at SS, but register skew is unchanged (setup skew
-  149.7 ps SS, 112.5 ps FF on placement estimates), set by the region
-  gates' arrivals (150.7 to 386.0 ps at SS). Hold repair pays for it
-  (3,267 buffers in the tree stage).
-- Global-route hold margin: at 30 ps (the measured gap of r11) the repair
-  took about an hour, doubled the hold buffers to 7,668 and still left
-  -27.4 ps at FF (RSZ-0064). A run with a 15 ps margin
-  was stopped before its hold repair; the skew above is the cause to
-  remove.
+- Detailed route: neither r13 nor r14 ran to the end within a session.
+  r14's passes took 45 and 66 minutes and left 20,302 and 3,621 markers
+  (runs/r14_rebuild.rst); they crowd the band just above the store
+  macros, the channels between them and a few vertical lines of M3
+  markers, where global route sees no overflow. Lowering the cell density
+  in that band and those channels at placement is the next change to
+  judge at the first passes.
+- `make signoff` from an empty build folder exceeds one session: r14 took
+  1 h 32 min to global route, and the detailed route alone takes three
+  hours or more, before about 80 minutes of routed ECO and 35 of
+  sign-off.
+- Clock skew: the tree stage bounds leaves, keeps the trunks at the
+  layers' width and moves delay chains below gates, and the port
+  registers stay within 30 ps at SS, but register skew is unchanged
+  (116.2 ps SS, 72.4 ps FF over the register clock pins at the tree stage
+  of r14), set by the clock gates' subtrees. Of the 2,352 hold endpoints
+  under zero at FF after the tree (placement estimates, M5 clock wires),
+  1,597 are inputs from the decode-group ports, about 38 ps each, whose
+  budget is a minimum input delay of 0 from the mean arrival; the rest
+  are paths between units.
+- Store macro clocks: in r14 they spread over 68.9 ps at the tree stage,
+  and the next-address loop from one store macro to another was the worst
+  path at global route (-145.9 ps before repair). The committed tree
+  stage (commit 057ef31) keeps the eight store clocks within 20.8 ps, 83
+  to 104 ps after the register mean; only its tree stage has been run.
+- Port budget reference: the stages from the tree repair on read the
+  constraints before any wire parasitics, so the register that the port
+  budgets count from was chosen on timing without wires (r14:
+  `u_queue/rn_uop[197]`, hold TNS at FF -70.9 ns on the tree database
+  against -58.5 ns with the register chosen on placement estimates). The
+  stages now estimate the wires, and the ECO reads its SPEF, before the
+  constraints (commit 75515d9); no stage has run with it yet.
+- Global-route hold margin: 20 ps (r14) ends at +17.3 ps at FF with 2,765
+  buffers in 58 minutes; 30 ps (r13) took 105 minutes, 7,668 buffers and
+  still left -27.4 ps. The gap to extracted hold is to be measured again
+  on the next routed database.
 - ECO route: it now makes one call of up to sixteen passes and takes the
   wires off nets whose pins lose access (DRT-1231). Neither has run to the
   end yet.
-- `make signoff` from a clean checkout would take longer than a session:
-  r11's whole-block route took 3 h 21 min, and r13's global route 105
-  minutes. The stage times of the next rebuild are to be recorded.
 - Release 1.0 (`signoff run --release`) waits for a database with nothing
   open. The release notes will then give the commit and the verdict.
 - The timing models carry none of the block's 5% derates; the integration
