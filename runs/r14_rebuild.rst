@@ -72,7 +72,8 @@ repeats at these thread counts.
 The setup repair (margin 25 ps) took the worst path from -145.9 ps to
 -4.3 ps against the margin with 120 buffers and 572 resizes; the hold
 repair found 2,341 endpoints under the margin at FF and inserted 2,765
-buffers (r13 at 30 ps: 4,400 more, and -27.4 ps left). Hold at FF ends
+buffers, 6,032 hold buffers with the tree repair's 3,267 (r13 at 30 ps:
+7,668, and -27.4 ps left). Hold at FF ends
 2.7 ps short of the margin, positive. The stage took 58 minutes against
 r13's 105. Overflow is zero at 26.30% of the resources, 568,980 um of
 global wire; the design area is 13,215 um2 with macros (r13 13,372).
@@ -87,7 +88,7 @@ tree stage hangs each macro's clock gate on a register leaf of its domain
 within -40 to +20 ps of the register mean, with the leaves' arrivals read
 once before any gate moves. Read on the tree database of r14 (placement
 estimates, M5 clock wires), the eight store gates hang on three nets and
-their clocks spread over 62 ps::
+their clocks spread over 64.6 ps::
 
     gate of store macro    leaf net                      gate clock (ps)
     0, 1                   clknet_2_1_0_core_clk_regs    417.9, 417.4
@@ -166,15 +167,16 @@ not been run with it yet.
 
 The detailed route (``flow/route.tcl``, fourteen threads, up to sixteen
 passes) started at 11:12 from the global-route database above. Its passes
-so far (wall clock; the first ran beside the tree-stage studies of
-section 3 for about 30 of its minutes)::
+so far (wall clock; both ran beside the one-thread and eight-thread
+studies of sections 3 and 4 for part of their time)::
 
     pass   minutes   CPU hours   markers after it
     1      45.3       7.8        20,302
     2      65.9      11.3         3,621
+
 The first pass repeats r13's (20,336): end-of-line keep-outs on M2 7,383
 (r13 7,260), M2 shorts 1,598 (1,563). The hold buffers, fewer here by
-about 1,800, did not move them. After the second pass::
+about 1,600, did not move them. After the second pass::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     CutSpcTbl            0      0      0      0     47      0     15      0     22      0      1      0
