@@ -29,6 +29,41 @@ set strip_x1 [expr {$strip_x0 + 15.0}]
 set strip_y1 [expr {[$core yMax] / double($dbu)}]
 set strip_blockage [create_blockage -region [list $strip_x0 $strip_y0 $strip_x1 $strip_y1] -max_density 30]
 
+# The detailed route's markers follow the local pin density: in r14, bins
+# of 10 um with 14 to 16 pins per um2 held 48.5 markers each after the
+# second pass, bins under 8 pins per um2 about 5 (runs/r14_rebuild.rst).
+# The densest bins lie in the band just above the store macros, where the
+# sequencer, merge and complex decoder meet the macros' pins, and at the
+# top of the pin channels between the store macro columns. Partial
+# blockages keep the placer to 30% there, as in the west strip.
+set store_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $store_master} {
+        set box [$inst getBBox]
+        lappend store_boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}]
+    }
+}
+set store_x0 [tcl::mathfunc::min {*}[lmap box $store_boxes {lindex $box 0}]]
+set store_x1 [tcl::mathfunc::max {*}[lmap box $store_boxes {lindex $box 2}]]
+set store_y0 [tcl::mathfunc::min {*}[lmap box $store_boxes {lindex $box 1}]]
+set store_y1 [tcl::mathfunc::max {*}[lmap box $store_boxes {lindex $box 3}]]
+set store_blockages [list [create_blockage -region [list [expr {$store_x0 - 5.0}] $store_y1 \
+    [expr {$store_x1 + 5.0}] [expr {$store_y1 + 20.0}]] -max_density 30]]
+foreach box $store_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y1 != $store_y1} continue
+    set next ""
+    foreach other $store_boxes {
+        set other_x0 [lindex $other 0]
+        if {$other_x0 >= $x1 - 0.01 && ($next eq "" || $other_x0 < $next)} {
+            set next $other_x0
+        }
+    }
+    if {$next eq "" || $next - $x1 < 1.0} continue
+    lappend store_blockages [create_blockage -region [list $x1 $store_y0 $next $store_y1] -max_density 30]
+}
+puts "Store band and channel blockages: [llength $store_blockages]"
+
 global_placement \
     -timing_driven \
     -routability_driven \
@@ -37,6 +72,9 @@ global_placement \
 # The blockage serves the global placer alone. Left in the database, it
 # would cover the endcaps of the west rows.
 odb::dbBlockage_destroy $strip_blockage
+foreach blockage $store_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Supplies

@@ -173,6 +173,7 @@ studies of sections 3 and 4 for part of their time)::
     pass   minutes   CPU hours   markers after it
     1      45.3       7.8        20,302
     2      65.9      11.3         3,621
+    3      49.2       7.7         2,984
 
 The first pass repeats r13's (20,336): end-of-line keep-outs on M2 7,383
 (r13 7,260), M2 shorts 1,598 (1,563). The hold buffers, fewer here by
@@ -201,4 +202,66 @@ the whole route takes about as long as r11's (3 h 21 min), so that
 ``make signoff`` from an empty build folder still exceeds one session:
 1 h 32 min to global route, three hours or more of detailed route, about
 80 minutes of routed ECO and 35 minutes of sign-off.
-The route was still in its third pass when these figures were written.
+The third pass removed only 18% of the markers (2,984 left: M2
+end-of-line keep-out 1,284, M2 shorts 206, M3 spacing 366).
+
+6. Where the markers lie
+========================
+
+The markers after the second pass were counted in bins of 10 um against
+the cells of the global-route database (signal pins of standard cells,
+cell area and hold buffers per bin; a one-thread OpenROAD script over
+the database and the router's report)::
+
+    signal pins per um2   bins   markers   markers per bin   cell area share
+    0 to 4                 61       77          1.3              0.06
+    4 to 6                 32      194          6.1              0.23
+    6 to 8                 25      104          4.2              0.31
+    8 to 10                22      348         15.8              0.31
+    10 to 12               21      559         26.6              0.38
+    12 to 14               38    1,116         29.4              0.44
+    14 to 16               25    1,213         48.5              0.42
+
+The markers follow the pin density: the 63 bins with 12 pins per um2 or
+more hold 2,329 of the 3,611 markers in bins. The hold buffers do not
+(correlation -0.17 per bin). The densest bins lie in the band of 20 um
+above the store macros (x 40 to 150 um, y 80 to 110 um), where the
+worst bin (x 110 to 120 um, y 80 to 90 um, at the top of the pin
+channel between store macros 6 and 7) holds 211 markers. The global
+placer's target density of 0.50 bounds the cell area of a bin, not its
+pins, and bins of small multi-input cells reach 14 to 16 pins per um2
+at 40 to 47% of their area.
+
+A first placement change, judged at placement: partial blockages that
+keep the placer to 30% in that band and in the two pin channels between
+the store macro columns (``flow/global_place.tcl``). From the same
+floorplan, the placement reads::
+
+    figure                                  r14         band blockages
+    WNS, ideal clocks, SS (ps)              -113.8      -77.8
+    TNS (ps)                                -55,106     -35,828
+    next-address loop (ps)                  +53.0       +106.4
+    design area (um2)                       12,420      12,484
+    pins per um2 in the band, mean / max    11.1 / 15.8 4.7 / 9.8
+    bins with 12 or more pins per um2       45          44
+    bins with 10 or more pins per um2       76          63
+
+The band empties, and timing at placement improves, but the dense
+bins move rather than thin out: 44 bins still reach 12 pins per um2.
+Weighted by the markers per bin of r14, the placement would expect
+about 3,440 markers after the second pass against 3,611, although the
+band's bins carried more markers than others of the same pin density
+(the worst, at 13.9 pins per um2, held 211 against 29 on average), so
+this weighting may undercount the gain. The blockages are in the
+committed placement stage, for the next rebuild to judge at the route's
+first passes; the early sign-off checks and the floorplan check pass on
+its global placement.
+
+A second change, judged at placement and not kept: a target density of
+0.40 in place of 0.50 with the same blockages. It thinned the densest
+bins (2 bins at 14 pins per um2 or more against 19, 35 at 12 or more
+against 44, highest 14.2) but wrecked placement timing: WNS -600.0 ps
+and TNS -158.6 ns on ideal clocks, merge -181.9 ps.
+
+The route was stopped after its third pass, since the remaining passes
+could not end within the session.
