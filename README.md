@@ -167,9 +167,16 @@ registry.
   r14's passes took 45 and 66 minutes and left 20,302 and 3,621 markers
   (runs/r14_rebuild.rst); they crowd the band just above the store
   macros, the channels between them and a few vertical lines of M3
-  markers, where global route sees no overflow. Lowering the cell density
-  in that band and those channels at placement is the next change to
-  judge at the first passes.
+  markers, where global route sees no overflow. Per 10 um bin the
+  markers follow the signal-pin density (48.5 markers per bin at 14 to
+  16 pins per um2, about 5 under 8). The placement stage now keeps the
+  placer to 30% in the band above the store macros and in the pin
+  channels between them (commit 40c8ade): at placement WNS improves from
+  -113.8 to -77.8 ps and the band's pin density falls from 11.1 to 4.7
+  per um2, but the dense bins move elsewhere (44 bins at 12 pins per um2
+  or more against 45), so its effect on the route is still to be
+  measured. A density target of 0.40 thinned them further but left WNS
+  at -600 ps and was not kept.
 - `make signoff` from an empty build folder exceeds one session: r14 took
   1 h 32 min to global route, and the detailed route alone takes three
   hours or more, before about 80 minutes of routed ECO and 35 of
