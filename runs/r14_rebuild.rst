@@ -44,8 +44,8 @@ synthesis four, the detailed route fourteen).
      - 58 min 1 s
      - 3.1 GB
    * - Detailed route
-     - not finished (see section 5)
-     - 26.5 GB by the second pass
+     - 3 h 37 min 44 s (section 5)
+     - 27.2 GB
 
 The stages up to global route took 1 h 32 min. Synthesis, placement and
 the tree stage gave the same figures as r13 to the last digit (placement
@@ -166,14 +166,18 @@ not been run with it yet.
 =================
 
 The detailed route (``flow/route.tcl``, fourteen threads, up to sixteen
-passes) started at 11:12 from the global-route database above. Its passes
-so far (wall clock; both ran beside the one-thread and eight-thread
+passes) started at 11:12 from the global-route database above and ended
+at 14:49 with 4 markers, 3 h 37 min 44 s in all (27.2 GB). Its passes
+(wall clock; both ran beside the one-thread and eight-thread
 studies of sections 3 and 4 for part of their time)::
 
     pass   minutes   CPU hours   markers after it
     1      45.3       7.8        20,302
     2      65.9      11.3         3,621
     3      49.2       7.7         2,984
+    4      29.0       4.4           102
+    5       6.6       0.6            10
+    6-16   about 16 in all            4
 
 The first pass repeats r13's (20,336): end-of-line keep-outs on M2 7,383
 (r13 7,260), M2 shorts 1,598 (1,563). The hold buffers, fewer here by
@@ -196,14 +200,15 @@ queue regions. Global route reads no overflow anywhere (26.30% of the
 resources), so the crowding is local, in pin access and short M2 and M3
 segments, below what the global router's tiles resolve.
 
-The router runs on 10 to 11 threads of the 14 on average (CPU time over
-wall time), and its second pass took longer than its first. At this pace
-the whole route takes about as long as r11's (3 h 21 min), so that
-``make signoff`` from an empty build folder still exceeds one session:
-1 h 32 min to global route, three hours or more of detailed route, about
-80 minutes of routed ECO and 35 minutes of sign-off.
+The router ran on 10 to 11 threads of the 14 on average in its first
+four passes (CPU time over wall time), and its second pass took longer
+than its first.
+
 The third pass removed only 18% of the markers (2,984 left: M2
-end-of-line keep-out 1,284, M2 shorts 206, M3 spacing 366).
+end-of-line keep-out 1,284, M2 shorts 206, M3 spacing 366); the fourth,
+at the router's next step in cost, left 102 (M2 end-of-line keep-out 48,
+end-of-line 10, shorts 4; M3 21; M4 15; one V2 short). No Rect Only
+marker remained at any pass.
 
 6. Where the markers lie
 ========================
@@ -263,5 +268,21 @@ bins (2 bins at 14 pins per um2 or more against 19, 35 at 12 or more
 against 44, highest 14.2) but wrecked placement timing: WNS -600.0 ps
 and TNS -158.6 ns on ideal clocks, merge -181.9 ps.
 
-The route was stopped after its third pass, since the remaining passes
-could not end within the session.
+The passes after the fifth, the router's repeated passes over its
+stubborn tiles, did not remove the last 4 markers. All four are M4 metal
+spacing at y = 44.16 um, where each lower store macro (0 to 3) meets the
+upper one stacked on it, at the pin of the lower macro nearest that edge
+(``bist_store_rdata[256]``, ``[320]``, ``[384]`` and ``[448]``, beside
+macros 0, 1, 2 and 3): the wire to the topmost pin of a macro edge comes
+too close to the abutting macro above. The cause is the floorplan's
+stacking of the store macros without a gap; the route elsewhere is
+clean.
+
+The route took 3 h 38 min on fourteen threads, 17 minutes more than
+r11's capped route (3 h 21 min), most of it in the first three passes;
+its first two passes shared the machine with the studies above. At this
+length ``make signoff`` from an empty build folder still exceeds one
+session: 1 h 32 min to global route, 3 h 38 min of detailed route, then
+the routed ECO (about 80 minutes in r12) and sign-off (about 35).
+
+ROUTE_CHECKS

@@ -236,11 +236,11 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 13,215 with macros and taps
    * - r14 detailed route
      - 9656a6c
-     - detailed route, not finished in the session
+     - detailed route, 3 h 38 min
      - not extracted
      - not extracted
      - not extracted
      - 0
-     - 20,302 after pass 1, 3,621 after pass 2
+     - 20,302 after pass 1, 102 after pass 4, 4 at the end
      - as above
      - as above

@@ -38,11 +38,12 @@ moves, and global-route repair with margins. Run r14
 from an empty build folder on a new machine: synthesis to the tree stage
 repeats r13 to the last digit; global route with a hold margin of 20 ps
 took 58 minutes (r13 105) and reads setup +20.0 ps at SS and hold +17.3
-ps at FF on its estimates, with no overflow; the detailed route left
-20,302 markers after its first pass and 3,621 after its second
-(it was still running when these figures were written). No r13 or r14 database is routed to the end, so none is
-extracted or judged, and the r12 figures below are the latest sign-off
-figures. The hand-off material is in place and was run on the r12
+ps at FF on its estimates, with no overflow; the detailed route
+took 3 h 38 min on fourteen threads (20,302 markers after its first
+pass, 102 after its fourth) and ended with 4 markers, M4 spacing where
+the stacked store macros abut. The routed ECO, GDS and full sign-off of
+r14 did not run in the session, so the r12 figures below remain the
+latest full sign-off figures. The hand-off material is in place and was run on the r12
 database: memory BIST on the final netlist (runs/r13_bist.rst), power of
 the three workloads by unit and IR drop at 1.25 times full load
 (runs/r13_power_ir.rst), the views with their read-back and the
@@ -163,9 +164,11 @@ registry.
   shorts) open because its ECO route stopped after two passes, and setup
   -1.1 ps, hold -7.6 ps at FF, 18 slews and one port register at 59.5 ps
   open in timing.
-- Detailed route: neither r13 nor r14 ran to the end within a session.
-  r14's passes took 45 and 66 minutes and left 20,302 and 3,621 markers
-  (runs/r14_rebuild.rst); they crowd the band just above the store
+- Detailed route: r14's whole-block route ended with 4 markers after 3 h
+  38 min (passes of 45, 66, 49 and 29 minutes left 20,302, 3,621, 2,984
+  and 102 markers; runs/r14_rebuild.rst). The last 4 are M4 spacing at
+  the topmost pin of each lower store macro, where the upper macro abuts
+  it: the stacked store macros need a gap. The early markers crowd the band just above the store
   macros, the channels between them and a few vertical lines of M3
   markers, where global route sees no overflow. Per 10 um bin the
   markers follow the signal-pin density (48.5 markers per bin at 14 to
@@ -178,9 +181,8 @@ registry.
   measured. A density target of 0.40 thinned them further but left WNS
   at -600 ps and was not kept.
 - `make signoff` from an empty build folder exceeds one session: r14 took
-  1 h 32 min to global route, and the detailed route alone takes three
-  hours or more, before about 80 minutes of routed ECO and 35 of
-  sign-off.
+  1 h 32 min to global route and 3 h 38 min of detailed route, before
+  about 80 minutes of routed ECO and 35 of sign-off.
 - Clock skew: the tree stage bounds leaves, keeps the trunks at the
   layers' width and moves delay chains below gates, and the port
   registers stay within 30 ps at SS, but register skew is unchanged
