@@ -285,4 +285,56 @@ length ``make signoff`` from an empty build folder still exceeds one
 session: 1 h 32 min to global route, 3 h 38 min of detailed route, then
 the routed ECO (about 80 minutes in r12) and sign-off (about 35).
 
-ROUTE_CHECKS
+Sign-off checks of the routed database, without ECO
+---------------------------------------------------
+
+The routed database went through fill (``flow/finish.tcl`` with
+``FINISH_ODB`` at ``9_route.odb``, 3 min 21 s) and GDS (23 s), and then
+through sign-off checks run alone (``signoff run --only``, so no
+sign-off verdict): ``slack,clocks,electrical,parasitics`` and
+``routing,lvs,drc``, three cores each. The routed ECO did not run. On
+extracted wires, sign-off reads (worst slack of the reports, ps)::
+
+    mode    corner   setup     hold
+    func    SS       +24.4     +7.3
+    func    TT      +224.8     +7.2
+    func    FF      +300.6     +9.5
+    shift   SS     +6198.9     +7.3
+    shift   TT     +6361.6     +7.2
+    shift   FF     +6439.2     +9.5
+
+``slack`` passes every timing item (48 of 50; the two fails say that
+nothing fails under the pending rows of r12's setup and hold misses),
+``parasitics`` passes, and ``lvs`` passes its tracing (7 of 8; the
+eighth says that nothing fails under r12's row of shorts). Global route
+had read setup +20.0 ps at SS and hold +17.3 ps at FF on its estimates,
+so the margins of 25 and 20 ps held: setup came out 4.4 ps better
+extracted and hold at FF 7.8 ps worse. ``electrical`` stays open: 39
+pins over the 320 ps slew limit at SS (23 at TT, 24 at FF), the worst
+the clock pins of the ``u_complex/parent_q`` registers at 369.6 ps,
+then queue data nets; these are the routed ECO's to repair.
+``routing``, ``drc`` and ``clocks`` were still running when these
+figures were written.
+
+7. The tree-stage changes at global route
+=========================================
+
+The store clock change (commit 057ef31) and the constraint order
+(commit 75515d9) were run together from r14's placement (without the
+blockages) through the tree stage, its repair and global route, beside
+the route's last passes and the sign-off checks below. Against r14::
+
+    figure                                     r14                 new tree stage and order
+    hold TNS at the tree repair's start (ns)   -86.3               -79.0
+    tree repair hold buffers                   3,267               2,852
+    setup at the tree repair's end, SS (ps)    +3.0                +7.3
+    global route before repair, SS setup       -145.9, TNS -6,481  -95.1, TNS -1,880
+    global route before repair, FF hold        -110.5, TNS -2,360  -49.2, TNS -474
+    after the first repair, SS setup (ps)      -6.3 (margin 25)    -15.9 (margin 25)
+    after the first repair, FF hold (ps)       +17.3 (margin 20)   +18.7 (margin 20)
+    global-route hold buffers                  2,765               2,903
+
+Before repair, global route reads setup 50.8 ps better and a fifth of
+the FF hold TNS; the repairs insert 5,755 hold buffers in all against
+6,032. The stage's second setup round was still running when these
+figures were written, so its final figures and time are not given.

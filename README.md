@@ -41,9 +41,14 @@ took 58 minutes (r13 105) and reads setup +20.0 ps at SS and hold +17.3
 ps at FF on its estimates, with no overflow; the detailed route
 took 3 h 38 min on fourteen threads (20,302 markers after its first
 pass, 102 after its fourth) and ended with 4 markers, M4 spacing where
-the stacked store macros abut. The routed ECO, GDS and full sign-off of
-r14 did not run in the session, so the r12 figures below remain the
-latest full sign-off figures. The hand-off material is in place and was run on the r12
+the stacked store macros abut. Without its routed ECO, the r14 database
+went through fill, GDS and sign-off's timing and layout checks run alone
+(`signoff run --only`, no verdict): every slack item passes on extracted
+wires (setup +24.4 ps at SS, hold +7.3 ps SS and +9.5 ps FF), LVS and
+parasitics pass, and 39 slews over 320 ps at SS stay open
+(runs/r14_rebuild.rst). The routed ECO and a full sign-off of r14 did
+not run in the session, so the r12 figures below remain the latest full
+sign-off figures. The hand-off material is in place and was run on the r12
 database: memory BIST on the final netlist (runs/r13_bist.rst), power of
 the three workloads by unit and IR drop at 1.25 times full load
 (runs/r13_power_ir.rst), the views with their read-back and the
@@ -61,11 +66,11 @@ figure, with the run or commit that gave it.
 | Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, runs r11 and r12 |
 | Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, runs r11 and r12 |
 | Flow latency | 12 cycles at most | 11 | sign-off `bench`, runs r11 and r12 |
-| Core clock at SS | 1.176 ns, WNS 0 | -1.1 ps (2 endpoints, TNS -2.1 ps), extracted; r11 -24.1 ps | sign-off `slack`, run r12 |
-| Hold at FF | 0 | -7.6 ps (4 endpoints, TNS -15.1 ps) in func and shift; -4.8 ps SS, -4.6 ps TT | sign-off `slack`, run r12 |
-| Routing overflow | 0 | 0 at global route, 26.0% of resources | run r11 (the ECO routes over it) |
+| Core clock at SS | 1.176 ns, WNS 0 | -1.1 ps (2 endpoints, TNS -2.1 ps), extracted; r11 -24.1 ps; r14 routed, without ECO: +24.4 ps | sign-off `slack`, run r12; `signoff run --only slack`, run r14 |
+| Hold at FF | 0 | -7.6 ps (4 endpoints, TNS -15.1 ps) in func and shift; -4.8 ps SS, -4.6 ps TT; r14 routed, without ECO: +9.5 ps FF, +7.3 ps SS, +7.2 ps TT | sign-off `slack`, run r12; `signoff run --only slack`, run r14 |
+| Routing overflow | 0 | 0 at global route, 26.30% of resources; r14's detailed route ends with 4 router markers | runs r11 and r14 |
 | Routed DRC | 0 | 210 rule markers (112 shorts, 39 cut spacing, 41 end-of-line, 16 spacing) after two ECO route passes, no Rect Only; deck: 8 markers in 59 of 294 windows | sign-off `routing` and `drc`, run r12 |
-| LVS | clean | 102 shorts (the ECO route's unfinished shorts); r11 without ECO passed | sign-off `lvs`, run r12 |
+| LVS | clean | 102 shorts (the ECO route's unfinished shorts); r11 and r14 without ECO pass | sign-off `lvs`, runs r12 and r14 (`--only`) |
 | Clock slew at registers (TT) | 60 ps | pass (r11: 361 ps, 327 of 4,796 pins over) | sign-off `clocks`, run r12 |
 | Port register skew | 58.8 ps | 59.5 ps SS at one register (u_sequencer lane 3), TT and FF pass | sign-off `clocks`, run r12 |
 | Skew and insertion of core_clk | (reported) | skew 135.2 ps SS, 114.2 ps FF; mean insertion 399.9 ps SS, 234.3 ps FF; port registers -26.1 to +46.2 ps SS from the mean, 113 outside the project's +-30 ps (pending) | `tests/clock/clock_report.tcl`, run r12 |
