@@ -336,5 +336,7 @@ the route's last passes and the sign-off checks below. Against r14::
 
 Before repair, global route reads setup 50.8 ps better and a fifth of
 the FF hold TNS; the repairs insert 5,755 hold buffers in all against
-6,032. The stage's second setup round was still running when these
-figures were written, so its final figures and time are not given.
+6,032. After its second setup round the stage ends at setup +22.4 ps
+SS and hold +18.7 ps FF (r14: +20.0 and +17.3), with no overflow (26.13%)
+and 13,179 um2 of design area (r14 13,215), in 65 minutes beside the
+other runs (r14 58 minutes).

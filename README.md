@@ -201,14 +201,18 @@ registry.
   and the next-address loop from one store macro to another was the worst
   path at global route (-145.9 ps before repair). The committed tree
   stage (commit 057ef31) keeps the eight store clocks within 20.8 ps, 83
-  to 104 ps after the register mean; only its tree stage has been run.
+  to 104 ps after the register mean. Run with the constraint order below
+  through global route, setup before repair reads -95.1 ps (r14 -145.9)
+  and the stage ends at +22.4 ps SS and +18.7 ps FF with 5,755 hold
+  buffers in all (r14 6,032); it has not been routed.
 - Port budget reference: the stages from the tree repair on read the
   constraints before any wire parasitics, so the register that the port
   budgets count from was chosen on timing without wires (r14:
   `u_queue/rn_uop[197]`, hold TNS at FF -70.9 ns on the tree database
   against -58.5 ns with the register chosen on placement estimates). The
   stages now estimate the wires, and the ECO reads its SPEF, before the
-  constraints (commit 75515d9); no stage has run with it yet.
+  constraints (commit 75515d9); run through global route with the store
+  clock change above, not yet routed.
 - Global-route hold margin: 20 ps (r14) ends at +17.3 ps at FF with 2,765
   buffers in 58 minutes; 30 ps (r13) took 105 minutes, 7,668 buffers and
   still left -27.4 ps. The gap to extracted hold is to be measured again
