@@ -313,8 +313,11 @@ extracted and hold at FF 7.8 ps worse. ``electrical`` stays open: 39
 pins over the 320 ps slew limit at SS (23 at TT, 24 at FF), the worst
 the clock pins of the ``u_complex/parent_q`` registers at 369.6 ps,
 then queue data nets; these are the routed ECO's to repair.
-``routing``, ``drc`` and ``clocks`` were still running when these
-figures were written.
+``routing`` (27 minutes) finds the router's 4 markers and nothing else:
+M4 spacing between ``bist_store_rdata[256]``, ``[320]``, ``[384]`` and
+``[448]`` and store macros 0 to 3 at y = 44.184 um, and no short (its
+other fail says that nothing fails under r12's row of shorts). ``drc``
+and ``clocks`` were still running when these figures were written.
 
 7. The tree-stage changes at global route
 =========================================

@@ -45,7 +45,8 @@ the stacked store macros abut. Without its routed ECO, the r14 database
 went through fill, GDS and sign-off's timing and layout checks run alone
 (`signoff run --only`, no verdict): every slack item passes on extracted
 wires (setup +24.4 ps at SS, hold +7.3 ps SS and +9.5 ps FF), LVS and
-parasitics pass, and 39 slews over 320 ps at SS stay open
+parasitics pass, routing finds only the router's 4 markers and no
+short, and 39 slews over 320 ps at SS stay open
 (runs/r14_rebuild.rst). The routed ECO and a full sign-off of r14 did
 not run in the session, so the r12 figures below remain the latest full
 sign-off figures. The hand-off material is in place and was run on the r12
