@@ -87,7 +87,7 @@ $(PNR_DIR)/7_1_tree.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl flow/port_clock.tcl
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_1_tree.odb flow/cts_repair.tcl
 	$(call run_stage,cts_repair,7_cts)
 
-$(PNR_DIR)/8_groute.odb: $(PNR_DIR)/7_cts.odb flow/global_route.tcl
+$(PNR_DIR)/8_groute.odb: $(PNR_DIR)/7_cts.odb flow/global_route.tcl flow/route_layers.tcl
 	$(call run_stage,global_route,8_groute)
 
 $(PNR_DIR)/9_route.odb: $(PNR_DIR)/8_groute.odb flow/route.tcl
@@ -98,7 +98,7 @@ $(PNR_DIR)/9_route.spef: $(PNR_DIR)/9_route.odb flow/extract.tcl
 	mkdir -p $(PNR_DIR)/logs && env ODB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl \
 	    > $(PNR_DIR)/logs/9_extract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/9_extract.log; exit 1; }
 
-$(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/eco.tcl flow/eco_common.tcl
+$(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl
 	$(call run_stage,eco,10_1_eco)
 
 $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/10_1_eco.odb flow/eco_route.tcl

@@ -30,6 +30,7 @@ proc read_eco_stage {odb {spef ""}} {
     read_constraints
     set_dont_use [get_lib_cells $::dont_use_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    source [file join $::root flow route_layers.tcl]
     set_placement_padding -global -left $::cell_padding -right $::cell_padding
 }
 

@@ -58,7 +58,11 @@ proc reroute_pins {pins} {
     puts "Wires taken off for access: [join $nets {, }]"
 }
 
-set_thread_count 14
+# Fourteen threads when the ECO runs alone; ECO_ROUTE_THREADS pins another
+# count, with which the route repeats exactly.
+set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
+set_thread_count $route_threads
+puts "Route threads: $route_threads"
 set attempts 4
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set failed [catch {tee -variable route_log [list detailed_route \

@@ -165,11 +165,22 @@ set way_x [list \
     [expr {$store_x0 + 3 * $ram_width + 2 * $channel}]]
 set way_orient {MY R0 MY R0}
 
+# The upper half stands one M4 pitch above the lower one, as the stacked
+# queue banks do. Abutted (r14), the upper macros' lowest pin (48 nm above
+# their edge) lay 48 nm from the lower macros' full-size M4 obstruction,
+# against the 72 nm that wide metal needs on M4: the detailed route ended on
+# one spacing marker at each of the four upper macros' first read-data pin
+# (runs/r14_rebuild.rst). One pitch keeps the pins on track and leaves 96 nm;
+# the 48 nm gap lies inside the macros' halos, so no row enters it, and the
+# floorplan check still reads the halves as flush.
+set m4_pitch    [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+set store_pitch [expr {$ram_height + $m4_pitch}]
+
 dict for {index inst} $store_macros {
     set way  [expr {$index % 4}]
     set half [expr {$index / 4}]
     place_macro -macro_name [$inst getName] \
-        -location [list [lindex $way_x $way] [expr {$core_bottom + $half * $ram_height}]] \
+        -location [list [lindex $way_x $way] [expr {$core_bottom + $half * $store_pitch}]] \
         -orientation [lindex $way_orient $way]
 }
 
@@ -193,7 +204,6 @@ set queue_orient {MY R0}
 
 # place_macro puts the M4 pins on track, so stacked banks step by whole
 # M4 pitches and stand 32 nm apart.
-set m4_pitch     [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 set queue_pitch  [expr {ceil($regfile_height / $m4_pitch) * $m4_pitch}]
 set queue_bottom [snap [expr {$core_bottom + ($core_height - 3 * $queue_pitch) / 2}] $m4_pitch]
 

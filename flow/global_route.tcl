@@ -26,11 +26,7 @@ check_placement -verbose
 # Global route
 # ----------------------------------------------------------------------------
 
-# A quarter of each layer's tracks is held back for pin access and the
-# detailed router's detours, as in the platform's own setting. Holding back
-# half of M2 and a third of M3 left overflow that 14 extra iterations of
-# 2 minutes each did not remove, since every pin is reached from M2.
-set_global_routing_layer_adjustment M2-M7 0.25
+source [file join $root flow route_layers.tcl]
 
 # An overflow stops the stage, since detailed routing would not converge.
 global_route \
