@@ -97,6 +97,77 @@ foreach {iterm net gate} $macro_clocks {
     $iterm connect $net
 }
 
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their sinks
+# ----------------------------------------------------------------------------
+
+# The builder places a leaf's buffer at a point of its branch pattern, and
+# where that point falls on a macro, the buffer goes to the macro's nearest
+# edge, away from the sinks that the leaf was clustered for. In r14, 35 of
+# 571 clock nets had their driver 20 to 93 um from their sinks' centre,
+# most of them leaves of the complex decoder's and the sequencer's gated
+# clocks, whose sinks lie west of store ways 1 and 2 and whose buffers
+# stood at the ways' east edge; the routed leaves reached 366 ps of slew
+# at TT on the register clock pins against 60 ps, and the ECO split 16 of
+# them. A leaf whose buffer lies more than leaf_reach um from the centre
+# of its sinks' box is moved to that centre with its dummy loads, so that
+# the long wire is the parent's, with one buffer input as its load. The
+# builder names every net of the tree clknet_*.
+set leaf_reach 10.0
+
+proc leaf_of {net} {
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+                return {}
+            }
+            lappend dummies $inst
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return [list $sinks $dummies]
+}
+
+set leaves_moved 0
+set moved_report {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    lassign [leaf_of $net] sinks dummies
+    if {[llength $sinks] == 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set buffer [$driver getInst]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $centre_x) + abs($driver_y - $centre_y)) / double($dbu)}]
+    if {$distance <= $leaf_reach} continue
+    foreach inst [concat [list $buffer] $dummies] {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] \
+            [expr {$centre_y - $centre_y % $row_height}]
+        $inst setPlacementStatus PLACED
+    }
+    lappend moved_report [format "%-48s %3d sinks, %5.1f um from their centre" [$net getName] [llength $sinks] $distance]
+    incr leaves_moved
+}
+detailed_placement
+puts [join $moved_report \n]
+puts "Leaf buffers moved to their sinks: $leaves_moved"
+
 # The tree builder saw each macro gate as a sink with nothing below it, and
 # clocked it either near the root or behind a long chain of delay buffers.
 # Each macro gate is hung instead on the nearest net of its own clock
