@@ -60,7 +60,8 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
         set macro_pin [$inst getName]/[[$iterm getMTerm] getName]
-        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        # A delay chain moved below the gate may stand between the two
+        set gate [[[clock_domain [$iterm getNet]] getFirstOutput] getInst]
         puts [format "%-52s clock in %6.1f ps at SS, gate %6.1f ps" $macro_pin [arrival $macro_pin] [arrival [$gate getName]/CLK]]
     }
 }
