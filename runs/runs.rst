@@ -244,3 +244,33 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 20,302 after pass 1, 102 after pass 4, 4 at the end
      - as above
      - as above
+   * - r15 rebuild from the floorplan, to the tree stage
+     - 9e633af
+     - clock tree and repair
+     - -3.3
+     - -5.9
+     - +7.5
+     - n/a
+     - n/a
+     - 3,447 hold buffers at this stage
+     - 13,069 with macros and taps
+   * - r15 global route, capacities by layer
+     - 9e633af
+     - global route and repair
+     - +24.0
+     - 0
+     - +19.3
+     - 0
+     - n/a
+     - 2,385 hold buffers at this stage
+     - 13,264 with macros and taps
+   * - r15 detailed route, sign-off without ECO
+     - 9e633af
+     - detailed route 2 h 0 min, fill, GDS, full sign-off
+     - +26.8 extracted
+     - 0
+     - +10.3 extracted
+     - 0
+     - 14,581 after pass 1, 36 after pass 4, 0 at the end; deck 0
+     - not counted
+     - 6,099.8 of standard cells (sign-off)
