@@ -276,7 +276,7 @@ parasitics (``tests/clock/clock_report.tcl``)::
 Register skew is 94.8 ps at SS and 64.1 ps at FF (r12 135.2 and 114.2 ps),
 and every port register lies within 30 ps of the mean (r12: 113 outside).
 
-Correlation with global route (finding 3): setup +24.0 ps at SS on
+Correlation with global route: setup +24.0 ps at SS on
 global-route estimates against +26.8 ps extracted, hold +19.3 ps at FF
 against +10.3 ps, a gap of 9.0 ps (r14: 7.8 ps). The 20 ps hold margin
 and the 25 ps setup margin held. The seven slews are queue nets that
