@@ -218,21 +218,22 @@ peak of 27.0 GB, against r14's 3 h 37 min 44 s and 4 markers::
 
 The first pass left 8,768 markers on M2 against r14's 13,434 (end-of-line
 keep-outs 5,343 against 7,383; shorts 517 against 1,598), and the second
-pass's 1,495 markers no longer lie in the band above the store macros:
+pass's 1,495 markers have left the band above the store macros (42 in
+the 20 um above them, x = 41.5 to 132 um, against r14's 1,269 of 3,621):
 they gather in the top band, where the sequencer, merge and complex
 decoder meet, in the queue band beside and between the queue macros, and
 in a column of the decode band (runs/r15_route_markers_second_pass.png,
 drawn over the global-route placement). The last markers before the end
 were an M4 spacing between a trunk of ``core_clk`` and a VDD shape in the
 queue channel and four M2 end-of-line markers between two merge nets;
-the stubborn-tile passes cleared them. No marker lies at the store
-macros' stacked edge. The routed wire is 507.6 mm with 546,728 vias (r14 477.3 mm and 576,401
+the stubborn-tile passes cleared them. No marker of the second pass
+lies at the store macros' stacked edge (r14: 4). The routed wire is 507.6 mm with 546,728 vias (r14 477.3 mm and 576,401
 vias).
 
 Three of the run's changes act on the route, and their shares cannot be
 told apart from this one run: the capacities held back at global route
-(M2 demand -28%), the placement blockages (the band above the store
-macros is clear of markers), and 200 fewer hold buffers.
+(M2 demand -28%), the placement blockages (42 markers in the band above
+the store macros against 1,269), and 200 fewer hold buffers.
 
 7. Sign-off of the routed database without its ECO
 ===================================================
