@@ -261,31 +261,35 @@ bumps: $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/4_pdn.odb flow/bumps.tcl
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did. The views wait for a good layout step, since their rule
-# would otherwise start the failed stages again.
+# would otherwise start the failed stages again. Each step's result and wall
+# time in seconds go into the status file; the layout step's stages have
+# their own times in build/pnr/logs/*.time. The sign-off run records its
+# figures in runs/signoff.csv.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
 SIGNOFF_STEPS  := 8
+SIGNOFF_ARGS   ?= -j 5 --record
 
-# Step $(1) runs command $(2) and records its result
-signoff_step = mkdir -p $(SIGNOFF_DIR); echo "=== $(1)"; \
+# Step $(1) runs command $(2) and records its result and time
+signoff_step = mkdir -p $(SIGNOFF_DIR); echo "=== $(1)"; start=$$(date +%s); \
                if $(2); then result=passed; else result=FAILED; fi; \
-               printf '%-12s %s\n' $(1) $$result >> $(SIGNOFF_STATUS)
+               printf '%-12s %-7s %6d s\n' $(1) $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_STATUS)
 
 .PHONY: signoff
 
 signoff:
 	@rm -f $(SIGNOFF_STATUS)
 	@$(call signoff_step,layout,$(MAKE) gds)
-	@if grep -qx 'layout *passed' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) views); \
+	@if grep -q '^layout *passed ' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) views); \
 	 else printf '%-12s %s\n' views 'not run' >> $(SIGNOFF_STATUS); fi
 	@$(call signoff_step,views-check,$(MAKE) views-check)
-	@$(call signoff_step,signoff,signoff run signoff/polecat_ms.toml --out $(SIGNOFF_DIR)/full)
+	@$(call signoff_step,signoff,signoff run signoff/polecat_ms.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full)
 	@$(call signoff_step,power,$(MAKE) power)
 	@$(call signoff_step,targets,$(MAKE) drop targets)
 	@$(call signoff_step,scan-shift,env SCAN_NETLIST=$(VIEWS_DIR)/polecat_ms.v \
 	    SCAN_OUT=$(SIGNOFF_DIR)/scan_shift tests/scan_shift/run.sh)
 	@$(call signoff_step,four-state,$(MAKE) four-state)
 	@echo; cat $(SIGNOFF_STATUS); \
-	 passed=$$(grep -c ' passed$$' $(SIGNOFF_STATUS)); \
+	 passed=$$(grep -c '^[^ ]* *passed ' $(SIGNOFF_STATUS)); \
 	 echo "$$passed passed, $$(( $(SIGNOFF_STEPS) - passed )) failed"; \
 	 [ "$$passed" -eq $(SIGNOFF_STEPS) ]
