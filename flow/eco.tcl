@@ -168,11 +168,35 @@ puts "Clock nets split: $split_nets, leaf buffers added: $split"
 
 # Tie cells
 # Synthesis gives each unit one tie cell of each kind, so a tie net can
-# reach 69 pins across 84 um and miss the slew limit. Each load gets a tie
-# cell of its own beside it.
-foreach tie {TIELOx1_ASAP7_75t_L/L TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_L/H TIEHIx1_ASAP7_75t_R/H} {
-    if {[[ord::get_db] findMaster [lindex [split $tie /] 0]] ne "NULL"} {
-        repair_tie_fanout -separation 0.5 $tie
+# reach 69 pins across 84 um and miss the slew limit. Where a pin of the
+# routed database's electrical report lies on a tie net, each load gets a
+# tie cell of its own beside it. Run on every ECO, the repair gave r15's
+# routed database 555 tie cells (142 + 8 + 405) and as many new nets to
+# route, though none of its tie nets missed a limit.
+proc tie_net_violations {file} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set count 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+set tie_violations [tie_net_violations $reports/route_electrical.rpt]
+puts "Electrical violations on tie nets: $tie_violations"
+if {$tie_violations > 0} {
+    foreach tie {TIELOx1_ASAP7_75t_L/L TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_L/H TIEHIx1_ASAP7_75t_R/H} {
+        if {[[ord::get_db] findMaster [lindex [split $tie /] 0]] ne "NULL"} {
+            repair_tie_fanout -separation 0.5 $tie
+        }
     }
 }
 
