@@ -261,34 +261,42 @@ bumps: $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/4_pdn.odb flow/bumps.tcl
 # ----------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did. The views wait for a good layout step, since their rule
-# would otherwise start the failed stages again. Each step's result and wall
-# time in seconds go into the status file; the layout step's stages have
-# their own times in build/pnr/logs/*.time. The sign-off run records its
-# figures in runs/signoff.csv.
+# would otherwise start the failed stages again. After the layout, four
+# groups run side by side, each step after the one before it in its group:
+# views, their read-back and scan shift on the routed netlist; the sign-off
+# run and the targets, whose drop estimate reads the full-load power that
+# the run records in runs/signoff.csv; power; and the four-state
+# simulation. Together they take about 14 cores (sign-off -j 5, power two
+# runs of two, the views' sessions). Each step writes its output to
+# build/signoff/logs/STEP.log, and its result and wall time in seconds to
+# the status file; the layout's stages have their own times in
+# build/pnr/logs/*.time.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
 SIGNOFF_STEPS  := 8
 SIGNOFF_ARGS   ?= -j 5 --record
 
 # Step $(1) runs command $(2) and records its result and time
-signoff_step = mkdir -p $(SIGNOFF_DIR); echo "=== $(1)"; start=$$(date +%s); \
-               if $(2); then result=passed; else result=FAILED; fi; \
-               printf '%-12s %-7s %6d s\n' $(1) $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_STATUS)
+signoff_step = mkdir -p $(SIGNOFF_DIR)/logs; echo "=== $(1) started $$(date +%T)"; start=$$(date +%s); \
+               if $(2) > $(SIGNOFF_DIR)/logs/$(1).log 2>&1; then result=passed; else result=FAILED; fi; \
+               printf '%-12s %-7s %6d s\n' $(1) $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_STATUS); \
+               echo "=== $(1) $$result $$(date +%T)"
 
 .PHONY: signoff
 
 signoff:
 	@rm -f $(SIGNOFF_STATUS)
 	@$(call signoff_step,layout,$(MAKE) gds)
-	@if grep -q '^layout *passed ' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) views); \
-	 else printf '%-12s %s\n' views 'not run' >> $(SIGNOFF_STATUS); fi
-	@$(call signoff_step,views-check,$(MAKE) views-check)
-	@$(call signoff_step,signoff,signoff run signoff/polecat_ms.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full)
-	@$(call signoff_step,power,$(MAKE) power)
-	@$(call signoff_step,targets,$(MAKE) drop targets)
-	@$(call signoff_step,scan-shift,env SCAN_NETLIST=$(VIEWS_DIR)/polecat_ms.v \
-	    SCAN_OUT=$(SIGNOFF_DIR)/scan_shift tests/scan_shift/run.sh)
-	@$(call signoff_step,four-state,$(MAKE) four-state)
+	@{ if grep -q '^layout *passed ' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) views); \
+	   else printf '%-12s %s\n' views 'not run' >> $(SIGNOFF_STATUS); fi; \
+	   $(call signoff_step,views-check,$(MAKE) views-check); \
+	   $(call signoff_step,scan-shift,env SCAN_NETLIST=$(VIEWS_DIR)/polecat_ms.v \
+	       SCAN_OUT=$(SIGNOFF_DIR)/scan_shift tests/scan_shift/run.sh); } & \
+	 { $(call signoff_step,signoff,signoff run signoff/polecat_ms.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full); \
+	   $(call signoff_step,targets,$(MAKE) drop targets); } & \
+	 { $(call signoff_step,power,$(MAKE) power); } & \
+	 { $(call signoff_step,four-state,$(MAKE) four-state); } & \
+	 wait
 	@echo; cat $(SIGNOFF_STATUS); \
 	 passed=$$(grep -c '^[^ ]* *passed ' $(SIGNOFF_STATUS)); \
 	 echo "$$passed passed, $$(( $(SIGNOFF_STEPS) - passed )) failed"; \
