@@ -59,10 +59,15 @@ foreach net [$block getNets] {
 }
 puts "Trunk rule layers set to the plain width: $widened, trunk nets: [llength $trunk_nets]"
 
-# A clean routed database passes through unchanged, since rewriting it
-# after extraction would drop the router's patches.
+# A routed database that meets the sign-off limits passes through
+# unchanged, since rewriting it after extraction would drop the router's
+# patches: the ECO's detailed route sweeps the whole block for a few
+# nets (on r15, 54 nets to route took 78 minutes for the first pass on six
+# threads, left 1,025 markers, and the second pass had not ended after 40
+# minutes). Clock leaves are judged here at the 60 ps limit; once the ECO
+# runs, they are split from 50 ps, the margin for its own rerouted wires.
 if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $widened == 0
-    && [dict size $slow_clocks] == 0} {
+    && [clock_pins_over $clock_pin_slew_limit] == 0} {
     puts "No repair needed"
     file copy -force $build_dir/9_route.odb $build_dir/10_1_eco.odb
     exit

@@ -58,33 +58,40 @@ proc reroute_pins {pins} {
     puts "Wires taken off for access: [join $nets {, }]"
 }
 
-# Fourteen threads when the ECO runs alone; ECO_ROUTE_THREADS pins another
-# count, with which the route repeats exactly.
-set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
-set_thread_count $route_threads
-puts "Route threads: $route_threads"
-set attempts 4
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set failed [catch {tee -variable route_log [list detailed_route \
-        -output_drc           $reports/eco_drc.rpt \
-        -droute_end_iter      16 \
-        -drc_report_iter_step 1 \
-        -verbose 1]} message]
-    if {!$failed} break
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == $attempts} {
-        error $message
+# A database that the ECO passed through unchanged has no net to route and
+# is copied: the router would otherwise sweep the whole routed block.
+if {$to_route == 0} {
+    puts "Nothing to route: [file tail $source_odb] copied"
+    file copy -force $source_odb $build_dir/10_eco.odb
+} else {
+    # Fourteen threads when the ECO runs alone; ECO_ROUTE_THREADS pins another
+    # count, with which the route repeats exactly.
+    set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
+    set_thread_count $route_threads
+    puts "Route threads: $route_threads"
+    set attempts 4
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set failed [catch {tee -variable route_log [list detailed_route \
+            -output_drc           $reports/eco_drc.rpt \
+            -droute_end_iter      16 \
+            -drc_report_iter_step 1 \
+            -verbose 1]} message]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == $attempts} {
+            error $message
+        }
+        reroute_pins [dict values $pins]
     }
-    reroute_pins [dict values $pins]
+
+    set channel [open $reports/eco_drc.rpt]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    puts "Router markers: $markers"
+
+    check_supplies
+    write_db $build_dir/10_eco.odb
 }
-
-set channel [open $reports/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
-puts "Router markers: $markers"
-
-check_supplies
-write_db $build_dir/10_eco.odb
 
 # ----------------------------------------------------------------------------
 # Report on the extracted wires
