@@ -22,8 +22,9 @@ interface datasheet were fixed before the RTL was written.
 Each finding is listed below with its failing case, its severity, the fix
 and what covers it: a testbench run (``+test=NAME``), a script of the
 project, a sign-off check or a run record. Where a row is covered only in
-part, the last column says what is missing. Figures are those of run r12,
-the routed ECO database.
+part, the last column says what is missing. Figures are those of run r15,
+the routed database without its ECO (run r15b for the sign-off), except
+where a row names another run.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -40,10 +41,11 @@ the routed ECO database.
        feed point per bump gives about 5% static drop at 1.25 times full load, against 3%
      - Each bump feeds the M9 straps under a 16 um pad. Dense wide M8 and M9 mesh with a strap of each rail under every
        bump. Queue macros under a VDD and VSS bump pair. Drop analysis of the floorplanned grid before placement
-     - Floorplan-stage drop analysis (``make drop``) with estimated currents at 75 mW, on the bump grid in both
-       alignments 25 um apart, judged by ``make targets`` (run r04, and again on the frozen floorplan). Sign-off ``ir``
-       on the routed full-load database against 2.4%: 1.23% in run r12. The floorplan estimate of the six-bump grid
-       that sign-off uses reads 2.50% on VSS and fails, and stands in the pending list
+     - Floorplan-stage drop analysis (``make drop``) on the bump grid in both alignments 25 um apart, with the
+       estimate's currents scaled to the full-load power that the sign-off recorded, judged by ``make targets``
+       (run r04 first). On r15's floorplan at 54.6 mW (the power that run r15b recorded): 1.00% on VDD and 1.02% on
+       VSS at the sign-off's bumps, 1.40% and 1.39% with the grid shifted to four bumps a rail, against 2.4%.
+       Sign-off ``ir`` on the routed full-load database against 2.4%: 1.21% on VDD and 0.96% on VSS in run r15b
    * - R2
      - high
      - A control-port store write, read-back or BIST start during a flow enables a fifth store macro or hits a macro being
@@ -111,9 +113,10 @@ the routed ECO database.
      - Input capture and output root gates at the same depth beside the root, and port registers padded to the mean
        arrival after the tree
      - The clock report (``tests/clock/clock_report.tcl``) of every ``core_clk`` port register against the mean at SS
-       and FF, seen to fail on a moved register, and the sign-off ``clocks`` check with its port skew. Both fail in run
-       r12: 113 of 1,997 port registers lie outside +-30 ps at SS (up to +46.2 ps), and one stands 59.5 ps from the
-       mean against 58.8 ps. Both stand in the pending list
+       and FF, seen to fail on a moved register, and the sign-off ``clocks`` check with its port skew. Both pass in run
+       r15: port registers -25.6 to +10.2 ps from the mean at SS, none outside +-30 ps, and port skew 53.0 ps at SS
+       against 58.8 ps (34.4 ps at FF). In run r12 both failed (113 port registers outside the window, one at
+       59.5 ps)
    * - R10
      - medium
      - In scan shift every clock gate opens, so all 14 macros are clocked with enables from shifting registers
@@ -168,8 +171,11 @@ the routed ECO database.
      - ``+test=fab_reset`` (an access waiting from the first cycle after each release, ``hreadyout`` checked to rise
        after the third fabric edge). The four-state simulation on ``hreadyout``
 
-In run r12 the checks that cover R1 (the floorplan drop estimate) and R9
-(the port registers against the mean) fail, and their figures stand in the
-pending list. Every other covering run passed there, or in the CI run of the
-same commit for the four-state simulation and the bench at three simple
-decoders.
+The checks that cover R1 (the floorplan drop estimate and the sign-off
+``ir`` check) and R9 (the port registers against the mean) failed in run
+r12 and pass on r15. The covering runs that name r12 or r13 (power, scan
+shift on the routed netlist, BIST on the final netlist) have not run on
+r15's database; the sign-off's ``gatesim`` and ``faults`` did (the BIST
+test from all four starts, and the stuck bit in queue bank 3 that fails
+it). The four-state simulation and the bench at three simple decoders
+pass in CI.

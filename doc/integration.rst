@@ -91,11 +91,12 @@ Each bump is taken as a 16 um pad that feeds the M9 straps of its rail where
 they cross the M8 straps under it, which gives 48 feed points in all.
 ``make bumps`` derives the positions from the queue macros of the
 floorplan and writes the feed points into the sign-off configuration. The
-floorplan-stage estimate of this grid (``make drop``, at 75 mW) reads 2.36%
-on VDD and 2.50% on VSS, over the limit on VSS, where the routed sign-off
-check reads 1.23% (section 9). Shifted by 25 um in x and y, the grid would
-give the block four bumps a rail, and the same estimate then reads 3.3% on
-both rails.
+floorplan-stage estimate of this grid (``make drop``), with its currents
+scaled to the full-load power that the sign-off recorded (54.6 mW, run
+r15b), reads 1.00% on VDD and 1.02% on VSS, and the routed sign-off check
+1.21% and 0.96% (run r15b). Shifted by 25 um in x and y, the grid would give
+the block four bumps a rail, and the same estimate then reads 1.40% on VDD
+and 1.39% on VSS (r15's floorplan).
 
 The block's static drop limit is 2.4% at full-load power (3% at 1.25 times
 that power), counted from its bumps down. Drop above the bumps adds to it and

@@ -1,0 +1,157 @@
+.. ============================================================================
+.. r16_make_signoff.rst -- make signoff from an empty build folder, and the
+.. routed ECO's cost measured on r15
+.. ============================================================================
+
+=====================================================================
+r16: ``make signoff`` from an empty build folder; the ECO's cost
+=====================================================================
+
+Run r16 is ``make signoff`` on a clean clone of commit 93273fc with an
+empty build folder, started at 22:05:08 UTC. Beside it, run r15e took
+r15's routed database through the routed ECO of the same commit, to
+repair r15's seven slews; its route was stopped, and what it measured
+changed the ECO stage (commit d09755d). This record gives the changes,
+the ECO's measured cost, and r16's stages as far as they ran.
+
+1. Changes
+==========
+
+- Global route repairs slews with a 30% margin on its estimates, up from
+  15% (commit 5014c61). r15's extracted wires at SS put 99 pins over the
+  272 ps that the 15% margin repairs to and 7 over the 320 ps limit: AO21x1
+  and NAND2x1 drivers on single loads 56 to 84 um away (queue write data
+  into bank 2's wrapper, one store net), whose wires read 20 to 23 fF
+  extracted, so extraction raised those slews by at least 1.26 times over
+  the estimate. 30% holds a rise of up to 1.43 times.
+- The routed ECO repairs tie fanout only where a pin of the routed
+  database's electrical report lies on a tie net (commit 93273fc). Run on
+  every ECO, the repair gave r15's database 555 tie cells (142 + 8 + 405)
+  and as many new nets to route, though no tie net missed a limit there.
+  The test on r15's routed database counted 1 tie-net pin in a report with
+  one and 0 in one without.
+- ``make signoff`` runs the steps after the layout in four groups side by
+  side (views, their read-back and scan shift; the sign-off run and the
+  targets; power; the four-state simulation), logs each step to
+  ``build/signoff/logs`` and writes each step's wall time to the status
+  file; the sign-off run records its figures (``--record``) (commits
+  5014c61 and 1129dd9). In r16 the steps still run one after another
+  (commit 93273fc), which on r12's figures takes about 1 h 30 min after
+  the layout.
+- The routed ECO runs only where the routed database misses a sign-off
+  limit: setup or hold below 0, a slew, capacitance or fanout violation,
+  or a register clock pin over 60 ps at TT. Once it runs, it still splits
+  clock leaves from 50 ps, which leaves 10 ps for its own rerouted wires.
+  A database that it passes through unchanged is copied by the ECO route
+  stage instead of being swept by the router (commit d09755d). On r15's
+  routed database the ECO route stage read 0 nets to route and wrote a
+  byte-identical copy.
+
+2. The routed ECO on r15 (run r15e)
+===================================
+
+The ECO stage of commit 93273fc on r15's routed database (global route
+at the 15% slew margin), extraction in its own session first:
+
+- Routed figures: setup +26.8 ps SS, +300.7 ps FF; hold +23.5 ps SS,
+  +9.5 ps FF; 7 slew violations; 0 register clock pins over 60 ps at TT;
+  1 clock net with pins over 50 ps (``port_pad_net_207207``, 12 sinks,
+  59.5 ps).
+- Repair (8 min 31 s): one delay chain of 5 buffers moved below
+  ``u_sequencer/leaf_gate_0``; the clock net split into 4 groups with 4
+  leaf buffers; no tie net repaired; ``repair_design -slew_margin 15`` on
+  the extracted wires found 21 slew violations and resized 5 cells and
+  inserted 15 buffers in 19 nets; no setup or hold repair. 35 nets lost
+  their wires, and 54 nets were left to route.
+- Route on six threads, beside r16's tree, tree repair and global route:
+  the first pass took 78 min 19 s and left 1,025 markers. The second pass
+  had not ended after 40 minutes, when the route was stopped: r16's
+  detailed route needs about 27 GB and this one held 23 GB, more than the
+  machine's 47 GB together.
+
+The detailed router sweeps the whole block in every pass, whatever the
+number of nets without wires: its first pass over 54 nets cost about as
+much as a first pass over all 50,717. A routed ECO therefore costs one to
+two hours, which ``make signoff`` cannot carry within five hours. The
+ECO stays for a routed database that misses a limit, and the stages
+before it must leave nothing to repair: global route with the 30% slew
+margin, and clock leaves judged at the specification's 60 ps.
+
+3. Run r16: stage times
+=======================
+
+.. list-table:: Stage times of r16 (wall clock, ``build/pnr/logs/*.time``)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+     - Beside it
+   * - Synthesis
+     - 3 min 15 s
+     - 0.5 GB
+     - r15e's ECO repair, and a sign-off run of r15 started by mistake
+       and stopped after 30 minutes
+   * - Floorplan, scan swap, power grid
+     - 2 min 18 s
+     - 1.4 GB
+     - the same
+   * - Global placement
+     - 10 min 24 s
+     - 1.2 GB
+     - the same
+   * - Scan stitch, port buffers, repair, detailed placement
+     - 2 min 34 s
+     - 1.8 GB
+     - the same
+   * - Tree (``flow/cts.tcl``)
+     - 27 min 8 s
+     - 1.5 GB
+     - r15e's ECO route (six threads)
+   * - Tree repair (``flow/cts_repair.tcl``)
+     - 18 min 9 s
+     - 2.4 GB
+     - the same
+   * - Global route and repair
+     - 46 min 14 s
+     - 3.2 GB
+     - the same, and a CI run on a clean clone (21 min 46 s)
+
+The placed databases of r16 write the same DEF as r15's (5_scan and
+6_place compared), so r16's layout equals r15's up to the tree and
+differs from global route on, where the slew margin changed.
+
+The tree stage spends most of its time hanging the 14 macro clock gates
+on register leaves: a copy of the stage with a time stamp before each
+top-level command, run on r15's placement, took 23 min 51 s, 17 min 28 s
+of it in that loop, which estimates the parasitics of the whole block
+after every trial connection (up to six for each gate). It wrote the
+same database as r15's tree stage.
+
+4. Run r16: global route
+========================
+
+.. list-table:: Global route and its repair, r15 and r16
+   :header-rows: 1
+
+   * - Figure
+     - r15 (15% slew margin)
+     - r16 (30%)
+   * - Slew violations found on the estimates
+     - 49
+     - 129
+   * - Cells resized, buffers inserted
+     - 15, 75 in 48 nets
+     - 38, 196 in 107 nets
+   * - Hold endpoints repaired at FF
+     - 2,526
+     - 2,531
+   * - Setup SS, hold FF after repair (estimates)
+     - +24.0 ps, +19.3 ps
+     - +25.3 ps, +19.3 ps
+   * - Standard-cell area
+     - 13,264 um2
+     - 13,280 um2
+   * - Overflow
+     - 0 (31.17% of resources)
+     - 0 (31.17%)
