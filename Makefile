@@ -264,16 +264,17 @@ bumps: $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/4_pdn.odb flow/bumps.tcl
 # would otherwise start the failed stages again. After the layout, four
 # groups run side by side, each step after the one before it in its group:
 # views, their read-back and scan shift on the routed netlist; the sign-off
-# run and the targets, whose drop estimate reads the full-load power that
-# the run records in runs/signoff.csv; power; and the four-state
-# simulation. Together they take about 14 cores (sign-off -j 5, power two
-# runs of two, the views' sessions). Each step writes its output to
+# run, the targets, whose drop estimate reads the full-load power that the
+# run records in runs/signoff.csv, and the clock report on the run's SS and
+# FF parasitics; power; and the four-state simulation. Together they take
+# about 14 cores (sign-off -j 5, power two runs of two, the views'
+# sessions). Each step writes its output to
 # build/signoff/logs/STEP.log, and its result and wall time in seconds to
 # the status file; the layout's stages have their own times in
 # build/pnr/logs/*.time.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
-SIGNOFF_STEPS  := 8
+SIGNOFF_STEPS  := 9
 SIGNOFF_ARGS   ?= -j 5 --record
 
 # Step $(1) runs command $(2) and records its result and time
@@ -282,7 +283,13 @@ signoff_step = mkdir -p $(SIGNOFF_DIR)/logs; echo "=== $(1) started $$(date +%T)
                printf '%-12s %-7s %6d s\n' $(1) $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_STATUS); \
                echo "=== $(1) $$result $$(date +%T)"
 
-.PHONY: signoff
+.PHONY: signoff clock-report
+
+# Skew, insertion and port registers of the final database on the sign-off
+# run's extracted parasitics at SS and FF
+clock-report:
+	env ODB=$(PNR_DIR)/final.odb SPEF_SLOW=$(SIGNOFF_DIR)/full/parasitics/SS.spef \
+	    SPEF_FAST=$(SIGNOFF_DIR)/full/parasitics/FF.spef $(OPENROAD) tests/clock/clock_report.tcl
 
 signoff:
 	@rm -f $(SIGNOFF_STATUS)
@@ -293,7 +300,8 @@ signoff:
 	   $(call signoff_step,scan-shift,env SCAN_NETLIST=$(VIEWS_DIR)/polecat_ms.v \
 	       SCAN_OUT=$(SIGNOFF_DIR)/scan_shift tests/scan_shift/run.sh); } & \
 	 { $(call signoff_step,signoff,signoff run signoff/polecat_ms.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full); \
-	   $(call signoff_step,targets,$(MAKE) drop targets); } & \
+	   $(call signoff_step,targets,$(MAKE) drop targets); \
+	   $(call signoff_step,clock-report,$(MAKE) clock-report); } & \
 	 { $(call signoff_step,power,$(MAKE) power); } & \
 	 { $(call signoff_step,four-state,$(MAKE) four-state); } & \
 	 wait
