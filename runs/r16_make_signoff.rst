@@ -155,3 +155,45 @@ same database as r15's tree stage.
    * - Overflow
      - 0 (31.17% of resources)
      - 0 (31.17%)
+
+5. Run r16: detailed route
+==========================
+
+The route ran on 14 threads for 2 h 21 min 35 s of wall time (peak
+26.5 GB), of which 15 min 36 s stood paused (the two routes of r15e and
+r16 did not fit in memory together; r15e's was then stopped), and 25
+minutes ran beside a second copy of the same route (below). The passes
+left 14,884 / 1,793 / 1,127 / 39 / 5 / 5 markers, and the stubborn-tile
+pass 0 (r15: 14,581 / 1,495 / 1,154 / 36 / 6, then 0). The router's own
+times: 54 min 54 s (with the pause), 42 min 47 s, 23 min 53 s, 10 min
+3 s, 1 min 25 s, 17 s, and 4 min 34 s for the stubborn tiles.
+
+r16's top-level make was stopped at 00:24 UTC, 30 minutes after the route
+started (15 of them paused), by a watcher
+script of this run, which was to restart ``make signoff`` from the ECO
+stage on main's head once the route had ended and took the route's time
+file, which ``time`` writes when the stage starts, for its end. The make
+that the watcher started began a second route of the same database; it
+was stopped after 25 minutes, and its log was written over the first
+route's (the passes above are read from the surviving lines). The first
+route and the layout's own make (``make gds``, started by r16's
+``make signoff``) ran on. By then the clone had commit d09755d's ECO
+scripts, which that make ran.
+
+6. Run r16: routed ECO stage
+============================
+
+Extraction in its own session, then the ECO stage of commit d09755d on
+the routed database:
+
+- setup +30.2 ps SS and +299.3 ps FF, hold +23.8 ps SS and +6.6 ps FF,
+  TNS 0 (r15: +26.8, +300.7, +23.5, +9.5);
+- 0 slew, capacitance or fanout violations (r15: 7 slews at SS);
+- 0 register clock pins over 60 ps at TT, one clock net with pins over
+  50 ps;
+- "No repair needed": the stage copied the routed database, and the ECO
+  route stage copied it again without routing.
+
+The 30% slew margin at global route left no slew to repair, so the
+routed ECO did not run and the database that is judged is the detailed
+route's.
