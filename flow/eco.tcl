@@ -70,6 +70,9 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $widened == 0
     && [clock_pins_over $clock_pin_slew_limit] == 0} {
     puts "No repair needed"
     file copy -force $build_dir/9_route.odb $build_dir/10_1_eco.odb
+    # A copy keeps its source's time, older than the extraction that make
+    # compares it with; stamped now, the stage does not run again.
+    file mtime $build_dir/10_1_eco.odb [clock seconds]
     exit
 }
 

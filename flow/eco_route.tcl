@@ -63,6 +63,7 @@ proc reroute_pins {pins} {
 if {$to_route == 0} {
     puts "Nothing to route: [file tail $source_odb] copied"
     file copy -force $source_odb $build_dir/10_eco.odb
+    file mtime $build_dir/10_eco.odb [clock seconds]
 } else {
     # Fourteen threads when the ECO runs alone; ECO_ROUTE_THREADS pins another
     # count, with which the route repeats exactly.
