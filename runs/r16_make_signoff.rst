@@ -197,3 +197,101 @@ the routed database:
 The 30% slew margin at global route left no slew to repair, so the
 routed ECO did not run and the database that is judged is the detailed
 route's.
+
+7. Run r16: ``make signoff`` after the layout
+=============================================
+
+``make signoff`` of commit 25b078d on r16's clone, started at 02:29:51
+UTC once the layout's own make had written the GDS (02:29). Its layout
+step ran the ECO stage once more (4 min 22 s; the ECO stage had copied
+the routed database with the routed database's own time, older than its
+extraction, so make found it out of date; commit c664a8a stamps such
+copies) and passed. The status file, with each step's wall time:
+
+.. list-table:: Steps after the layout (``build/signoff/status``)
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - layout (``make gds``)
+     - passed
+     - 4 min 22 s
+   * - four-state
+     - passed
+     - 4 s
+   * - views
+     - passed
+     - 12 min 19 s
+   * - views-check
+     - passed, 13 of 13
+     - 1 min 49 s
+   * - scan-shift (routed netlist)
+     - passed, 20 of 20
+     - 46 s
+   * - power
+     - passed, 33 of 33
+     - 21 min 9 s
+   * - signoff
+     - SIGNOFF PASS
+     - 33 min 19 s
+   * - targets, clock report
+     - passed, 10 of 10; clock report passed
+     - 4 min 12 s; 2 min 29 s
+
+The sign-off run (``signoff run signoff/polecat_ms.toml -j 5 --record
+--out build/signoff/full``) read **SIGNOFF PASS**: 28 checks passed;
+lock, frozen, antenna, rebuilt, levels and record were not applicable
+(lock: the clone had no lock folder beside it; record: it wrote 23
+figures to ``runs/signoff.csv``, committed from this run). Figures:
+
+- slack: setup +30.2 ps SS, +227.8 ps TT, +298.9 ps FF; hold +23.8 ps
+  SS, +20.2 ps TT, +10.0 ps FF (``scan_in[12]`` to
+  ``u_sequencer/row_q[3][1]``), the same in shift; output hold +25.6 ps
+  at FF;
+- routing 0 violations, 0 shorts, 0 of 50,835 signal nets open; LVS 0
+  shorts, 0 of 50,837 nets open; the DRC deck ran 258 rules and passed;
+- clocks: clock-pin slew at most 59.9 ps at TT (``u_queue/rn_uop[287]``),
+  port skew 53.3 / 42.0 / 34.8 ps at SS / TT / FF against 58.8 ps;
+- electrical: 0 pins over 320 ps, worst 265.7 ps at SS (r15: 7 pins,
+  341.5 ps);
+- power 54.61 mW at TT (full load); IR 1.21% on VDD, 0.96% on VSS;
+- goals: die 27,083 um2 against 27,100; gatesim: all 11 bench runs on
+  the synthesised and the final netlist from four starts, BIST among
+  them; faults: the stuck bit planted in queue bank 3 fails the BIST run.
+
+``make power`` (33 of 33): full load 54.611 mW (cells 11.075 mW, of
+which clock tree 3.011 mW; macros 43.535 mW with the specification's
+adder, an estimate), simple-only 37.581 mW, idle 25.903 mW. Idle cell
+power 11.7% of full load (at most 15%; r12 9.9%); the sequencer and
+expanders in the simple-only run 9.8% of their full-load power (at most
+10%; 7.3% with their clock tree; r12 6.5%). Store macros enabled per
+cycle: mean 1.948 at full load, at most 4 at any edge in every bench run
+on the final netlist. IR at 1.25 times full load: 1.509% on VDD and
+1.205% on VSS (at most 3%).
+
+``make views-check`` (13 of 13): every model arc within 0.4 ps of the
+flat timing without derates at SS, TT and FF; with the block's derates
+the largest difference is 39.6 ps at SS (``rn_uop_valid`` clock to
+output), 29.3 ps at TT and 23.4 ps at FF. Mean register arrival at FF:
+229.2 ps ``core_clk``, 63.7 ps ``fab_clk`` (flat, with derates).
+
+8. Time of ``make signoff``
+===========================
+
+From 22:05:08 to 03:14:13 UTC: 5 h 9 min (the second ``make signoff``
+44 min 21 s, 9 passed, 0 failed). That includes the
+route's 15 min 36 s pause, 25 minutes of a second route beside it, and
+the ECO stage run twice (4 min 22 s). Without them, about 4 h 30 min,
+of which the detailed route is about 2 h, global route 46 min, tree and
+tree repair 45 min, and the steps after the layout side by side
+36 minutes (the sign-off run and the targets after it).
+
+The targets (``make drop targets``, 10 of 10): SLVT 8.4% (4,129 of
+49,173 cells), starting utilization 47.95%, the floorplan drop estimate
+charged with the recorded 54.6 mW 1.00% on VDD and 1.02% on VSS at the
+sign-off's bumps (1.40% and 1.39% shifted to four bumps a rail). The
+clock report on the sign-off's SS and FF parasitics: register skew
+96.1 ps SS and 65.0 ps FF, mean insertion 424.0 ps SS and 247.7 ps FF,
+port registers -25.0 to +10.9 ps from the mean at SS and -22.9 to
++14.9 ps at FF, none outside +-30 ps.

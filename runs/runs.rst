@@ -274,3 +274,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 14,581 after pass 1, 36 after pass 4, 0 at the end; deck 0
      - not counted
      - 6,099.8 of standard cells (sign-off)
+   * - r15e routed ECO on r15 (stopped)
+     - 93273fc
+     - ECO repair (21 slews at the 15% margin, one clock leaf split, 54 nets to route), ECO route stopped in its second pass
+     - +26.8 before the ECO
+     - 0
+     - +9.5 before the ECO
+     - 0
+     - 1,025 after the ECO route's first pass (78 min on six threads)
+     - not counted
+     - n/a
+   * - r16 ``make signoff`` from an empty build folder
+     - 93273fc to the route, 25b078d after it
+     - global route at the 30% slew margin, detailed route 2 h 22 min (15 min paused), no ECO needed, fill, GDS, views, full sign-off SIGNOFF PASS, power, targets
+     - +30.2 extracted
+     - 0
+     - +10.0 extracted
+     - 0
+     - 14,884 after pass 1, 39 after pass 4, 0 at the end; deck passed
+     - not counted
+     - 6,115.2 of standard cells (sign-off)

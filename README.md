@@ -10,34 +10,45 @@ micro-ops in program order and writes them into a 384-entry queue of six
 AHB-Lite port on its own clock loads the microcode store, the patch table and
 runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
-![Units, macros and signal pins of the r15 database](runs/polecat_ms_units.png)
+![Units, macros and signal pins of the r16 database](runs/polecat_ms_units.png)
 
-The picture shows the routed database of run r15 (filled, without a
-routed ECO) with its cells coloured by unit: the input buffer (orange)
+The picture shows the signed database of run r16 (routed, filled; no
+routed ECO was needed) with its cells coloured by unit: the input buffer (orange)
 and steering (yellow) along the west edge beside the decode-group pins,
 the simple decoders (green), complex decoder (teal), sequencer (blue) and
 merge (violet) across the top, the eight store macros (grey-blue) and the
 queue with its six banks (pink) in the east. Signal pins are yellow on
 the die edge. The routed layout is in `runs/polecat_ms_layout.png`.
 
-**Status: not signed off, not released.** The RTL is frozen at commit
-db4e792 (implementation plan, section 8.5). The judged database is now
-run r15's (runs/r15_rebuild.rst, stage scripts of commit 9e633af): the
-layout rebuilt from the floorplan with `make`, routed to 0 markers in
-2 h 0 min, then filled and streamed without its routed ECO. The full
-`signoff run -j 5 --record` of it (run r15b) reads SIGNOFF OPEN: 28 checks pass, electrical is open, and
-frozen, antenna, rebuilt, levels and record are not applicable (record
-wrote `runs/signoff.csv` in that run).
-Every check but electrical passes: routing (0 violations, 0 shorts), LVS,
-the DRC deck, slack (setup +26.8 ps SS, hold +10.3 ps FF, TNS 0 at every
-corner in func and shift), clocks (register clock-pin slew at most 59.5
-ps at TT, port skew 53.0 ps SS against 58.8 ps), IR drop 1.21%, power
-54.59 mW. Electrical stays open under its row in `signoff/pending`: 7
-pins over 320 ps at SS (worst 341.5 ps; six queue nets and one store
-input), which the routed ECO was not run to repair. r12's ECO database (runs/r12_eco.rst),
-judged before, failed routing, LVS, DRC, slack and port skew.
+**Status: signed off (SIGNOFF PASS), not released.** The RTL is frozen at commit db4e792
+(implementation plan, section 8.5). The judged database is run r16's
+(runs/r16_make_signoff.rst): `make signoff` from an empty build folder on
+a clean clone of commit 93273fc, whose make was stopped during the
+detailed route by a watcher script of this project's run, which took
+the route's time file (written by `time` when the stage starts) for its
+end. The route and the layout's own make (`make gds`) ran on and
+finished the layout with the ECO scripts of commit d09755d, which the
+clone had by then; `make signoff` of commit 25b078d then ran every
+step after the layout on it. The stage scripts up to the detailed route
+are the same in both commits. The full `signoff run -j 5 --record` in it reads
+**SIGNOFF PASS**: 28 checks pass, and lock (no lock folder beside the
+clone), frozen, antenna, rebuilt, levels and record are not applicable
+(record wrote `runs/signoff.csv`). Setup +30.2 ps SS, hold +10.0 ps FF,
+TNS 0 in func and shift; routing 0 violations and 0 shorts; LVS and the
+DRC deck pass; register clock-pin slew at most 59.9 ps at TT against
+60 ps, port skew 53.3 ps SS against 58.8 ps; worst slew 265.7 ps at SS;
+IR drop 1.21% VDD and 0.96% VSS; power 54.61 mW; die 27,083 um2. The
+project's steps of the same `make signoff` pass too (views, their
+read-back 13 of 13, scan shift of the routed netlist 20 of 20, power 33
+of 33, four-state, targets 10 of 10 and the clock report).
 
-The stages that closed those items, each recorded in runs/: the tree
+Run r16's global route repairs slews with a 30% margin on its estimates
+(15% before; r15 left 7 slews at SS), and the routed ECO now runs only
+where the routed database misses a sign-off limit: on r15 the ECO route
+of 54 nets took 78 minutes for its first pass on six threads, because
+the router sweeps the whole block (run r15e). On r16 the ECO stage read no miss ("No repair needed") and copied the routed database.
+
+The stages that closed the earlier misses, each recorded in runs/: the tree
 stage's leaf bounds, trunk rule and chain moves (r13), a global-route
 hold margin of 20 ps (r14), the store clocks' window and the wire
 estimate ahead of the constraints (r14), and in r15 placement blockages
@@ -46,12 +57,14 @@ leaf buffers moved to their sinks, and global-route capacities held back
 by layer (0.6 of M2, 0.45 of M3), which took the detailed route from
 3 h 38 min with 4 markers (r14) to 2 h 0 min with none.
 
-The hand-off material is in place and was run on the r12 database: memory
-BIST on the final netlist (runs/r13_bist.rst), power of the three
-workloads by unit and IR drop at 1.25 times full load
-(runs/r13_power_ir.rst), the views with their read-back and the
-integration notes (doc/integration.rst). It has not been run again on
-r15. Release 1.0 waits for a signed database.
+The hand-off material of the signed database comes from the same run:
+the views and their read-back, memory BIST on the final netlist (sign-off
+`gatesim`, the BIST test from all four starts, and `faults`), power of
+the three workloads by unit and IR drop at 1.25 times full load (`make
+power`). The integration notes (doc/integration.rst) still quote r12's
+port arcs, insertion delays and power tables in sections 3, 4 and 9, and
+have not been brought to r16. Release 1.0 waits for one `make signoff`
+in one piece on the release commit.
 
 ## Targets and results
 
@@ -64,56 +77,62 @@ figure, with the run or commit that gave it.
 | Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, runs r12 and r15 |
 | Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, runs r12 and r15 |
 | Flow latency | 12 cycles at most | 11 | sign-off `bench`, runs r12 and r15 |
-| Core clock at SS | 1.176 ns, WNS 0 | +26.8 ps extracted, TNS 0 (TT +229.3 ps, FF +300.8 ps); r12 -1.1 ps | sign-off `slack`, run r15 |
-| Hold at FF | 0 | +10.3 ps in func and shift; +23.5 ps SS, +19.6 ps TT; r12 -7.6 ps | sign-off `slack`, run r15 |
-| Routing overflow | 0 | 0 at global route, 31.17% of resources | global route, run r15 |
-| Routed DRC | 0 | 0 router markers; sign-off routing 0 violations and 0 shorts; deck 0 judged markers in 59 of 294 windows (89,619 in 17 rules that stock blocks break too, not judged) | sign-off `routing` and `drc`, run r15 |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r15 |
-| Clock slew at registers (TT) | 60 ps | 59.5 ps at most, 0 of 4,796 pins over; r14 routed: 365.5 ps, 162 pins over, on leaves whose buffers stood 20 to 93 um from their sinks | sign-off `clocks`, runs r15 and r14 (`--only clocks`) |
-| Port register skew | 58.8 ps | 53.0 ps SS, 41.6 ps TT, 34.4 ps FF, no port register over | sign-off `clocks`, run r15 |
-| Skew and insertion of core_clk | (reported) | skew 94.8 ps SS, 64.1 ps FF; mean insertion 425.2 ps SS, 248.5 ps FF; port registers -25.6 to +10.2 ps SS from the mean, none outside the project's +-30 ps (r12: 135.2 ps skew, 113 outside) | `tests/clock/clock_report.tcl` with sign-off's SPEF, run r15 |
-| Cells | about 48,000 | 41,859 at synthesis, 47,409 after the ECO (taps, fill and macros aside) | runs r08 and r12 |
-| SLVT share | 32% at most | 8.7% (4,118 of 47,409 cells) of the ECO database and netlist | `make targets`, run r12 |
-| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | `make targets`, run r12 |
-| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.21% VDD and 0.96% VSS at full load at the six bumps of each rail (r15); 1.25 times full load 1.54% and 1.21% on r12, not run on r15 | sign-off `ir`, run r15; `make power`, run r13 (runs/r13_power_ir.rst) |
-| Full-load power | (reported) | 54.59 mW (cells and macros, macros at the specification's adder); r12 54.4 mW | sign-off `power`, run r15 |
-| Idle power | 15% of full load | 9.9% of cell power (1.072 against 10.856 mW) | `make power`, run r12 |
-| Simple-only sequencer power | 10% of its full-load figure | 6.5% (0.035 against 0.533 mW; 4.7% with its clock tree) | `make power`, run r12 |
+| Core clock at SS | 1.176 ns, WNS 0 | +30.2 ps extracted, TNS 0 (TT +227.8 ps, FF +298.9 ps); r15 +26.8 ps, r12 -1.1 ps | sign-off `slack`, run r16 |
+| Hold at FF | 0 | +10.0 ps in func and shift; +23.8 ps SS, +20.2 ps TT; r12 -7.6 ps | sign-off `slack`, run r16 |
+| Routing overflow | 0 | 0 at global route, 31.17% of resources | global route, run r16 |
+| Routed DRC | 0 | 0 router markers; sign-off routing 0 violations and 0 shorts; the DRC deck (258 rules) passes | sign-off `routing` and `drc`, run r16 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r16 |
+| Clock slew at registers (TT) | 60 ps | 59.9 ps at most, 0 of 4,796 pins over (r15 59.5 ps; r14 365.5 ps with 162 pins over, on leaves whose buffers stood 20 to 93 um from their sinks) | sign-off `clocks`, runs r16, r15 and r14 |
+| Port register skew | 58.8 ps | 53.3 ps SS, 42.0 ps TT, 34.8 ps FF, no port register over | sign-off `clocks`, run r16 |
+| Skew and insertion of core_clk | (reported) | skew 96.1 ps SS, 65.0 ps FF; mean insertion 424.0 ps SS, 247.7 ps FF; port registers -25.0 to +10.9 ps SS from the mean, none outside the project's +-30 ps (r12: 135.2 ps skew, 113 outside) | `make clock-report` with sign-off's SPEF, run r16 |
+| Cells | about 48,000 | 41,845 at synthesis, 49,173 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r16 |
+| SLVT share | 32% at most | 8.4% (4,129 of 49,173 cells) of the final database and netlist | `make targets`, run r16 |
+| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | `make targets`, run r16 |
+| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.21% VDD and 0.96% VSS at full load, 1.51% and 1.21% at 1.25 times, at the six bumps of each rail | sign-off `ir` and `make power`, run r16 |
+| Full-load power | (reported) | 54.61 mW (cells 11.08 mW, macros 43.54 mW at the specification's adder, an estimate); simple-only 37.58 mW, idle 25.90 mW | sign-off `power` and `make power`, run r16 |
+| Idle power | 15% of full load | 11.7% of cell power (1.299 against 11.075 mW); r12 9.9% | `make power`, run r16 |
+| Simple-only sequencer power | 10% of its full-load figure | 9.8% (0.055 against 0.566 mW; 7.3% with its clock tree); r12 6.5% | `make power`, run r16 |
 | Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist in all 11 bench runs; assertion in every RTL bench run | `make power`, runs r12 and r13 |
 | Memory BIST | all 14 macros, pass over AHB-Lite | March C- with two backgrounds, 11,523 cycles, BIST_CTRL 0x6 and BIST_FAIL 0 on the final netlist from all four starts (r13); on r15's final netlist the bench's BIST test passes from all four starts, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, runs r13 (runs/r13_bist.rst) and r15 |
-| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r15 |
+| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r16 |
 | Line and branch coverage | 90% | 99.5% and 99.3% (1,306 of 1,313 lines, 453 of 456 branches) | sign-off `coverage`, runs r12 and r15 |
 | Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, runs r12 and r15 |
 
-The full sign-off run of r15's routed database without its ECO (run
-r15b, `signoff run signoff/polecat_ms.toml -j 5 --record`, after the
-pending rows were brought to this database), check by check:
+The full sign-off run of r16's routed database (the sign-off step of
+`make signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`, with
+an empty pending list), check by check:
 
 | Check | Result |
 | --- | --- |
-| lock, size, design, bench, coverage, mutants, structure, crossings, equiv, gatesim, rtl | pass |
+| size, design, bench, coverage, mutants, structure, crossings, equiv, gatesim, rtl | pass |
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | pass |
 | goals | pass: die area 27,083 um2 against 27,100, and the four bench goals |
 | faults | pass: the stuck data bit planted in queue bank 3 fails the bench's BIST run |
+| gatesim | pass: all 11 bench runs on the synthesised and the final netlist from four starts each, BIST among them |
 | record | not applicable in this run: it wrote its 23 figures to `runs/signoff.csv` (`--record`) |
-| power, ir | pass: 54.59 mW, 1.21% drop on VDD and 0.96% on VSS |
-| routing | pass: 0 violations, 0 shorts, 0 of 50,717 signal nets open |
-| lvs | pass |
-| drc | pass: 0 judged markers in 59 of 294 windows |
-| slack | pass: setup +26.8 ps SS, hold +23.5 ps SS, +19.6 ps TT, +10.3 ps FF, func and shift |
-| clocks | pass: port skew 53.0 ps SS, clock-pin slew at most 59.5 ps at TT |
-| electrical | open: 7 slews over 320 ps at SS (worst 341.5 ps), TT and FF pass |
+| power, ir | pass: 54.61 mW, 1.21% drop on VDD and 0.96% on VSS |
+| routing | pass: 0 violations, 0 shorts, 0 of 50,835 signal nets open |
+| lvs | pass: 0 shorts, 0 of 50,837 nets open |
+| drc | pass: the deck ran 258 rules |
+| slack | pass: setup +30.2 ps SS, hold +23.8 ps SS, +20.2 ps TT, +10.0 ps FF, func and shift |
+| clocks | pass: port skew 53.3 ps SS, clock-pin slew at most 59.9 ps at TT |
+| electrical | pass: worst slew 265.7 ps at SS against 320 ps |
+| lock | not applicable: the run's clone had no lock folder beside it to compare (the lock check passes in the project's own folder) |
 | antenna, levels, frozen, rebuilt | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view) |
 
-The project's own checks on r15: the clock report (`tests/clock/clock_report.tcl`
-with sign-off's SS and FF parasitics) passes its +-30 ps port window at
-SS and FF. Scan shift of the routed netlist, `make targets`, `make power`,
-the views and their read-back were not run on r15; their last figures
-are r12's (run r12b): scan shift through all 16 chains 20 of 20,
-`make targets` 10 of 10, `make power` 33 of 33, `make views-check` 13 of
-13 with every model arc within 0.3 ps of the flat timing without derates.
-The four-state simulation (RTL, 23 of 23) and scan shift of the placed
-netlist pass in CI (tests/ci.sh).
+The project's own steps of the same `make signoff` on r16
+(`build/signoff/status`): views 12 min 19 s, their read-back 13 of 13
+with every model arc within 0.4 ps of the flat timing without derates
+(largest difference with the block's derates 39.6 ps at SS, `rn_uop_valid`
+clock to output), scan shift of the routed netlist through all 16
+chains 20 of 20, `make power` 33 of 33, four-state simulation passed;
+`make drop targets` 10 of 10 (SLVT 8.4%, starting utilization 47.95%,
+the floorplan drop estimate at the recorded 54.6 mW 1.00% on VDD and
+1.02% on VSS); the clock report on the sign-off's parasitics passed
+(skew 96.1 ps SS and 65.0 ps FF, port registers -25.0 to +10.9 ps at SS
+from the mean, none outside +-30 ps). The second `make signoff` read 9
+passed, 0 failed in 44 min 21 s. The four-state simulation (RTL) and scan shift of the placed
+netlist also pass in CI (tests/ci.sh).
 
 ## Running
 
@@ -156,34 +175,49 @@ registry.
 
 ## Open items
 
-- Slews: 7 pins over 320 ps at SS in each mode on r15 (worst 341.5 ps;
-  six queue nets and one store input; TT and FF pass), the one open sign-off item
-  (`signoff/pending`). Global route repairs slews to a 15% margin on its
-  estimates; the routed ECO repairs them on its own extracted wires, but
-  has not run on r15. An ECO route of r14's 772 changed nets was at 40%
-  of its first pass after 33 minutes on six threads (21 GB) and was
-  stopped, so the ECO stage costs about as much as a detailed-route pass
-  over the whole block.
-- `make signoff` from an empty build folder has not run in one piece on
-  the closing commit. r15's stages, each from the last (section 4 of
-  runs/r15_rebuild.rst; some beside other runs): floorplan 2 min, global
-  placement 12, placement 3, tree 29 (5 alone in r14), tree repair 19,
-  global route 49, detailed route 2 h 0 min, finish and GDS 4, full
-  sign-off 31; with synthesis (4 min) about 4 h 35 min without the
-  routed ECO, whose route would add about an hour, and without the
-  views, power and project checks that `make signoff` also runs.
-- `make signoff` runs the routed ECO by default (`FINISH_STAGE=10_eco`);
-  r15 was judged without it (`FINISH_STAGE=9_route`).
+- The clock-pin slew margin is thin: 59.9 ps at TT against 60 ps on r16
+  (`u_queue/rn_uop[287]`, as in r15 at 59.5 ps). The ECO would split that
+  leaf only once the limit is missed.
+- Hold at FF is +10.0 ps in sign-off and +6.6 ps in the ECO stage's own
+  extraction; the sequencer's simple-only power ratio reads 9.8% against
+  10% (r12 6.5%).
+- `make signoff` has not run in one piece on the closing commit: r16's
+  make was stopped during the detailed route (see Status), and its steps
+  after the layout ran under a second `make signoff`. Its stages (runs/r16_make_signoff.rst): synthesis 3 min 15 s, floorplan
+  to power grid 2 min 18 s, global placement 10 min 24 s, placement
+  2 min 34 s, tree 27 min 8 s, tree repair 18 min 9 s, global route
+  46 min 14 s, detailed route 2 h 21 min 35 s (15 min 36 s of it paused),
+  ECO stage 4 min 36 s (it ran again under the second make, another
+  4 min 22 s), ECO route stage 4 min 8 s (copy and report), finish 3 min
+  24 s; then side by side views 12 min 19 s, read-back 1 min 49 s, scan
+  shift 46 s, power 21 min 9 s, sign-off 33 min 19 s, four-state 4 s. From
+  22:05 to 03:14 UTC, 5 h 9 min with the pause, the
+  second route beside it and the repeated ECO stage; about 4 h 30 min
+  without them, against the five hours sought.
+- The routed ECO's detailed route sweeps the whole block whatever the
+  number of changed nets: on r15 (run r15e) 54 nets took 78 min 19 s for
+  the first pass on six threads and left 1,025 markers, and the second
+  pass had not ended after 40 minutes when it was stopped. The ECO now
+  runs only where the routed database misses a sign-off limit, and copies
+  the database otherwise; a database that needs it would take `make
+  signoff` past five hours.
+- The tree stage takes about 24 to 27 minutes, 17 min 28 s of it in
+  hanging the 14 macro clock gates on register leaves, which estimates the
+  whole block's parasitics after each trial connection (a time-stamped
+  copy of the stage on r15's placement, which wrote r15's database).
 - Hold margin at global route: r15 read +19.3 ps at FF on estimates
   against +10.3 ps extracted (r14: +17.3 and +9.5). The 20 ps margin
   held; 2,385 of r15's 5,832 hold buffers come from global route, most
   of them at endpoints between 0 and 20 ps. A smaller margin has not been
   run.
-- The hand-off figures (BIST record, power of the three workloads and
-  their ratios, IR at 1.25 times full load, views and their read-back,
-  integration notes) stand on r12 and were not run again on r15.
-- Release 1.0 (`signoff run --release`) waits for a database with nothing
-  open. The release notes will then give the commit and the verdict.
+- The integration notes' port arcs, insertion delays and power tables
+  (sections 3, 4 and 9) and the BIST record quote r12 and r13; r16's
+  figures are in runs/r16_make_signoff.rst and have not been carried
+  into them.
+- Release 1.0 (`signoff run --release`) has not been run: it waits for
+  one `make signoff` in one piece from an empty build folder on the
+  release commit, and for the integration notes and BIST record brought
+  to that run's figures.
 - The timing models carry none of the block's 5% derates; the integration
   notes give the margins to add. Each output has one arc, its latest path;
   the earliest changes are tabled in the integration notes.
