@@ -151,11 +151,11 @@ registry.
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and Liberty of SS, TT and FF, each view in an OpenROAD session of its own |
 | `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and prints port arcs of each model beside the flat timing |
 | `make pictures` | Units picture of the final database and the detailed route's markers after its second pass over the placement, into `runs/` |
-| `make signoff` | Everything from a clean checkout to GDS, the views and their read-back, the full `signoff run`, power, the drop estimate and targets, scan shift on the routed netlist and the four-state simulation, with a pass or fail line for each |
+| `make signoff` | Everything from a clean checkout to GDS, then side by side the views, their read-back and scan shift on the routed netlist; the full `signoff run -j 5 --record`, the drop estimate and targets, and the clock report; power; and the four-state simulation, with a result and time for each step in `build/signoff/status` |
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
 | `make drop` | Drop analysis of the floorplanned grid at the bumps |
 | `make power`, `make targets` | Power of the three workloads by unit, the ratios, store enables on the final netlist and the IR drop at 1.25 times full load; the targets that the sign-off command does not judge, on the final database |
-| `tests/clock/clock_report.tcl` | Skew, insertion delay, gate arrivals and port registers against the mean at SS and FF (`openroad -no_init -exit`, database in `ODB`) |
+| `make clock-report` | Skew, insertion delay, gate arrivals and port registers against the mean at SS and FF on the sign-off run's parasitics (`tests/clock/clock_report.tcl`, database in `ODB`) |
 | `make scan-shift` | Scan shift simulation through every chain |
 | `make four-state` | Four-state reset simulation in Icarus |
 
