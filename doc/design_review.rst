@@ -22,9 +22,11 @@ interface datasheet were fixed before the RTL was written.
 Each finding is listed below with its failing case, its severity, the fix
 and what covers it: a testbench run (``+test=NAME``), a script of the
 project, a sign-off check or a run record. Where a row is covered only in
-part, the last column says what is missing. Figures are those of run r15,
-the routed database without its ECO (run r15b for the sign-off), except
-where a row names another run.
+part, the last column says what is missing. Figures are those of run r16,
+the signed database (runs/r16_make_signoff.rst), whose ``make signoff``
+ran the sign-off (``bench`` and ``gatesim`` run every ``+test`` named
+below on the RTL and on the synthesised and final netlists) and the
+project's steps named below, except where a row names another run.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -43,9 +45,10 @@ where a row names another run.
        bump. Queue macros under a VDD and VSS bump pair. Drop analysis of the floorplanned grid before placement
      - Floorplan-stage drop analysis (``make drop``) on the bump grid in both alignments 25 um apart, with the
        estimate's currents scaled to the full-load power that the sign-off recorded, judged by ``make targets``
-       (run r04 first). On r15's floorplan at 54.6 mW (the power that run r15b recorded): 1.00% on VDD and 1.02% on
-       VSS at the sign-off's bumps, 1.40% and 1.39% with the grid shifted to four bumps a rail, against 2.4%.
-       Sign-off ``ir`` on the routed full-load database against 2.4%: 1.21% on VDD and 0.96% on VSS in run r15b
+       (run r04 first). On r16's floorplan at 54.6 mW (the power that r16's sign-off recorded): 1.00% on VDD and
+       1.02% on VSS at the sign-off's bumps, 1.40% and 1.39% with the grid shifted to four bumps a rail, against 2.4%.
+       Sign-off ``ir`` on the routed full-load database against 2.4%: 1.21% on VDD and 0.96% on VSS, and 1.51% and
+       1.21% at 1.25 times full load against 3% (``make power``), run r16
    * - R2
      - high
      - A control-port store write, read-back or BIST start during a flow enables a fifth store macro or hits a macro being
@@ -54,9 +57,10 @@ where a row names another run.
        unless decode is disabled and the block is empty. Assertion on the four-macro rule
      - ``+test=boot_patch`` (store commit, read-back, patch write and BIST start during a 64-line flow, with a flow
        stalled by a full queue and with micro-ops waiting for credits, each refused and the stream unchanged). The
-       four-macro assertion in ``microcode_store`` in every RTL run of the bench. ``make power`` on the routed
-       database, 1.95 store macros enabled per cycle on average at full load and none in the other workloads (run r12).
-       In part: the bound in every cycle is held by the RTL assertion alone, since the power runs give only the mean
+       four-macro assertion in ``microcode_store`` in every RTL run of the bench. ``make power`` on the final
+       netlist of run r16: 1.95 store macros enabled per cycle on average at full load and none in the other
+       workloads, and at most four enabled at any edge in each of the eleven bench runs, ``boot_patch`` and ``bist``
+       among them
    * - R3
      - high
      - Each end of the toggle handshake was reset only by its own domain. A fabric reset after an odd number of transfers
@@ -97,7 +101,7 @@ where a row names another run.
      - The single complex decoder serialises templates: T T T T S took 10 cycles and T T T T T M took 13
      - Templates skip the E register, and M1 goes straight to O when the queue is empty
      - ``+test=latency`` (58 groups from an empty block, T T T T S, T T T T T S and T T T T T M among them), whose
-       largest latencies the limits judge: 8 and 11 cycles in runs r11 and r12, against 9 and 12
+       largest latencies the limits judge: 8 and 11 cycles in run r16's sign-off (``goals``), against 9 and 12
    * - R8
      - medium
      - Four store columns with two 14 um channels did not fit the centre band
@@ -114,15 +118,16 @@ where a row names another run.
        arrival after the tree
      - The clock report (``tests/clock/clock_report.tcl``) of every ``core_clk`` port register against the mean at SS
        and FF, seen to fail on a moved register, and the sign-off ``clocks`` check with its port skew. Both pass in run
-       r15: port registers -25.6 to +10.2 ps from the mean at SS, none outside +-30 ps, and port skew 53.0 ps at SS
-       against 58.8 ps (34.4 ps at FF). In run r12 both failed (113 port registers outside the window, one at
-       59.5 ps)
+       r16 (``make clock-report`` in its ``make signoff``): port registers -25.0 to +10.9 ps from the mean at SS, none
+       outside +-30 ps, and port skew 53.3 ps at SS against 58.8 ps (34.8 ps at FF). In run r12 both failed (113 port
+       registers outside the window, one at 59.5 ps)
    * - R10
      - medium
      - In scan shift every clock gate opens, so all 14 macros are clocked with enables from shifting registers
      - ``scan_en`` forces every macro enable and write enable low in the wrappers
      - The scan shift simulation (``make scan-shift``) of the routed netlist, whose macro stand-ins count every enable
-       that is high or unknown while ``scan_en`` is 1 (20 of 20 checks in run r12). In part: the assertions in
+       that is high or unknown while ``scan_en`` is 1 (20 of 20 checks on run r16's hand-off netlist, 0 enables
+       in 634 shift cycles). In part: the assertions in
        ``store_ram`` and ``queue_ram`` never see ``scan_en`` at 1, because the bench holds it at 0 and the scan
        simulation runs the netlist, which has no assertions
    * - R11
@@ -148,7 +153,7 @@ where a row names another run.
      - The other domain's reset copy reached running logic with an asynchronous edge, so the ERROR response or the request
        toggle could be sampled differently by different registers
      - Each foreign reset copy passes two more flops on the receiving clock before running logic reads it
-     - The sign-off ``crossings`` check, which passed in run r12, and ``+test=core_reset`` and ``+test=fab_reset`` for
+     - The sign-off ``crossings`` check, which passed in run r16, and ``+test=core_reset`` and ``+test=fab_reset`` for
        the behaviour around each release. In part: no simulation can show the failing case, which needs registers that
        sample one asynchronous edge differently, so the fix is covered by structure alone
    * - S4
@@ -173,9 +178,11 @@ where a row names another run.
 
 The checks that cover R1 (the floorplan drop estimate and the sign-off
 ``ir`` check) and R9 (the port registers against the mean) failed in run
-r12 and pass on r15. The covering runs that name r12 or r13 (power, scan
-shift on the routed netlist, BIST on the final netlist) have not run on
-r15's database; the sign-off's ``gatesim`` and ``faults`` did (the BIST
-test from all four starts, and the stuck bit in queue bank 3 that fails
-it). The four-state simulation and the bench at three simple decoders
-pass in CI.
+r12 and pass on r15 and r16. Every covering run named above ran on run
+r16's signed database or its netlists, inside its ``make signoff``: the
+sign-off's ``bench``, ``gatesim`` (the BIST test among them,
+runs/r16_bist.rst), ``faults``, ``crossings``, ``clocks`` and ``ir``, and
+the project's ``make power``, ``make scan-shift``, ``make targets``,
+``make clock-report`` and four-state simulation. The four-state simulation,
+the floorplan check and the bench at three simple decoders also pass in
+CI.

@@ -15,13 +15,10 @@ always-on supply, with two asynchronous clocks and full scan. Its ports,
 formats and registers are specified in the interface datasheet, and these
 notes give what the chip needs around it.
 
-Every figure below comes from the routed ECO database of run r12 (fill
-included), from which the hand-off views of section 10 were written and read
-back. Run r12 did not sign the block off. Its sign-off run left 110 shorts
-between nets (102 of them also found by LVS), setup at -1.1 ps on 2
-endpoints at SS, hold at -7.6 ps on 4 endpoints at FF and one port register
-0.7 ps outside the port skew window, so the views describe a layout that
-will still change.
+Every figure below comes from the signed database of run r16, built by
+``make signoff`` from an empty build folder (runs/r16_make_signoff.rst),
+from which the hand-off views of section 10 were written and read back.
+The sign-off run of that database reads SIGNOFF PASS.
 
 1 Outline and pins
 ==================
@@ -93,10 +90,11 @@ they cross the M8 straps under it, which gives 48 feed points in all.
 floorplan and writes the feed points into the sign-off configuration. The
 floorplan-stage estimate of this grid (``make drop``), with its currents
 scaled to the full-load power that the sign-off recorded (54.6 mW, run
-r15b), reads 1.00% on VDD and 1.02% on VSS, and the routed sign-off check
-1.21% and 0.96% (run r15b). Shifted by 25 um in x and y, the grid would give
-the block four bumps a rail, and the same estimate then reads 1.40% on VDD
-and 1.39% on VSS (r15's floorplan).
+r16), reads 1.00% on VDD and 1.02% on VSS at these bumps, and the routed
+sign-off check 1.21% and 0.96% (run r16, section 9). Shifted by 25 um in x
+and y, the grid would give the block four bumps a rail, and the same
+estimate then reads 1.40% on VDD and 1.39% on VSS (``make targets``, run
+r16).
 
 The block's static drop limit is 2.4% at full-load power (3% at 1.25 times
 that power), counted from its bumps down. Drop above the bumps adds to it and
@@ -118,28 +116,36 @@ Port          ``func``      ``shift``     Setup uncertainty    Hold
 
 The insertion delay from each clock pin to the block's registers is listed
 below, from flat timing of the hand-off netlist with its SPEF in a session
-of one corner, with the block's 5% derates. Clock gates and macros are left
-out, and each register counts midway between its early and late arrival,
-except in the first and last columns. The port budgets of section 4 count
-from the mean.
+of one corner, with the block's 5% derates and no driving cell on the clock
+ports (``make views-check``). Clock gates and macros are left out, and each
+register counts midway between its early and late arrival, except in the
+first and last columns. The port budgets of section 4 count from the mean.
 
 ============  ======  ==========  =========  =========  =========  ==========
 Clock         Corner  Early min   Mid min    Mean       Mid max    Late max
 ============  ======  ==========  =========  =========  =========  ==========
-``core_clk``  SS      279.7       308.0      349.8      443.3      481.8
-``core_clk``  TT      207.5       226.8      262.6      347.6      376.3
-``core_clk``  FF      167.0       181.7      214.5      295.9      319.5
-``fab_clk``   SS      92.1        101.3      105.9      108.8      119.1
-``fab_clk``   TT      67.3        73.4       78.6       80.0       86.0
-``fab_clk``   FF      53.4        58.0       63.5       65.9       70.5
+``core_clk``  SS      306.8       336.3      378.3      432.4      465.3
+``core_clk``  TT      228.0       248.3      282.5      324.6      348.2
+``core_clk``  FF      183.6       199.1      229.2      264.1      282.6
+``fab_clk``   SS      93.0        102.3      106.4      110.1      120.5
+``fab_clk``   TT      68.0        74.3       78.9       80.3       87.1
+``fab_clk``   FF      54.1        58.8       63.7       65.9       70.5
 ============  ======  ==========  =========  =========  =========  ==========
 
 All figures are in ps, over 4,710 ``core_clk`` and 86 ``fab_clk``
-registers. The timing models state the same spread without derates as their
-clock tree paths (``core_clk`` 294.5 to 458.9 ps at SS and 175.8 to
-304.3 ps at FF, ``fab_clk`` 96.9 to 113.5 ps and 56.2 to 67.1 ps). A chip
+registers. The timing models state the spread without derates as their
+clock tree paths (``core_clk`` 322.9 to 443.2 ps at SS and 193.3 to
+269.1 ps at FF, ``fab_clk`` 97.9 to 114.8 ps and 57.0 to 67.1 ps). A chip
 tree that takes the block as one sink should balance it to the mean, because
 the port budgets of the neighbours are counted from there.
+
+The block's own constraints drive every input, the clock ports included,
+from a ``BUFx2_ASAP7_75t_R``. With that driving cell on ``core_clk`` the
+mean reads 424.0 ps at SS instead of 378.3 ps (the same netlist, SPEF and
+derates in OpenSTA), and this is the figure that the clock report
+(``make clock-report``) gives, with 247.7 ps at FF. The chip's own tree
+buffer takes the place of that driving cell, so its delay belongs to the
+chip's tree and the table above leaves it out.
 
 4 Port timing
 =============
@@ -174,57 +180,63 @@ see at most 4 fF.
 -----------------
 
 The Liberty models give the port arcs below, in ps against the clock pin's
-edge. Each figure is the worst of its port group, and the clock to output
-is read at 4 fF. The models were written without driving cells on the ports,
-so the chip's own drivers add their delay once. The figures hold with
-propagated clocks. With ideal clocks OpenSTA takes the model's clock tree
-path out of every arc (``rn_uop[0]`` then reads 23.6 ps at SS), as it clocks
-the registers inside at the pin's edge.
+edge, each beside the block's own flat timing of the same paths (the
+hand-off netlist with its SPEF and the ``func`` SDC, with the block's 5%
+derates, one corner in each session). Each figure is the worst of its port
+group, and the clock to output is read at 4 fF. The models were written
+without driving cells on the ports, so the chip's own drivers add their
+delay once. The figures hold with propagated clocks. With ideal clocks
+OpenSTA takes the model's clock tree path out of every arc, as it clocks the
+registers inside at the pin's edge (on the models of run r12, ``rn_uop[0]``
+then read 23.6 ps at SS).
 
-==============================  =========  ===============  ======  ======  ======
-Ports                           Clock      Arc              SS      TT      FF
-==============================  =========  ===============  ======  ======  ======
-Decode group inputs             core       setup            115.4   56.0    24.1
-Decode group inputs             core       hold             239.7   186.6   159.5
-``rn_credit_return``            core       setup            -131.0  -108.1  -96.6
-``rn_credit_return``            core       hold             187.1   152.5   136.8
-``bf_flush``                    core       setup            -41.4   -49.4   -53.2
-``bf_flush``                    core       hold             227.3   180.9   156.4
-AHB-Lite inputs                 fabric     setup            256.5   160.4   109.7
-AHB-Lite inputs                 fabric     hold             17.9    18.3    22.3
-``scan_in[14:0]``               core       setup            -67.5   -78.5   -81.9
-``scan_in[14:0]``               core       hold             277.2   210.7   172.5
-``scan_in[15]``                 fabric     setup            61.4    49.7    42.1
-``scan_in[15]``                 fabric     hold             -20.7   -18.7   -16.7
-``dg_ready``                    core       clock to output  637.2   467.8   372.5
-``rn_uop_valid``                core       clock to output  735.9   556.3   453.9
-``rn_uop``                      core       clock to output  561.5   406.6   321.2
-AHB-Lite outputs                fabric     clock to output  289.6   206.4   159.4
-``scan_out[14:0]``              core       clock to output  627.1   448.6   354.9
-``scan_out[15]``                fabric     clock to output  376.7   276.5   217.7
-==============================  =========  ===============  ======  ======  ======
+======================  =======  ===============  =======  =======  =======  =======  =======  =======
+Ports                   Clock    Arc              SS       SS       TT       TT       FF       FF
+                                                  model    flat     model    flat     model    flat
+======================  =======  ===============  =======  =======  =======  =======  =======  =======
+Decode group inputs     core     setup            72.3     95.5     27.1     44.0     3.9      17.1
+Decode group inputs     core     hold             270.9    295.8    210.2    228.4    177.4    192.3
+``rn_credit_return``    core     setup            -131.4   -101.2   -128.2   -106.5   -124.0   -107.1
+``rn_credit_return``    core     hold             219.1    246.7    180.5    200.8    157.9    174.2
+``bf_flush``            core     setup            -65.7    -31.8    -73.7    -48.9    -79.0    -59.5
+``bf_flush``            core     hold             209.0    237.3    172.2    193.0    154.9    171.4
+AHB-Lite inputs         fabric   setup            269.2    291.6    168.3    183.6    114.4    125.8
+AHB-Lite inputs         fabric   hold             19.9     29.1     19.6     26.3     19.8     25.1
+``scan_in[14:0]``       core     setup            -118.7   -89.1    -111.3   -91.2    -97.0    -81.1
+``scan_in[14:0]``       core     hold             272.2    295.7    203.2    225.8    175.7    193.6
+``scan_in[15]``         fabric   setup            81.1     94.2     64.6     74.5     54.0     62.0
+``scan_in[15]``         fabric   hold             -36.0    -22.6    -34.1    -24.1    -29.6    -21.5
+``dg_ready``            core     clock to output  625.7    657.3    456.1    479.1    360.3    378.6
+``rn_uop_valid``        core     clock to output  787.3    827.0    580.2    609.5    462.0    485.4
+``rn_uop``              core     clock to output  570.5    599.3    405.4    426.0    312.8    328.8
+AHB-Lite outputs        fabric   clock to output  312.9    328.8    222.1    233.5    171.0    179.9
+``scan_out[14:0]``      core     clock to output  737.1    774.2    525.7    552.3    414.4    435.4
+``scan_out[15]``        fabric   clock to output  388.1    407.8    279.4    293.6    218.7    229.9
+======================  =======  ===============  =======  =======  =======  =======  =======  =======
 
-The read-back (``make views-check``) times the same paths in the flat
-netlist with its SPEF and the ``func`` SDC, one corner in each session. With
-the derates taken out, every setup, hold and latest clock-to-output figure
-of the models matches the flat timing within 0.3 ps at all three corners.
+The read-back (``make views-check``) prints this comparison for every
+corner. With the derates taken out of the flat timing, every setup, hold
+and latest clock-to-output figure of the models matches it within 0.4 ps
+at all three corners (the check fails beyond 2 ps).
 
 Two differences from the block's own timing must be allowed for at the chip:
 
 - The models carry none of the block's 5% derates. With them, the flat
-  timing is later than the models by up to 37.1 ps at SS (``rn_uop_valid``
-  clock to output), 28.1 ps at TT and 23.0 ps at FF. The models'
+  timing is later than the models by up to 39.6 ps at SS (``rn_uop_valid``
+  clock to output), 29.3 ps at TT and 23.4 ps at FF. The models'
   clock-to-output figures are the flat figures divided by 1.05, so a 5% late
   cell derate on the model restores them. The setup and hold figures are
   check values and take no cell derate, so they need a margin of their own
-  of 31 ps at SS, 23 ps at TT and 18 ps at FF (``bf_flush`` setup the
+  of 34 ps at SS, 25 ps at TT and 20 ps at FF (``bf_flush`` setup the
   largest).
-- Each output has one arc, its latest path. The earliest change is earlier,
-  by up to 154 ps at SS and 111 ps at FF without derates, on
-  ``rn_uop_valid``. Its latest path starts at the core reset synchroniser
-  and passes the reset gate, while the lane valid registers switch earlier.
-  Hold at rename and at the length decoder must be checked against the
-  earliest figures below, or against the flat netlist.
+- The models' earliest clock to output is later than the earliest change
+  in the flat timing. Without derates the flat figure is earlier by up to
+  176.8 ps at SS, 137.9 ps at TT and 112.8 ps at FF, on ``rn_uop_valid``,
+  whose latest path starts at the core reset synchroniser and passes the
+  reset gate, while the lane valid registers switch earlier. The read-back
+  prints these arcs and does not judge them. Hold at rename and at the length
+  decoder must be checked against the earliest figures below, or against
+  the flat netlist.
 
 The earliest output changes in the flat timing, with the block's derates,
 are listed below in ps.
@@ -232,12 +244,12 @@ are listed below in ps.
 ==============================  =========  ======  ======  ======
 Ports                           Clock      SS      TT      FF
 ==============================  =========  ======  ======  ======
-``dg_ready``                    core       540.3   400.5   321.3
-``rn_uop_valid``                core       464.6   343.4   275.0
-``rn_uop``                      core       408.8   300.2   236.8
-AHB-Lite outputs                fabric     198.7   144.7   113.3
-``scan_out[14:0]``              core       420.5   306.2   241.5
-``scan_out[15]``                fabric     344.0   251.1   197.7
+``dg_ready``                    core       513.8   379.3   302.6
+``rn_uop_valid``                core       470.6   351.2   283.8
+``rn_uop``                      core       428.2   311.2   245.8
+AHB-Lite outputs                fabric     210.7   152.5   118.4
+``scan_out[14:0]``              core       454.4   328.7   258.4
+``scan_out[15]``                fabric     352.5   255.9   199.3
 ==============================  =========  ======  ======  ======
 
 5 Resets
@@ -355,8 +367,10 @@ Step   Access                          Expected
 While BIST runs, a write that sets ``CTRL.decode_enable``, a second start, a
 ``STORE_CMD`` and a ``PATCH`` write end with ERROR and change nothing, and
 ``dg_ready`` stays low. The testbench's BIST run issues this sequence from
-reset, including those refusals, and passed on the final netlist of run r12
-from four starting states (run r13). A test takes 2 x (2 x 256 + 64) x 10
+reset, including those refusals. In the sign-off of run r16 it passed on
+the final netlist from all four starting states, reading ``BIST_CTRL`` =
+``0x6`` and ``BIST_FAIL`` = 0, and a stuck data bit planted in queue bank 3
+failed it with ``BIST_FAIL`` = ``0x800`` (runs/r16_bist.rst). A test takes 2 x (2 x 256 + 64) x 10
 operations plus 3 cycles to drain the last compare.
 
 8 Scan
@@ -385,35 +399,83 @@ enable low, so the arrays are neither read nor written. Every port then has 3,00
 input and output delay and the setup uncertainty is 300 ps (the ``shift``
 SDC of the hand-off). In ``func``, ``scan_en`` must be held at 0, and the
 ``func`` SDC and the timing models hold it there by case analysis. The scan
-shift simulation (``make scan-shift``) passed on the routed netlist of run
-r12 through all 16 chains.
+shift simulation (``make scan-shift``) passed on the routed hand-off
+netlist of run r16 through all 16 chains (20 of 20 checks), with all 14
+macros clocked and no macro enable high or unknown in 634 shift cycles.
 
 9 Power and IR drop
 ===================
 
-The figures of this section are those of run r12 and were not measured for
-these notes. They are estimates, because the macros have typical-only views
-and each store macro is charged 1.5 mW and each queue macro 1.8 mW on top of
-its Liberty power.
+The figures of this section come from ``make power`` on the signed database
+of run r16, with the activity of the bench's full-load, simple-only and idle
+runs on the final netlist, at TT (0.70 V, 25 C) as the sign-off's ``power``
+check takes it. Every figure marked * is an estimate: the macros have
+typical-only views, and each store macro is charged 1.5 mW and each queue
+macro 1.8 mW on top of its Liberty power, as the specification gives.
 
-The power of the three workloads of the testbench on the routed database is
-listed below, cells and macros together.
+=====================  ===========  =============  ========  ==========================================
+Power (mW)             Full load    Simple-only    Idle      Activity
+=====================  ===========  =============  ========  ==========================================
+Total *                54.611       37.581         25.903
+Standard cells         11.075       12.977         1.299     Full load: decoders and sequencer busy in
+                                                             turn, queue written and read every cycle
+Of which clock tree    3.011        3.430          0.976     Simple-only: simple instructions at full
+                                                             rate, no store macro enabled
+Macros *               43.535       24.605         24.605    Idle: no input, queue drained, control
+                                                             port quiet
+Store, 8 macros *      17.591       13.031         13.031
+Queue, 6 macros *      25.944       11.573         11.573
+=====================  ===========  =============  ========  ==========================================
 
-=============  ==========  ===========================================================
-Workload       Power (mW)  Activity
-=============  ==========  ===========================================================
-Full load      54.4        Decoders and sequencer busy in turn, queue written and read
-                           every cycle
-Simple-only    37.3        Simple instructions at full rate, no store macro enabled
-Idle           25.7        No input, queue drained, control port quiet
-=============  ==========  ===========================================================
+By unit, cells only unless marked:
 
-Idle cell power, clock tree included, is 9.9% of the full-load cell power,
-and the sequencer and expanders draw 6.5% of their full-load power in the
-simple-only run, against limits of 15% and 10% (``make power``).
+==========================  ===========  =============  ========
+Unit (mW)                   Full load    Simple-only    Idle
+==========================  ===========  =============  ========
+``u_input``                 0.775        1.688          0.023
+``u_steer``                 1.347        3.147          0.065
+Simple decoders             0.304        1.023          0.002
+``u_complex``               0.119        0.002          0.001
+``u_sequencer``             0.566        0.055          0.055
+``u_store``                 0.199        0.014          0.014
+``u_merge``                 1.004        0.985          0.011
+``u_queue``                 3.011        1.417          0.061
+``u_control``               0.067        0.067          0.065
+``u_bist``                  0.079        0.063          0.063
+Root clock gates            0.010        0.008          0.002
+Top-level clock buffers     2.681        3.195          0.932
+Other top-level cells       0.914        1.312          0.004
+Queue macros *              25.944       11.573         11.573
+Store macros *              17.591       13.031         13.031
+==========================  ===========  =============  ========
 
-Static IR drop at full load is 1.23% (8.6 mV) with the twelve bumps of
-section 2, against the block's limit of 2.4%.
+Idle cell power, clock tree included, is 11.7% of the full-load cell power
+(1.299 against 11.075 mW, limit 15%). The sequencer and expanders draw 9.8%
+of their full-load power in the simple-only run (0.055 against 0.566 mW,
+limit 10%; 7.3% with their clock tree). The store enables on average 1.948
+macros per cycle at full load and none in the other two runs, and at most
+four at any edge in each of the bench's eleven runs on the final netlist.
+In simple-only and idle the macros' figures are their leakage and the
+adder alone, so they dominate the totals.
+
+Static IR drop, from the sign-off's ``ir`` check at full load and at 1.25
+times full load, with the bumps of section 2:
+
+======  ==================  ==================  ==================================
+Rail    Full load           1.25 times          Worst point
+======  ==================  ==================  ==================================
+VDD     1.207% (8.45 mV)    1.509% (10.56 mV)   queue bank 4 macro (186.0, 65.4)
+VSS     0.964% (6.75 mV)    1.205% (8.44 mV)    queue bank 1 macro (162.6, 65.4)
+Limit   2.4%                3.0%
+======  ==================  ==================  ==================================
+
+The figures rest on the estimated power above (*). The drop is counted from
+the bumps down, with the 48 feed points that ``make bumps`` writes (16 on
+VDD and 32 on VSS). In block coordinates they lie on the M9 straps of each
+rail under its bumps: VDD at x = 49.16, 99.16, 149.16 and 199.16 um, VSS at
+x = 44.16, 54.16, 94.16, 104.16, 144.16, 154.16, 194.16 and 204.16 um, at
+y = 10.16 to 22.16 um, 58.16 to 73.16 um and 109.16 to 121.16 um as the
+bumps of section 2 cover them (``build/power/report.txt`` lists every point).
 
 10 Hand-off views
 =================
@@ -475,5 +537,6 @@ pins against the netlist's ports, reads each Liberty model in OpenSTA, and
 times the netlist with each corner's SPEF and the ``func`` SDC (the
 ``shift`` SDC at SS) to print the tables of section 4.2. It fails on a
 missing or unreadable view, a missing report section, or a model arc more
-than 2 ps from the flat timing without derates. On the views of run r12 it
-passed 13 of 13 checks, and with a truncated fast model it failed.
+than 2 ps from the flat timing without derates. On the views of run r16 it
+passed 13 of 13 checks (views built in 12 min 19 s, read back in
+1 min 49 s), and on earlier views with a truncated fast model it failed.
