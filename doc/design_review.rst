@@ -107,9 +107,11 @@ project's steps named below, except where a row names another run.
      - Four store columns with two 14 um channels did not fit the centre band
      - Backs of ways 1 and 2 abut, the loop logic sits in the two channels and north of the store, bands of 25%, 45% and 30%
      - The CI floorplan check (``make check-floorplan``: macro bands, orientation, spacing, rows beside macros,
-       keep-outs, pins). In part: no script checks the density of each region after global placement. It was read by
-       hand in runs r09 and r10, where the west strip stood at 0.58 to 0.61 against at most 0.52 elsewhere and was given
-       a partial blockage
+       keep-outs, pins, and the placement density on the globally placed database, each band at most 0.55 of its
+       rows and each 10 um bin at most 0.60). On run r17's global placement: decode 0.325, store 0.246 and queue
+       0.357, densest bin 0.578 at the east edge. The density rules fail on the two crowded copies that
+       ``tests/floorplan/crowd.tcl`` writes (one bin at 2.43, the store band at 0.70). The west strip stood at 0.58
+       to 0.61 after global route in run r09 and was given a partial blockage (run r10)
    * - R9
      - medium
      - Port registers hang below different gates across 212 um, and the tree builder balances gated against free branches

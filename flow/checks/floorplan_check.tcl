@@ -33,6 +33,10 @@ set min_rows        14.0
 set abut            0.05
 set tap_reach       30.0
 set top_signal      M7
+set band_density    0.55
+set bin_density     0.60
+set bin_size        10.0
+set bin_rows_min    25.0
 
 set core_left   [um [$core xMin]]
 set core_bottom [um [$core yMin]]
@@ -357,6 +361,107 @@ foreach net [$block getNets] {
     }
 }
 rule supply_top [dict exists $supply_layers $supply_top] "supply straps on [lsort [dict keys $supply_layers]]"
+
+# ----------------------------------------------------------------------------
+# Placement density by band and by bin
+# ----------------------------------------------------------------------------
+
+# Design review, finding R8: the loop logic must fit the two store channels
+# and the rows north of the store. Cell area is counted against the row
+# area of each band and of each 10 um bin (rows stop short of the macros).
+# A band may hold its cells at no more than the core's own limit. A bin
+# may hold them at no more than 0.60, 20% over the global placer's target
+# of 0.50: the west strip at 0.58 to 0.61 was the densest part of the core
+# in run r09, whose detailed route did not converge. Bins with less than
+# 25 um2 of rows are left out, since one cell there decides the figure.
+proc overlap {a0 a1 b0 b1} {
+    set low  [expr {max($a0, $b0)}]
+    set high [expr {min($a1, $b1)}]
+    return [expr {$high > $low ? $high - $low : 0.0}]
+}
+
+# Adds the area of a box to each bin that it covers
+proc spread {name left bottom right top} {
+    upvar #0 $name area
+    global core_left core_bottom bin_size bins_x bins_y
+    set i0 [expr {max(0, int(floor(($left - $core_left) / $bin_size)))}]
+    set i1 [expr {min($bins_x - 1, int(floor(($right - $core_left - 1e-6) / $bin_size)))}]
+    set j0 [expr {max(0, int(floor(($bottom - $core_bottom) / $bin_size)))}]
+    set j1 [expr {min($bins_y - 1, int(floor(($top - $core_bottom - 1e-6) / $bin_size)))}]
+    for {set i $i0} {$i <= $i1} {incr i} {
+        set x0 [expr {$core_left + $i * $bin_size}]
+        set width [overlap $left $right $x0 [expr {$x0 + $bin_size}]]
+        for {set j $j0} {$j <= $j1} {incr j} {
+            set y0 [expr {$core_bottom + $j * $bin_size}]
+            set area($i,$j) [expr {$area($i,$j) + $width * [overlap $bottom $top $y0 [expr {$y0 + $bin_size}]]}]
+        }
+    }
+}
+
+set bins_x [expr {int(ceil($core_width / $bin_size))}]
+set bins_y [expr {int(ceil($core_height / $bin_size))}]
+array set row_area {}
+array set placed_area {}
+for {set i 0} {$i < $bins_x} {incr i} {
+    for {set j 0} {$j < $bins_y} {incr j} {
+        set row_area($i,$j) 0.0
+        set placed_area($i,$j) 0.0
+    }
+}
+foreach row [$block getRows] {
+    lassign [box_of $row] left bottom right top
+    spread row_area $left $bottom $right $top
+}
+# Every cell that is not a macro counts, taps and end caps included. With
+# cells unplaced (the cells_placed rule fails), density is not judged.
+set unplaced_all 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![$inst isPlaced]} {
+        incr unplaced_all
+        continue
+    }
+    lassign [box_of $inst] left bottom right top
+    spread placed_area $left $bottom $right $top
+}
+
+if {$unplaced_all > 0} {
+    rule density 0 "$unplaced_all cells unplaced, so no density is judged"
+} else {
+    foreach band {decode store queue} {
+        lassign [band_of $band] low high
+        set rows 0.0
+        set used 0.0
+        for {set i 0} {$i < $bins_x} {incr i} {
+            set centre [expr {$core_left + ($i + 0.5) * $bin_size}]
+            if {$centre < $low || $centre >= $high} continue
+            for {set j 0} {$j < $bins_y} {incr j} {
+                set rows [expr {$rows + $row_area($i,$j)}]
+                set used [expr {$used + $placed_area($i,$j)}]
+            }
+        }
+        set density [expr {$rows > 0 ? $used / $rows : 1.0}]
+        rule ${band}_density [expr {$rows > 0 && $density <= $band_density}] \
+            [format "%.3f of %.0f um2 of rows, at most %.2f" $density $rows $band_density]
+    }
+
+    set worst {0.0 0 0}
+    set over 0
+    set judged 0
+    for {set i 0} {$i < $bins_x} {incr i} {
+        for {set j 0} {$j < $bins_y} {incr j} {
+            if {$row_area($i,$j) < $bin_rows_min} continue
+            incr judged
+            set density [expr {$placed_area($i,$j) / $row_area($i,$j)}]
+            if {$density > $bin_density} { incr over }
+            if {$density > [lindex $worst 0]} { set worst [list $density $i $j] }
+        }
+    }
+    lassign $worst density i j
+    rule bin_density [expr {$judged > 0 && $over == 0}] \
+        [format "%d of %d bins over %.2f, densest %.3f at (%.1f, %.1f)" $over $judged $bin_density \
+            $density [expr {$core_left + $i * $bin_size}] [expr {$core_bottom + $j * $bin_size}]]
+}
 
 # ----------------------------------------------------------------------------
 # Scan
