@@ -543,6 +543,10 @@ VDD    1.23%, 8.6 mV         1.54%, 10.8 mV        Clock buffer of the decode
 VSS    0.97%, 6.8 mV         1.21%, 8.5 mV         Queue bank 1, (162.6, 65.4)
 =====  ====================  ====================  ==========================
 
+On the signed database of run r16 the same checks read 1.21% (8.45 mV) on
+VDD and 0.96% (6.75 mV) on VSS at full load, and 1.51% and 1.21% at 1.25
+times, worst at queue banks 4 and 1 (integration notes, section 9).
+
 Before run r13 the floorplan stage read 2.36% on VDD and 2.50% on VSS with
 the shifted bumps (floorplan of runs r11 and r12), against the routed 1.23%
 and 0.97%. The steps between the two are listed below.
