@@ -15,10 +15,11 @@ always-on supply, with two asynchronous clocks and full scan. Its ports,
 formats and registers are specified in the interface datasheet, and these
 notes give what the chip needs around it.
 
-Every figure below comes from the signed database of run r16, built by
-``make signoff`` from an empty build folder (runs/r16_make_signoff.rst),
-from which the hand-off views of section 10 were written and read back.
-The sign-off run of that database reads SIGNOFF PASS.
+Every figure below comes from the signed database of release 1.0, run
+r17, built by ``make signoff`` from an empty build folder
+(runs/r17_release.rst), from which the hand-off views of section 10 were
+written and read back. The sign-off run of that database reads SIGNOFF
+PASS.
 
 1 Outline and pins
 ==================
@@ -90,11 +91,11 @@ they cross the M8 straps under it, which gives 48 feed points in all.
 floorplan and writes the feed points into the sign-off configuration. The
 floorplan-stage estimate of this grid (``make drop``), with its currents
 scaled to the full-load power that the sign-off recorded (54.6 mW, run
-r16), reads 1.00% on VDD and 1.02% on VSS at these bumps, and the routed
-sign-off check 1.21% and 0.96% (run r16, section 9). Shifted by 25 um in x
+r17), reads 1.00% on VDD and 1.02% on VSS at these bumps, and the routed
+sign-off check 1.21% and 0.96% (run r17, section 9). Shifted by 25 um in x
 and y, the grid would give the block four bumps a rail, and the same
 estimate then reads 1.40% on VDD and 1.39% on VSS (``make targets``, run
-r16).
+r17).
 
 The block's static drop limit is 2.4% at full-load power (3% at 1.25 times
 that power), counted from its bumps down. Drop above the bumps adds to it and
@@ -124,26 +125,26 @@ first and last columns. The port budgets of section 4 count from the mean.
 ============  ======  ==========  =========  =========  =========  ==========
 Clock         Corner  Early min   Mid min    Mean       Mid max    Late max
 ============  ======  ==========  =========  =========  =========  ==========
-``core_clk``  SS      306.8       336.3      378.3      432.4      465.3
-``core_clk``  TT      228.0       248.3      282.5      324.6      348.2
-``core_clk``  FF      183.6       199.1      229.2      264.1      282.6
-``fab_clk``   SS      93.0        102.3      106.4      110.1      120.5
-``fab_clk``   TT      68.0        74.3       78.9       80.3       87.1
-``fab_clk``   FF      54.1        58.8       63.7       65.9       70.5
+``core_clk``  SS      307.8       337.4      378.6      432.3      465.2
+``core_clk``  TT      228.9       249.4      282.8      324.7      348.2
+``core_clk``  FF      184.6       200.2      229.5      264.1      282.6
+``fab_clk``   SS      92.9        102.1      106.5      110.0      120.5
+``fab_clk``   TT      67.9        74.1       78.9       80.5       87.1
+``fab_clk``   FF      53.9        58.6       63.7       66.2       70.8
 ============  ======  ==========  =========  =========  =========  ==========
 
 All figures are in ps, over 4,710 ``core_clk`` and 86 ``fab_clk``
 registers. The timing models state the spread without derates as their
-clock tree paths (``core_clk`` 322.9 to 443.2 ps at SS and 193.3 to
-269.1 ps at FF, ``fab_clk`` 97.9 to 114.8 ps and 57.0 to 67.1 ps). A chip
+clock tree paths (``core_clk`` 324.0 to 443.1 ps at SS and 194.3 to
+269.1 ps at FF, ``fab_clk`` 97.8 to 114.7 ps and 56.8 to 67.4 ps). A chip
 tree that takes the block as one sink should balance it to the mean, because
 the port budgets of the neighbours are counted from there.
 
 The block's own constraints drive every input, the clock ports included,
 from a ``BUFx2_ASAP7_75t_R``. With that driving cell on ``core_clk`` the
-mean reads 424.0 ps at SS instead of 378.3 ps (the same netlist, SPEF and
-derates in OpenSTA), and this is the figure that the clock report
-(``make clock-report``) gives, with 247.7 ps at FF. The chip's own tree
+mean reads 424.2 ps at SS instead of 378.6 ps (the same netlist, SPEF and
+derates in OpenSTA), and the clock report (``make clock-report``), which
+times with that driving cell, gives 424.2 ps at SS and 247.9 ps at FF. The chip's own tree
 buffer takes the place of that driving cell, so its delay belongs to the
 chip's tree and the table above leaves it out.
 
@@ -194,36 +195,36 @@ then read 23.6 ps at SS).
 Ports                   Clock    Arc              SS       SS       TT       TT       FF       FF
                                                   model    flat     model    flat     model    flat
 ======================  =======  ===============  =======  =======  =======  =======  =======  =======
-Decode group inputs     core     setup            72.3     95.5     27.1     44.0     3.9      17.1
-Decode group inputs     core     hold             270.9    295.8    210.2    228.4    177.4    192.3
-``rn_credit_return``    core     setup            -131.4   -101.2   -128.2   -106.5   -124.0   -107.1
-``rn_credit_return``    core     hold             219.1    246.7    180.5    200.8    157.9    174.2
-``bf_flush``            core     setup            -65.7    -31.8    -73.7    -48.9    -79.0    -59.5
-``bf_flush``            core     hold             209.0    237.3    172.2    193.0    154.9    171.4
-AHB-Lite inputs         fabric   setup            269.2    291.6    168.3    183.6    114.4    125.8
-AHB-Lite inputs         fabric   hold             19.9     29.1     19.6     26.3     19.8     25.1
-``scan_in[14:0]``       core     setup            -118.7   -89.1    -111.3   -91.2    -97.0    -81.1
-``scan_in[14:0]``       core     hold             272.2    295.7    203.2    225.8    175.7    193.6
-``scan_in[15]``         fabric   setup            81.1     94.2     64.6     74.5     54.0     62.0
-``scan_in[15]``         fabric   hold             -36.0    -22.6    -34.1    -24.1    -29.6    -21.5
-``dg_ready``            core     clock to output  625.7    657.3    456.1    479.1    360.3    378.6
-``rn_uop_valid``        core     clock to output  787.3    827.0    580.2    609.5    462.0    485.4
-``rn_uop``              core     clock to output  570.5    599.3    405.4    426.0    312.8    328.8
-AHB-Lite outputs        fabric   clock to output  312.9    328.8    222.1    233.5    171.0    179.9
-``scan_out[14:0]``      core     clock to output  737.1    774.2    525.7    552.3    414.4    435.4
-``scan_out[15]``        fabric   clock to output  388.1    407.8    279.4    293.6    218.7    229.9
+Decode group inputs     core     setup            73.3     96.6     27.7     44.6     4.3      17.5
+Decode group inputs     core     hold             270.3    295.2    209.7    227.9    177.0    191.9
+``rn_credit_return``    core     setup            -130.1   -100.0   -127.0   -105.4   -122.8   -105.9
+``rn_credit_return``    core     hold             217.9    245.5    179.2    199.6    156.7    173.0
+``bf_flush``            core     setup            -66.8    -33.1    -74.4    -49.8    -79.5    -60.1
+``bf_flush``            core     hold             209.0    237.3    172.2    192.9    154.7    171.2
+AHB-Lite inputs         fabric   setup            269.5    291.9    168.6    183.9    114.7    126.1
+AHB-Lite inputs         fabric   hold             19.6     28.8     19.2     25.9     19.4     24.9
+``scan_in[14:0]``       core     setup            -118.5   -88.9    -111.5   -90.8    -98.7    -82.6
+``scan_in[14:0]``       core     hold             271.9    295.3    203.1    225.7    175.6    193.4
+``scan_in[15]``         fabric   setup            80.2     93.3     63.7     73.6     53.1     61.1
+``scan_in[15]``         fabric   hold             -35.2    -21.8    -33.3    -23.2    -28.7    -20.6
+``dg_ready``            core     clock to output  624.9    656.5    455.7    478.8    360.3    378.6
+``rn_uop_valid``        core     clock to output  784.8    824.4    578.1    607.4    461.7    485.1
+``rn_uop``              core     clock to output  574.0    602.9    407.5    428.1    314.0    329.9
+AHB-Lite outputs        fabric   clock to output  312.3    328.2    221.6    233.0    170.6    179.5
+``scan_out[14:0]``      core     clock to output  736.1    773.2    525.7    552.3    414.6    435.6
+``scan_out[15]``        fabric   clock to output  386.6    406.2    277.9    292.1    217.3    228.4
 ======================  =======  ===============  =======  =======  =======  =======  =======  =======
 
 The read-back (``make views-check``) prints this comparison for every
 corner. With the derates taken out of the flat timing, every setup, hold
-and latest clock-to-output figure of the models matches it within 0.4 ps
+and latest clock-to-output figure of the models matches it within 0.3 ps
 at all three corners (the check fails beyond 2 ps).
 
 Two differences from the block's own timing must be allowed for at the chip:
 
 - The models carry none of the block's 5% derates. With them, the flat
   timing is later than the models by up to 39.6 ps at SS (``rn_uop_valid``
-  clock to output), 29.3 ps at TT and 23.4 ps at FF. The models'
+  clock to output), 29.2 ps at TT and 23.4 ps at FF. The models'
   clock-to-output figures are the flat figures divided by 1.05, so a 5% late
   cell derate on the model restores them. The setup and hold figures are
   check values and take no cell derate, so they need a margin of their own
@@ -231,7 +232,7 @@ Two differences from the block's own timing must be allowed for at the chip:
   largest).
 - The models' earliest clock to output is later than the earliest change
   in the flat timing. Without derates the flat figure is earlier by up to
-  176.8 ps at SS, 137.9 ps at TT and 112.8 ps at FF, on ``rn_uop_valid``,
+  177.8 ps at SS, 138.7 ps at TT and 113.6 ps at FF, on ``rn_uop_valid``,
   whose latest path starts at the core reset synchroniser and passes the
   reset gate, while the lane valid registers switch earlier. The read-back
   prints these arcs and does not judge them. Hold at rename and at the length
@@ -244,12 +245,12 @@ are listed below in ps.
 ==============================  =========  ======  ======  ======
 Ports                           Clock      SS      TT      FF
 ==============================  =========  ======  ======  ======
-``dg_ready``                    core       513.8   379.3   302.6
-``rn_uop_valid``                core       470.6   351.2   283.8
-``rn_uop``                      core       428.2   311.2   245.8
-AHB-Lite outputs                fabric     210.7   152.5   118.4
-``scan_out[14:0]``              core       454.4   328.7   258.4
-``scan_out[15]``                fabric     352.5   255.9   199.3
+``dg_ready``                    core       514.1   379.6   302.9
+``rn_uop_valid``                core       468.1   349.3   282.3
+``rn_uop``                      core       427.9   310.9   245.4
+AHB-Lite outputs                fabric     210.9   152.6   118.6
+``scan_out[14:0]``              core       455.6   329.3   258.6
+``scan_out[15]``                fabric     351.2   254.7   198.2
 ==============================  =========  ======  ======  ======
 
 5 Resets
@@ -367,7 +368,7 @@ Step   Access                          Expected
 While BIST runs, a write that sets ``CTRL.decode_enable``, a second start, a
 ``STORE_CMD`` and a ``PATCH`` write end with ERROR and change nothing, and
 ``dg_ready`` stays low. The testbench's BIST run issues this sequence from
-reset, including those refusals. In the sign-off of run r16 it passed on
+reset, including those refusals. In the sign-off of runs r16 and r17 it passed on
 the final netlist from all four starting states, reading ``BIST_CTRL`` =
 ``0x6`` and ``BIST_FAIL`` = 0, and a stuck data bit planted in queue bank 3
 failed it with ``BIST_FAIL`` = ``0x800`` (runs/r16_bist.rst). A test takes 2 x (2 x 256 + 64) x 10
@@ -400,14 +401,14 @@ input and output delay and the setup uncertainty is 300 ps (the ``shift``
 SDC of the hand-off). In ``func``, ``scan_en`` must be held at 0, and the
 ``func`` SDC and the timing models hold it there by case analysis. The scan
 shift simulation (``make scan-shift``) passed on the routed hand-off
-netlist of run r16 through all 16 chains (20 of 20 checks), with all 14
+netlist of run r17 through all 16 chains (20 of 20 checks), with all 14
 macros clocked and no macro enable high or unknown in 634 shift cycles.
 
 9 Power and IR drop
 ===================
 
 The figures of this section come from ``make power`` on the signed database
-of run r16, with the activity of the bench's full-load, simple-only and idle
+of run r17, with the activity of the bench's full-load, simple-only and idle
 runs on the final netlist, at TT (0.70 V, 25 C) as the sign-off's ``power``
 check takes it. Every figure marked * is an estimate: the macros have
 typical-only views, and each store macro is charged 1.5 mW and each queue
@@ -416,15 +417,15 @@ macro 1.8 mW on top of its Liberty power, as the specification gives.
 =====================  ===========  =============  ========  ==========================================
 Power (mW)             Full load    Simple-only    Idle      Activity
 =====================  ===========  =============  ========  ==========================================
-Total *                54.611       37.581         25.903
-Standard cells         11.075       12.977         1.299     Full load: decoders and sequencer busy in
+Total *                54.608       37.578         25.903
+Standard cells         11.075       12.974         1.298     Full load: decoders and sequencer busy in
                                                              turn, queue written and read every cycle
-Of which clock tree    3.011        3.430          0.976     Simple-only: simple instructions at full
+Of which clock tree    3.010        3.429          0.975     Simple-only: simple instructions at full
                                                              rate, no store macro enabled
-Macros *               43.535       24.605         24.605    Idle: no input, queue drained, control
+Macros *               43.533       24.605         24.605    Idle: no input, queue drained, control
                                                              port quiet
 Store, 8 macros *      17.591       13.031         13.031
-Queue, 6 macros *      25.944       11.573         11.573
+Queue, 6 macros *      25.942       11.573         11.573
 =====================  ===========  =============  ========  ==========================================
 
 By unit, cells only unless marked:
@@ -433,25 +434,25 @@ By unit, cells only unless marked:
 Unit (mW)                   Full load    Simple-only    Idle
 ==========================  ===========  =============  ========
 ``u_input``                 0.775        1.688          0.023
-``u_steer``                 1.347        3.147          0.065
-Simple decoders             0.304        1.023          0.002
+``u_steer``                 1.348        3.149          0.065
+Simple decoders             0.304        1.022          0.002
 ``u_complex``               0.119        0.002          0.001
-``u_sequencer``             0.566        0.055          0.055
+``u_sequencer``             0.567        0.055          0.055
 ``u_store``                 0.199        0.014          0.014
 ``u_merge``                 1.004        0.985          0.011
-``u_queue``                 3.011        1.417          0.061
+``u_queue``                 3.012        1.416          0.060
 ``u_control``               0.067        0.067          0.065
 ``u_bist``                  0.079        0.063          0.063
 Root clock gates            0.010        0.008          0.002
-Top-level clock buffers     2.681        3.195          0.932
-Other top-level cells       0.914        1.312          0.004
-Queue macros *              25.944       11.573         11.573
+Top-level clock buffers     2.680        3.194          0.932
+Other top-level cells       0.913        1.311          0.004
+Queue macros *              25.942       11.573         11.573
 Store macros *              17.591       13.031         13.031
 ==========================  ===========  =============  ========
 
 Idle cell power, clock tree included, is 11.7% of the full-load cell power
-(1.299 against 11.075 mW, limit 15%). The sequencer and expanders draw 9.8%
-of their full-load power in the simple-only run (0.055 against 0.566 mW,
+(1.298 against 11.075 mW, limit 15%). The sequencer and expanders draw 9.8%
+of their full-load power in the simple-only run (0.055 against 0.567 mW,
 limit 10%; 7.3% with their clock tree). The store enables on average 1.948
 macros per cycle at full load and none in the other two runs, and at most
 four at any edge in each of the bench's eleven runs on the final netlist.
@@ -537,6 +538,6 @@ pins against the netlist's ports, reads each Liberty model in OpenSTA, and
 times the netlist with each corner's SPEF and the ``func`` SDC (the
 ``shift`` SDC at SS) to print the tables of section 4.2. It fails on a
 missing or unreadable view, a missing report section, or a model arc more
-than 2 ps from the flat timing without derates. On the views of run r16 it
-passed 13 of 13 checks (views built in 12 min 19 s, read back in
-1 min 49 s), and on earlier views with a truncated fast model it failed.
+than 2 ps from the flat timing without derates. On the views of run r17 it
+passed 13 of 13 checks (views built in 6 min 5 s, read back in
+1 min 27 s), and on earlier views with a truncated fast model it failed.

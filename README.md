@@ -10,61 +10,17 @@ micro-ops in program order and writes them into a 384-entry queue of six
 AHB-Lite port on its own clock loads the microcode store, the patch table and
 runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
-![Units, macros and signal pins of the r16 database](runs/polecat_ms_units.png)
+![Units, macros and signal pins of the released database](runs/polecat_ms_units.png)
 
-The picture shows the signed database of run r16 (routed, filled; no
-routed ECO was needed) with its cells coloured by unit: the input buffer (orange)
-and steering (yellow) along the west edge beside the decode-group pins,
-the simple decoders (green), complex decoder (teal), sequencer (blue) and
-merge (violet) across the top, the eight store macros (grey-blue) and the
-queue with its six banks (pink) in the east. Signal pins are yellow on
-the die edge. The routed layout is in `runs/polecat_ms_layout.png`.
-
-**Status: signed off (SIGNOFF PASS), not released.** The RTL is frozen at commit db4e792
-(implementation plan, section 8.5). The judged database is run r16's
-(runs/r16_make_signoff.rst): `make signoff` from an empty build folder on
-a clean clone of commit 93273fc, whose make was stopped during the
-detailed route by a watcher script of this project's run, which took
-the route's time file (written by `time` when the stage starts) for its
-end. The route and the layout's own make (`make gds`) ran on and
-finished the layout with the ECO scripts of commit d09755d, which the
-clone had by then; `make signoff` of commit 25b078d then ran every
-step after the layout on it. The stage scripts up to the detailed route
-are the same in both commits. The full `signoff run -j 5 --record` in it reads
-**SIGNOFF PASS**: 28 checks pass, and lock (no lock folder beside the
-clone), frozen, antenna, rebuilt, levels and record are not applicable
-(record wrote `runs/signoff.csv`). Setup +30.2 ps SS, hold +10.0 ps FF,
-TNS 0 in func and shift; routing 0 violations and 0 shorts; LVS and the
-DRC deck pass; register clock-pin slew at most 59.9 ps at TT against
-60 ps, port skew 53.3 ps SS against 58.8 ps; worst slew 265.7 ps at SS;
-IR drop 1.21% VDD and 0.96% VSS; power 54.61 mW; die 27,083 um2. The
-project's steps of the same `make signoff` pass too (views, their
-read-back 13 of 13, scan shift of the routed netlist 20 of 20, power 33
-of 33, four-state, targets 10 of 10 and the clock report).
-
-Run r16's global route repairs slews with a 30% margin on its estimates
-(15% before; r15 left 7 slews at SS), and the routed ECO now runs only
-where the routed database misses a sign-off limit: on r15 the ECO route
-of 54 nets took 78 minutes for its first pass on six threads, because
-the router sweeps the whole block (run r15e). On r16 the ECO stage read no miss ("No repair needed") and copied the routed database.
-
-The stages that closed the earlier misses, each recorded in runs/: the tree
-stage's leaf bounds, trunk rule and chain moves (r13), a global-route
-hold margin of 20 ps (r14), the store clocks' window and the wire
-estimate ahead of the constraints (r14), and in r15 placement blockages
-above the store macros, a one-pitch gap between the stacked store macros,
-leaf buffers moved to their sinks, and global-route capacities held back
-by layer (0.6 of M2, 0.45 of M3), which took the detailed route from
-3 h 38 min with 4 markers (r14) to 2 h 0 min with none.
-
-The hand-off material of the signed database comes from the same run:
-the views and their read-back, memory BIST on the final netlist (sign-off
-`gatesim`, the BIST test from all four starts, and `faults`), power of
-the three workloads by unit and IR drop at 1.25 times full load (`make
-power`). The integration notes (doc/integration.rst) still quote r12's
-port arcs, insertion delays and power tables in sections 3, 4 and 9, and
-have not been brought to r16. Release 1.0 waits for one `make signoff`
-in one piece on the release commit.
+The picture shows the released database (run r17: routed and filled; no
+routed ECO was needed) with its cells coloured by unit: the input buffer
+(orange) and steering (yellow) along the west edge beside the
+decode-group pins, the simple decoders (green), complex decoder (teal),
+sequencer (blue) and merge (violet) across the top, the eight store macros
+(grey-blue) and the queue with its six banks (pink) in the east. Signal
+pins are yellow on the die edge: decode groups on the west, rename on the
+east, the control port, clocks and resets on the north, scan on the south.
+The routed layout is in `runs/polecat_ms_layout.png`.
 
 ## Targets and results
 
@@ -97,6 +53,16 @@ figure, with the run or commit that gave it.
 | Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r16 |
 | Line and branch coverage | 90% | 99.5% and 99.3% (1,306 of 1,313 lines, 453 of 456 branches) | sign-off `coverage`, runs r12 and r15 |
 | Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, runs r12 and r15 |
+
+## Status: signed off, release pending
+
+**Signed off (SIGNOFF PASS); release 1.0 not yet run.** Its layout was built by `make signoff` in one piece from an empty build folder on a clean clone of commit b50191f (run r17, 03:47 to 07:56 UTC, 4 h 9 min 6 s, 9 of 9 steps passed). Its full sign-off reads **SIGNOFF PASS** (28 checks; lock, frozen, antenna, rebuilt, levels and record not applicable in the clone): setup +34.1 ps SS, hold +10.4 ps FF, routing 0, LVS and DRC deck pass, clock-pin slew 59.6 ps at TT against 60, port skew 53.4 ps SS, IR 1.21% / 0.96%, power 54.61 mW. The commits after b50191f change documents, run records, the CI floorplan check and `runs/signoff.csv` (recorded by r17). `signoff run --release` was started on r17's build folder and had not ended when the session closed, so release 1.0 is not yet declared; the figures in the tables below still name r16 where not yet brought to r17 (r17's differ by under 0.5 ps and 0.01 mW, see doc/integration.rst).
+
+Release notes, with what is signed off and each open item with its
+figure and cause: doc/release.rst. What the integrator receives: the
+hand-off views (`make views`) and the integration notes
+(doc/integration.rst). The RTL is frozen at commit db4e792
+(implementation plan, section 8.5).
 
 The full sign-off run of r16's routed database (the sign-off step of
 `make signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`, with
