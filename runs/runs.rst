@@ -294,3 +294,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 14,884 after pass 1, 39 after pass 4, 0 at the end; deck passed
      - not counted
      - 6,115.2 of standard cells (sign-off)
+   * - r17 ``make signoff`` in one piece from an empty build folder
+     - b50191f
+     - the whole ``make signoff``, 4 h 9 min 6 s, 9 of 9 steps; detailed route 1 h 51 min 52 s, no ECO needed; full sign-off SIGNOFF PASS
+     - +34.1 extracted
+     - 0
+     - +10.4 extracted
+     - 0
+     - 14,884 after pass 1, 37 after pass 4, 0 at the end; deck passed
+     - 49,179 (sign-off ``record``)
+     - not copied from the report
