@@ -304,3 +304,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 14,884 after pass 1, 37 after pass 4, 0 at the end; deck passed
      - 49,179 (sign-off ``record``)
      - not copied from the report
+   * - r18 release: ``make signoff`` from an empty build folder, then ``--release``
+     - 08bf5d2
+     - the whole ``make signoff``, 3 h 36 min 47 s, 9 of 9 steps; detailed route 1 h 19 min, no ECO needed; sign-off SIGNOFF PASS; ``signoff run --release`` SIGNOFF PASS (30 passed)
+     - +33.3 extracted
+     - 0
+     - +10.5 extracted
+     - 0
+     - 14,776 after pass 1, 40 after pass 4, 0 at the end; deck passed
+     - 49,176 (``make targets``)
+     - 6,115.3 of standard cells (sign-off)
