@@ -1,5 +1,3 @@
-.. Draft: release 1.0 has not been declared; this file is completed once signoff run --release passes.
-
 .. ============================================================================
 .. release.rst -- Polecat-MS release notes
 .. ============================================================================
@@ -11,21 +9,22 @@ Polecat-MS release notes
 1 Release 1.0
 =============
 
-Release 1.0 is commit not yet fixed of the main branch. Its layout was built by
+Release 1.0 is the main branch at the commit that adds these notes (after 97ae45a). Its layout was built by
 ``make signoff`` from an empty build folder on a clean clone of commit
-b50191f (run r17, runs/r17_release.rst); the commits between them change
+08bf5d2 (run r18, runs/r18_release.rst, 3 h 36 min 47 s, 9 of 9 steps); the commits between them change
 only documents and run records (doc/, runs/ and the README), none of the
 files that the build or the sign-off reads. The sign-off of that build
 reads **SIGNOFF PASS**, and ``signoff run signoff/polecat_ms.toml
 --release`` on the same build folder, with an empty list of open items,
-reads not yet known: the release run was started and had not ended when the session closed.
+reads **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt and levels not
+applicable; runs/r18_release_verdict.txt).
 
 The RTL is frozen at commit db4e792 (implementation plan, section 8.5).
 
 2 What is signed off
 ====================
 
-The sign-off command's full run on run r17's routed database passes all
+The sign-off command's full run on run r18's routed database passes all
 its checks that apply: function (bench, coverage, mutants, gatesim on the
 synthesised and the final netlist, BIST among them, and the planted
 fault), logic (size, equivalence, RTL match, structure, crossings), layout
@@ -37,21 +36,21 @@ frozen, rebuilt and levels have nothing to judge (no antenna rules in the
 kit, no frozen part, no committed view and no hardened block).
 
 =============================  ======================  =====================================
-Figure                         Limit                   Release 1.0 (run r17)
+Figure                         Limit                   Release 1.0 (run r18)
 =============================  ======================  =====================================
-Setup slack, SS / TT / FF      0                       (see runs/r17 figures in the integration notes)
-Hold slack, SS / TT / FF       0                       (see runs/r17 figures in the integration notes)
+Setup slack, SS / TT / FF      0                       +33.3 / +230.1 / +300.7 ps
+Hold slack, SS / TT / FF       0                       +22.7 / +19.4 / +10.5 ps
 Routing                        0                       0 violations, 0 shorts, 0 open nets
 DRC deck, LVS                  clean                   pass (258 rules), pass
-Clock-pin slew at TT           60 ps                   (see runs/r17 figures in the integration notes)
-Port register skew             58.8 ps                 (see runs/r17 figures in the integration notes)
-Worst slew                     320 ps                  (see runs/r17 figures in the integration notes)
-Static IR drop                 2.4% (3% at 1.25x)      (see runs/r17 figures in the integration notes)
-Full-load power                (reported)              (see runs/r17 figures in the integration notes)
-Idle cell power                15% of full load        (see runs/r17 figures in the integration notes)
-Sequencer simple-only          10% of full load        (see runs/r17 figures in the integration notes)
+Clock-pin slew at TT           60 ps                   59.7 ps (0 of 4,796 over)
+Port register skew             58.8 ps                 53.1 / 41.6 / 34.4 ps
+Worst slew                     320 ps                  269.3 ps SS, 285.6 ps FF
+Static IR drop                 2.4% (3% at 1.25x)      1.21% / 0.96%; 1.51% / 1.21% at 1.25x
+Full-load power                (reported)              54.61 mW (macros an estimate)
+Idle cell power                15% of full load        11.7%
+Sequencer simple-only          10% of full load        9.8%
 Die area                       27,100 um2              27,083 um2 (206.82 x 130.95 um)
-SLVT share                     32%                     (see runs/r17 figures in the integration notes)
+SLVT share                     32%                     8.4% (4,130 of 49,176)
 =============================  ======================  =====================================
 
 3 What is delivered
@@ -68,8 +67,8 @@ SLVT share                     32%                     (see runs/r17 figures in 
 - The interface datasheet, the implementation plan, the unit plan, the
   design review with the test or run that covers each finding, and the
   verification plan.
-- The memory BIST record of the final netlist (runs/r16_bist.rst, repeated
-  in run r17).
+- The memory BIST record of the final netlist (runs/r16_bist.rst; repeated
+  in runs r17 and r18, runs/r18_release.rst).
 
 4 Open items
 ============
@@ -77,13 +76,13 @@ SLVT share                     32%                     (see runs/r17 figures in 
 Nothing fails in the sign-off of release 1.0. The items below are open
 with their figures and causes.
 
-- Thin margins. The register clock-pin slew reads (see runs/r17 figures in the integration notes) at TT
+- Thin margins. The register clock-pin slew reads 59.7 ps at TT
   against 60 ps (``u_queue/rn_uop[287]``, a leaf that the tree stage
-  leaves just under the limit). Hold at FF is (see runs/r17 figures in the integration notes). The sequencer's
-  simple-only power ratio reads (see runs/r17 figures in the integration notes) against 10%. A change of the
+  leaves just under the limit). Hold at FF is +10.5 ps. The sequencer's
+  simple-only power ratio reads 9.8% against 10%. A change of the
   layout may push any of them over its limit.
-- Time of ``make signoff``: (see runs/r17 figures in the integration notes) in run r17 against the five hours
-  sought, with the detailed route about two hours of it. A routed
+- Time of ``make signoff``: 3 h 36 min 47 s in run r18 (4 h 9 min in r17) against the five hours
+  sought, with the detailed route 1 h 19 min of it in r18. A routed
   database that misses a limit needs the routed ECO, whose detailed route
   sweeps the whole block (78 minutes for its first pass over 54 nets on
   r15, run r15e), which would take ``make signoff`` past five hours. The

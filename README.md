@@ -12,8 +12,9 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 ![Units, macros and signal pins of the released database](runs/polecat_ms_units.png)
 
-The picture shows the released database (run r17: routed and filled; no
-routed ECO was needed) with its cells coloured by unit: the input buffer
+The picture shows run r17's database (routed and filled; no routed ECO
+was needed), built from the same inputs as the released run r18, whose
+database was not drawn, with its cells coloured by unit: the input buffer
 (orange) and steering (yellow) along the west edge beside the
 decode-group pins, the simple decoders (green), complex decoder (teal),
 sequencer (blue) and merge (violet) across the top, the eight store macros
@@ -54,9 +55,9 @@ figure, with the run or commit that gave it.
 | Line and branch coverage | 90% | 99.5% and 99.3% (1,306 of 1,313 lines, 453 of 456 branches) | sign-off `coverage`, runs r12 and r15 |
 | Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, runs r12 and r15 |
 
-## Status: signed off, release pending
+## Status: released 1.0, signed off
 
-**Signed off (SIGNOFF PASS); release 1.0 not yet run.** Its layout was built by `make signoff` in one piece from an empty build folder on a clean clone of commit b50191f (run r17, 03:47 to 07:56 UTC, 4 h 9 min 6 s, 9 of 9 steps passed). Its full sign-off reads **SIGNOFF PASS** (28 checks; lock, frozen, antenna, rebuilt, levels and record not applicable in the clone): setup +34.1 ps SS, hold +10.4 ps FF, routing 0, LVS and DRC deck pass, clock-pin slew 59.6 ps at TT against 60, port skew 53.4 ps SS, IR 1.21% / 0.96%, power 54.61 mW. The commits after b50191f change documents, run records, the CI floorplan check and `runs/signoff.csv` (recorded by r17). `signoff run --release` was started on r17's build folder and had not ended when the session closed, so release 1.0 is not yet declared; the figures in the tables below still name r16 where not yet brought to r17 (r17's differ by under 0.5 ps and 0.01 mW, see doc/integration.rst).
+**Released 1.0 (SIGNOFF PASS with `--release`).** Run r18 built the layout by `make signoff` in one piece from an empty build folder on a clean clone of commit 08bf5d2 (11:26 to 15:03 UTC, 3 h 36 min 47 s, 9 of 9 steps passed), and `signoff run signoff/polecat_ms.toml --release` on its build folder reads **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt and levels not applicable; runs/r18_release_verdict.txt). Its figures (runs/r18_release.rst): setup +33.3 / +230.1 / +300.7 ps SS/TT/FF, hold +22.7 / +19.4 / +10.5 ps, routing 0, LVS and DRC deck pass, clock-pin slew 59.7 ps at TT against 60, port skew 53.1 ps SS, IR 1.21% / 0.96% (1.51% / 1.21% at 1.25 times), power 54.61 / 37.58 / 25.90 mW, idle 11.7%, sequencer simple-only 9.8%, SLVT 8.4%, BIST passing on the final netlist from four starts and failing on the planted stuck bit. The commits after 08bf5d2 change only run records and documents. The targets and check tables below still name r16 or r17 where they were written; r17 and r18 agree with them within 2 ps and 0.01 mW.
 
 Release notes, with what is signed off and each open item with its
 figure and cause: doc/release.rst. What the integrator receives: the
@@ -180,10 +181,8 @@ registry.
   (sections 3, 4 and 9) and the BIST record quote r12 and r13; r16's
   figures are in runs/r16_make_signoff.rst and have not been carried
   into them.
-- Release 1.0 (`signoff run --release`) has not been run: it waits for
-  one `make signoff` in one piece from an empty build folder on the
-  release commit, and for the integration notes and BIST record brought
-  to that run's figures.
+- The integration notes and the BIST record quote r16 and r17; the
+  released run r18's figures are in runs/r18_release.rst.
 - The timing models carry none of the block's 5% derates; the integration
   notes give the margins to add. Each output has one arc, its latest path;
   the earliest changes are tabled in the integration notes.
