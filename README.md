@@ -57,7 +57,7 @@ figure, with the run or commit that gave it.
 
 ## Status: released 1.0, signed off
 
-**Released 1.0 (SIGNOFF PASS with `--release`).** Run r18 built the layout by `make signoff` in one piece from an empty build folder on a clean clone of commit 08bf5d2 (11:26 to 15:03 UTC, 3 h 36 min 47 s, 9 of 9 steps passed), and `signoff run signoff/polecat_ms.toml --release` on its build folder reads **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt and levels not applicable; runs/r18_release_verdict.txt). Its figures (runs/r18_release.rst): setup +33.3 / +230.1 / +300.7 ps SS/TT/FF, hold +22.7 / +19.4 / +10.5 ps, routing 0, LVS and DRC deck pass, clock-pin slew 59.7 ps at TT against 60, port skew 53.1 ps SS, IR 1.21% / 0.96% (1.51% / 1.21% at 1.25 times), power 54.61 / 37.58 / 25.90 mW, idle 11.7%, sequencer simple-only 9.8%, SLVT 8.4%, BIST passing on the final netlist from four starts and failing on the planted stuck bit. The commits after 08bf5d2 change only run records and documents. The targets and check tables below still name r16 or r17 where they were written; r17 and r18 agree with them within 2 ps and 0.01 mW.
+**Released 1.0 (SIGNOFF PASS with `--release`).** Run r18 built the layout by `make signoff` in one piece from an empty build folder on a clean clone of commit 08bf5d2 (11:26 to 15:03 UTC, 3 h 36 min 47 s, 9 of 9 steps passed), and `signoff run signoff/polecat_ms.toml --release` on its build folder reads **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt and levels not applicable; runs/r18_release_verdict.txt). Its figures (runs/r18_release.rst): setup +33.3 / +230.1 / +300.7 ps SS/TT/FF, hold +22.7 / +19.4 / +10.5 ps, routing 0, LVS and DRC deck pass, clock-pin slew 59.7 ps at TT against 60, port skew 53.1 ps SS, IR 1.21% / 0.96% (1.51% / 1.21% at 1.25 times), power 54.61 / 37.58 / 25.90 mW, idle 11.7%, sequencer simple-only 9.8%, SLVT 8.4%, BIST passing on the final netlist from four starts and failing on the planted stuck bit. The commits after 08bf5d2 change only run records and documents. The targets and check tables below still name r16 or r17 where they were written; r18 differs from those figures by at most 3.1 ps (setup at SS, +30.2 in r16 against +33.3) and 0.01 mW.
 
 Release notes, with what is signed off and each open item with its
 figure and cause: doc/release.rst. What the integrator receives: the
