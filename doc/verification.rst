@@ -191,7 +191,43 @@ into the 64-line flow. The generator fails unless the cases reach flow ends in a
 lanes, every condition code (taken and not taken for 0 to 4), all five
 substitution flags and the three crossings.
 
-6 Running
+6 Queue bank probe
+==================
+
+A clock gate or write enable of a queue bank that is held open costs power
+but changes nothing at the ports, so the scoreboard cannot see it. A second
+build of the bench adds ``tb/queue_gate_check.sv``, which binds a probe into
+every ``fakeregfile_64x64`` and a report module into ``polecat_ms``. The bench
+of ``design.json`` must not reach inside the design, so sign-off runs this
+build as an extra bench (``[[extra_bench]]`` in the sign-off configuration)
+with the same eleven runs.
+
+The probe applies the rules below at every macro clock edge from the first
+release of ``core_rst_n``.
+
+==========  ===============================================================
+Rule        Check
+==========  ===============================================================
+Write       ``wclk`` rises only with ``wen_in`` high
+Read        ``rclk`` rises only with ``ren_in`` high
+Row reuse   A row is written again only after a read of it, or after a
+            flush or a core reset has emptied the queue
+==========  ===============================================================
+
+A flush empties the rows at the edge after the one that captures
+``bf_flush``, and a core reset at every edge with ``core_rst_n`` low. Each
+error prints an ``ERROR`` line. The run then ends with ``BENCH FAIL`` after
+the bench's own verdict, or at once after 20 errors. A run also fails when
+the probe is bound to other than six macros or ``core_rst_n`` is never
+released.
+
+The row rule is the one that catches a write enable held high. The enable of
+the write gate is also the macro's ``wen_in``, so the bank is then written in
+every cycle that the merge clock runs, always at the free row under the write
+pointer. The real write overwrites that row later, and the ports never show
+the difference.
+
+7 Running
 =========
 
 Sign-off builds the bench with Verilator and runs each entry of
@@ -208,35 +244,67 @@ Command                                                Result
 =====================================================  ========================================
 
 All eleven runs take about 1.6 s of processor time on the RTL, and the
-Verilator build about a minute.
+Verilator build about a minute. ``signoff run --only bench`` and the make
+targets build the bench without the probe, and sign-off runs the probe build
+under coverage and mutants. From the project's root, the command below builds
+and runs it in ``build/bench/probe``.
 
-7 Results
+.. code-block:: sh
+
+   make -C tb bench BENCH="$PWD/tb/polecat_ms_tb.sv $PWD/tb/queue_gate_check.sv" BUILD=$PWD/build/bench/probe
+
+8 Results
 =========
 
-The sign-off checks below were run on the RTL of the main branch with this
-bench. The gate-level check ran on the synthesized netlist only, because no
-routed database exists yet.
+The function checks below were run with sign-off 1.6d on the RTL of release
+1.0 with the probe added
+(``signoff run signoff/polecat_ms.toml --only lock,design,bench,coverage,mutants -j 4``).
+The lock check had no lock folder to compare in that clone.
 
 =================================  ==============================================
 Check                              Result
 =================================  ==============================================
+design                             14 of 14 items pass
 bench                              11 of 11 runs pass
-bench at ``SIMPLE_DECODERS`` 3     11 of 11 runs pass (``make -C tb bench-s3``)
-coverage                           99.4% of lines, 99.3% of branches
-mutants, all modules               29 of 30 caught
-mutants, control logic             19 of 20 caught
-gatesim, synthesized netlist       11 of 11 runs pass from three random starts
-                                   and from all ones
-gatesim, final netlist             not run
+bench at ``SIMPLE_DECODERS`` 3     11 of 11 runs pass (``make -C tb bench-s3``),
+                                   and 11 of 11 with the probe
+coverage                           99.5% of lines (1,306 of 1,313), 99.3% of
+                                   branches (453 of 456), the same by the bench
+                                   alone
+mutants, all modules               30 of 30 caught, 29 of 30 by the bench alone
+mutants, control logic             20 of 20 caught, 20 of 20 by the bench alone
+gatesim                            not run with the probe (runs r16 and r18 pass
+                                   all 11 runs on both netlists)
 =================================  ==============================================
 
 The uncovered lines are the scan-mode branches of the two macro wrappers,
 which need ``scan_en``, and a case default of the control port that no state
-code reaches. The two surviving mutants hold a queue bank's write clock gate
-open, which costs power only, and reload the core-side request data every
-cycle from a register that the handshake keeps stable.
+code reaches. The mutant that the bench alone leaves alive holds the write
+gate enable of queue bank 4 at one. The probe build catches it in its
+``simple_only`` run, whose first error reads as follows.
 
-8 Not covered
+.. code-block:: text
+
+   ERROR 291.060 ns: polecat_ms_tb.dut.u_queue.g_bank[4].u_ram.u_macro.u_gate_probe: row 0 written again before it was read
+
+The probe build was also run by hand on the correct RTL, on three faulty
+copies of it and with a faulty copy of the probe, with the results below.
+
+=========================================================  ===================
+Change                                                     Probe build
+=========================================================  ===================
+None                                                       11 of 11 pass
+``u_gate_write`` enable tied to one in ``queue_ram``       11 of 11 fail, on
+                                                           the write rule
+``u_gate_read`` enable tied to one in ``queue_ram``        11 of 11 fail, on
+                                                           the read rule
+``macro_wen`` tied to one outside BIST in ``queue_ram``    11 of 11 fail, on
+                                                           the row rule
+Probe bound to a module that does not exist                11 of 11 fail, with
+                                                           0 banks probed
+=========================================================  ===================
+
+9 Not covered
 =============
 
 The items below are not checked by the bench.
@@ -244,6 +312,11 @@ The items below are not checked by the bench.
 * ``scan_out``, scan shift and the macro enables in shift mode.
 * Unknown values. Verilator simulates two states, so the unknown-value
   checks act only in a four-state simulator.
+* The probe on netlists. Sign-off counts the extra bench for coverage and
+  mutants only, and the power script's store enable runs and the scan shift
+  simulation compile their own files, so no gate-level run includes it.
+* The probe at a release. Sign-off then counts the bench alone, and the
+  queue write enable mutant survives (29 of 30).
 * A BIST failure in the bench's own runs, which needs a faulty macro. The
   sign-off's fault list plants a stuck data bit in queue bank 3 of the
   macro model, and the BIST run must then fail and name that bank. No

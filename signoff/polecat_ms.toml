@@ -126,3 +126,20 @@ to_ns    = "$power_to"
 [[fault]]
 patch = "tests/faults/queue_bank_stuck_bit.patch"
 fails = "bench:run/test=bist"
+
+# ----------------------------------------------------------------------------
+# Queue bank probe bench
+# ----------------------------------------------------------------------------
+# The bench again, with a probe bound into each queue macro. A macro clock
+# edge without its enable, or a row written twice without a read between,
+# fails the run. A write gate or enable held open costs power only and never
+# shows at the ports. The probe reaches inside the design, which the bench of
+# design.json may not, so it is an extra bench. Sign-off counts it for
+# coverage and mutants, but not at a release.
+[[extra_bench]]
+top       = "polecat_ms_tb"
+files     = ["tb/polecat_ms_tb.sv", "tb/queue_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=full_load", "+test=simple_only", "+test=idle", "+test=latency",
+             "+test=flush", "+test=credits", "+test=boot_patch", "+test=bist",
+             "+test=core_reset", "+test=fab_reset", "+test=random +seed=1"]
