@@ -78,7 +78,7 @@ $(PNR_DIR)/5_gplace.odb: $(PNR_DIR)/4_pdn.odb flow/global_place.tcl
 $(PNR_DIR)/5_scan.odb: $(PNR_DIR)/5_gplace.odb flow/scan_stitch.tcl
 	$(call run_stage,scan_stitch,5_scan)
 
-$(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan.odb flow/place.tcl
+$(PNR_DIR)/6_place.odb: $(PNR_DIR)/5_scan.odb flow/place.tcl flow/spare_cells.tcl
 	$(call run_stage,place,6_place)
 
 $(PNR_DIR)/7_1_tree.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl flow/port_clock.tcl

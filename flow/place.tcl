@@ -15,6 +15,8 @@ buffer_ports
 repair_design
 global_connect
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -467,13 +467,24 @@ if {$unplaced_all > 0} {
 # Scan
 # ----------------------------------------------------------------------------
 
+# Spare flops stay plain and out of the chains, with their clock on the
+# group's tie.
 set plain {}
 set async {}
 set open_scan {}
 set scan_count 0
+set spare_flops 0
+set spare_clocked {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFF[HL]Q} $master]} {
+    if {[regexp {^DFF[HL]Q} $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+        set clock [[$inst findITerm CLK] getNet]
+        set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            lappend spare_clocked [$inst getName]
+        }
+    } elseif {[regexp {^DFF[HL]Q} $master]} {
         lappend plain [$inst getName]
     } elseif {[regexp {^DFFASR} $master]} {
         if {![string match "*sync*" [$inst getName]]} { lappend async [$inst getName] }
@@ -488,6 +499,8 @@ rule scan_flops [expr {[llength $plain] == 0 && $scan_count > 0}] \
     [expr {[llength $plain] ? "[llength $plain] plain flops, first [lindex $plain 0]" : "$scan_count scan flops, no plain flop left"}]
 rule scan_pins [expr {[llength $open_scan] == 0}] \
     [expr {[llength $open_scan] ? "[llength $open_scan] open SI or SE pins" : "SI and SE of every scan flop connected"}]
+rule spare_flops [expr {[llength $spare_clocked] == 0}] \
+    [expr {[llength $spare_clocked] ? "[llength $spare_clocked] spare flops off their tie, first [lindex $spare_clocked 0]" : "$spare_flops spare flops, each clock on its tie"}]
 rule async_flops [expr {[llength $async] == 0}] \
     [expr {[llength $async] ? "asynchronous flops outside synchronisers: [lrange $async 0 4]" : "asynchronous flops only in synchronisers"}]
 
