@@ -541,3 +541,78 @@ missing or unreadable view, a missing report section, or a model arc more
 than 2 ps from the flat timing without derates. On the views of run r17 it
 passed 13 of 13 checks (views built in 6 min 5 s, read back in
 1 min 27 s), and on earlier views with a truncated fast model it failed.
+
+11 Spare cells
+==============
+
+Spare cells are placed so that a functional fix after tape-out can be made
+in metal alone. The placement stage adds 40 groups of 12 cells, 480 cells
+in all, which is 1% of the block's planned 48,000 cells. Each group serves
+the unit whose cells surround it. The groups are shared out between the
+units by cell count, and each unit is cut into slices of equal cell count,
+west to east and then south to north, with one group at the centre of mass
+of each slice. Groups never start within 1.5 um of a macro, which is the
+halo and one micron more.
+
+Every group holds the cells listed below, all in the regular threshold for
+low leakage. The kit has no 2:1 mux, so an AO22 with one of the group's
+inverters on the select takes its place.
+
+========================  ========================  =====
+Name                      Cell                      Count
+========================  ========================  =====
+``inv_0`` to ``inv_2``    ``INVx2_ASAP7_75t_R``     3
+``buf_0``, ``buf_1``      ``BUFx2_ASAP7_75t_R``     2
+``nand2``                 ``NAND2x1_ASAP7_75t_R``   1
+``nor2``                  ``NOR2x1_ASAP7_75t_R``    1
+``aoi21``                 ``AOI21x1_ASAP7_75t_R``   1
+``oai21``                 ``OAI21x1_ASAP7_75t_R``   1
+``ao22``                  ``AO22x1_ASAP7_75t_R``    1
+``flop``                  ``DFFHQNx1_ASAP7_75t_R``  1
+``tie``                   ``TIELOx1_ASAP7_75t_R``   1
+========================  ========================  =====
+
+A cell is named ``spare_UNIT_N_NAME`` (for example
+``spare_steer_3_nand2``), where UNIT is the unit's instance name without
+its ``u_`` or ``g_`` prefix and N counts the unit's groups from 0. Every
+input of the group, the flip-flop's clock and data among them, is held low
+by the group's tie on the net ``spare_UNIT_N_low``, and every output is
+left open. The flip-flop is a plain one and belongs to no scan chain,
+because the chains are stitched before the spares are added. The cells are
+legalized with the rest of the placement and then set FIRM, and both the
+cells and their tie nets are marked dont_touch, so that the clock tree,
+repair and the routed ECO neither move, resize nor remove them.
+
+The groups of each unit are listed below with their centres, as placed in
+the place stage on the release 1.0 placement database. A group covers about
+3 x 1.6 um.
+
+===============  ======  ================================================
+Unit             Groups  Centres (um)
+===============  ======  ================================================
+``u_input``      3       (16.1, 34.8), (16.0, 95.6), (24.6, 68.4)
+``u_steer``      11      (28.2, 25.6), (28.2, 65.2), (28.8, 103.8),
+                         (35.8, 25.0), (35.6, 65.5), (36.2, 105.2),
+                         (42.9, 26.1), (43.1, 68.8), (46.7, 112.2),
+                         (68.3, 93.4), (69.3, 119.7)
+``g_simple``     2       (83.0, 105.0), (125.3, 104.8)
+``u_complex``    1       (120.8, 95.0)
+``u_sequencer``  5       (124.9, 94.0), (129.1, 123.0), (151.3, 22.8),
+                         (148.1, 78.8), (156.5, 59.3)
+``u_store``      2       (115.0, 47.5), (146.1, 32.9)
+``u_control``    1       (102.1, 115.0)
+``u_bist``       1       (146.6, 49.5)
+``u_merge``      5       (150.0, 77.0), (145.3, 106.5), (170.6, 73.4),
+                         (169.4, 103.8), (193.3, 93.4)
+``u_queue``      9       (170.2, 17.7), (173.5, 39.7), (172.8, 65.5),
+                         (188.9, 17.1), (193.4, 46.6), (193.1, 86.1),
+                         (200.7, 26.1), (200.6, 60.1), (200.7, 96.9)
+===============  ======  ================================================
+
+The place stage prints the same table for every build, and the places
+follow the placement, so a later build can differ by a few microns. A fix
+that uses a spare must first clear dont_touch on the cell and on its tie
+net, since OpenROAD refuses to disconnect a pin of either (ODB-0370,
+ODB-0372). The cell then leaves the tie and joins the fix's nets, and its
+placement stays FIRM. A spare flip-flop that is used must be given a clock
+from the nearest leaf of its domain and is not scanned.

@@ -803,8 +803,8 @@ stages from the clock tree on are being written and have not run.
      - Scripted
      - 3 s
    * - Detailed placement
-     - Port buffers, electrical repair, legalization, mirroring, placed
-       timing by class
+     - Port buffers, electrical repair, spare cells, legalization,
+       mirroring, placed timing by class
      - ``6_place``
      - Scripted
      - 161 s
@@ -834,6 +834,11 @@ stages from the clock tree on are being written and have not run.
      - ``final``
      - Being written
      -
+
+Ahead of its detailed placement, the placement stage adds 40 groups of
+spare cells (480 cells, 1% of the planned size) over the units, ties their
+inputs low, and sets them FIRM and dont_touch for the later stages, as the
+integration notes give in their section 11.
 
 The flow stops on an object that the constraints name and the netlist
 lacks, on a finding of the timing setup check, on a supply pin off VDD or VSS
