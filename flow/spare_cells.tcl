@@ -206,7 +206,9 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # FIRM keeps every later placement from moving them, and dont_touch keeps
-# repair and the tree stage from resizing, buffering or removing them.
+# repair and the tree stage from resizing, buffering or removing them. A
+# fix that takes a spare must clear dont_touch on the cell and on its tie
+# net first, because OpenROAD will not disconnect a pin of either.
 detailed_placement
 foreach inst $spare_insts {
     $inst setPlacementStatus FIRM
