@@ -364,11 +364,20 @@ module complex_decoder (
         end
     end
 
+    // reg and base are 0 to 15, so their bit 4 is not stored and reads as 0
+    logic [3:0]  parent_reg_q;
+    logic [3:0]  parent_base_q;
+    logic [42:0] parent_high_q;
+
     always_ff @(posedge gclk) begin
         if (flow_load) begin
-            entry_q  <= entry;
-            parent_q <= parent;
+            entry_q       <= entry;
+            parent_reg_q  <= parent[3:0];
+            parent_base_q <= parent[8:5];
+            parent_high_q <= parent[52:10];
         end
     end
+
+    assign parent_q = {parent_high_q, 1'b0, parent_base_q, 1'b0, parent_reg_q};
 
 endmodule

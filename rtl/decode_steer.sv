@@ -145,11 +145,13 @@ module decode_steer #(
     logic          more_next;
 
     // D1 registers
+    // The classifier gives register numbers 0 to 15, so the index registers
+    // hold bits 3:0 only and bit 4 is driven as 0 towards the decoders.
     logic          d1_valid_q;
     logic [7:0]    opcode_q         [6];
     logic [5:0]    two_byte_q;
-    logic [4:0]    reg_index_q      [6];
-    logic [4:0]    base_index_q     [6];
+    logic [3:0]    reg_index_q      [6];
+    logic [3:0]    base_index_q     [6];
     logic [5:0]    memop_q;
     logic [63:0]   operand_bytes_q  [6];
     logic [2:0]    disp_bytes_q     [6];
@@ -391,8 +393,8 @@ module decode_steer #(
         if (head_take) begin
             for (int i = 0; i < 6; i++) begin
                 opcode_q[i]        <= opcode[i];
-                reg_index_q[i]     <= reg_index[i];
-                base_index_q[i]    <= base_index[i];
+                reg_index_q[i]     <= reg_index[i][3:0];
+                base_index_q[i]    <= base_index[i][3:0];
                 operand_bytes_q[i] <= operand_bytes[i];
                 disp_bytes_q[i]    <= disp_bytes[i];
                 imm_bytes_q[i]     <= imm_bytes[i];
@@ -478,8 +480,8 @@ module decode_steer #(
             for (int i = 0; i < 6; i++) begin
                 simple_opcode[8*d +: 8]     = simple_opcode[8*d +: 8]     | ({8{simple_pick[d][i]}}  & opcode_q[i]);
                 simple_two_byte[d]          = simple_two_byte[d]          | (simple_pick[d][i]       & two_byte_q[i]);
-                simple_reg_index[5*d +: 5]  = simple_reg_index[5*d +: 5]  | ({5{simple_pick[d][i]}}  & reg_index_q[i]);
-                simple_base_index[5*d +: 5] = simple_base_index[5*d +: 5] | ({5{simple_pick[d][i]}}  & base_index_q[i]);
+                simple_reg_index[5*d +: 5]  = simple_reg_index[5*d +: 5]  | ({5{simple_pick[d][i]}}  & {1'b0, reg_index_q[i]});
+                simple_base_index[5*d +: 5] = simple_base_index[5*d +: 5] | ({5{simple_pick[d][i]}}  & {1'b0, base_index_q[i]});
                 simple_memop[d]             = simple_memop[d]             | (simple_pick[d][i]       & memop_q[i]);
                 simple_value[32*d +: 32]    = simple_value[32*d +: 32]    | ({32{simple_pick[d][i]}} & operand_bytes_q[i][31:0]);
                 simple_value_bytes[3*d +: 3] = simple_value_bytes[3*d +: 3] | ({3{simple_pick[d][i]}} & (disp_bytes_q[i] | imm_bytes_q[i]));
@@ -510,8 +512,8 @@ module decode_steer #(
         for (int i = 0; i < 6; i++) begin
             complex_opcode     = complex_opcode     | ({8{complex_pick[i]}}  & opcode_q[i]);
             complex_two_byte   = complex_two_byte   | (complex_pick[i]       & two_byte_q[i]);
-            complex_reg_index  = complex_reg_index  | ({5{complex_pick[i]}}  & reg_index_q[i]);
-            complex_base_index = complex_base_index | ({5{complex_pick[i]}}  & base_index_q[i]);
+            complex_reg_index  = complex_reg_index  | ({5{complex_pick[i]}}  & {1'b0, reg_index_q[i]});
+            complex_base_index = complex_base_index | ({5{complex_pick[i]}}  & {1'b0, base_index_q[i]});
             complex_memop      = complex_memop      | (complex_pick[i]       & memop_q[i]);
             complex_operand_bytes = complex_operand_bytes | ({64{complex_pick[i]}} & operand_bytes_q[i]);
             complex_disp_bytes = complex_disp_bytes | ({3{complex_pick[i]}}  & disp_bytes_q[i]);

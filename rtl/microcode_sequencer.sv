@@ -39,7 +39,10 @@ module microcode_sequencer (
     logic        last_q;
     logic [1:0]  way_q;
     logic [8:0]  row_q [4];
-    logic [52:0] parent_q;
+    logic [3:0]  parent_reg_q;
+    logic [3:0]  parent_base_q;
+    logic [42:0] parent_high_q;
+    logic [52:0] parent;
 
     logic        start;
     logic        advance;
@@ -63,11 +66,16 @@ module microcode_sequencer (
         end
     end
 
+    // reg and base are 0 to 15, so their bit 4 is not stored and reads as 0
     always_ff @(posedge gclk) begin
         if (start) begin
-            parent_q <= d2_parent;
+            parent_reg_q  <= d2_parent[3:0];
+            parent_base_q <= d2_parent[8:5];
+            parent_high_q <= d2_parent[52:10];
         end
     end
+
+    assign parent = {parent_high_q, 1'b0, parent_base_q, 1'b0, parent_reg_q};
 
     // ------------------------------------------------------------------------
     // Start address
@@ -118,7 +126,7 @@ module microcode_sequencer (
     logic        done;
 
     // Conditions: 0 rep, 1 opsize, 2 rex_w, 3 memop, 4 byte form, 5 to 7 never
-    assign flag = {3'b000, parent_q[20], parent_q[19], parent_q[18], parent_q[16], parent_q[17]};
+    assign flag = {3'b000, parent[20], parent[19], parent[18], parent[16], parent[17]};
 
     for (genvar u = 0; u < 4; u++) begin : g_line
         assign seq[u]    = read_data[64*u + 62 +: 2];
@@ -259,11 +267,11 @@ module microcode_sequencer (
             .gclk        (gclk),
             .flow_end    (finish[way]),
             .body        (lane_body[l]),
-            .parent_reg  (parent_q[4:0]),
-            .parent_base (parent_q[9:5]),
-            .parent_size (parent_q[11:10]),
-            .parent_ilen (parent_q[15:12]),
-            .parent_pimm (parent_q[52:21]),
+            .parent_reg  (parent[4:0]),
+            .parent_base (parent[9:5]),
+            .parent_size (parent[11:10]),
+            .parent_ilen (parent[15:12]),
+            .parent_pimm (parent[52:21]),
             .uop_q       (e_uop_q[64*l +: 64])
         );
     end

@@ -286,11 +286,31 @@ module simple_decoder (
     // D2 registers
     // ------------------------------------------------------------------------
 
+    // Register numbers arrive as 0 to 15, so bit 4 of dst, src1 and src2 is
+    // not stored and reads as 0.
+    logic [3:0]  length_q;
+    logic [7:0]  op_q;
+    logic [3:0]  dst_q;
+    logic [3:0]  src1_q;
+    logic [3:0]  src2_q;
+    logic        mem_q;
+    logic [1:0]  size_q;
+    logic [31:0] imm_q;
+
     always_ff @(posedge gclk) begin
         if (load) begin
-            uop_q  <= {1'b1, length, op, dst, src1, src2, mem, size, 1'b0, imm_field};
-            slot_q <= slot;
+            length_q <= length;
+            op_q     <= op;
+            dst_q    <= dst[3:0];
+            src1_q   <= src1[3:0];
+            src2_q   <= src2[3:0];
+            mem_q    <= mem;
+            size_q   <= size;
+            imm_q    <= imm_field;
+            slot_q   <= slot;
         end
     end
+
+    assign uop_q = {1'b1, length_q, op_q, 1'b0, dst_q, 1'b0, src1_q, 1'b0, src2_q, mem_q, size_q, 1'b0, imm_q};
 
 endmodule
