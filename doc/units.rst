@@ -67,6 +67,14 @@ Bits       Field
 [52:21]    ``pimm``
 =========  ==========
 
+``reg`` and ``base`` come from the instruction's ModRM, SIB and REX bits, so
+they are 0 to 15 and their bit 4 is always 0. Bits 4 and 9 of the bundle have
+no register in the complex decoder or in the sequencer and are driven as 0.
+The same holds for the D1 index registers of ``decode_steer`` and for bit 4
+of ``dst``, ``src1`` and ``src2`` in the D2 registers of ``simple_decoder``.
+Register numbers 16 to 31 reach the micro-ops only from templates and
+microcode lines.
+
 4 Decode cluster
 ================
 
