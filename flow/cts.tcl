@@ -34,6 +34,22 @@ foreach gate $gates {
 detailed_placement
 puts "Root and capture gates beside the root: [llength $gates]"
 
+# Synthesis maps every clock gate to an ICGx1 in the regular threshold,
+# which takes about 70 ps at SS to drive the tree buffer below it. The
+# queue's read registers sit behind two such gates, the deepest branch of
+# the tree, and every other branch was balanced to it by delay chains on
+# the ungated clock. The region, capture and leaf gates become x2 in the
+# low threshold; the macro gates are sized below.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set resized_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+    $inst swapMaster $gate_master
+    incr resized_gates
+}
+detailed_placement
+puts "Clock gates resized to ICGx2_ASAP7_75t_L: $resized_gates"
+
 # ----------------------------------------------------------------------------
 # Macro gates beside their macros
 # ----------------------------------------------------------------------------
@@ -83,13 +99,20 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 # split 22 of them into groups of at most 12 within 20 um. Levels are
 # balanced across the gates, so that gated branches get their depth below
 # the gate rather than as delay chains on the ungated clock above it.
+# Leaves drive at most 12 register clock pins within 20 um, about 12 fF
+# with the wire, which a BUFx4f drives at about 25 ps of slew at TT on
+# placement estimates. The builder's dummy loads only even out the
+# leaves' loads, and toggle with them.
+set leaf_buffer BUFx4f_ASAP7_75t_L
+
 clock_tree_synthesis \
     -root_buf                     $clock_buffer \
     -buf_list                     $clock_buffer \
+    -sink_clustering_buffer       $leaf_buffer \
     -sink_clustering_enable \
     -sink_clustering_size         12 \
     -sink_clustering_max_diameter 20 \
-    -balance_levels \
+    -dont_use_dummy_load \
     -repair_clock_nets \
     -apply_ndr                    none
 
@@ -358,6 +381,90 @@ puts [format "Delay buffers taken off chains: %d, register mean %.1f ps" $shorte
 # global route).
 estimate_parasitics -placement
 puts "Delay chains moved below their gates: [move_gate_chains 75.0]"
+
+# ----------------------------------------------------------------------------
+# Delay chains in small buffers
+# ----------------------------------------------------------------------------
+
+# Inside a balancing chain each buffer drives one buffer input, and the
+# tree buffer spends its drive on nothing. Where a chain buffer and its
+# load stand within chain_reach um, it is swapped to a small buffer, and
+# swapped buffers are then taken off the chain, in up to three rounds,
+# until its end keeps its arrival. Buffers with a longer wire keep the
+# tree buffer, since a small one would stretch the wire's slew.
+set chain_buffer BUFx2_ASAP7_75t_L
+set chain_master [[ord::get_db] findMaster $chain_buffer]
+set chain_reach  3.0
+proc chain_load {inst} {
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} { return "" }
+    set load [[lindex $loads 0] getInst]
+    return [expr {[string match *delaybuf_* [$load getName]] ? $load : ""}]
+}
+proc chain_above {end} {
+    set chain {}
+    set driver [[[$end findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match *delaybuf_* [[$driver getInst] getName]] \
+           && [chain_load [$driver getInst]] ne ""} {
+        set chain [linsert $chain 0 [$driver getInst]]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    return $chain
+}
+estimate_parasitics -placement
+set ends {}
+foreach inst [$block getInsts] {
+    if {![string match *delaybuf_* [$inst getName]] || [chain_load $inst] ne ""} continue
+    if {[llength [chain_above $inst]] == 0} continue
+    dict set ends [$inst getName] [arrival [$inst getName]/A]
+}
+set swapped 0
+foreach name [dict keys $ends] {
+    foreach buffer [chain_above [$block findInst $name]] {
+        lassign [$buffer getLocation] x y
+        lassign [[chain_load $buffer] getLocation] load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) > $chain_reach * $dbu} continue
+        $buffer swapMaster $chain_master
+        incr swapped
+    }
+}
+set removed 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set doomed {}
+    dict for {name before} $ends {
+        set small [lmap buffer [chain_above [$block findInst $name]] {
+            expr {[[$buffer getMaster] getName] eq $::chain_buffer ? $buffer : [continue]}
+        }]
+        if {[llength $small] == 0} continue
+        set step 1.0
+        foreach buffer $small {
+            set step [expr {max($step, [arrival [$buffer getName]/Y] - [arrival [$buffer getName]/A])}]
+        }
+        set cut  [expr {min([llength $small], int(floor(([arrival $name/A] - $before) / $step + 0.5)))}]
+        lappend doomed {*}[lrange $small 0 [expr {$cut - 1}]]
+    }
+    if {[llength $doomed] == 0} break
+    foreach buffer $doomed {
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load getInst] ne $buffer} {
+                $load disconnect
+                $load connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set drift [lmap {name before} $ends {expr {[arrival $name/A] - $before}}]
+puts [format "Chain buffers in %s: %d swapped above %d chain ends, %d taken off, end arrival change %+.1f to %+.1f ps" \
+    $::chain_buffer $swapped [dict size $ends] $removed \
+    [tcl::mathfunc::min {*}$drift] [tcl::mathfunc::max {*}$drift]]
 
 # ----------------------------------------------------------------------------
 # Trunk rules

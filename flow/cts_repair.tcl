@@ -28,6 +28,15 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Power recovery moves cells off the critical paths to a higher threshold
+# or a smaller size, keeping a setup margin at SS for the routed wires.
+# Its downsizing left drivers of wide nets slow (646 ps of slew on a
+# queue bank's inputs), so the design repair runs again after it.
+set recover_margin 60
+repair_timing -recover_power 100 -setup_margin $recover_margin
+repair_design
+puts [format "Setup after power recovery: %.1f ps" [corner_slack slow max]]
 unset_case_analysis [get_ports scan_en]
 
 # Each macro input needs 50 ps of hold, so hold repair may stack a few

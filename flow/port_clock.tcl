@@ -13,7 +13,7 @@ if {![info exists clock_tree_built]} {
 
 set port_window  30.0
 set port_margin   5.0
-set pad_cell     BUFx2_ASAP7_75t_L
+set pad_cell     BUFx4f_ASAP7_75t_L
 set pad_rounds    4
 if {![info exists port_report]} {
     set port_report $build_dir/reports/port_clock.rpt
