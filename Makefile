@@ -244,10 +244,16 @@ test:
 # ----------------------------------------------------------------------------
 # Both read the built databases and build none, so each fails while
 # build/pnr/final.odb is missing.
-.PHONY: power targets bumps
+.PHONY: power power-breakdown targets bumps
 
 power:
 	tests/power/run.sh
+
+# Power by unit, clock tree level and threshold flavour of the database
+# POWER_LAYOUT, final by default. Stages before the detailed route are
+# measured on estimated wires.
+power-breakdown:
+	tests/power/breakdown.sh
 
 targets:
 	$(OPENROAD) tests/targets/targets.tcl

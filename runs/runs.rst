@@ -314,3 +314,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 14,776 after pass 1, 40 after pass 4, 0 at the end; deck passed
      - 49,176 (``make targets``)
      - 6,115.3 of standard cells (sign-off)
+   * - r19 power breakdown of release 1.0, rebuilt, at the tree stage and global route
+     - 41ca48a (database)
+     - tree and global-route databases measured, no layout change; cell power 11.319 / 13.377 / 1.356 mW full load, simple-only and idle at global route, estimated
+     - +25.3 (global route)
+     - 0
+     - +17.1 (global route)
+     - 0
+     - n/a
+     - 49,176
+     - 13,280 with macros and taps

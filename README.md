@@ -122,6 +122,7 @@ registry.
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
 | `make drop` | Drop analysis of the floorplanned grid at the bumps |
 | `make power`, `make targets` | Power of the three workloads by unit, the ratios, store enables on the final netlist and the IR drop at 1.25 times full load; the targets that the sign-off command does not judge, on the final database |
+| `make power-breakdown` | Power of the three workloads by unit, clock tree level, hold buffers and threshold flavour on the database `POWER_LAYOUT` (final by default); before the detailed route from the sign-off's activity on estimated wires |
 | `make clock-report` | Skew, insertion delay, gate arrivals and port registers against the mean at SS and FF on the sign-off run's parasitics (`tests/clock/clock_report.tcl`, database in `ODB`) |
 | `make scan-shift` | Scan shift simulation through every chain |
 | `make four-state` | Four-state reset simulation in Icarus |
