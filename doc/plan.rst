@@ -916,6 +916,55 @@ A trial on a clean clone, of the seven steps that CI held before the scan
 shift and four-state steps were added (commit 9c996ff), passed 7 of 7 in
 about 22 minutes. The two added steps have not been timed on a clean clone.
 
+10.4 Clock tree
+---------------
+
+The tree is built from the placed database in one session and repaired in
+a second. The region gates, the capture gates and the leaf gates that
+synthesis infers are ICGx2 cells in the low threshold, and each macro gate
+is an ICGx4 beside its macro's clock pin. The tree builder then buffers
+each clock net with the cells below, and the project's script moves leaf
+buffers onto their sinks, hangs each macro gate on a register leaf near
+the mean arrival, moves delay chains below gates where the enable allows,
+and pads early port registers.
+
+.. list-table:: Tree cells
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Cell
+     - Rule
+   * - Root
+     - BUFx12f, LVT
+     - One, at the middle of the register region
+   * - Trunk and branches
+     - BUFx12f, LVT
+     - The builder's H-tree segments
+   * - Leaves
+     - BUFx4f, LVT
+     - At most 12 register clock pins within 20 um, no dummy loads
+   * - Balancing chains
+     - BUFx2 or BUFx4f, LVT
+     - BUFx2 where the next chain buffer stands within 3 um, BUFx4f on a
+       longer wire, shortened until the chain's end keeps its arrival
+   * - Port register pads
+     - BUFx4f, LVT
+     - Inserted ahead of early port registers, four rounds at most
+
+In release 1.0 every level was a BUFx12f, the gates were ICGx1 in the
+regular threshold, and the leaves carried dummy loads. On release 1.0's
+placement the cells above took the mean insertion at SS from 444.5 to
+376.7 ps, the hold buffers of the tree stage from 3,447 to 2,505, and the
+tree's full-load power at TT from 3.08 to 2.14 mW on estimated wires (run
+r20). The balancing chains stay: the tree builder balances the gated
+branches against the deepest one, which runs through the region gate and
+the leaf gate of the queue's read registers.
+
+After setup repair the repair stage recovers power on paths with 60 ps
+of setup margin at SS (smaller cells and higher thresholds), then repairs
+the slews that the smaller cells leave, and then repairs hold.
+
 11 Sizing parameter
 ===================
 

@@ -17,6 +17,11 @@ CORE_PERIOD_NS = 1.176
 
 IDLE_LIMIT = 0.15
 SEQUENCER_LIMIT = 0.10
+
+# Release 1.1 targets: full-load cell power 10% under release 1.0's
+# 11.076 mW, and the sequencer's share under its limit
+FULL_CELL_TARGET_MW = 9.97
+SEQUENCER_TARGET = 0.09
 STORE_ENABLE_LIMIT = 4
 
 # Drop at 1.25 times full load, against the specification's 3%
@@ -437,6 +442,13 @@ def main():
     else:
         judge("idle_cell_power", False, "no cell power for full load or idle")
 
+    if full.instances and full.cell_power() > 0:
+        judge("target_full_cell_power", 1e3 * full.cell_power() <= FULL_CELL_TARGET_MW,
+              f"{1e3 * full.cell_power():.3f} mW of cells and clock tree at full load "
+              f"(release 1.1 target at most {FULL_CELL_TARGET_MW:.2f} mW)", (full,))
+    else:
+        judge("target_full_cell_power", False, "no cell power for full load")
+
     # Judged on the cells under u_sequencer, expanders included. The figure
     # with the root gate and the tree buffers of its gated clocks is shown
     # beside it.
@@ -449,6 +461,13 @@ def main():
               f"{100 * ratio:.1f}% (at most {100 * SEQUENCER_LIMIT:.0f}%); {100 * with_tree:.1f}% with its clock tree", (full, simple))
     else:
         judge("sequencer_simple_only", False, f"no cells under {SEQUENCER} in both runs")
+
+    if full.count(SEQUENCER) and simple.count(SEQUENCER) and full.cell_power(SEQUENCER) > 0:
+        ratio = simple.cell_power(SEQUENCER) / full.cell_power(SEQUENCER)
+        judge("target_sequencer", ratio <= SEQUENCER_TARGET,
+              f"{100 * ratio:.1f}% (release 1.1 target at most {100 * SEQUENCER_TARGET:.0f}%)", (full, simple))
+    else:
+        judge("target_sequencer", False, f"no cells under {SEQUENCER} in both runs")
 
     # No store macro may be enabled in the simple-only stream
     if simple.enables:

@@ -1,5 +1,5 @@
 # ============================================================================
-# targets.tcl -- SLVT share, starting utilization and floorplan drop
+# targets.tcl -- SLVT share, utilization, drop and release margins
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
@@ -181,6 +181,41 @@ if {[catch {
     }
 } message]} {
     rule drop 0 $message
+}
+
+# ----------------------------------------------------------------------------
+# Release 1.1 margins from the sign-off run
+# ----------------------------------------------------------------------------
+
+# Each figure is the sign-off run's own, read from its report. A figure
+# that the report lacks fails.
+set signoff_report [setting SIGNOFF_REPORT $root/build/signoff/full/report.json]
+set margins {
+    setup_slack_func_SS_ns  min  0.025  "setup at SS, func"
+    setup_slack_shift_SS_ns min  0.025  "setup at SS, shift"
+    hold_slack_func_FF_ns   min  0.010  "hold at FF, func"
+    hold_slack_shift_FF_ns  min  0.010  "hold at FF, shift"
+    clock_slew_ps           max  54.0   "register clock-pin slew at TT"
+    port_skew_ns            max  0.0529 "port-register skew of core_clk, worst corner"
+}
+if {[catch {
+    package require json
+    if {![file isfile $signoff_report]} { error "no sign-off report $signoff_report" }
+    set channel [open $signoff_report]
+    set figures [dict get [json::json2dict [read $channel]] figures]
+    close $channel
+    foreach {figure bound target title} $margins {
+        if {![dict exists $figures $figure]} {
+            rule "target_$figure" 0 "no figure $figure in $signoff_report"
+            continue
+        }
+        set value [dict get $figures $figure]
+        set ok [expr {$bound eq "min" ? $value >= $target : $value <= $target}]
+        rule "target_$figure" $ok [format "%s %s (release 1.1 target %s %s)" $title $value \
+            [expr {$bound eq "min" ? "at least" : "at most"}] $target]
+    }
+} message]} {
+    rule target_margins 0 $message
 }
 
 puts "$failures failed"
