@@ -188,3 +188,75 @@ the project's ``make power``, ``make scan-shift``, ``make targets``,
 ``make clock-report`` and four-state simulation. The four-state simulation,
 the floorplan check and the bench at three simple decoders also pass in
 CI.
+
+3 Review of the release 1.1 changes
+===================================
+
+The clock tree, the spare cells and the two timing models of release 1.1
+changed the plan (implementation plan, sections 10.4 and 10.5, and the
+integration notes, section 11). That part of the plan was read against the
+requirements alone, by working cases through it, and gave rows T1 to T6.
+The figures in the failing cases are hand estimates from that reading. The
+last column says what covers each row now and what is still missing.
+
+.. list-table:: Review findings on release 1.1
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - A hold check at the chip against the early model reads the block's capture clock early, as the early
+       derate gives it, where the safe hold arc takes the capture clock late and the data early. Bounding the early
+       model's arcs to be no later than flat early timing then accepts hold arcs that are short by about 10% of the
+       insertion
+     - Each kind of arc is bounded on its own side: clock to output late in the late model and early in the early one,
+       setup arcs with late data and an early clock, hold arcs with early data and a late clock. The read-back compares
+       each setup and hold arc with the flat check and fails a hold arc more than 2 ps under it
+     - Open. ``make views-check`` judges clock-to-output arcs of both models against flat timing with the derates; the
+       setup and hold arcs of the input ports are not yet judged arc by arc
+   * - T2
+     - medium
+     - The eight store macro gates hang on register leaves beside their macros, on both sides of a root in the middle of
+       the block, so about 335 ps of each store clock is not shared with the others. The 5% derates on that part
+       (about 33 ps) exceed what the next-address loop keeps for skew (section 4)
+     - Clock the eight store gates from one branch north of the store, or add the derate on the unshared path to the
+       loop's budget
+     - The sign-off ``slack`` check at SS on the routed database, which times the loop with propagated clocks, derates
+       and reconvergence pessimism removed (release 1.0: +33.3 ps at SS, run r18). In part: the store clock arrivals and
+       their common point are not listed in a run record
+   * - T3
+     - medium
+     - The 40 spare flip-flops have their clock tied low and no fanout. The timing setup check, the unconstrained
+       endpoint check, equivalence and the scan counts could each read them as faults, and a dont_touch tie net that
+       drives 21 inputs cannot be repaired for fanout
+     - Name the spares in every check that sees them with a written reason, count them apart from the scan chains, and
+       keep each tie net within the fanout limit
+     - The place stage's timing setup check, which passed with the spares; the sign-off ``structure``, ``equiv``,
+       ``electrical`` and ``constrained`` checks on the tree database, and the floorplan check's ``spare_flops``
+       rule, which fails a spare flop whose clock leaves its tie. In part: the routed database's sign-off run
+       with the spares is run r21's
+   * - T4
+     - medium
+     - A spare flip-flop used in a fix may be clocked from the nearest leaf of another gate, which is closed when the
+       fixed logic needs its edge, and it stays outside the scan chains
+     - Clock a used spare from a leaf of the gated net that the patched RTL gives the register, and rerun hold, setup and
+       the bench on the fixed netlist
+     - Open: a procedure in the integration notes, section 11, and the fix's own sign-off configuration, as the
+       requirements give for an ECO. No ECO has been made
+   * - T5
+     - low
+     - A metal-only fix changes the arcs of the ports that it touches, and the timing models of the main flow go stale
+     - The fix's target rebuilds both models at each corner and reruns the read-back
+     - Open: no ECO has been made
+   * - T6
+     - low
+     - The spare groups keep their start point 1.5 um from every macro, not their whole box, so a group next to a queue
+       column can reach into the macro's 0.5 um halo
+     - Keep every spare cell's box 1.5 um from every macro outline
+     - The sign-off ``placement`` and ``macros`` checks and the place stage's ``check_placement``, which passed on the
+       placed and tree databases with the spares. In part: the spare table is not checked against the halo by a script

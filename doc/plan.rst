@@ -250,8 +250,10 @@ come from registers, as listed in the units and pipeline document, section
 2. Each store macro has its own gate, each queue bank one for its write
 clock and one for its read clock, and ``decode_input`` has one capture gate
 for each buffer entry. Synthesis turns a register enable shared by four
-or more flip-flops into a leaf gate. All gates are ``ICGx1_ASAP7_75t_R``
-behind ``clock_gate`` and take ``scan_en`` as their test enable. Run r03 has
+or more flip-flops into a leaf gate. Synthesis maps every gate to
+``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, and the clock tree stage
+resizes them (section 10.4). Every gate takes ``scan_en`` as its test
+enable. Run r03 has
 61 gates: the five root gates, 22 macro and capture gates and 34 leaf gates.
 
 3.3 Resets
@@ -964,6 +966,24 @@ the leaf gate of the queue's read registers.
 After setup repair the repair stage recovers power on paths with 60 ps
 of setup margin at SS (smaller cells and higher thresholds), then repairs
 the slews that the smaller cells leave, and then repairs hold.
+
+10.5 Spare cells and hand-off timing models
+-------------------------------------------
+
+Spare cells serve metal-only fixes after tape-out. The placement stage adds
+40 groups of 12 cells, each with three inverters, two buffers, a NAND2, a
+NOR2, an AOI21, an OAI21, an AO22 for a multiplexer, a flip-flop and the
+group's tie cell, over the units in proportion to their cells (integration
+notes, section 11). Their inputs and the flip-flop's clock are tied low,
+their outputs are open, and they are fixed and kept out of the scan chains.
+
+The hand-off views give each corner two timing models written with the
+block's 5% derates: a late model, whose arcs are no earlier than the flat
+netlist's late timing, for setup at the chip, and an early model, whose
+arcs are no later than the flat netlist's early timing, for hold. Each is
+written in an OpenROAD session of its own. ``make views-check`` compares
+both with flat timing of the netlist and its SPEF and fails where an arc is
+more than 2 ps on the unsafe side.
 
 11 Sizing parameter
 ===================
