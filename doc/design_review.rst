@@ -236,8 +236,8 @@ last column says what covers each row now and what is still missing.
        drives 21 inputs cannot be repaired for fanout
      - Name the spares in every check that sees them with a written reason, count them apart from the scan chains, and
        keep each tie net within the fanout limit
-     - The place stage's timing setup check, which passed with the spares; the sign-off ``structure``, ``equiv``,
-       ``electrical`` and ``constrained`` checks on the tree database, and the floorplan check's ``spare_flops``
+     - The place stage's timing setup check, which passed with the spares; the sign-off ``structure`` and ``equiv``
+       checks on the tree database and ``constrained`` on the placed one, and the floorplan check's ``spare_flops``
        rule, which fails a spare flop whose clock leaves its tie. In part: the routed database's sign-off run
        with the spares is run r21's
    * - T4
