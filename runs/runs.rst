@@ -324,3 +324,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - 49,176
      - 13,280 with macros and taps
+   * - r20 tree variants c1 and c2 on release 1.0's placement
+     - b3e5678 (c1)
+     - tree stage (c1, c2) and global route (c1); cell power 10.262 mW full load and 0.999 mW idle at global route, estimated (r19: 11.319 and 1.356)
+     - +25.3 (c1, global route)
+     - 0
+     - +18.9 (c1, global route)
+     - 0
+     - n/a
+     - not counted
+     - not counted
