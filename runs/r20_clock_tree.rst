@@ -24,7 +24,7 @@ chains above the gates.
 ==========
 
 Each variant starts from release 1.0's placed database of r19 and runs the
-tree stage and its repair, and the first variant also the global route.
+tree stage and its repair, and c1 and c2 also the global route.
 
 =========  ==================================================================
 Variant    Change against release 1.0's tree
@@ -36,6 +36,7 @@ c1         Leaves in BUFx4f, no dummy loads, every ICGx1 gate as ICGx2 in
 c2         c1, with branch buffers in BUFx6f (``-tree_buf``) and chain
            buffers on longer wires in BUFx4f
 c3         c2, with the port register window at 24 ps in place of 30 ps
+c4         c1, with chain buffers on longer wires in BUFx4f
 =========  ==================================================================
 
 2. Results at the tree stage
@@ -106,12 +107,40 @@ Before its repair, c1's global route read setup -221.2 ps at SS (1.0:
 left; the route's design repair fixed 265 slews and its timing repair
 brought setup back to +25.3 ps.
 
-4. Judgement
+4. Port registers
+=================
+
+The chain buffers on longer wires, swapped to BUFx4f in c2, c3 and c4,
+made their chains slower, and where a chain held no BUFx2 to take off, its
+end stayed up to 23.3 ps late ("end arrival change -10.8 to +23.3 ps" in
+c2, "-5.7 to +23.3 ps" in c4). The capture gates sit below such a chain,
+so input port registers arrived late, where the port clock step can only
+pad early registers. The table gives the port registers against the mean
+at SS after the port clock step of the tree stage.
+
+=========  ===========================  =====================
+Variant    Port registers at SS (ps)    Outside +-30 ps
+=========  ===========================  =====================
+1.0 (r19)  -24.7 .. +22.1               0
+c1         -18.5 .. +13.5               0
+c2         -24.9 .. +29.8               0 (4 at global route)
+c3         -15.5 .. +28.9               4
+c4         -24.6 .. +37.1               9
+=========  ===========================  =====================
+
+c2 reached global route with setup +25.2 ps at SS and hold +36.0 and
++19.9 ps at SS and FF, and 2,962 and 2,870 hold buffers at the two
+stages, but with port registers from -22.0 to +31.9 ps at SS. The
+narrower window of c3 did not help, since the late registers are not
+padded. c3 and c4 were stopped after the tree stage.
+
+5. Judgement
 ============
 
 From release 1.0's global route to its routed sign-off, full-load cell
 power fell from 11.319 to 11.076 mW. Scaled the same way, c1 gives about
 10.04 mW and c2 about 9.9 mW, against the 1.1 target of 9.97 mW, so the
-target is not assured by either. Variants c2 and c3 were not taken to a
-routed database in this run. c1's tree went into the candidate build of
-r21.
+target is not assured by either. c1's tree is kept, and went into the
+candidate build of r21. Branch buffers in BUFx6f and chain buffers on
+long wires in BUFx4f save about 0.12 mW at the tree stage (c2), and need
+the chain ends held to their arrival before they can be used.
