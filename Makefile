@@ -144,13 +144,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Every view has an OpenROAD session of its own: the layout views, the SPEF
 # of each corner, the SDC of each mode on the slow corner's SPEF, and the
-# timing model of each corner from the func SDC, which has no driving cells.
+# late timing model of each corner from the func SDC, which has no driving
+# cells. Each model's delays are written in a session before it.
 VIEWS_DIR    ?= build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
 VIEW_FILES    = $(addprefix $(VIEWS_DIR)/polecat_ms,.gds .lef .v \
                   $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
-                  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+                  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner)_late.lib))
 
 # Views script with settings $(1), log $(2)
 run_views = mkdir -p $(VIEWS_DIR)/logs && \
@@ -173,8 +174,9 @@ $(VIEWS_DIR)/polecat_ms_%.sdc: constraints/%.sdc constraints/common.tcl $(VIEWS_
         $(PNR_DIR)/final.odb flow/views.tcl
 	$(call run_views,VIEW_STEP=sdc VIEW_MODE=$*,sdc_$*)
 
-$(VIEWS_DIR)/polecat_ms_%.lib: $(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_func.sdc \
+$(VIEWS_DIR)/polecat_ms_%_late.lib: $(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_func.sdc \
         $(PNR_DIR)/final.odb flow/views.tcl
+	$(call run_views,VIEW_STEP=delays VIEW_CORNER=$*,delays_$*)
 	$(call run_views,VIEW_STEP=model VIEW_CORNER=$*,model_$*)
 
 $(VIEWS_DIR)/polecat_ms.gds: $(PNR_DIR)/final.gds

@@ -314,7 +314,7 @@ if {$check eq "lef"} {
 # ----------------------------------------------------------------------------
 
 if {$check eq "model"} {
-    set model $views/polecat_ms_$corner.lib
+    set model $views/polecat_ms_${corner}_late.lib
     if {[catch {read_liberty $model} message]} {
         fail "read_liberty $model: $message"
     }
@@ -467,15 +467,6 @@ if {$check eq "flat"} {
 
     section "Flat port arcs ($corner, ideal drivers, 4 fF on outputs)"
     write_rows $out/flat_$corner.arcs [concat [arc_rows] $insertion]
-
-    # write_timing_model leaves the derates out of every arc, so the model
-    # is held to the same paths without them.
-    unset_timing_derate
-    section "Clock insertion $corner without derates"
-    set insertion [insertion_rows]
-
-    section "Flat port arcs ($corner, without derates)"
-    write_rows $out/nominal_$corner.arcs [concat [arc_rows] $insertion]
     puts "\nreadback $name done"
     exit 0
 }
@@ -506,58 +497,56 @@ proc read_rows {file} {
     return $rows
 }
 
-set model   [read_rows $out/model_$corner.arcs]
-set flat    [read_rows $out/flat_$corner.arcs]
-set nominal [read_rows $out/nominal_$corner.arcs]
+set model [read_rows $out/model_$corner.arcs]
+set flat  [read_rows $out/flat_$corner.arcs]
 lassign [dict get $corner_conditions $corner] kit voltage temperature
 
-# The model has one arc for each output, its latest path, so the earliest
-# output change is shown and not judged.
+# The late side holds the checks and the latest arcs, which must be no
+# smaller than the flat timing. The early side holds the earliest arcs,
+# which must be no later. A row is unsafe by how far it lies on the wrong
+# side of the flat figure. The views have no early model, because
+# write_timing_model gives each output only its latest path, so the early
+# side judges the late model's arcs as a chip's min analysis reads them.
+set side [expr {[info exists ::env(READBACK_SIDE)] ? $::env(READBACK_SIDE) : "late"}]
+set rules {
+    late  {setup at_least hold at_least output_max at_least max_clock_tree_path at_least}
+    early {output_min at_most min_clock_tree_path at_most}
+}
+if {![dict exists $rules $side]} {
+    fail "READBACK_SIDE is late or early, not '$side'"
+}
 set tolerance 2.0
 
-section "Liberty model beside flat timing, $corner ($kit $voltage V $temperature C), ps"
-puts [format "  %-20s %-16s %-8s %8s %8s %8s %10s %8s" Arc Group Clock Model Flat Diff "Flat, no" Diff]
-puts [format "  %-20s %-16s %-8s %8s %8s %8s %10s %8s" "" "" "" "" "" "" derate ""]
-set largest {flat 0.0 flat_row "" nominal 0.0 nominal_row ""}
+section "Model [expr {$side eq "late" ? "checks and late arcs" : "early arcs"}] beside flat timing, $corner ($kit $voltage V $temperature C), ps"
+puts [format "  %-20s %-16s %-8s %8s %8s %8s" Arc Group Clock Model Flat Unsafe]
+set worst -1e9
+set worst_row ""
 set misses 0
 dict for {key flat_value} $flat {
     lassign $key kind group clock
-    if {$kind eq "mean_arrival"} continue
-    foreach table {model nominal} {
-        if {![dict exists [set $table] $key]} {
-            fail "the $table table has no $kind row for $group"
-        }
+    if {![dict exists $rules $side $kind]} continue
+    if {![dict exists $model $key]} {
+        fail "the model table has no $kind row for $group"
     }
-    set model_value   [dict get $model $key]
-    set nominal_value [dict get $nominal $key]
-    set to_flat    [expr {$model_value - $flat_value}]
-    set to_nominal [expr {$model_value - $nominal_value}]
-    set judged [expr {$kind ne "output_min"}]
+    set model_value [dict get $model $key]
+    if {[dict get $rules $side $kind] eq "at_least"} {
+        set unsafe [expr {$flat_value - $model_value}]
+    } else {
+        set unsafe [expr {$model_value - $flat_value}]
+    }
     set mark ""
-    if {$judged && abs($to_nominal) > $tolerance} {
-        set mark "  over ${tolerance} ps"
+    if {$unsafe > $tolerance} {
+        set mark "  over $tolerance ps"
         incr misses
     }
-    puts [format "  %-20s %-16s %-8s %8.1f %8.1f %8.1f %10.1f %8.1f%s" $kind $group $clock \
-        $model_value $flat_value $to_flat $nominal_value $to_nominal [expr {$judged ? $mark : "  (not judged)"}]]
-    foreach {table difference} [list flat $to_flat nominal $to_nominal] {
-        if {$judged && abs($difference) > abs([dict get $largest $table])} {
-            dict set largest $table $difference
-            dict set largest ${table}_row "$kind $group"
-        }
+    puts [format "  %-20s %-16s %-8s %8.1f %8.1f %8.1f%s" $kind $group $clock $model_value $flat_value $unsafe $mark]
+    if {$unsafe > $worst} {
+        set worst $unsafe
+        set worst_row "$kind $group"
     }
 }
-dict for {key flat_value} $flat {
-    lassign $key kind group clock
-    if {$kind eq "mean_arrival"} {
-        puts [format "  %-20s %-16s %-8s %8s %8.1f %8s %10.1f" $kind $group $clock "" $flat_value "" \
-            [dict get $nominal $key]]
-    }
-}
-puts [format "\n  largest difference at %s: %.1f ps against the mode SDC (%s), %.1f ps without derates (%s)" \
-    $corner [dict get $largest flat] [dict get $largest flat_row] \
-    [dict get $largest nominal] [dict get $largest nominal_row]]
+puts [format "\n  most unsafe at %s: %.1f ps (%s), %d rows over %.1f ps" $corner $worst $worst_row $misses $tolerance]
 if {$misses > 0} {
-    fail "$misses model arcs differ from the flat timing without derates by more than $tolerance ps"
+    fail "$misses $side rows of the model lie more than $tolerance ps on the unsafe side of the flat timing"
 }
 puts "\nreadback $name done"

@@ -47,7 +47,7 @@ session() {
 # ----------------------------------------------------------------------------
 views="polecat_ms.gds polecat_ms.lef polecat_ms.v polecat_ms_func.sdc polecat_ms_shift.sdc"
 for corner in $CORNERS; do
-    views="$views polecat_ms_$corner.lib polecat_ms_$corner.spef"
+    views="$views polecat_ms_${corner}_late.lib polecat_ms_$corner.spef"
 done
 for view in $views; do
     [ -s "$VIEWS/$view" ] || fail "no view $VIEWS/$view"
@@ -106,13 +106,14 @@ SECTIONS=("Parasitics slow" "Checks shift slow")
 session flat_shift_slow "sta -no_init -exit" READBACK_CHECK=flat READBACK_CORNER=slow READBACK_MODE=shift
 
 # ----------------------------------------------------------------------------
-# Model beside flat timing
+# Model beside flat timing, its checks and late arcs, then its early arcs
 # ----------------------------------------------------------------------------
 for corner in $CORNERS; do
-    SECTIONS=("Liberty model beside flat timing, $corner")
-    if session compare_$corner tclsh READBACK_CHECK=compare READBACK_CORNER=$corner; then
-        sed -n '/^== Liberty model beside/,/largest difference/p' "$OUT/compare_$corner.log"
-    fi
+    for side in late early; do
+        SECTIONS=("Model")
+        session ${side}_$corner tclsh READBACK_CHECK=compare READBACK_CORNER=$corner READBACK_SIDE=$side
+        sed -n '/^== Model .* beside flat timing/,/most unsafe/p' "$OUT/${side}_$corner.log"
+    done
 done
 
 finish
