@@ -534,6 +534,7 @@ dict for {key flat_value} $flat {
     } else {
         set unsafe [expr {$model_value - $flat_value}]
     }
+    set unsafe [expr {round(10.0 * $unsafe) / 10.0}]
     set mark ""
     if {$unsafe > $tolerance} {
         set mark "  over $tolerance ps"

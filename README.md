@@ -115,8 +115,8 @@ registry.
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
 | `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO (extraction in its own session, repair to `10_1_eco.odb`, route of the changed nets to `10_eco.odb`), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_eco` by default, `9_route` for the database without ECO) |
-| `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and Liberty of SS, TT and FF, each view in an OpenROAD session of its own |
-| `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and prints port arcs of each model beside the flat timing |
+| `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and the late Liberty model (with the block's derates) of SS, TT and FF, each view in an OpenROAD session of its own |
+| `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and judges each model's checks and late arcs, then its early arcs, against the flat timing with the block's derates, failing beyond 2 ps on the unsafe side |
 | `make pictures` | Units picture of the final database and the detailed route's markers after its second pass over the placement, into `runs/` |
 | `make signoff` | Everything from a clean checkout to GDS, then side by side the views, their read-back and scan shift on the routed netlist; the full `signoff run -j 5 --record`, the drop estimate and targets, and the clock report; power; and the four-state simulation, with a result and time for each step in `build/signoff/status` |
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
