@@ -19,7 +19,9 @@ Every figure below comes from the signed database of release 1.0, run
 r17, built by ``make signoff`` from an empty build folder
 (runs/r17_release.rst), from which the hand-off views of section 10 were
 written and read back. The sign-off run of that database reads SIGNOFF
-PASS.
+PASS. The timing models of section 4.2 and the read-back figures of
+section 10 come from the release 1.0 layout rebuilt later from commit
+41ca48a, as section 4.2 describes.
 
 1 Outline and pins
 ==================
@@ -134,9 +136,11 @@ Clock         Corner  Early min   Mid min    Mean       Mid max    Late max
 ============  ======  ==========  =========  =========  =========  ==========
 
 All figures are in ps, over 4,710 ``core_clk`` and 86 ``fab_clk``
-registers. The timing models state the spread without derates as their
-clock tree paths (``core_clk`` 324.0 to 443.1 ps at SS and 194.3 to
-269.1 ps at FF, ``fab_clk`` 97.8 to 114.7 ps and 56.8 to 67.4 ps). A chip
+registers. The timing models state the spread with the derates as their
+clock tree paths, which match the early minimum and late maximum of the
+flat timing (``core_clk`` 307.1 to 465.3 ps at SS and 183.8 to 282.4 ps
+at FF, ``fab_clk`` 93.1 to 120.6 ps and 54.1 to 70.6 ps, on the views of
+section 4.2). A chip
 tree that takes the block as one sink should balance it to the mean, because
 the port budgets of the neighbours are counted from there.
 
@@ -180,78 +184,96 @@ see at most 4 fF.
 4.2 Timing models
 -----------------
 
-The Liberty models give the port arcs below, in ps against the clock pin's
-edge, each beside the block's own flat timing of the same paths (the
-hand-off netlist with its SPEF and the ``func`` SDC, with the block's 5%
-derates, one corner in each session). Each figure is the worst of its port
-group, and the clock to output is read at 4 fF. The models were written
-without driving cells on the ports, so the chip's own drivers add their
-delay once. The figures hold with propagated clocks. With ideal clocks
-OpenSTA takes the model's clock tree path out of every arc, as it clocks the
-registers inside at the pin's edge (on the models of run r12, ``rn_uop[0]``
-then read 23.6 ps at SS).
+Each corner has one Liberty model of the ``func`` mode, its late model
+(``polecat_ms_slow_late.lib``, ``polecat_ms_typical_late.lib`` and
+``polecat_ms_fast_late.lib``). It holds a setup and a hold constraint for
+every input, one clock-to-output arc for every output, and the earliest and
+latest clock tree path of each clock. Every delay in it carries the block's
+derates: 5% on cells and wires and 10% on the macros, early on the minimum
+delays and late on the maximum delays. Its checks and latest arcs are
+therefore no smaller than the block's own flat timing with the same
+derates. The models were written without driving cells on the ports, so
+the chip's own drivers add their delay once.
 
-======================  =======  ===============  =======  =======  =======  =======  =======  =======
-Ports                   Clock    Arc              SS       SS       TT       TT       FF       FF
-                                                  model    flat     model    flat     model    flat
-======================  =======  ===============  =======  =======  =======  =======  =======  =======
-Decode group inputs     core     setup            73.3     96.6     27.7     44.6     4.3      17.5
-Decode group inputs     core     hold             270.3    295.2    209.7    227.9    177.0    191.9
-``rn_credit_return``    core     setup            -130.1   -100.0   -127.0   -105.4   -122.8   -105.9
-``rn_credit_return``    core     hold             217.9    245.5    179.2    199.6    156.7    173.0
-``bf_flush``            core     setup            -66.8    -33.1    -74.4    -49.8    -79.5    -60.1
-``bf_flush``            core     hold             209.0    237.3    172.2    192.9    154.7    171.2
-AHB-Lite inputs         fabric   setup            269.5    291.9    168.6    183.9    114.7    126.1
-AHB-Lite inputs         fabric   hold             19.6     28.8     19.2     25.9     19.4     24.9
-``scan_in[14:0]``       core     setup            -118.5   -88.9    -111.5   -90.8    -98.7    -82.6
-``scan_in[14:0]``       core     hold             271.9    295.3    203.1    225.7    175.6    193.4
-``scan_in[15]``         fabric   setup            80.2     93.3     63.7     73.6     53.1     61.1
-``scan_in[15]``         fabric   hold             -35.2    -21.8    -33.3    -23.2    -28.7    -20.6
-``dg_ready``            core     clock to output  624.9    656.5    455.7    478.8    360.3    378.6
-``rn_uop_valid``        core     clock to output  784.8    824.4    578.1    607.4    461.7    485.1
-``rn_uop``              core     clock to output  574.0    602.9    407.5    428.1    314.0    329.9
-AHB-Lite outputs        fabric   clock to output  312.3    328.2    221.6    233.0    170.6    179.5
-``scan_out[14:0]``      core     clock to output  736.1    773.2    525.7    552.3    414.6    435.6
-``scan_out[15]``        fabric   clock to output  386.6    406.2    277.9    292.1    217.3    228.4
-======================  =======  ===============  =======  =======  =======  =======  =======  =======
+The model serves setup at every port and hold at the inputs. Hold on a
+path that starts at one of the block's outputs must not use the model's
+clock to output. OpenSTA's model writer gives each output only one arc,
+from its latest path, so the model has no early arc and no early model can
+be written. Its clock to output is later than the earliest change at the
+port by up to 234.0 ps at SS, 181.0 ps at TT and 147.6 ps at FF, on
+``rn_uop_valid``, whose latest path starts at the core reset synchroniser
+and passes the reset gate while the lane valid registers switch earlier. A
+chip's hold check must take the earliest figures of the flat timing listed
+further below, or the flat netlist with its SPEF. In OpenSTA the earliest
+figure can be put on the block's instance as its minimum arc delay, for
+example at SS:
 
-The read-back (``make views-check``) prints this comparison for every
-corner. With the derates taken out of the flat timing, every setup, hold
-and latest clock-to-output figure of the models matches it within 0.3 ps
-at all three corners (the check fails beyond 2 ps).
+.. code-block:: tcl
 
-Two differences from the block's own timing must be allowed for at the chip:
+   set_assigned_delay -cell -min -from [get_pins u_polecat/core_clk] \
+       -to [get_pins u_polecat/rn_uop_valid*] 470.9
 
-- The models carry none of the block's 5% derates. With them, the flat
-  timing is later than the models by up to 39.6 ps at SS (``rn_uop_valid``
-  clock to output), 29.2 ps at TT and 23.4 ps at FF. The models'
-  clock-to-output figures are the flat figures divided by 1.05, so a 5% late
-  cell derate on the model restores them. The setup and hold figures are
-  check values and take no cell derate, so they need a margin of their own
-  of 34 ps at SS, 25 ps at TT and 20 ps at FF (``bf_flush`` setup the
-  largest).
-- The models' earliest clock to output is later than the earliest change
-  in the flat timing. Without derates the flat figure is earlier by up to
-  177.8 ps at SS, 138.7 ps at TT and 113.6 ps at FF, on ``rn_uop_valid``,
-  whose latest path starts at the core reset synchroniser and passes the
-  reset gate, while the lane valid registers switch earlier. The read-back
-  prints these arcs and does not judge them. Hold at rename and at the length
-  decoder must be checked against the earliest figures below, or against
-  the flat netlist.
+The figures hold with propagated clocks. With ideal clocks OpenSTA takes
+the model's clock tree path out of every arc, as it clocks the registers
+inside at the pin's edge (on the models of run r12, ``rn_uop[0]`` then read
+23.6 ps at SS).
 
-The earliest output changes in the flat timing, with the block's derates,
-are listed below in ps.
+The read-back (``make views-check``) gives the checks and latest arcs
+below, in ps against the clock pin's edge, each beside the block's own flat
+timing of the same paths (the hand-off netlist with its SPEF and the
+``func`` SDC, with the block's derates, one corner in each session). Each
+figure is the worst of its port group, and the clock to output is read at
+4 fF. The views were written from the release 1.0 layout rebuilt from
+commit 41ca48a. That rebuild's routed ECO was stopped before it ended, so
+its detailed route was finished without it (``make finish
+FINISH_STAGE=9_route``).
 
-==============================  =========  ======  ======  ======
-Ports                           Clock      SS      TT      FF
-==============================  =========  ======  ======  ======
-``dg_ready``                    core       514.1   379.6   302.9
-``rn_uop_valid``                core       468.1   349.3   282.3
-``rn_uop``                      core       427.9   310.9   245.4
-AHB-Lite outputs                fabric     210.9   152.6   118.6
-``scan_out[14:0]``              core       455.6   329.3   258.6
-``scan_out[15]``                fabric     351.2   254.7   198.2
-==============================  =========  ======  ======  ======
+======================  =======  ==================  =======  =======  =======  =======  =======  =======
+Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
+                                                     model    flat     model    flat     model    flat
+======================  =======  ==================  =======  =======  =======  =======  =======  =======
+Decode group inputs     core     setup               98.7     98.7     45.9     45.9     18.4     18.4
+Decode group inputs     core     hold                295.7    295.7    228.4    228.4    192.3    192.3
+``rn_credit_return``    core     setup               -101.1   -101.1   -106.5   -106.5   -107.0   -107.0
+``rn_credit_return``    core     hold                247.0    247.0    201.0    201.0    174.4    174.4
+``bf_flush``            core     setup               -34.8    -34.8    -51.3    -51.3    -61.4    -61.4
+``bf_flush``            core     hold                238.3    238.3    193.7    193.7    171.8    171.8
+AHB-Lite inputs         fabric   setup               291.1    291.1    183.4    183.4    125.8    125.8
+AHB-Lite inputs         fabric   hold                29.0     29.0     26.1     26.1     24.8     24.8
+``scan_in[14:0]``       core     setup               -89.0    -89.0    -91.0    -91.0    -80.8    -80.8
+``scan_in[14:0]``       core     hold                295.3    295.3    225.7    225.7    193.4    193.4
+``scan_in[15]``         fabric   setup               93.2     93.2     73.5     73.5     61.0     61.0
+``scan_in[15]``         fabric   hold                -21.7    -21.7    -23.1    -23.1    -20.4    -20.4
+``dg_ready``            core     latest output       655.9    655.6    478.6    478.3    378.7    378.4
+``rn_uop_valid``        core     latest output       822.4    822.2    605.8    605.5    483.0    482.7
+``rn_uop``              core     latest output       601.9    601.5    427.5    427.1    329.5    329.1
+AHB-Lite outputs        fabric   latest output       330.0    329.7    234.2    234.0    180.4    180.2
+``scan_out[14:0]``      core     latest output       774.0    773.6    552.3    551.8    435.1    434.9
+``scan_out[15]``        fabric   latest output       407.9    407.7    293.6    293.4    229.9    229.7
+``core_clk``            core     latest insertion    465.3    465.3    348.0    348.0    282.4    282.4
+``fab_clk``             fabric   latest insertion    120.6    120.6    87.2     87.2     70.6     70.6
+======================  =======  ==================  =======  =======  =======  =======  =======  =======
+
+No row lies more than 0.1 ps on the unsafe side of the flat timing, and no
+model arc is later than the flat timing by more than 0.5 ps.
+
+The earliest figures are listed below beside the model's arcs as a chip's
+minimum analysis reads them. The flat figures are the ones to use for hold
+at the chip.
+
+======================  =======  ==================  =======  =======  =======  =======  =======  =======
+Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
+                                                     model    flat     model    flat     model    flat
+======================  =======  ==================  =======  =======  =======  =======  =======  =======
+``dg_ready``            core     earliest output     635.5    514.3    467.7    379.7    371.3    303.0
+``rn_uop_valid``        core     earliest output     705.0    470.9    532.4    351.4    431.6    283.9
+``rn_uop``              core     earliest output     512.5    427.9    369.2    310.9    288.6    245.4
+AHB-Lite outputs        fabric   earliest output     246.1    211.2    177.0    152.8    136.9    118.6
+``scan_out[14:0]``      core     earliest output     537.1    455.5    388.8    329.3    302.7    258.6
+``scan_out[15]``        fabric   earliest output     404.1    352.4    292.9    255.8    227.3    199.2
+``core_clk``            core     earliest insertion  307.1    307.1    228.2    228.2    183.8    183.8
+``fab_clk``             fabric   earliest insertion  93.1     93.1     68.0     68.0     54.1     54.1
+======================  =======  ==================  =======  =======  =======  =======  =======  =======
 
 5 Resets
 ========
@@ -518,12 +540,12 @@ own. ``make views`` builds them all.
        register nearest the mean arrival, no driving cells
      - ``make build/views/polecat_ms_func.sdc``, and likewise for ``shift``
    * - Liberty
-     - ``polecat_ms_slow.lib``, ``polecat_ms_typical.lib``,
-       ``polecat_ms_fast.lib``
-     - Timing model of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
-       25 C) and FF (0.77 V, 0 C)
-     - ``make build/views/polecat_ms_slow.lib``, and likewise for each
-       corner
+     - ``polecat_ms_slow_late.lib``, ``polecat_ms_typical_late.lib``,
+       ``polecat_ms_fast_late.lib``
+     - Late timing model of the ``func`` mode with the block's derates at
+       SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - ``make build/views/polecat_ms_slow_late.lib``, and likewise for
+       each corner
 
 Each timing model is written in a session with only its own corner loaded,
 because with several corners the fast model takes the slow clock-to-output.
@@ -532,15 +554,54 @@ that its port budgets refer to the register nearest the mean arrival on
 extracted wires, and without ``set_driving_cell``, because a driving cell
 would be counted into every arc of the models.
 
+OpenSTA's ``write_timing_model`` leaves ``set_timing_derate`` out of every
+arc but keeps annotated delays. A session before each model's writes the
+corner's delays as SDF. The model's session scales each minimum by the
+early derate and each maximum by the late derate that the ``func`` SDC
+gives, reads them back and writes the model. Four details of OpenSTA
+shape this step:
+
+- The SDF reader misses instances whose names hold escaped characters,
+  which every name of the flattened hierarchy does. Both sessions rename
+  the instances by their database id, since the model keeps no instance
+  names.
+- The reader rejects the conditions of many conditional arcs (STA-0191)
+  and leaves those arcs at the unconditional delay. Each pair of pins
+  therefore gets one delay spanning all its conditions, which is what the
+  timer takes without constants.
+- An annotated driver of an output port is counted into the port arc a
+  second time. The drivers keep their computed delay, and their late
+  derate is added to the net to the port.
+- A delay computed at the constraints' 4 fF before the writer runs stays
+  in every port arc on top of the writer's own load sweep, so the model's
+  session computes nothing before it.
+
+Timing checks are not annotated, because annotated values no longer
+follow the slews of each check, and the derates do not apply to checks.
+
 ``make views-check`` reads every view back. It reads the GDS in KLayout and
 the LEF in OpenROAD and checks the outline, the pin edges and the supply
 pins against the netlist's ports, reads each Liberty model in OpenSTA, and
 times the netlist with each corner's SPEF and the ``func`` SDC (the
-``shift`` SDC at SS) to print the tables of section 4.2. It fails on a
-missing or unreadable view, a missing report section, or a model arc more
-than 2 ps from the flat timing without derates. On the views of run r17 it
-passed 13 of 13 checks (views built in 6 min 5 s, read back in
-1 min 27 s), and on earlier views with a truncated fast model it failed.
+``shift`` SDC at SS) to print the tables of section 4.2. For each corner it
+then judges the model's checks and late arcs (setup, hold, latest clock to
+output and latest insertion), which must not lie below the flat timing,
+and its early arcs (earliest clock to output and earliest insertion),
+which must not lie above it. It fails on a missing or unreadable view, a
+missing report section, or a row more than 2 ps on the unsafe side.
+
+On the views of section 4.2, ``make views`` took 5 min 16 s and ``make
+views-check`` 43 s. The read-back passed 13 of its 16 checks. Every view
+was present and read, and the checks and late arcs passed at all three
+corners, none more than 0.1 ps on the unsafe side. The early arcs failed at
+every corner, by up to 234.0 ps at SS, 181.0 ps at TT and 147.6 ps at FF
+(``rn_uop_valid``), because the model has no early arc (section 4.2). That
+item stays open.
+
+The release 1.0 models, written without derates, were read back in place
+of the late models beside the same views, and the late side then failed at
+every corner with all 20 of its rows over 2 ps, by up to 39.4 ps at SS,
+29.1 ps at TT and 23.3 ps at FF (``rn_uop_valid`` clock to output).
 
 11 Spare cells
 ==============

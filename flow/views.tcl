@@ -199,16 +199,16 @@ foreach line $sdf_lines {
 }
 puts "[dict size $port_drivers] cells drive output ports"
 
-# The reader does not match the conditions of many conditional arcs and
-# leaves them at the unconditional value, which is not their earliest.
-# Each input-to-output pair therefore gets one unconditional delay that
-# spans all its conditions, as the timer takes them without constants.
+# The reader rejects the conditions of many conditional arcs and leaves
+# them at the unconditional value, which is not their earliest. Each pair
+# of pins therefore gets one unconditional delay that spans all its
+# conditions, as the timer takes them without constants.
 #
-# Timing checks stay computed, because the reader gives their annotated
-# values without the slews of the check. The cells that drive output ports
-# keep their computed delays too, because the writer counts an annotated
-# driver's delay into the port arc a second time. Their late derate goes
-# onto the net to the port instead.
+# Timing checks stay computed, because annotated values no longer follow
+# the slews of each check. The cells that drive output ports keep their
+# computed delays too, because the writer counts an annotated driver's
+# delay into the port arc a second time. Their late derate goes onto the
+# net to the port instead.
 set net_early  [dict get $derates net early]
 set net_late   [dict get $derates net late]
 set derated    {}

@@ -184,9 +184,14 @@ registry.
   into them.
 - The integration notes and the BIST record quote r16 and r17; the
   released run r18's figures are in runs/r18_release.rst.
-- The timing models carry none of the block's 5% derates; the integration
-  notes give the margins to add. Each output has one arc, its latest path;
-  the earliest changes are tabled in the integration notes.
+- The timing models are late models with the block's derates, and their
+  checks and latest arcs lie within 0.1 ps of the flat timing or on its
+  safe side. OpenSTA's model writer gives each output only its latest
+  path, so no early model exists, and `make views-check`, with it the
+  read-back step of `make signoff`, fails on the early arcs (up to
+  234.0 ps at SS on `rn_uop_valid`; signoff/pending). Hold at the chip on
+  paths from the block's outputs takes the earliest figures of the
+  integration notes (section 4.2).
 - The unreset always-0 bit-4 registers of the dst, src1 and src2 fields
   remain (the `rtl` comparison proved every register in r12 and found no
   difference in its random runs); narrowing them is the RTL change for the
