@@ -217,8 +217,10 @@ last column says what covers each row now and what is still missing.
      - Each kind of arc is bounded on its own side: clock to output late in the late model and early in the early one,
        setup arcs with late data and an early clock, hold arcs with early data and a late clock. The read-back compares
        each setup and hold arc with the flat check and fails a hold arc more than 2 ps under it
-     - Open. ``make views-check`` judges clock-to-output arcs of both models against flat timing with the derates; the
-       setup and hold arcs of the input ports are not yet judged arc by arc
+     - Open. The late model of each corner reads back within 0.1 ps of the flat timing with the derates, its setup and
+       hold checks included (``make views-check`` on the rebuilt release 1.0 layout, integration notes, section 10). No
+       early model is written, because the model writer gives each output only its latest arc, and the earliest
+       figures of the integration notes, section 4.2, stand in (open item ``views-check``)
    * - T2
      - medium
      - The eight store macro gates hang on register leaves beside their macros, on both sides of a root in the middle of

@@ -977,13 +977,15 @@ group's tie cell, over the units in proportion to their cells (integration
 notes, section 11). Their inputs and the flip-flop's clock are tied low,
 their outputs are open, and they are fixed and kept out of the scan chains.
 
-The hand-off views give each corner two timing models written with the
-block's 5% derates: a late model, whose arcs are no earlier than the flat
-netlist's late timing, for setup at the chip, and an early model, whose
-arcs are no later than the flat netlist's early timing, for hold. Each is
-written in an OpenROAD session of its own. ``make views-check`` compares
-both with flat timing of the netlist and its SPEF and fails where an arc is
-more than 2 ps on the unsafe side.
+The hand-off views give each corner a late timing model written with the
+block's 5% derates, whose setup and hold checks and latest clock-to-output
+arcs are no easier than the flat netlist's timing, each in an OpenROAD
+session of its own. An early model, whose arcs are no later than the flat
+netlist's early timing, is wanted for hold at the chip, but OpenSTA's model
+writer gives each output only its latest arc. Until it does, the
+integration notes' earliest figures stand in. ``make views-check`` compares
+the model with flat timing of the netlist and its SPEF and fails where a
+check or an arc is more than 2 ps on the unsafe side, early arcs included.
 
 11 Sizing parameter
 ===================
