@@ -6,10 +6,93 @@
 Polecat-MS release notes
 ==============================
 
-1 Release 1.0
+1 Release 1.1, in preparation
+=============================
+
+Release 1.1 keeps the function, the outline and every limit of release
+1.0, and changes the clock tree, the cells of the repair stages and the
+hand-off views, adds spare cells, and removes 31 flip-flops that held a
+constant. It is not released. Its changes are on the main branch, and the
+candidate build of run r21 (runs/r21_candidate.rst) is the latest measure
+of them.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are listed below.
+
+- Clock tree (implementation plan, section 10.4; run r20). Release 1.0's
+  tree was 27% of full-load cell power, every level a BUFx12f in LVT, the
+  leaves of at most 12 register pins carried dummy loads, and the
+  balancing chains on the ungated clock drew power in every workload. The
+  leaves are now BUFx4f without dummy loads, every clock gate is an ICGx2
+  in LVT in place of an ICGx1 in RVT, balancing-chain buffers within 3 um
+  of their load are BUFx2, with the chain shortened to keep its end's
+  arrival, and the port register pads are BUFx4f, since the BUFx2 pads
+  gave release 1.0's worst register clock-pin slew.
+- Power recovery. After setup repair the repair stage moves cells off
+  the critical paths to smaller sizes and higher thresholds with a setup
+  margin of 60 ps at SS, then repairs the slews that this leaves.
+- RTL. Register numbers taken from an instruction's ModRM, SIB and REX
+  bits are 0 to 15, yet bit 4 of them was held in 31 flip-flops without
+  reset: the steering unit's index registers, bit 4 of dst, src1 and src2
+  in the simple decoders' D2 registers, and bits 4 and 9 of the parent
+  bundle in the complex decoder and the sequencer. They only ever loaded
+  0, could start at 1, and left the RTL comparison undecided on them.
+  They are removed and the bits are driven as 0, with the ports and the
+  micro-op format unchanged (4,796 to 4,765 flip-flops at synthesis).
+- Spare cells. 40 groups of 12 cells (480) over the units, inputs tied
+  low, outputs open, FIRM and dont_touch from the placement stage on, out
+  of the scan chains (integration notes, section 11).
+- Timing models. Each corner's model is now written with the block's 5%
+  derates (a late model). No early model is written, because the model
+  writer gives each output only its latest arc, and the integration
+  notes' earliest figures stand in (open item ``views-check``).
+- Queue bank probe. A second build of the testbench binds a probe into
+  each queue macro and fails a macro clock edge without its enable or a
+  row written twice without a read. It catches the write clock gate held
+  open, the one mutant that survived release 1.0, in the sign-off's
+  ``mutants`` check (30 of 30). Sign-off counts this extra bench for
+  coverage and mutants but not at a release, so at a release the mutant
+  still survives (29 of 30).
+- Power by unit and tree level (``make power-breakdown``, run r19), and
+  the 1.1 targets in ``make power`` and ``make targets``.
+- Design review rows T1 to T6 on the changed plan (design review,
+  section 3).
+
+1.2 Targets
+-----------
+
+The targets of release 1.1 are the project's own, judged by ``make power``
+and ``make targets`` against release 1.0's figures of run r18.
+
+=================================================  ================  ===========
+Figure                                             1.1 target        1.0 (r18)
+=================================================  ================  ===========
+Full-load cell power at TT, clock tree included    at most 9.97 mW   11.076 mW
+Register clock-pin slew at TT                      at most 54 ps     59.7 ps
+Port-register skew of core_clk, every corner       at most 52.9 ps   53.1 ps
+Sequencer simple-only against full load            at most 9%        9.8%
+Idle cell power against full load                  at most 15%       11.7%
+Setup at SS, ``func`` and ``shift``                at least +25 ps   +33.3 ps
+Hold at FF, ``func`` and ``shift``                 at least +10 ps   +10.5 ps
+=================================================  ================  ===========
+
+R21_TABLE_PLACEHOLDER
+
+1.3 Rebuilding release 1.0
+--------------------------
+
+Release 1.0 is rebuilt from its commit on a clean clone, with
+``git checkout 41ca48a`` and then ``make signoff`` from an empty build
+folder. Run r19 rebuilt its layout from that commit, by ``make finish``
+through the detailed route, and its global route repeated r18's (setup +25.3 ps at SS and the same
+hold buffer counts).
+
+2 Release 1.0
 =============
 
-Release 1.0 is the main branch at the commit that adds these notes (after 97ae45a). Its layout was built by
+Release 1.0 is commit 41ca48a of the main branch. Its layout was built by
 ``make signoff`` from an empty build folder on a clean clone of commit
 08bf5d2 (run r18, runs/r18_release.rst, 3 h 36 min 47 s, 9 of 9 steps); the commits between them change
 only documents and run records (doc/, runs/ and the README), none of the
@@ -21,8 +104,8 @@ applicable; runs/r18_release_verdict.txt).
 
 The RTL is frozen at commit db4e792 (implementation plan, section 8.5).
 
-2 What is signed off
-====================
+2.1 What is signed off
+----------------------
 
 The sign-off command's full run on run r18's routed database passes all
 its checks that apply: function (bench, coverage, mutants, gatesim on the
@@ -53,8 +136,8 @@ Die area                       27,100 um2              27,083 um2 (206.82 x 130.
 SLVT share                     32%                     8.4% (4,130 of 49,176)
 =============================  ======================  =====================================
 
-3 What is delivered
-===================
+2.2 What is delivered
+---------------------
 
 - The hand-off views, built by ``make views`` from the signed database
   and read back by ``make views-check``: GDS, LEF abstract, netlist, SPEF
@@ -70,8 +153,8 @@ SLVT share                     32%                     8.4% (4,130 of 49,176)
 - The memory BIST record of the final netlist (runs/r16_bist.rst; repeated
   in runs r17 and r18, runs/r18_release.rst).
 
-4 Open items
-============
+2.3 Open items
+--------------
 
 Nothing fails in the sign-off of release 1.0. The items below are open
 with their figures and causes.

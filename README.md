@@ -192,12 +192,14 @@ registry.
   234.0 ps at SS on `rn_uop_valid`; signoff/pending). Hold at the chip on
   paths from the block's outputs takes the earliest figures of the
   integration notes (section 4.2).
-- The unreset always-0 bit-4 registers of the dst, src1 and src2 fields
-  remain (the `rtl` comparison proved every register in r12 and found no
-  difference in its random runs); narrowing them is the RTL change for the
-  next layout.
-- One mutant survives: a queue bank's write clock gate held open, which costs
-  power only and cannot be seen at the ports.
+- Release 1.0's unreset always-0 bit-4 registers of the register numbers
+  (31 flip-flops) are removed in the RTL of release 1.1, which has not
+  been signed off yet.
+- A queue bank's write clock gate held open costs power only and cannot be
+  seen at the ports. The queue bank probe (`tb/queue_gate_check.sv`, an
+  extra bench of the sign-off) catches it, so the `mutants` check reads
+  30 of 30, but the sign-off counts an extra bench only outside a release,
+  and at a release the mutant still survives (29 of 30).
 - The fault list plants a fault in a queue bank only; the store macros'
   model is the PDK's and is not patched.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
