@@ -78,9 +78,49 @@ Setup at SS, ``func`` and ``shift``                at least +25 ps   +33.3 ps
 Hold at FF, ``func`` and ``shift``                 at least +10 ps   +10.5 ps
 =================================================  ================  ===========
 
-R21_TABLE_PLACEHOLDER
+1.3 Candidate build
+-------------------
 
-1.3 Rebuilding release 1.0
+Run r21 (runs/r21_candidate.rst) built the layout of the 1.1 changes by
+``make signoff`` on a clean clone of commit b3e5678. It is not a release
+candidate that can be signed off, for the reasons below, and 1.1 stays in
+preparation.
+
+- The routed ECO's route kept the wires of only the 66 nets that it
+  routed, and the sign-off of its database failed on 49,332 open nets.
+  The figures here come from the routed database without the ECO.
+- Setup reads -17.6 ps at SS after the detailed route (13 endpoints),
+  from the ungated register tree clocked 87 ps after the merge's gated
+  tree on the worst path. Release 1.0 read +33.3 ps.
+- The floorplan sizes the core from the cell area, so the smaller
+  netlist of the narrowed RTL gave a smaller die (205.74 x 130.41 um)
+  than release 1.0's outline, which 1.1 is to keep. The committed bumps
+  then miss the grid (the ``ir`` check cannot run) and the DRC deck finds
+  14 V7 enclosure faults on the grid.
+- The sequencer's simple-only share reads 12.3% against the
+  specification's 10% (0.071 against 0.576 mW), up from 9.8%.
+
+The figures of r21 against the targets are listed below.
+
+==============================================  ================  ===========
+Figure                                          1.1 target        r21
+==============================================  ================  ===========
+Full-load cell power at TT                      at most 9.97 mW   10.005 mW
+Register clock-pin slew at TT                   at most 54 ps     48.1 ps
+Port-register skew, worst corner                at most 52.9 ps   44.7 ps
+Sequencer simple-only against full load         at most 9%        12.3%
+Idle cell power against full load               at most 15%       10.5%
+Setup at SS, ``func``                           at least +25 ps   -17.6 ps
+Hold at FF, ``func`` and ``shift``              at least +10 ps   +12.0 ps
+==============================================  ================  ===========
+
+The mean insertion of core_clk reads 358.9 ps at SS (release 1.0:
+424.1 ps), and full-load power 53.551 mW, of which the cells are
+10.005 mW (release 1.0: 54.609 and 11.076 mW). The macros keep the
+specification's power figures, so the block's total moves only by its
+cells, and the totals are estimates.
+
+1.4 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its commit on a clean clone, with

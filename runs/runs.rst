@@ -334,3 +334,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - not counted
      - not counted
+   * - r21 first full build of the 1.1 changes, ``make signoff`` from an empty build folder
+     - b3e5678
+     - the whole ``make signoff`` (layout 8,392 s beside other jobs); the routed ECO's route kept 66 of 49,451 nets wired; sign-off of the routed database without the ECO SIGNOFF FAIL (slack, ir, drc)
+     - -17.6 extracted (no ECO)
+     - -68.0
+     - +12.0 extracted
+     - 0
+     - 0 router markers; DRC deck 14 V7.AUX.1
+     - 48,086 (``make targets``)
+     - 5,898.8 (sign-off)

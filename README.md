@@ -55,7 +55,26 @@ figure, with the run or commit that gave it.
 | Line and branch coverage | 90% | 99.5% and 99.3% (1,306 of 1,313 lines, 453 of 456 branches) | sign-off `coverage`, runs r12 and r15 |
 | Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, runs r12 and r15 |
 
-## Status: released 1.0, signed off
+## Status: released 1.0, signed off; release 1.1 in preparation
+
+**Release 1.1 is in preparation and not signed off.** Its changes are on
+the main branch: a smaller clock tree (BUFx4f leaves without dummy loads,
+ICGx2 gates in LVT, BUFx2 balancing chains, BUFx4f port pads), power
+recovery in the repair stage, 31 constant flip-flops removed from the
+RTL, 480 spare cells in 40 groups, late timing models with the block's
+derates, and the queue bank probe that catches release 1.0's surviving
+mutant (release notes, section 1). The first full build of these changes,
+run r21 from commit b3e5678 (runs/r21_candidate.rst), is not signed off:
+its routed ECO's route lost the block's wiring (66 of 49,451 nets wired),
+and on the routed database without the ECO the sign-off fails on setup
+(-17.6 ps at SS), on IR (the committed bumps miss the grid of a die that
+the smaller netlist shrank to 205.74 x 130.41 um) and on 14 DRC faults of
+the grid, and the sequencer's simple-only share reads 12.3% against the
+specification's 10%. Its gains: full-load cell power 10.005 mW (1.0:
+11.076), register clock-pin slew 48.1 ps at TT (59.7), port skew 44.7 ps
+(53.1), mean insertion 358.9 ps at SS (424.1), idle 10.5% (11.7%), hold
++12.0 ps at FF (+10.5). The figures and tables below are release 1.0's.
+
 
 **Released 1.0 (SIGNOFF PASS with `--release`).** Run r18 built the layout by `make signoff` in one piece from an empty build folder on a clean clone of commit 08bf5d2 (11:26 to 15:03 UTC, 3 h 36 min 47 s, 9 of 9 steps passed), and `signoff run signoff/polecat_ms.toml --release` on its build folder reads **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt and levels not applicable; runs/r18_release_verdict.txt). Its figures (runs/r18_release.rst): setup +33.3 / +230.1 / +300.7 ps SS/TT/FF, hold +22.7 / +19.4 / +10.5 ps, routing 0, LVS and DRC deck pass, clock-pin slew 59.7 ps at TT against 60, port skew 53.1 ps SS, IR 1.21% / 0.96% (1.51% / 1.21% at 1.25 times), power 54.61 / 37.58 / 25.90 mW, idle 11.7%, sequencer simple-only 9.8%, SLVT 8.4%, BIST passing on the final netlist from four starts and failing on the planted stuck bit. The commits after 08bf5d2 change only run records and documents. The targets and check tables below still name r16 or r17 where they were written; r18 differs from those figures by at most 3.1 ps (setup at SS, +30.2 in r16 against +33.3) and 0.01 mW.
 
