@@ -58,6 +58,16 @@ proc reroute_pins {pins} {
     puts "Wires taken off for access: [join $nets {, }]"
 }
 
+proc wired_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A database that the ECO passed through unchanged has no net to route and
 # is copied: the router would otherwise sweep the whole routed block.
 if {$to_route == 0} {
@@ -67,6 +77,7 @@ if {$to_route == 0} {
 } else {
     # Fourteen threads when the ECO runs alone; ECO_ROUTE_THREADS pins another
     # count, with which the route repeats exactly.
+    set wired_before [wired_nets]
     set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
     set_thread_count $route_threads
     puts "Route threads: $route_threads"
@@ -89,6 +100,15 @@ if {$to_route == 0} {
     set markers [regexp -all {violation type} [read $channel]]
     close $channel
     puts "Router markers: $markers"
+
+    # The router of r21 kept the wires of only the nets that it routed, and
+    # the flow went on with 66 of 49,451 nets wired. A route that leaves
+    # fewer nets wired than it found stops the stage.
+    set wired_after [wired_nets]
+    puts "Signal nets wired: $wired_after after the route, $wired_before before it and $to_route to route"
+    if {$wired_after < $wired_before + $to_route} {
+        error "the ECO route left [expr {$wired_before + $to_route - $wired_after}] nets without wires"
+    }
 
     check_supplies
     write_db $build_dir/10_eco.odb
