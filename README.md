@@ -162,6 +162,36 @@ registry.
 
 ## Open items
 
+Release 1.1, whose changes are on the main branch (run r21):
+
+- The routed ECO's detailed route, with the OpenROAD of this machine,
+  kept the wires of only the nets it routed (66 of 49,451 nets wired in
+  r21). The ECO route now stops on such a loss, so `make signoff` fails
+  at its layout step whenever the routed database needs the ECO, until
+  the route is fixed. Releases 1.0 (r17, r18) needed no ECO.
+- Setup at SS reads -17.6 ps on r21's routed database (13 endpoints,
+  `u_sequencer/flow_busy_q` to `u_merge/m1_uop_q[269]`): the ungated
+  register tree is clocked 87 ps after the merge's gated tree on that
+  path. The 1.1 target is +25 ps from the tree and repair stages.
+- The floorplan sizes the core from the cell area, so the narrowed RTL
+  gave a smaller die (205.74 x 130.41 um, 26,831 um2) than release 1.0's
+  outline (206.82 x 130.95 um), which 1.1 is to keep. The committed bumps
+  miss the new grid (the sign-off `ir` check cannot run) and the DRC deck
+  finds 14 V7 enclosure faults on the grid. At release 1.0's outline the
+  smaller netlist gives a starting utilization below the specification's
+  48%, which the next build has to weigh against the outline.
+- The sequencer's simple-only share reads 12.3% against the
+  specification's 10% in r21 (0.071 against 0.576 mW; 9.8% in 1.0), not
+  yet broken down.
+- Full-load cell power reads 10.005 mW against the 1.1 target of
+  9.97 mW (r21).
+- No early timing model: OpenSTA's model writer gives each output only its
+  latest arc (signoff/pending, `views-check`).
+- Design review rows T1 to T6 (section 3 of the design review) are open
+  or covered in part.
+
+Release 1.0:
+
 - The clock-pin slew margin is thin: 59.9 ps at TT against 60 ps on r16
   (`u_queue/rn_uop[287]`, as in r15 at 59.5 ps). The ECO would split that
   leaf only once the limit is missed.
