@@ -181,12 +181,14 @@ Cells                     10.005      11.878       1.049
 
 The sequencer draws 0.071 mW in both simple-only and idle, against
 0.055 mW in release 1.0, which takes its simple-only share to 12.3% of
-its full-load 0.576 mW, over the specification's 10%. What grew inside it
-was not broken down in this run. Its leaf gates are now ICGx2 in LVT,
-whose clock pins toggle whether the gate is open or not, and which leak
-more than the ICGx1 in RVT that they replaced, so the gate resizing is
-the first suspect.
-
+its full-load 0.576 mW, over the specification's 10%. The sign-off's
+instance table of the simple-only run puts 0.048 mW of it in the tree
+builder's balancing chain above the patch table's gates
+(``u_sequencer/u_patch/delaybuf_74_core_clk`` to ``_83``), which runs on
+the ungated clock: seven of its ten buffers stayed BUFx12f because they
+stand more than 3 um from their loads, at 5 to 7 uW each. The gates take
+0.006 mW and leakage 0.006 mW. Moving that chain below the gates, or
+shortening it, is the fix to try.
 
 5. Release 1.1 targets
 ======================

@@ -181,8 +181,10 @@ Release 1.1, whose changes are on the main branch (run r21):
   smaller netlist gives a starting utilization below the specification's
   48%, which the next build has to weigh against the outline.
 - The sequencer's simple-only share reads 12.3% against the
-  specification's 10% in r21 (0.071 against 0.576 mW; 9.8% in 1.0), not
-  yet broken down.
+  specification's 10% in r21 (0.071 against 0.576 mW; 9.8% in 1.0).
+  0.048 mW of it is the balancing chain above the patch table's gates
+  (`u_sequencer/u_patch/delaybuf_74_core_clk` to `_83`, seven of ten
+  still BUFx12f), which runs on the ungated clock.
 - Full-load cell power reads 10.005 mW against the 1.1 target of
   9.97 mW (r21).
 - No early timing model: OpenSTA's model writer gives each output only its
