@@ -18,6 +18,9 @@ are longer than on a quiet machine. The hand-off views of this build are
 release 1.0's single models, since the late models were merged after it
 started.
 
+The units picture of the final database without the ECO
+(``flow/unit_picture.tcl``) is runs/r21_units.png.
+
 1. Stages
 =========
 
