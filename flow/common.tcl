@@ -270,6 +270,20 @@ proc sweep_clock_net {net} {
     }
 }
 
+# Buffer taken out of a clock net, its loads moved to its input
+proc remove_clock_buffer {buffer} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $buffer} {
+            $load disconnect
+            $load connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 # Scan twin of a plain flip-flop (DFFHQNx2 gives SDFHx2), or empty
 proc scan_twin {master_name} {
     if {[regsub {^DFF([HL])QN(x[0-9]+)_} $master_name {SDF\1\2_} twin]} {

@@ -169,16 +169,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {[dict size $doomed] == 0} break
     foreach buffer [dict keys $doomed] {
-        set input  [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm Y] getNet]
-        foreach load [$output getITerms] {
-            if {[$load getInst] ne $buffer} {
-                $load disconnect
-                $load connect $input
-            }
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
+        remove_clock_buffer $buffer
         incr shortened
     }
     estimate_parasitics -placement
