@@ -40,8 +40,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set utilization 0.48
-set aspect      1.6
 set site        [[$db findMaster $tap_master] getSite]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
@@ -53,10 +51,13 @@ set ram_height     [expr {double([$store_ram getHeight]) / $dbu}]
 set regfile_width  [expr {double([$queue_ram getWidth]) / $dbu}]
 set regfile_height [expr {double([$queue_ram getHeight]) / $dbu}]
 
-# Core at exactly the starting utilization, rounded up to whole sites and rows
-set core_width  [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# The outline was frozen with the RTL, at 48% of the frozen netlist's area
+# rounded up to whole sites and rows. Later netlists keep it, since the
+# chip's floorplan and the bumps are drawn to it.
+set core_sites  3750
+set core_rows   469
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set margin_x    [expr {40 * $site_width}]
 set margin_y    [expr {8 * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
