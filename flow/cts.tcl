@@ -382,10 +382,13 @@ puts "Delay chains moved below their gates: [move_gate_chains 75.0]"
 # load stand within chain_reach um, it is swapped to a small buffer, and
 # swapped buffers are then taken off the chain, in up to three rounds,
 # until its end keeps its arrival. Buffers with a longer wire keep the
-# tree buffer, since a small one would stretch the wire's slew.
+# tree buffer, since a small one would stretch the wire's slew. At a reach
+# of 3 um, r21 kept seven BUFx12f in the chain above the patch table's
+# gates, whose links are 3.0 to 5.8 um long, and they drew 0.048 mW of the
+# sequencer's 0.071 mW in the simple-only run.
 set chain_buffer BUFx2_ASAP7_75t_L
 set chain_master [[ord::get_db] findMaster $chain_buffer]
-set chain_reach  3.0
+set chain_reach  6.0
 proc chain_load {inst} {
     set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1} { return "" }

@@ -273,24 +273,17 @@ puts "Nets routed again: $touched"
 global_route -end_incremental \
     -congestion_report_file $reports/eco_congestion.rpt
 
-# The routed stage saved its guides for every net, and the detailed router
-# routes every net that has guides: run r11's ECO so rerouted the whole
-# block over its wires (835,228 markers at 30% of the first pass). Nets
-# that keep their wires lose their guides, so that only the nets without
-# wires are routed.
-set cleared 0
+# Every net keeps its guides. The detailed router of this OpenROAD keeps
+# the wires of only the nets that it routes: r21's ECO cleared the guides
+# of the nets that kept their wires, and its route left 66 of 49,451 nets
+# wired. The ECO route therefore routes the whole block again.
 set to_route 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        if {[llength [$net getGuides]] > 0} {
-            $net clearGuides
-            incr cleared
-        }
-    } elseif {[llength [$net getGuides]] > 0} {
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
         incr to_route
     }
 }
-puts "Guides cleared on routed nets: $cleared, nets to route: $to_route"
+puts "Nets to route again after the changes: $to_route"
 
 write_db $build_dir/10_1_eco.odb

@@ -2,8 +2,8 @@
 # eco_route.tcl -- detailed route of the ECO's changed nets
 # ============================================================================
 #
-# Reads 10_1_eco.odb, in which only the nets without wires carry guides,
-# routes them among the routed wires and writes 10_eco.odb.
+# Reads 10_1_eco.odb, whose changed nets have lost their wires, routes the
+# whole block again on the guides of every net and writes 10_eco.odb.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -50,22 +50,15 @@ proc reroute_pins {pins} {
         }
     }
     global_route -end_incremental
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-            $net clearGuides
-        }
-    }
     puts "Wires taken off for access: [join $nets {, }]"
 }
 
-proc wired_nets {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            incr count
-        }
+# Signal nets with at least two pins
+proc signal_nets {} {
+    lmap net [[ord::get_db_block] getNets] {
+        expr {[$net getSigType] ni {POWER GROUND}
+              && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $net : [continue]}
     }
-    return $count
 }
 
 # A database that the ECO passed through unchanged has no net to route and
@@ -77,7 +70,16 @@ if {$to_route == 0} {
 } else {
     # Fourteen threads when the ECO runs alone; ECO_ROUTE_THREADS pins another
     # count, with which the route repeats exactly.
-    set wired_before [wired_nets]
+    # This OpenROAD's detailed router keeps the wires of only the nets that
+    # it routes (r21 kept 66 of 49,451), so every signal net is routed
+    # again from its guides, as in the routed stage.
+    set routed_nets [signal_nets]
+    foreach net $routed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Signal nets to route: [llength $routed_nets]"
     set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
     set_thread_count $route_threads
     puts "Route threads: $route_threads"
@@ -101,13 +103,11 @@ if {$to_route == 0} {
     close $channel
     puts "Router markers: $markers"
 
-    # The router of r21 kept the wires of only the nets that it routed, and
-    # the flow went on with 66 of 49,451 nets wired. A route that leaves
-    # fewer nets wired than it found stops the stage.
-    set wired_after [wired_nets]
-    puts "Signal nets wired: $wired_after after the route, $wired_before before it and $to_route to route"
-    if {$wired_after < $wired_before + $to_route} {
-        error "the ECO route left [expr {$wired_before + $to_route - $wired_after}] nets without wires"
+    # A route that leaves a signal net without wires stops the stage
+    set unwired [lmap net $routed_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+    puts "Signal nets wired: [expr {[llength $routed_nets] - [llength $unwired]}] of [llength $routed_nets]"
+    if {[llength $unwired] > 0} {
+        error "the ECO route left [llength $unwired] nets without wires, such as [lindex $unwired 0]"
     }
 
     check_supplies

@@ -51,7 +51,9 @@ global_route \
 # loads 56 to 84 um away, whose wires read 20 to 23 fF extracted. At 30%
 # the repair aims at 224 ps, which holds estimates that extraction raises
 # by up to 1.43 times.
-set setup_margin 25
+# Setup read +23.8 ps here in r21 and -17.6 ps extracted, a gap of 41 ps
+# on the merge's wire-bound inputs, so the margin is 50 ps.
+set setup_margin 50
 set hold_margin  20
 set slew_margin  30
 
