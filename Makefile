@@ -144,19 +144,20 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Every view has an OpenROAD session of its own: the layout views, the SPEF
 # of each corner, the SDC of each mode on the slow corner's SPEF, and the
-# late timing model of each corner from the func SDC, which has no driving
-# cells. Each model's delays are written in a session before it.
+# late and early timing models of each corner from the func SDC, which has
+# no driving cells. Each late model's delays are written in a session
+# before it, and the early model starts from the late one.
 VIEWS_DIR    ?= build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
 VIEW_FILES    = $(addprefix $(VIEWS_DIR)/polecat_ms,.gds .lef .v \
                   $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
-                  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner)_late.lib))
+                  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner)_late.lib _$(corner)_early.lib))
 
-# Views script with settings $(1), log $(2)
+# Views script with settings $(1), log $(2), script $(3) if not views
 run_views = mkdir -p $(VIEWS_DIR)/logs && \
             env ODB=$(PNR_DIR)/final.odb VIEWS=$(VIEWS_DIR) $(1) \
-            $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
+            $(OPENROAD) flow/$(or $(3),views).tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
             { tail -20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
 
 .PHONY: views views-check
@@ -178,6 +179,10 @@ $(VIEWS_DIR)/polecat_ms_%_late.lib: $(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/
         $(PNR_DIR)/final.odb flow/views.tcl
 	$(call run_views,VIEW_STEP=delays VIEW_CORNER=$*,delays_$*)
 	$(call run_views,VIEW_STEP=model VIEW_CORNER=$*,model_$*)
+
+$(VIEWS_DIR)/polecat_ms_%_early.lib: $(VIEWS_DIR)/polecat_ms_%_late.lib $(VIEWS_DIR)/polecat_ms_%.spef \
+        $(VIEWS_DIR)/polecat_ms_func.sdc $(PNR_DIR)/final.odb flow/early_model.tcl
+	$(call run_views,VIEW_CORNER=$*,early_model_$*,early_model)
 
 $(VIEWS_DIR)/polecat_ms.gds: $(PNR_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR) && cp $< $@

@@ -19,9 +19,10 @@ Every figure below comes from the signed database of release 1.0, run
 r17, built by ``make signoff`` from an empty build folder
 (runs/r17_release.rst), from which the hand-off views of section 10 were
 written and read back. The sign-off run of that database reads SIGNOFF
-PASS. The timing models of section 4.2 and the read-back figures of
-section 10 come from the release 1.0 layout rebuilt later from commit
-41ca48a, as section 4.2 describes.
+PASS. The late timing models of section 4.2 and their read-back figures
+in section 10 come from the release 1.0 layout rebuilt later from commit
+41ca48a, and the early models' figures from run r21, as section 4.2
+describes.
 
 1 Outline and pins
 ==================
@@ -184,34 +185,60 @@ see at most 4 fF.
 4.2 Timing models
 -----------------
 
-Each corner has one Liberty model of the ``func`` mode, its late model
-(``polecat_ms_slow_late.lib``, ``polecat_ms_typical_late.lib`` and
-``polecat_ms_fast_late.lib``). It holds a setup and a hold constraint for
-every input, one clock-to-output arc for every output, and the earliest and
-latest clock tree path of each clock. Every delay in it carries the block's
-derates: 5% on cells and wires and 10% on the macros, early on the minimum
-delays and late on the maximum delays. Its checks and latest arcs are
-therefore no smaller than the block's own flat timing with the same
-derates. The models were written without driving cells on the ports, so
-the chip's own drivers add their delay once.
+Each corner has two Liberty models of the ``func`` mode, a late model for
+setup (``polecat_ms_slow_late.lib``, ``polecat_ms_typical_late.lib`` and
+``polecat_ms_fast_late.lib``) and an early model for hold
+(``polecat_ms_slow_early.lib``, ``polecat_ms_typical_early.lib`` and
+``polecat_ms_fast_early.lib``). Both hold the same cell and pins, a setup
+and a hold constraint for every input, one clock-to-output arc for every
+output, and the earliest and latest clock tree path of each clock. Every
+delay in them carries the block's derates: 5% on cells and wires and 10% on
+the macros, early on the minimum delays and late on the maximum delays.
+The models were written without driving cells on the ports, so the chip's
+own drivers add their delay once.
 
-The model serves setup at every port and hold at the inputs. Hold on a
-path that starts at one of the block's outputs must not use the model's
-clock to output. OpenSTA's model writer gives each output only one arc,
-from its latest path, so the model has no early arc and no early model can
-be written. Its clock to output is later than the earliest change at the
-port by up to 234.0 ps at SS, 181.0 ps at TT and 147.6 ps at FF, on
-``rn_uop_valid``, whose latest path starts at the core reset synchroniser
-and passes the reset gate while the lane valid registers switch earlier. A
-chip's hold check must take the earliest figures of the flat timing listed
-further below, or the flat netlist with its SPEF. In OpenSTA the earliest
-figure can be put on the block's instance as its minimum arc delay, for
-example at SS:
+The late model's clock to output comes from the latest path to each
+output, because OpenSTA's model writer gives each output only that arc. Its
+checks and latest arcs are therefore no smaller than the block's own flat
+timing with the same derates. Its clock to output is later than the
+earliest change at the port by up to 234.0 ps at SS, 181.0 ps at TT and
+147.6 ps at FF on the views below, on ``rn_uop_valid``, whose latest path
+starts at the core reset synchroniser and passes the reset gate while the
+lane valid registers switch earlier. Hold on a path that starts at one of
+the block's outputs must therefore use the early model.
+
+The early model is the late model with the delay and transition tables of
+every clock-to-output arc measured again from the earliest path. Each table
+point is the earliest arrival and the smallest transition at the output in
+the flat netlist with its SPEF and the ``func`` SDC, with the block's early
+derate, at the load of that point. Each output is timed with its own pin
+capacitance less than that load, because a chip's timer adds the pin
+capacitance to the load that it looks up. Delay rises faster than linearly
+with load, so both points of a table segment are lowered by as much as the
+straight line between them lies above the flat figure at their midpoint. On
+run r21's database that was 0.03 ps or less up to 11.5 fF and up to 3.9 ps
+between 46 and 92 fF.
+
+A chip's timer reads the late model for maximum delays and the early model
+for minimum delays, in OpenSTA for example at SS:
 
 .. code-block:: tcl
 
-   set_assigned_delay -cell -min -from [get_pins u_polecat/core_clk] \
-       -to [get_pins u_polecat/rn_uop_valid*] 470.9
+   read_liberty -max polecat_ms_slow_late.lib
+   read_liberty -min polecat_ms_slow_early.lib
+
+On run r21's views, with the block alone in a wrapper and 4 fF on its
+outputs, this gave 418.4 ps as the earliest clock to output of
+``rn_uop_valid`` at SS, the early model's figure in the table below, and
+770.0 ps as the latest, the late model's own.
+
+The late model's arcs are exact only up to about the 4 fF that the block
+allows on its outputs. At larger loads they lie below the flat timing, by
+up to 4.7 ps at 23 fF and 27.9 ps at 92 fF at SS on run r21's database,
+most likely because the writer's load sweep, like any later ``set_load`` in
+OpenSTA, keeps each output net's reduced parasitics from the first load
+that it times. The early model's step reads them again at every load
+(section 10).
 
 The figures hold with propagated clocks. With ideal clocks OpenSTA takes
 the model's clock tree path out of every arc, as it clocks the registers
@@ -257,23 +284,27 @@ AHB-Lite outputs        fabric   latest output       330.0    329.7    234.2    
 No row lies more than 0.1 ps on the unsafe side of the flat timing, and no
 model arc is later than the flat timing by more than 0.5 ps.
 
-The earliest figures are listed below beside the model's arcs as a chip's
-minimum analysis reads them. The flat figures are the ones to use for hold
-at the chip.
+The early models were first written from the views of run r21, whose
+read-back gives the early arcs below beside the flat timing of that
+database, read and timed in the same way. Their hold constraints are the
+late model's and lie within 0.01 ps of the flat timing at every corner.
 
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
                                                      model    flat     model    flat     model    flat
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
-``dg_ready``            core     earliest output     635.5    514.3    467.7    379.7    371.3    303.0
-``rn_uop_valid``        core     earliest output     705.0    470.9    532.4    351.4    431.6    283.9
-``rn_uop``              core     earliest output     512.5    427.9    369.2    310.9    288.6    245.4
-AHB-Lite outputs        fabric   earliest output     246.1    211.2    177.0    152.8    136.9    118.6
-``scan_out[14:0]``      core     earliest output     537.1    455.5    388.8    329.3    302.7    258.6
-``scan_out[15]``        fabric   earliest output     404.1    352.4    292.9    255.8    227.3    199.2
-``core_clk``            core     earliest insertion  307.1    307.1    228.2    228.2    183.8    183.8
-``fab_clk``             fabric   earliest insertion  93.1     93.1     68.0     68.0     54.1     54.1
+``dg_ready``            core     earliest output     518.2    518.2    379.5    379.5    301.7    301.7
+``rn_uop_valid``        core     earliest output     418.4    418.4    310.3    310.3    249.4    249.4
+``rn_uop``              core     earliest output     371.1    371.2    271.7    271.7    214.5    214.5
+AHB-Lite outputs        fabric   earliest output     199.0    199.0    142.3    142.3    109.3    109.3
+``scan_out[14:0]``      core     earliest output     403.3    403.3    295.4    295.4    233.4    233.4
+``scan_out[15]``        fabric   earliest output     367.9    367.9    260.6    260.6    198.3    198.3
+``core_clk``            core     earliest insertion  254.3    254.3    192.3    192.3    156.3    156.3
+``fab_clk``             fabric   earliest insertion  80.7     80.7     60.6     60.6     49.3     49.3
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
+
+No early arc of the table lies later than the flat timing (model less flat
+from -0.02 to 0.00 ps).
 
 5 Resets
 ========
@@ -539,12 +570,19 @@ own. ``make views`` builds them all.
      - Each mode's constraints on the hand-off netlist, port budgets at the
        register nearest the mean arrival, no driving cells
      - ``make build/views/polecat_ms_func.sdc``, and likewise for ``shift``
-   * - Liberty
+   * - Liberty, late
      - ``polecat_ms_slow_late.lib``, ``polecat_ms_typical_late.lib``,
        ``polecat_ms_fast_late.lib``
      - Late timing model of the ``func`` mode with the block's derates at
        SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
      - ``make build/views/polecat_ms_slow_late.lib``, and likewise for
+       each corner
+   * - Liberty, early
+     - ``polecat_ms_slow_early.lib``, ``polecat_ms_typical_early.lib``,
+       ``polecat_ms_fast_early.lib``
+     - Early timing model of the ``func`` mode, the late model with its
+       clock to output from the earliest path, at the same corners
+     - ``make build/views/polecat_ms_slow_early.lib``, and likewise for
        each corner
 
 Each timing model is written in a session with only its own corner loaded,
@@ -579,29 +617,54 @@ shape this step:
 Timing checks are not annotated, because annotated values no longer
 follow the slews of each check, and the derates do not apply to checks.
 
+The early model of each corner is written by ``flow/early_model.tcl`` in a
+session of its own after the late model, which it copies with new tables
+for the clock-to-output arcs (section 4.2). The session reads the database
+with the corner's SPEF and the ``func`` SDC, whose derates the timer applies
+itself, and times the earliest path to every output at each load of the
+tables and at the midpoint between each pair. OpenSTA keeps each output
+net's reduced parasitics from the first load that it times, so a later
+``set_load`` alone gives neither the delay nor the slew of a fresh session.
+The step therefore writes the SPEF of the 441 output nets to a file of its
+own in ``logs/`` and reads it again at every load, which takes about 3 s,
+against 12 s for the whole SPEF.
+
 ``make views-check`` reads every view back. It reads the GDS in KLayout and
 the LEF in OpenROAD and checks the outline, the pin edges and the supply
 pins against the netlist's ports, reads each Liberty model in OpenSTA, and
 times the netlist with each corner's SPEF and the ``func`` SDC (the
 ``shift`` SDC at SS) to print the tables of section 4.2. For each corner it
-then judges the model's checks and late arcs (setup, hold, latest clock to
-output and latest insertion), which must not lie below the flat timing,
-and its early arcs (earliest clock to output and earliest insertion),
-which must not lie above it. It fails on a missing or unreadable view, a
-missing report section, or a row more than 2 ps on the unsafe side.
+then judges the late model's checks and late arcs (setup, hold, latest
+clock to output and latest insertion), which must not lie below the flat
+timing, and the early model's hold checks, which must not lie below it,
+and early arcs (earliest clock to output and earliest insertion), which
+must not lie above it. It also requires the early model to have exactly
+the late model's pins and arcs. It fails on a missing or unreadable view, a
+missing report section, a difference in pins or arcs, or a row more than
+2 ps on the unsafe side.
 
 On the views of section 4.2, ``make views`` took 5 min 16 s and ``make
 views-check`` 43 s. The read-back passed 13 of its 16 checks. Every view
 was present and read, and the checks and late arcs passed at all three
 corners, none more than 0.1 ps on the unsafe side. The early arcs failed at
 every corner, by up to 234.0 ps at SS, 181.0 ps at TT and 147.6 ps at FF
-(``rn_uop_valid``), because the model has no early arc (section 4.2). That
-item stays open.
+(``rn_uop_valid``), because those views had no early model.
 
 The release 1.0 models, written without derates, were read back in place
 of the late models beside the same views, and the late side then failed at
 every corner with all 20 of its rows over 2 ps, by up to 39.4 ps at SS,
 29.1 ps at TT and 23.3 ps at FF (``rn_uop_valid`` clock to output).
+
+The early models were then written from run r21's views, whose other views
+were not built again. The three corners ran side by side on a shared
+machine and took 80 to 88 s each, with 1.4 GB of memory each. ``make
+views-check`` on those views took 44 s and passed all 19 of its checks.
+The late models' checks and late arcs were unchanged at every corner, no
+row more than 0.01 ps on the unsafe side, and the early models' hold
+checks and early arcs lay no more than 0.01 ps on the unsafe side. With
+every delay table of the three early models moved 10 ps later in a copy of
+the views, the read-back failed at each corner with all six clock-to-output
+rows 10.0 ps over the flat timing.
 
 11 Spare cells
 ==============

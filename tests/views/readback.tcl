@@ -7,6 +7,7 @@ set out    $::env(READBACK_OUT)
 set check  $::env(READBACK_CHECK)
 set corner [expr {[info exists ::env(READBACK_CORNER)] ? $::env(READBACK_CORNER) : "slow"}]
 set mode   [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
+set side   [expr {[info exists ::env(READBACK_SIDE)] ? $::env(READBACK_SIDE) : "late"}]
 set name   [expr {[info exists ::env(READBACK_NAME)] ? $::env(READBACK_NAME) : $check}]
 
 proc fail {message} {
@@ -26,6 +27,9 @@ set corner_conditions {
 }
 if {![dict exists $corner_conditions $corner]} {
     fail "READBACK_CORNER is slow, typical or fast, not '$corner'"
+}
+if {$side ni {late early}} {
+    fail "READBACK_SIDE is late or early, not '$side'"
 }
 
 # Port groups by clock, as the specification budgets them
@@ -314,7 +318,7 @@ if {$check eq "lef"} {
 # ----------------------------------------------------------------------------
 
 if {$check eq "model"} {
-    set model $views/polecat_ms_${corner}_late.lib
+    set model $views/polecat_ms_${corner}_$side.lib
     if {[catch {read_liberty $model} message]} {
         fail "read_liberty $model: $message"
     }
@@ -371,7 +375,7 @@ if {$check eq "model"} {
     }
 
     # The model alone in a wrapper, with ideal drivers on its ports
-    set wrapper $out/model_top_$corner.v
+    set wrapper $out/model_top_${side}_$corner.v
     set channel [open $wrapper w]
     set declarations {}
     set connections {}
@@ -416,7 +420,39 @@ if {$check eq "model"} {
     section "Model port arcs ($corner, 4 fF on outputs)"
     set rows [arc_rows]
     lappend rows {*}$insertion
-    write_rows $out/model_$corner.arcs $rows
+    write_rows $out/model_${side}_$corner.arcs $rows
+
+    # The early model differs from the late model only in its tables
+    if {$side eq "early"} {
+        set late_model $views/polecat_ms_${corner}_late.lib
+        if {[catch {read_liberty $late_model} message]} {
+            fail "read_liberty $late_model: $message"
+        }
+        set signatures {}
+        foreach library [list polecat_ms_${corner}_early polecat_ms_${corner}_late] {
+            set model_cell [[sta::find_liberty $library] find_liberty_cell polecat_ms]
+            set rows {}
+            set iterator [$model_cell liberty_port_iterator]
+            while {[$iterator has_next]} {
+                set port [$iterator next]
+                lappend rows "port [$port name] [sta::liberty_port_direction $port]"
+            }
+            $iterator finish
+            foreach set [$model_cell timing_arc_sets] {
+                set from [$set from]
+                lappend rows "arc [expr {$from eq "NULL" ? "-" : [$from name]}] [[$set to] name] [$set role]"
+            }
+            lappend signatures [lsort $rows]
+        }
+        section "Early model beside the late model"
+        lassign $signatures early late
+        puts "  [llength $early] pins and arc sets in the early model, [llength $late] in the late model"
+        if {$early ne $late} {
+            set missing [lmap row $late {expr {$row in $early ? [continue] : $row}}]
+            set extra   [lmap row $early {expr {$row in $late ? [continue] : $row}}]
+            fail "the early model's pins and arcs differ from the late model's: missing [lrange $missing 0 2], extra [lrange $extra 0 2]"
+        }
+    }
     puts "\nreadback $name done"
     exit 0
 }
@@ -497,27 +533,21 @@ proc read_rows {file} {
     return $rows
 }
 
-set model [read_rows $out/model_$corner.arcs]
+set model [read_rows $out/model_${side}_$corner.arcs]
 set flat  [read_rows $out/flat_$corner.arcs]
 lassign [dict get $corner_conditions $corner] kit voltage temperature
 
-# The late side holds the checks and the latest arcs, which must be no
-# smaller than the flat timing. The early side holds the earliest arcs,
-# which must be no later. A row is unsafe by how far it lies on the wrong
-# side of the flat figure. The views have no early model, because
-# write_timing_model gives each output only its latest path, so the early
-# side judges the late model's arcs as a chip's min analysis reads them.
-set side [expr {[info exists ::env(READBACK_SIDE)] ? $::env(READBACK_SIDE) : "late"}]
+# The late model's checks and latest arcs must be no smaller than the flat
+# timing. The early model, which a chip's hold analysis reads, must have
+# hold checks no smaller and earliest arcs no later. A row is unsafe by how
+# far it lies on the wrong side of the flat figure.
 set rules {
     late  {setup at_least hold at_least output_max at_least max_clock_tree_path at_least}
-    early {output_min at_most min_clock_tree_path at_most}
-}
-if {![dict exists $rules $side]} {
-    fail "READBACK_SIDE is late or early, not '$side'"
+    early {hold at_least output_min at_most min_clock_tree_path at_most}
 }
 set tolerance 2.0
 
-section "Model [expr {$side eq "late" ? "checks and late arcs" : "early arcs"}] beside flat timing, $corner ($kit $voltage V $temperature C), ps"
+section "Model [expr {$side eq "late" ? "late: checks and late arcs" : "early: hold checks and early arcs"}] beside flat timing, $corner ($kit $voltage V $temperature C), ps"
 puts [format "  %-20s %-16s %-8s %8s %8s %8s" Arc Group Clock Model Flat Unsafe]
 set worst -1e9
 set worst_row ""
@@ -548,6 +578,6 @@ dict for {key flat_value} $flat {
 }
 puts [format "\n  most unsafe at %s: %.1f ps (%s), %d rows over %.1f ps" $corner $worst $worst_row $misses $tolerance]
 if {$misses > 0} {
-    fail "$misses $side rows of the model lie more than $tolerance ps on the unsafe side of the flat timing"
+    fail "$misses rows of the $side model lie more than $tolerance ps on the unsafe side of the flat timing"
 }
 puts "\nreadback $name done"

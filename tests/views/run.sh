@@ -47,7 +47,7 @@ session() {
 # ----------------------------------------------------------------------------
 views="polecat_ms.gds polecat_ms.lef polecat_ms.v polecat_ms_func.sdc polecat_ms_shift.sdc"
 for corner in $CORNERS; do
-    views="$views polecat_ms_${corner}_late.lib polecat_ms_$corner.spef"
+    views="$views polecat_ms_${corner}_late.lib polecat_ms_${corner}_early.lib polecat_ms_$corner.spef"
 done
 for view in $views; do
     [ -s "$VIEWS/$view" ] || fail "no view $VIEWS/$view"
@@ -81,7 +81,7 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# LEF in OpenROAD, then each corner's model and flat timing in OpenSTA
+# LEF in OpenROAD, then each corner's models and flat timing in OpenSTA
 # ----------------------------------------------------------------------------
 SECTIONS=("LEF macro" "LEF pins by group" "LEF supply pins")
 session lef "openroad -no_init -exit" READBACK_CHECK=lef READBACK_GDS_OUTLINE="$outline"
@@ -90,7 +90,11 @@ session lef "openroad -no_init -exit" READBACK_CHECK=lef READBACK_GDS_OUTLINE="$
 for corner in $CORNERS; do
     (
         SECTIONS=("Liberty $corner" "Model arcs of some pins" "Model path through" "Model port arcs")
-        session model_$corner "sta -no_init -exit" READBACK_CHECK=model READBACK_CORNER=$corner
+        session model_late_$corner "sta -no_init -exit" READBACK_CHECK=model READBACK_CORNER=$corner \
+            READBACK_SIDE=late
+        SECTIONS+=("Early model beside the late model")
+        session model_early_$corner "sta -no_init -exit" READBACK_CHECK=model READBACK_CORNER=$corner \
+            READBACK_SIDE=early
         SECTIONS=("Parasitics $corner" "Checks func $corner" "Clock insertion $corner" "Flat port arcs")
         session flat_$corner "sta -no_init -exit" READBACK_CHECK=flat READBACK_CORNER=$corner READBACK_MODE=func
     ) > "$OUT/corner_$corner.txt" &
@@ -106,7 +110,8 @@ SECTIONS=("Parasitics slow" "Checks shift slow")
 session flat_shift_slow "sta -no_init -exit" READBACK_CHECK=flat READBACK_CORNER=slow READBACK_MODE=shift
 
 # ----------------------------------------------------------------------------
-# Model beside flat timing, its checks and late arcs, then its early arcs
+# Models beside flat timing, the late model's checks and late arcs, then
+# the early model's hold checks and early arcs
 # ----------------------------------------------------------------------------
 for corner in $CORNERS; do
     for side in late early; do
