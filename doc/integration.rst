@@ -657,7 +657,8 @@ every corner with all 20 of its rows over 2 ps, by up to 39.4 ps at SS,
 
 The early models were then written from run r21's views, whose other views
 were not built again. The three corners ran side by side on a shared
-machine and took 80 to 88 s each, with 1.4 GB of memory each. ``make
+machine and took 77 to 88 s each over three runs, with 1.4 GB of memory
+each, and the slow corner alone took 58 s. ``make
 views-check`` on those views took 44 s and passed all 19 of its checks.
 The late models' checks and late arcs were unchanged at every corner, no
 row more than 0.01 ps on the unsafe side, and the early models' hold
