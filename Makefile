@@ -145,8 +145,9 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
 # Every view has an OpenROAD session of its own: the layout views, the SPEF
 # of each corner, the SDC of each mode on the slow corner's SPEF, and the
 # late and early timing models of each corner from the func SDC, which has
-# no driving cells. Each late model's delays are written in a session
-# before it, and the early model starts from the late one.
+# no driving cells. Each corner's delays are written in a session before
+# write_timing_model's, and one session then measures the clock-to-output
+# tables of both models again on the flat netlist.
 VIEWS_DIR    ?= build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
@@ -175,14 +176,16 @@ $(VIEWS_DIR)/polecat_ms_%.sdc: constraints/%.sdc constraints/common.tcl $(VIEWS_
         $(PNR_DIR)/final.odb flow/views.tcl
 	$(call run_views,VIEW_STEP=sdc VIEW_MODE=$*,sdc_$*)
 
-$(VIEWS_DIR)/polecat_ms_%_late.lib: $(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_func.sdc \
+.PRECIOUS: $(VIEWS_DIR)/logs/polecat_ms_%_template.lib
+
+$(VIEWS_DIR)/logs/polecat_ms_%_template.lib: $(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_func.sdc \
         $(PNR_DIR)/final.odb flow/views.tcl
 	$(call run_views,VIEW_STEP=delays VIEW_CORNER=$*,delays_$*)
 	$(call run_views,VIEW_STEP=model VIEW_CORNER=$*,model_$*)
 
-$(VIEWS_DIR)/polecat_ms_%_early.lib: $(VIEWS_DIR)/polecat_ms_%_late.lib $(VIEWS_DIR)/polecat_ms_%.spef \
-        $(VIEWS_DIR)/polecat_ms_func.sdc $(PNR_DIR)/final.odb flow/early_model.tcl
-	$(call run_views,VIEW_CORNER=$*,early_model_$*,early_model)
+$(VIEWS_DIR)/polecat_ms_%_late.lib $(VIEWS_DIR)/polecat_ms_%_early.lib: $(VIEWS_DIR)/logs/polecat_ms_%_template.lib \
+        $(VIEWS_DIR)/polecat_ms_%.spef $(VIEWS_DIR)/polecat_ms_func.sdc $(PNR_DIR)/final.odb flow/model_tables.tcl
+	$(call run_views,VIEW_CORNER=$*,model_tables_$*,model_tables)
 
 $(VIEWS_DIR)/polecat_ms.gds: $(PNR_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR) && cp $< $@

@@ -197,27 +197,33 @@ the macros, early on the minimum delays and late on the maximum delays.
 The models were written without driving cells on the ports, so the chip's
 own drivers add their delay once.
 
-The late model's clock to output comes from the latest path to each
-output, because OpenSTA's model writer gives each output only that arc. Its
-checks and latest arcs are therefore no smaller than the block's own flat
-timing with the same derates. Its clock to output is later than the
-earliest change at the port by up to 234.0 ps at SS, 181.0 ps at TT and
-147.6 ps at FF on the views below, on ``rn_uop_valid``, whose latest path
-starts at the core reset synchroniser and passes the reset gate while the
-lane valid registers switch earlier. Hold on a path that starts at one of
-the block's outputs must therefore use the early model.
+Both models start from the model that OpenSTA's ``write_timing_model``
+writes with the block's derates, and keep its cell, pins, checks and clock
+tree paths. The writer gives each output one clock-to-output arc, and its
+tables of that arc fall below the flat timing above about 4 fF (see below).
+The delay and transition tables of every clock-to-output arc are therefore
+measured again on the flat netlist with its SPEF and the ``func`` SDC, at
+each load of the tables. The late model takes the latest arrival and the
+largest transition at the output with the late derate, and the early model
+the earliest arrival and the smallest transition with the early derate.
+Each output is timed with its own pin capacitance less than that load,
+because a chip's timer adds the pin capacitance to the load that it looks
+up.
 
-The early model is the late model with the delay and transition tables of
-every clock-to-output arc measured again from the earliest path. Each table
-point is the earliest arrival and the smallest transition at the output in
-the flat netlist with its SPEF and the ``func`` SDC, with the block's early
-derate, at the load of that point. Each output is timed with its own pin
-capacitance less than that load, because a chip's timer adds the pin
-capacitance to the load that it looks up. Delay rises faster than linearly
-with load, so both points of a table segment are lowered by as much as the
-straight line between them lies above the flat figure at their midpoint. On
-run r21's database that was 0.03 ps or less up to 11.5 fF and up to 3.9 ps
-between 46 and 92 fF.
+Between two table points a chip's timer follows the straight line, so each
+table is also measured at the midpoint of every segment. Where the flat
+figure at a midpoint lies above the line, both points of the late table are
+raised by the difference, and where it lies below, both points of the early
+table are lowered by it. On run r21's views the late delays were raised by
+up to 1.65 ps and the early delays lowered by up to 3.92 ps.
+
+The late model's checks and latest arcs are therefore no smaller than the
+block's own flat timing with the same derates. Its clock to output is later
+than the earliest change at the port by up to 234.0 ps at SS, 181.0 ps at
+TT and 147.6 ps at FF on the views below, on ``rn_uop_valid``, whose latest
+path starts at the core reset synchroniser and passes the reset gate while
+the lane valid registers switch earlier. Hold on a path that starts at one
+of the block's outputs must therefore use the early model.
 
 A chip's timer reads the late model for maximum delays and the early model
 for minimum delays, in OpenSTA for example at SS:
@@ -230,15 +236,41 @@ for minimum delays, in OpenSTA for example at SS:
 On run r21's views, with the block alone in a wrapper and 4 fF on its
 outputs, this gave 418.4 ps as the earliest clock to output of
 ``rn_uop_valid`` at SS, the early model's figure in the table below, and
-770.0 ps as the latest, the late model's own.
+769.8 ps as the latest, the late model's own.
 
-The late model's arcs are exact only up to about the 4 fF that the block
-allows on its outputs. At larger loads they lie below the flat timing, by
-up to 4.7 ps at 23 fF and 27.9 ps at 92 fF at SS on run r21's database,
-most likely because the writer's load sweep, like any later ``set_load`` in
-OpenSTA, keeps each output net's reduced parasitics from the first load
-that it times. The early model's step reads them again at every load
-(section 10).
+The writer's own clock-to-output tables lie close to the flat timing only
+up to about the 4 fF that the block allows on its outputs. At larger loads
+they lie below it, most likely because the writer's load sweep, like any
+later ``set_load`` in OpenSTA, keeps each output net's reduced parasitics
+from the first load that it times. The read-back of run r21's views, with
+the writer's models in place of the late models, gave the largest
+shortfalls below, in ps, over all outputs and both edges.
+
+=========  =======  =======  =======  =======  =======  =======
+Load (fF)  SS       SS       TT       TT       FF       FF
+           delay    slew     delay    slew     delay    slew
+=========  =======  =======  =======  =======  =======  =======
+5.76       0.2      2.3      0.0      1.9      0.0      1.6
+23.04      4.6      13.1     3.4      10.5     2.9      8.3
+46.08      11.0     27.7     8.4      21.9     7.1      17.6
+92.16      27.8     66.9     22.4     54.2     19.6     45.5
+=========  =======  =======  =======  =======  =======  =======
+
+The measured tables of both models lie no more than 0.001 ps on the unsafe
+side of the flat timing at any corner, checked at every table point and
+midpoint from 1.44 to 92.16 fF (section 10). The midpoint correction makes
+them pessimistic between points, the late delays by up to 4.4 ps and the
+early delays by up to 3.9 ps, both on ``rn_uop[51]`` between 46 and 92 fF.
+
+The models' setup and hold constraints are single values, written with
+ideal edges at the inputs, so they do not follow the transition of the
+chip's driver. In flat timing of run r21's views at SS, an input
+transition of 20 ps lowered the worst setup slack of each input group
+(decode group, ``rn_credit_return``, ``bf_flush`` and AHB-Lite) by 5.3 to
+7.8 ps, and one of 50 ps by 15.1 to 18.0 ps, while the hold slack rose. The
+late model's setup constraints are therefore optimistic by that much for a
+slow input edge, and the chip must add it to its setup margin at these
+inputs. The hold constraints stay safe.
 
 The figures hold with propagated clocks. With ideal clocks OpenSTA takes
 the model's clock tree path out of every arc, as it clocks the registers
@@ -581,7 +613,8 @@ own. ``make views`` builds them all.
      - ``polecat_ms_slow_early.lib``, ``polecat_ms_typical_early.lib``,
        ``polecat_ms_fast_early.lib``
      - Early timing model of the ``func`` mode, the late model with its
-       clock to output from the earliest path, at the same corners
+       clock to output from the earliest path, at the same corners. Each
+       corner's two models are built together
      - ``make build/views/polecat_ms_slow_early.lib``, and likewise for
        each corner
 
@@ -593,11 +626,12 @@ extracted wires, and without ``set_driving_cell``, because a driving cell
 would be counted into every arc of the models.
 
 OpenSTA's ``write_timing_model`` leaves ``set_timing_derate`` out of every
-arc but keeps annotated delays. A session before each model's writes the
-corner's delays as SDF. The model's session scales each minimum by the
+arc but keeps annotated delays. A session before the writer's writes the
+corner's delays as SDF. The writer's session scales each minimum by the
 early derate and each maximum by the late derate that the ``func`` SDC
-gives, reads them back and writes the model. Four details of OpenSTA
-shape this step:
+gives, reads them back and writes the model to
+``logs/polecat_ms_CORNER_template.lib``, which is the template of both
+hand-off models. Four details of OpenSTA shape this step:
 
 - The SDF reader misses instances whose names hold escaped characters,
   which every name of the flattened hierarchy does. Both sessions rename
@@ -617,17 +651,17 @@ shape this step:
 Timing checks are not annotated, because annotated values no longer
 follow the slews of each check, and the derates do not apply to checks.
 
-The early model of each corner is written by ``flow/early_model.tcl`` in a
-session of its own after the late model, which it copies with new tables
-for the clock-to-output arcs (section 4.2). The session reads the database
-with the corner's SPEF and the ``func`` SDC, whose derates the timer applies
-itself, and times the earliest path to every output at each load of the
-tables and at the midpoint between each pair. OpenSTA keeps each output
-net's reduced parasitics from the first load that it times, so a later
-``set_load`` alone gives neither the delay nor the slew of a fresh session.
-The step therefore writes the SPEF of the 441 output nets to a file of its
-own in ``logs/`` and reads it again at every load, which takes about 3 s,
-against 12 s for the whole SPEF.
+Both models of each corner are then written by ``flow/model_tables.tcl``
+in one session, which copies the template twice with new tables for the
+clock-to-output arcs (section 4.2). The session reads the database with
+the corner's SPEF and the ``func`` SDC, whose derates the timer applies
+itself, and times the latest and the earliest path to every output at each
+load of the tables and at the midpoint between each pair. OpenSTA keeps
+each output net's reduced parasitics from the first load that it times, so
+a later ``set_load`` alone gives neither the delay nor the slew of a fresh
+session. The step therefore writes the SPEF of the 441 output nets to a
+file of its own in ``logs/`` and reads it again at every load, which takes
+less than a second, against 12 s for the whole SPEF.
 
 ``make views-check`` reads every view back. It reads the GDS in KLayout and
 the LEF in OpenROAD and checks the outline, the pin edges and the supply
@@ -639,9 +673,18 @@ clock to output and latest insertion), which must not lie below the flat
 timing, and the early model's hold checks, which must not lie below it,
 and early arcs (earliest clock to output and earliest insertion), which
 must not lie above it. It also requires the early model to have exactly
-the late model's pins and arcs. It fails on a missing or unreadable view, a
-missing report section, a difference in pins or arcs, or a row more than
-2 ps on the unsafe side.
+the late model's pins and arcs.
+
+The clock to output is judged again at 13 loads, the seven table points
+from 1.44 to 92.16 fF and the six midpoints between them, each less the
+output's pin capacitance. At each load, every output's delay and
+transition for both edges must be no earlier and no smaller in the late
+model than the latest change in the flat timing, and no later and no larger
+in the early model than the earliest. The flat session reads the output
+nets' SPEF again after each ``set_load``, for the reason given above. The
+read-back fails on a missing or unreadable view, a missing report section,
+a difference in pins or arcs, or a row or load point more than 2 ps on the
+unsafe side.
 
 On the views of section 4.2, ``make views`` took 5 min 16 s and ``make
 views-check`` 43 s. The read-back passed 13 of its 16 checks. Every view
@@ -655,17 +698,16 @@ of the late models beside the same views, and the late side then failed at
 every corner with all 20 of its rows over 2 ps, by up to 39.4 ps at SS,
 29.1 ps at TT and 23.3 ps at FF (``rn_uop_valid`` clock to output).
 
-The early models were then written from run r21's views, whose other views
-were not built again. The three corners ran side by side on a shared
-machine and took 77 to 88 s each over three runs, with 1.4 GB of memory
-each, and the slow corner alone took 58 s. ``make
-views-check`` on those views took 44 s and passed all 19 of its checks.
-The late models' checks and late arcs were unchanged at every corner, no
-row more than 0.01 ps on the unsafe side, and the early models' hold
-checks and early arcs lay no more than 0.01 ps on the unsafe side. With
-every delay table of the three early models moved 10 ps later in a copy of
-the views, the read-back failed at each corner with all six clock-to-output
-rows 10.0 ps over the flat timing.
+Both models of each corner were then written by ``flow/model_tables.tcl``
+from the templates of run r21's views, whose other views were not built
+again. The three corners ran side by side on a shared machine and took
+70.6 to 71.0 s each, with 1.4 GB of memory each. ``make views-check`` on
+those views took 2 min 20 s and passed all 19 of its checks. No row of the
+4 fF tables and no load point lay more than 0.01 ps on the unsafe side at
+any corner. With the writer's models in place of the late models, in a copy
+of the views, the read-back failed the late side at every corner. Over 2 ps
+lay 11,920 of the 22,932 delay and transition points at SS, 11,236 at TT
+and 10,108 at FF, with the shortfalls of section 4.2.
 
 11 Spare cells
 ==============

@@ -286,7 +286,10 @@ puts -nonewline $channel [join $derated "\n"]
 close $channel
 unset sdf_lines derated
 
+# The writer's clock-to-output tables fall below the flat timing above
+# about 4 fF, so its model is only the template of both models of
+# flow/model_tables.tcl, which measure those tables again.
 read_sdf $derated_sdf
 report_annotated_delay
 write_timing_model -library_name polecat_ms_${corner}_late -cell_name $design \
-    $views/polecat_ms_${corner}_late.lib
+    $views/logs/polecat_ms_${corner}_template.lib

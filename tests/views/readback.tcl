@@ -171,6 +171,160 @@ proc kit_libraries {corner} {
     return [concat $libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib]
 }
 
+# Loads of the clock-to-output check, each with its output's pin
+# capacitance taken off: the late model's table indices and the midpoint of
+# each pair of neighbours, so that the chip's timer looks up exactly each
+# point and the middle of each segment
+proc check_loads {corner} {
+    set model $::views/polecat_ms_${corner}_late.lib
+    if {![file exists $model]} {
+        fail "no model $model for the loads of the check"
+    }
+    set channel [open $model]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set caps {}
+    set index {}
+    set pin ""
+    set direction ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\("(.+)"\) \{$} $line -> pin]} {
+            set direction ""
+        } elseif {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*direction : (\w+);$} $line -> direction]} {
+        } elseif {$pin ne "" && $direction eq "output" && [regexp {^\s*capacitance : ([0-9.]+);$} $line -> cap]} {
+            dict set caps $pin $cap
+        } elseif {$direction eq "output" && [regexp {^\s*index_1\("(.+)"\);$} $line -> values]} {
+            set values [split [string map {" " ""} $values] ,]
+            if {$index ne "" && $values ne $index} {
+                fail "the clock-to-output tables of $model differ in their loads"
+            }
+            set index $values
+        }
+    }
+    if {[llength $index] < 2 || [dict size $caps] == 0} {
+        fail "no output pins with load tables in $model"
+    }
+    set points $index
+    foreach low [lrange $index 0 end-1] high [lrange $index 1 end] {
+        lappend points [expr {($low + $high) / 2.0}]
+    }
+    return [list [lsort -real $points] $caps]
+}
+
+# Clock to output and output transition of every output pin at each load
+# of the check, one row for each side, pin, edge and load. Flat timing
+# reads the output nets' SPEF again after each set_load, because OpenSTA
+# otherwise keeps each net's parasitics as reduced at the first load.
+proc load_rows {corner sides {port_spef ""}} {
+    lassign [check_loads $corner] points caps
+    set rows {}
+    foreach load $points {
+        dict for {port cap} $caps {
+            set_load [expr {$load - $cap}] [get_ports $port]
+        }
+        if {$port_spef ne ""} {
+            read_spef $port_spef
+        }
+        foreach side $sides {
+            set count 0
+            foreach {group clock ports} $::output_groups {
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -${edge}_to [get_ports $ports] -path_delay $side \
+                                  -group_path_count 1000000 -endpoint_path_count 1]
+                    foreach end $ends {
+                        if {[$end is_unconstrained] || [$end is_path_delay]} continue
+                        if {[get_name [$end target_clk]] ne $clock} continue
+                        set pin [get_full_name [$end pin]]
+                        lappend rows output_$side $pin $edge $load [expr {1e12 * [$end data_arrival_time]}] \
+                                     slew_$side $pin $edge $load [get_property [$end pin] slew_${side}_$edge]
+                        incr count
+                    }
+                }
+            }
+            if {$count != 2 * [dict size $caps]} {
+                fail "$count $side clock-to-output paths at [format %.2f $load] fF, expected two for each of [dict size $caps] outputs"
+            }
+        }
+    }
+    return $rows
+}
+
+proc write_load_rows {file rows} {
+    set channel [open $file w]
+    foreach {kind pin edge load value} $rows {
+        puts $channel [format "%-10s %-20s %-4s %9.5f %10.3f" $kind $pin $edge $load $value]
+    }
+    close $channel
+    set ranges {}
+    foreach {kind pin edge load value} $rows {
+        set key [list $kind [format %.2f $load]]
+        if {[dict exists $ranges $key]} {
+            lassign [dict get $ranges $key] count low high
+            dict set ranges $key [list [incr count] [expr {min($low, $value)}] [expr {max($high, $value)}]]
+        } else {
+            dict set ranges $key [list 1 $value $value]
+        }
+    }
+    puts [format "  %-10s %9s %6s %10s %10s" Kind "Load (fF)" Points "Least (ps)" "Most (ps)"]
+    dict for {key range} $ranges {
+        puts [format "  %-10s %9s %6d %10.2f %10.2f" {*}$key {*}$range]
+    }
+}
+
+# SPEF of the nets to the output ports alone, for reading again at each load
+proc write_port_spef {spef file} {
+    set port_nets {}
+    foreach port [all_outputs] {
+        set net [get_full_name $port]
+        if {[get_nets -quiet $net] eq ""} {
+            fail "no net $net on output $net"
+        }
+        dict set port_nets $net 1
+    }
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set map_start   [string first "\n*NAME_MAP\n" $text]
+    set ports_start [string first "\n*PORTS\n" $text]
+    set nets_start  [string first "\n*D_NET " $text]
+    if {$map_start < 0 || $ports_start < $map_start || $nets_start < $ports_start} {
+        fail "$spef has no name map, ports and nets in that order"
+    }
+    set map_lines [split [string trim [string range $text $map_start+11 $ports_start]] "\n"]
+    set blocks {}
+    foreach line $map_lines {
+        if {![regexp {^(\S+) (\S+)$} $line -> index name]
+            || ![dict exists $port_nets [string map {\\ ""} $name]]} continue
+        set start [string first "\n*D_NET $index " $text $nets_start]
+        if {$start < 0} {
+            fail "no parasitics of [string map {\\ ""} $name] in $spef"
+        }
+        set end [string first "\n*END" $text $start]
+        lappend blocks [string range $text $start+1 $end+4]
+    }
+    if {[llength $blocks] != [dict size $port_nets]} {
+        fail "[llength $blocks] of [dict size $port_nets] output nets found in $spef"
+    }
+    set blocks [join $blocks "\n\n"]
+    set used {}
+    foreach {- index} [regexp -all -inline {(\*\d+)[: \n]} $blocks] {
+        dict set used $index 1
+    }
+    set channel [open $file w]
+    puts $channel [string range $text 0 $map_start]
+    puts $channel "*NAME_MAP"
+    foreach line $map_lines {
+        if {[dict exists $used [lindex $line 0]]} {
+            puts $channel $line
+        }
+    }
+    puts $channel [string range $text $ports_start+1 $nets_start]
+    puts $channel $blocks
+    close $channel
+}
+
 # ----------------------------------------------------------------------------
 # LEF abstract, in OpenROAD
 # ----------------------------------------------------------------------------
@@ -422,6 +576,9 @@ if {$check eq "model"} {
     lappend rows {*}$insertion
     write_rows $out/model_${side}_$corner.arcs $rows
 
+    section "Model clock to output by load ($corner)"
+    write_load_rows $out/model_${side}_$corner.loads [load_rows $corner [expr {$side eq "late" ? "max" : "min"}]]
+
     # The early model differs from the late model only in its tables
     if {$side eq "early"} {
         set late_model $views/polecat_ms_${corner}_late.lib
@@ -503,6 +660,11 @@ if {$check eq "flat"} {
 
     section "Flat port arcs ($corner, ideal drivers, 4 fF on outputs)"
     write_rows $out/flat_$corner.arcs [concat [arc_rows] $insertion]
+
+    section "Flat clock to output by load ($corner)"
+    set port_spef $out/flat_${corner}_ports.spef
+    write_port_spef $views/polecat_ms_$corner.spef $port_spef
+    write_load_rows $out/flat_$corner.loads [load_rows $corner {max min} $port_spef]
     puts "\nreadback $name done"
     exit 0
 }
@@ -531,6 +693,75 @@ proc read_rows {file} {
     }
     close $channel
     return $rows
+}
+
+proc read_load_rows {file} {
+    if {![file exists $file]} {
+        fail "no load table $file"
+    }
+    set channel [open $file]
+    set rows [dict create]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {[llength $line] != 5 || ![string is double [lindex $line 3]] || ![string is double [lindex $line 4]]} {
+            fail "unparsed line in $file: $line"
+        }
+        lassign $line kind pin edge load value
+        dict set rows [list $kind $pin $edge [format %.3f $load]] $value
+    }
+    close $channel
+    if {[dict size $rows] == 0} {
+        fail "empty load table $file"
+    }
+    return $rows
+}
+
+# Every pin's clock to output and transition at each load, the late model
+# no earlier and no faster than the latest flat change, the early model no
+# later and no slower than the earliest. Returns the points over the
+# tolerance.
+proc compare_loads {side corner tolerance} {
+    set model [read_load_rows $::out/model_${side}_$corner.loads]
+    set flat  [read_load_rows $::out/flat_$corner.loads]
+    set flat_side [expr {$side eq "late" ? "max" : "min"}]
+    set worst {}
+    set misses 0
+    dict for {key flat_value} $flat {
+        lassign $key kind pin edge load
+        if {![string match *_$flat_side $kind]} continue
+        if {![dict exists $model $key]} {
+            fail "the model's load table has no $kind $edge row for $pin at $load fF"
+        }
+        set model_value [dict get $model $key]
+        set unsafe [expr {$side eq "late" ? $flat_value - $model_value : $model_value - $flat_value}]
+        if {$unsafe > $tolerance} {
+            incr misses
+        }
+        set type [expr {[string match output_* $kind] ? "delay" : "transition"}]
+        if {![dict exists $worst $load $type] || $unsafe > [lindex [dict get $worst $load $type] 0]} {
+            dict set worst $load $type [list $unsafe $pin $edge $model_value $flat_value]
+        }
+    }
+    if {[dict size $model] != [dict size $flat] / 2} {
+        fail "the model's load table has [dict size $model] rows, flat timing [dict size $flat] for both sides"
+    }
+
+    section "Model $side: clock to output by load beside flat timing, $corner, ps"
+    puts [format "  %9s %-10s %-20s %-4s %8s %8s %8s" "Load (fF)" Table Pin Edge Model Flat Unsafe]
+    set overall -1e9
+    foreach load [lsort -real [dict keys $worst]] {
+        foreach type {delay transition} {
+            lassign [dict get $worst $load $type] unsafe pin edge model_value flat_value
+            set mark [expr {$unsafe > $tolerance ? "  over $tolerance ps" : ""}]
+            puts [format "  %9.2f %-10s %-20s %-4s %8.1f %8.1f %8.2f%s" $load $type $pin $edge $model_value $flat_value $unsafe $mark]
+            if {$unsafe > $overall} {
+                set overall $unsafe
+                set overall_row [format "%s of %s %s at %.2f fF" $type $pin $edge $load]
+            }
+        }
+    }
+    puts [format "\n  most unsafe by load at %s: %.2f ps (%s), %d points over %.1f ps" $corner $overall $overall_row $misses $tolerance]
+    return $misses
 }
 
 set model [read_rows $out/model_${side}_$corner.arcs]
@@ -577,7 +808,11 @@ dict for {key flat_value} $flat {
     }
 }
 puts [format "\n  most unsafe at %s: %.1f ps (%s), %d rows over %.1f ps" $corner $worst $worst_row $misses $tolerance]
+set load_misses [compare_loads $side $corner $tolerance]
 if {$misses > 0} {
     fail "$misses rows of the $side model lie more than $tolerance ps on the unsafe side of the flat timing"
+}
+if {$load_misses > 0} {
+    fail "$load_misses clock-to-output points of the $side model lie more than $tolerance ps on the unsafe side of the flat timing"
 }
 puts "\nreadback $name done"

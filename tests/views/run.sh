@@ -89,13 +89,15 @@ session lef "openroad -no_init -exit" READBACK_CHECK=lef READBACK_GDS_OUTLINE="$
 # The corners run side by side, three sessions at a time
 for corner in $CORNERS; do
     (
-        SECTIONS=("Liberty $corner" "Model arcs of some pins" "Model path through" "Model port arcs")
+        SECTIONS=("Liberty $corner" "Model arcs of some pins" "Model path through" "Model port arcs"
+                  "Model clock to output by load")
         session model_late_$corner "sta -no_init -exit" READBACK_CHECK=model READBACK_CORNER=$corner \
             READBACK_SIDE=late
         SECTIONS+=("Early model beside the late model")
         session model_early_$corner "sta -no_init -exit" READBACK_CHECK=model READBACK_CORNER=$corner \
             READBACK_SIDE=early
-        SECTIONS=("Parasitics $corner" "Checks func $corner" "Clock insertion $corner" "Flat port arcs")
+        SECTIONS=("Parasitics $corner" "Checks func $corner" "Clock insertion $corner" "Flat port arcs"
+                  "Flat clock to output by load")
         session flat_$corner "sta -no_init -exit" READBACK_CHECK=flat READBACK_CORNER=$corner READBACK_MODE=func
     ) > "$OUT/corner_$corner.txt" &
 done
@@ -111,11 +113,12 @@ session flat_shift_slow "sta -no_init -exit" READBACK_CHECK=flat READBACK_CORNER
 
 # ----------------------------------------------------------------------------
 # Models beside flat timing, the late model's checks and late arcs, then
-# the early model's hold checks and early arcs
+# the early model's hold checks and early arcs, each arc also at every load
+# point and midpoint of the tables
 # ----------------------------------------------------------------------------
 for corner in $CORNERS; do
     for side in late early; do
-        SECTIONS=("Model")
+        SECTIONS=("Model $side: " "Model $side: clock to output by load")
         session ${side}_$corner tclsh READBACK_CHECK=compare READBACK_CORNER=$corner READBACK_SIDE=$side
         sed -n '/^== Model .* beside flat timing/,/most unsafe/p' "$OUT/${side}_$corner.log"
     done
