@@ -594,7 +594,9 @@ scan swap, so the core needs (5,274.1 + 7,022.4) / 0.48 = 25,618 um2. At
 (202.50 um), and 126.53 um high, rounded up to 469 rows of 0.27 um
 (126.63 um). The utilization is then 12,296.5 / 25,643 = 47.95%. The die
 adds 40 sites and 8 rows (2.16 um) on each side, which gives 206.82 x
-130.95 um. The figures of the frozen RTL and of run r03 are listed below.
+130.95 um. Later netlists keep this outline, since the chip's floorplan and
+the bumps are drawn to it. Release 1.1's netlist, without the 31 constant
+registers, comes to 5,147.8 um2 after the scan swap, and starts at 47.46%. The figures of the frozen RTL and of run r03 are listed below.
 
 =============================  ===================  ===================
 Figure                         Frozen RTL           Run r03
@@ -947,8 +949,8 @@ and pads early port registers.
      - BUFx4f, LVT
      - At most 12 register clock pins within 20 um, no dummy loads
    * - Balancing chains
-     - BUFx2 or BUFx4f, LVT
-     - BUFx2 where the next chain buffer stands within 3 um, BUFx4f on a
+     - BUFx2 or BUFx12f, LVT
+     - BUFx2 where the next chain buffer stands within 6 um, BUFx12f on a
        longer wire, shortened until the chain's end keeps its arrival
    * - Port register pads
      - BUFx4f, LVT
@@ -965,7 +967,19 @@ the leaf gate of the queue's read registers.
 
 After setup repair the repair stage recovers power on paths with 60 ps
 of setup margin at SS (smaller cells and higher thresholds), then repairs
-the slews that the smaller cells leave, and then repairs hold.
+the slews that the smaller cells leave, and then repairs hold. The global
+route stage repairs setup to a margin of 50 ps at SS, because run r21 lost
+41 ps of setup between the global route's estimates and the extracted
+wires (+23.8 against -17.6 ps).
+
+Chain buffers were swapped to BUFx2 within 3 um of their load in run r21,
+which left seven BUFx12f in the chain above the patch table's gates (links
+of 3.0 to 5.8 um). Those seven drew most of the sequencer's simple-only
+power, 0.048 of 0.071 mW, because the chain runs on the ungated clock. At
+6 um the tree stage swaps 52 chain buffers instead of 26. Counted over the
+cells under the sequencer, as ``make power`` counts them, its simple-only
+power at global route falls from 0.073 of 0.588 mW (12.4%, run r21) to
+0.038 of 0.554 mW (6.8%, run r22), on estimated wires.
 
 10.5 Spare cells and hand-off timing models
 -------------------------------------------

@@ -344,3 +344,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 0 router markers; DRC deck 14 V7.AUX.1
      - 48,086 (``make targets``)
      - 5,898.8 (sign-off)
+   * - r22 tree with 6 um chain reach and global route at a 50 ps setup margin, on the frozen outline
+     - 5091214
+     - placement, tree, repair and global route (t1; t0 with r21's tree stopped after its tree stage); cell power 10.040 / 12.060 / 0.972 mW full load, simple-only and idle at global route, estimated (r21: 10.248 / 12.285 / 1.101); sequencer simple-only 6.8% (r21 12.4%)
+     - +50.0 (global route)
+     - 0
+     - +19.0 (global route)
+     - 0
+     - n/a
+     - not counted
+     - 25,642.6 core
