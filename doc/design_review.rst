@@ -217,10 +217,12 @@ last column says what covers each row now and what is still missing.
      - Each kind of arc is bounded on its own side: clock to output late in the late model and early in the early one,
        setup arcs with late data and an early clock, hold arcs with early data and a late clock. The read-back compares
        each setup and hold arc with the flat check and fails a hold arc more than 2 ps under it
-     - Open. The late model of each corner reads back within 0.1 ps of the flat timing with the derates, its setup and
-       hold checks included (``make views-check`` on the rebuilt release 1.0 layout, integration notes, section 10). No
-       early model is written, because the model writer gives each output only its latest arc, and the earliest
-       figures of the integration notes, section 4.2, stand in (open item ``views-check``)
+     - The read-back (``make views-check``), which judges the late model's clock-to-output arcs against the flat
+       latest change and the early model's against the flat earliest change at 13 loads from 1.44 to 92.16 fF, the
+       early model's hold checks against the flat hold checks, and fails beyond 2 ps on the unsafe side. On run r21's
+       views 19 of 19 pass, no point more than 0.01 ps unsafe, and write_timing_model's own late model fails at every
+       corner. In part: the models' setup and hold checks are single values that do not follow the chip driver's slew
+       (integration notes, section 4.2)
    * - T2
      - medium
      - The eight store macro gates hang on register leaves beside their macros, on both sides of a root in the middle of

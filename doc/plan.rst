@@ -991,15 +991,14 @@ group's tie cell, over the units in proportion to their cells (integration
 notes, section 11). Their inputs and the flip-flop's clock are tied low,
 their outputs are open, and they are fixed and kept out of the scan chains.
 
-The hand-off views give each corner a late timing model written with the
-block's 5% derates, whose setup and hold checks and latest clock-to-output
-arcs are no easier than the flat netlist's timing, each in an OpenROAD
-session of its own. An early model, whose arcs are no later than the flat
-netlist's early timing, is wanted for hold at the chip, but OpenSTA's model
-writer gives each output only its latest arc. Until it does, the
-integration notes' earliest figures stand in. ``make views-check`` compares
-the model with flat timing of the netlist and its SPEF and fails where a
-check or an arc is more than 2 ps on the unsafe side, early arcs included.
+The hand-off views give each corner a late and an early timing model, each
+corner in OpenROAD sessions of its own. write_timing_model writes the
+template with the block's 5% derates, and its clock-to-output tables are
+then measured again on the flat netlist with the corner's SPEF, from the
+latest path for the late model and from the earliest for the early one, at
+every load of the table and between them. ``make views-check`` compares both
+models with flat timing and fails where a check or an arc is more than 2 ps
+on the unsafe side.
 
 11 Sizing parameter
 ===================
