@@ -104,9 +104,14 @@ $(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/eco
 $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/10_1_eco.odb flow/eco_route.tcl
 	$(call run_stage,eco_route,10_eco)
 
+# Clock cells of the latest registers in SLVT, without a new route
+$(PNR_DIR)/10_2_skew.odb: $(PNR_DIR)/10_eco.odb flow/skew_eco.tcl
+	$(call run_stage,skew_eco,10_2_skew)
+
 # Fill and the final database start from FINISH_STAGE, the routed ECO's
-# database; FINISH_STAGE=9_route finishes the detailed route without it.
-FINISH_STAGE ?= 10_eco
+# database after the skew swap; FINISH_STAGE=10_eco or 9_route finishes
+# an earlier stage.
+FINISH_STAGE ?= 10_2_skew
 
 $(PNR_DIR)/final.odb: export FINISH_ODB = $(PNR_DIR)/$(FINISH_STAGE).odb
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINISH_STAGE).odb flow/finish.tcl
