@@ -15,14 +15,22 @@ always-on supply, with two asynchronous clocks and full scan. Its ports,
 formats and registers are specified in the interface datasheet, and these
 notes give what the chip needs around it.
 
-Every figure below comes from the signed database of release 1.0, run
-r17, built by ``make signoff`` from an empty build folder
-(runs/r17_release.rst), from which the hand-off views of section 10 were
-written and read back. The sign-off run of that database reads SIGNOFF
-PASS. The late timing models of section 4.2 and their read-back figures
-in section 10 come from the release 1.0 layout rebuilt later from commit
-41ca48a, and the early models' figures from run r21, as section 4.2
-describes.
+Every figure below comes from run r23, the signed build of release 1.1,
+unless the text names another run (runs/r23_release.rst). Run r23 built the layout by ``make
+signoff`` from an empty build folder on a clean clone of commit 5091214.
+Its first sign-off failed only the skew at the port registers (63.3 ps
+against 58.8 ps at SS, on ``u_sequencer/row_q[2][8]``). Commit 6d3c4dd
+then added a skew ECO stage (``flow/skew_eco.tcl``), which swaps 67 clock
+cells above the latest registers to SLVT and adds no route, and ``make
+signoff`` ran again on the same build folder. It redid that stage, the
+finish, the GDS, the views and every check, and the sign-off reads
+SIGNOFF PASS with 28 checks passed. The views steps ran at commit
+cfe4737, which changes only the scripts of the views and no input of the
+layout. Eight of the project's nine scripted steps pass. ``make targets``
+fails on three release 1.1 targets (setup slack 1.8 ps at SS against
+25 ps, and hold slack 4.1 ps at FF in both modes against 10 ps) and on the
+starting utilization (47.46% against 48%), which stay open items. The
+outline is unchanged at 206.82 x 130.95 um.
 
 1 Outline and pins
 ==================
@@ -93,12 +101,11 @@ they cross the M8 straps under it, which gives 48 feed points in all.
 ``make bumps`` derives the positions from the queue macros of the
 floorplan and writes the feed points into the sign-off configuration. The
 floorplan-stage estimate of this grid (``make drop``), with its currents
-scaled to the full-load power that the sign-off recorded (54.6 mW, run
-r17), reads 1.00% on VDD and 1.02% on VSS at these bumps, and the routed
-sign-off check 1.21% and 0.96% (run r17, section 9). Shifted by 25 um in x
-and y, the grid would give the block four bumps a rail, and the same
-estimate then reads 1.40% on VDD and 1.39% on VSS (``make targets``, run
-r17).
+scaled to the full-load power that the sign-off recorded (53.4 mW),
+reads 0.98% on VDD and 0.99% on VSS at these bumps, and the routed
+sign-off check 1.19% and 0.95% (section 9). Shifted by 25 um in x and y,
+the grid would give the block four bumps a rail, and the same estimate
+then reads 1.37% on VDD and 1.36% on VSS (``make targets``).
 
 The block's static drop limit is 2.4% at full-load power (3% at 1.25 times
 that power), counted from its bumps down. Drop above the bumps adds to it and
@@ -128,28 +135,32 @@ first and last columns. The port budgets of section 4 count from the mean.
 ============  ======  ==========  =========  =========  =========  ==========
 Clock         Corner  Early min   Mid min    Mean       Mid max    Late max
 ============  ======  ==========  =========  =========  =========  ==========
-``core_clk``  SS      307.8       337.4      378.6      432.3      465.2
-``core_clk``  TT      228.9       249.4      282.8      324.7      348.2
-``core_clk``  FF      184.6       200.2      229.5      264.1      282.6
-``fab_clk``   SS      92.9        102.1      106.5      110.0      120.5
-``fab_clk``   TT      67.9        74.1       78.9       80.5       87.1
-``fab_clk``   FF      53.9        58.6       63.7       66.2       70.8
+``core_clk``  SS      236.8       257.6      298.4      341.6      367.8
+``core_clk``  TT      179.9       194.8      224.4      255.3      273.5
+``core_clk``  FF      147.3       159.1      182.6      212.4      227.0
+``fab_clk``   SS      80.1        87.2       96.8       101.0      109.5
+``fab_clk``   TT      60.1        65.1       72.2       75.7       81.6
+``fab_clk``   FF      48.8        52.7       58.4       61.5       66.1
 ============  ======  ==========  =========  =========  =========  ==========
 
-All figures are in ps, over 4,710 ``core_clk`` and 86 ``fab_clk``
+All figures are in ps, over 4,679 ``core_clk`` and 86 ``fab_clk``
 registers. The timing models state the spread with the derates as their
-clock tree paths, which match the early minimum and late maximum of the
-flat timing (``core_clk`` 307.1 to 465.3 ps at SS and 183.8 to 282.4 ps
-at FF, ``fab_clk`` 93.1 to 120.6 ps and 54.1 to 70.6 ps, on the views of
-section 4.2). A chip
+clock tree paths (``core_clk`` 236.8 to 386.8 ps at SS and 147.3 to
+230.6 ps at FF, ``fab_clk`` 80.1 to 109.5 ps and 48.8 to 66.1 ps). These
+match the early minimum and late maximum of the flat timing, except the
+latest ``core_clk`` path, which lies above the latest register by 19.0 ps
+at SS, 14.1 ps at TT and 3.6 ps at FF. At SS it is the clock pin of store
+macro 0 (``u_store/g_macro[0].u_ram/u_macro``, 386.8 ps), which the table
+leaves out. A chip
 tree that takes the block as one sink should balance it to the mean, because
 the port budgets of the neighbours are counted from there.
 
 The block's own constraints drive every input, the clock ports included,
-from a ``BUFx2_ASAP7_75t_R``. With that driving cell on ``core_clk`` the
-mean reads 424.2 ps at SS instead of 378.6 ps (the same netlist, SPEF and
-derates in OpenSTA), and the clock report (``make clock-report``), which
-times with that driving cell, gives 424.2 ps at SS and 247.9 ps at FF. The chip's own tree
+from a ``BUFx2_ASAP7_75t_R``. The clock report (``make clock-report``),
+which times the final database with that driving cell on ``core_clk``,
+gives a mean of 343.3 ps at SS instead of 298.4 ps and 200.7 ps at FF
+instead of 182.6 ps. The separate OpenSTA check of the hand-off netlist
+with that driving cell was not repeated on run r23. The chip's own tree
 buffer takes the place of that driving cell, so its delay belongs to the
 chip's tree and the table above leaves it out.
 
@@ -214,13 +225,13 @@ Between two table points a chip's timer follows the straight line, so each
 table is also measured at the midpoint of every segment. Where the flat
 figure at a midpoint lies above the line, both points of the late table are
 raised by the difference, and where it lies below, both points of the early
-table are lowered by it. On run r21's views the late delays were raised by
-up to 1.65 ps and the early delays lowered by up to 3.92 ps.
+table are lowered by it. On run r23's views the late delays were raised by
+up to 1.66 ps and the early delays lowered by up to 3.62 ps.
 
 The late model's checks and latest arcs are therefore no smaller than the
 block's own flat timing with the same derates. Its clock to output is later
-than the earliest change at the port by up to 234.0 ps at SS, 181.0 ps at
-TT and 147.6 ps at FF on the views below, on ``rn_uop_valid``, whose latest
+than the earliest change at the port by up to 253.7 ps at SS, 183.1 ps at
+TT and 140.3 ps at FF on the views below, on ``rn_uop_valid``, whose latest
 path starts at the core reset synchroniser and passes the reset gate while
 the lane valid registers switch earlier. Hold on a path that starts at one
 of the block's outputs must therefore use the early model.
@@ -233,10 +244,10 @@ for minimum delays, in OpenSTA for example at SS:
    read_liberty -max polecat_ms_slow_late.lib
    read_liberty -min polecat_ms_slow_early.lib
 
-On run r21's views, with the block alone in a wrapper and 4 fF on its
-outputs, this gave 418.4 ps as the earliest clock to output of
+On run r23's views, with the block alone in a wrapper and 4 fF on its
+outputs, this gives 413.1 ps as the earliest clock to output of
 ``rn_uop_valid`` at SS, the early model's figure in the table below, and
-769.8 ps as the latest, the late model's own.
+810.6 ps as the latest, the late model's own.
 
 The writer's own clock-to-output tables lie close to the flat timing only
 up to about the 4 fF that the block allows on its outputs. At larger loads
@@ -244,7 +255,9 @@ they lie below it, most likely because the writer's load sweep, like any
 later ``set_load`` in OpenSTA, keeps each output net's reduced parasitics
 from the first load that it times. The read-back of run r21's views, with
 the writer's models in place of the late models, gave the largest
-shortfalls below, in ps, over all outputs and both edges.
+shortfalls below, in ps, over all outputs and both edges. This comparison
+was not repeated on run r23's views, whose measured late tables lie above
+the writer's by up to 26.8 ps in delay and 64.6 ps in transition at SS.
 
 =========  =======  =======  =======  =======  =======  =======
 Load (fF)  SS       SS       TT       TT       FF       FF
@@ -259,12 +272,13 @@ Load (fF)  SS       SS       TT       TT       FF       FF
 The measured tables of both models lie no more than 0.001 ps on the unsafe
 side of the flat timing at any corner, checked at every table point and
 midpoint from 1.44 to 92.16 fF (section 10). The midpoint correction makes
-them pessimistic between points, the late delays by up to 4.4 ps and the
-early delays by up to 3.9 ps, both on ``rn_uop[51]`` between 46 and 92 fF.
+them pessimistic between points, the late delays by up to 4.0 ps and the
+early delays by up to 3.6 ps, both on ``rn_uop[272]`` between 46 and 92 fF.
 
 The models' setup and hold constraints are single values, written with
 ideal edges at the inputs, so they do not follow the transition of the
-chip's driver. In flat timing of run r21's views at SS, an input
+chip's driver. In flat timing of run r21's views at SS (not measured
+again on run r23), an input
 transition of 20 ps lowered the worst setup slack of each input group
 (decode group, ``rn_credit_return``, ``bf_flush`` and AHB-Lite) by 5.3 to
 7.8 ps, and one of 50 ps by 15.1 to 18.0 ps, while the hold slack rose. The
@@ -274,65 +288,64 @@ inputs. The hold constraints stay safe.
 
 The figures hold with propagated clocks. With ideal clocks OpenSTA takes
 the model's clock tree path out of every arc, as it clocks the registers
-inside at the pin's edge (on the models of run r12, ``rn_uop[0]`` then read
-23.6 ps at SS).
+inside at the pin's edge (on the late model of run r23, ``rn_uop[0]``
+then reads 65.2 ps at SS instead of 452.0 ps).
 
 The read-back (``make views-check``) gives the checks and latest arcs
 below, in ps against the clock pin's edge, each beside the block's own flat
 timing of the same paths (the hand-off netlist with its SPEF and the
 ``func`` SDC, with the block's derates, one corner in each session). Each
 figure is the worst of its port group, and the clock to output is read at
-4 fF. The views were written from the release 1.0 layout rebuilt from
-commit 41ca48a. That rebuild's routed ECO was stopped before it ended, so
-its detailed route was finished without it (``make finish
-FINISH_STAGE=9_route``).
+4 fF. The views were written from run r23's final database, after the
+skew ECO, by the views steps of commit cfe4737.
 
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
                                                      model    flat     model    flat     model    flat
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
-Decode group inputs     core     setup               98.7     98.7     45.9     45.9     18.4     18.4
-Decode group inputs     core     hold                295.7    295.7    228.4    228.4    192.3    192.3
-``rn_credit_return``    core     setup               -101.1   -101.1   -106.5   -106.5   -107.0   -107.0
-``rn_credit_return``    core     hold                247.0    247.0    201.0    201.0    174.4    174.4
-``bf_flush``            core     setup               -34.8    -34.8    -51.3    -51.3    -61.4    -61.4
-``bf_flush``            core     hold                238.3    238.3    193.7    193.7    171.8    171.8
-AHB-Lite inputs         fabric   setup               291.1    291.1    183.4    183.4    125.8    125.8
-AHB-Lite inputs         fabric   hold                29.0     29.0     26.1     26.1     24.8     24.8
-``scan_in[14:0]``       core     setup               -89.0    -89.0    -91.0    -91.0    -80.8    -80.8
-``scan_in[14:0]``       core     hold                295.3    295.3    225.7    225.7    193.4    193.4
-``scan_in[15]``         fabric   setup               93.2     93.2     73.5     73.5     61.0     61.0
-``scan_in[15]``         fabric   hold                -21.7    -21.7    -23.1    -23.1    -20.4    -20.4
-``dg_ready``            core     latest output       655.9    655.6    478.6    478.3    378.7    378.4
-``rn_uop_valid``        core     latest output       822.4    822.2    605.8    605.5    483.0    482.7
-``rn_uop``              core     latest output       601.9    601.5    427.5    427.1    329.5    329.1
-AHB-Lite outputs        fabric   latest output       330.0    329.7    234.2    234.0    180.4    180.2
-``scan_out[14:0]``      core     latest output       774.0    773.6    552.3    551.8    435.1    434.9
-``scan_out[15]``        fabric   latest output       407.9    407.7    293.6    293.4    229.9    229.7
-``core_clk``            core     latest insertion    465.3    465.3    348.0    348.0    282.4    282.4
-``fab_clk``             fabric   latest insertion    120.6    120.6    87.2     87.2     70.6     70.6
+Decode group inputs     core     setup               120.5    120.5    47.8     47.8     35.9     35.9
+Decode group inputs     core     hold                216.0    216.0    169.3    169.3    145.0    145.0
+``rn_credit_return``    core     setup               -32.6    -32.6    -56.1    -56.1    -65.4    -65.4
+``rn_credit_return``    core     hold                164.1    164.1    140.4    140.4    124.5    124.5
+``bf_flush``            core     setup               0.9      0.9      -20.3    -20.3    -29.2    -29.2
+``bf_flush``            core     hold                203.2    203.2    162.4    162.4    143.5    143.5
+AHB-Lite inputs         fabric   setup               320.0    320.0    200.0    200.0    135.8    135.8
+AHB-Lite inputs         fabric   hold                17.6     17.6     18.0     18.0     19.2     19.2
+``scan_in[14:0]``       core     setup               -10.7    -10.7    -39.4    -39.4    -49.0    -49.0
+``scan_in[14:0]``       core     hold                226.2    226.2    180.5    180.5    156.4    156.4
+``scan_in[15]``         fabric   setup               106.1    106.1    77.7     77.7     60.9     60.9
+``scan_in[15]``         fabric   hold                -41.6    -41.6    -31.1    -31.1    -22.8    -22.8
+``dg_ready``            core     latest output       728.1    728.1    510.0    510.0    389.8    389.8
+``rn_uop_valid``        core     latest output       810.6    810.6    580.1    580.1    451.3    451.3
+``rn_uop``              core     latest output       541.8    541.8    381.6    381.6    291.6    291.6
+AHB-Lite outputs        fabric   latest output       437.6    437.6    297.0    297.0    217.6    217.6
+``scan_out[14:0]``      core     latest output       696.4    696.4    490.1    490.1    377.1    377.1
+``scan_out[15]``        fabric   latest output       433.8    433.8    301.1    301.1    226.3    226.3
+``core_clk``            core     latest insertion    386.8    367.8    287.6    273.5    230.6    227.0
+``fab_clk``             fabric   latest insertion    109.5    109.5    81.6     81.6     66.1     66.1
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 
-No row lies more than 0.1 ps on the unsafe side of the flat timing, and no
-model arc is later than the flat timing by more than 0.5 ps.
+No row lies on the unsafe side of the flat timing by 0.1 ps or more, and no
+model arc is later than the flat timing by more than 0.5 ps, except the
+latest insertion of ``core_clk``, which counts the store macro's clock pin
+as section 3 describes.
 
-The early models were first written from the views of run r21, whose
-read-back gives the early arcs below beside the flat timing of that
-database, read and timed in the same way. Their hold constraints are the
+The read-back of the early models gives the early arcs below beside the
+flat timing, read and timed in the same way. Their hold constraints are the
 late model's and lie within 0.01 ps of the flat timing at every corner.
 
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
                                                      model    flat     model    flat     model    flat
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
-``dg_ready``            core     earliest output     518.2    518.2    379.5    379.5    301.7    301.7
-``rn_uop_valid``        core     earliest output     418.4    418.4    310.3    310.3    249.4    249.4
-``rn_uop``              core     earliest output     371.1    371.2    271.7    271.7    214.5    214.5
-AHB-Lite outputs        fabric   earliest output     199.0    199.0    142.3    142.3    109.3    109.3
-``scan_out[14:0]``      core     earliest output     403.3    403.3    295.4    295.4    233.4    233.4
-``scan_out[15]``        fabric   earliest output     367.9    367.9    260.6    260.6    198.3    198.3
-``core_clk``            core     earliest insertion  254.3    254.3    192.3    192.3    156.3    156.3
-``fab_clk``             fabric   earliest insertion  80.7     80.7     60.6     60.6     49.3     49.3
+``dg_ready``            core     earliest output     512.8    512.8    373.2    373.2    294.6    294.6
+``rn_uop_valid``        core     earliest output     413.1    413.1    304.1    304.1    243.2    243.2
+``rn_uop``              core     earliest output     366.6    366.6    267.9    267.9    211.1    211.1
+AHB-Lite outputs        fabric   earliest output     200.6    200.6    143.4    143.4    110.0    110.0
+``scan_out[14:0]``      core     earliest output     394.0    394.1    289.4    289.5    229.0    229.0
+``scan_out[15]``        fabric   earliest output     367.9    367.9    260.9    260.9    198.3    198.4
+``core_clk``            core     earliest insertion  236.8    236.8    179.9    179.9    147.3    147.3
+``fab_clk``             fabric   earliest insertion  80.1     80.1     60.1     60.1     48.8     48.8
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 
 No early arc of the table lies later than the flat timing (model less flat
@@ -453,10 +466,11 @@ Step   Access                          Expected
 While BIST runs, a write that sets ``CTRL.decode_enable``, a second start, a
 ``STORE_CMD`` and a ``PATCH`` write end with ERROR and change nothing, and
 ``dg_ready`` stays low. The testbench's BIST run issues this sequence from
-reset, including those refusals. In the sign-off of runs r16 and r17 it passed on
+reset, including those refusals. In the sign-off of run r23 it passed on
 the final netlist from all four starting states, reading ``BIST_CTRL`` =
-``0x6`` and ``BIST_FAIL`` = 0, and a stuck data bit planted in queue bank 3
-failed it with ``BIST_FAIL`` = ``0x800`` (runs/r16_bist.rst). A test takes 2 x (2 x 256 + 64) x 10
+``0x6``. A stuck data bit planted in queue bank 3 failed it with
+``BIST_FAIL`` = ``0x800`` in run r16 (runs/r16_bist.rst), which was not
+repeated on run r23. A test takes 2 x (2 x 256 + 64) x 10
 operations plus 3 cycles to drain the last compare.
 
 8 Scan
@@ -466,15 +480,15 @@ The block has 16 scan chains, stitched by location, that hold every
 flip-flop except the 16 stages of the six synchronisers. The chains of the
 hand-off netlist are listed below.
 
-=========================  ============  =======  ====================
-Chains                     Clock         Length   ``scan_out``
-=========================  ============  =======  ====================
-0, 1, 3, 5, 7, 9, 11, 13   ``core_clk``  313      ``scan_in`` inverted
-2, 4, 6, 8, 10, 12, 14     ``core_clk``  314      ``scan_in``
-15                         ``fab_clk``   78       ``scan_in``
-=========================  ============  =======  ====================
+=============================  ============  =======  ====================
+Chains                         Clock         Length   ``scan_out``
+=============================  ============  =======  ====================
+0, 1, 3, 5, 6, 8, 10, 11, 13   ``core_clk``  311      ``scan_in`` inverted
+2, 4, 7, 9, 12, 14             ``core_clk``  312      ``scan_in``
+15                             ``fab_clk``   78       ``scan_in``
+=============================  ============  =======  ====================
 
-The chains hold 4,780 flip-flops. ``scan_out`` is the last flip-flop's QN
+The chains hold 4,749 flip-flops. ``scan_out`` is the last flip-flop's QN
 through a buffer, and each ASAP7 scan flip-flop inverts, so a chain of odd
 length returns its input inverted.
 
@@ -486,14 +500,14 @@ input and output delay and the setup uncertainty is 300 ps (the ``shift``
 SDC of the hand-off). In ``func``, ``scan_en`` must be held at 0, and the
 ``func`` SDC and the timing models hold it there by case analysis. The scan
 shift simulation (``make scan-shift``) passed on the routed hand-off
-netlist of run r17 through all 16 chains (20 of 20 checks), with all 14
-macros clocked and no macro enable high or unknown in 634 shift cycles.
+netlist of run r23 through all 16 chains (20 of 20 checks), with all 14
+macros clocked and no macro enable high or unknown in 632 shift cycles.
 
 9 Power and IR drop
 ===================
 
 The figures of this section come from ``make power`` on the signed database
-of run r17, with the activity of the bench's full-load, simple-only and idle
+of run r23, with the activity of the bench's full-load, simple-only and idle
 runs on the final netlist, at TT (0.70 V, 25 C) as the sign-off's ``power``
 check takes it. Every figure marked * is an estimate: the macros have
 typical-only views, and each store macro is charged 1.5 mW and each queue
@@ -502,15 +516,15 @@ macro 1.8 mW on top of its Liberty power, as the specification gives.
 =====================  ===========  =============  ========  ==========================================
 Power (mW)             Full load    Simple-only    Idle      Activity
 =====================  ===========  =============  ========  ==========================================
-Total *                54.608       37.578         25.903
-Standard cells         11.075       12.974         1.298     Full load: decoders and sequencer busy in
+Total *                53.375       36.296         25.540
+Standard cells         9.841        11.692         0.936     Full load: decoders and sequencer busy in
                                                              turn, queue written and read every cycle
-Of which clock tree    3.010        3.429          0.975     Simple-only: simple instructions at full
+Of which clock tree    2.056        2.321          0.618     Simple-only: simple instructions at full
                                                              rate, no store macro enabled
 Macros *               43.533       24.605         24.605    Idle: no input, queue drained, control
                                                              port quiet
-Store, 8 macros *      17.591       13.031         13.031
-Queue, 6 macros *      25.942       11.573         11.573
+Store, 8 macros *      17.593       13.031         13.031
+Queue, 6 macros *      25.940       11.573         11.573
 =====================  ===========  =============  ========  ==========================================
 
 By unit, cells only unless marked:
@@ -518,27 +532,27 @@ By unit, cells only unless marked:
 ==========================  ===========  =============  ========
 Unit (mW)                   Full load    Simple-only    Idle
 ==========================  ===========  =============  ========
-``u_input``                 0.775        1.688          0.023
-``u_steer``                 1.348        3.149          0.065
-Simple decoders             0.304        1.022          0.002
-``u_complex``               0.119        0.002          0.001
-``u_sequencer``             0.567        0.055          0.055
-``u_store``                 0.199        0.014          0.014
-``u_merge``                 1.004        0.985          0.011
-``u_queue``                 3.012        1.416          0.060
-``u_control``               0.067        0.067          0.065
+``u_input``                 0.770        1.684          0.022
+``u_steer``                 1.321        3.095          0.066
+Simple decoders             0.285        0.951          0.002
+``u_complex``               0.118        0.002          0.001
+``u_sequencer``             0.553        0.042          0.042
+``u_store``                 0.171        0.014          0.014
+``u_merge``                 0.999        1.040          0.012
+``u_queue``                 2.938        1.439          0.061
+``u_control``               0.079        0.079          0.076
 ``u_bist``                  0.079        0.063          0.063
 Root clock gates            0.010        0.008          0.002
-Top-level clock buffers     2.680        3.194          0.932
-Other top-level cells       0.913        1.311          0.004
-Queue macros *              25.942       11.573         11.573
-Store macros *              17.591       13.031         13.031
+Top-level clock buffers     1.693        2.068          0.574
+Other top-level cells       0.826        1.208          0.003
+Queue macros *              25.940       11.573         11.573
+Store macros *              17.593       13.031         13.031
 ==========================  ===========  =============  ========
 
-Idle cell power, clock tree included, is 11.7% of the full-load cell power
-(1.298 against 11.075 mW, limit 15%). The sequencer and expanders draw 9.8%
-of their full-load power in the simple-only run (0.055 against 0.567 mW,
-limit 10%; 7.3% with their clock tree). The store enables on average 1.948
+Idle cell power, clock tree included, is 9.5% of the full-load cell power
+(0.936 against 9.841 mW, limit 15%). The sequencer and expanders draw 7.6%
+of their full-load power in the simple-only run (0.042 against 0.553 mW,
+limit 10%; 6.4% with their clock tree). The store enables on average 1.948
 macros per cycle at full load and none in the other two runs, and at most
 four at any edge in each of the bench's eleven runs on the final netlist.
 In simple-only and idle the macros' figures are their leakage and the
@@ -550,8 +564,8 @@ times full load, with the bumps of section 2:
 ======  ==================  ==================  ==================================
 Rail    Full load           1.25 times          Worst point
 ======  ==================  ==================  ==================================
-VDD     1.207% (8.45 mV)    1.509% (10.56 mV)   queue bank 4 macro (186.0, 65.4)
-VSS     0.964% (6.75 mV)    1.205% (8.44 mV)    queue bank 1 macro (162.6, 65.4)
+VDD     1.188% (8.32 mV)    1.485% (10.40 mV)   queue bank 4 macro (186.0, 65.4)
+VSS     0.953% (6.67 mV)    1.191% (8.34 mV)    queue bank 1 macro (162.6, 65.4)
 Limit   2.4%                3.0%
 ======  ==================  ==================  ==================================
 
@@ -686,28 +700,27 @@ read-back fails on a missing or unreadable view, a missing report section,
 a difference in pins or arcs, or a row or load point more than 2 ps on the
 unsafe side.
 
-On the views of section 4.2, ``make views`` took 5 min 16 s and ``make
-views-check`` 43 s. The read-back passed 13 of its 16 checks. Every view
-was present and read, and the checks and late arcs passed at all three
-corners, none more than 0.1 ps on the unsafe side. The early arcs failed at
-every corner, by up to 234.0 ps at SS, 181.0 ps at TT and 147.6 ps at FF
-(``rn_uop_valid``), because those views had no early model.
+On run r23, ``make views`` built every view from the final database, both
+timing models of each corner in one session of ``flow/model_tables.tcl``,
+and took about 13 min by the times of its files. ``make views-check`` then
+passed all 19 of its checks. Every view was present and read, the outline
+read 206.820 x 130.950 um in the GDS and the LEF, and the LEF gave the 1,345
+signal pins of section 1, each a port of the netlist. No row of the 4 fF
+tables and no load point lay more than 0.01 ps on the unsafe side at any
+corner.
 
-The release 1.0 models, written without derates, were read back in place
-of the late models beside the same views, and the late side then failed at
-every corner with all 20 of its rows over 2 ps, by up to 39.4 ps at SS,
-29.1 ps at TT and 23.3 ps at FF (``rn_uop_valid`` clock to output).
-
-Both models of each corner were then written by ``flow/model_tables.tcl``
-from the templates of run r21's views, whose other views were not built
-again. The three corners ran side by side on a shared machine and took
-70.6 to 71.0 s each, with 1.4 GB of memory each. ``make views-check`` on
-those views took 2 min 20 s and passed all 19 of its checks. No row of the
-4 fF tables and no load point lay more than 0.01 ps on the unsafe side at
-any corner. With the writer's models in place of the late models, in a copy
-of the views, the read-back failed the late side at every corner. Over 2 ps
-lay 11,920 of the 22,932 delay and transition points at SS, 11,236 at TT
-and 10,108 at FF, with the shortfalls of section 4.2.
+The comparisons with other models were not repeated on run r23. On the
+release 1.0 layout rebuilt from commit 41ca48a, the release 1.0 models,
+written without derates, were read back in place of the late models, and
+the late side then failed at every corner with all 20 of its rows over
+2 ps, by up to 39.4 ps at SS, 29.1 ps at TT and 23.3 ps at FF
+(``rn_uop_valid`` clock to output). On run r21's views, with the writer's
+models in place of the late models, the read-back failed the late side at
+every corner. Over 2 ps lay 11,920 of the 22,932 delay and transition
+points at SS, 11,236 at TT and 10,108 at FF, with the shortfalls of
+section 4.2. In run r21 the model step took 70.6 to 71.0 s a corner, with
+the three corners side by side on a shared machine and 1.4 GB of memory
+each.
 
 11 Spare cells
 ==============
@@ -751,29 +764,30 @@ cells and their tie nets are marked dont_touch, so that the clock tree,
 repair and the routed ECO neither move, resize nor remove them.
 
 The groups of each unit are listed below with their centres, as placed in
-the place stage on the release 1.0 placement database. A group covers about
+the place stage of run r23. A group covers about
 3 x 1.6 um.
 
 ===============  ======  ================================================
 Unit             Groups  Centres (um)
 ===============  ======  ================================================
-``u_input``      3       (16.1, 34.8), (16.0, 95.6), (24.6, 68.4)
-``u_steer``      11      (28.2, 25.6), (28.2, 65.2), (28.8, 103.8),
-                         (35.8, 25.0), (35.6, 65.5), (36.2, 105.2),
-                         (42.9, 26.1), (43.1, 68.8), (46.7, 112.2),
-                         (68.3, 93.4), (69.3, 119.7)
-``g_simple``     2       (83.0, 105.0), (125.3, 104.8)
-``u_complex``    1       (120.8, 95.0)
-``u_sequencer``  5       (124.9, 94.0), (129.1, 123.0), (151.3, 22.8),
-                         (148.1, 78.8), (156.5, 59.3)
-``u_store``      2       (115.0, 47.5), (146.1, 32.9)
-``u_control``    1       (102.1, 115.0)
-``u_bist``       1       (146.6, 49.5)
-``u_merge``      5       (150.0, 77.0), (145.3, 106.5), (170.6, 73.4),
-                         (169.4, 103.8), (193.3, 93.4)
-``u_queue``      9       (170.2, 17.7), (173.5, 39.7), (172.8, 65.5),
-                         (188.9, 17.1), (193.4, 46.6), (193.1, 86.1),
-                         (200.7, 26.1), (200.6, 60.1), (200.7, 96.9)
+``u_input``      4       (14.8, 35.4), (14.3, 95.4), (25.0, 35.2),
+                         (28.6, 98.3)
+``u_steer``      11      (29.0, 27.3), (28.8, 66.2), (28.9, 104.5),
+                         (35.7, 25.6), (35.7, 66.6), (35.4, 105.2),
+                         (43.0, 27.4), (43.2, 69.4), (46.2, 113.5),
+                         (70.8, 95.8), (67.9, 119.7)
+``g_simple``     2       (82.0, 101.5), (122.4, 105.0)
+``u_complex``    1       (120.6, 95.3)
+``u_sequencer``  5       (125.5, 96.4), (125.6, 123.4), (151.4, 23.6),
+                         (149.5, 88.7), (156.6, 38.6)
+``u_store``      2       (115.0, 45.9), (147.3, 32.3)
+``u_control``    1       (108.4, 113.7)
+``u_bist``       1       (125.4, 55.2)
+``u_merge``      4       (152.6, 65.7), (149.0, 100.3), (176.7, 73.6),
+                         (177.1, 102.5)
+``u_queue``      9       (174.2, 22.7), (172.1, 43.2), (173.4, 68.0),
+                         (190.3, 21.7), (193.3, 56.2), (194.2, 98.4),
+                         (200.6, 28.6), (201.1, 61.2), (201.1, 95.8)
 ===============  ======  ================================================
 
 The place stage prints the same table for every build, and the places

@@ -6,33 +6,43 @@
 Polecat-MS release notes
 ==============================
 
-1 Release 1.1, in preparation
-=============================
+1 Release 1.1
+=============
 
 Release 1.1 keeps the function, the outline and every limit of release
-1.0, and changes the clock tree, the cells of the repair stages and the
-hand-off views, adds spare cells, and removes 31 flip-flops that held a
-constant. It is not released. Its changes are on the main branch, and the
-candidate build of run r21 (runs/r21_candidate.rst) is the latest measure
-of them.
+1.0. It changes the clock tree, the cells of the repair stages and the
+hand-off views, adds spare cells and a skew ECO stage, and removes 31
+flip-flops that held a constant. Run r23 (runs/r23_release.rst) built it,
+and the sign-off of its database reads **SIGNOFF PASS** (28 passed). Two
+targets of release 1.1, setup at SS and hold at FF, and the starting
+utilization are missed, and stand as open items with their figures and
+causes (section 1.5).
 
 1.1 Changes
 -----------
 
 The changes and their reasons are listed below.
 
-- Clock tree (implementation plan, section 10.4; run r20). Release 1.0's
-  tree was 27% of full-load cell power, every level a BUFx12f in LVT, the
-  leaves of at most 12 register pins carried dummy loads, and the
-  balancing chains on the ungated clock drew power in every workload. The
-  leaves are now BUFx4f without dummy loads, every clock gate is an ICGx2
-  in LVT in place of an ICGx1 in RVT, balancing-chain buffers within 3 um
-  of their load are BUFx2, with the chain shortened to keep its end's
-  arrival, and the port register pads are BUFx4f, since the BUFx2 pads
-  gave release 1.0's worst register clock-pin slew.
-- Power recovery. After setup repair the repair stage moves cells off
-  the critical paths to smaller sizes and higher thresholds with a setup
-  margin of 60 ps at SS, then repairs the slews that this leaves.
+- Clock tree (implementation plan, section 10.4; runs r20 and r22).
+  Release 1.0's tree was 27% of full-load cell power, every level a
+  BUFx12f in LVT, the leaves of at most 12 register pins carried dummy
+  loads, and the balancing chains on the ungated clock drew power in
+  every workload. The leaves are now BUFx4f without dummy loads, every
+  clock gate is an ICGx2 in LVT in place of an ICGx1 in RVT,
+  balancing-chain buffers within 6 um of their load are BUFx2, with the
+  chain shortened to keep its end's arrival, and the port register pads
+  are BUFx4f, since the BUFx2 pads gave release 1.0's worst register
+  clock-pin slew.
+- Power recovery. After setup repair the tree's repair stage moves cells
+  off the critical paths to smaller sizes and higher thresholds with a
+  setup margin of 60 ps at SS, then repairs the slews that this leaves.
+- Setup margin. The global route repairs setup to 50 ps at SS in place of
+  25 ps, since run r21 lost 41 ps between the global route's estimates
+  and the extracted wires.
+- Outline. The floorplan keeps the outline frozen with the RTL (core
+  202.50 x 126.63 um, die 206.82 x 130.95 um). Run r21's floorplan had
+  sized the core from the smaller netlist and moved the die off the
+  bumps.
 - RTL. Register numbers taken from an instruction's ModRM, SIB and REX
   bits are 0 to 15, yet bit 4 of them was held in 31 flip-flops without
   reset: the steering unit's index registers, bit 4 of dst, src1 and src2
@@ -44,10 +54,17 @@ The changes and their reasons are listed below.
 - Spare cells. 40 groups of 12 cells (480) over the units, inputs tied
   low, outputs open, FIRM and dont_touch from the placement stage on, out
   of the scan chains (integration notes, section 11).
-- Timing models. Each corner's model is now written with the block's 5%
-  derates (a late model). No early model is written, because the model
-  writer gives each output only its latest arc, and the integration
-  notes' earliest figures stand in (open item ``views-check``).
+- Routed ECO. The detailed router of this OpenROAD keeps the wires of only
+  the nets that it routes, so the routed ECO now routes every signal net
+  again from its guides and stops on any net left unwired. A skew stage
+  after it swaps the clock cells of the latest registers to SLVT, which
+  keeps the routed wires (``flow/skew_eco.tcl``).
+- Timing models. Each corner has a late and an early model. The model
+  writer's output is the template, and the clock-to-output tables of
+  both are measured again on the flat netlist with the block's derates,
+  from the latest and the earliest path, at every load. ``make
+  views-check`` judges both at 13 loads and fails beyond 2 ps on the
+  unsafe side (integration notes, sections 4.2 and 10).
 - Queue bank probe. A second build of the testbench binds a probe into
   each queue macro and fails a macro clock edge without its enable or a
   row written twice without a read. It catches the write clock gate held
@@ -60,67 +77,122 @@ The changes and their reasons are listed below.
 - Design review rows T1 to T6 on the changed plan (design review,
   section 3).
 
-1.2 Targets
------------
+1.2 Figures against release 1.0
+-------------------------------
 
 The targets of release 1.1 are the project's own, judged by ``make power``
-and ``make targets`` against release 1.0's figures of run r18.
+and ``make targets`` on the final database against release 1.0's figures
+of run r18. The table gives both releases side by side.
 
-=================================================  ================  ===========
-Figure                                             1.1 target        1.0 (r18)
-=================================================  ================  ===========
-Full-load cell power at TT, clock tree included    at most 9.97 mW   11.076 mW
-Register clock-pin slew at TT                      at most 54 ps     59.7 ps
-Port-register skew of core_clk, every corner       at most 52.9 ps   53.1 ps
-Sequencer simple-only against full load            at most 9%        9.8%
-Idle cell power against full load                  at most 15%       11.7%
-Setup at SS, ``func`` and ``shift``                at least +25 ps   +33.3 ps
-Hold at FF, ``func`` and ``shift``                 at least +10 ps   +10.5 ps
-=================================================  ================  ===========
+=================================================  ================  ===========  ===========
+Figure                                             1.1 target        1.0 (r18)    1.1 (r23)
+=================================================  ================  ===========  ===========
+Full-load cell power at TT, clock tree included    at most 9.97 mW   11.076 mW    9.841 mW
+Register clock-pin slew at TT                      at most 54 ps     59.7 ps      37.5 ps
+Port-register skew of core_clk, worst corner       at most 52.9 ps   53.1 ps      34.1 ps
+Sequencer simple-only against full load            at most 9%        9.8%         7.6%
+Idle cell power against full load                  at most 15%       11.7%        9.5%
+Setup at SS, ``func`` and ``shift``                at least +25 ps   +33.3 ps     +1.8 ps
+Hold at FF, ``func`` and ``shift``                 at least +10 ps   +10.5 ps     +4.1 ps
+=================================================  ================  ===========  ===========
 
-1.3 Candidate build
--------------------
+Other figures of both releases follow. The block's totals rest on the
+macros' typical-only views and the specification's adder, so they are
+estimates and move only by the cells.
 
-Run r21 (runs/r21_candidate.rst) built the layout of the 1.1 changes by
-``make signoff`` on a clean clone of commit b3e5678. It is not a release
-candidate that can be signed off, for the reasons below, and 1.1 stays in
-preparation.
+=============================  ======================  =====================  =====================
+Figure                         Limit                   1.0 (r18)              1.1 (r23)
+=============================  ======================  =====================  =====================
+Setup slack, SS / TT / FF      0                       +33.3 / +230.1 /       +1.8 / +211.6 /
+                                                       +300.7 ps              +295.1 ps
+Hold slack, SS / TT / FF       0                       +22.7 / +19.4 /        +20.3 / +12.4 /
+                                                       +10.5 ps               +4.1 ps
+Port register skew, SS/TT/FF   58.8 ps                 53.1 / 41.6 / 34.4 ps  34.1 / 30.8 / 29.7 ps
+Mean insertion, skew at SS     (reported)              424.1 ps, 96.1 ps      343.3 ps, 84.0 ps
+Worst slew                     320 ps                  269.3 ps SS            279.5 ps SS
+Static IR drop VDD / VSS       2.4% (3% at 1.25x)      1.21% / 0.96%          1.19% / 0.95%
+Full-load power *              (reported)              54.61 mW               53.38 mW
+Simple-only, idle power *      (reported)              37.58, 25.90 mW        36.30, 25.54 mW
+Cells, simple-only and idle    (reported)              12.974, 1.298 mW       11.692, 0.936 mW
+SLVT share                     32%                     8.4%                   8.9% (4,247 of 47,653)
+Cells at synthesis, placed     about 48,000            41,845, 49,176         40,553, 47,653
+Starting utilization           48%                     47.95%                 47.46%
+Die area                       27,100 um2              27,083 um2             27,083 um2
+=============================  ======================  =====================  =====================
 
-- The routed ECO's route kept the wires of only the 66 nets that it
-  routed, and the sign-off of its database failed on 49,332 open nets.
-  The figures here come from the routed database without the ECO.
-- Setup reads -17.6 ps at SS after the detailed route (13 endpoints),
-  from the ungated register tree clocked 87 ps after the merge's gated
-  tree on the worst path. Release 1.0 read +33.3 ps.
-- The floorplan sizes the core from the cell area, so the smaller
-  netlist of the narrowed RTL gave a smaller die (205.74 x 130.41 um)
-  than release 1.0's outline, which 1.1 is to keep. The committed bumps
-  then miss the grid (the ``ir`` check cannot run) and the DRC deck finds
-  14 V7 enclosure faults on the grid.
-- The sequencer's simple-only share reads 12.3% against the
-  specification's 10% (0.071 against 0.576 mW), up from 9.8%.
+1.3 Build and verdicts
+----------------------
 
-The figures of r21 against the targets are listed below.
+Run r23 built the layout by ``make signoff`` from an empty build folder
+on a clean clone of commit 5091214, and took the views' scripts of commit
+cfe4737 before its views step, which changes no layout input. Its
+sign-off failed on the port register skew alone (63.3 ps at SS against
+58.8 ps, four ``u_sequencer/row_q`` registers clocked 63 ps after the
+mean). Commit 6d3c4dd added the skew stage, and ``make signoff`` ran again
+on the same build folder, which remade the skew stage, the finish, the
+GDS, the views and every check. Its sign-off reads **SIGNOFF PASS** (28
+passed, lock, frozen, antenna, rebuilt, levels and record not
+applicable), and 8 of its 9 steps pass. The ``targets`` step fails on the
+setup and hold targets and on the starting utilization (section 1.5).
+The verdict of ``signoff run --release`` on the same build folder is in
+runs/r23_release.rst. The first ``make signoff`` of r23 took 2 h 28 min,
+its layout 2 h 13 min with the routed ECO's full route (40 min), and the
+second 26 min, its layout step 4 min. Release 1.0's took 3 h 37 min
+(r18).
 
-==============================================  ================  ===========
-Figure                                          1.1 target        r21
-==============================================  ================  ===========
-Full-load cell power at TT                      at most 9.97 mW   10.005 mW
-Register clock-pin slew at TT                   at most 54 ps     48.1 ps
-Port-register skew, worst corner                at most 52.9 ps   44.7 ps
-Sequencer simple-only against full load         at most 9%        12.3%
-Idle cell power against full load               at most 15%       10.5%
-Setup at SS, ``func``                           at least +25 ps   -17.6 ps
-Hold at FF, ``func`` and ``shift``              at least +10 ps   +12.0 ps
-==============================================  ================  ===========
+1.4 Spare cells and timing models
+---------------------------------
 
-The mean insertion of core_clk reads 358.9 ps at SS (release 1.0:
-424.1 ps), and full-load power 53.551 mW, of which the cells are
-10.005 mW (release 1.0: 54.609 and 11.076 mW). The macros keep the
-specification's power figures, so the block's total moves only by its
-cells, and the totals are estimates.
+The 480 spare cells stand in 40 groups over the units (integration notes,
+section 11), and the checks that see them, structure, equivalence,
+crossings, placement, electrical, clocks, constraints, gate simulation,
+LVS and routing, pass without an ``[[allow]]`` entry. On run r21's views
+the late and early models lie no more than 0.01 ps on the unsafe side of
+the flat timing at any of 13 loads from 1.44 to 92.16 fF, and the model
+writer's own late model falls 27.8 ps short at 92.16 fF at SS. The
+read-back of r23's views passes 19 of 19.
 
-1.4 Rebuilding release 1.0
+1.5 Open items
+--------------
+
+The open items of release 1.1 are listed below, each with its figure
+and cause.
+
+- Setup at SS reads +1.8 ps against the target of +25 ps. The merge's
+  wire-bound inputs lose 41 to 69 ps between the global route's estimates
+  and the extracted wires, mostly at x1 drivers whose routed nets come
+  out 1.3 to 1.75 times their estimated capacitance. Run r21 repaired to
+  25 ps at global route and read -17.6 ps extracted. Run r23 repaired to
+  50 ps, read -8.1 ps extracted, and +1.8 ps after the routed ECO. A
+  third attempt, run r24, repairs setup on wires 1.25 times the estimate
+  (runs/r24_setup_wires.rst).
+- Hold at FF reads +4.1 ps against the target of +10 ps, in ``func`` and
+  ``shift``. The global route repairs hold to 20 ps on estimates (+19.0
+  ps there), and the extracted wires read +5.2 ps. The routed ECO repairs
+  hold only where it fails. Run r21 read +12.0 ps. No second attempt has
+  run.
+- The starting utilization is 47.46% against 48% (within 0.5 points in
+  ``make targets``). The outline was frozen with the RTL at 47.95%, and
+  the smaller netlist of the narrowed RTL keeps it.
+- At a release the sign-off counts no extra bench, so the queue bank's
+  write-gate mutant still survives there (29 of 30).
+- The models' setup and hold checks are single values that do not follow
+  the chip driver's slew. At SS a 20 ps input transition cut the worst
+  setup slack of an input group by up to 7.8 ps in flat timing
+  (integration notes, section 4.2).
+- Design review rows T2 to T6 are covered in part or open (design review,
+  section 3).
+
+1.6 Earlier build r21
+---------------------
+
+Run r21 (runs/r21_candidate.rst) was the first full build of the 1.1
+changes, from commit b3e5678. Its routed ECO's route kept the wires of
+only 66 of 49,451 nets, its die had shrunk off the bumps, and its routed
+database read -17.6 ps of setup at SS and a sequencer share of 12.3%.
+Each of these led to a change above.
+
+1.7 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its commit on a clean clone, with

@@ -354,3 +354,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - not counted
      - 25,642.6 core
+   * - r23 release 1.1: ``make signoff`` from an empty build folder, then again after the skew stage
+     - 5091214, 6d3c4dd
+     - the whole ``make signoff`` (first pass 2 h 28 min, layout 7,954 s with the routed ECO's full route of 2,413 s; second pass 26 min); first sign-off FAIL on port skew (63.3 ps), second SIGNOFF PASS (28 passed), 8 of 9 steps (targets: setup, hold, utilization)
+     - +1.8 extracted
+     - 0
+     - +4.1 extracted
+     - 0
+     - 0 router markers after the route and after the ECO route; DRC deck passed
+     - 47,653 (``make targets``)
+     - 5,857.4 (sign-off)

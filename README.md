@@ -12,81 +12,83 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 ![Units, macros and signal pins of the released database](runs/polecat_ms_units.png)
 
-The picture shows run r17's database (routed and filled; no routed ECO
-was needed), built from the same inputs as the released run r18, whose
-database was not drawn, with its cells coloured by unit: the input buffer
-(orange) and steering (yellow) along the west edge beside the
-decode-group pins, the simple decoders (green), complex decoder (teal),
-sequencer (blue) and merge (violet) across the top, the eight store macros
-(grey-blue) and the queue with its six banks (pink) in the east. Signal
-pins are yellow on the die edge: decode groups on the west, rename on the
-east, the control port, clocks and resets on the north, scan on the south.
-The routed layout is in `runs/polecat_ms_layout.png`.
+The picture shows run r23's final database, the signed build of release
+1.1, with its cells coloured by unit: the input buffer (orange) and
+steering (yellow) along the west edge beside the decode-group pins, the
+simple decoders (green), complex decoder (teal), sequencer (blue) and merge
+(violet) across the top, the eight store macros (grey-blue) and the queue
+with its six banks (pink) in the east. Signal pins are yellow on the die
+edge: decode groups on the west, rename on the east, the control port,
+clocks and resets on the north, scan on the south. The routed layout is in
+`runs/polecat_ms_layout.png`.
 
 ## Targets and results
 
-The table lists each target of the specification against the latest measured
-figure, with the run or commit that gave it.
+The table lists each target of the specification against the figure of
+run r23 (release 1.1, commit 6d3c4dd's build), with the check that gave it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, runs r12 and r15 |
-| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, runs r12 and r15 |
-| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, runs r12 and r15 |
-| Flow latency | 12 cycles at most | 11 | sign-off `bench`, runs r12 and r15 |
-| Core clock at SS | 1.176 ns, WNS 0 | +30.2 ps extracted, TNS 0 (TT +227.8 ps, FF +298.9 ps); r15 +26.8 ps, r12 -1.1 ps | sign-off `slack`, run r16 |
-| Hold at FF | 0 | +10.0 ps in func and shift; +23.8 ps SS, +20.2 ps TT; r12 -7.6 ps | sign-off `slack`, run r16 |
-| Routing overflow | 0 | 0 at global route, 31.17% of resources | global route, run r16 |
-| Routed DRC | 0 | 0 router markers; sign-off routing 0 violations and 0 shorts; the DRC deck (258 rules) passes | sign-off `routing` and `drc`, run r16 |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r16 |
-| Clock slew at registers (TT) | 60 ps | 59.9 ps at most, 0 of 4,796 pins over (r15 59.5 ps; r14 365.5 ps with 162 pins over, on leaves whose buffers stood 20 to 93 um from their sinks) | sign-off `clocks`, runs r16, r15 and r14 |
-| Port register skew | 58.8 ps | 53.3 ps SS, 42.0 ps TT, 34.8 ps FF, no port register over | sign-off `clocks`, run r16 |
-| Skew and insertion of core_clk | (reported) | skew 96.1 ps SS, 65.0 ps FF; mean insertion 424.0 ps SS, 247.7 ps FF; port registers -25.0 to +10.9 ps SS from the mean, none outside the project's +-30 ps (r12: 135.2 ps skew, 113 outside) | `make clock-report` with sign-off's SPEF, run r16 |
-| Cells | about 48,000 | 41,845 at synthesis, 49,173 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r16 |
-| SLVT share | 32% at most | 8.4% (4,129 of 49,173 cells) of the final database and netlist | `make targets`, run r16 |
-| Starting utilization | 48% | 47.95% (core 202.50 x 126.63 um) | `make targets`, run r16 |
-| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.21% VDD and 0.96% VSS at full load, 1.51% and 1.21% at 1.25 times, at the six bumps of each rail | sign-off `ir` and `make power`, run r16 |
-| Full-load power | (reported) | 54.61 mW (cells 11.08 mW, macros 43.54 mW at the specification's adder, an estimate); simple-only 37.58 mW, idle 25.90 mW | sign-off `power` and `make power`, run r16 |
-| Idle power | 15% of full load | 11.7% of cell power (1.299 against 11.075 mW); r12 9.9% | `make power`, run r16 |
-| Simple-only sequencer power | 10% of its full-load figure | 9.8% (0.055 against 0.566 mW; 7.3% with its clock tree); r12 6.5% | `make power`, run r16 |
-| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist in all 11 bench runs; assertion in every RTL bench run | `make power`, runs r12 and r13 |
-| Memory BIST | all 14 macros, pass over AHB-Lite | March C- with two backgrounds, 11,523 cycles, BIST_CTRL 0x6 and BIST_FAIL 0 on the final netlist from all four starts (r13); on r15's final netlist the bench's BIST test passes from all four starts, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, runs r13 (runs/r13_bist.rst) and r15 |
-| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r16 |
-| Line and branch coverage | 90% | 99.5% and 99.3% (1,306 of 1,313 lines, 453 of 456 branches) | sign-off `coverage`, runs r12 and r15 |
-| Mutants caught | 85% and 70% | 97% and 100% (29 of 30, 20 of 20) | sign-off `mutants`, runs r12 and r15 |
+| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r23 |
+| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r23 |
+| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r23 |
+| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r23 |
+| Core clock at SS | 1.176 ns, WNS 0 | +1.8 ps extracted, TNS 0 (TT +211.6 ps, FF +295.1 ps); release 1.1 target +25 ps missed | sign-off `slack`, run r23 |
+| Hold at FF | 0 | +4.1 ps in func and shift; +20.3 ps SS, +12.4 ps TT; release 1.1 target +10 ps missed | sign-off `slack`, run r23 |
+| Routing overflow | 0 | 0 at global route | global route, run r23 |
+| Routed DRC | 0 | 0 router markers; sign-off routing 0 violations and 0 shorts; the DRC deck passes | sign-off `routing` and `drc`, run r23 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r23 |
+| Clock slew at registers (TT) | 60 ps | 37.5 ps at most, 0 of 4,765 pins over (release 1.0: 59.7 ps) | sign-off `clocks`, run r23 |
+| Port register skew | 58.8 ps | 34.1 ps SS, 30.8 ps TT, 29.7 ps FF, no port register over | sign-off `clocks`, run r23 |
+| Skew and insertion of core_clk | (reported) | skew 84.0 ps SS, 53.2 ps FF; mean insertion 343.3 ps SS, 200.7 ps FF; port registers -15.3 to +27.9 ps SS from the mean, none outside the project's +-30 ps | `make clock-report` with sign-off's SPEF, run r23 |
+| Cells | about 48,000 | 40,553 at synthesis, 47,653 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r23 |
+| SLVT share | 32% at most | 8.9% (4,247 of 47,653 cells) of the final database and netlist | `make targets`, run r23 |
+| Starting utilization | 48% | 47.46% on the outline frozen with the RTL (core 202.50 x 126.63 um); missed, open item | `make targets`, run r23 |
+| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.19% VDD and 0.95% VSS at full load, 1.49% and 1.19% at 1.25 times, at the bumps | sign-off `ir` and `make power`, run r23 |
+| Full-load power | (reported) | 53.38 mW (cells 9.841 mW, macros 43.53 mW at the specification's adder, an estimate); simple-only 36.30 mW, idle 25.54 mW | sign-off `power` and `make power`, run r23 |
+| Idle power | 15% of full load | 9.5% of cell power (0.936 against 9.841 mW) | `make power`, run r23 |
+| Simple-only sequencer power | 10% of its full-load figure | 7.6% (0.042 against 0.553 mW; 6.4% with its clock tree) | `make power`, run r23 |
+| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist | `make power`, run r23 |
+| Memory BIST | all 14 macros, pass over AHB-Lite | the bench's BIST test passes on the final netlist from all four starts, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, run r23 |
+| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r23 |
+| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, run r23 |
+| Mutants caught | 85% and 70% | 100% and 100% with the queue bank probe; 29 of 30 at a release, which counts no extra bench | sign-off `mutants`, run r23 |
 
-## Status: released 1.0, signed off; release 1.1 in preparation
+## Status: release 1.1 signed off, with open items
 
-**Release 1.1 is in preparation and not signed off.** Its changes are on
-the main branch: a smaller clock tree (BUFx4f leaves without dummy loads,
-ICGx2 gates in LVT, BUFx2 balancing chains, BUFx4f port pads), power
-recovery in the repair stage, 31 constant flip-flops removed from the
-RTL, 480 spare cells in 40 groups, late timing models with the block's
-derates, and the queue bank probe that catches release 1.0's surviving
-mutant (release notes, section 1). The first full build of these changes,
-run r21 from commit b3e5678 (runs/r21_candidate.rst), is not signed off:
-its routed ECO's route lost the block's wiring (66 of 49,451 nets wired),
-and on the routed database without the ECO the sign-off fails on setup
-(-17.6 ps at SS), on IR (the committed bumps miss the grid of a die that
-the smaller netlist shrank to 205.74 x 130.41 um) and on 14 DRC faults of
-the grid, and the sequencer's simple-only share reads 12.3% against the
-specification's 10%. Its gains: full-load cell power 10.005 mW (1.0:
-11.076), register clock-pin slew 48.1 ps at TT (59.7), port skew 44.7 ps
-(53.1), mean insertion 358.9 ps at SS (424.1), idle 10.5% (11.7%), hold
-+12.0 ps at FF (+10.5). The figures and tables below are release 1.0's.
+**Release 1.1 reads SIGNOFF PASS.** Run r23 built the layout by `make
+signoff` from an empty build folder on a clean clone of commit 5091214
+(views from commit cfe4737's scripts, no layout input changed), and after
+its sign-off failed the port register skew alone, `make signoff` ran again
+on the same build folder at commit 6d3c4dd, which added the skew stage and
+remade it, the finish, the GDS, the views and every check. Its sign-off
+reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels
+and record not applicable), and 8 of 9 project steps pass: `targets` fails
+on the setup and hold targets of release 1.1 and on the starting
+utilization, each an open item in signoff/pending. The verdict of
+`signoff run --release` on the same build is in runs/r23_release.rst. The
+commits after 6d3c4dd change only documents, run records and the open
+items. Release notes: doc/release.rst, section 1 (figures of both
+releases side by side in section 1.2). Run record: runs/r23_release.rst.
 
+Release 1.1 against release 1.0 (run r18): full-load cell power 9.841
+against 11.076 mW, register clock-pin slew 37.5 against 59.7 ps at TT,
+port skew 34.1 against 53.1 ps, idle 9.5% against 11.7%, sequencer
+simple-only 7.6% against 9.8%, setup +1.8 against +33.3 ps at SS, hold
++4.1 against +10.5 ps at FF.
 
-**Released 1.0 (SIGNOFF PASS with `--release`).** Run r18 built the layout by `make signoff` in one piece from an empty build folder on a clean clone of commit 08bf5d2 (11:26 to 15:03 UTC, 3 h 36 min 47 s, 9 of 9 steps passed), and `signoff run signoff/polecat_ms.toml --release` on its build folder reads **SIGNOFF PASS** (30 passed; frozen, antenna, rebuilt and levels not applicable; runs/r18_release_verdict.txt). Its figures (runs/r18_release.rst): setup +33.3 / +230.1 / +300.7 ps SS/TT/FF, hold +22.7 / +19.4 / +10.5 ps, routing 0, LVS and DRC deck pass, clock-pin slew 59.7 ps at TT against 60, port skew 53.1 ps SS, IR 1.21% / 0.96% (1.51% / 1.21% at 1.25 times), power 54.61 / 37.58 / 25.90 mW, idle 11.7%, sequencer simple-only 9.8%, SLVT 8.4%, BIST passing on the final netlist from four starts and failing on the planted stuck bit. The commits after 08bf5d2 change only run records and documents. The targets and check tables below still name r16 or r17 where they were written; r18 differs from those figures by at most 3.1 ps (setup at SS, +30.2 in r16 against +33.3) and 0.01 mW.
+**Release 1.0** is commit 41ca48a (run r18, SIGNOFF PASS with
+`--release`); doc/release.rst, section 1.7, says how to rebuild it.
 
-Release notes, with what is signed off and each open item with its
-figure and cause: doc/release.rst. What the integrator receives: the
-hand-off views (`make views`) and the integration notes
-(doc/integration.rst). The RTL is frozen at commit db4e792
-(implementation plan, section 8.5).
+What the integrator receives: the hand-off views (`make views`, with a
+late and an early timing model of each corner) and the integration notes
+(doc/integration.rst). The RTL is frozen at commit db4e792 (implementation
+plan, section 8.5); release 1.1 changed it once, to remove 31 constant
+flip-flops.
 
-The full sign-off run of r16's routed database (the sign-off step of
-`make signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`, with
-an empty pending list), check by check:
+The sign-off of run r23's final database (the sign-off step of the second
+`make signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`),
+check by check:
 
 | Check | Result |
 | --- | --- |
@@ -94,31 +96,21 @@ an empty pending list), check by check:
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | pass |
 | goals | pass: die area 27,083 um2 against 27,100, and the four bench goals |
 | faults | pass: the stuck data bit planted in queue bank 3 fails the bench's BIST run |
-| gatesim | pass: all 11 bench runs on the synthesised and the final netlist from four starts each, BIST among them |
+| power, ir | pass: 53.38 mW, 1.19% drop on VDD and 0.95% on VSS |
+| routing, lvs, drc | pass: 0 violations, 0 shorts, 0 open nets; the DRC deck passes |
+| slack | pass: setup +1.8 ps SS, hold +20.3 ps SS, +12.4 ps TT, +4.1 ps FF, func and shift |
+| clocks | pass: port skew 34.1 ps SS, clock-pin slew at most 37.5 ps at TT |
+| electrical | pass: worst slew 279.5 ps at SS against 320 ps |
 | record | not applicable in this run: it wrote its 23 figures to `runs/signoff.csv` (`--record`) |
-| power, ir | pass: 54.61 mW, 1.21% drop on VDD and 0.96% on VSS |
-| routing | pass: 0 violations, 0 shorts, 0 of 50,835 signal nets open |
-| lvs | pass: 0 shorts, 0 of 50,837 nets open |
-| drc | pass: the deck ran 258 rules |
-| slack | pass: setup +30.2 ps SS, hold +23.8 ps SS, +20.2 ps TT, +10.0 ps FF, func and shift |
-| clocks | pass: port skew 53.3 ps SS, clock-pin slew at most 59.9 ps at TT |
-| electrical | pass: worst slew 265.7 ps at SS against 320 ps |
-| lock | not applicable: the run's clone had no lock folder beside it to compare (the lock check passes in the project's own folder) |
-| antenna, levels, frozen, rebuilt | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view) |
+| lock, antenna, levels, frozen, rebuilt | not applicable (the build clone had no lock folder beside it; no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view) |
 
-The project's own steps of the same `make signoff` on r16
-(`build/signoff/status`): views 12 min 19 s, their read-back 13 of 13
-with every model arc within 0.4 ps of the flat timing without derates
-(largest difference with the block's derates 39.6 ps at SS, `rn_uop_valid`
-clock to output), scan shift of the routed netlist through all 16
-chains 20 of 20, `make power` 33 of 33, four-state simulation passed;
-`make drop targets` 10 of 10 (SLVT 8.4%, starting utilization 47.95%,
-the floorplan drop estimate at the recorded 54.6 mW 1.00% on VDD and
-1.02% on VSS); the clock report on the sign-off's parasitics passed
-(skew 96.1 ps SS and 65.0 ps FF, port registers -25.0 to +10.9 ps at SS
-from the mean, none outside +-30 ps). The second `make signoff` read 9
-passed, 0 failed in 44 min 21 s. The four-state simulation (RTL) and scan shift of the placed
-netlist also pass in CI (tests/ci.sh).
+The project's own steps of the second `make signoff` (`build/signoff/status`):
+views 12 min 55 s, their read-back 19 of 19, scan shift of the routed
+netlist through all 16 chains, `make power` 35 of 35 with the release 1.1
+targets, four-state simulation and the clock report pass; `make drop
+targets` fails 4 of its checks (utilization 47.46%, setup, hold in func and
+shift). The four-state simulation (RTL) and scan shift of the placed netlist
+also pass in CI (tests/ci.sh).
 
 ## Running
 
@@ -133,9 +125,9 @@ registry.
 | `make test` | The continuous-integration checks: reference model, sign-off function checks, the bench at three simple decoders, synthesis, floorplan to global placement, the early sign-off check and the floorplan check |
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO (extraction in its own session, repair to `10_1_eco.odb`, route of the changed nets to `10_eco.odb`), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_eco` by default, `9_route` for the database without ECO) |
-| `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and the late Liberty model (with the block's derates) of SS, TT and FF, each view in an OpenROAD session of its own |
-| `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and judges each model's checks and late arcs, then its early arcs, against the flat timing with the block's derates, failing beyond 2 ps on the unsafe side |
+| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO (extraction in its own session, repair to `10_1_eco.odb`, a new route of every signal net to `10_eco.odb` where the repair changed a net), the skew stage (`10_2_skew.odb`, clock cells of the latest registers in SLVT), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_2_skew` by default, `10_eco` or `9_route` for an earlier stage) |
+| `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and the late and early Liberty models (with the block's derates, clock-to-output tables measured on the flat netlist at every load) of SS, TT and FF, each corner in OpenROAD sessions of its own |
+| `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and judges the late model's checks and late arcs and the early model's hold checks and early arcs against the flat timing with the block's derates, at 13 loads, failing beyond 2 ps on the unsafe side |
 | `make pictures` | Units picture of the final database and the detailed route's markers after its second pass over the placement, into `runs/` |
 | `make signoff` | Everything from a clean checkout to GDS, then side by side the views, their read-back and scan shift on the routed netlist; the full `signoff run -j 5 --record`, the drop estimate and targets, and the clock report; power; and the four-state simulation, with a result and time for each step in `build/signoff/status` |
 | `make bumps` | Bump feed points of the sign-off IR check, written into `signoff/` |
@@ -162,95 +154,39 @@ registry.
 
 ## Open items
 
-Release 1.1, whose changes are on the main branch (run r21):
+Release 1.1 (run r23; signoff/pending and doc/release.rst, section 1.5):
 
-- The routed ECO's detailed route, with the OpenROAD of this machine,
-  kept the wires of only the nets it routed (66 of 49,451 nets wired in
-  r21). The ECO route now stops on such a loss, so `make signoff` fails
-  at its layout step whenever the routed database needs the ECO, until
-  the route is fixed. Releases 1.0 (r17, r18) needed no ECO.
-- Setup at SS reads -17.6 ps on r21's routed database (13 endpoints,
-  `u_sequencer/flow_busy_q` to `u_merge/m1_uop_q[269]`): the ungated
-  register tree is clocked 87 ps after the merge's gated tree on that
-  path. The 1.1 target is +25 ps from the tree and repair stages.
-- The floorplan sizes the core from the cell area, so the narrowed RTL
-  gave a smaller die (205.74 x 130.41 um, 26,831 um2) than release 1.0's
-  outline (206.82 x 130.95 um), which 1.1 is to keep. The committed bumps
-  miss the new grid (the sign-off `ir` check cannot run) and the DRC deck
-  finds 14 V7 enclosure faults on the grid. At release 1.0's outline the
-  smaller netlist gives a starting utilization below the specification's
-  48%, which the next build has to weigh against the outline.
-- The sequencer's simple-only share reads 12.3% against the
-  specification's 10% in r21 (0.071 against 0.576 mW; 9.8% in 1.0).
-  0.048 mW of it is the balancing chain above the patch table's gates
-  (`u_sequencer/u_patch/delaybuf_74_core_clk` to `_83`, seven of ten
-  still BUFx12f), which runs on the ungated clock.
-- Full-load cell power reads 10.005 mW against the 1.1 target of
-  9.97 mW (r21).
-- No early timing model: OpenSTA's model writer gives each output only its
-  latest arc (signoff/pending, `views-check`).
-- Design review rows T1 to T6 (section 3 of the design review) are open
-  or covered in part.
-
-Release 1.0:
-
-- The clock-pin slew margin is thin: 59.9 ps at TT against 60 ps on r16
-  (`u_queue/rn_uop[287]`, as in r15 at 59.5 ps). The ECO would split that
-  leaf only once the limit is missed.
-- Hold at FF is +10.0 ps in sign-off and +6.6 ps in the ECO stage's own
-  extraction; the sequencer's simple-only power ratio reads 9.8% against
-  10% (r12 6.5%).
-- `make signoff` has not run in one piece on the closing commit: r16's
-  make was stopped during the detailed route (see Status), and its steps
-  after the layout ran under a second `make signoff`. Its stages (runs/r16_make_signoff.rst): synthesis 3 min 15 s, floorplan
-  to power grid 2 min 18 s, global placement 10 min 24 s, placement
-  2 min 34 s, tree 27 min 8 s, tree repair 18 min 9 s, global route
-  46 min 14 s, detailed route 2 h 21 min 35 s (15 min 36 s of it paused),
-  ECO stage 4 min 36 s (it ran again under the second make, another
-  4 min 22 s), ECO route stage 4 min 8 s (copy and report), finish 3 min
-  24 s; then side by side views 12 min 19 s, read-back 1 min 49 s, scan
-  shift 46 s, power 21 min 9 s, sign-off 33 min 19 s, four-state 4 s. From
-  22:05 to 03:14 UTC, 5 h 9 min with the pause, the
-  second route beside it and the repeated ECO stage; about 4 h 30 min
-  without them, against the five hours sought.
-- The routed ECO's detailed route sweeps the whole block whatever the
-  number of changed nets: on r15 (run r15e) 54 nets took 78 min 19 s for
-  the first pass on six threads and left 1,025 markers, and the second
-  pass had not ended after 40 minutes when it was stopped. The ECO now
-  runs only where the routed database misses a sign-off limit, and copies
-  the database otherwise; a database that needs it would take `make
-  signoff` past five hours.
-- The tree stage takes about 24 to 27 minutes, 17 min 28 s of it in
-  hanging the 14 macro clock gates on register leaves, which estimates the
-  whole block's parasitics after each trial connection (a time-stamped
-  copy of the stage on r15's placement, which wrote r15's database).
-- Hold margin at global route: r15 read +19.3 ps at FF on estimates
-  against +10.3 ps extracted (r14: +17.3 and +9.5). The 20 ps margin
-  held; 2,385 of r15's 5,832 hold buffers come from global route, most
-  of them at endpoints between 0 and 20 ps. A smaller margin has not been
-  run.
-- The integration notes' port arcs, insertion delays and power tables
-  (sections 3, 4 and 9) and the BIST record quote r12 and r13; r16's
-  figures are in runs/r16_make_signoff.rst and have not been carried
-  into them.
-- The integration notes and the BIST record quote r16 and r17; the
-  released run r18's figures are in runs/r18_release.rst.
-- The timing models are late models with the block's derates, and their
-  checks and latest arcs lie within 0.1 ps of the flat timing or on its
-  safe side. OpenSTA's model writer gives each output only its latest
-  path, so no early model exists, and `make views-check`, with it the
-  read-back step of `make signoff`, fails on the early arcs (up to
-  234.0 ps at SS on `rn_uop_valid`; signoff/pending). Hold at the chip on
-  paths from the block's outputs takes the earliest figures of the
-  integration notes (section 4.2).
-- Release 1.0's unreset always-0 bit-4 registers of the register numbers
-  (31 flip-flops) are removed in the RTL of release 1.1, which has not
-  been signed off yet.
-- A queue bank's write clock gate held open costs power only and cannot be
-  seen at the ports. The queue bank probe (`tb/queue_gate_check.sv`, an
-  extra bench of the sign-off) catches it, so the `mutants` check reads
-  30 of 30, but the sign-off counts an extra bench only outside a release,
-  and at a release the mutant still survives (29 of 30).
+- Setup at SS reads +1.8 ps against the release 1.1 target of +25 ps. The
+  merge's wire-bound inputs lose 41 to 69 ps between the global route's
+  estimates and the extracted wires, mostly at x1 drivers whose routed
+  nets come out 1.3 to 1.75 times their estimated capacitance. Run r21
+  repaired to a 25 ps margin at global route (-17.6 ps extracted), r23 to
+  50 ps (-8.1 ps extracted, +1.8 ps after the routed ECO), and r24 repairs
+  setup on wires 1.25 times the estimate (runs/r24_setup_wires.rst).
+- Hold at FF reads +4.1 ps in func and shift against the target of
+  +10 ps. The global route's estimates read +19.0 ps, the extracted wires
+  +5.2 ps, and the routed ECO repairs hold only where it fails. Run r21
+  read +12.0 ps.
+- The starting utilization is 47.46% against the specification's 48%
+  (0.5 points allowed in `make targets`). The outline was frozen with the
+  RTL at 47.95%, and the netlist without the 31 constant registers keeps
+  it, since the chip's floorplan and the bumps are drawn to it.
+- The routed ECO routes the whole block again (40 min in r23), because
+  the detailed router of this machine's OpenROAD keeps the wires of only
+  the nets that it routes. With it, `make signoff` from an empty build
+  folder takes about 2 h 30 min (r23's first pass).
+- `make signoff` did not run in one piece on the release commit: r23's
+  first pass predates the skew stage, and the second pass remade the
+  stages from the skew stage on in the same build folder.
+- At a release the sign-off counts no extra bench, so the queue bank's
+  write-gate mutant, which the queue bank probe catches, still survives
+  there (29 of 30).
+- The timing models' setup and hold checks are single values that do not
+  follow the chip driver's slew: at SS a 20 ps input transition cut the
+  worst setup slack of an input group by up to 7.8 ps in flat timing
+  (integration notes, section 4.2).
+- Design review rows T2 to T6 are covered in part or open (design review,
+  section 3).
 - The fault list plants a fault in a queue bank only; the store macros'
   model is the PDK's and is not patched.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
