@@ -134,8 +134,9 @@ GDS, the views and every check. Its sign-off reads **SIGNOFF PASS** (28
 passed, lock, frozen, antenna, rebuilt, levels and record not
 applicable), and 8 of its 9 steps pass. The ``targets`` step fails on the
 setup and hold targets and on the starting utilization (section 1.5).
-The verdict of ``signoff run --release`` on the same build folder is in
-runs/r23_release.rst. The first ``make signoff`` of r23 took 2 h 28 min,
+``signoff run signoff/polecat_ms.toml --release`` on the same build folder
+reads **SIGNOFF PASS** (29 passed; lock, frozen, antenna, rebuilt and
+levels not applicable; runs/r23_release_verdict.txt). The first ``make signoff`` of r23 took 2 h 28 min,
 its layout 2 h 13 min with the routed ECO's full route (40 min), and the
 second 26 min, its layout step 4 min. Release 1.0's took 3 h 37 min
 (r18).

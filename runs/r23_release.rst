@@ -153,8 +153,15 @@ every workload, which takes the share to 7.6%.
 6. Release verdict
 ==================
 
-``signoff run signoff/polecat_ms.toml --release`` on the same build
-folder: see section 7.
+``signoff run signoff/polecat_ms.toml --release -j 5`` on the same build
+folder, from 04:05 to 04:23 UTC, reads ``SIGNOFF PASS polecat_ms: 29
+passed; not applicable: lock, frozen, antenna, rebuilt, levels``
+(runs/r23_release_verdict.txt). The lock is not applicable in the build
+clone, which has no lock folder beside it; ``signoff lock`` in the
+project reads LOCK PASS. At a release the queue bank's write-gate mutant
+survives, as the extra bench is not counted (``survivor 17 (all):
+rtl/queue_ram.sv:50: u_queue.g_bank[4].u_ram.u_gate_write.enable stuck at
+1``), and ``mutants`` passes.
 
 7. Not run or not checked
 =========================

@@ -56,7 +56,7 @@ run r23 (release 1.1, commit 6d3c4dd's build), with the check that gave it.
 
 ## Status: release 1.1 signed off, with open items
 
-**Release 1.1 reads SIGNOFF PASS.** Run r23 built the layout by `make
+**Release 1.1 reads SIGNOFF PASS, and SIGNOFF PASS with `--release`.** Run r23 built the layout by `make
 signoff` from an empty build folder on a clean clone of commit 5091214
 (views from commit cfe4737's scripts, no layout input changed), and after
 its sign-off failed the port register skew alone, `make signoff` ran again
@@ -65,8 +65,9 @@ remade it, the finish, the GDS, the views and every check. Its sign-off
 reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels
 and record not applicable), and 8 of 9 project steps pass: `targets` fails
 on the setup and hold targets of release 1.1 and on the starting
-utilization, each an open item in signoff/pending. The verdict of
-`signoff run --release` on the same build is in runs/r23_release.rst. The
+utilization, each an open item in signoff/pending. `signoff run
+signoff/polecat_ms.toml --release` on the same build folder reads
+**SIGNOFF PASS** (29 passed; runs/r23_release_verdict.txt). The
 commits after 6d3c4dd change only documents, run records and the open
 items. Release notes: doc/release.rst, section 1 (figures of both
 releases side by side in section 1.2). Run record: runs/r23_release.rst.
