@@ -981,6 +981,15 @@ cells under the sequencer, as ``make power`` counts them, its simple-only
 power at global route falls from 0.073 of 0.588 mW (12.4%, run r21) to
 0.038 of 0.554 mW (6.8%, run r22), on estimated wires.
 
+After the routed ECO a skew stage swaps to SLVT the clock cells above
+registers clocked more than 40 ps after the mean at SS, where every
+register below a cell is more than 15 ps after it. The swap keeps each
+cell's footprint and pins, so the routed wires stand. The tree stage
+balances the port registers that it finds by tracing the data ports, and
+the sign-off counted 17 more, four of them 63.3 ps after the mean in run
+r23. After the swap of 67 cells the sign-off's port register skew read
+34.1 ps at SS.
+
 10.5 Spare cells and hand-off timing models
 -------------------------------------------
 
