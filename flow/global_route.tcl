@@ -60,6 +60,33 @@ set slew_margin  30
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# Setup is repaired on signal wires 1.25 times the platform's estimate,
+# hold on the estimate itself. In r23 the worst routed path lost 69 ps
+# against its global-route estimate, mostly at x1 drivers whose routed
+# nets came out 1.3 to 1.75 times their estimated capacitance, and setup
+# read +50.0 ps here and -8.1 ps extracted. With the scaled wires r24 read
+# +81.0 ps here on the plain estimate and +78.0 ps extracted.
+set platform_rc {}
+set channel [open $platform_dir/setRC.tcl]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
+        dict set platform_rc $layer [list $resistance $capacitance]
+    }
+}
+close $channel
+if {[dict size $platform_rc] != 6} {
+    error "setRC.tcl gives [dict size $platform_rc] of the six signal layers M2 to M7"
+}
+proc scale_signal_rc {factor} {
+    dict for {layer values} $::platform_rc {
+        lassign $values resistance capacitance
+        set_layer_rc -layer $layer -resistance [expr {$resistance * $factor}] \
+            -capacitance [expr {$capacitance * $factor}]
+    }
+    estimate_parasitics -global_routing
+}
+set setup_wire_factor 1.25
+
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 
@@ -67,9 +94,11 @@ repair_design -slew_margin $slew_margin
 # with plain buffers here: with the delay cells, 359 hold buffers put four
 # HB4 cells on the steering-to-template path and left setup at -273.6 ps
 # once they were legalized and routed.
+scale_signal_rc $setup_wire_factor
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+scale_signal_rc 1.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -80,9 +109,11 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 report_corners "global route, first repair"
 global_route -start_incremental
+scale_signal_rc $setup_wire_factor
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
+scale_signal_rc 1.0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \
