@@ -12,8 +12,9 @@ Polecat-MS release notes
 Release 1.1 keeps the function, the outline and every limit of release
 1.0. It changes the clock tree, the cells of the repair stages and the
 hand-off views, adds spare cells and a skew ECO stage, and removes 31
-flip-flops that held a constant. Run r23 (runs/r23_release.rst) built it,
-and the sign-off of its database reads **SIGNOFF PASS** (28 passed). Two
+flip-flops that held a constant. Release 1.1 is commit 3d3048c. Run
+r23 (runs/r23_release.rst) built it, and the sign-off of its database
+reads **SIGNOFF PASS** (28 passed), as does ``--release`` (29 passed). Two
 targets of release 1.1, setup at SS and hold at FF, and the starting
 utilization are missed, and stand as open items with their figures and
 causes (section 1.5).
@@ -165,8 +166,11 @@ and cause.
   out 1.3 to 1.75 times their estimated capacitance. Run r21 repaired to
   25 ps at global route and read -17.6 ps extracted. Run r23 repaired to
   50 ps, read -8.1 ps extracted, and +1.8 ps after the routed ECO. A
-  third attempt, run r24, repairs setup on wires 1.25 times the estimate
-  (runs/r24_setup_wires.rst).
+  third attempt, run r24 (runs/r24_setup_wires.rst), repairs setup on
+  wires 1.25 times the estimate, and reads +81.0 ps at global route and
+  +78.0 ps extracted on its routed database, with cells at 9.869 mW. It
+  is on the main branch after release 1.1 and has no ECO, views or
+  sign-off yet.
 - Hold at FF reads +4.1 ps against the target of +10 ps, in ``func`` and
   ``shift``. The global route repairs hold to 20 ps on estimates (+19.0
   ps there), and the extracted wires read +5.2 ps. The routed ECO repairs

@@ -364,3 +364,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 0 router markers after the route and after the ECO route; DRC deck passed
      - 47,653 (``make targets``)
      - 5,857.4 (sign-off)
+   * - r24 setup repair at global route on wires 1.25 times the estimate, from r22's tree database
+     - 8e1df6c (script)
+     - global route and detailed route, then the routed ECO's extraction; cell power 9.869 / 11.740 / 0.965 mW on the routed database (sign-off power check); no ECO route, views or sign-off
+     - +78.0 extracted (no ECO)
+     - 0
+     - +3.8 extracted
+     - 0
+     - 0 router markers
+     - not counted
+     - 13,027 design area (global route)

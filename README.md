@@ -68,8 +68,11 @@ on the setup and hold targets of release 1.1 and on the starting
 utilization, each an open item in signoff/pending. `signoff run
 signoff/polecat_ms.toml --release` on the same build folder reads
 **SIGNOFF PASS** (29 passed; runs/r23_release_verdict.txt). The
-commits after 6d3c4dd change only documents, run records and the open
-items. Release notes: doc/release.rst, section 1 (figures of both
+commits from 6d3c4dd to 3d3048c change only documents, run records and
+the open items, and **commit 3d3048c is release 1.1**. The main branch
+after it repairs setup at global route on wires 1.25 times the estimate
+(commit 8e1df6c, run r24: +78.0 ps extracted at SS on the routed
+database against r23's -8.1 ps), which no signed build has used yet. Release notes: doc/release.rst, section 1 (figures of both
 releases side by side in section 1.2). Run record: runs/r23_release.rst.
 
 Release 1.1 against release 1.0 (run r18): full-load cell power 9.841
@@ -162,8 +165,10 @@ Release 1.1 (run r23; signoff/pending and doc/release.rst, section 1.5):
   estimates and the extracted wires, mostly at x1 drivers whose routed
   nets come out 1.3 to 1.75 times their estimated capacitance. Run r21
   repaired to a 25 ps margin at global route (-17.6 ps extracted), r23 to
-  50 ps (-8.1 ps extracted, +1.8 ps after the routed ECO), and r24 repairs
-  setup on wires 1.25 times the estimate (runs/r24_setup_wires.rst).
+  50 ps (-8.1 ps extracted, +1.8 ps after the routed ECO). Run r24, on the
+  main branch after the release, repairs setup on wires 1.25 times the
+  estimate and reads +78.0 ps extracted on its routed database
+  (runs/r24_setup_wires.rst); it has no ECO, views or sign-off yet.
 - Hold at FF reads +4.1 ps in func and shift against the target of
   +10 ps. The global route's estimates read +19.0 ps, the extracted wires
   +5.2 ps, and the routed ECO repairs hold only where it fails. Run r21
