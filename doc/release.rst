@@ -152,7 +152,9 @@ LVS and routing, pass without an ``[[allow]]`` entry. On run r21's views
 the late and early models lie no more than 0.01 ps on the unsafe side of
 the flat timing at any of 13 loads from 1.44 to 92.16 fF, and the model
 writer's own late model falls 27.8 ps short at 92.16 fF at SS. The
-read-back of r23's views passes 19 of 19.
+read-back of r23's views passes 19 of 19, with no check, arc or load
+point of either model on the unsafe side of the flat timing (0.00 ps at
+worst at SS, TT and FF).
 
 1.5 Open items
 --------------
