@@ -146,6 +146,15 @@ SLVT share                           8.4%         8.5%         8.9%
 Placed cells                         49,176       48,086       47,653
 ===================================  ===========  ===========  ===========
 
+``make power-breakdown POWER_LAYOUT=final`` on the final database gives
+the units, the clock tree by level, the hold buffers and the threshold
+flavours (runs/r23_power_breakdown_final.txt). The tree draws 2.056 mW at
+full load, 0.647 mW of it ungated: leaves 0.743, branches 0.419, delay
+buffers 0.349, trunk 0.194, port register pads 0.149 and macro gates
+0.108 mW. The 5,410 hold buffers draw 0.260 mW. Its flavour shares count
+the fill cells, so the SLVT share of the cells is ``make targets``'s
+8.9%.
+
 Before the skew stage, ``make power`` read 9.823 mW of cells at full load
 and a sequencer share of 6.8%. The 67 SLVT clock cells add leakage in
 every workload, which takes the share to 7.6%.
