@@ -171,8 +171,11 @@ and cause.
   third attempt, run r24 (runs/r24_setup_wires.rst), repairs setup on
   wires 1.25 times the estimate, and reads +81.0 ps at global route and
   +78.0 ps extracted on its routed database, with cells at 9.869 mW. It
-  is on the main branch after release 1.1 and has no ECO, views or
-  sign-off yet.
+  is on the main branch after release 1.1. Its routed ECO read +78.2 ps,
+  and its skew stage stopped on its guard, with hold at -4.1 ps at SS
+  after 27 swaps, so it has no finish, views or sign-off.
+- The skew stage swaps clock cells by arrival alone and does not weigh
+  the slack of the paths at the registers below them (run r24).
 - Hold at FF reads +4.1 ps against the target of +10 ps, in ``func`` and
   ``shift``. The global route repairs hold to 20 ps on estimates (+19.0
   ps there), and the extracted wires read +5.2 ps. The routed ECO repairs

@@ -65,11 +65,35 @@ of all cells is 10.4% in the breakdown's count (limit 32%). Cell power at
 full load stays under the release 1.1 target of 9.97 mW. Hold at FF still
 loses 15 ps between the estimate and the extracted wires, as in r23.
 
-3. Not run
+3. Routed ECO and skew stage
+============================
+
+With the flow of commit 9e33207 checked out over the same build folder,
+``make signoff`` went on from the routed ECO's repair. The ECO route
+routed every signal net again and left every net wired, and the skew
+stage then stopped on its own guard:
+
+.. code-block:: text
+
+   Signal nets wired: 48863 of 48863
+   Router markers: 0
+   slow  setup     78.2 ps  tns        0.0 ps   hold     32.4 ps  tns        0.0 ps
+   fast  setup    288.5 ps  tns        0.0 ps   hold      6.3 ps  tns        0.0 ps
+   Registers later than 40 ps after the mean at SS: 45
+   Clock cells swapped to SLVT: 27
+   Error: skew_eco.tcl, 110 the swap leaves setup 41.7 ps at SS and hold -4.1 ps
+
+The swap took 36.5 ps of hold at SS and 36.5 ps of setup, because the
+earlier clocks of the swapped registers shortened paths that start at
+them. The skew stage swaps by arrival alone and does not weigh the
+slack of the paths from and to the registers below a cell, so it cannot
+finish r24. The layout step failed after 2,508 s, and none of the
+checks ran.
+
+4. Not run
 ==========
 
-r24 has no routed ECO route, skew stage, finish, views or sign-off run.
-Its routed database needs the ECO for one register clock pin over 60 ps
-at TT, as r23's did. Its figures are the flow's own extraction and the
-sign-off's power check, not a signed build, and release 1.1 stays r23's
-build. The change is on the main branch after release 1.1's commit.
+r24 has no finish, views or sign-off. Its figures are the flow's own
+extraction and the sign-off's power check on the routed database, not a
+signed build, and release 1.1 stays r23's build. The change is on the
+main branch after release 1.1's commit.

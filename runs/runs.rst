@@ -366,7 +366,7 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 5,857.4 (sign-off)
    * - r24 setup repair at global route on wires 1.25 times the estimate, from r22's tree database
      - 8e1df6c (script)
-     - global route and detailed route, then the routed ECO's extraction; cell power 9.869 / 11.740 / 0.965 mW on the routed database (sign-off power check); no ECO route, views or sign-off
+     - global route, detailed route, routed ECO (+78.2 ps SS, 48,863 of 48,863 nets wired); skew stage stopped on its guard (hold -4.1 ps SS); cell power 9.869 / 11.740 / 0.965 mW on the routed database (sign-off power check); no finish, views or sign-off
      - +78.0 extracted (no ECO)
      - 0
      - +3.8 extracted

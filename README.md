@@ -72,7 +72,8 @@ commits from 6d3c4dd to 3d3048c change only documents, run records and
 the open items, and **commit 3d3048c is release 1.1**. The main branch
 after it repairs setup at global route on wires 1.25 times the estimate
 (commit 8e1df6c, run r24: +78.0 ps extracted at SS on the routed
-database against r23's -8.1 ps), which no signed build has used yet. Release notes: doc/release.rst, section 1 (figures of both
+database against r23's -8.1 ps), which no signed build has used yet: on
+r24 the skew stage stopped on its hold guard. Release notes: doc/release.rst, section 1 (figures of both
 releases side by side in section 1.2). Run record: runs/r23_release.rst.
 
 Release 1.1 against release 1.0 (run r18): full-load cell power 9.841
@@ -168,7 +169,12 @@ Release 1.1 (run r23; signoff/pending and doc/release.rst, section 1.5):
   50 ps (-8.1 ps extracted, +1.8 ps after the routed ECO). Run r24, on the
   main branch after the release, repairs setup on wires 1.25 times the
   estimate and reads +78.0 ps extracted on its routed database
-  (runs/r24_setup_wires.rst); it has no ECO, views or sign-off yet.
+  (runs/r24_setup_wires.rst), +78.2 ps after its routed ECO route, but
+  its skew stage stopped on its guard (hold -4.1 ps at SS after 27 swaps),
+  so it has no finish, views or sign-off.
+- The skew stage swaps clock cells by arrival alone and does not weigh
+  the slack of the paths at the registers below them. On r23 it kept
+  setup and hold; on r24 it took 36.5 ps of hold at SS and stopped.
 - Hold at FF reads +4.1 ps in func and shift against the target of
   +10 ps. The global route's estimates read +19.0 ps, the extracted wires
   +5.2 ps, and the routed ECO repairs hold only where it fails. Run r21
