@@ -83,9 +83,9 @@ stage then stopped on its own guard:
    Clock cells swapped to SLVT: 27
    Error: skew_eco.tcl, 110 the swap leaves setup 41.7 ps at SS and hold -4.1 ps
 
-The swap took 36.5 ps of hold at SS and 36.5 ps of setup, because the
-earlier clocks of the swapped registers shortened paths that start at
-them. The skew stage swaps by arrival alone and does not weigh the
+The swap took 36.5 ps of hold at SS and as much of setup. An earlier
+clock at the swapped registers leaves less time for the paths into them
+and lets the paths out of them arrive earlier at their captures. The skew stage swaps by arrival alone and does not weigh the
 slack of the paths from and to the registers below a cell, so it cannot
 finish r24. The layout step failed after 2,508 s, and none of the
 checks ran.
