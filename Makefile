@@ -98,20 +98,20 @@ $(PNR_DIR)/9_route.spef: $(PNR_DIR)/9_route.odb flow/extract.tcl
 	mkdir -p $(PNR_DIR)/logs && env ODB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl \
 	    > $(PNR_DIR)/logs/9_extract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/9_extract.log; exit 1; }
 
-$(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl
+# Clock cells of the latest registers in SLVT, without a new route, ahead
+# of the routed ECO, which repairs setup and hold on the swapped tree
+$(PNR_DIR)/9_1_skew.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/skew_eco.tcl flow/eco_common.tcl
+	$(call run_stage,skew_eco,9_1_skew)
+
+$(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_1_skew.odb $(PNR_DIR)/9_route.spef flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl
 	$(call run_stage,eco,10_1_eco)
 
 $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/10_1_eco.odb flow/eco_route.tcl
 	$(call run_stage,eco_route,10_eco)
 
-# Clock cells of the latest registers in SLVT, without a new route
-$(PNR_DIR)/10_2_skew.odb: $(PNR_DIR)/10_eco.odb flow/skew_eco.tcl
-	$(call run_stage,skew_eco,10_2_skew)
-
 # Fill and the final database start from FINISH_STAGE, the routed ECO's
-# database after the skew swap; FINISH_STAGE=10_eco or 9_route finishes
-# an earlier stage.
-FINISH_STAGE ?= 10_2_skew
+# database; FINISH_STAGE=9_route finishes an earlier stage.
+FINISH_STAGE ?= 10_eco
 
 $(PNR_DIR)/final.odb: export FINISH_ODB = $(PNR_DIR)/$(FINISH_STAGE).odb
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINISH_STAGE).odb flow/finish.tcl

@@ -215,6 +215,41 @@ proc check_supplies {args} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that capture an input or drive an output, as sign-off counts
+# them: every input but the clocks and scan_en, and every output. The
+# resets, scan_in and scan_out count too; scan_en is held constant in both
+# modes and starts no path there, while the stages leave it free, where it
+# would reach every register. Without scan_in and scan_out, r23's tree
+# stage balanced 1,997 of sign-off's 2,014 core_clk port registers, and
+# four chain ends such as u_sequencer/row_q[2][8] sat 63.3 ps after the
+# mean at SS against the 58.8 ps limit. Registers of fab_clk are listed
+# too and have no core_clk arrival, so port_offsets leaves them out.
+proc port_register_clocks {} {
+    set inputs [lmap port [all_inputs] {
+        expr {[get_full_name $port] in {core_clk fab_clk scan_en} ? [continue] : $port}
+    }]
+    set outputs [all_outputs]
+    set registers [concat \
+        [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+        [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+    set register_clocks {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clocks [get_full_name [$pin instance]] $pin
+    }
+    set clocks {}
+    foreach inst $registers {
+        set name [get_full_name $inst]
+        if {[dict exists $register_clocks $name]} {
+            dict set clocks [dict get $register_clocks $name] 1
+        }
+    }
+    return [dict keys $clocks]
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree walks
 # ----------------------------------------------------------------------------
 

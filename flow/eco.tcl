@@ -2,12 +2,14 @@
 # eco.tcl -- setup, hold, slew and clock-pin slew repair on the routed database
 # ============================================================================
 #
-# Writes 10_1_eco.odb: the repaired and legalized database, whose changed
+# Reads the routed database after the skew stage's threshold swaps
+# (9_1_skew.odb, the same wires as 9_route.odb and so its extraction) and
+# writes 10_1_eco.odb: the repaired and legalized database, whose changed
 # nets have lost their wires and carry new global routes; eco_route.tcl
 # routes them.
 
 source [file join [file dirname [info script]] eco_common.tcl]
-read_eco_stage $build_dir/9_route.odb $build_dir/9_route.spef
+read_eco_stage $build_dir/9_1_skew.odb $build_dir/9_route.spef
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -15,6 +17,15 @@ set reports $build_dir/reports
 file mkdir $reports
 
 report_corners "routed"
+
+# Hold is repaired to hold_margin ps on the extracted wires. The global
+# route repairs hold to 20 ps on estimates, and the extracted wires read up
+# to 15 ps less (r23: +19.0 ps at global route, +5.2 ps extracted at FF),
+# so a margin of 5 ps here left +4.1 ps at sign-off (r23) against the
+# target of +10 ps. The ECO's own route moves hold by a few ps (r24: +3.8
+# ps extracted before it, +6.3 ps after), hence 3 ps above the target.
+set hold_margin 13
+set setup_margin 30
 
 set_case_analysis 0 [get_ports scan_en]
 set worst_setup [expr {min([corner_slack slow max], [corner_slack fast max])}]
@@ -66,10 +77,10 @@ puts "Trunk rule layers set to the plain width: $widened, trunk nets: [llength $
 # threads, left 1,025 markers, and the second pass had not ended after 40
 # minutes). Clock leaves are judged here at the 60 ps limit; once the ECO
 # runs, they are split from 50 ps, the margin for its own rerouted wires.
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0 && $widened == 0
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $electrical == 0 && $widened == 0
     && [clock_pins_over $clock_pin_slew_limit] == 0} {
     puts "No repair needed"
-    file copy -force $build_dir/9_route.odb $build_dir/10_1_eco.odb
+    file copy -force $build_dir/9_1_skew.odb $build_dir/10_1_eco.odb
     # A copy keeps its source's time, older than the extraction that make
     # compares it with; stamped now, the stage does not run again.
     file mtime $build_dir/10_1_eco.odb [clock seconds]
@@ -214,12 +225,16 @@ repair_design -slew_margin 15
 
 # Setup with scan_en held low, as in the clock tree stage. Hold is repaired
 # with plain buffers, as at global route, and setup once more after it.
+# Setup is repaired to setup_margin ps (set above). The skew stage clocks
+# the swapped registers earlier, which takes time from the paths into them
+# (on r24, swaps at every late register took setup at SS from +78.0 ps to
+# +40.8 ps), and the target at SS is +25 ps.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 
 # Only new and resized cells move in legalization.

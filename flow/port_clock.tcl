@@ -23,28 +23,8 @@ if {![info exists port_report]} {
 # Port registers
 # ----------------------------------------------------------------------------
 
-# Registers that capture a core_clk input or drive a core_clk output. Scan
-# and reset ports are left out, since scan_en and the resets reach every
-# register and are not port paths in the functional mode.
-proc port_register_clocks {} {
-    set inputs  [get_ports {dg_valid dg_inst_valid[*] dg_bytes[*] dg_length[*] dg_prefix[*] rn_credit_return[*] bf_flush}]
-    set outputs [get_ports {dg_ready rn_uop_valid[*] rn_uop[*]}]
-    set registers [concat \
-        [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-        [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
-    set register_clocks {}
-    foreach pin [all_registers -clock_pins] {
-        dict set register_clocks [get_full_name [$pin instance]] $pin
-    }
-    set clocks {}
-    foreach inst $registers {
-        set name [get_full_name $inst]
-        if {[dict exists $register_clocks $name]} {
-            dict set clocks [dict get $register_clocks $name] 1
-        }
-    }
-    return [dict keys $clocks]
-}
+# Registers that capture an input or drive an output, as sign-off counts
+# them: port_register_clocks in common.tcl.
 
 # Arrival of every port register against the mean of all core_clk
 # registers, in ps at each corner: {pin {corner offset}}

@@ -4,18 +4,29 @@
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
-read_eco_stage $build_dir/10_eco.odb $build_dir/10_eco.spef
+# The stage runs on the routed database with its extracted wires, ahead of
+# the routed ECO, which repairs setup and hold on the swapped tree. Run
+# after the ECO's own route (r23, r24), it swapped by arrival alone: on
+# r24, 27 swaps cost 36.5 ps of hold at SS (-4.1 ps left), since the paths
+# that the swapped registers launch lost the late clock that had held them,
+# and no stage came after to repair them.
+read_eco_stage $build_dir/9_route.odb $build_dir/9_route.spef
 report_corners "routed"
 
 set reports $build_dir/reports
 file mkdir $reports
 
-# Registers clocked more than late_limit ps after the mean at SS get their
-# clock path's cells in SLVT, from the leaf up, as far as every register
-# below a cell is itself later than shared_limit. A threshold swap keeps
-# the cell's footprint and pins, so the routed wires stand. In r23 four
-# sequencer row registers sat 63.3 ps after the mean, which the sign-off's
-# port register skew of 58.8 ps fails.
+# Port registers (port_register_clocks in common.tcl, the set that the
+# sign-off's port register skew judges) clocked more than late_limit ps
+# after the mean at SS get their clock path's cells in SLVT, from the leaf
+# up, as far as every register below a cell is itself later than
+# shared_limit. A threshold swap keeps the cell's footprint and pins, so
+# the routed wires stand. In r23 four sequencer row registers sat 63.3 ps
+# after the mean, which the sign-off's port register skew of 58.8 ps
+# fails. Only port registers are judged: on r24's routed database the same
+# swap for every register over the limit took 27 cells, left 49 registers
+# over it (the mean moved with them) and cut hold at SS from +34.3 ps to
+# -3.6 ps.
 set late_limit   40.0
 set shared_limit 15.0
 
@@ -56,8 +67,15 @@ proc fast_twin {master} {
 }
 
 set offsets [register_offsets]
-set late [lmap {name entry} $offsets {expr {[lindex $entry 1] > $late_limit ? [lindex $entry 0] : [continue]}}]
-puts [format "Registers later than %.0f ps after the mean at SS: %d" $late_limit [llength $late]]
+set port_names [lmap pin [port_register_clocks] {get_full_name $pin}]
+proc port_late {offsets names limit} {
+    lmap name $names {
+        expr {[dict exists $offsets $name] && [lindex [dict get $offsets $name] 1] > $limit
+              ? [lindex [dict get $offsets $name] 0] : [continue]}
+    }
+}
+set late [port_late $offsets $port_names $late_limit]
+puts [format "Port registers later than %.0f ps after the mean at SS: %d" $late_limit [llength $late]]
 
 set swapped {}
 foreach pin $late {
@@ -94,20 +112,21 @@ dict for {name change} $swapped {
 close $channel
 puts "Clock cells swapped to SLVT: [dict size $swapped]"
 
-set after [lmap {name entry} [register_offsets] {lindex $entry 1}]
-puts [format "Registers later than %.0f ps after the mean at SS after the swap: %d, latest %+.1f ps" \
-    $late_limit [llength [lmap offset $after {expr {$offset > $late_limit ? $offset : [continue]}}]] \
-    [tcl::mathfunc::max {*}$after]]
+set offsets_after [register_offsets]
+set after [lmap name $port_names {
+    expr {[dict exists $offsets_after $name] ? [lindex [dict get $offsets_after $name] 1] : [continue]}
+}]
+puts [format "Port registers later than %.0f ps after the mean at SS after the swap: %d, latest %+.1f ps" \
+    $late_limit [llength [port_late $offsets_after $port_names $late_limit]] [tcl::mathfunc::max {*}$after]]
 report_corners "after the swap"
 
-# The swap may only trade margin that the routed database has
+# Setup and hold after the swap are for the record: the routed ECO that
+# follows repairs both on these wires.
 set_case_analysis 0 [get_ports scan_en]
 set setup [corner_slack slow max]
 unset_case_analysis [get_ports scan_en]
 set hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
-if {$setup < 0 || $hold < 0} {
-    error [format "the swap leaves setup %.1f ps at SS and hold %.1f ps" $setup $hold]
-}
+puts [format "After the swap: setup %.1f ps at SS, hold %.1f ps (worst corner); the routed ECO repairs them" $setup $hold]
 
 check_supplies
-write_db $build_dir/10_2_skew.odb
+write_db $build_dir/9_1_skew.odb

@@ -130,7 +130,7 @@ registry.
 | `make test` | The continuous-integration checks: reference model, sign-off function checks, the bench at three simple decoders, synthesis, floorplan to global placement, the early sign-off check and the floorplan check |
 | `make synth` | Synthesis of `rtl/` to `build/synth/polecat_ms.v` |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching to `build/pnr/6_place.odb` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, routed ECO (extraction in its own session, repair to `10_1_eco.odb`, a new route of every signal net to `10_eco.odb` where the repair changed a net), the skew stage (`10_2_skew.odb`, clock cells of the latest registers in SLVT), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_2_skew` by default, `10_eco` or `9_route` for an earlier stage) |
+| `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds` | Clock tree and its repair, global route, detailed route, the skew stage on the routed database (`9_1_skew.odb`, clock cells of the latest port registers in SLVT), routed ECO (extraction in its own session, repair of setup to 30 ps and hold to 13 ps on the extracted wires to `10_1_eco.odb`, a new route of every signal net to `10_eco.odb` where the repair changed a net), fill and the final database, and GDS, each stage to its own database in `build/pnr/`; `make finish` starts from `FINISH_STAGE` (`10_eco` by default, `9_route` for an earlier stage) |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, netlist, SDC of func and shift, and SPEF and the late and early Liberty models (with the block's derates, clock-to-output tables measured on the flat netlist at every load) of SS, TT and FF, each corner in OpenROAD sessions of its own |
 | `make views-check` | Reads every view back (GDS in KLayout, LEF in OpenROAD, Liberty and the netlist with its SPEF in OpenSTA) and judges the late model's checks and late arcs and the early model's hold checks and early arcs against the flat timing with the block's derates, at 13 loads, failing beyond 2 ps on the unsafe side |
 | `make pictures` | Units picture of the final database and the detailed route's markers after its second pass over the placement, into `runs/` |
