@@ -335,7 +335,7 @@ proc chain_above {gate} {
         if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
         set inst [$driver getInst]
         if {[cone_registers $net] > 0} break
-        if {[string match delaybuf_* [$inst getName]]} {
+        if {[string match *delaybuf_* [$inst getName]]} {
             lappend chain $inst
         }
         set net [[$inst findITerm A] getNet]

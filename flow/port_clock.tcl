@@ -130,7 +130,9 @@ for {set round 0} {$round < 3} {incr round} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
             set inst [$driver getInst]
-            if {[string match delaybuf_* [$inst getName]]} {
+            # Chains below a unit's clock gate carry the unit's prefix
+            # (u_sequencer/delaybuf_73_core_clk)
+            if {[string match *delaybuf_* [$inst getName]]} {
                 set step [expr {[clock_arrival_at $inst Y] - [clock_arrival_at $inst A]}]
                 set earliest 1e9
                 foreach name [instances_below $net] {
