@@ -225,9 +225,9 @@ proc check_supplies {args} {
 # would reach every register. Without scan_in and scan_out, r23's tree
 # stage balanced 1,997 of sign-off's 2,014 core_clk port registers, and
 # four chain ends such as u_sequencer/row_q[2][8] sat 63.3 ps after the
-# mean at SS against the 58.8 ps limit. Registers of fab_clk are listed
-# too and have no core_clk arrival, so port_offsets leaves them out.
-proc port_register_clocks {} {
+# mean at SS against the 58.8 ps limit. Only the registers of the given
+# clock are returned.
+proc port_register_clocks {{clock core_clk}} {
     set inputs [lmap port [all_inputs] {
         expr {[get_full_name $port] in {core_clk fab_clk scan_en} ? [continue] : $port}
     }]
@@ -236,7 +236,7 @@ proc port_register_clocks {} {
         [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
         [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
     set register_clocks {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
         dict set register_clocks [get_full_name [$pin instance]] $pin
     }
     set clocks {}

@@ -21,13 +21,15 @@ file mkdir $reports
 # after the mean at SS get their clock path's cells in SLVT, from the leaf
 # up, as far as every register below a cell is itself later than
 # shared_limit. A threshold swap keeps the cell's footprint and pins, so
-# the routed wires stand. In r23 four sequencer row registers sat 63.3 ps
+# the routed wires stand. The limit is the tree stage's port window of
+# 30 ps, which the clock report holds the final database to, less 5 ps for
+# the ECO's own route. In r23 four sequencer row registers sat 63.3 ps
 # after the mean, which the sign-off's port register skew of 58.8 ps
 # fails. Only port registers are judged: on r24's routed database the same
-# swap for every register over the limit took 27 cells, left 49 registers
+# swap for every register over 40 ps took 27 cells, left 49 registers
 # over it (the mean moved with them) and cut hold at SS from +34.3 ps to
 # -3.6 ps.
-set late_limit   40.0
+set late_limit   25.0
 set shared_limit 15.0
 
 proc register_offsets {} {

@@ -15,9 +15,10 @@ set_thread_count 2
 # Procs shared with the flow
 # ----------------------------------------------------------------------------
 
-# The port register list, the offsets from the mean and the window come
-# from the port balance step. That script changes the database and writes
-# a report when sourced, so only its procs and window are evaluated here.
+# The offsets from the mean and the window come from the port balance
+# step, and the port register list from common.tcl. That script changes
+# the database and writes a report when sourced, so only its procs and
+# window are evaluated here.
 proc load_definitions {file names} {
     set channel [open $file]
     set text [read $channel]
@@ -59,7 +60,7 @@ set failures {}
 
 if {[catch {
 
-    load_definitions $root/flow/port_clock.tcl {port_window port_register_clocks port_offsets}
+    load_definitions $root/flow/port_clock.tcl {port_window port_offsets}
     if {[info exists ::env(PORT_WINDOW)]} {
         set port_window $::env(PORT_WINDOW)
     }
