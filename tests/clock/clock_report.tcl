@@ -184,6 +184,74 @@ if {[catch {
     }
 
     # ------------------------------------------------------------------------
+    # Store macro gates and their common point
+    # ------------------------------------------------------------------------
+
+    # The next-address loop runs through the store macros, so the part of
+    # each store clock below the deepest cell that all eight share carries
+    # the 5% derates uncancelled (design review, row T2).
+    proc clock_path_up {iterm} {
+        set cells {}
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                foreach bterm [$net getBTerms] {
+                    lappend cells $bterm
+                }
+                break
+            }
+            set inst [$driver getInst]
+            lappend cells $inst
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm CLK]
+            }
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        return $cells
+    }
+    set store_names [lsort -dictionary [lmap inst [$block getInsts] {
+        set name [$inst getName]
+        expr {[string match {u_store/g_macro*u_gate/gate} [string map {\\ {}} $name]] ? $name : [continue]}
+    }]]
+    set store_gates [lmap name $store_names {$block findInst $name}]
+    if {[llength $store_gates] != 8} {
+        lappend failures "[llength $store_gates] store macro gates found, 8 expected"
+    }
+    if {$tree && [llength $store_gates] > 0} {
+        set paths [lmap gate $store_gates {clock_path_up [$gate findITerm CLK]}]
+        set common ""
+        foreach cell [lindex $paths 0] {
+            if {[llength [lmap path $paths {expr {$cell in $path ? [continue] : $path}}]] == 0} {
+                set common $cell
+                break
+            }
+        }
+        if {$common eq ""} {
+            error "the store macro gates share no clock cell"
+        }
+        if {[string match *dbBTerm $common]} {
+            set common_pin [sta::find_pin [$common getName]]
+        } else {
+            set common_pin [get_pins [$common getName]/[expr {[$common findITerm Y] ne "NULL" ? "Y" : "GCLK"}]]
+        }
+        set common_times [arrival_ps $common_pin]
+        puts "\n=== Store macro gate clock pins and their common point, ps\n"
+        puts [format "%-52s %9s %9s %12s" "Clock pin" SS FF "SS unshared"]
+        puts [format "%-52s %9.1f %9.1f %12s" [get_full_name $common_pin] \
+            [dict get $common_times slow] [dict get $common_times fast] "common"]
+        foreach gate $store_gates path $paths {
+            set times [arrival_ps [get_pins [$gate getName]/CLK]]
+            set below [expr {[lsearch $path $common]}]
+            puts [format "%-52s %9.1f %9.1f %12.1f   %d cells below the common point" \
+                "[$gate getName]/CLK" [dict get $times slow] [dict get $times fast] \
+                [expr {[dict get $times slow] - [dict get $common_times slow]}] $below]
+        }
+    }
+
+    # ------------------------------------------------------------------------
     # Port registers against the mean
     # ------------------------------------------------------------------------
 
