@@ -251,7 +251,7 @@ proc load_rows {corner sides {port_spef ""}} {
     return $rows
 }
 
-proc write_load_rows {file rows} {
+proc write_load_rows {file rows {point "Load (fF)"}} {
     set channel [open $file w]
     foreach {kind pin edge load value} $rows {
         puts $channel [format "%-10s %-20s %-4s %9.5f %10.3f" $kind $pin $edge $load $value]
@@ -267,10 +267,84 @@ proc write_load_rows {file rows} {
             dict set ranges $key [list 1 $value $value]
         }
     }
-    puts [format "  %-10s %9s %6s %10s %10s" Kind "Load (fF)" Points "Least (ps)" "Most (ps)"]
+    puts [format "  %-10s %9s %6s %10s %10s" Kind $point Points "Least (ps)" "Most (ps)"]
     dict for {key range} $ranges {
         puts [format "  %-10s %9s %6d %10.2f %10.2f" {*}$key {*}$range]
     }
+}
+
+# Input transitions of the setup and hold check: the late model's
+# constraint index and the midpoint of each pair of neighbours, which must
+# span at least the 5 to 80 ps that a chip driver gives
+proc check_transitions {corner} {
+    set model $::views/polecat_ms_${corner}_late.lib
+    if {![file exists $model]} {
+        fail "no model $model for the transitions of the check"
+    }
+    set channel [open $model]
+    set text [read $channel]
+    close $channel
+    set single [regexp -all {_constraint\(scalar\)} $text]
+    if {$single > 0} {
+        fail "$single setup and hold constraints of $model are single values, not tables by input transition"
+    }
+    set indices {}
+    foreach {- values} [regexp -all -inline {_constraint\(\w+\) \{\s*index_1\("([^"]+)"\);} $text] {
+        dict set indices [split [string map {" " ""} $values] ,] 1
+    }
+    if {[dict size $indices] != 1} {
+        fail "[dict size $indices] different transition indices in the constraint tables of $model, expected one"
+    }
+    set index [lindex [dict keys $indices] 0]
+    if {[lindex $index 0] > 5.0 || [lindex $index end] < 80.0} {
+        fail "the constraint tables of $model span [lindex $index 0] to [lindex $index end] ps, not 5 to 80 ps"
+    }
+    set points $index
+    foreach low [lrange $index 0 end-1] high [lrange $index 1 end] {
+        lappend points [expr {($low + $high) / 2.0}]
+    }
+    return [lsort -real $points]
+}
+
+# Setup and hold constraint of every input at each transition of the
+# check, the worst over the pin's registers, one row for each check, clock,
+# pin, edge and transition. A path to an output is no check of the input.
+# The check goes from the slowest edge down, the other way from the models'
+# own sweep, so that timing that a sweep leaves behind cannot agree by
+# chance. Each endpoint gives two paths, because a reset pin of a model is
+# the endpoint of checks against both clocks.
+proc transition_rows {corner} {
+    set inputs [lmap port [all_inputs] {
+        expr {[get_full_name $port] in {core_clk fab_clk} ? [continue] : [get_full_name $port]}
+    }]
+    set rows {}
+    foreach transition [lsort -real -decreasing [check_transitions $corner]] {
+        set_input_transition $transition [get_ports $inputs]
+        set worst {}
+        foreach port $inputs {
+            foreach edge {rise fall} {
+                foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay min_max \
+                                 -group_path_count 10 -endpoint_path_count 2] {
+                    if {[$end is_unconstrained] || [get_property [$end pin] direction] eq "output"} continue
+                    set kind [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
+                    set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                    set value [expr {1e12 * ([$end margin] + ($kind eq "setup" ? 1 : -1) * ($data - [$end target_clk_delay]))}]
+                    set key [list ${kind}_[get_name [$end target_clk]] $port $edge]
+                    if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+                        dict set worst $key $value
+                    }
+                }
+            }
+        }
+        if {[dict size $worst] == 0} {
+            fail "no setup or hold path from any input at $transition ps"
+        }
+        dict for {key value} $worst {
+            lappend rows {*}$key $transition $value
+        }
+    }
+    set_input_transition 0 [get_ports $inputs]
+    return $rows
 }
 
 # SPEF of the nets to the output ports alone, for reading again at each load
@@ -579,6 +653,13 @@ if {$check eq "model"} {
     section "Model clock to output by load ($corner)"
     write_load_rows $out/model_${side}_$corner.loads [load_rows $corner [expr {$side eq "late" ? "max" : "min"}]]
 
+    # The resets are in no port group. As in the block's SDC, a maximum delay
+    # from their ports times their checks against both clocks, which have no
+    # common period.
+    set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+    section "Model checks by input transition ($corner)"
+    write_load_rows $out/model_${side}_$corner.checks [transition_rows $corner] "Slew (ps)"
+
     # The early model differs from the late model only in its tables
     if {$side eq "early"} {
         set late_model $views/polecat_ms_${corner}_late.lib
@@ -665,6 +746,10 @@ if {$check eq "flat"} {
     set port_spef $out/flat_${corner}_ports.spef
     write_port_spef $views/polecat_ms_$corner.spef $port_spef
     write_load_rows $out/flat_$corner.loads [load_rows $corner {max min} $port_spef]
+
+    section "Flat checks by input transition ($corner)"
+    sta::set_thread_count 4
+    write_load_rows $out/flat_$corner.checks [transition_rows $corner] "Slew (ps)"
     puts "\nreadback $name done"
     exit 0
 }
@@ -697,7 +782,7 @@ proc read_rows {file} {
 
 proc read_load_rows {file} {
     if {![file exists $file]} {
-        fail "no load table $file"
+        fail "no table $file"
     }
     set channel [open $file]
     set rows [dict create]
@@ -711,56 +796,68 @@ proc read_load_rows {file} {
     }
     close $channel
     if {[dict size $rows] == 0} {
-        fail "empty load table $file"
+        fail "empty table $file"
     }
     return $rows
 }
 
-# Every pin's clock to output and transition at each load, the late model
-# no earlier and no faster than the latest flat change, the early model no
-# later and no slower than the earliest. Returns the points over the
-# tolerance.
-proc compare_loads {side corner tolerance} {
-    set model [read_load_rows $::out/model_${side}_$corner.loads]
-    set flat  [read_load_rows $::out/flat_$corner.loads]
+# Each point of a model's load or check table beside flat timing. At each
+# load the late model's clock to output and transition must be no earlier
+# and no faster than the latest flat change, the early model's no later and
+# no slower than the earliest. At each input transition the setup and hold
+# constraints of both models must be no smaller than the flat check.
+# Returns the points over the tolerance.
+proc compare_points {table side corner tolerance} {
+    set model [read_load_rows $::out/model_${side}_$corner.$table]
+    set flat  [read_load_rows $::out/flat_$corner.$table]
     set flat_side [expr {$side eq "late" ? "max" : "min"}]
-    set worst {}
-    set misses 0
+    set worst    {}
+    set misses   0
+    set compared 0
     dict for {key flat_value} $flat {
-        lassign $key kind pin edge load
-        if {![string match *_$flat_side $kind]} continue
+        lassign $key kind pin edge point
+        if {$table eq "loads" && ![string match *_$flat_side $kind]} continue
         if {![dict exists $model $key]} {
-            fail "the model's load table has no $kind $edge row for $pin at $load fF"
+            fail "the model's $table table has no $kind $edge row for $pin at $point"
         }
+        incr compared
         set model_value [dict get $model $key]
-        set unsafe [expr {$side eq "late" ? $flat_value - $model_value : $model_value - $flat_value}]
+        set unsafe [expr {$side eq "late" || $table eq "checks" ? $flat_value - $model_value : $model_value - $flat_value}]
         if {$unsafe > $tolerance} {
             incr misses
         }
-        set type [expr {[string match output_* $kind] ? "delay" : "transition"}]
-        if {![dict exists $worst $load $type] || $unsafe > [lindex [dict get $worst $load $type] 0]} {
-            dict set worst $load $type [list $unsafe $pin $edge $model_value $flat_value]
+        set type $kind
+        if {$table eq "loads"} {
+            set type [expr {[string match output_* $kind] ? "delay" : "transition"}]
+        }
+        if {![dict exists $worst $point $type] || $unsafe > [lindex [dict get $worst $point $type] 0]} {
+            dict set worst $point $type [list $unsafe $pin $edge $model_value $flat_value]
         }
     }
-    if {[dict size $model] != [dict size $flat] / 2} {
-        fail "the model's load table has [dict size $model] rows, flat timing [dict size $flat] for both sides"
+    if {[dict size $model] != $compared} {
+        fail "the model's $table table has [dict size $model] rows, flat timing $compared on its side"
     }
 
-    section "Model $side: clock to output by load beside flat timing, $corner, ps"
-    puts [format "  %9s %-10s %-20s %-4s %8s %8s %8s" "Load (fF)" Table Pin Edge Model Flat Unsafe]
+    if {$table eq "loads"} {
+        lassign {"clock to output by load" load "Load (fF)" fF} title by heading unit
+    } else {
+        lassign {"setup and hold by input transition" transition "Slew (ps)" ps} title by heading unit
+    }
+    section "Model $side: $title beside flat timing, $corner, ps"
+    puts [format "  %9s %-14s %-20s %-4s %8s %8s %8s" $heading Table Pin Edge Model Flat Unsafe]
     set overall -1e9
-    foreach load [lsort -real [dict keys $worst]] {
-        foreach type {delay transition} {
-            lassign [dict get $worst $load $type] unsafe pin edge model_value flat_value
+    foreach point [lsort -real [dict keys $worst]] {
+        foreach type [lsort [dict keys [dict get $worst $point]]] {
+            lassign [dict get $worst $point $type] unsafe pin edge model_value flat_value
             set mark [expr {$unsafe > $tolerance ? "  over $tolerance ps" : ""}]
-            puts [format "  %9.2f %-10s %-20s %-4s %8.1f %8.1f %8.2f%s" $load $type $pin $edge $model_value $flat_value $unsafe $mark]
+            puts [format "  %9.2f %-14s %-20s %-4s %8.1f %8.1f %8.2f%s" $point $type $pin $edge $model_value $flat_value $unsafe $mark]
             if {$unsafe > $overall} {
                 set overall $unsafe
-                set overall_row [format "%s of %s %s at %.2f fF" $type $pin $edge $load]
+                set overall_row [format "%s of %s %s at %.2f %s" $type $pin $edge $point $unit]
             }
         }
     }
-    puts [format "\n  most unsafe by load at %s: %.2f ps (%s), %d points over %.1f ps" $corner $overall $overall_row $misses $tolerance]
+    puts [format "\n  most unsafe by %s at %s: %.2f ps (%s), %d points over %.1f ps" $by $corner $overall $overall_row $misses $tolerance]
     return $misses
 }
 
@@ -808,11 +905,15 @@ dict for {key flat_value} $flat {
     }
 }
 puts [format "\n  most unsafe at %s: %.1f ps (%s), %d rows over %.1f ps" $corner $worst $worst_row $misses $tolerance]
-set load_misses [compare_loads $side $corner $tolerance]
+set load_misses  [compare_points loads $side $corner $tolerance]
+set check_misses [compare_points checks $side $corner $tolerance]
 if {$misses > 0} {
     fail "$misses rows of the $side model lie more than $tolerance ps on the unsafe side of the flat timing"
 }
 if {$load_misses > 0} {
     fail "$load_misses clock-to-output points of the $side model lie more than $tolerance ps on the unsafe side of the flat timing"
+}
+if {$check_misses > 0} {
+    fail "$check_misses setup and hold points of the $side model lie more than $tolerance ps on the unsafe side of the flat timing"
 }
 puts "\nreadback $name done"

@@ -9,6 +9,7 @@ TEST=tests/views
 VIEWS=${VIEWS:-build/views}
 OUT=${READBACK_OUT:-$VIEWS/readback}
 CORNERS="slow typical fast"
+JOBS=${READBACK_JOBS:-3}
 mkdir -p "$OUT"
 
 passed=0
@@ -86,18 +87,22 @@ fi
 SECTIONS=("LEF macro" "LEF pins by group" "LEF supply pins")
 session lef "openroad -no_init -exit" READBACK_CHECK=lef READBACK_GDS_OUTLINE="$outline"
 
-# The corners run side by side, three sessions at a time
+# The corners run side by side, READBACK_JOBS at a time (all three by
+# default). Each flat session times with four threads.
 for corner in $CORNERS; do
+    while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+        wait -n
+    done
     (
         SECTIONS=("Liberty $corner" "Model arcs of some pins" "Model path through" "Model port arcs"
-                  "Model clock to output by load")
+                  "Model clock to output by load" "Model checks by input transition")
         session model_late_$corner "sta -no_init -exit" READBACK_CHECK=model READBACK_CORNER=$corner \
             READBACK_SIDE=late
         SECTIONS+=("Early model beside the late model")
         session model_early_$corner "sta -no_init -exit" READBACK_CHECK=model READBACK_CORNER=$corner \
             READBACK_SIDE=early
         SECTIONS=("Parasitics $corner" "Checks func $corner" "Clock insertion $corner" "Flat port arcs"
-                  "Flat clock to output by load")
+                  "Flat clock to output by load" "Flat checks by input transition")
         session flat_$corner "sta -no_init -exit" READBACK_CHECK=flat READBACK_CORNER=$corner READBACK_MODE=func
     ) > "$OUT/corner_$corner.txt" &
 done
@@ -118,7 +123,8 @@ session flat_shift_slow "sta -no_init -exit" READBACK_CHECK=flat READBACK_CORNER
 # ----------------------------------------------------------------------------
 for corner in $CORNERS; do
     for side in late early; do
-        SECTIONS=("Model $side: " "Model $side: clock to output by load")
+        SECTIONS=("Model $side: " "Model $side: clock to output by load"
+                  "Model $side: setup and hold by input transition")
         session ${side}_$corner tclsh READBACK_CHECK=compare READBACK_CORNER=$corner READBACK_SIDE=$side
         sed -n '/^== Model .* beside flat timing/,/most unsafe/p' "$OUT/${side}_$corner.log"
     done
