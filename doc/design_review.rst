@@ -219,10 +219,12 @@ last column says what covers each row now and what is still missing.
        each setup and hold arc with the flat check and fails a hold arc more than 2 ps under it
      - The read-back (``make views-check``), which judges the late model's clock-to-output arcs against the flat
        latest change and the early model's against the flat earliest change at 13 loads from 1.44 to 92.16 fF, the
-       early model's hold checks against the flat hold checks, and fails beyond 2 ps on the unsafe side. On run r21's
-       views 19 of 19 pass, no point more than 0.01 ps unsafe, and write_timing_model's own late model fails at every
-       corner. In part: the models' setup and hold checks are single values that do not follow the chip driver's slew
-       (integration notes, section 4.2)
+       early model's hold checks against the flat hold checks, and every input's setup and hold constraint in both
+       models against the flat check at nine input transitions from 5 to 80 ps, and fails beyond 2 ps on the unsafe
+       side. On run r21's views 19 of 19 pass, no point more than 0.01 ps unsafe, and write_timing_model's own late
+       model fails at every corner. On release 1.1's final database with the constraint tables 19 of 19 pass, no
+       constraint point more than 0.001 ps unsafe, and release 1.1's single values fail at SS by up to 30.95 ps at
+       80 ps (integration notes, section 10)
    * - T2
      - medium
      - The eight store macro gates hang on register leaves beside their macros, on both sides of a root in the middle of

@@ -209,8 +209,8 @@ The models were written without driving cells on the ports, so the chip's
 own drivers add their delay once.
 
 Both models start from the model that OpenSTA's ``write_timing_model``
-writes with the block's derates, and keep its cell, pins, checks and clock
-tree paths. The writer gives each output one clock-to-output arc, and its
+writes with the block's derates, and keep its cell, pins and clock tree
+paths. The writer gives each output one clock-to-output arc, and its
 tables of that arc fall below the flat timing above about 4 fF (see below).
 The delay and transition tables of every clock-to-output arc are therefore
 measured again on the flat netlist with its SPEF and the ``func`` SDC, at
@@ -275,16 +275,22 @@ midpoint from 1.44 to 92.16 fF (section 10). The midpoint correction makes
 them pessimistic between points, the late delays by up to 4.0 ps and the
 early delays by up to 3.6 ps, both on ``rn_uop[272]`` between 46 and 92 fF.
 
-The models' setup and hold constraints are single values, written with
-ideal edges at the inputs, so they do not follow the transition of the
-chip's driver. In flat timing of run r21's views at SS (not measured
-again on run r23), an input
-transition of 20 ps lowered the worst setup slack of each input group
-(decode group, ``rn_credit_return``, ``bf_flush`` and AHB-Lite) by 5.3 to
-7.8 ps, and one of 50 ps by 15.1 to 18.0 ps, while the hold slack rose. The
-late model's setup constraints are therefore optimistic by that much for a
-slow input edge, and the chip must add it to its setup margin at these
-inputs. The hold constraints stay safe.
+The writer gives each input check a single value, timed from an ideal
+edge at the input. In both models the setup and hold constraint of every
+input is instead a table of the transition at the input pin, at 5, 10, 20,
+40 and 80 ps, the kit's own slew points, and the two models hold the same
+tables. Each entry is measured on the flat netlist with its SPEF and the
+``func`` SDC, with that transition at every data input, as the worst check
+over the pin's registers. Setup takes late data against an early capture
+clock and hold early data against a late one, as the derates give them.
+The reset inputs carry their recovery checks in the same way. Each table is
+also measured at the midpoint of every segment, and both points of a
+segment are raised where the midpoint lies above the line, by up to
+0.08 ps on release 1.1's views. On those views the setup constraints at
+80 ps lie up to 31.0 ps above the writer's single values at SS, 30.1 ps at
+TT and 27.7 ps at FF, and the hold constraints up to 28.1, 27.2 and
+25.1 ps below them. Beyond 80 ps a chip's timer extrapolates the tables,
+and the read-back does not judge them there.
 
 The figures hold with propagated clocks. With ideal clocks OpenSTA takes
 the model's clock tree path out of every arc, as it clocks the registers
@@ -350,6 +356,30 @@ AHB-Lite outputs        fabric   earliest output     200.6    200.6    143.4    
 
 No early arc of the table lies later than the flat timing (model less flat
 from -0.02 to 0.00 ps).
+
+The read-back also judges the setup and hold constraint of every input in
+both models at nine transitions, the five table points and the four
+midpoints, timed from 80 ps down to 5 ps. At each point the model's
+constraint, as OpenSTA looks it up, stands beside the flat check with the
+same transition at every data input, and the point fails where the model
+lies more than 2 ps below the flat check. The results on the final database
+of release 1.1 (run r23), with the models of commit 6d27cf7, are listed
+below. Each model has 31,356 points at each corner.
+
+======  ========  ================  ===============================
+Corner  Model     Points over 2 ps  Most unsafe, flat less model
+======  ========  ================  ===============================
+SS      late      0                 0.001 ps
+SS      early     0                 0.001 ps
+TT      late      0                 0.001 ps
+TT      early     0                 0.001 ps
+FF      late      0                 0.001 ps
+FF      early     0                 0.001 ps
+======  ========  ================  ===============================
+
+The 0.001 ps is the rounding of the read-back's tables. Below 5 ps a timer
+extrapolates the tables, and at the ideal edge of the checks tabled above
+these models lie within 0.01 ps of the flat figures at every corner.
 
 5 Resets
 ========
@@ -667,7 +697,7 @@ follow the slews of each check, and the derates do not apply to checks.
 
 Both models of each corner are then written by ``flow/model_tables.tcl``
 in one session, which copies the template twice with new tables for the
-clock-to-output arcs (section 4.2). The session reads the database with
+clock-to-output arcs and the input checks (section 4.2). The session reads the database with
 the corner's SPEF and the ``func`` SDC, whose derates the timer applies
 itself, and times the latest and the earliest path to every output at each
 load of the tables and at the midpoint between each pair. OpenSTA keeps
@@ -675,7 +705,10 @@ each output net's reduced parasitics from the first load that it times, so
 a later ``set_load`` alone gives neither the delay nor the slew of a fresh
 session. The step therefore writes the SPEF of the 441 output nets to a
 file of its own in ``logs/`` and reads it again at every load, which takes
-less than a second, against 12 s for the whole SPEF.
+less than a second, against 12 s for the whole SPEF. The input checks are
+timed with one query for each input and edge at each of the nine
+transitions, because a query from all inputs at once loses the worst paths
+of some AHB-Lite inputs. This takes most of the session's time.
 
 ``make views-check`` reads every view back. It reads the GDS in KLayout and
 the LEF in OpenROAD and checks the outline, the pin edges and the supply
@@ -687,7 +720,8 @@ clock to output and latest insertion), which must not lie below the flat
 timing, and the early model's hold checks, which must not lie below it,
 and early arcs (earliest clock to output and earliest insertion), which
 must not lie above it. It also requires the early model to have exactly
-the late model's pins and arcs.
+the late model's pins and arcs, and judges the setup and hold constraint of
+every input in both models at nine input transitions (section 4.2).
 
 The clock to output is judged again at 13 loads, the seven table points
 from 1.44 to 92.16 fF and the six midpoints between them, each less the
@@ -721,6 +755,25 @@ points at SS, 11,236 at TT and 10,108 at FF, with the shortfalls of
 section 4.2. In run r21 the model step took 70.6 to 71.0 s a corner, with
 the three corners side by side on a shared machine and 1.4 GB of memory
 each.
+
+The constraint tables were built and judged on the final database of
+release 1.1 (run r23) by commit 6d27cf7 and the read-back that follows it.
+``make views`` wrote both models of each corner in 9.6 min at SS and TT,
+side by side, and in 8.5 min at FF alone, against about 2 min a corner
+before the tables, at 1.2 GB each. ``make views-check`` with
+``READBACK_JOBS=2`` then passed all 19 of its checks in 17.8 min, against
+132 s before with three corners side by side. The SS sessions of the
+read-back were also run on three bad models:
+
+- Release 1.1's own models fail the model session, because their 3,484
+  setup and hold constraints are single values.
+- Those single values written as tables of one value fail 13,504 of the
+  31,356 points of each model, by up to 7.76 ps at 20 ps and 30.95 ps at
+  80 ps (setup of ``dg_bytes[347]``, rising).
+- A late model with the rising setup table of ``bf_flush`` lowered by 3 ps
+  fails all nine points of that table by 3.00 ps, and its 4 fF row by
+  3.0 ps. An early model with the falling hold table of ``dg_bytes[5]``
+  lowered by 3 ps fails all nine points of that table.
 
 11 Spare cells
 ==============

@@ -193,10 +193,11 @@ Release 1.1 (run r23; signoff/pending and doc/release.rst, section 1.5):
 - At a release the sign-off counts no extra bench, so the queue bank's
   write-gate mutant, which the queue bank probe catches, still survives
   there (29 of 30).
-- The timing models' setup and hold checks are single values that do not
-  follow the chip driver's slew: at SS a 20 ps input transition cut the
-  worst setup slack of an input group by up to 7.8 ps in flat timing
-  (integration notes, section 4.2).
+- Release 1.1's timing models carry single-value setup and hold checks,
+  which at SS lie up to 7.8 ps short of flat timing for a 20 ps input
+  transition and 31.0 ps for 80 ps. The views step now writes them as
+  tables of the input transition, which the read-back judges (integration
+  notes, section 4.2).
 - Design review rows T2 to T6 are covered in part or open (design review,
   section 3).
 - The fault list plants a fault in a queue bank only; the store macros'
