@@ -152,7 +152,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
 # late and early timing models of each corner from the func SDC, which has
 # no driving cells. Each corner's delays are written in a session before
 # write_timing_model's, and one session then measures the clock-to-output
-# tables of both models again on the flat netlist.
+# tables and the input checks of both models again on the flat netlist.
 VIEWS_DIR    ?= build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
