@@ -286,7 +286,7 @@ clock and hold early data against a late one, as the derates give them.
 The reset inputs carry their recovery checks in the same way. Each table is
 also measured at the midpoint of every segment, and both points of a
 segment are raised where the midpoint lies above the line, by up to
-0.08 ps on release 1.1's views. On those views the setup constraints at
+0.08 ps on run r23's views. On those views the setup constraints at
 80 ps lie up to 31.0 ps above the writer's single values at SS, 30.1 ps at
 TT and 27.7 ps at FF, and the hold constraints up to 28.1, 27.2 and
 25.1 ps below them. Beyond 80 ps a chip's timer extrapolates the tables,
@@ -757,7 +757,7 @@ the three corners side by side on a shared machine and 1.4 GB of memory
 each.
 
 The constraint tables were built and judged on the final database of
-release 1.1 (run r23) by commit 6d27cf7 and the read-back that follows it.
+run r23 by commit 6d27cf7 and the read-back that follows it.
 ``make views`` wrote both models of each corner in 9.6 min at SS and TT,
 side by side, and in 8.5 min at FF alone, against about 2 min a corner
 before the tables, at 1.2 GB each. ``make views-check`` with
@@ -765,7 +765,7 @@ before the tables, at 1.2 GB each. ``make views-check`` with
 132 s before with three corners side by side. The SS sessions of the
 read-back were also run on three bad models:
 
-- Release 1.1's own models fail the model session, because their 3,484
+- Run r23's own models fail the model session, because their 3,484
   setup and hold constraints are single values.
 - Those single values written as tables of one value fail 13,504 of the
   31,356 points of each model, by up to 7.76 ps at 20 ps and 30.95 ps at
