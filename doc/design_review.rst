@@ -233,8 +233,11 @@ last column says what covers each row now and what is still missing.
      - Clock the eight store gates from one branch north of the store, or add the derate on the unshared path to the
        loop's budget
      - The sign-off ``slack`` check at SS on the routed database, which times the loop with propagated clocks, derates
-       and reconvergence pessimism removed (release 1.0: +33.3 ps at SS, run r18). In part: the store clock arrivals and
-       their common point are not listed in a run record
+       and reconvergence pessimism removed (release 1.0: +33.3 ps at SS, run r18; release 1.1: +109.5 ps at SS, run r25,
+       whose worst setup path at SS is this loop, ``u_complex/entry_q[3]`` to a store macro's address). The clock
+       report (``make clock-report``) lists the store gates' clock arrivals and their common point: on run r25's final
+       database (run r23's alike) the eight gates share no clock cell below the ``core_clk`` port and are clocked at
+       263.0 to 298.1 ps at SS over 13 or 14 cells, so the derates act on the whole insertion, as the row expects
    * - T3
      - medium
      - The 40 spare flip-flops have their clock tied low and no fanout. The timing setup check, the unconstrained
@@ -244,8 +247,9 @@ last column says what covers each row now and what is still missing.
        keep each tie net within the fanout limit
      - The place stage's timing setup check, which passed with the spares; the sign-off ``structure`` and ``equiv``
        checks on the tree database and ``constrained`` on the placed one, and the floorplan check's ``spare_flops``
-       rule, which fails a spare flop whose clock leaves its tie. In part: the routed database's sign-off run
-       with the spares is run r21's
+       rule, which fails a spare flop whose clock leaves its tie. The final databases of runs r23 and r25 carry the
+       spares, and their sign-off passes every check, electrical's fanout limit among them, without an ``[[allow]]``
+       entry
    * - T4
      - medium
      - A spare flip-flop used in a fix may be clocked from the nearest leaf of another gate, which is closed when the

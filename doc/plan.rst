@@ -968,9 +968,12 @@ the leaf gate of the queue's read registers.
 After setup repair the repair stage recovers power on paths with 60 ps
 of setup margin at SS (smaller cells and higher thresholds), then repairs
 the slews that the smaller cells leave, and then repairs hold. The global
-route stage repairs setup to a margin of 50 ps at SS, because run r21 lost
-41 ps of setup between the global route's estimates and the extracted
-wires (+23.8 against -17.6 ps).
+route stage repairs setup to a margin of 50 ps at SS on signal wires 1.25
+times the platform's resistance and capacitance, because run r21 lost 41
+ps and run r23 58 ps of setup between the global route's estimates and the
+extracted wires, mostly at x1 drivers whose routed nets came out 1.3 to
+1.75 times their estimated capacitance. In run r25 the global route read
++71.9 ps at SS and the routed database +86.7 ps.
 
 Chain buffers were swapped to BUFx2 within 3 um of their load in run r21,
 which left seven BUFx12f in the chain above the patch table's gates (links
@@ -981,14 +984,22 @@ cells under the sequencer, as ``make power`` counts them, its simple-only
 power at global route falls from 0.073 of 0.588 mW (12.4%, run r21) to
 0.038 of 0.554 mW (6.8%, run r22), on estimated wires.
 
-After the routed ECO a skew stage swaps to SLVT the clock cells above
-registers clocked more than 40 ps after the mean at SS, where every
-register below a cell is more than 15 ps after it. The swap keeps each
-cell's footprint and pins, so the routed wires stand. The tree stage
-balances the port registers that it finds by tracing the data ports, and
-the sign-off counted 17 more, four of them 63.3 ps after the mean in run
-r23. After the swap of 67 cells the sign-off's port register skew read
-34.1 ps at SS.
+The tree stage balances the port registers as the sign-off counts them,
+every input but the clocks and ``scan_en`` and every output, into a window
+of 30 ps about the mean. Run r23 traced the data ports only and left four
+scan chain ends 63.3 ps after the mean. On the routed database a skew
+stage swaps to SLVT the clock cells above port registers clocked more
+than 25 ps after the mean at SS, where every register below a cell is more
+than 15 ps after it. The swap keeps each cell's footprint and pins, so the
+routed wires stand. In run r25 it swapped 25 cells above 20 port
+registers, after which the latest port register sat 23.7 ps after the
+mean, and the sign-off's port register skew read 23.8 ps at SS.
+
+The routed ECO then repairs setup to 30 ps and hold to 13 ps on the
+extracted wires, since its own route moves both by a few ps and the
+targets are +25 and +10 ps. In run r25 it added 11 hold buffers and
+repaired no setup path, and the final database read +109.5 ps of setup at
+SS and +13.4 ps of hold at FF.
 
 10.5 Spare cells and hand-off timing models
 -------------------------------------------

@@ -11,13 +11,16 @@ Polecat-MS release notes
 
 Release 1.1 keeps the function, the outline and every limit of release
 1.0. It changes the clock tree, the cells of the repair stages and the
-hand-off views, adds spare cells and a skew ECO stage, and removes 31
-flip-flops that held a constant. Release 1.1 is commit 3d3048c. Run
-r23 (runs/r23_release.rst) built it, and the sign-off of its database
-reads **SIGNOFF PASS** (28 passed), as does ``--release`` (29 passed). Two
-targets of release 1.1, setup at SS and hold at FF, and the starting
-utilization are missed, and stand as open items with their figures and
-causes (section 1.5).
+hand-off views, adds spare cells and a skew stage, and removes 31
+flip-flops that held a constant. Release 1.1 is commit 8405ec9. Run r25
+(runs/r25_release.rst) built it by one ``make signoff`` from an empty
+build folder on a clean clone of that commit, and the sign-off of its
+database reads **SIGNOFF PASS** (28 passed), as does ``--release``
+(29 passed). Every target of release 1.1 is met. The starting
+utilization is missed and stands as an open item with its figure and
+cause (section 1.5). A first build of release 1.1, run r23 at commit
+3d3048c, also read SIGNOFF PASS, after a second pass, and missed the
+setup and hold targets (section 1.6).
 
 1.1 Changes
 -----------
@@ -38,8 +41,16 @@ The changes and their reasons are listed below.
   off the critical paths to smaller sizes and higher thresholds with a
   setup margin of 60 ps at SS, then repairs the slews that this leaves.
 - Setup margin. The global route repairs setup to 50 ps at SS in place of
-  25 ps, since run r21 lost 41 ps between the global route's estimates
-  and the extracted wires.
+  25 ps, on signal wires 1.25 times the platform's resistance and
+  capacitance, since run r21 lost 41 ps and run r23 58 ps between the
+  global route's estimates and the extracted wires, mostly at x1 drivers
+  on long nets (run r24).
+- Port registers. The tree stage, the skew stage and the clock report
+  count the port registers as the sign-off does, every input but the
+  clocks and ``scan_en`` and every output, so the scan chain ends are
+  balanced too. The tree stage finds the balancing chains below a unit's
+  clock gate by their prefixed names. In run r23 four sequencer chain ends
+  were left 63.3 ps after the mean at SS (run r25, section 2).
 - Outline. The floorplan keeps the outline frozen with the RTL (core
   202.50 x 126.63 um, die 206.82 x 130.95 um). Run r21's floorplan had
   sized the core from the smaller netlist and moved the die off the
@@ -56,16 +67,20 @@ The changes and their reasons are listed below.
   low, outputs open, FIRM and dont_touch from the placement stage on, out
   of the scan chains (integration notes, section 11).
 - Routed ECO. The detailed router of this OpenROAD keeps the wires of only
-  the nets that it routes, so the routed ECO now routes every signal net
-  again from its guides and stops on any net left unwired. A skew stage
-  after it swaps the clock cells of the latest registers to SLVT, which
-  keeps the routed wires (``flow/skew_eco.tcl``).
+  the nets that it routes, so the routed ECO routes every signal net
+  again from its guides and stops on any net left unwired. It repairs
+  setup to 30 ps and hold to 13 ps on the extracted wires, above the
+  targets of +25 and +10 ps by what its own route may change. Ahead of it, a skew stage swaps the clock
+  cells of port registers more than 25 ps after the mean at SS to SLVT,
+  which keeps the routed wires (``flow/skew_eco.tcl``), and the ECO then
+  repairs the hold that the swaps take.
 - Timing models. Each corner has a late and an early model. The model
   writer's output is the template, and the clock-to-output tables of
   both are measured again on the flat netlist with the block's derates,
   from the latest and the earliest path, at every load. ``make
   views-check`` judges both at 13 loads and fails beyond 2 ps on the
-  unsafe side (integration notes, sections 4.2 and 10).
+  unsafe side (integration notes, sections 4.2 and 10). The input setup
+  and hold checks are the writer's single values (section 1.5).
 - Queue bank probe. A second build of the testbench binds a probe into
   each queue macro and fails a macro clock edge without its enable or a
   row written twice without a read. It catches the write clock gate held
@@ -83,64 +98,85 @@ The changes and their reasons are listed below.
 
 The targets of release 1.1 are the project's own, judged by ``make power``
 and ``make targets`` on the final database against release 1.0's figures
-of run r18. The table gives both releases side by side.
+of run r18. The table gives both releases side by side, with the first
+build of release 1.1, run r23, beside them.
 
-=================================================  ================  ===========  ===========
-Figure                                             1.1 target        1.0 (r18)    1.1 (r23)
-=================================================  ================  ===========  ===========
-Full-load cell power at TT, clock tree included    at most 9.97 mW   11.076 mW    9.841 mW
-Register clock-pin slew at TT                      at most 54 ps     59.7 ps      37.5 ps
-Port-register skew of core_clk, worst corner       at most 52.9 ps   53.1 ps      34.1 ps
-Sequencer simple-only against full load            at most 9%        9.8%         7.6%
-Idle cell power against full load                  at most 15%       11.7%        9.5%
-Setup at SS, ``func`` and ``shift``                at least +25 ps   +33.3 ps     +1.8 ps
-Hold at FF, ``func`` and ``shift``                 at least +10 ps   +10.5 ps     +4.1 ps
-=================================================  ================  ===========  ===========
+=================================================  ================  ===========  ===========  ===========
+Figure                                             1.1 target        1.0 (r18)    1.1 (r25)    r23
+=================================================  ================  ===========  ===========  ===========
+Full-load cell power at TT, clock tree included    at most 9.97 mW   11.076 mW    9.907 mW     9.841 mW
+Register clock-pin slew at TT                      at most 54 ps     59.7 ps      38.5 ps      37.5 ps
+Port-register skew of core_clk, worst corner       at most 52.9 ps   53.1 ps      23.8 ps      34.1 ps
+Sequencer simple-only against full load            at most 9%        9.8%         7.8%         7.6%
+Idle cell power against full load                  at most 15%       11.7%        10.0%        9.5%
+Setup at SS, ``func`` and ``shift``                at least +25 ps   +33.3 ps     +109.5 ps    +1.8 ps
+Hold at FF, ``func`` and ``shift``                 at least +10 ps   +10.5 ps     +13.4 ps     +4.1 ps
+=================================================  ================  ===========  ===========  ===========
 
 Other figures of both releases follow. The block's totals rest on the
 macros' typical-only views and the specification's adder, so they are
 estimates and move only by the cells.
 
 =============================  ======================  =====================  =====================
-Figure                         Limit                   1.0 (r18)              1.1 (r23)
+Figure                         Limit                   1.0 (r18)              1.1 (r25)
 =============================  ======================  =====================  =====================
-Setup slack, SS / TT / FF      0                       +33.3 / +230.1 /       +1.8 / +211.6 /
-                                                       +300.7 ps              +295.1 ps
-Hold slack, SS / TT / FF       0                       +22.7 / +19.4 /        +20.3 / +12.4 /
-                                                       +10.5 ps               +4.1 ps
-Port register skew, SS/TT/FF   58.8 ps                 53.1 / 41.6 / 34.4 ps  34.1 / 30.8 / 29.7 ps
-Mean insertion, skew at SS     (reported)              424.1 ps, 96.1 ps      343.3 ps, 84.0 ps
-Worst slew                     320 ps                  269.3 ps SS            279.5 ps SS
-Static IR drop VDD / VSS       2.4% (3% at 1.25x)      1.21% / 0.96%          1.19% / 0.95%
-Full-load power *              (reported)              54.61 mW               53.38 mW
-Simple-only, idle power *      (reported)              37.58, 25.90 mW        36.30, 25.54 mW
-Cells, simple-only and idle    (reported)              12.974, 1.298 mW       11.692, 0.936 mW
-SLVT share                     32%                     8.4%                   8.9% (4,247 of 47,653)
-Cells at synthesis, placed     about 48,000            41,845, 49,176         40,553, 47,653
+Setup slack, SS / TT / FF      0                       +33.3 / +230.1 /       +109.5 / +244.2 /
+                                                       +300.7 ps              +311.1 ps
+Hold slack, SS / TT / FF       0                       +22.7 / +19.4 /        +12.9 / +13.8 /
+                                                       +10.5 ps               +13.4 ps
+Port register skew, SS/TT/FF   58.8 ps                 53.1 / 41.6 / 34.4 ps  23.8 / 16.3 / 14.1 ps
+Mean insertion, skew at SS     (reported)              424.1 ps, 96.1 ps      327.7 ps, 79.2 ps
+Worst slew                     320 ps                  269.3 ps SS            266.7 ps SS
+Static IR drop VDD / VSS       2.4% (3% at 1.25x)      1.21% / 0.96%          1.19% / 0.97%
+Full-load power *              (reported)              54.61 mW               53.44 mW
+Simple-only, idle power *      (reported)              37.58, 25.90 mW        36.41, 25.60 mW
+Cells, simple-only and idle    (reported)              12.974, 1.298 mW       11.803, 0.995 mW
+SLVT share                     32%                     8.4%                   11.2% (5,358 of 47,677)
+Cells at synthesis, placed     about 48,000            41,845, 49,176         40,553, 47,677
 Starting utilization           48%                     47.95%                 47.46%
 Die area                       27,100 um2              27,083 um2             27,083 um2
 =============================  ======================  =====================  =====================
 
+Against r23, setup at SS gains 107.7 ps from the repair on scaled wires
+and the ECO's margin, and hold at FF 9.3 ps from the ECO's margin. The
+setup repair on scaled wires swaps more cells to faster thresholds (SLVT
+11.2% against 8.9%), so cell power at full load is 0.066 mW higher, 0.063
+mW under the target.
+
 1.3 Build and verdicts
 ----------------------
 
-Run r23 built the layout by ``make signoff`` from an empty build folder
-on a clean clone of commit 5091214, and took the views' scripts of commit
-cfe4737 before its views step, which changes no layout input. Its
-sign-off failed on the port register skew alone (63.3 ps at SS against
-58.8 ps, four ``u_sequencer/row_q`` registers clocked 63 ps after the
-mean). Commit 6d3c4dd added the skew stage, and ``make signoff`` ran again
-on the same build folder, which remade the skew stage, the finish, the
-GDS, the views and every check. Its sign-off reads **SIGNOFF PASS** (28
-passed, lock, frozen, antenna, rebuilt, levels and record not
-applicable), and 8 of its 9 steps pass. The ``targets`` step fails on the
-setup and hold targets and on the starting utilization (section 1.5).
-``signoff run signoff/polecat_ms.toml --release`` on the same build folder
-reads **SIGNOFF PASS** (29 passed; lock, frozen, antenna, rebuilt and
-levels not applicable; runs/r23_release_verdict.txt). The first ``make signoff`` of r23 took 2 h 28 min,
-its layout 2 h 13 min with the routed ECO's full route (40 min), and the
-second 26 min, its layout step 4 min. Release 1.0's took 3 h 37 min
-(r18).
+Run r25 built release 1.1 by ``make signoff`` from an empty build folder
+on a clean clone of commit 8405ec9, from 06:19:55 to 08:48:23 UTC
+(2 h 28 min 28 s, the layout step 7,943 s of it). Its sign-off reads
+**SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and
+record not applicable), and 8 of its 9 steps pass. The ``targets`` step
+fails on the starting utilization alone (section 1.5), and every target
+of release 1.1 passes in ``make targets`` and ``make power``. ``signoff
+run signoff/polecat_ms.toml --release`` on the same build folder reads
+**SIGNOFF PASS** (29 passed; runs/r25_release_verdict.txt).
+The stage times of the layout follow.
+
+=====================================  ==========
+Stage                                  Time (s)
+=====================================  ==========
+Floorplan, scan swap and grid          54.3
+Global placement                       228.6
+Scan stitch and placement              67.2
+Clock tree                             505.7
+Tree repair                            541.3
+Global route                           1,580.9
+Detailed route                         2,186.7
+Skew stage                             141.2
+Routed ECO repair                      132.8
+Routed ECO route (every signal net)    2,322.3
+Finish                                 79.3
+=====================================  ==========
+
+The checks after the layout took 463 s (views), 129 s (read-back), 18 s
+(scan shift), 812 s (sign-off), 97 s (targets), 56 s (clock report),
+515 s (power) and 1 s (four-state simulation), in four groups side by
+side. Release 1.0's ``make signoff`` took 3 h 37 min (r18).
 
 1.4 Spare cells and timing models
 ---------------------------------
@@ -152,7 +188,7 @@ LVS and routing, pass without an ``[[allow]]`` entry. On run r21's views
 the late and early models lie no more than 0.01 ps on the unsafe side of
 the flat timing at any of 13 loads from 1.44 to 92.16 fF, and the model
 writer's own late model falls 27.8 ps short at 92.16 fF at SS. The
-read-back of r23's views passes 19 of 19, with no check, arc or load
+read-back of r25's views passes 19 of 19, with no check, arc or load
 point of either model on the unsafe side of the flat timing (0.00 ps at
 worst at SS, TT and FF).
 
@@ -162,39 +198,29 @@ worst at SS, TT and FF).
 The open items of release 1.1 are listed below, each with its figure
 and cause.
 
-- Setup at SS reads +1.8 ps against the target of +25 ps. The merge's
-  wire-bound inputs lose 41 to 69 ps between the global route's estimates
-  and the extracted wires, mostly at x1 drivers whose routed nets come
-  out 1.3 to 1.75 times their estimated capacitance. Run r21 repaired to
-  25 ps at global route and read -17.6 ps extracted. Run r23 repaired to
-  50 ps, read -8.1 ps extracted, and +1.8 ps after the routed ECO. A
-  third attempt, run r24 (runs/r24_setup_wires.rst), repairs setup on
-  wires 1.25 times the estimate, and reads +81.0 ps at global route and
-  +78.0 ps extracted on its routed database, with cells at 9.869 mW. It
-  is on the main branch after release 1.1. Its routed ECO read +78.2 ps,
-  and its skew stage stopped on its guard, with hold at -4.1 ps at SS
-  after 27 swaps, so it has no finish, views or sign-off.
-- The skew stage swaps clock cells by arrival alone and does not weigh
-  the slack of the paths at the registers below them (run r24).
-- Hold at FF reads +4.1 ps against the target of +10 ps, in ``func`` and
-  ``shift``. The global route repairs hold to 20 ps on estimates (+19.0
-  ps there), and the extracted wires read +5.2 ps. The routed ECO repairs
-  hold only where it fails. Run r21 read +12.0 ps. No second attempt has
-  run.
 - The starting utilization is 47.46% against 48% (within 0.5 points in
   ``make targets``). The outline was frozen with the RTL at 47.95%, and
-  the smaller netlist of the narrowed RTL keeps it.
+  the smaller netlist of the narrowed RTL keeps it, since the chip's
+  floorplan and the bumps are drawn to it.
+- Cell power at full load is 9.907 mW, 0.063 mW under the target of
+  9.97 mW. The setup repair on scaled wires took the SLVT share from
+  8.9% to 11.2%.
 - At a release the sign-off counts no extra bench, so the queue bank's
   write-gate mutant still survives there (29 of 30).
-- The models' setup and hold checks are single values that do not follow
-  the chip driver's slew. At SS a 20 ps input transition cut the worst
-  setup slack of an input group by up to 7.8 ps in flat timing
+- The models' setup and hold checks are the writer's single values,
+  which do not follow the chip driver's slew. At SS they lie up to 7.8 ps
+  short of flat timing for a 20 ps input transition and 31.0 ps for
+  80 ps (run r23's views). The main branch after the release writes them
+  as tables of the input transition and judges them in the read-back
   (integration notes, section 4.2).
-- Design review rows T2 to T6 are covered in part or open (design review,
-  section 3).
+- The routed ECO routes the whole block again (39 min in r25), because
+  the detailed router of this OpenROAD keeps the wires of only the nets
+  that it routes.
+- Design review rows T4 and T5 are open, since no metal-only ECO has been
+  made, and T6 is covered in part (design review, section 3).
 
-1.6 Earlier build r21
----------------------
+1.6 Earlier builds r21 and r23
+------------------------------
 
 Run r21 (runs/r21_candidate.rst) was the first full build of the 1.1
 changes, from commit b3e5678. Its routed ECO's route kept the wires of
@@ -202,14 +228,29 @@ only 66 of 49,451 nets, its die had shrunk off the bumps, and its routed
 database read -17.6 ps of setup at SS and a sequencer share of 12.3%.
 Each of these led to a change above.
 
-1.7 Rebuilding release 1.0
---------------------------
+Run r23 (runs/r23_release.rst) built commit 5091214 by ``make signoff``
+from an empty build folder. Its sign-off failed on the port register skew
+(63.3 ps at SS against 58.8 ps, four ``u_sequencer/row_q`` chain ends 63
+ps after the mean, which the tree stage's port list left out). A skew
+stage after the routed ECO (commit 6d3c4dd) brought them to 34.1 ps, and
+a second ``make signoff`` on the same build folder read SIGNOFF PASS, as
+did ``--release``. Commit 3d3048c named that build release 1.1 with
+setup at +1.8 ps at SS and hold at +4.1 ps at FF, both under their
+targets. Run r24 (runs/r24_setup_wires.rst) then repaired setup on scaled
+wires (+78.0 ps extracted), and its skew stage, after the ECO's route,
+took 36.5 ps of hold at SS with no stage after it to repair that. Run r25
+counts the port registers as the sign-off does, runs the skew stage
+ahead of the routed ECO and gives the ECO its margins.
 
-Release 1.0 is rebuilt from its commit on a clean clone, with
-``git checkout 41ca48a`` and then ``make signoff`` from an empty build
-folder. Run r19 rebuilt its layout from that commit, by ``make finish``
-through the detailed route, and its global route repeated r18's (setup +25.3 ps at SS and the same
-hold buffer counts).
+1.7 Rebuilding releases 1.0 and 1.1
+-----------------------------------
+
+Either release is rebuilt from its commit on a clean clone, with ``git
+checkout 41ca48a`` (release 1.0) or ``git checkout 8405ec9`` (release
+1.1) and then ``make signoff`` from an empty build folder. Run r19
+rebuilt release 1.0's layout from its commit, by ``make finish`` through
+the detailed route, and its global route repeated r18's (setup +25.3 ps
+at SS and the same hold buffer counts). Run r25 is release 1.1's build.
 
 2 Release 1.0
 =============

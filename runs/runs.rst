@@ -374,3 +374,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 0 router markers
      - not counted
      - 13,027 design area (global route)
+   * - r25 release 1.1: one ``make signoff`` from an empty build folder; port registers as sign-off counts them, skew stage ahead of the routed ECO, ECO margins of 30 and 13 ps
+     - 8405ec9
+     - the whole ``make signoff`` (2 h 28 min 28 s, layout 7,943 s with the routed ECO's full route of 2,322 s); SIGNOFF PASS (28 passed), 8 of 9 steps (targets: utilization); ``--release`` SIGNOFF PASS (29 passed); every release 1.1 target met
+     - +109.5 extracted
+     - 0
+     - +13.4 extracted
+     - 0
+     - 0 router markers after the route and after the ECO route; DRC deck passed
+     - 47,677 (``make targets``)
+     - 5,872.8 (sign-off)
+   * - r26 views of r25's final database with the input constraint tables
+     - eb89086
+     - ``make views`` (18 min 57 s) and ``make views-check`` (15 min 34 s, 19 of 19, 0.00 ps unsafe at SS, TT and FF) in a clone of their own; no layout stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

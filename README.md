@@ -12,7 +12,7 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 ![Units, macros and signal pins of the released database](runs/polecat_ms_units.png)
 
-The picture shows run r23's final database, the signed build of release
+The picture shows run r25's final database, the signed build of release
 1.1, with its cells coloured by unit: the input buffer (orange) and
 steering (yellow) along the west edge beside the decode-group pins, the
 simple decoders (green), complex decoder (teal), sequencer (blue) and merge
@@ -25,65 +25,66 @@ clocks and resets on the north, scan on the south. The routed layout is in
 ## Targets and results
 
 The table lists each target of the specification against the figure of
-run r23 (release 1.1, commit 6d3c4dd's build), with the check that gave it.
+run r25 (release 1.1, the build of commit 8405ec9), with the check that
+gave it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r23 |
-| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r23 |
-| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r23 |
-| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r23 |
-| Core clock at SS | 1.176 ns, WNS 0 | +1.8 ps extracted, TNS 0 (TT +211.6 ps, FF +295.1 ps); release 1.1 target +25 ps missed | sign-off `slack`, run r23 |
-| Hold at FF | 0 | +4.1 ps in func and shift; +20.3 ps SS, +12.4 ps TT; release 1.1 target +10 ps missed | sign-off `slack`, run r23 |
-| Routing overflow | 0 | 0 at global route | global route, run r23 |
-| Routed DRC | 0 | 0 router markers; sign-off routing 0 violations and 0 shorts; the DRC deck passes | sign-off `routing` and `drc`, run r23 |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r23 |
-| Clock slew at registers (TT) | 60 ps | 37.5 ps at most, 0 of 4,765 pins over (release 1.0: 59.7 ps) | sign-off `clocks`, run r23 |
-| Port register skew | 58.8 ps | 34.1 ps SS, 30.8 ps TT, 29.7 ps FF, no port register over | sign-off `clocks`, run r23 |
-| Skew and insertion of core_clk | (reported) | skew 84.0 ps SS, 53.2 ps FF; mean insertion 343.3 ps SS, 200.7 ps FF; port registers -15.3 to +27.9 ps SS from the mean, none outside the project's +-30 ps | `make clock-report` with sign-off's SPEF, run r23 |
-| Cells | about 48,000 | 40,553 at synthesis, 47,653 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r23 |
-| SLVT share | 32% at most | 8.9% (4,247 of 47,653 cells) of the final database and netlist | `make targets`, run r23 |
-| Starting utilization | 48% | 47.46% on the outline frozen with the RTL (core 202.50 x 126.63 um); missed, open item | `make targets`, run r23 |
-| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.19% VDD and 0.95% VSS at full load, 1.49% and 1.19% at 1.25 times, at the bumps | sign-off `ir` and `make power`, run r23 |
-| Full-load power | (reported) | 53.38 mW (cells 9.841 mW, macros 43.53 mW at the specification's adder, an estimate); simple-only 36.30 mW, idle 25.54 mW | sign-off `power` and `make power`, run r23 |
-| Idle power | 15% of full load | 9.5% of cell power (0.936 against 9.841 mW) | `make power`, run r23 |
-| Simple-only sequencer power | 10% of its full-load figure | 7.6% (0.042 against 0.553 mW; 6.4% with its clock tree) | `make power`, run r23 |
-| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist | `make power`, run r23 |
-| Memory BIST | all 14 macros, pass over AHB-Lite | the bench's BIST test passes on the final netlist from all four starts, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, run r23 |
-| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r23 |
-| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, run r23 |
-| Mutants caught | 85% and 70% | 100% and 100% with the queue bank probe; 29 of 30 at a release, which counts no extra bench | sign-off `mutants`, run r23 |
+| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r25 |
+| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r25 |
+| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r25 |
+| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r25 |
+| Core clock at SS | 1.176 ns, WNS 0 | +109.5 ps extracted, TNS 0 (TT +244.2 ps, FF +311.1 ps); release 1.1 target +25 ps met | sign-off `slack`, run r25 |
+| Hold at FF | 0 | +13.4 ps in func and shift; +12.9 ps SS, +13.8 ps TT; release 1.1 target +10 ps met | sign-off `slack`, run r25 |
+| Routing overflow | 0 | 0 at global route | global route, run r25 |
+| Routed DRC | 0 | 0 router markers; sign-off routing 0 violations and 0 shorts; the DRC deck passes | sign-off `routing` and `drc`, run r25 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r25 |
+| Clock slew at registers (TT) | 60 ps | 38.5 ps at most, 0 of 4,765 pins over (release 1.0: 59.7 ps) | sign-off `clocks`, run r25 |
+| Port register skew | 58.8 ps | 23.8 ps SS, 16.3 ps TT, 14.1 ps FF, no port register over | sign-off `clocks`, run r25 |
+| Skew and insertion of core_clk | (reported) | skew 79.2 ps SS, 39.6 ps FF; mean insertion 327.7 ps SS, 196.5 ps FF; port registers -23.2 to +23.8 ps SS from the mean, none outside the project's +-30 ps | `make clock-report` with sign-off's SPEF, run r25 |
+| Cells | about 48,000 | 40,553 at synthesis, 47,677 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r25 |
+| SLVT share | 32% at most | 11.2% (5,358 of 47,677 cells) of the final database and netlist | `make targets`, run r25 |
+| Starting utilization | 48% | 47.46% on the outline frozen with the RTL (core 202.50 x 126.63 um); missed, open item | `make targets`, run r25 |
+| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.19% VDD and 0.97% VSS at full load, 1.48% and 1.21% at 1.25 times, at the bumps | sign-off `ir` and `make power`, run r25 |
+| Full-load power | (reported) | 53.44 mW (cells 9.907 mW, macros 43.53 mW at the specification's adder, an estimate); simple-only 36.41 mW, idle 25.60 mW | sign-off `power` and `make power`, run r25 |
+| Idle power | 15% of full load | 10.0% of cell power (0.995 against 9.907 mW) | `make power`, run r25 |
+| Simple-only sequencer power | 10% of its full-load figure | 7.8% (0.042 against 0.544 mW; 6.3% with its clock tree) | `make power`, run r25 |
+| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist | `make power`, run r25 |
+| Memory BIST | all 14 macros, pass over AHB-Lite | the bench's BIST test passes on the final netlist from all four starts, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, run r25 |
+| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r25 |
+| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, run r25 |
+| Mutants caught | 85% and 70% | 100% and 100% with the queue bank probe; 29 of 30 at a release, which counts no extra bench | sign-off `mutants`, run r25 |
 
 ## Status: release 1.1 signed off, with open items
 
-**Release 1.1 reads SIGNOFF PASS, and SIGNOFF PASS with `--release`.** Run r23 built the layout by `make
-signoff` from an empty build folder on a clean clone of commit 5091214
-(views from commit cfe4737's scripts, no layout input changed), and after
-its sign-off failed the port register skew alone, `make signoff` ran again
-on the same build folder at commit 6d3c4dd, which added the skew stage and
-remade it, the finish, the GDS, the views and every check. Its sign-off
-reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels
-and record not applicable), and 8 of 9 project steps pass: `targets` fails
-on the setup and hold targets of release 1.1 and on the starting
-utilization, each an open item in signoff/pending. `signoff run
-signoff/polecat_ms.toml --release` on the same build folder reads
-**SIGNOFF PASS** (29 passed; runs/r23_release_verdict.txt). The
-commits from 6d3c4dd to 3d3048c change only documents, run records and
-the open items, and **commit 3d3048c is release 1.1**. The main branch
-after it repairs setup at global route on wires 1.25 times the estimate
-(commit 8e1df6c, run r24: +78.0 ps extracted at SS on the routed
-database against r23's -8.1 ps), which no signed build has used yet: on
-r24 the skew stage stopped on its hold guard. Release notes: doc/release.rst, section 1 (figures of both
-releases side by side in section 1.2). Run record: runs/r23_release.rst.
+**Release 1.1 is commit 8405ec9, and reads SIGNOFF PASS, and SIGNOFF PASS
+with `--release`.** Run r25 built it by one `make signoff` from an empty
+build folder on a clean clone of that commit, in 2 h 28 min 28 s. Its
+sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt,
+levels and record not applicable), and 8 of 9 project steps pass: `targets`
+fails on the starting utilization alone, an open item in signoff/pending.
+`signoff run signoff/polecat_ms.toml --release` on the same build folder
+reads **SIGNOFF PASS** (29 passed; runs/r25_release_verdict.txt). Every
+target of release 1.1 is met. Release notes: doc/release.rst, section 1
+(figures of both releases side by side in section 1.2). Run record:
+runs/r25_release.rst. The figures of this README come from run r25.
 
-Release 1.1 against release 1.0 (run r18): full-load cell power 9.841
-against 11.076 mW, register clock-pin slew 37.5 against 59.7 ps at TT,
-port skew 34.1 against 53.1 ps, idle 9.5% against 11.7%, sequencer
-simple-only 7.6% against 9.8%, setup +1.8 against +33.3 ps at SS, hold
-+4.1 against +10.5 ps at FF.
+Release 1.1 against release 1.0 (run r18): full-load cell power 9.907
+against 11.076 mW, register clock-pin slew 38.5 against 59.7 ps at TT,
+port skew 23.8 against 53.1 ps, idle 10.0% against 11.7%, sequencer
+simple-only 7.8% against 9.8%, setup +109.5 against +33.3 ps at SS, hold
++13.4 against +10.5 ps at FF.
+
+The main branch after commit 8405ec9 adds, outside the layout, the input
+setup and hold checks of the timing models as tables of the input
+transition with their read-back (integration notes, section 4.2), the
+store macro gates' clock arrivals in the clock report, and documents and
+run records. These scripts ran on run r25's database (runs/r25_release.rst,
+section 5), not in a `make signoff` of their own.
 
 **Release 1.0** is commit 41ca48a (run r18, SIGNOFF PASS with
-`--release`); doc/release.rst, section 1.7, says how to rebuild it.
+`--release`); doc/release.rst, section 1.7, says how to rebuild either
+release.
 
 What the integrator receives: the hand-off views (`make views`, with a
 late and an early timing model of each corner) and the integration notes
@@ -91,9 +92,9 @@ late and an early timing model of each corner) and the integration notes
 plan, section 8.5); release 1.1 changed it once, to remove 31 constant
 flip-flops.
 
-The sign-off of run r23's final database (the sign-off step of the second
-`make signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`),
-check by check:
+The sign-off of run r25's final database (the sign-off step of `make
+signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`), check by
+check:
 
 | Check | Result |
 | --- | --- |
@@ -101,21 +102,21 @@ check by check:
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | pass |
 | goals | pass: die area 27,083 um2 against 27,100, and the four bench goals |
 | faults | pass: the stuck data bit planted in queue bank 3 fails the bench's BIST run |
-| power, ir | pass: 53.38 mW, 1.19% drop on VDD and 0.95% on VSS |
+| power, ir | pass: 53.44 mW, 1.19% drop on VDD and 0.97% on VSS |
 | routing, lvs, drc | pass: 0 violations, 0 shorts, 0 open nets; the DRC deck passes |
-| slack | pass: setup +1.8 ps SS, hold +20.3 ps SS, +12.4 ps TT, +4.1 ps FF, func and shift |
-| clocks | pass: port skew 34.1 ps SS, clock-pin slew at most 37.5 ps at TT |
-| electrical | pass: worst slew 279.5 ps at SS against 320 ps |
+| slack | pass: setup +109.5 ps SS, hold +12.9 ps SS, +13.8 ps TT, +13.4 ps FF, func and shift |
+| clocks | pass: port skew 23.8 ps SS, clock-pin slew at most 38.5 ps at TT |
+| electrical | pass: worst slew 266.7 ps at SS against 320 ps |
 | record | not applicable in this run: it wrote its 23 figures to `runs/signoff.csv` (`--record`) |
 | lock, antenna, levels, frozen, rebuilt | not applicable (the build clone had no lock folder beside it; no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view) |
 
-The project's own steps of the second `make signoff` (`build/signoff/status`):
-views 12 min 55 s, their read-back 19 of 19, scan shift of the routed
+The project's own steps of the same `make signoff` (`build/signoff/status`):
+views 7 min 43 s, their read-back 19 of 19, scan shift of the routed
 netlist through all 16 chains, `make power` 35 of 35 with the release 1.1
 targets, four-state simulation and the clock report pass; `make drop
-targets` fails 4 of its checks (utilization 47.46%, setup, hold in func and
-shift). The four-state simulation (RTL) and scan shift of the placed netlist
-also pass in CI (tests/ci.sh).
+targets` fails 1 of its checks (utilization 47.46%). The four-state
+simulation (RTL) and scan shift of the placed netlist also pass in CI
+(tests/ci.sh).
 
 ## Running
 
@@ -159,47 +160,34 @@ registry.
 
 ## Open items
 
-Release 1.1 (run r23; signoff/pending and doc/release.rst, section 1.5):
+Release 1.1 (run r25; signoff/pending and doc/release.rst, section 1.5):
 
-- Setup at SS reads +1.8 ps against the release 1.1 target of +25 ps. The
-  merge's wire-bound inputs lose 41 to 69 ps between the global route's
-  estimates and the extracted wires, mostly at x1 drivers whose routed
-  nets come out 1.3 to 1.75 times their estimated capacitance. Run r21
-  repaired to a 25 ps margin at global route (-17.6 ps extracted), r23 to
-  50 ps (-8.1 ps extracted, +1.8 ps after the routed ECO). Run r24, on the
-  main branch after the release, repairs setup on wires 1.25 times the
-  estimate and reads +78.0 ps extracted on its routed database
-  (runs/r24_setup_wires.rst), +78.2 ps after its routed ECO route, but
-  its skew stage stopped on its guard (hold -4.1 ps at SS after 27 swaps),
-  so it has no finish, views or sign-off.
-- The skew stage swaps clock cells by arrival alone and does not weigh
-  the slack of the paths at the registers below them. On r23 it kept
-  setup and hold; on r24 it took 36.5 ps of hold at SS and stopped.
-- Hold at FF reads +4.1 ps in func and shift against the target of
-  +10 ps. The global route's estimates read +19.0 ps, the extracted wires
-  +5.2 ps, and the routed ECO repairs hold only where it fails. Run r21
-  read +12.0 ps.
 - The starting utilization is 47.46% against the specification's 48%
   (0.5 points allowed in `make targets`). The outline was frozen with the
   RTL at 47.95%, and the netlist without the 31 constant registers keeps
   it, since the chip's floorplan and the bumps are drawn to it.
-- The routed ECO routes the whole block again (40 min in r23), because
+- Cell power at full load is 9.907 mW against the release 1.1 target of
+  9.97 mW, 0.063 mW of margin. The setup repair on scaled wires took the
+  SLVT share from 8.9% (r23) to 11.2%.
+- The routed ECO routes the whole block again (39 min in r25), because
   the detailed router of this machine's OpenROAD keeps the wires of only
   the nets that it routes. With it, `make signoff` from an empty build
-  folder takes about 2 h 30 min (r23's first pass).
-- `make signoff` did not run in one piece on the release commit: r23's
-  first pass predates the skew stage, and the second pass remade the
-  stages from the skew stage on in the same build folder.
+  folder takes about 2 h 30 min.
 - At a release the sign-off counts no extra bench, so the queue bank's
   write-gate mutant, which the queue bank probe catches, still survives
   there (29 of 30).
 - Release 1.1's timing models carry single-value setup and hold checks,
   which at SS lie up to 7.8 ps short of flat timing for a 20 ps input
-  transition and 31.0 ps for 80 ps. The views step now writes them as
-  tables of the input transition, which the read-back judges (integration
-  notes, section 4.2).
-- Design review rows T2 to T6 are covered in part or open (design review,
-  section 3).
+  transition and 31.0 ps for 80 ps (run r23's views). The main branch
+  writes them as tables of the input transition, which the read-back
+  judges (integration notes, section 4.2); no `make signoff` has run
+  with them.
+- The models' generator and their read-back time the input checks by the
+  same method (one query per input, as the worst over its registers) and
+  share their port-SPEF code, so the read-back is not an independent
+  measurement of them.
+- Design review rows T4 and T5 are open, since no metal-only ECO has been
+  made, and T6 is covered in part (design review, section 3).
 - The fault list plants a fault in a queue bank only; the store macros'
   model is the PDK's and is not patched.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
