@@ -15,22 +15,16 @@ always-on supply, with two asynchronous clocks and full scan. Its ports,
 formats and registers are specified in the interface datasheet, and these
 notes give what the chip needs around it.
 
-Every figure below comes from run r23, the signed build of release 1.1,
-unless the text names another run (runs/r23_release.rst). Run r23 built the layout by ``make
-signoff`` from an empty build folder on a clean clone of commit 5091214.
-Its first sign-off failed only the skew at the port registers (63.3 ps
-against 58.8 ps at SS, on ``u_sequencer/row_q[2][8]``). Commit 6d3c4dd
-then added a skew ECO stage (``flow/skew_eco.tcl``), which swaps 67 clock
-cells above the latest registers to SLVT and adds no route, and ``make
-signoff`` ran again on the same build folder. It redid that stage, the
-finish, the GDS, the views and every check, and the sign-off reads
-SIGNOFF PASS with 28 checks passed. The views steps ran at commit
-cfe4737, which changes only the scripts of the views and no input of the
-layout. Eight of the project's nine scripted steps pass. ``make targets``
-fails on three release 1.1 targets (setup slack 1.8 ps at SS against
-25 ps, and hold slack 4.1 ps at FF in both modes against 10 ps) and on the
-starting utilization (47.46% against 48%), which stay open items. The
-outline is unchanged at 206.82 x 130.95 um.
+Every figure below comes from run r25, the signed build of release 1.1,
+unless the text names another run (run record r25). Run r25 replaces
+run r23, the first build of release 1.1. It built the layout, the views
+and every check in one ``make signoff`` from an empty build folder on a
+clean clone of commit 8405ec9, and the sign-off reads SIGNOFF PASS with
+28 checks passed. Eight of the project's nine scripted steps pass.
+``make targets`` meets every release 1.1 target (setup slack 109.5 ps at
+SS against 25 ps, and hold slack 13.4 ps at FF in both modes against
+10 ps) and fails only on the starting utilization (47.46% against 48%),
+which stays an open item. The outline is unchanged at 206.82 x 130.95 um.
 
 1 Outline and pins
 ==================
@@ -103,7 +97,7 @@ floorplan and writes the feed points into the sign-off configuration. The
 floorplan-stage estimate of this grid (``make drop``), with its currents
 scaled to the full-load power that the sign-off recorded (53.4 mW),
 reads 0.98% on VDD and 0.99% on VSS at these bumps, and the routed
-sign-off check 1.19% and 0.95% (section 9). Shifted by 25 um in x and y,
+sign-off check 1.19% and 0.97% (section 9). Shifted by 25 um in x and y,
 the grid would give the block four bumps a rail, and the same estimate
 then reads 1.37% on VDD and 1.36% on VSS (``make targets``).
 
@@ -135,32 +129,32 @@ first and last columns. The port budgets of section 4 count from the mean.
 ============  ======  ==========  =========  =========  =========  ==========
 Clock         Corner  Early min   Mid min    Mean       Mid max    Late max
 ============  ======  ==========  =========  =========  =========  ==========
-``core_clk``  SS      236.8       257.6      298.4      341.6      367.8
-``core_clk``  TT      179.9       194.8      224.4      255.3      273.5
-``core_clk``  FF      147.3       159.1      182.6      212.4      227.0
-``fab_clk``   SS      80.1        87.2       96.8       101.0      109.5
-``fab_clk``   TT      60.1        65.1       72.2       75.7       81.6
-``fab_clk``   FF      48.8        52.7       58.4       61.5       66.1
+``core_clk``  SS      229.1       249.2      285.8      328.4      352.6
+``core_clk``  TT      175.0       189.4      216.8      241.4      258.4
+``core_clk``  FF      144.3       155.7      178.7      195.4      210.8
+``fab_clk``   SS      79.9        87.0       96.7       101.0      109.4
+``fab_clk``   TT      60.0        65.0       72.1       75.6       81.6
+``fab_clk``   FF      48.7        52.6       58.3       61.4       66.0
 ============  ======  ==========  =========  =========  =========  ==========
 
 All figures are in ps, over 4,679 ``core_clk`` and 86 ``fab_clk``
 registers. The timing models state the spread with the derates as their
-clock tree paths (``core_clk`` 236.8 to 386.8 ps at SS and 147.3 to
-230.6 ps at FF, ``fab_clk`` 80.1 to 109.5 ps and 48.8 to 66.1 ps). These
+clock tree paths (``core_clk`` 229.1 to 376.4 ps at SS and 144.3 to
+221.8 ps at FF, ``fab_clk`` 79.9 to 109.4 ps and 48.7 to 66.0 ps). These
 match the early minimum and late maximum of the flat timing, except the
-latest ``core_clk`` path, which lies above the latest register by 19.0 ps
-at SS, 14.1 ps at TT and 3.6 ps at FF. At SS it is the clock pin of store
-macro 0 (``u_store/g_macro[0].u_ram/u_macro``, 386.8 ps), which the table
-leaves out. A chip
+latest ``core_clk`` path, which lies above the latest register by 23.9 ps
+at SS, 19.7 ps at TT and 11.0 ps at FF. At SS it is the read clock pin of
+the macro of queue bank 0 (``u_queue/g_bank[0].u_ram/u_macro``, 376.4 ps),
+which the table leaves out. A chip
 tree that takes the block as one sink should balance it to the mean, because
 the port budgets of the neighbours are counted from there.
 
 The block's own constraints drive every input, the clock ports included,
 from a ``BUFx2_ASAP7_75t_R``. The clock report (``make clock-report``),
 which times the final database with that driving cell on ``core_clk``,
-gives a mean of 343.3 ps at SS instead of 298.4 ps and 200.7 ps at FF
-instead of 182.6 ps. The separate OpenSTA check of the hand-off netlist
-with that driving cell was not repeated on run r23. The chip's own tree
+gives a mean of 327.7 ps at SS instead of 285.8 ps and 196.5 ps at FF
+instead of 178.7 ps. The separate OpenSTA check of the hand-off netlist
+with that driving cell was not repeated on run r25. The chip's own tree
 buffer takes the place of that driving cell, so its delay belongs to the
 chip's tree and the table above leaves it out.
 
@@ -225,13 +219,13 @@ Between two table points a chip's timer follows the straight line, so each
 table is also measured at the midpoint of every segment. Where the flat
 figure at a midpoint lies above the line, both points of the late table are
 raised by the difference, and where it lies below, both points of the early
-table are lowered by it. On run r23's views the late delays were raised by
-up to 1.66 ps and the early delays lowered by up to 3.62 ps.
+table are lowered by it. On run r25's views the late delays were raised by
+up to 1.77 ps and the early delays lowered by up to 3.71 ps.
 
 The late model's checks and latest arcs are therefore no smaller than the
 block's own flat timing with the same derates. Its clock to output is later
-than the earliest change at the port by up to 253.7 ps at SS, 183.1 ps at
-TT and 140.3 ps at FF on the views below, on ``rn_uop_valid``, whose latest
+than the earliest change at the port by up to 206.2 ps at SS, 156.4 ps at
+TT and 133.5 ps at FF on the views below, on ``rn_uop_valid``, whose latest
 path starts at the core reset synchroniser and passes the reset gate while
 the lane valid registers switch earlier. Hold on a path that starts at one
 of the block's outputs must therefore use the early model.
@@ -244,10 +238,10 @@ for minimum delays, in OpenSTA for example at SS:
    read_liberty -max polecat_ms_slow_late.lib
    read_liberty -min polecat_ms_slow_early.lib
 
-On run r23's views, with the block alone in a wrapper and 4 fF on its
-outputs, this gives 413.1 ps as the earliest clock to output of
+On run r25's views, with the block alone in a wrapper and 4 fF on its
+outputs, this gives 366.1 ps as the earliest clock to output of
 ``rn_uop_valid`` at SS, the early model's figure in the table below, and
-810.6 ps as the latest, the late model's own.
+627.2 ps as the latest, the late model's own.
 
 The writer's own clock-to-output tables lie close to the flat timing only
 up to about the 4 fF that the block allows on its outputs. At larger loads
@@ -256,8 +250,8 @@ later ``set_load`` in OpenSTA, keeps each output net's reduced parasitics
 from the first load that it times. The read-back of run r21's views, with
 the writer's models in place of the late models, gave the largest
 shortfalls below, in ps, over all outputs and both edges. This comparison
-was not repeated on run r23's views, whose measured late tables lie above
-the writer's by up to 26.8 ps in delay and 64.6 ps in transition at SS.
+was not repeated on run r25's views, whose measured late tables lie above
+the writer's by up to 27.3 ps in delay and 65.3 ps in transition at SS.
 
 =========  =======  =======  =======  =======  =======  =======
 Load (fF)  SS       SS       TT       TT       FF       FF
@@ -272,8 +266,8 @@ Load (fF)  SS       SS       TT       TT       FF       FF
 The measured tables of both models lie no more than 0.001 ps on the unsafe
 side of the flat timing at any corner, checked at every table point and
 midpoint from 1.44 to 92.16 fF (section 10). The midpoint correction makes
-them pessimistic between points, the late delays by up to 4.0 ps and the
-early delays by up to 3.6 ps, both on ``rn_uop[272]`` between 46 and 92 fF.
+them pessimistic between points, the late delays by up to 4.1 ps and the
+early delays by up to 3.7 ps, both on ``rn_uop[131]`` between 46 and 92 fF.
 
 The writer gives each input check a single value, timed from an ideal
 edge at the input. In both models the setup and hold constraint of every
@@ -294,46 +288,46 @@ and the read-back does not judge them there.
 
 The figures hold with propagated clocks. With ideal clocks OpenSTA takes
 the model's clock tree path out of every arc, as it clocks the registers
-inside at the pin's edge (on the late model of run r23, ``rn_uop[0]``
-then reads 65.2 ps at SS instead of 452.0 ps).
+inside at the pin's edge (on the late model of run r25, ``rn_uop[0]``
+then reads 70.0 ps at SS instead of 446.4 ps).
 
 The read-back (``make views-check``) gives the checks and latest arcs
 below, in ps against the clock pin's edge, each beside the block's own flat
 timing of the same paths (the hand-off netlist with its SPEF and the
 ``func`` SDC, with the block's derates, one corner in each session). Each
 figure is the worst of its port group, and the clock to output is read at
-4 fF. The views were written from run r23's final database, after the
-skew ECO, by the views steps of commit cfe4737.
+4 fF. The views were written from run r25's final database by the views
+steps of commit 8405ec9.
 
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
                                                      model    flat     model    flat     model    flat
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
-Decode group inputs     core     setup               120.5    120.5    47.8     47.8     35.9     35.9
-Decode group inputs     core     hold                216.0    216.0    169.3    169.3    145.0    145.0
-``rn_credit_return``    core     setup               -32.6    -32.6    -56.1    -56.1    -65.4    -65.4
-``rn_credit_return``    core     hold                164.1    164.1    140.4    140.4    124.5    124.5
-``bf_flush``            core     setup               0.9      0.9      -20.3    -20.3    -29.2    -29.2
-``bf_flush``            core     hold                203.2    203.2    162.4    162.4    143.5    143.5
-AHB-Lite inputs         fabric   setup               320.0    320.0    200.0    200.0    135.8    135.8
-AHB-Lite inputs         fabric   hold                17.6     17.6     18.0     18.0     19.2     19.2
-``scan_in[14:0]``       core     setup               -10.7    -10.7    -39.4    -39.4    -49.0    -49.0
-``scan_in[14:0]``       core     hold                226.2    226.2    180.5    180.5    156.4    156.4
-``scan_in[15]``         fabric   setup               106.1    106.1    77.7     77.7     60.9     60.9
-``scan_in[15]``         fabric   hold                -41.6    -41.6    -31.1    -31.1    -22.8    -22.8
-``dg_ready``            core     latest output       728.1    728.1    510.0    510.0    389.8    389.8
-``rn_uop_valid``        core     latest output       810.6    810.6    580.1    580.1    451.3    451.3
-``rn_uop``              core     latest output       541.8    541.8    381.6    381.6    291.6    291.6
-AHB-Lite outputs        fabric   latest output       437.6    437.6    297.0    297.0    217.6    217.6
-``scan_out[14:0]``      core     latest output       696.4    696.4    490.1    490.1    377.1    377.1
-``scan_out[15]``        fabric   latest output       433.8    433.8    301.1    301.1    226.3    226.3
-``core_clk``            core     latest insertion    386.8    367.8    287.6    273.5    230.6    227.0
-``fab_clk``             fabric   latest insertion    109.5    109.5    81.6     81.6     66.1     66.1
+Decode group inputs     core     setup               137.8    137.8    59.8     59.8     42.5     42.5
+Decode group inputs     core     hold                202.2    202.2    159.2    159.2    142.6    142.6
+``rn_credit_return``    core     setup               16.1     16.1     -27.2    -27.2    -50.4    -50.4
+``rn_credit_return``    core     hold                107.6    107.6    106.5    106.5    106.7    106.8
+``bf_flush``            core     setup               41.4     41.4     4.2      4.2      -18.2    -18.2
+``bf_flush``            core     hold                151.6    151.6    132.2    132.2    127.4    127.4
+AHB-Lite inputs         fabric   setup               318.8    318.8    199.2    199.2    135.3    135.3
+AHB-Lite inputs         fabric   hold                18.3     18.3     18.4     18.4     18.9     18.9
+``scan_in[14:0]``       core     setup               14.9     14.9     -23.4    -23.4    -39.6    -39.6
+``scan_in[14:0]``       core     hold                218.7    218.7    165.5    165.5    141.0    141.0
+``scan_in[15]``         fabric   setup               118.6    118.6    90.6     90.6     72.8     72.8
+``scan_in[15]``         fabric   hold                -51.2    -51.2    -41.2    -41.2    -32.6    -32.6
+``dg_ready``            core     latest output       577.8    577.8    425.3    425.3    342.1    342.1
+``rn_uop_valid``        core     latest output       627.2    627.2    470.6    470.6    389.5    389.5
+``rn_uop``              core     latest output       528.6    528.6    373.8    373.8    286.8    286.8
+AHB-Lite outputs        fabric   latest output       436.9    436.9    296.5    296.5    217.2    217.2
+``scan_out[14:0]``      core     latest output       696.8    696.8    489.8    489.8    376.8    376.8
+``scan_out[15]``        fabric   latest output       435.2    435.2    301.8    301.8    226.2    226.2
+``core_clk``            core     latest insertion    376.4    352.6    278.1    258.4    221.8    210.8
+``fab_clk``             fabric   latest insertion    109.4    109.4    81.6     81.6     66.0     66.0
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 
 No row lies on the unsafe side of the flat timing by 0.1 ps or more, and no
 model arc is later than the flat timing by more than 0.5 ps, except the
-latest insertion of ``core_clk``, which counts the store macro's clock pin
+latest insertion of ``core_clk``, which counts the queue macro's clock pin
 as section 3 describes.
 
 The read-back of the early models gives the early arcs below beside the
@@ -344,18 +338,18 @@ late model's and lie within 0.01 ps of the flat timing at every corner.
 Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
                                                      model    flat     model    flat     model    flat
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
-``dg_ready``            core     earliest output     512.8    512.8    373.2    373.2    294.6    294.6
-``rn_uop_valid``        core     earliest output     413.1    413.1    304.1    304.1    243.2    243.2
-``rn_uop``              core     earliest output     366.6    366.6    267.9    267.9    211.1    211.1
-AHB-Lite outputs        fabric   earliest output     200.6    200.6    143.4    143.4    110.0    110.0
-``scan_out[14:0]``      core     earliest output     394.0    394.1    289.4    289.5    229.0    229.0
-``scan_out[15]``        fabric   earliest output     367.9    367.9    260.9    260.9    198.3    198.4
-``core_clk``            core     earliest insertion  236.8    236.8    179.9    179.9    147.3    147.3
-``fab_clk``             fabric   earliest insertion  80.1     80.1     60.1     60.1     48.8     48.8
+``dg_ready``            core     earliest output     459.0    459.0    339.9    339.9    275.6    275.6
+``rn_uop_valid``        core     earliest output     366.1    366.2    276.7    276.7    228.7    228.7
+``rn_uop``              core     earliest output     360.9    360.9    264.6    264.6    209.6    209.6
+AHB-Lite outputs        fabric   earliest output     200.7    200.8    143.5    143.5    110.0    110.0
+``scan_out[14:0]``      core     earliest output     376.8    376.9    279.5    279.6    224.5    224.5
+``scan_out[15]``        fabric   earliest output     368.5    368.5    261.2    261.2    198.5    198.5
+``core_clk``            core     earliest insertion  229.1    229.1    175.0    175.0    144.3    144.3
+``fab_clk``             fabric   earliest insertion  79.9     79.9     60.0     60.0     48.7     48.7
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 
 No early arc of the table lies later than the flat timing (model less flat
-from -0.02 to 0.00 ps).
+from -0.03 to 0.00 ps).
 
 The read-back also judges the setup and hold constraint of every input in
 both models at nine transitions, the five table points and the four
@@ -496,11 +490,11 @@ Step   Access                          Expected
 While BIST runs, a write that sets ``CTRL.decode_enable``, a second start, a
 ``STORE_CMD`` and a ``PATCH`` write end with ERROR and change nothing, and
 ``dg_ready`` stays low. The testbench's BIST run issues this sequence from
-reset, including those refusals. In the sign-off of run r23 it passed on
+reset, including those refusals. In the sign-off of run r25 it passed on
 the final netlist from all four starting states, reading ``BIST_CTRL`` =
 ``0x6``. A stuck data bit planted in queue bank 3 failed it with
 ``BIST_FAIL`` = ``0x800`` in run r16 (runs/r16_bist.rst), which was not
-repeated on run r23. A test takes 2 x (2 x 256 + 64) x 10
+repeated on run r25. A test takes 2 x (2 x 256 + 64) x 10
 operations plus 3 cycles to drain the last compare.
 
 8 Scan
@@ -530,14 +524,14 @@ input and output delay and the setup uncertainty is 300 ps (the ``shift``
 SDC of the hand-off). In ``func``, ``scan_en`` must be held at 0, and the
 ``func`` SDC and the timing models hold it there by case analysis. The scan
 shift simulation (``make scan-shift``) passed on the routed hand-off
-netlist of run r23 through all 16 chains (20 of 20 checks), with all 14
+netlist of run r25 through all 16 chains (20 of 20 checks), with all 14
 macros clocked and no macro enable high or unknown in 632 shift cycles.
 
 9 Power and IR drop
 ===================
 
 The figures of this section come from ``make power`` on the signed database
-of run r23, with the activity of the bench's full-load, simple-only and idle
+of run r25, with the activity of the bench's full-load, simple-only and idle
 runs on the final netlist, at TT (0.70 V, 25 C) as the sign-off's ``power``
 check takes it. Every figure marked * is an estimate: the macros have
 typical-only views, and each store macro is charged 1.5 mW and each queue
@@ -546,15 +540,15 @@ macro 1.8 mW on top of its Liberty power, as the specification gives.
 =====================  ===========  =============  ========  ==========================================
 Power (mW)             Full load    Simple-only    Idle      Activity
 =====================  ===========  =============  ========  ==========================================
-Total *                53.375       36.296         25.540
-Standard cells         9.841        11.692         0.936     Full load: decoders and sequencer busy in
+Total *                53.441       36.408         25.600
+Standard cells         9.907        11.803         0.995     Full load: decoders and sequencer busy in
                                                              turn, queue written and read every cycle
-Of which clock tree    2.056        2.321          0.618     Simple-only: simple instructions at full
+Of which clock tree    2.058        2.337          0.656     Simple-only: simple instructions at full
                                                              rate, no store macro enabled
-Macros *               43.533       24.605         24.605    Idle: no input, queue drained, control
+Macros *               43.534       24.605         24.605    Idle: no input, queue drained, control
                                                              port quiet
-Store, 8 macros *      17.593       13.031         13.031
-Queue, 6 macros *      25.940       11.573         11.573
+Store, 8 macros *      17.592       13.031         13.031
+Queue, 6 macros *      25.942       11.573         11.573
 =====================  ===========  =============  ========  ==========================================
 
 By unit, cells only unless marked:
@@ -562,27 +556,27 @@ By unit, cells only unless marked:
 ==========================  ===========  =============  ========
 Unit (mW)                   Full load    Simple-only    Idle
 ==========================  ===========  =============  ========
-``u_input``                 0.770        1.684          0.022
-``u_steer``                 1.321        3.095          0.066
-Simple decoders             0.285        0.951          0.002
-``u_complex``               0.118        0.002          0.001
-``u_sequencer``             0.553        0.042          0.042
-``u_store``                 0.171        0.014          0.014
-``u_merge``                 0.999        1.040          0.012
-``u_queue``                 2.938        1.439          0.061
-``u_control``               0.079        0.079          0.076
+``u_input``                 0.787        1.720          0.024
+``u_steer``                 1.346        3.138          0.073
+Simple decoders             0.284        0.947          0.002
+``u_complex``               0.120        0.003          0.002
+``u_sequencer``             0.544        0.042          0.042
+``u_store``                 0.174        0.015          0.015
+``u_merge``                 1.001        1.047          0.012
+``u_queue``                 2.938        1.435          0.062
+``u_control``               0.080        0.080          0.077
 ``u_bist``                  0.079        0.063          0.063
 Root clock gates            0.010        0.008          0.002
-Top-level clock buffers     1.693        2.068          0.574
-Other top-level cells       0.826        1.208          0.003
-Queue macros *              25.940       11.573         11.573
-Store macros *              17.593       13.031         13.031
+Top-level clock buffers     1.708        2.085          0.615
+Other top-level cells       0.837        1.221          0.005
+Queue macros *              25.942       11.573         11.573
+Store macros *              17.592       13.031         13.031
 ==========================  ===========  =============  ========
 
-Idle cell power, clock tree included, is 9.5% of the full-load cell power
-(0.936 against 9.841 mW, limit 15%). The sequencer and expanders draw 7.6%
-of their full-load power in the simple-only run (0.042 against 0.553 mW,
-limit 10%; 6.4% with their clock tree). The store enables on average 1.948
+Idle cell power, clock tree included, is 10.0% of the full-load cell power
+(0.995 against 9.907 mW, limit 15%). The sequencer and expanders draw 7.8%
+of their full-load power in the simple-only run (0.042 against 0.544 mW,
+limit 10%; 6.3% with their clock tree). The store enables on average 1.948
 macros per cycle at full load and none in the other two runs, and at most
 four at any edge in each of the bench's eleven runs on the final netlist.
 In simple-only and idle the macros' figures are their leakage and the
@@ -591,13 +585,14 @@ adder alone, so they dominate the totals.
 Static IR drop, from the sign-off's ``ir`` check at full load and at 1.25
 times full load, with the bumps of section 2:
 
-======  ==================  ==================  ==================================
+======  ==================  ==================  ================================================
 Rail    Full load           1.25 times          Worst point
-======  ==================  ==================  ==================================
-VDD     1.188% (8.32 mV)    1.485% (10.40 mV)   queue bank 4 macro (186.0, 65.4)
-VSS     0.953% (6.67 mV)    1.191% (8.34 mV)    queue bank 1 macro (162.6, 65.4)
+======  ==================  ==================  ================================================
+VDD     1.187% (8.31 mV)    1.484% (10.39 mV)   queue bank 4 macro (186.0, 65.4)
+VSS     0.969% (6.79 mV)    1.212% (8.48 mV)    clock buffer ``clkbuf_2_3_0_core_clk_regs``
+                                                (157.2, 83.7)
 Limit   2.4%                3.0%
-======  ==================  ==================  ==================================
+======  ==================  ==================  ================================================
 
 The figures rest on the estimated power above (*). The drop is counted from
 the bumps down, with the 48 feed points that ``make bumps`` writes (16 on
@@ -734,16 +729,16 @@ read-back fails on a missing or unreadable view, a missing report section,
 a difference in pins or arcs, or a row or load point more than 2 ps on the
 unsafe side.
 
-On run r23, ``make views`` built every view from the final database, both
+On run r25, ``make views`` built every view from the final database, both
 timing models of each corner in one session of ``flow/model_tables.tcl``,
-and took about 13 min by the times of its files. ``make views-check`` then
+and took about 8 min by the times of its files. ``make views-check`` then
 passed all 19 of its checks. Every view was present and read, the outline
 read 206.820 x 130.950 um in the GDS and the LEF, and the LEF gave the 1,345
 signal pins of section 1, each a port of the netlist. No row of the 4 fF
 tables and no load point lay more than 0.01 ps on the unsafe side at any
 corner.
 
-The comparisons with other models were not repeated on run r23. On the
+The comparisons with other models were not repeated on run r25. On the
 release 1.0 layout rebuilt from commit 41ca48a, the release 1.0 models,
 written without derates, were read back in place of the late models, and
 the late side then failed at every corner with all 20 of its rows over
@@ -817,7 +812,7 @@ cells and their tie nets are marked dont_touch, so that the clock tree,
 repair and the routed ECO neither move, resize nor remove them.
 
 The groups of each unit are listed below with their centres, as placed in
-the place stage of run r23. A group covers about
+the place stage of run r25. A group covers about
 3 x 1.6 um.
 
 ===============  ======  ================================================
