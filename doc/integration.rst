@@ -280,7 +280,8 @@ clock and hold early data against a late one, as the derates give them.
 The reset inputs carry their recovery checks in the same way. Each table is
 also measured at the midpoint of every segment, and both points of a
 segment are raised where the midpoint lies above the line, by up to
-0.08 ps on run r23's views. On those views the setup constraints at
+0.17 ps on the views of run r25's final database made by commit eb89086's
+scripts (run r26). On those views the setup constraints at
 80 ps lie up to 31.0 ps above the writer's single values at SS, 30.1 ps at
 TT and 27.7 ps at FF, and the hold constraints up to 28.1, 27.2 and
 25.1 ps below them. Beyond 80 ps a chip's timer extrapolates the tables,
@@ -356,8 +357,8 @@ both models at nine transitions, the five table points and the four
 midpoints, timed from 80 ps down to 5 ps. At each point the model's
 constraint, as OpenSTA looks it up, stands beside the flat check with the
 same transition at every data input, and the point fails where the model
-lies more than 2 ps below the flat check. The results on the final database
-of release 1.1 (run r23), with the models of commit 6d27cf7, are listed
+lies more than 2 ps below the flat check. The results on the views of run
+r25's final database made by commit eb89086's scripts (run r26) are listed
 below. Each model has 31,356 points at each corner.
 
 ======  ========  ================  ===============================
@@ -373,7 +374,9 @@ FF      early     0                 0.001 ps
 
 The 0.001 ps is the rounding of the read-back's tables. Below 5 ps a timer
 extrapolates the tables, and at the ideal edge of the checks tabled above
-these models lie within 0.01 ps of the flat figures at every corner.
+these models lie within 0.2 ps of the flat figures at every corner. The
+most unsafe of them is 0.07 ps below the flat figure, on the setup of
+``scan_in[15]`` at SS.
 
 5 Resets
 ========
@@ -751,14 +754,15 @@ section 4.2. In run r21 the model step took 70.6 to 71.0 s a corner, with
 the three corners side by side on a shared machine and 1.4 GB of memory
 each.
 
-The constraint tables were built and judged on the final database of
-run r23 by commit 6d27cf7 and the read-back that follows it.
-``make views`` wrote both models of each corner in 9.6 min at SS and TT,
-side by side, and in 8.5 min at FF alone, against about 2 min a corner
-before the tables, at 1.2 GB each. ``make views-check`` with
-``READBACK_JOBS=2`` then passed all 19 of its checks in 17.8 min, against
-132 s before with three corners side by side. The SS sessions of the
-read-back were also run on three bad models:
+The constraint tables were built and judged on the views of run r25's
+final database made by commit eb89086's scripts (run r26). ``make views``
+wrote both models of each corner in 9.0 min at SS and 8.6 min at TT, side
+by side, and in 8.1 min at FF after them, against about 1 min a corner
+before the tables (run r25), at 1.4 to 1.5 GB each. ``make views-check``
+with ``READBACK_JOBS=2`` then passed all 19 of its checks in 15.6 min,
+against 129 s for run r25's own views with three corners side by side.
+On run r23's final database, the SS sessions of the read-back were also
+run on three bad models:
 
 - Run r23's own models fail the model session, because their 3,484
   setup and hold constraints are single values.
