@@ -16,11 +16,12 @@ formats and registers are specified in the interface datasheet, and these
 notes give what the chip needs around it.
 
 Every figure below comes from run r25, the signed build of release 1.1,
-unless the text names another run (run record r25). Run r25 replaces
+unless the text names another run (runs/r25_release.rst). Run r25 replaces
 run r23, the first build of release 1.1. It built the layout, the views
 and every check in one ``make signoff`` from an empty build folder on a
 clean clone of commit 8405ec9, and the sign-off reads SIGNOFF PASS with
-28 checks passed. Eight of the project's nine scripted steps pass.
+28 checks passed, as does ``signoff run --release`` on the same build
+(29 passed). Eight of the project's nine scripted steps pass.
 ``make targets`` meets every release 1.1 target (setup slack 109.5 ps at
 SS against 25 ps, and hold slack 13.4 ps at FF in both modes against
 10 ps) and fails only on the starting utilization (47.46% against 48%),
