@@ -93,6 +93,42 @@ if {[catch {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells clear of the macros
+# ----------------------------------------------------------------------------
+
+# Every spare cell's box stays 1.5 um from every macro outline, the
+# macros' 0.5 um halo and a micron of room for the fix's own wires
+# (design review, row T6)
+set spare_clearance 1.5
+if {[catch {
+    set block  [open_db $final_odb]
+    set dbu    [$block getDbUnitsPerMicron]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+    set spares [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]
+    if {[llength $macros] == 0} { error "no macros in $final_odb" }
+    if {[llength $spares] == 0} { error "no spare cells in $final_odb" }
+    set nearest ""
+    set nearest_gap 1e9
+    foreach inst $spares {
+        set box [$inst getBBox]
+        foreach macro $macros {
+            set dx [expr {max([$macro xMin] - [$box xMax], [$box xMin] - [$macro xMax], 0)}]
+            set dy [expr {max([$macro yMin] - [$box yMax], [$box yMin] - [$macro yMax], 0)}]
+            set gap [expr {hypot($dx, $dy) / $dbu}]
+            if {$gap < $nearest_gap} {
+                set nearest_gap $gap
+                set nearest [$inst getName]
+            }
+        }
+    }
+    rule spare_clearance [expr {$nearest_gap >= $spare_clearance - 1e-6}] \
+        [format "%d spare cells, nearest %.3f um from a macro (%s; at least %.1f um), %s" \
+            [llength $spares] $nearest_gap $nearest $spare_clearance [file tail $final_odb]]
+} message]} {
+    rule spare_clearance 0 $message
+}
+
+# ----------------------------------------------------------------------------
 # Starting utilization
 # ----------------------------------------------------------------------------
 
