@@ -217,7 +217,12 @@ and cause.
   the detailed router of this OpenROAD keeps the wires of only the nets
   that it routes.
 - Design review rows T4 and T5 are open, since no metal-only ECO has been
-  made, and T6 is covered in part (design review, section 3).
+  made. Row T6 is covered in part: a spare flip-flop of release 1.1 lies
+  0.726 um from a macro against the 1.5 um that ``make targets`` now
+  holds (``spare_clearance``). The place stage on the main branch keeps
+  each group's whole box clear (1.824 um at the nearest on r25's scan
+  database), which no build has taken past placement (design review,
+  section 3).
 
 1.6 Earlier builds r21 and r23
 ------------------------------

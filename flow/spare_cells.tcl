@@ -50,7 +50,10 @@ foreach inst [$block getInsts] {
     dict lappend unit_cells $unit [list $x $y]
 }
 
-# Macro outlines grown by their halo and a micron, where no group may start
+# Macro outlines grown by their halo and a micron, which no group's box may
+# reach. Checking the start point alone (runs r21 to r25) let the group of
+# the BIST unit end 0.73 um from a queue macro, inside the room a fix's
+# wires need (design review, row T6).
 set macro_margin [expr {int(($macro_halo + 1.0) * $dbu)}]
 set keep_out {}
 foreach inst [$block getInsts] {
@@ -60,10 +63,30 @@ foreach inst [$block getInsts] {
                            [expr {[$box xMax] + $macro_margin}] [expr {[$box yMax] + $macro_margin}]]
 }
 
+# Box of a group from its start point: three rows, the lower one a row
+# under the start, each as wide as its cells and their padding, and as
+# much again for legalization
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set per_row    [expr {($group_size + 2) / 3}]
+set group_masters [concat [list $spare_tie] [dict values $spare_cells]]
+set group_width 0
+for {set first 0} {$first < $group_size} {incr first $per_row} {
+    set width 0
+    foreach master_name [lrange $group_masters $first [expr {$first + $per_row - 1}]] {
+        incr width [expr {[[$db findMaster $master_name] getWidth] + 2 * $site_width}]
+    }
+    set group_width [expr {max($group_width, $width)}]
+}
+
 proc spare_clear_of_macros {x y} {
+    set x0 [expr {$x - $::group_width / 2}]
+    set x1 [expr {$x + 3 * $::group_width / 2}]
+    set y0 [expr {$y - 3 * $::row_height}]
+    set y1 [expr {$y + 3 * $::row_height}]
     foreach box $::keep_out {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lassign $box left bottom right top
+        if {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
             return 0
         }
     }
@@ -157,8 +180,6 @@ dict for {unit groups} $unit_groups {
 # Every input of the group, the flop's clock among them, is held low by the
 # group's own tie, and every output is left open. The cells start in a
 # block of three rows at the anchor, and the placer legalizes them.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_insts {}
 set spare_nets  {}
 set spare_groups {}
@@ -183,7 +204,6 @@ foreach anchor $anchors {
 
     set x $anchor_x
     set y [expr {$anchor_y - $anchor_y % $row_height - $row_height}]
-    set per_row [expr {($group_size + 2) / 3}]
     for {set i 0} {$i < [llength $members]} {incr i} {
         if {$i > 0 && $i % $per_row == 0} {
             set x $anchor_x

@@ -187,7 +187,12 @@ Release 1.1 (run r25; signoff/pending and doc/release.rst, section 1.5):
   share their port-SPEF code, so the read-back is not an independent
   measurement of them.
 - Design review rows T4 and T5 are open, since no metal-only ECO has been
-  made, and T6 is covered in part (design review, section 3).
+  made. Row T6 is covered in part: a spare flip-flop of release 1.1 lies
+  0.726 um from a macro against the 1.5 um that `make targets` now
+  holds (`spare_clearance`). The place stage on the main branch keeps
+  each group's whole box clear (1.824 um at the nearest on r25's scan
+  database), which no build has taken past placement (design review,
+  section 3).
 - The fault list plants a fault in a queue bank only; the store macros'
   model is the PDK's and is not patched.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
