@@ -784,8 +784,12 @@ in all, which is 1% of the block's planned 48,000 cells. Each group serves
 the unit whose cells surround it. The groups are shared out between the
 units by cell count, and each unit is cut into slices of equal cell count,
 west to east and then south to north, with one group at the centre of mass
-of each slice. Groups never start within 1.5 um of a macro, which is the
-halo and one micron more.
+of each slice. In release 1.1 a group never starts within 1.5 um of a
+macro, which is the halo and one micron more, but its cells may end
+closer: the BIST unit's flip-flop lies 0.726 um from a queue macro. The
+place stage after release 1.1 keeps each group's whole box 1.5 um clear,
+which moves four groups (the BIST unit's and queue groups 3 to 5) in the
+next build.
 
 Every group holds the cells listed below, all in the regular threshold for
 low leakage. The kit has no 2:1 mux, so an AO22 with one of the group's

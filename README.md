@@ -75,12 +75,16 @@ port skew 23.8 against 53.1 ps, idle 10.0% against 11.7%, sequencer
 simple-only 7.8% against 9.8%, setup +109.5 against +33.3 ps at SS, hold
 +13.4 against +10.5 ps at FF.
 
-The main branch after commit 8405ec9 adds, outside the layout, the input
+The main branch after commit 8405ec9 is not signed off. It adds the input
 setup and hold checks of the timing models as tables of the input
 transition with their read-back (integration notes, section 4.2), the
-store macro gates' clock arrivals in the clock report, and documents and
-run records. These scripts ran on run r25's database (runs/r25_release.rst,
-section 5), not in a `make signoff` of their own.
+store macro gates' clock arrivals in the clock report, the spare cells'
+clearance from the macros in `make targets`, and a place stage that keeps
+each spare group's whole box clear of the macros, besides documents and
+run records. The scripts ran on run r25's databases (runs/r25_release.rst,
+section 5, and design review row T6), not in a `make signoff` of their
+own, and the new placement of the spares has been taken no further than
+the place stage.
 
 **Release 1.0** is commit 41ca48a (run r18, SIGNOFF PASS with
 `--release`); doc/release.rst, section 1.7, says how to rebuild either
