@@ -786,7 +786,7 @@ units by cell count, and each unit is cut into slices of equal cell count,
 west to east and then south to north, with one group at the centre of mass
 of each slice. In release 1.1 a group never starts within 1.5 um of a
 macro, which is the halo and one micron more, but its cells may end
-closer: the BIST unit's flip-flop lies 0.726 um from a queue macro. The
+closer: the BIST unit's flip-flop lies 0.726 um from store macro 7. The
 place stage after release 1.1 keeps each group's whole box 1.5 um clear,
 which moves four groups (the BIST unit's and queue groups 3 to 5) in the
 next build.

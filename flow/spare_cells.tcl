@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 
 # Macro outlines grown by their halo and a micron, which no group's box may
 # reach. Checking the start point alone (runs r21 to r25) let the group of
-# the BIST unit end 0.73 um from a queue macro, inside the room a fix's
+# the BIST unit end 0.73 um from store macro 7, inside the room a fix's
 # wires need (design review, row T6).
 set macro_margin [expr {int(($macro_halo + 1.0) * $dbu)}]
 set keep_out {}
