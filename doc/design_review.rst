@@ -271,6 +271,6 @@ last column says what covers each row now and what is still missing.
      - The sign-off ``placement`` and ``macros`` checks and the place stage's ``check_placement``, which passed on the
        placed and tree databases with the spares, and ``make targets``, whose ``spare_clearance`` rule holds every
        spare cell's box 1.5 um from every macro outline. Release 1.1 (run r25) fails it: ``spare_bist_0_flop`` lies
-       0.726 um from a macro, outside its halo. The place stage now keeps each group's whole box clear, and on r25's
+       0.726 um from store macro 7, outside its halo. The place stage now keeps each group's whole box clear, and on r25's
        scan database it gives 1.824 um at the nearest, with the placement's timing unchanged. In part: no build has run
        with that stage past placement
