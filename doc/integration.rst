@@ -111,7 +111,9 @@ belongs to the chip's share.
 
 The block has the two clocks below. They are asynchronous to each other, and
 every crossing is synchronised inside the block, so no phase or frequency
-relation is needed between them.
+relation is needed between them apart from the minimum reset width of
+section 5. ``fab_clk`` may be stopped while no control-port transfer is in
+progress, because decode, flush and the rename port do not use it.
 
 ============  ============  ============  ===================  ======
 Port          ``func``      ``shift``     Setup uncertainty    Hold
@@ -384,10 +386,11 @@ most unsafe of them is 0.07 ps below the flat figure, on the setup of
 
 ``core_rst_n`` resets the core clock domain and ``fab_rst_n`` the fabric
 clock domain. Both are active low and may be asserted at any time,
-asynchronously to both clocks, and each may be asserted alone. Each must be
-held low for at least four ``fab_clk`` cycles (8 ns) with both clocks
-running, so that both ends of the control-port handshake see it. The block
-releases each reset on its own clock.
+asynchronously to both clocks, and each may be asserted alone. Each reset
+must be held asserted for at least four cycles of ``fab_clk`` and four
+cycles of ``core_clk``, with both clocks running, so that both ends of the
+control-port handshake see it. The block releases each reset on its own
+clock.
 
 The effect of each reset alone at the ports is listed below (interface
 datasheet, section 7).
@@ -492,9 +495,9 @@ Step   Access                          Expected
 =====  ==============================  ===========================================================
 
 While BIST runs, a write that sets ``CTRL.decode_enable``, a second start, a
-``STORE_CMD`` and a ``PATCH`` write end with ERROR and change nothing, and
-``dg_ready`` stays low. The testbench's BIST run issues this sequence from
-reset, including those refusals. In the sign-off of run r25 it passed on
+``STORE_CMD`` write that sets bit 0 or 1 and a ``PATCH`` write end with
+ERROR and change nothing, and ``dg_ready`` stays low. The testbench's BIST
+run issues this sequence from reset, including those refusals. In the sign-off of run r25 it passed on
 the final netlist from all four starting states, reading ``BIST_CTRL`` =
 ``0x6``. A stuck data bit planted in queue bank 3 failed it with
 ``BIST_FAIL`` = ``0x800`` in run r16 (runs/r16_bist.rst), which was not

@@ -76,9 +76,13 @@ micro-op of lane l          ``rn_uop[64*l +: 64]``
 A group is accepted at a rising edge of ``core_clk`` at which ``dg_valid`` and
 ``dg_ready`` are both high. That edge is edge 0 of the group for the latency
 figures of section 8. The length decoder must hold a group until it is
-accepted. ``dg_ready`` is low while the core reset is in effect, while
+accepted, or until edge F of a flush, after which it may withdraw or replace
+it. ``dg_ready`` is low while the core reset is in effect, while
 ``CTRL.decode_enable`` is clear, and while the block has no room for another
-group. A group with no valid slot is accepted and yields nothing.
+group. ``dg_ready`` falls one ``core_clk`` cycle after ``CTRL.decode_enable``
+is cleared, so a group may still be accepted at the first ``core_clk`` edge
+after the write ends. A group with no valid slot is accepted and yields
+nothing.
 
 Slots are in program order, slot 0 first. A slot whose ``dg_inst_valid`` bit
 is clear is skipped, and the valid slots need not be contiguous.
@@ -187,8 +191,8 @@ The displacement follows ``m`` and ``s``, and the immediate follows the
 displacement, or the opcode where there is no ModRM byte. All are
 little-endian and sign-extended to 32 bits. A byte position past 14 reads as
 zero. ``size`` is 0 for the byte forms (even opcodes in the ALU
-r/m, ALU acc,imm, TEST r/m,r and MOV r/m rows, and 80h) and ``osz``
-otherwise, unless the row says otherwise.
+r/m, ALU acc,imm, TEST r/m,r, MOV r/m,r and MOV r,r/m rows, and 80h) and
+``osz`` otherwise, unless the row says otherwise.
 ``dmem`` below stands for the fields ``src2`` = ``base``, ``mem`` = 1 and
 ``imm`` = ``disp``.
 
@@ -393,7 +397,8 @@ CCh INT3, CDh INT                           180h
 The instruction's parent fields are kept for its flow: ``reg``, ``base``
 (``rm`` where there is no SIB byte, 0 where there is no ModRM byte),
 ``size``, ``ilen``, ``opsize``, ``rep``, ``rex_w``, ``memop`` (0 with no
-ModRM byte), the byte-form flag, and ``pimm``, which is the immediate where
+ModRM byte), the byte-form flag, set for A4h and AAh, whose ``size`` is
+then 0, and ``pimm``, which is the immediate where
 the instruction has one and otherwise ``disp``. The microcoded rows above
 have a ModRM byte only for F7h, and ``reg`` is 0 for those without one. CDh has an ``ib`` immediate, and C8h has two
 immediate bytes, taken as ``pimm``, followed by one more. For an undefined
@@ -482,7 +487,9 @@ The credit count is 48 after a core reset. It falls by one for each micro-op
 presented and rises by ``rn_credit_return`` in each cycle. Rename returns at
 most one credit per micro-op presented, and never more than six in a cycle.
 The block presents micro-ops only while it holds credits for them, so at most
-48 are outstanding. ``CREDITS`` (section 9) reads the count.
+48 are outstanding. A return is counted one ``core_clk`` cycle after the edge
+that samples it, and ``CREDITS`` (section 9) reads the count at one
+``core_clk`` edge during the access.
 
 6.3 Queue
 ---------
@@ -515,8 +522,9 @@ asserts at
 most four ``fab_clk`` cycles after ``core_rst_n`` falls and releases between
 four and six ``fab_clk`` cycles after ``core_rst_n`` rises.
 
-Each reset must be held asserted for at least four ``fab_clk`` cycles with
-both clocks running, so that both ends of the control-port handshake see it.
+Each reset must be held asserted for at least four cycles of ``fab_clk`` and
+four cycles of ``core_clk``, with both clocks running, so that both ends of
+the control-port handshake see it.
 Rename must not return, after a core reset, credits for micro-ops presented
 before it.
 
@@ -597,7 +605,8 @@ Offset     Name             Access  Fields
 =========  ===============  ======  =====================================================
 000h       ``CTRL``         RW      [0] ``decode_enable``
 004h       ``STATUS``       RO      [0] ``empty``: no group, micro-op or flow in the block.
-                                    [1] ``bist_busy``. [2] ``bist_done``. [3] ``bist_pass``
+                                    [1] ``bist_busy``. [2] ``bist_done``. [3] ``bist_pass``.
+                                    ``bist_done`` and ``bist_pass`` read 0 while BIST runs
 008h       ``STORE_ADDR``   RW      [10:0] store line address
 00Ch       ``STORE_LO``     RW      Holding register, bits 31:0 of a line
 010h       ``STORE_HI``     RW      Holding register, bits 63:32 of a line
@@ -605,7 +614,8 @@ Offset     Name             Access  Fields
                                     at ``STORE_ADDR``. Write [1] = 1: read that line into
                                     the holding register. Either one then adds 1 to
                                     ``STORE_ADDR``, modulo 2,048. Reads as zero
-018h       ``BIST_CTRL``    RW      Write [0] = 1: start BIST. Reads [0] busy, [1] done, [2] pass
+018h       ``BIST_CTRL``    RW      Write [0] = 1: start BIST. Reads [0] busy, [1] done,
+                                    [2] pass. Done and pass read 0 while BIST runs
 01Ch       ``BIST_FAIL``    RO      [7:0] store macros, [13:8] queue banks 0 to 5
 020h       ``CREDITS``      RO      [5:0] credit count
 040h+4k    ``PATCH`` k      RW      k = 0 to 15. [31] valid, [26:16] match, [10:0] redirect

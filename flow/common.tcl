@@ -69,6 +69,12 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 set supply_top    M9
 
+# Slew repair aims 30% under the limit at global route and in the routed
+# ECO, which both leave every signal net to be routed again. Extraction
+# put x1 drivers on long single loads at up to 1.26 times their estimated
+# slew, and a 30% margin holds up to 1.43 times.
+set slew_margin 30
+
 # Fast corner, FF 0.77 V 0 C, for hold from the clock tree on
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 

@@ -219,9 +219,9 @@ if {$tie_violations > 0} {
     }
 }
 
-# Slews with the margin of global route, since the rerouted nets change
-# again in the ECO's own route (r12 left 18 slews repaired without it)
-repair_design -slew_margin 15
+# Slews with the margin of global route, since the ECO's own route wires
+# every signal net again
+repair_design -slew_margin $slew_margin
 
 # Setup with scan_en held low, as in the clock tree stage. Hold is repaired
 # with plain buffers, as at global route, and setup once more after it.

@@ -45,17 +45,10 @@ global_route \
 # ECO: at 30 ps (r13) 3,547 endpoints fell under the margin at FF, the
 # repair took about an hour and 4,400 buffers more than r11, crowding M2,
 # and still stopped at -27.4 ps (RSZ-0064).
-# The slew margin was 15% up to r15, whose extracted wires at SS put 99
-# pins over the 272 ps that it repaired to and 7 over the 320 ps limit
-# (worst 341.5 ps, at least 1.26 times the estimate): x1 drivers on single
-# loads 56 to 84 um away, whose wires read 20 to 23 fF extracted. At 30%
-# the repair aims at 224 ps, which holds estimates that extraction raises
-# by up to 1.43 times.
 # Setup read +23.8 ps here in r21 and -17.6 ps extracted, a gap of 41 ps
 # on the merge's wire-bound inputs, so the margin is 50 ps.
 set setup_margin 50
 set hold_margin  20
-set slew_margin  30
 
 estimate_parasitics -global_routing
 report_corners "global route"

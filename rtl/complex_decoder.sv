@@ -51,6 +51,7 @@ module complex_decoder (
     logic [31:0] imm_raw;
     logic [31:0] imm;
     logic [1:0]  byte_size;
+    logic [1:0]  stack_size;
     logic [31:0] string_bytes;
 
     logic [7:0]  op    [4];
@@ -70,6 +71,7 @@ module complex_decoder (
 
     assign n            = reg_index[2:0];
     assign byte_size    = opcode[0] ? osz : 2'd0;
+    assign stack_size   = (osz == 2'd1) ? 2'd1 : 2'd3;
     assign string_bytes = opcode[0] ? (32'd1 << osz) : 32'd1;
 
     // ------------------------------------------------------------------------
@@ -143,18 +145,22 @@ module complex_decoder (
                     mem[0]   = 1'b1;
                     value[0] = disp;
                     op[1]    = OP_ALU | {5'h00, opcode[5:3]};
-                    dst[1]   = TEMP;
                     src1[1]  = TEMP;
                     src2[1]  = reg_index;
-                    op[2]    = OP_STORE;
-                    src1[2]  = TEMP;
-                    src2[2]  = base_index;
-                    mem[2]   = 1'b1;
-                    value[2] = disp;
                     for (int k = 0; k < 3; k++) begin
                         size[k] = byte_size;
                     end
-                    last     = 4'b0100;
+                    if (opcode[5:3] == 3'd7) begin
+                        last     = 4'b0010;
+                    end else begin
+                        dst[1]   = TEMP;
+                        op[2]    = OP_STORE;
+                        src1[2]  = TEMP;
+                        src2[2]  = base_index;
+                        mem[2]   = 1'b1;
+                        value[2] = disp;
+                        last     = 4'b0100;
+                    end
                 end
 
                 // Group 1, memory form
@@ -217,7 +223,7 @@ module complex_decoder (
                     size[0] = 2'd3;
                     op[1]   = OP_POP;
                     dst[1]  = 5'd5;
-                    size[1] = 2'd3;
+                    size[1] = stack_size;
                     last    = 4'b0010;
                 end
 
@@ -247,7 +253,7 @@ module complex_decoder (
                 // Group 5: CALL r/m, JMP r/m and PUSH r/m
                 8'hff: begin
                     for (int k = 0; k < 3; k++) begin
-                        size[k] = 2'd3;
+                        size[k] = (n == 3'd6) ? stack_size : 2'd3;
                     end
                     if (n == 3'd2 && !memop) begin
                         op[0]   = OP_PUSHIP;

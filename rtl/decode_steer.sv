@@ -572,6 +572,6 @@ module decode_steer #(
     // ------------------------------------------------------------------------
 
     assert property (@(posedge clk) disable iff (rst) !(d1_valid_q && (current_q == 6'd0)));
-    assert property (@(posedge clk) disable iff (rst) (complex_pick & (complex_pick - 6'd1)) == 6'd0);
+    assert property (@(posedge clk) disable iff (rst) !d1_valid_q || (complex_pick & (complex_pick - 6'd1)) == 6'd0);
 
 endmodule

@@ -40,6 +40,15 @@ module inst_classify (
     logic          rex_b;
     logic          too_many_prefixes;
     logic [2:0]    iz_bytes;
+    logic [7:0]    rex_byte;
+    logic          rex;
+    logic          rex_x;
+    logic          segment_fs_gs;
+    logic          address_size;
+    logic          lock;
+    logic          byte_register_high;
+    logic          address_unsupported;
+    logic          undefined_form;
 
     logic [151:0]  padded;
     logic [7:0]    instruction [12];
@@ -71,8 +80,34 @@ module inst_classify (
     assign rex_r             = prefix[6];
     assign rex_b             = prefix[7];
     assign too_many_prefixes = pcount > 3'd4;
-    assign iz_bytes          = opsize ? 3'd2 : 3'd4;
+    assign iz_bytes          = (opsize && !rex_w) ? 3'd2 : 3'd4;
     assign osz               = rex_w ? 2'd3 : (opsize ? 2'd1 : 2'd2);
+
+    // ------------------------------------------------------------------------
+    // Prefix bytes
+    // ------------------------------------------------------------------------
+
+    // The summary carries no REX.X, segment, address-size or lock prefix, so
+    // those are read from the bytes ahead of the opcode
+    always_comb begin
+        segment_fs_gs = 1'b0;
+        address_size  = 1'b0;
+        lock          = 1'b0;
+        rex_byte      = 8'h00;
+        for (int k = 0; k < 4; k++) begin
+            if (pcount > 3'(k)) begin
+                segment_fs_gs = segment_fs_gs | (bytes[8*k +: 8] == 8'h64) | (bytes[8*k +: 8] == 8'h65);
+                address_size  = address_size  | (bytes[8*k +: 8] == 8'h67);
+                lock          = lock          | (bytes[8*k +: 8] == 8'hf0);
+            end
+            if (pcount == 3'(k + 1)) begin
+                rex_byte = bytes[8*k +: 8];
+            end
+        end
+    end
+
+    assign rex   = rex_byte[7:4] == 4'h4;
+    assign rex_x = rex & rex_byte[1];
 
     // ------------------------------------------------------------------------
     // Opcode bytes
@@ -130,8 +165,10 @@ module inst_classify (
             // ALU r/m,r and r,r/m
             8'b00???0??: begin
                 one_modrm = 1'b1;
-                if (first_byte[1] || mod3 || first_byte[5:3] == 3'd7) begin
+                if (first_byte[1] || mod3) begin
                     one_class = CLASS_S;
+                end else if (first_byte[5:3] == 3'd7) begin
+                    one_class = CLASS_T2;
                 end else begin
                     one_class = CLASS_T3;
                 end
@@ -181,15 +218,19 @@ module inst_classify (
                 end
             end
 
-            // NOP
+            // NOP, where 90h with REX.B is XCHG r8,rAX
             8'h90: begin
-                one_class = CLASS_S;
+                if (!rex_b) begin
+                    one_class = CLASS_S;
+                end
             end
 
-            // MOV r,imm
+            // MOV r,imm, where REX.W takes an eight-byte immediate
             8'b10111???: begin
-                one_class     = CLASS_S;
-                one_imm_bytes = iz_bytes;
+                if (!rex_w) begin
+                    one_class     = CLASS_S;
+                    one_imm_bytes = iz_bytes;
+                end
             end
 
             // RET, LEAVE
@@ -313,8 +354,8 @@ module inst_classify (
                 two_class = mod3 ? CLASS_S : CLASS_T2;
             end
 
-            // MOVZX, MOVSX, IMUL, NOP r/m
-            8'hb6, 8'hb7, 8'hbe, 8'hbf, 8'haf, 8'h1f: begin
+            // MOVZX and MOVSX of a byte, IMUL, NOP r/m
+            8'hb6, 8'hbe, 8'haf, 8'h1f: begin
                 two_modrm = 1'b1;
                 two_class = CLASS_S;
             end
@@ -336,7 +377,7 @@ module inst_classify (
     // Class and entry point
     // ------------------------------------------------------------------------
 
-    assign class_hot = too_many_prefixes ? CLASS_M : (two_byte ? two_class : one_class);
+    assign class_hot = (too_many_prefixes || undefined_form) ? CLASS_M : (two_byte ? two_class : one_class);
 
     assign simple    = present & class_hot[0];
     assign template2 = present & class_hot[1];
@@ -344,7 +385,7 @@ module inst_classify (
     assign template4 = present & class_hot[3];
     assign micro     = present & class_hot[4];
 
-    assign entry = too_many_prefixes ? 11'h000 : (two_byte ? two_entry : one_entry);
+    assign entry = (too_many_prefixes || undefined_form) ? 11'h000 : (two_byte ? two_entry : one_entry);
 
     // ------------------------------------------------------------------------
     // ModRM, SIB, displacement and immediate
@@ -389,6 +430,61 @@ module inst_classify (
             operand_bytes[8*k +: 8] = has_modrm ? after_address[k] : operand[k];
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Forms the micro-ops cannot state
+    // ------------------------------------------------------------------------
+
+    // RIP-relative, absolute and indexed addresses, 32-bit addressing and
+    // FS or GS bases go to the undefined-opcode flow. The NOP r/m forms are
+    // kept, since their address is never formed, and LEA takes no segment base.
+    always_comb begin
+        logic nop_rm;
+        logic lea;
+        logic string_op;
+
+        nop_rm    = two_byte && opcode == 8'h1f;
+        lea       = !two_byte && opcode == 8'h8d;
+        string_op = !two_byte && (opcode == 8'ha4 || opcode == 8'ha5 || opcode == 8'haa || opcode == 8'hab);
+
+        address_unsupported = 1'b0;
+        if (memop && !nop_rm) begin
+            if (modrm[7:6] == 2'b00 && !sib && modrm[2:0] == 3'd5) begin
+                address_unsupported = 1'b1;
+            end
+            if (sib && modrm[7:6] == 2'b00 && sib_base == 3'd5) begin
+                address_unsupported = 1'b1;
+            end
+            if (sib && (operand[1][5:3] != 3'd4 || rex_x)) begin
+                address_unsupported = 1'b1;
+            end
+            if (address_size || (segment_fs_gs && !lea)) begin
+                address_unsupported = 1'b1;
+            end
+        end
+        if (string_op && (address_size || (segment_fs_gs && !opcode[3]))) begin
+            address_unsupported = 1'b1;
+        end
+    end
+
+    // Without a REX prefix, byte registers 4 to 7 are AH, CH, DH and BH
+    always_comb begin
+        logic byte_reg;
+        logic byte_rm;
+
+        byte_reg = 1'b0;
+        byte_rm  = 1'b0;
+        if (two_byte) begin
+            byte_rm = opcode[7:4] == 4'h9 || opcode == 8'hb6 || opcode == 8'hbe;
+        end else begin
+            byte_reg = (opcode & 8'hc5) == 8'h00 || opcode == 8'h84 || opcode == 8'h88 || opcode == 8'h8a;
+            byte_rm  = byte_reg || opcode == 8'h80;
+        end
+        byte_register_high = has_modrm && !rex &&
+                             ((byte_reg && modrm[5]) || (byte_rm && modrm[7:6] == 2'b11 && modrm[2]));
+    end
+
+    assign undefined_form = lock || address_unsupported || byte_register_high;
 
     // Rows without a ModRM byte carry no reg or base
     assign reg_index  = has_modrm ? {1'b0, rex_r, modrm[5:3]} : 5'd0;

@@ -45,6 +45,7 @@ module simple_decoder (
     logic [4:0]  opcode_reg;
     logic [2:0]  alu;
     logic [1:0]  byte_size;
+    logic [1:0]  stack_size;
 
     logic [7:0]  op;
     logic [4:0]  dst;
@@ -59,6 +60,7 @@ module simple_decoder (
     assign opcode_reg = {1'b0, rex_b, opcode[2:0]};
     assign alu        = opcode[5:3];
     assign byte_size  = opcode[0] ? osz : 2'd0;
+    assign stack_size = (osz == 2'd1) ? 2'd1 : 2'd3;
 
     always_comb begin
         case (value_bytes)
@@ -112,8 +114,8 @@ module simple_decoder (
                     size = 2'd0;
                 end
 
-                // MOVZX, MOVSX
-                8'hb6, 8'hb7, 8'hbe, 8'hbf: begin
+                // MOVZX, MOVSX of a byte
+                8'hb6, 8'hbe: begin
                     op    = opcode[3] ? OP_MOVSX : OP_MOVZX;
                     dst   = reg_index;
                     src1  = memop ? 5'd0 : base_index;
@@ -141,7 +143,7 @@ module simple_decoder (
                 8'b00???0??: begin
                     op   = OP_ALU | {5'h00, alu};
                     size = byte_size;
-                    if (opcode[1] || (alu == 3'd7 && memop)) begin
+                    if (opcode[1]) begin
                         dst   = reg_index;
                         src1  = reg_index;
                         src2  = base_index;
@@ -165,14 +167,14 @@ module simple_decoder (
                 8'b01010???: begin
                     op   = OP_PUSH;
                     src1 = opcode_reg;
-                    size = 2'd3;
+                    size = stack_size;
                 end
 
                 // POP r
                 8'b01011???: begin
                     op   = OP_POP;
                     dst  = opcode_reg;
-                    size = 2'd3;
+                    size = stack_size;
                 end
 
                 // Jcc rel8
@@ -273,7 +275,7 @@ module simple_decoder (
                 8'hff: begin
                     op   = (reg_index[2:0] == 3'd4) ? OP_JMPI : OP_PUSH;
                     src1 = base_index;
-                    size = 2'd3;
+                    size = (reg_index[2:0] == 3'd4) ? 2'd3 : stack_size;
                 end
 
                 default: begin
