@@ -416,7 +416,8 @@ module inst_classify (
             disp_bytes = 3'd0;
         end else if (modrm[7:6] == 2'b01) begin
             disp_bytes = 3'd1;
-        end else if (modrm[7:6] == 2'b10 || (modrm[7:6] == 2'b00 && modrm[2:0] == 3'd5)) begin
+        end else if (modrm[7:6] == 2'b10 ||
+                     (modrm[7:6] == 2'b00 && (sib ? sib_base == 3'd5 : modrm[2:0] == 3'd5))) begin
             disp_bytes = 3'd4;
         end else begin
             disp_bytes = 3'd0;
