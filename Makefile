@@ -234,17 +234,24 @@ clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR)
 
 # ----------------------------------------------------------------------------
-# Scan shift and four-state reset simulations
+# Scan shift, four-state reset and power-up simulations
 # ----------------------------------------------------------------------------
 # scan-shift reads build/pnr/5_scan.odb and build/pnr/scan_chains.txt, or
 # SCAN_NETLIST for a later netlist. four-state reads RTL_DIR, rtl by default.
-.PHONY: scan-shift four-state
+# power-up reads design.json and its files under RTL_ROOT, the checkout by
+# default.
+.PHONY: scan-shift four-state power-up
 
 scan-shift:
 	tests/scan_shift/run.sh
 
 four-state:
 	tests/four_state/run.sh
+
+RTL_ROOT ?= $(CURDIR)
+
+power-up:
+	RTL_ROOT=$(RTL_ROOT) tests/power_up/run.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -166,9 +166,10 @@ The condition c is the low nibble of the x86 opcode (0 O, 1 NO, 2 B, ... 15 G).
 --------------------
 
 The opcode byte ``o`` is byte ``pcount``. If ``o`` is 0Fh the instruction has
-two opcode bytes and ``o2`` is byte ``pcount`` + 1. Where the table of section
-4.2 gives a ModRM byte ``m``, it follows the last opcode byte, and its fields
-are taken as below.
+two opcode bytes and ``o2`` is byte ``pcount`` + 1. Bytes 0 to ``pcount`` - 1
+are the prefix bytes. Where the table of section 4.2 gives a ModRM byte ``m``,
+it follows the last opcode byte, and its fields and the other terms are taken
+as below.
 
 ================  ============================================================
 Term              Value
@@ -180,10 +181,18 @@ Term              Value
 ``memop``         ``mod`` is not 3
 ``sib``           ``memop`` and ``m[2:0]`` is 4: one SIB byte ``s`` follows ``m``
 ``base``          ``{rex_b, s[2:0]}`` with a SIB byte, else ``rm``
-``disp``          ``mod`` 1: one byte. ``mod`` 2, or ``mod`` 0 with ``m[2:0]`` 5: four bytes. Else none (0)
+``disp``          ``mod`` 1: one byte. ``mod`` 2, or ``mod`` 0 with ``s[2:0]`` 5 (with a SIB byte)
+                  or ``m[2:0]`` 5 (without): four bytes. Else none (0)
+``rex``           The last prefix byte is a REX byte (40h to 4Fh)
+``rex_x``         ``rex`` and bit 1 of that byte
+``indexed``       ``sib``, and ``s[5:3]`` is not 4 or ``rex_x`` is set
+``fsgs``          A prefix byte is 64h or 65h
+``asize``         A prefix byte is 67h
+``lock``          A prefix byte is F0h
 ``osz``           3 if ``rex_w``, else 1 if ``opsize``, else 2
+``ssz``           1 if ``osz`` is 1, else 3
 ``ib``            one immediate byte
-``iz``            two immediate bytes if ``opsize``, else four
+``iz``            two immediate bytes if ``opsize`` and not ``rex_w``, else four
 ``r``             ``{rex_b, o[2:0]}`` for opcodes that name a register in their low bits
 ================  ============================================================
 
@@ -203,7 +212,8 @@ Each instruction is simple (one micro-op, class S), a template of two to four
 micro-ops (class T2, T3, T4) or microcoded (class M, section 5). The table
 lists every instruction that is not microcoded, with the micro-ops that it
 gives in program order. Any opcode that matches no row, and every row marked
-M, is microcoded. ``t`` is temporary register 16.
+M, is microcoded, and so are the forms of section 4.3 whose meaning the
+micro-ops cannot carry. ``t`` is temporary register 16.
 
 .. list-table:: Instruction table
    :header-rows: 1
@@ -213,10 +223,14 @@ M, is microcoded. ``t`` is temporary register 16.
      - Class
      - Micro-ops
    * - ALU r/m,r and r,r/m: ``o & C4h`` = 00h, a = ``o[5:3]``
-     - ``o[1]`` = 1, or ``mod`` = 3, or a = 7
+     - ``o[1]`` = 1, or ``mod`` = 3
      - S
-     - ``o[1]`` = 1 or a = 7 with ``memop``: ALU a, ``dst`` = ``src1`` = ``reg``, ``src2`` = ``rm`` or ``dmem``.
-       Otherwise (``mod`` = 3, ``o[1]`` = 0): ALU a, ``dst`` = ``src1`` = ``rm``, ``src2`` = ``reg``
+     - ``o[1]`` = 1: ALU a, ``dst`` = ``src1`` = ``reg``, ``src2`` = ``rm`` or ``dmem``.
+       ``o[1]`` = 0: ALU a, ``dst`` = ``src1`` = ``rm``, ``src2`` = ``reg``
+   * - same
+     - ``o[1]`` = 0, ``memop``, a = 7
+     - T2
+     - LOAD ``dst`` = t, ``dmem``; ALU 7, ``src1`` = t, ``src2`` = ``reg``
    * - same
      - ``o[1]`` = 0, ``memop``, a not 7
      - T3
@@ -228,11 +242,11 @@ M, is microcoded. ``t`` is temporary register 16.
    * - 50h to 57h PUSH
      - none
      - S
-     - PUSH ``src1`` = ``r``, ``size`` = 3
+     - PUSH ``src1`` = ``r``, ``size`` = ``ssz``
    * - 58h to 5Fh POP
      - none
      - S
-     - POP ``dst`` = ``r``, ``size`` = 3
+     - POP ``dst`` = ``r``, ``size`` = ``ssz``
    * - 70h to 7Fh Jcc rel8
      - none
      - S
@@ -266,11 +280,11 @@ M, is microcoded. ``t`` is temporary register 16.
      - S
      - LEA ``dst`` = ``reg``, ``src2`` = ``base``, ``imm`` = ``disp`` (``mem`` = 0)
    * - 90h NOP
-     - none
+     - ``rex_b`` = 0
      - S
      - NOP
    * - B8h to BFh MOV r,imm
-     - none
+     - ``rex_w`` = 0
      - S
      - MOVI ``dst`` = ``r``, ``imm`` = ``iz``
    * - C3h RET
@@ -288,7 +302,7 @@ M, is microcoded. ``t`` is temporary register 16.
    * - C9h LEAVE
      - none
      - T2
-     - MOV ``dst`` = 4, ``src1`` = 5, ``size`` = 3; POP ``dst`` = 5, ``size`` = 3
+     - MOV ``dst`` = 4, ``src1`` = 5, ``size`` = 3; POP ``dst`` = 5, ``size`` = ``ssz``
    * - E8h CALL rel32
      - none
      - T2
@@ -324,11 +338,11 @@ M, is microcoded. ``t`` is temporary register 16.
    * - FFh /6 PUSH r/m
      - ``mod`` = 3
      - S
-     - PUSH ``src1`` = ``rm``, ``size`` = 3
+     - PUSH ``src1`` = ``rm``, ``size`` = ``ssz``
    * - same
      - ``memop``
      - T2
-     - LOAD ``dst`` = t, ``dmem``, ``size`` = 3; PUSH ``src1`` = t, ``size`` = 3
+     - LOAD ``dst`` = t, ``dmem``, ``size`` = ``ssz``; PUSH ``src1`` = t, ``size`` = ``ssz``
    * - A4h, A5h MOVS
      - not ``rep``
      - T4
@@ -354,7 +368,7 @@ M, is microcoded. ``t`` is temporary register 16.
      - ``memop``
      - T2
      - SETCC ``o2[3:0]``, ``dst`` = t, ``size`` = 0; STORE ``src1`` = t, ``dmem``, ``size`` = 0
-   * - 0Fh B6h, B7h MOVZX; 0Fh BEh, BFh MOVSX
+   * - 0Fh B6h MOVZX, 0Fh BEh MOVSX, of a byte
      - none
      - S
      - MOVZX or MOVSX ``dst`` = ``reg``, ``src1`` = ``rm`` (``mod`` = 3) or ``dmem``
@@ -378,7 +392,21 @@ micro-op has ``eoi`` set. Every micro-op that the decoders produce carries
 
 Each microcoded instruction starts a flow at the entry point below. Every
 opcode that section 4.2 does not cover starts the undefined-opcode flow at
-000h.
+000h, and so does every instruction of the following forms, whatever its
+row, because a micro-op has no field for their address or operand.
+
+* ``lock``.
+* A ``memop`` other than in 0Fh 1Fh NOP r/m, with ``mod`` 0 and ``m[2:0]`` 5
+  without a SIB byte (RIP-relative), with ``mod`` 0 and ``s[2:0]`` 5 (no
+  base), ``indexed``, with ``asize``, or with ``fsgs`` except in 8Dh LEA.
+* A4h, A5h, AAh and ABh with ``asize``, and A4h and A5h with ``fsgs``.
+* B8h to BFh with ``rex_w`` (an eight-byte immediate), and 90h with
+  ``rex_b`` (XCHG).
+* Without ``rex``, a byte form that names register 4 to 7 (AH, CH, DH or
+  BH): ``reg`` in the byte forms of the ALU r/m, TEST r/m,r, MOV r/m,r and
+  MOV r,r/m rows, or ``rm`` with ``mod`` = 3 in those rows, in 80h, in 0Fh
+  90h to 9Fh and in 0Fh B6h and BEh.
+* 0Fh B7h and BFh, MOVZX and MOVSX of a word.
 
 ==========================================  ============
 Instruction                                 Entry point

@@ -199,9 +199,14 @@ def load_runs(image):
 # Instruction encoding
 # ----------------------------------------------------------------------------
 
+LEGACY_PREFIXES = {0x26, 0x2E, 0x36, 0x3E, 0x64, 0x65, 0x66, 0x67, 0xF0, 0xF2, 0xF3}
+
+
 class Encoder:
     def __init__(self, rng):
         self.rng = rng
+        self.forced = []         # legacy prefixes that every instruction takes
+        self.address = None      # "rip_relative", "no_base" or "indexed" for every memory operand
 
     def prefixes(self, opsize=None, rep=None, rex=None, allow_rep=True):
         rng = self.rng
@@ -216,6 +221,7 @@ class Encoder:
             legacy.append(rng.choice([0xF3, 0xF2]))
         if rng.random() < 0.1 and len(legacy) < 3:
             legacy.append(rng.choice([0x2E, 0x3E, 0x26, 0x64, 0x65]))
+        legacy += self.forced
         rng.shuffle(legacy)
         return legacy, rex
 
@@ -224,12 +230,25 @@ class Encoder:
         mod = rng.randrange(4) if mod is None else mod
         reg = rng.randrange(8) if reg is None else reg
         rm = rng.randrange(8) if rm is None else rm
+        if self.address == "rip_relative":
+            mod, rm = 0, 5
+        elif self.address == "no_base":
+            mod, rm = 0, 4
+        elif self.address == "indexed":
+            mod, rm = rng.randrange(3) if mod == 3 else mod, 4
         out = [mod << 6 | reg << 3 | rm]
+        base = rm
         if mod != 3 and rm == 4:
-            out.append(rng.randrange(256))
+            sib = rng.randrange(256)
+            if self.address == "no_base":
+                sib = sib & 0xF8 | 5
+            elif self.address == "indexed":
+                sib = sib & 0xC7 | rng.choice([0, 1, 2, 3, 5, 6, 7]) << 3
+            out.append(sib)
+            base = sib & 7
         if mod == 1:
             out.append(rng.randrange(256))
-        elif mod == 2 or mod == 0 and rm == 5:
+        elif mod == 2 or mod == 0 and base == 5:
             out += [rng.randrange(256) for _ in range(4)]
         return out
 
@@ -239,7 +258,7 @@ class Encoder:
     def build(self, body, legacy=(), rex=None, pcount=None):
         prefix_bytes = list(legacy)
         w = r = b = 0
-        if rex is not None:
+        if rex:
             w, r, x, b = rex
             prefix_bytes.append(0x40 | w << 3 | r << 2 | x << 1 | b)
         raw = prefix_bytes + list(body)
@@ -251,9 +270,22 @@ class Encoder:
         raw = bytes(raw + [self.rng.randrange(256) for _ in range(15 - len(raw))])
         return pm.Slot(raw, length, summary)
 
+    def listed(self, hex_bytes):
+        """Slot of a written-out instruction, with the summary that the length decoder gives it."""
+        body = list(bytes.fromhex(hex_bytes))
+        count = 0
+        while body[count] in LEGACY_PREFIXES:
+            count += 1
+        rex = body[count] if 0x40 <= body[count] <= 0x4F else 0
+        legacy = body[:count]
+        summary = (count + (rex != 0) | (0x66 in legacy) << 3 | any(p in (0xF2, 0xF3) for p in legacy) << 4
+                   | (rex >> 3 & 1) << 5 | (rex >> 2 & 1) << 6 | (rex & 1) << 7)
+        raw = bytes(body + [self.rng.randrange(256) for _ in range(15 - len(body))])
+        return pm.Slot(raw, len(body), summary)
 
-def iz_count(legacy):
-    return 2 if 0x66 in legacy else 4
+
+def iz_count(legacy, rex):
+    return 2 if 0x66 in legacy and not (rex and rex[0]) else 4
 
 
 class Instructions:
@@ -271,10 +303,14 @@ class Instructions:
             if slot is None:
                 continue
             decoded = pm.decode(slot.raw, slot.length, slot.prefix)
+
+            # Draws that the decode rules exclude are drawn again, except in the rows of those forms
+            if (decoded.name in pm.EXCLUDED_FORMS) != (row in self.FORMS):
+                continue
             want = kind if kind in "STM" else kind[0]
             if decoded.kind != want:
                 raise AssertionError(f"row {row} decoded as {decoded.kind}, wanted {want}")
-            if decoded.kind != "M" or decoded.entry != pm.ENTRY_UNDEFINED:
+            if decoded.kind != "M" or decoded.entry != pm.ENTRY_UNDEFINED or row in self.FORMS:
                 assert decoded.length == slot.length, (row, decoded.length, slot.length)
             return slot
         raise AssertionError(f"no instruction for {kind} {name}")
@@ -282,10 +318,15 @@ class Instructions:
     SIMPLE = ["alu_rm_s", "alu_acc", "push", "pop", "jcc8", "grp1_reg", "test_rm", "mov_store", "mov_load",
               "lea", "nop", "movi", "c7_reg", "jmp", "f7_test_reg", "ff_jmp_reg", "ff_push_reg", "jcc32",
               "cmov", "setcc_reg", "movx", "imul", "nop_rm"]
-    TEMPLATE = ["alu_rm_t", "grp1_cmp_mem", "grp1_mem", "ret", "c7_mem", "leave", "call", "f7_test_mem",
+    TEMPLATE = ["alu_rm_t", "cmp_mem", "grp1_cmp_mem", "grp1_mem", "ret", "c7_mem", "leave", "call", "f7_test_mem",
                 "ff_call_reg", "ff_call_mem", "ff_jmp_mem", "ff_push_mem", "movs", "stos", "setcc_mem"]
     MICROCODED = ["div", "idiv", "rep_movs", "rep_stos", "enter", "int3", "int", "cpuid", "undefined",
                   "undefined", "ud2", "pcount", "lea_reg", "ext_undefined"]
+    FORMS = ["lock", "rip_relative", "no_base", "indexed", "address_size", "segment", "mov_imm64", "xchg_rex_b",
+             "high_byte", "movx_word"]
+    MEMORY_ROWS = ["alu_rm_t", "cmp_mem", "grp1_cmp_mem", "grp1_mem", "test_rm", "mov_store", "mov_load", "lea",
+                   "c7_mem", "f7_test_mem", "ff_call_mem", "ff_jmp_mem", "ff_push_mem", "setcc_mem", "cmov", "movx",
+                   "imul", "div", "idiv"]
 
     def simple_pick(self):
         return self.make("S")
@@ -295,9 +336,7 @@ class Instructions:
         e, rng = self.enc, self.rng
         a = rng.randrange(8)
         direction = rng.randrange(2)
-        mod = rng.randrange(4)
-        if not direction and mod != 3 and a != 7:
-            mod = 3
+        mod = rng.randrange(4) if direction else 3
         legacy, rex = e.prefixes()
         return e.build([a << 3 | direction << 1 | rng.randrange(2)] + e.modrm(mod), legacy, rex)
 
@@ -305,7 +344,7 @@ class Instructions:
         e, rng = self.enc, self.rng
         wide = rng.randrange(2)
         legacy, rex = e.prefixes()
-        return e.build([rng.randrange(8) << 3 | 4 | wide] + e.immediate(iz_count(legacy) if wide else 1), legacy, rex)
+        return e.build([rng.randrange(8) << 3 | 4 | wide] + e.immediate(iz_count(legacy, rex) if wide else 1), legacy, rex)
 
     def row_push(self):
         legacy, rex = self.enc.prefixes()
@@ -323,7 +362,7 @@ class Instructions:
         e, rng = self.enc, self.rng
         opcode = rng.choice([0x80, 0x81, 0x83])
         legacy, rex = e.prefixes()
-        count = iz_count(legacy) if opcode == 0x81 else 1
+        count = iz_count(legacy, rex) if opcode == 0x81 else 1
         return e.build([opcode] + e.modrm(3) + e.immediate(count), legacy, rex)
 
     def row_test_rm(self):
@@ -348,11 +387,12 @@ class Instructions:
 
     def row_movi(self):
         legacy, rex = self.enc.prefixes()
-        return self.enc.build([0xB8 + self.rng.randrange(8)] + self.enc.immediate(iz_count(legacy)), legacy, rex)
+        count = 8 if rex and rex[0] else iz_count(legacy, rex)
+        return self.enc.build([0xB8 + self.rng.randrange(8)] + self.enc.immediate(count), legacy, rex)
 
     def row_c7_reg(self):
         legacy, rex = self.enc.prefixes()
-        return self.enc.build([0xC7] + self.enc.modrm(3, 0) + self.enc.immediate(iz_count(legacy)), legacy, rex)
+        return self.enc.build([0xC7] + self.enc.modrm(3, 0) + self.enc.immediate(iz_count(legacy, rex)), legacy, rex)
 
     def row_jmp(self):
         legacy, rex = self.enc.prefixes()
@@ -362,7 +402,7 @@ class Instructions:
 
     def row_f7_test_reg(self):
         legacy, rex = self.enc.prefixes()
-        return self.enc.build([0xF7] + self.enc.modrm(3, 0) + self.enc.immediate(iz_count(legacy)), legacy, rex)
+        return self.enc.build([0xF7] + self.enc.modrm(3, 0) + self.enc.immediate(iz_count(legacy, rex)), legacy, rex)
 
     def row_ff_jmp_reg(self):
         legacy, rex = self.enc.prefixes()
@@ -386,7 +426,7 @@ class Instructions:
 
     def row_movx(self):
         legacy, rex = self.enc.prefixes()
-        return self.enc.build([0x0F, self.rng.choice([0xB6, 0xB7, 0xBE, 0xBF])] + self.enc.modrm(), legacy, rex)
+        return self.enc.build([0x0F, self.rng.choice([0xB6, 0xBE])] + self.enc.modrm(), legacy, rex)
 
     def row_imul(self):
         legacy, rex = self.enc.prefixes()
@@ -402,18 +442,23 @@ class Instructions:
         legacy, rex = e.prefixes()
         return e.build([rng.randrange(7) << 3 | rng.randrange(2)] + e.modrm(rng.randrange(3)), legacy, rex)
 
+    def row_cmp_mem(self):
+        e, rng = self.enc, self.rng
+        legacy, rex = e.prefixes()
+        return e.build([rng.choice([0x38, 0x39])] + e.modrm(rng.randrange(3)), legacy, rex)
+
     def row_grp1_cmp_mem(self):
         e, rng = self.enc, self.rng
         opcode = rng.choice([0x80, 0x81, 0x83])
         legacy, rex = e.prefixes()
-        count = iz_count(legacy) if opcode == 0x81 else 1
+        count = iz_count(legacy, rex) if opcode == 0x81 else 1
         return e.build([opcode] + e.modrm(rng.randrange(3), 7) + e.immediate(count), legacy, rex)
 
     def row_grp1_mem(self):
         e, rng = self.enc, self.rng
         opcode = rng.choice([0x80, 0x81, 0x83])
         legacy, rex = e.prefixes()
-        count = iz_count(legacy) if opcode == 0x81 else 1
+        count = iz_count(legacy, rex) if opcode == 0x81 else 1
         return e.build([opcode] + e.modrm(rng.randrange(3), rng.randrange(7)) + e.immediate(count), legacy, rex)
 
     def row_ret(self):
@@ -423,7 +468,7 @@ class Instructions:
     def row_c7_mem(self):
         e = self.enc
         legacy, rex = e.prefixes()
-        return e.build([0xC7] + e.modrm(self.rng.randrange(3), 0) + e.immediate(iz_count(legacy)), legacy, rex)
+        return e.build([0xC7] + e.modrm(self.rng.randrange(3), 0) + e.immediate(iz_count(legacy, rex)), legacy, rex)
 
     def row_leave(self):
         legacy, rex = self.enc.prefixes()
@@ -436,7 +481,7 @@ class Instructions:
     def row_f7_test_mem(self):
         e = self.enc
         legacy, rex = e.prefixes()
-        return e.build([0xF7] + e.modrm(self.rng.randrange(3), 0) + e.immediate(iz_count(legacy)), legacy, rex)
+        return e.build([0xF7] + e.modrm(self.rng.randrange(3), 0) + e.immediate(iz_count(legacy, rex)), legacy, rex)
 
     def row_ff_call_reg(self):
         legacy, rex = self.enc.prefixes()
@@ -528,12 +573,66 @@ class Instructions:
         legacy, rex = e.prefixes()
         choice = rng.randrange(4)
         if choice == 0:
-            return e.build([0xC7] + e.modrm(None, rng.randrange(1, 8)) + e.immediate(iz_count(legacy)), legacy, rex)
+            return e.build([0xC7] + e.modrm(None, rng.randrange(1, 8)) + e.immediate(iz_count(legacy, rex)), legacy, rex)
         if choice == 1:
             return e.build([0xFF] + e.modrm(None, rng.choice([0, 1, 3, 5, 7])), legacy, rex)
         if choice == 2:
             return e.build([0xF7] + e.modrm(None, rng.randrange(1, 6)), legacy, rex)
         return e.build([0x0F, rng.choice([0x00, 0x31, 0xC7, 0xFF, 0x38])] + e.immediate(rng.randrange(3)), legacy, rex)
+
+    # Excluded forms
+    def with_form(self, rows, prefixes=(), address=None):
+        self.enc.forced, self.enc.address = list(prefixes), address
+        try:
+            return getattr(self, "row_" + self.rng.choice(rows))()
+        finally:
+            self.enc.forced, self.enc.address = [], None
+
+    def row_lock(self):
+        return self.with_form(self.SIMPLE + self.TEMPLATE, [0xF0])
+
+    def row_rip_relative(self):
+        return self.with_form(self.MEMORY_ROWS, address="rip_relative")
+
+    def row_no_base(self):
+        return self.with_form(self.MEMORY_ROWS, address="no_base")
+
+    def row_indexed(self):
+        return self.with_form(self.MEMORY_ROWS, address="indexed")
+
+    def row_address_size(self):
+        return self.with_form(self.MEMORY_ROWS + ["movs", "stos", "rep_movs", "rep_stos"], [0x67])
+
+    def row_segment(self):
+        rows = [row for row in self.MEMORY_ROWS if row != "lea"] + ["movs", "rep_movs"]
+        return self.with_form(rows, [self.rng.choice([0x64, 0x65])])
+
+    def row_mov_imm64(self):
+        e, rng = self.enc, self.rng
+        legacy, _ = e.prefixes()
+        rex = (1, rng.randrange(2), rng.randrange(2), rng.randrange(2))
+        return e.build([0xB8 + rng.randrange(8)] + e.immediate(8), legacy, rex)
+
+    def row_xchg_rex_b(self):
+        e, rng = self.enc, self.rng
+        legacy, _ = e.prefixes()
+        return e.build([0x90], legacy, (rng.randrange(2), rng.randrange(2), rng.randrange(2), 1))
+
+    def row_high_byte(self):
+        e, rng = self.enc, self.rng
+        legacy, _ = e.prefixes(rex=False)
+        if rng.randrange(2):
+            opcode = [rng.choice([0x00, 0x02, 0x08, 0x0A, 0x10, 0x12, 0x18, 0x1A, 0x20, 0x22, 0x28, 0x2A, 0x30, 0x32,
+                                  0x38, 0x3A, 0x84, 0x88, 0x8A])]
+            return e.build(opcode + e.modrm(None, rng.randrange(4, 8)), legacy, False)
+        opcode = rng.choice([[0x00], [0x02], [0x38], [0x84], [0x88], [0x8A], [0x80], [0x0F, 0x90 + rng.randrange(16)],
+                             [0x0F, 0xB6], [0x0F, 0xBE]])
+        immediate = e.immediate(1) if opcode == [0x80] else []
+        return e.build(opcode + e.modrm(3, None, rng.randrange(4, 8)) + immediate, legacy, False)
+
+    def row_movx_word(self):
+        legacy, rex = self.enc.prefixes()
+        return self.enc.build([0x0F, self.rng.choice([0xB7, 0xBF])] + self.enc.modrm(), legacy, rex)
 
 
 # ----------------------------------------------------------------------------
@@ -610,7 +709,7 @@ def token_slot(ins, token):
         return ins.make("T")
     if token in ("T2", "T3", "T4"):
         rows = {"T2": ["ret", "leave", "call", "c7_mem", "ff_jmp_mem", "ff_push_mem", "stos", "setcc_mem",
-                       "grp1_cmp_mem", "f7_test_mem", "ff_call_reg"],
+                       "cmp_mem", "grp1_cmp_mem", "f7_test_mem", "ff_call_reg"],
                 "T3": ["alu_rm_t", "grp1_mem", "ff_call_mem"], "T4": ["movs"]}[token]
         return ins.make("T", ins.rng.choice(rows))
     if token == "M":
@@ -621,6 +720,8 @@ def token_slot(ins, token):
         return ins.make("M", "syscall")
     if token.startswith("M:"):
         return ins.make("M", token[2:])
+    if token == "X":
+        return ins.make("M", ins.rng.choice(ins.FORMS))
     raise ValueError(token)
 
 
@@ -628,7 +729,7 @@ def tokens(ins, items):
     return [None if item == "-" else token_slot(ins, item) for item in items]
 
 
-def random_group(ins, template_share=0.3, micro_share=0.08, long_share=0.01, valid_share=0.85):
+def random_group(ins, template_share=0.3, micro_share=0.08, long_share=0.01, valid_share=0.85, form_share=0.0):
     rng = ins.rng
     slots = []
     for _ in range(6):
@@ -636,11 +737,13 @@ def random_group(ins, template_share=0.3, micro_share=0.08, long_share=0.01, val
             slots.append(None)
             continue
         draw = rng.random()
-        if draw < long_share:
+        if draw < form_share:
+            slots.append(token_slot(ins, "X"))
+        elif draw < form_share + long_share:
             slots.append(token_slot(ins, "ML"))
-        elif draw < long_share + micro_share:
+        elif draw < form_share + long_share + micro_share:
             slots.append(token_slot(ins, "M"))
-        elif draw < long_share + micro_share + template_share:
+        elif draw < form_share + long_share + micro_share + template_share:
             slots.append(token_slot(ins, "T"))
         else:
             slots.append(token_slot(ins, "S"))
@@ -656,7 +759,8 @@ def flow_sweep(ins):
             legacy = [0x66] if opsize else []
             for ext in (6, 7):
                 out.append(enc.build([0xF7] + enc.modrm(3, ext), legacy, rex))
-                out.append(enc.build([0xF7] + enc.modrm(ins.rng.randrange(3), ext), legacy, rex))
+                memory = enc.modrm(ins.rng.randrange(1, 3), ext, ins.rng.choice([0, 1, 2, 3, 5, 6, 7]))
+                out.append(enc.build([0xF7] + memory, legacy, rex))
             for opcode in (0xA4, 0xA5, 0xAA, 0xAB):
                 out.append(enc.build([opcode], legacy + [0xF3], rex))
             out.append(enc.build([0xC8, 0x20, 0x00, 0x00], legacy, rex))
@@ -828,16 +932,62 @@ def case_fab_reset(image, rng):
     return case
 
 
+# Forms that the decode rules changed, each in every slot position
+REVIEW_FORMS = [
+    # Immediate size with 66h and REX.W
+    "66 48 81 cb 78 56 34 12", "66 48 05 78 56 34 12", "66 48 c7 c0 78 56 34 12", "66 48 f7 c0 00 80 00 00",
+    "66 05 34 12",
+    # SIB byte without base
+    "48 8b 04 25 28 00 00 00", "c7 04 25 00 10 00 00 78 56 34 12", "41 8b 04 25 28 00 00 00",
+    # CMP r/m,r to memory
+    "48 39 03", "38 0c 24",
+    # RIP-relative
+    "48 8b 05 10 00 00 00", "8d 3d c1 d8 01 00", "f7 35 00 01 00 00",
+    # Indexed
+    "48 8b 04 c8", "4a 8b 04 20", "8d 44 8d 10",
+    # MOV r,imm
+    "48 b8 ef cd ab 89 67 45 23 01", "66 b8 34 12",
+    # Segment override
+    "64 48 8b 43 10", "64 48 8d 43 10", "65 8b 03",
+    # NOP with REX
+    "41 90", "48 90",
+    # Stack sizes with 66h
+    "66 50", "66 5b", "66 ff f1", "66 ff 33", "66 c9",
+    # Lock
+    "f0 01 03", "f0 83 c0 01", "f0 f7 f1",
+    # Address size
+    "67 8b 03", "67 a4", "67 f3 ab",
+    # String segment
+    "64 a5", "65 f3 a4", "64 aa",
+    # High byte registers
+    "88 e0", "40 88 e0", "80 c4 01", "0f 94 c4", "0f b6 c4", "00 20",
+    # Word extensions
+    "0f b7 c1", "0f bf 03",
+    # NOP r/m memory forms
+    "0f 1f 05 00 00 00 00", "67 0f 1f 00",
+]
+
+
+def review_groups(case, ins, phase, patch):
+    for hex_bytes in REVIEW_FORMS:
+        for position in range(6):
+            form = ins.enc.listed(hex_bytes)
+            assert pm.decode(form.raw, form.length, form.prefix).length == form.length, hex_bytes
+            case.add([None] * position + [form], phase, patch)
+            case.add([ins.make("S") if other != position else form for other in range(6)], phase, patch)
+
+
 def case_random(image, rng):
     ins = Instructions(rng)
     case = Case("random", image)
+    review_groups(case, ins, 0, PATCH_P1)
     full = ["S"] * 6
     for shape in (["S", "S", "T4", "S", "S", "S"], ["S", "S", "S", "S", "S", "T4"], ["S", "T2", "S", "T2", "S", "S"],
                   ["S"] * 6):
         case.add(tokens(ins, shape), 0, PATCH_P1)
         case.add(tokens(ins, full), 0, PATCH_P1)
     for _ in range(900):
-        case.add(random_group(ins), 1, PATCH_P1)
+        case.add(random_group(ins, form_share=0.06), 1, PATCH_P1)
     return case
 
 

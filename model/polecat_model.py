@@ -29,6 +29,10 @@ ENTRY_INT = 0x180
 ENTRY_CPUID = 0x1C0
 ENTRY_SYSCALL = 0x200
 
+# Forms that the decode rules take as undefined, whatever their row
+EXCLUDED_FORMS = {"lock", "rip_relative", "no_base", "indexed", "address_size", "segment", "string_address_size",
+                  "string_segment", "mov_imm64", "xchg_rex_b", "high_byte", "movx_word"}
+
 # Sequencing field
 SEQ_NEXT, SEQ_JUMP, SEQ_END, SEQ_JUMP_IF = 0, 1, 2, 3
 COND_REP, COND_OPSIZE, COND_REX_W, COND_MEMOP, COND_BYTE = 0, 1, 2, 3, 4
@@ -218,7 +222,8 @@ def decode(raw, length, prefix):
     rex_r = prefix >> 6 & 1
     rex_b = prefix >> 7 & 1
     osz = 3 if rex_w else 1 if opsize else 2
-    iz = 2 if opsize else 4
+    iz = 2 if opsize and not rex_w else 4
+    stack_size = 1 if osz == 1 else 3
 
     def undefined(name="undefined", consumed=0):
         parent = Parent(size=osz, ilen=length, opsize=opsize, rep=rep, rex_w=rex_w)
@@ -226,6 +231,12 @@ def decode(raw, length, prefix):
 
     if pcount > 4:
         return undefined("pcount")
+    prefix_bytes = bytes(raw[:pcount])
+    rex = pcount >= 1 and 0x40 <= raw[pcount - 1] <= 0x4F
+    rex_x = 1 if rex and raw[pcount - 1] >> 1 & 1 else 0
+    segment = 0x64 in prefix_bytes or 0x65 in prefix_bytes
+    address_size = 0x67 in prefix_bytes
+    lock = 0xF0 in prefix_bytes
     read = Reader(raw, pcount)
     o = read.take(1)
     o2 = read.take(1) if o == 0x0F else None
@@ -241,16 +252,46 @@ def decode(raw, length, prefix):
         s = read.take(1) if sib else 0
         rm = rex_b << 3 | m & 7
         base = (rex_b << 3 | s & 7) if sib else rm
+        rip_relative = memop and not sib and mod == 0 and (m & 7) == 5
+        no_base = sib and mod == 0 and (s & 7) == 5
+
+        # The disp32 of the RIP-relative and no-base forms is read only to keep
+        # the x86 length, because both forms decode as undefined (or NOP r/m)
         if mod == 1:
             disp = read.signed(1)
-        elif mod == 2 or mod == 0 and (m & 7) == 5:
+        elif mod == 2 or rip_relative or no_base:
             disp = read.signed(4)
         else:
             disp = 0
-        modrm.update(mod=mod, reg=rex_r << 3 | m >> 3 & 7, n=m >> 3 & 7, rm=rm, memop=memop, base=base, disp=disp)
+        modrm.update(m=m, mod=mod, reg=rex_r << 3 | m >> 3 & 7, n=m >> 3 & 7, rm=rm, memop=memop, base=base,
+                     disp=disp, rip_relative=rip_relative, no_base=no_base,
+                     indexed=sib and ((s >> 3 & 7) != 4 or rex_x == 1))
         return modrm
 
-    def finish(kind, uops, name):
+    # Undefined forms
+    def excluded(memory_rules=True, segment_rule=True, byte_registers=None):
+        if lock:
+            return "lock"
+        if memory_rules and modrm.get("memop"):
+            for name in ("rip_relative", "no_base", "indexed"):
+                if modrm[name]:
+                    return name
+            if address_size:
+                return "address_size"
+            if segment and segment_rule:
+                return "segment"
+        if byte_registers and not rex:
+            m = modrm["m"]
+            if byte_registers == "reg_rm" and m >> 5 & 1:
+                return "high_byte"
+            if modrm["mod"] == 3 and m >> 2 & 1:
+                return "high_byte"
+        return None
+
+    def finish(kind, uops, name, **rules):
+        reason = excluded(**rules)
+        if reason:
+            return undefined(reason, read.position)
         for uop in uops:
             uop.ilen = length
             uop.ucode = 0
@@ -258,6 +299,9 @@ def decode(raw, length, prefix):
         return Decoded(kind, uops=uops, length=read.position, name=name)
 
     def flow(entry, name, size, byte_form=0, pimm=0, has_modrm=False):
+        reason = excluded(memory_rules=has_modrm)
+        if reason:
+            return undefined(reason, read.position)
         parent = Parent(size=size, ilen=length, opsize=opsize, rep=rep, rex_w=rex_w, byte_form=byte_form, pimm=pimm)
         if has_modrm:
             parent.reg = modrm["reg"]
@@ -284,26 +328,31 @@ def decode(raw, length, prefix):
         if o & 0xC4 == 0x00:
             a = o >> 3 & 7
             size = 0 if o & 1 == 0 else osz
+            byte_registers = "reg_rm" if o & 1 == 0 else None
             take_modrm()
             direction = o >> 1 & 1
-            if direction or modrm["mod"] == 3 or a == 7:
-                if direction or a == 7 and modrm["memop"]:
-                    uop = rm_or_dmem(Uop(ALU(a), dst=modrm["reg"], src1=modrm["reg"], size=size))
-                else:
-                    uop = Uop(ALU(a), dst=modrm["rm"], src1=modrm["rm"], src2=modrm["reg"], size=size)
-                return finish("S", [uop], "alu_rm")
+            if direction:
+                uop = rm_or_dmem(Uop(ALU(a), dst=modrm["reg"], src1=modrm["reg"], size=size))
+                return finish("S", [uop], "alu_rm", byte_registers=byte_registers)
+            if modrm["mod"] == 3:
+                uop = Uop(ALU(a), dst=modrm["rm"], src1=modrm["rm"], src2=modrm["reg"], size=size)
+                return finish("S", [uop], "alu_rm", byte_registers=byte_registers)
+            if a == 7:
+                return finish("T", [dmem(Uop(LOAD, dst=TEMP, size=size)),
+                                    Uop(ALU(7), src1=TEMP, src2=modrm["reg"], size=size)], "cmp_mem",
+                              byte_registers=byte_registers)
             return finish("T", [dmem(Uop(LOAD, dst=TEMP, size=size)),
                                 Uop(ALU(a), dst=TEMP, src1=TEMP, src2=modrm["reg"], size=size),
-                                dmem(Uop(STORE, src1=TEMP, size=size))], "alu_rm_mem")
+                                dmem(Uop(STORE, src1=TEMP, size=size))], "alu_rm_mem", byte_registers=byte_registers)
         # ALU acc,imm
         if o & 0xC6 == 0x04:
             wide = o & 1
             imm = read.signed(iz if wide else 1)
             return finish("S", [Uop(ALU(o >> 3 & 7), size=osz if wide else 0, imm=u32(imm))], "alu_acc_imm")
         if 0x50 <= o <= 0x57:
-            return finish("S", [Uop(PUSH, src1=low3, size=3)], "push")
+            return finish("S", [Uop(PUSH, src1=low3, size=stack_size)], "push")
         if 0x58 <= o <= 0x5F:
-            return finish("S", [Uop(POP, dst=low3, size=3)], "pop")
+            return finish("S", [Uop(POP, dst=low3, size=stack_size)], "pop")
         if 0x70 <= o <= 0x7F:
             imm = read.signed(1)
             return finish("S", [Uop(JCC + (o & 0xF), size=3, imm=u32(imm))], "jcc8")
@@ -313,7 +362,8 @@ def decode(raw, length, prefix):
             imm = read.signed(iz if o == 0x81 else 1)
             size = 0 if o == 0x80 else osz
             if modrm["mod"] == 3:
-                return finish("S", [Uop(ALU(a), dst=modrm["rm"], src1=modrm["rm"], size=size, imm=u32(imm))], "grp1")
+                return finish("S", [Uop(ALU(a), dst=modrm["rm"], src1=modrm["rm"], size=size, imm=u32(imm))], "grp1",
+                              byte_registers="rm" if o == 0x80 else None)
             if a == 7:
                 return finish("T", [dmem(Uop(LOAD, dst=TEMP, size=size)),
                                     Uop(ALU(7), src1=TEMP, size=size, imm=u32(imm))], "grp1_cmp_mem")
@@ -323,27 +373,40 @@ def decode(raw, length, prefix):
         if o in (0x84, 0x85):
             take_modrm()
             size = 0 if o == 0x84 else osz
-            return finish("S", [rm_or_dmem(Uop(TEST, src1=modrm["reg"], size=size))], "test_rm")
+            return finish("S", [rm_or_dmem(Uop(TEST, src1=modrm["reg"], size=size))], "test_rm",
+                          byte_registers="reg_rm" if o == 0x84 else None)
         if o in (0x88, 0x89):
             take_modrm()
             size = 0 if o == 0x88 else osz
+            byte_registers = "reg_rm" if o == 0x88 else None
             if modrm["mod"] == 3:
-                return finish("S", [Uop(MOV, dst=modrm["rm"], src1=modrm["reg"], size=size)], "mov_store")
-            return finish("S", [dmem(Uop(STORE, src1=modrm["reg"], size=size))], "mov_store")
+                return finish("S", [Uop(MOV, dst=modrm["rm"], src1=modrm["reg"], size=size)], "mov_store",
+                              byte_registers=byte_registers)
+            return finish("S", [dmem(Uop(STORE, src1=modrm["reg"], size=size))], "mov_store",
+                          byte_registers=byte_registers)
         if o in (0x8A, 0x8B):
             take_modrm()
             size = 0 if o == 0x8A else osz
+            byte_registers = "reg_rm" if o == 0x8A else None
             if modrm["mod"] == 3:
-                return finish("S", [Uop(MOV, dst=modrm["reg"], src1=modrm["rm"], size=size)], "mov_load")
-            return finish("S", [dmem(Uop(LOAD, dst=modrm["reg"], size=size))], "mov_load")
+                return finish("S", [Uop(MOV, dst=modrm["reg"], src1=modrm["rm"], size=size)], "mov_load",
+                              byte_registers=byte_registers)
+            return finish("S", [dmem(Uop(LOAD, dst=modrm["reg"], size=size))], "mov_load",
+                          byte_registers=byte_registers)
         if o == 0x8D:
             take_modrm()
             if modrm["memop"]:
-                return finish("S", [Uop(LEA, dst=modrm["reg"], src2=modrm["base"], size=osz, imm=u32(modrm["disp"]))], "lea")
+                return finish("S", [Uop(LEA, dst=modrm["reg"], src2=modrm["base"], size=osz, imm=u32(modrm["disp"]))], "lea",
+                              segment_rule=False)
             return undefined("lea_reg", read.position)
         if o == 0x90:
+            if rex_b:
+                return undefined("xchg_rex_b", read.position)
             return finish("S", [Uop(NOP, size=osz)], "nop")
         if 0xB8 <= o <= 0xBF:
+            if rex_w:
+                read.take(8)
+                return undefined("mov_imm64", read.position)
             imm = read.signed(iz)
             return finish("S", [Uop(MOVI, dst=low3, size=osz, imm=u32(imm))], "mov_imm")
         if o == 0xC3:
@@ -358,7 +421,7 @@ def decode(raw, length, prefix):
             return finish("T", [Uop(MOVI, dst=TEMP, size=osz, imm=u32(imm)),
                                 dmem(Uop(STORE, src1=TEMP, size=osz))], "mov_mem_imm")
         if o == 0xC9:
-            return finish("T", [Uop(MOV, dst=4, src1=5, size=3), Uop(POP, dst=5, size=3)], "leave")
+            return finish("T", [Uop(MOV, dst=4, src1=5, size=3), Uop(POP, dst=5, size=stack_size)], "leave")
         if o == 0xE8:
             imm = read.signed(4)
             return finish("T", [Uop(PUSHIP, size=3), Uop(JMP, size=3, imm=u32(imm))], "call")
@@ -394,9 +457,14 @@ def decode(raw, length, prefix):
                 return finish("T", [dmem(Uop(LOAD, dst=TEMP, size=3)), Uop(JMPI, src1=TEMP, size=3)], "jmp_mem")
             if n == 6:
                 if not memop:
-                    return finish("S", [Uop(PUSH, src1=modrm["rm"], size=3)], "push_reg")
-                return finish("T", [dmem(Uop(LOAD, dst=TEMP, size=3)), Uop(PUSH, src1=TEMP, size=3)], "push_mem")
+                    return finish("S", [Uop(PUSH, src1=modrm["rm"], size=stack_size)], "push_reg")
+                return finish("T", [dmem(Uop(LOAD, dst=TEMP, size=stack_size)), Uop(PUSH, src1=TEMP, size=stack_size)],
+                              "push_mem")
             return undefined("ff_ext", read.position)
+        if o in (0xA4, 0xA5, 0xAA, 0xAB) and address_size:
+            return undefined("string_address_size", read.position)
+        if o in (0xA4, 0xA5) and segment:
+            return undefined("string_segment", read.position)
         if o in (0xA4, 0xA5):
             byte_form = 1 if o == 0xA4 else 0
             size = 0 if byte_form else osz
@@ -435,19 +503,22 @@ def decode(raw, length, prefix):
     if 0x90 <= o2 <= 0x9F:
         take_modrm()
         if modrm["mod"] == 3:
-            return finish("S", [Uop(SETCC + (o2 & 0xF), dst=modrm["rm"], size=0)], "setcc")
+            return finish("S", [Uop(SETCC + (o2 & 0xF), dst=modrm["rm"], size=0)], "setcc", byte_registers="rm")
         return finish("T", [Uop(SETCC + (o2 & 0xF), dst=TEMP, size=0),
                             dmem(Uop(STORE, src1=TEMP, size=0))], "setcc_mem")
-    if o2 in (0xB6, 0xB7, 0xBE, 0xBF):
+    if o2 in (0xB6, 0xBE):
         take_modrm()
-        op = MOVZX if o2 < 0xBE else MOVSX
-        return finish("S", [rm_or_dmem(Uop(op, dst=modrm["reg"], size=osz), "src1")], "movx")
+        op = MOVZX if o2 == 0xB6 else MOVSX
+        return finish("S", [rm_or_dmem(Uop(op, dst=modrm["reg"], size=osz), "src1")], "movx", byte_registers="rm")
+    if o2 in (0xB7, 0xBF):
+        take_modrm()
+        return undefined("movx_word", read.position)
     if o2 == 0xAF:
         take_modrm()
         return finish("S", [rm_or_dmem(Uop(IMUL, dst=modrm["reg"], src1=modrm["reg"], size=osz))], "imul")
     if o2 == 0x1F:
         take_modrm()
-        return finish("S", [Uop(NOP, size=osz)], "nop_rm")
+        return finish("S", [Uop(NOP, size=osz)], "nop_rm", memory_rules=False)
     if o2 == 0xA2:
         return flow(ENTRY_CPUID, "cpuid", osz)
     if o2 == 0x05:

@@ -58,11 +58,11 @@ class Simple(unittest.TestCase):
         self.assertEqual(fields(decoded.uops[0]), (0x15, 1, 1, 3, 1, 3, 0xFFFFFFF0, 1))
         self.assertEqual(decoded.uops[0].ilen, 4)
 
-    def test_alu_byte_cmp_mem(self):
-        # 38 04 24: CMP [rsp], al (a 7, o[1] 0, memop, SIB base 4): reg form, byte
-        decoded = self.one("38 04 24")
+    def test_alu_byte_cmp_reg_mem(self):
+        # 3A 4B 08: CMP cl, [rbx+8]: reg form, byte
+        decoded = self.one("3a 4b 08")
         self.assertEqual(decoded.kind, "S")
-        self.assertEqual(fields(decoded.uops[0]), (0x17, 0, 0, 4, 1, 0, 0, 1))
+        self.assertEqual(fields(decoded.uops[0]), (0x17, 1, 1, 3, 1, 0, 8, 1))
 
     def test_alu_mem_template(self):
         # 44 01 7D 08: ADD [rbp+8], r15d (REX.R): LOAD, ALU, STORE
@@ -95,10 +95,10 @@ class Simple(unittest.TestCase):
         # 83 C1 FF: ADD ecx, -1
         decoded = self.one("83 c1 ff")
         self.assertEqual(fields(decoded.uops[0]), (0x10, 1, 1, 0, 0, 2, 0xFFFFFFFF, 1))
-        # 80 3D 10 00 00 00 05: CMP byte [rip+16], 5 (mod 0, rm 5: disp32): T2
-        decoded = self.one("80 3d 10 00 00 00 05")
+        # 80 7B 10 05: CMP byte [rbx+16], 5: T2
+        decoded = self.one("80 7b 10 05")
         self.assertEqual([fields(uop) for uop in decoded.uops], [
-            (0x30, 16, 0, 5, 1, 0, 16, 0), (0x17, 0, 16, 0, 0, 0, 5, 1)])
+            (0x30, 16, 0, 3, 1, 0, 16, 0), (0x17, 0, 16, 0, 0, 0, 5, 1)])
         # 81 60 04 00 ff 00 00: AND [rax+4], 0xFF00: T3
         decoded = self.one("81 60 04 00 ff 00 00")
         self.assertEqual([fields(uop) for uop in decoded.uops], [
@@ -111,8 +111,8 @@ class Simple(unittest.TestCase):
         self.assertEqual(fields(decoded.uops[0]), (0x31, 0, 0, 3, 1, 0, 1, 1))
         decoded = self.one("8b c2")
         self.assertEqual(fields(decoded.uops[0]), (0x20, 0, 2, 0, 0, 2, 0, 1))
-        # 8D 44 8D 10: LEA eax, [rbp+rcx*4+16], SIB base 5
-        decoded = self.one("8d 44 8d 10")
+        # 8D 44 25 10: LEA eax, [rbp+16] through a SIB byte with no index
+        decoded = self.one("8d 44 25 10")
         self.assertEqual(fields(decoded.uops[0]), (0x22, 0, 0, 5, 0, 2, 16, 1))
 
     def test_lea_register_form_is_undefined(self):
@@ -123,8 +123,8 @@ class Simple(unittest.TestCase):
     def test_nop_movi(self):
         decoded = self.one("90")
         self.assertEqual(fields(decoded.uops[0]), (0x00, 0, 0, 0, 0, 2, 0, 1))
-        decoded = self.one("49 bb 78 56 34 12", summary(pcount=1, rex_w=1, rex_b=1))
-        self.assertEqual(fields(decoded.uops[0]), (0x21, 11, 0, 0, 0, 3, 0x12345678, 1))
+        decoded = self.one("41 bb 78 56 34 12", summary(pcount=1, rex_b=1))
+        self.assertEqual(fields(decoded.uops[0]), (0x21, 11, 0, 0, 0, 2, 0x12345678, 1))
 
     def test_templates(self):
         decoded = self.one("c3")
@@ -190,12 +190,154 @@ class Simple(unittest.TestCase):
             (0x6F, 16, 0, 0, 0, 0, 0, 0), (0x31, 0, 16, 3, 1, 0, 0, 1)])
         decoded = self.one("0f b6 42 ff")
         self.assertEqual(fields(decoded.uops[0]), (0x23, 0, 0, 2, 1, 2, 0xFFFFFFFF, 1))
-        decoded = self.one("0f bf ca")
+        decoded = self.one("0f be ca")
         self.assertEqual(fields(decoded.uops[0]), (0x24, 1, 2, 0, 0, 2, 0, 1))
         decoded = self.one("0f af c1")
         self.assertEqual(fields(decoded.uops[0]), (0x27, 0, 0, 1, 0, 2, 0, 1))
         decoded = self.one("0f 1f 44 00 00")
         self.assertEqual(fields(decoded.uops[0]), (0x00, 0, 0, 0, 0, 2, 0, 1))
+
+
+class DecodeRules(unittest.TestCase):
+    def one(self, hex_bytes, prefix=0):
+        decoded = pm.decode(*slot(hex_bytes, prefix))
+        self.assertEqual(decoded.length, len(bytes.fromhex(hex_bytes.replace(" ", ""))), hex_bytes)
+        return decoded
+
+    def undefined(self, hex_bytes, prefix=0, size=2):
+        decoded = self.one(hex_bytes, prefix)
+        self.assertEqual((decoded.kind, decoded.entry), ("M", pm.ENTRY_UNDEFINED), hex_bytes)
+        parent = decoded.parent
+        self.assertEqual((parent.reg, parent.base, parent.memop, parent.pimm, parent.byte_form, parent.size),
+                         (0, 0, 0, 0, 0, size), hex_bytes)
+        return decoded
+
+    def simple(self, hex_bytes, prefix=0):
+        decoded = self.one(hex_bytes, prefix)
+        self.assertEqual(decoded.kind, "S", hex_bytes)
+        return fields(decoded.uops[0])
+
+    def template(self, hex_bytes, prefix=0):
+        decoded = self.one(hex_bytes, prefix)
+        self.assertEqual(decoded.kind, "T", hex_bytes)
+        return [fields(uop) for uop in decoded.uops]
+
+    # Terms
+    def test_rex_from_the_byte_ahead_of_the_opcode(self):
+        # 40 88 E0: MOV al, spl. A REX byte with no bits set still gives rex
+        self.assertEqual(self.simple("40 88 e0", 0x01), (0x20, 0, 4, 0, 0, 0, 0, 1))
+        # 66 88 E0: MOV al, ah. The byte ahead of the opcode is 66h, so no rex
+        self.undefined("66 88 e0", 0x09, size=1)
+
+    def test_rex_x_makes_an_index(self):
+        # 4A 8B 04 20: index {1, 4} is R12
+        self.undefined("4a 8b 04 20", 0x21, size=3)
+        # 48 8B 04 24: MOV rax, [rsp], index 4 is none
+        self.assertEqual(self.simple("48 8b 04 24", 0x21), (0x30, 0, 0, 4, 1, 3, 0, 1))
+
+    def test_iz_with_opsize_and_rex_w(self):
+        # 66 48 81 CB imm32: OR rbx, 12345678h
+        self.assertEqual(self.simple("66 48 81 cb 78 56 34 12", 0x2A), (0x11, 3, 3, 0, 0, 3, 0x12345678, 1))
+        self.assertEqual(self.simple("66 48 05 78 56 34 12", 0x2A), (0x10, 0, 0, 0, 0, 3, 0x12345678, 1))
+        self.assertEqual(self.simple("66 48 c7 c0 78 56 34 12", 0x2A), (0x21, 0, 0, 0, 0, 3, 0x12345678, 1))
+        self.assertEqual(self.simple("66 48 f7 c0 00 80 00 00", 0x2A), (0x18, 0, 0, 0, 0, 3, 0x8000, 1))
+        self.assertEqual(self.simple("66 05 34 12", 0x09), (0x10, 0, 0, 0, 0, 1, 0x1234, 1))
+
+    # Rule 1
+    def test_lock(self):
+        self.undefined("f0 01 03", 0x01)
+        self.undefined("f0 83 c0 01", 0x01)
+        # F0 F7 F1: DIV ecx leaves its own entry point
+        self.undefined("f0 f7 f1", 0x01)
+
+    # Rule 2
+    def test_rip_relative(self):
+        self.undefined("48 8b 05 10 00 00 00", 0x21, size=3)
+        self.undefined("8d 3d c1 d8 01 00", 0x00)
+        self.undefined("f7 35 00 01 00 00", 0x00)
+
+    def test_sib_without_base(self):
+        self.undefined("48 8b 04 25 28 00 00 00", 0x21, size=3)
+        self.undefined("c7 04 25 00 10 00 00 78 56 34 12", 0x00)
+        self.undefined("41 8b 04 25 28 00 00 00", 0x81)
+        # Base 5 with mod 1 is RBP
+        self.assertEqual(self.simple("8b 44 25 08"), (0x30, 0, 0, 5, 1, 2, 8, 1))
+
+    def test_indexed(self):
+        self.undefined("48 8b 04 c8", 0x21, size=3)
+        self.undefined("8d 44 8d 10")
+
+    def test_address_size(self):
+        self.undefined("67 8b 03", 0x01)
+        self.assertEqual(self.simple("67 8b c3", 0x01), (0x20, 0, 3, 0, 0, 2, 0, 1))
+
+    def test_segment(self):
+        self.undefined("64 48 8b 43 10", 0x22, size=3)
+        self.undefined("65 8b 03", 0x01)
+        self.assertEqual(self.simple("64 48 8d 43 10", 0x22), (0x22, 0, 0, 3, 0, 3, 0x10, 1))
+        self.assertEqual(self.simple("64 01 d8", 0x01), (0x10, 0, 0, 3, 0, 2, 0, 1))
+
+    def test_nop_rm_keeps_every_memory_form(self):
+        for hex_bytes, prefix in (("0f 1f 05 00 00 00 00", 0x00), ("0f 1f 44 00 00", 0x00), ("67 0f 1f 00", 0x01),
+                                  ("64 0f 1f 40 00", 0x01), ("0f 1f 04 25 00 00 00 00", 0x00)):
+            self.assertEqual(self.simple(hex_bytes, prefix), (0x00, 0, 0, 0, 0, 2, 0, 1))
+
+    # Rule 3
+    def test_strings(self):
+        self.undefined("67 a4", 0x01)
+        self.undefined("67 f3 ab", 0x12)
+        self.undefined("64 a5", 0x01)
+        self.undefined("65 f3 a4", 0x12)
+        self.assertEqual(self.template("64 aa", 0x01), [(0x31, 0, 0, 7, 1, 0, 0, 0), (0x10, 7, 7, 0, 0, 0, 1, 1)])
+
+    # Rule 4
+    def test_mov_imm64(self):
+        self.undefined("48 b8 ef cd ab 89 67 45 23 01", 0x21, size=3)
+        self.assertEqual(self.simple("66 b8 34 12", 0x09), (0x21, 0, 0, 0, 0, 1, 0x1234, 1))
+
+    # Rule 5
+    def test_xchg_with_rex_b(self):
+        self.undefined("41 90", 0x81)
+        self.assertEqual(self.simple("48 90", 0x21), (0x00, 0, 0, 0, 0, 3, 0, 1))
+
+    # Rule 6
+    def test_high_byte_registers(self):
+        for hex_bytes in ("88 e0", "8a 24 24", "00 20", "02 c4", "84 e4", "80 c4 01", "0f 94 c4", "0f b6 c4",
+                          "0f be fc"):
+            self.undefined(hex_bytes)
+        self.assertEqual(self.simple("80 c3 01"), (0x10, 3, 3, 0, 0, 0, 1, 1))
+        self.assertEqual(self.simple("0f b6 e0"), (0x23, 4, 0, 0, 0, 2, 0, 1))
+        self.assertEqual(self.simple("01 e0"), (0x10, 0, 0, 4, 0, 2, 0, 1))
+        self.assertEqual(self.simple("44 88 e0", 0x41), (0x20, 0, 12, 0, 0, 0, 0, 1))
+
+    # Rule 7
+    def test_word_extensions(self):
+        self.undefined("0f b7 c1")
+        self.undefined("0f bf 03")
+        self.assertEqual(self.simple("0f be 03"), (0x24, 0, 0, 3, 1, 2, 0, 1))
+
+    # Changed rows
+    def test_cmp_memory_template(self):
+        self.assertEqual(self.template("48 39 03", 0x21), [(0x30, 16, 0, 3, 1, 3, 0, 0), (0x17, 0, 16, 0, 0, 3, 0, 1)])
+        self.assertEqual(self.template("38 0c 24"), [(0x30, 16, 0, 4, 1, 0, 0, 0), (0x17, 0, 16, 1, 0, 0, 0, 1)])
+
+    def test_stack_sizes(self):
+        self.assertEqual(self.simple("66 50", 0x09), (0x32, 0, 0, 0, 0, 1, 0, 1))
+        self.assertEqual(self.simple("66 48 50", 0x2A), (0x32, 0, 0, 0, 0, 3, 0, 1))
+        self.assertEqual(self.simple("66 5b", 0x09), (0x33, 3, 0, 0, 0, 1, 0, 1))
+        self.assertEqual(self.simple("66 ff f1", 0x09), (0x32, 0, 1, 0, 0, 1, 0, 1))
+        self.assertEqual(self.template("66 ff 33", 0x09), [(0x30, 16, 0, 3, 1, 1, 0, 0), (0x32, 0, 16, 0, 0, 1, 0, 1)])
+        self.assertEqual(self.template("66 c9", 0x09), [(0x20, 4, 5, 0, 0, 3, 0, 0), (0x33, 5, 0, 0, 0, 1, 0, 1)])
+        self.assertEqual(self.template("66 e8 fb ff ff ff", 0x09),
+                         [(0x34, 0, 0, 0, 0, 3, 0, 0), (0x70, 0, 0, 0, 0, 3, 0xFFFFFFFB, 1)])
+
+    def test_undefined_form_flow(self):
+        image = [pm.line(seq=pm.SEQ_END, op=0xEE)] * pm.STORE_LINES
+        image = list(image)
+        image[0x000] = pm.line(seq=pm.SEQ_END, op=0x05, dst_p=1, src2_p=1, size_p=1, imm_p=1)
+        decoded, uops, _ = pm.instruction_uops(pm.Slot(*slot("64 48 8b 43 10", 0x22)), image, [0] * 16)
+        self.assertEqual([(u.op, u.dst, u.src2, u.size, u.imm, u.eoi, u.ilen) for u in uops],
+                         [(0x05, 0, 0, 3, 0, 1, 5)])
 
 
 class Microcoded(unittest.TestCase):

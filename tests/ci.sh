@@ -44,9 +44,10 @@ step floorplan  make check-floorplan
 step scan_shift make build/pnr/5_scan.odb scan-shift
 
 # ----------------------------------------------------------------------------
-# Reset behaviour in four states
+# Reset behaviour in four states and from power-up
 # ----------------------------------------------------------------------------
 step four_state make four-state
+step power_up   make power-up
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
