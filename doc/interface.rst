@@ -40,7 +40,7 @@ Port                   Dir    Width      Clock      Meaning
 ``rn_uop``             out    384        core       64-bit micro-op for each lane
 ``rn_credit_return``   in     3          core       Credits returned by rename in this cycle
 ``bf_flush``           in     1          core       Flush from the branch unit
-``hsel`` ... ``hrdata``  --   114        fabric     AHB-Lite slave, 32-bit address and data
+AHB-Lite ports         --     114        fabric     AHB-Lite slave, 32-bit address and data, listed below
 ``scan_en``            in     1                     Scan shift enable, 0 in functional mode
 ``scan_in``            in     16                    Scan chain inputs
 ``scan_out``           out    16                    Scan chain outputs
@@ -671,18 +671,18 @@ must be loaded again after it.
 The cases below, where two requests meet on one resource in the same cycle,
 have the outcome given.
 
-=============================================  =================================================
-Case                                           Outcome
-=============================================  =================================================
-``bf_flush`` and an accepted group             The group is discarded (section 8.3)
-``bf_flush`` and ``rn_credit_return``          The credits are counted
-``bf_flush`` during a flow                     The flow is cancelled at F+1
-``bf_flush`` during BIST or a store access     No effect on either
-Store write, read or patch write during decode  ERROR, as are BIST start and these while
-or a flow, or while the block is not empty      micro-ops remain anywhere in the block
-BIST start while BIST runs                     ERROR
-``decode_enable`` set during BIST              ERROR
-Core reset and an AHB access                   ERROR (section 7.1)
-Fabric reset and an AHB access                 Abandoned, at most once (section 7.2)
-Core reset and a decode group or credit        Not accepted, not counted (section 7.1)
-=============================================  =================================================
+===============================================  =================================================
+Case                                             Outcome
+===============================================  =================================================
+``bf_flush`` and an accepted group               The group is discarded (section 8.3)
+``bf_flush`` and ``rn_credit_return``            The credits are counted
+``bf_flush`` during a flow                       The flow is cancelled at F+1
+``bf_flush`` during BIST or a store access       No effect on either
+Store write, read or patch write during decode   ERROR, as are BIST start and these while
+or a flow, or while the block is not empty       micro-ops remain anywhere in the block
+BIST start while BIST runs                       ERROR
+``decode_enable`` set during BIST                ERROR
+Core reset and an AHB access                     ERROR (section 7.1)
+Fabric reset and an AHB access                   Abandoned, at most once (section 7.2)
+Core reset and a decode group or credit          Not accepted, not counted (section 7.1)
+===============================================  =================================================

@@ -33,15 +33,15 @@ decode-stage enables and root-gate enables.
 The top level instantiates the root gates below with ``clock_gate``. Each
 enable is the OR of a few registered terms.
 
-===================  =====================  =====================================================
-Gate                 Enable from            Clocks
-===================  =====================  =====================================================
-``u_gate_decode``    ``decode_active``      D1 and D2 data registers
-``u_gate_sequencer`` ``sequencer_active``   Flow state data, E registers
-``u_gate_merge``     ``merge_active``       M1 and M2 data registers
-``u_gate_read``      ``read_active``        R and O data registers
-``u_gate_control``   ``control_active``     Store holding register, BIST data registers
-===================  =====================  =====================================================
+====================  =====================  =====================================================
+Gate                  Enable from            Clocks
+====================  =====================  =====================================================
+``u_gate_decode``     ``decode_active``      D1 and D2 data registers
+``u_gate_sequencer``  ``sequencer_active``   Flow state data, E registers
+``u_gate_merge``      ``merge_active``       M1 and M2 data registers
+``u_gate_read``       ``read_active``        R and O data registers
+``u_gate_control``    ``control_active``     Store holding register, BIST data registers
+====================  =====================  =====================================================
 
 Each macro clock has its own gate inside ``store_ram`` and ``queue_ram``, and
 the input capture gates are inside ``decode_input``. All gates take
@@ -124,16 +124,16 @@ the parent bundle and registered in E, while the next address goes to the
 macros. When ``space_ok_q`` is low in a cycle, the macros read the same
 address again and E captures nothing at the next edge.
 
-===================  ======  ====================================================================
-Signal               Width   Meaning
-===================  ======  ====================================================================
-``e_valid_q``        4       E lane l holds a micro-op, contiguous from lane 0. Each E content
-                             is valid for one cycle, and M1 takes it at the next edge
-``e_uop_q``          256     E micro-ops, lane 0 oldest
-``flow_busy_q``      1       High from the flow's start edge up to the edge at which M1 takes
-                             the lane that holds its last micro-op, inclusive. Low after a flush
-``sequencer_active`` 1       Root gate enable
-===================  ======  ====================================================================
+====================  ======  ====================================================================
+Signal                Width   Meaning
+====================  ======  ====================================================================
+``e_valid_q``         4       E lane l holds a micro-op, contiguous from lane 0. Each E content
+                              is valid for one cycle, and M1 takes it at the next edge
+``e_uop_q``           256     E micro-ops, lane 0 oldest
+``flow_busy_q``       1       High from the flow's start edge up to the edge at which M1 takes
+                              the lane that holds its last micro-op, inclusive. Low after a flush
+``sequencer_active``  1       Root gate enable
+====================  ======  ====================================================================
 
 The control port reaches the store and the patch table through the ports
 below, all on ``clk``.

@@ -126,11 +126,22 @@ fab_reset     Traffic continues through four fabric resets: two in the data
               the release while an access waits from the first cycle. Read
               back of decode enable, a patch entry, the holding register and
               the committed line, and ``STORE_ADDR`` advanced once
-random        The review groups S S T4 S S S, S S S S S T4, S T2 S T2 S S
-              and six simple, each followed by a full simple group, then
-              900 random groups (30% template, 8% microcoded), with random
-              offers, random credit returns and flushes on 0.8% of cycles.
-              ``+seed`` changes the timing, not the groups
+random        The review groups, then 900 random groups (30% template, 8%
+              microcoded, 6% of slots drawn from the forms that interface
+              datasheet section 4.3 takes to the undefined-opcode flow),
+              with random offers, random credit returns and flushes on
+              0.8% of cycles. ``+seed`` changes the timing, not the groups.
+              The review groups hold 47 written-out encodings, each in
+              every slot 0 to 5, once alone and once among five simple
+              instructions (564 groups), and then the shapes S S T4 S S S,
+              S S S S S T4, S T2 S T2 S S and six simple, each followed by
+              a full simple group. The encodings are the operand forms of
+              datasheet sections 4.1 to 4.3 whose x86 meaning a simpler
+              decoder loses: Iz under 66h and REX.W, SIB without base,
+              RIP-relative and indexed addresses, CMP r/m,r with memory,
+              MOV r64,imm64, FS and GS, 67h and F0h prefixes, 90h with
+              REX.B, PUSH and POP under 66h, AH to BH, MOVZX and MOVSX of a
+              word, and forms beside them that keep their micro-ops
 ============  ==============================================================
 
 4 Figures
@@ -241,6 +252,7 @@ Command                                                Result
 ``make -C tb bench-s3``                                The runs with ``SIMPLE_DECODERS`` = 3
 ``make -C tb model-test``                              Hand-checked cases of the model
 ``make -C tb cases``                                   Regenerates ``tests/cases``
+``make power-up``                                      Idle runs from random register values
 =====================================================  ========================================
 
 All eleven runs take about 1.6 s of processor time on the RTL, and the
@@ -303,6 +315,15 @@ None                                                       11 of 11 pass
 Probe bound to a module that does not exist                11 of 11 fail, with
                                                            0 banks probed
 =========================================================  ===================
+
+The power-up run builds the block alone with Verilator's assertions and
+random initial values (``--x-initial unique``), pulls both resets low before
+the first clock edge, releases them after 16 ``core_clk`` and 10 ``fab_clk``
+cycles and runs 420 idle ``core_clk`` cycles, in which ``dg_ready`` and
+``rn_uop_valid`` must stay low and the control port idle. It runs 32 seeds,
+because at most seeds the random register values are consistent and hide a
+check that reads registers without reset. An assertion that is not
+qualified by its valid bit fails 6 of the 32 seeds on Verilator 5.046.
 
 9 Not covered
 =============
