@@ -83,6 +83,9 @@ microcode lines.
 is a two-entry buffer, so that ``dg_ready`` can come from a register without
 reading ``dg_valid``. D1 classifies the six instructions of the head group and
 plans its passes (interface datasheet, section 4.4) when it takes the group.
+Besides the prefix summary it reads the prefix bytes themselves, for a REX
+byte, REX.X and the FS, GS, address-size and lock prefixes, which the summary
+does not carry.
 Each cycle it issues one pass to the decoders, whose outputs are registered
 as D2.
 
