@@ -46,8 +46,8 @@ module inst_classify (
     logic          segment_fs_gs;
     logic          address_size;
     logic          lock;
-    logic          byte_register_high;
-    logic          address_unsupported;
+    logic          one_unsupported;
+    logic          two_unsupported;
     logic          undefined_form;
 
     logic [151:0]  padded;
@@ -436,56 +436,58 @@ module inst_classify (
     // Forms the micro-ops cannot state
     // ------------------------------------------------------------------------
 
-    // RIP-relative, absolute and indexed addresses, 32-bit addressing and
-    // FS or GS bases go to the undefined-opcode flow. The NOP r/m forms are
-    // kept, since their address is never formed, and LEA takes no segment base.
+    // RIP-relative, absolute and indexed addresses, 32-bit addressing, FS or
+    // GS bases, LOCK and the AH to BH registers go to the undefined-opcode
+    // flow. Both opcode lengths are checked from their own byte positions and
+    // selected last, which keeps the checks beside the row decode on the A
+    // to D1 path. NOP r/m never forms its address, and LEA takes no segment
+    // base.
+    function automatic logic address_unsupported(input logic [7:0] m, input logic [7:0] s, input logic x);
+        logic with_sib;
+
+        with_sib = m[2:0] == 3'd4;
+        address_unsupported = (m[7:6] != 2'b11) &&
+               ((m[7:6] == 2'b00 && (with_sib ? s[2:0] == 3'd5 : m[2:0] == 3'd5)) ||
+                (with_sib && (s[5:3] != 3'd4 || x)));
+    endfunction
+
+    function automatic logic high_byte(input logic [7:0] m, input logic in_reg, input logic in_rm);
+        high_byte = (in_reg && m[5]) || (in_rm && m[7:6] == 2'b11 && m[2]);
+    endfunction
+
     always_comb begin
-        logic nop_rm;
+        logic memory;
         logic lea;
         logic string_op;
-
-        nop_rm    = two_byte && opcode == 8'h1f;
-        lea       = !two_byte && opcode == 8'h8d;
-        string_op = !two_byte && (opcode == 8'ha4 || opcode == 8'ha5 || opcode == 8'haa || opcode == 8'hab);
-
-        address_unsupported = 1'b0;
-        if (memop && !nop_rm) begin
-            if (modrm[7:6] == 2'b00 && !sib && modrm[2:0] == 3'd5) begin
-                address_unsupported = 1'b1;
-            end
-            if (sib && modrm[7:6] == 2'b00 && sib_base == 3'd5) begin
-                address_unsupported = 1'b1;
-            end
-            if (sib && (operand[1][5:3] != 3'd4 || rex_x)) begin
-                address_unsupported = 1'b1;
-            end
-            if (address_size || (segment_fs_gs && !lea)) begin
-                address_unsupported = 1'b1;
-            end
-        end
-        if (string_op && (address_size || (segment_fs_gs && !opcode[3]))) begin
-            address_unsupported = 1'b1;
-        end
-    end
-
-    // Without a REX prefix, byte registers 4 to 7 are AH, CH, DH and BH
-    always_comb begin
         logic byte_reg;
         logic byte_rm;
 
-        byte_reg = 1'b0;
-        byte_rm  = 1'b0;
-        if (two_byte) begin
-            byte_rm = opcode[7:4] == 4'h9 || opcode == 8'hb6 || opcode == 8'hbe;
-        end else begin
-            byte_reg = (opcode & 8'hc5) == 8'h00 || opcode == 8'h84 || opcode == 8'h88 || opcode == 8'h8a;
-            byte_rm  = byte_reg || opcode == 8'h80;
-        end
-        byte_register_high = has_modrm && !rex &&
-                             ((byte_reg && modrm[5]) || (byte_rm && modrm[7:6] == 2'b11 && modrm[2]));
+        memory    = one_modrm && second_byte[7:6] != 2'b11;
+        lea       = first_byte == 8'h8d;
+        string_op = first_byte == 8'ha4 || first_byte == 8'ha5 || first_byte == 8'haa || first_byte == 8'hab;
+        byte_reg  = (first_byte & 8'hc5) == 8'h00 || first_byte == 8'h84 || first_byte == 8'h88 ||
+                    first_byte == 8'h8a;
+        byte_rm   = byte_reg || first_byte == 8'h80;
+
+        one_unsupported = (memory && (address_unsupported(second_byte, instruction[2], rex_x) ||
+                                      address_size || (segment_fs_gs && !lea))) ||
+                          (string_op && (address_size || (segment_fs_gs && !first_byte[3]))) ||
+                          (one_modrm && !rex && high_byte(second_byte, byte_reg, byte_rm));
     end
 
-    assign undefined_form = lock || address_unsupported || byte_register_high;
+    always_comb begin
+        logic memory;
+        logic byte_rm;
+
+        memory  = two_modrm && instruction[2][7:6] != 2'b11 && second_byte != 8'h1f;
+        byte_rm = second_byte[7:4] == 4'h9 || second_byte == 8'hb6 || second_byte == 8'hbe;
+
+        two_unsupported = (memory && (address_unsupported(instruction[2], instruction[3], rex_x) ||
+                                      address_size || segment_fs_gs)) ||
+                          (two_modrm && !rex && high_byte(instruction[2], 1'b0, byte_rm));
+    end
+
+    assign undefined_form = lock || (two_byte ? two_unsupported : one_unsupported);
 
     // Rows without a ModRM byte carry no reg or base
     assign reg_index  = has_modrm ? {1'b0, rex_r, modrm[5:3]} : 5'd0;
