@@ -21,6 +21,9 @@ SEQUENCER_LIMIT = 0.10
 # Release 1.1 targets: full-load cell power 10% under release 1.0's
 # 11.076 mW, and the sequencer's share under its limit
 FULL_CELL_TARGET_MW = 9.97
+
+# Largest negative power of one cell that is read as zero, in W
+ROUNDING_W = 1e-18
 SEQUENCER_TARGET = 0.09
 STORE_ENABLE_LIMIT = 4
 
@@ -156,8 +159,11 @@ class Run:
                 internal, switching, leakage, total = (float(value) for value in fields[2:6])
             except (ValueError, IndexError):
                 raise Unreadable(f"instances.tsv line {number} unparsed: {line[:80]!r}")
-            if len(fields) != 6 or min(internal, switching, leakage, total) < 0:
+            # The timer's sums can leave a cell's internal power a rounding
+            # step under zero (-1.9e-28 W); anything larger is an error.
+            if len(fields) != 6 or min(internal, switching, leakage, total) < -ROUNDING_W:
                 raise Unreadable(f"instances.tsv line {number} unparsed: {line[:80]!r}")
+            internal, total = max(internal, 0.0), max(total, 0.0)
             self.instances[name.replace("\\", "")] = (cell, internal, total)
         if not self.instances:
             raise Unreadable(f"{self.folder}/power/instances.tsv lists no instance")
