@@ -234,10 +234,11 @@ last column says what covers each row now and what is still missing.
        loop's budget
      - The sign-off ``slack`` check at SS on the routed database, which times the loop with propagated clocks, derates
        and reconvergence pessimism removed (release 1.0: +33.3 ps at SS, run r18; release 1.1: +109.5 ps at SS, run r25,
-       whose worst setup path at SS is this loop, ``u_complex/entry_q[3]`` to a store macro's address). The clock
-       report (``make clock-report``) lists the store gates' clock arrivals and their common point: on run r25's final
-       database (run r23's alike) the eight gates share no clock cell below the ``core_clk`` port and are clocked at
-       263.0 to 298.1 ps at SS over 13 or 14 cells, so the derates act on the whole insertion, as the row expects
+       whose worst setup path at SS is this loop; release 1.1.1: +105.3 ps on the loop at SS, ``u_complex/entry_q[8]``
+       to store macro 6's address, run r28). The clock report (``make clock-report``) lists the store gates' clock
+       arrivals and their common point: on run r28's final database (runs r23 and r25 alike) the eight gates share no
+       clock cell below the ``core_clk`` port and are clocked at 317.0 to 338.7 ps at SS over 14 or 15 cells, so the
+       derates act on the whole insertion, as the row expects
    * - T3
      - medium
      - The 40 spare flip-flops have their clock tied low and no fanout. The timing setup check, the unconstrained
@@ -247,7 +248,7 @@ last column says what covers each row now and what is still missing.
        keep each tie net within the fanout limit
      - The place stage's timing setup check, which passed with the spares; the sign-off ``structure`` and ``equiv``
        checks on the tree database and ``constrained`` on the placed one, and the floorplan check's ``spare_flops``
-       rule, which fails a spare flop whose clock leaves its tie. The final databases of runs r23 and r25 carry the
+       rule, which fails a spare flop whose clock leaves its tie. The final databases of runs r23, r25 and r28 carry the
        spares, and their sign-off passes every check, electrical's fanout limit among them, without an ``[[allow]]``
        entry
    * - T4
@@ -270,7 +271,6 @@ last column says what covers each row now and what is still missing.
      - Keep every spare cell's box 1.5 um from every macro outline
      - The sign-off ``placement`` and ``macros`` checks and the place stage's ``check_placement``, which passed on the
        placed and tree databases with the spares, and ``make targets``, whose ``spare_clearance`` rule holds every
-       spare cell's box 1.5 um from every macro outline. Release 1.1 (run r25) fails it: ``spare_bist_0_flop`` lies
-       0.726 um from store macro 7, outside its halo. The place stage now keeps each group's whole box clear, and on r25's
-       scan database it gives 1.824 um at the nearest, with the placement's timing unchanged. In part: no build has run
-       with that stage past placement
+       spare cell's box 1.5 um from every macro outline. The place stage keeps each group's whole box clear, and release
+       1.1.1 (run r28) passes the rule with 2.094 um at the nearest (``spare_queue_3_ao22``). Release 1.1 (run r25),
+       placed before that change, fails it: ``spare_bist_0_flop`` lies 0.726 um from store macro 7

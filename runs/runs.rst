@@ -394,3 +394,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - n/a
      - n/a
      - n/a
+   * - r27 first layout of the x86 decode rules, checks after the opcode-length select
+     - c020100
+     - ``make gds`` from an empty build folder, stopped during global route: placement -52.1 ps into ``u_steer``, tree repair -62.7 ps (1,322 s), global route's first repair +53.4 ps at SS
+     - +53.4 (global route, first repair)
+     - 0
+     - +19.1 FF (global route)
+     - not read
+     - n/a
+     - 41,550 at synthesis
+     - n/a
+   * - r28 release 1.1.1: x86 decode rules with per-length checks, power-up assertion, one slew margin
+     - e10acc0 (layout), 29a8d59 (release)
+     - ``make gds`` from an empty build folder (layout 11,824 s, the ECO's route of every net 3,404 s), then ``make signoff`` on it; SIGNOFF PASS (28 passed), ``--release`` SIGNOFF PASS (29 passed); release 1.1 targets missed: hold at FF, port skew, full-load cell power
+     - +101.0 extracted
+     - 0
+     - +0.73 extracted
+     - 0
+     - 0 router markers after the route and after the ECO route; DRC deck passed
+     - 50,400 (``make targets``)
+     - 6,121.9 (sign-off)
