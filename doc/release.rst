@@ -6,7 +6,183 @@
 Polecat-MS release notes
 ==============================
 
-1 Release 1.1
+1 Release 1.1.1
+===============
+
+Release 1.1.1 corrects the decoding of x86 forms that release 1.1 turned
+into micro-ops of another meaning, a steering assertion that fired after
+power-up, and the slew margin of the routed ECO. The ports, the micro-op
+format, the outline, the microcode image and every limit are those of
+release 1.1. Release 1.1.1 is commit 29a8d59. Run r28
+(runs/r28_release.rst) built its layout from commit e10acc0, which holds
+the same RTL, constraints, flow and bench cases, and ``make signoff`` on
+that build folder reads **SIGNOFF PASS** (28 passed), as does
+``--release`` (29 passed; runs/r28_release_verdict.txt). Setup, the
+clock-pin slew, idle and sequencer power meet their release 1.1 targets.
+Hold at FF, the port-register skew and full-load cell power miss theirs
+and stand as open items (section 1.4).
+
+1.1 Changes
+-----------
+
+- Decoding (interface datasheet, sections 4.1 to 4.3). The forms whose
+  meaning no 64-bit micro-op can carry start the undefined-opcode flow at
+  000h, as every instruction outside the table does: RIP-relative,
+  absolute (a SIB base of 5 with ``mod`` 0) and indexed addresses, 67h
+  addressing, FS and GS bases (LEA aside), F0h LOCK, the AH to BH byte
+  registers, MOV r64,imm64 (REX.W B8h+r), 90h with REX.B (XCHG) and the
+  word forms of MOVZX and MOVSX. D1 reads REX, REX.X and these prefixes
+  from the prefix bytes, which the prefix summary does not carry.
+  CMP r/m,r with a memory operand is a two-micro-op template that loads
+  the memory operand first. PUSH, POP, PUSH r/m and the POP of LEAVE take
+  ``size`` 1 under 66h without REX.W. The Iz immediate has four bytes
+  whenever REX.W is set.
+- Steering assertion. The check that at most one complex instruction is
+  picked holds only while D1 is valid, as the check above it does, since
+  it reads registers without reset.
+- Routed ECO. It repairs slews to 30% under the limit, the margin of the
+  global route, from one setting in ``flow/common.tcl`` (15% before),
+  since its own route wires every signal net again.
+- Tests. The random run's review groups hold 47 encodings of these forms
+  and of forms beside them, each in every slot, and fail on release
+  1.1's RTL. ``make power-up`` runs the block from random register values
+  with its assertions for 32 seeds (verification, sections 3 and 7).
+- Documents. The interface datasheet and the integration notes state the
+  reset width in cycles of both clocks, the refused ``STORE_CMD`` write
+  during BIST, credit and ``CREDITS`` timing, the byte forms, the group
+  offered across a flush, a stopped ``fab_clk``, the BIST flags while
+  BIST runs and ``dg_ready`` after ``CTRL.decode_enable`` is cleared.
+- Spare cells. The place stage keeps each spare group's whole box at
+  least 1.5 um from every macro, which ``make targets`` holds
+  (``spare_clearance``), and the timing models carry the input setup and
+  hold checks as tables of the input transition (integration notes,
+  section 4.2). Both were on the main branch after release 1.1 and are
+  built here for the first time.
+
+1.2 Figures against release 1.1
+-------------------------------
+
+The table gives the targets of release 1.1, which release 1.1.1 keeps,
+with the figures of both releases.
+
+=================================================  ================  ===========  ===========
+Figure                                             1.1 target        1.1 (r25)    1.1.1 (r28)
+=================================================  ================  ===========  ===========
+Full-load cell power at TT, clock tree included    at most 9.97 mW   9.907 mW     10.233 mW
+Register clock-pin slew at TT                      at most 54 ps     38.5 ps      47.9 ps
+Port-register skew of core_clk, worst corner       at most 52.9 ps   23.8 ps      54.7 ps
+Sequencer simple-only against full load            at most 9%        7.8%         7.1%
+Idle cell power against full load                  at most 15%       10.0%        9.4%
+Setup at SS, ``func`` and ``shift``                at least +25 ps   +109.5 ps    +101.0 ps
+Hold at FF, ``func`` and ``shift``                 at least +10 ps   +13.4 ps     +0.73 ps
+=================================================  ================  ===========  ===========
+
+Other figures of both releases follow. The block's totals rest on the
+macros' typical-only views and the specification's adder, so they are
+estimates and move only by the cells.
+
+=============================  ======================  =====================  =====================
+Figure                         Limit                   1.1 (r25)              1.1.1 (r28)
+=============================  ======================  =====================  =====================
+Setup slack, SS / TT / FF      0                       +109.5 / +244.2 /      +101.0 / +231.7 /
+                                                       +311.1 ps              +298.1 ps
+Hold slack, SS / TT / FF       0                       +12.9 / +13.8 /        +2.3 / +2.5 /
+                                                       +13.4 ps               +0.73 ps
+Port register skew, SS/TT/FF   58.8 ps                 23.8 / 16.3 / 14.1 ps  54.7 / 35.7 / 26.2 ps
+Mean insertion, skew at SS     (reported)              327.7 ps, 79.2 ps      359.5 ps, 106.5 ps
+Worst slew                     320 ps                  266.7 ps SS            242.9 ps SS
+Static IR drop VDD / VSS       2.4% (3% at 1.25x)      1.19% / 0.97%          1.22% / 0.97%
+Full-load power *              (reported)              53.44 mW               54.59 mW
+Simple-only, idle power *      (reported)              36.41, 25.60 mW        36.85, 25.57 mW
+Cells, simple-only and idle    (reported)              11.803, 0.995 mW       12.246, 0.960 mW
+SLVT share                     32%                     11.2% (5,358 of        12.9% (6,525 of
+                                                       47,677)                50,400)
+Cells at synthesis, placed     about 48,000            40,553, 47,677         41,340, 50,400
+Starting utilization           48%                     47.46%                 47.71%
+Spare cell clearance           (project, 1.5 um)       0.726 um               2.094 um
+Die area                       27,100 um2              27,083 um2             27,083 um2
+=============================  ======================  =====================  =====================
+
+Setup at SS stays above its target, and the starting utilization now
+lies inside its band, since the decode checks add about 800 cells at
+synthesis. Three targets are missed. The routed ECO split two clock
+leaves by slew after the skew stage, so 12 port registers reach their
+clock 37.7 to 54.7 ps after the mean at SS, and ``make clock-report``
+finds 17 outside the project's window of 30 ps. Hold at FF is +0.73 ps on
+a scan input path (``g_simple[4].u_simple/src1_q[1]`` to
+``u_control/store_wdata[19]``) after the ECO's route of every net, while the
+ECO repairs hold to 13 ps on the routed wires before that route. Cell power at full load rises
+by 0.326 mW: the steering unit takes 1.384 mW against 1.328 mW, the 90
+port register pads 0.262 mW against 36 pads and 0.150 mW, and the hold
+buffers 0.283 mW against 0.239 mW (runs/r28_power_breakdown_final.txt).
+
+1.3 Build and verdicts
+----------------------
+
+Run r28 built the layout by ``make gds`` from an empty build folder on a
+clean clone of commit e10acc0, from 03:01 to 06:25 UTC on 2026-12-24, and
+``make signoff`` on the same folder then found the layout up to date and
+ran the other eight steps from 06:25 (to 07:28, 1 h 3 min). Commits after
+e10acc0 change documents, run records and the power report's reading of
+a rounding-level negative cell power, and no input of the layout. Its
+sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna,
+rebuilt, levels and record not applicable). Six of its nine steps pass: the views (2,920 s),
+their read-back (19 of 19, 835 s), scan shift on the routed netlist
+(25 s), the sign-off (1,250 s) and the four-state simulation. The targets
+fail on the three release targets of section 1.4, the clock report on 17
+port registers outside 30 ps of the mean, and ``make power`` on a parse
+error of its own report, which commit 29a8d59 mends; run again on the
+same power runs, the report passes 34 of 35 rules and fails the
+full-load cell power target. The stage times
+of the layout follow.
+
+=====================================  ==========
+Stage                                  Time (s)
+=====================================  ==========
+Floorplan, scan swap and grid          60.2
+Global placement                       204.8
+Scan stitch and placement              80.1
+Clock tree                             637.0
+Tree repair                            1,054.3
+Global route                           2,864.6
+Detailed route                         2,909.8
+Skew stage                             236.1
+Routed ECO repair                      252.2
+Routed ECO route (every signal net)    3,404.0
+Finish                                 120.7
+=====================================  ==========
+
+The global route stage was stopped once a minute after its start and run
+again from the tree database, so its time is that of the second run.
+
+1.4 Open items
+--------------
+
+The open items of release 1.1.1 are listed below.
+
+- Hold at FF is +0.73 ps against the target of +10 ps. The worst path is
+  a scan input, ``g_simple[4].u_simple/src1_q[1]`` to
+  ``u_control/store_wdata[19]/SI``, whose capture clock is 39 ps after its
+  launch. The routed ECO repaired hold to 13 ps on the routed wires, and
+  no stage after its route of every net repairs hold again.
+- The port-register skew is 54.7 ps at SS against the target of 52.9 ps
+  and the specification's 58.8 ps. The routed ECO split two clock leaves
+  by slew after the skew stage, which put 11 of ``u_queue/rn_uop[359]`` to
+  ``[381]`` and ``rn_uop[14]`` 37.7 to 54.7 ps after the mean, and
+  ``make clock-report`` fails on 17 port registers outside 30 ps.
+- Cell power at full load is 10.233 mW against the target of 9.97 mW.
+- The string templates add the element size to RSI and RDI, the x86
+  meaning only while the direction flag is clear.
+- The forms taken to the undefined-opcode flow, RIP-relative and indexed
+  addresses among them, are common in compiled code, and the throughput
+  runs draw none of them.
+- At a release the sign-off counts no extra bench, so the queue bank's
+  write-gate mutant survives there.
+- The routed ECO routes the whole block again (3,404 s in r28).
+- Design review rows T4 and T5 are open, since no metal-only ECO has been
+  made.
+
+2 Release 1.1
 =============
 
 Release 1.1 keeps the function, the outline and every limit of release
@@ -18,11 +194,11 @@ build folder on a clean clone of that commit, and the sign-off of its
 database reads **SIGNOFF PASS** (28 passed), as does ``--release``
 (29 passed). Every target of release 1.1 is met. The starting
 utilization is missed and stands as an open item with its figure and
-cause (section 1.5). A first build of release 1.1, run r23 at commit
+cause (section 2.5). A first build of release 1.1, run r23 at commit
 3d3048c, also read SIGNOFF PASS, after a second pass, and missed the
-setup and hold targets (section 1.6).
+setup and hold targets (section 2.6).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes and their reasons are listed below.
@@ -80,7 +256,7 @@ The changes and their reasons are listed below.
   from the latest and the earliest path, at every load. ``make
   views-check`` judges both at 13 loads and fails beyond 2 ps on the
   unsafe side (integration notes, sections 4.2 and 10). The input setup
-  and hold checks are the writer's single values (section 1.5).
+  and hold checks are the writer's single values (section 2.5).
 - Queue bank probe. A second build of the testbench binds a probe into
   each queue macro and fails a macro clock edge without its enable or a
   row written twice without a read. It catches the write clock gate held
@@ -93,7 +269,7 @@ The changes and their reasons are listed below.
 - Design review rows T1 to T6 on the changed plan (design review,
   section 3).
 
-1.2 Figures against release 1.0
+2.2 Figures against release 1.0
 -------------------------------
 
 The targets of release 1.1 are the project's own, judged by ``make power``
@@ -143,7 +319,7 @@ setup repair on scaled wires swaps more cells to faster thresholds (SLVT
 11.2% against 8.9%), so cell power at full load is 0.066 mW higher, 0.063
 mW under the target.
 
-1.3 Build and verdicts
+2.3 Build and verdicts
 ----------------------
 
 Run r25 built release 1.1 by ``make signoff`` from an empty build folder
@@ -151,7 +327,7 @@ on a clean clone of commit 8405ec9, from 06:19:55 to 08:48:23 UTC
 (2 h 28 min 28 s, the layout step 7,943 s of it). Its sign-off reads
 **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and
 record not applicable), and 8 of its 9 steps pass. The ``targets`` step
-fails on the starting utilization alone (section 1.5), and every target
+fails on the starting utilization alone (section 2.5), and every target
 of release 1.1 passes in ``make targets`` and ``make power``. ``signoff
 run signoff/polecat_ms.toml --release`` on the same build folder reads
 **SIGNOFF PASS** (29 passed; runs/r25_release_verdict.txt).
@@ -178,7 +354,7 @@ The checks after the layout took 463 s (views), 129 s (read-back), 18 s
 515 s (power) and 1 s (four-state simulation), in four groups side by
 side. Release 1.0's ``make signoff`` took 3 h 37 min (r18).
 
-1.4 Spare cells and timing models
+2.4 Spare cells and timing models
 ---------------------------------
 
 The 480 spare cells stand in 40 groups over the units (integration notes,
@@ -192,7 +368,7 @@ read-back of r25's views passes 19 of 19, with no check, arc or load
 point of either model on the unsafe side of the flat timing (0.00 ps at
 worst at SS, TT and FF).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The open items of release 1.1 are listed below, each with its figure
@@ -224,7 +400,7 @@ and cause.
   database), which no build has taken past placement (design review,
   section 3).
 
-1.6 Earlier builds r21 and r23
+2.6 Earlier builds r21 and r23
 ------------------------------
 
 Run r21 (runs/r21_candidate.rst) was the first full build of the 1.1
@@ -247,7 +423,7 @@ took 36.5 ps of hold at SS with no stage after it to repair that. Run r25
 counts the port registers as the sign-off does, runs the skew stage
 ahead of the routed ECO and gives the ECO its margins.
 
-1.7 Rebuilding releases 1.0 and 1.1
+2.7 Rebuilding releases 1.0 and 1.1
 -----------------------------------
 
 Either release is rebuilt from its commit on a clean clone, with ``git
@@ -257,7 +433,7 @@ rebuilt release 1.0's layout from its commit, by ``make finish`` through
 the detailed route, and its global route repeated r18's (setup +25.3 ps
 at SS and the same hold buffer counts). Run r25 is release 1.1's build.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is commit 41ca48a of the main branch. Its layout was built by
@@ -272,7 +448,7 @@ applicable; runs/r18_release_verdict.txt).
 
 The RTL is frozen at commit db4e792 (implementation plan, section 8.5).
 
-2.1 What is signed off
+3.1 What is signed off
 ----------------------
 
 The sign-off command's full run on run r18's routed database passes all
@@ -304,7 +480,7 @@ Die area                       27,100 um2              27,083 um2 (206.82 x 130.
 SLVT share                     32%                     8.4% (4,130 of 49,176)
 =============================  ======================  =====================================
 
-2.2 What is delivered
+3.2 What is delivered
 ---------------------
 
 - The hand-off views, built by ``make views`` from the signed database
@@ -321,7 +497,7 @@ SLVT share                     32%                     8.4% (4,130 of 49,176)
 - The memory BIST record of the final netlist (runs/r16_bist.rst; repeated
   in runs r17 and r18, runs/r18_release.rst).
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Nothing fails in the sign-off of release 1.0. The items below are open

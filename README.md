@@ -12,8 +12,8 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 ![Units, macros and signal pins of the released database](runs/polecat_ms_units.png)
 
-The picture shows run r25's final database, the signed build of release
-1.1, with its cells coloured by unit: the input buffer (orange) and
+The picture shows run r28's final database, the signed build of release
+1.1.1, with its cells coloured by unit: the input buffer (orange) and
 steering (yellow) along the west edge beside the decode-group pins, the
 simple decoders (green), complex decoder (teal), sequencer (blue) and merge
 (violet) across the top, the eight store macros (grey-blue) and the queue
@@ -25,78 +25,95 @@ clocks and resets on the north, scan on the south. The routed layout is in
 ## Targets and results
 
 The table lists each target of the specification against the figure of
-run r25 (release 1.1, the build of commit 8405ec9), with the check that
-gave it.
+run r28 (release 1.1.1, layout of commit e10acc0, signed at commit
+29a8d59), with the check that gave it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r25 |
-| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r25 |
-| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r25 |
-| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r25 |
-| Core clock at SS | 1.176 ns, WNS 0 | +109.5 ps extracted, TNS 0 (TT +244.2 ps, FF +311.1 ps); release 1.1 target +25 ps met | sign-off `slack`, run r25 |
-| Hold at FF | 0 | +13.4 ps in func and shift; +12.9 ps SS, +13.8 ps TT; release 1.1 target +10 ps met | sign-off `slack`, run r25 |
-| Routing overflow | 0 | 0 at global route | global route, run r25 |
-| Routed DRC | 0 | 0 router markers; sign-off routing 0 violations and 0 shorts; the DRC deck passes | sign-off `routing` and `drc`, run r25 |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r25 |
-| Clock slew at registers (TT) | 60 ps | 38.5 ps at most, 0 of 4,765 pins over (release 1.0: 59.7 ps) | sign-off `clocks`, run r25 |
-| Port register skew | 58.8 ps | 23.8 ps SS, 16.3 ps TT, 14.1 ps FF, no port register over | sign-off `clocks`, run r25 |
-| Skew and insertion of core_clk | (reported) | skew 79.2 ps SS, 39.6 ps FF; mean insertion 327.7 ps SS, 196.5 ps FF; port registers -23.2 to +23.8 ps SS from the mean, none outside the project's +-30 ps | `make clock-report` with sign-off's SPEF, run r25 |
-| Cells | about 48,000 | 40,553 at synthesis, 47,677 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r25 |
-| SLVT share | 32% at most | 11.2% (5,358 of 47,677 cells) of the final database and netlist | `make targets`, run r25 |
-| Starting utilization | 48% | 47.46% on the outline frozen with the RTL (core 202.50 x 126.63 um); missed, open item | `make targets`, run r25 |
-| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.19% VDD and 0.97% VSS at full load, 1.48% and 1.21% at 1.25 times, at the bumps | sign-off `ir` and `make power`, run r25 |
-| Full-load power | (reported) | 53.44 mW (cells 9.907 mW, macros 43.53 mW at the specification's adder, an estimate); simple-only 36.41 mW, idle 25.60 mW | sign-off `power` and `make power`, run r25 |
-| Idle power | 15% of full load | 10.0% of cell power (0.995 against 9.907 mW) | `make power`, run r25 |
-| Simple-only sequencer power | 10% of its full-load figure | 7.8% (0.042 against 0.544 mW; 6.3% with its clock tree) | `make power`, run r25 |
-| Store macros enabled per cycle | 4 at most | mean 1.95 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist | `make power`, run r25 |
-| Memory BIST | all 14 macros, pass over AHB-Lite | the bench's BIST test passes on the final netlist from all four starts, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, run r25 |
-| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r25 |
-| Line and branch coverage | 90% | 99.5% and 99.3% | sign-off `coverage`, run r25 |
-| Mutants caught | 85% and 70% | 100% and 100% with the queue bank probe; 29 of 30 at a release, which counts no extra bench | sign-off `mutants`, run r25 |
+| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r28 |
+| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r28 |
+| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r28 |
+| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r28 |
+| Core clock at SS | 1.176 ns, WNS 0 | +101.0 ps extracted, TNS 0 (TT +231.7 ps, FF +298.1 ps); release 1.1 target +25 ps met | sign-off `slack`, run r28 |
+| Hold at FF | 0 | +0.73 ps in func and shift; +2.3 ps SS, +2.5 ps TT; release 1.1 target +10 ps missed, open item | sign-off `slack`, run r28 |
+| Routing overflow | 0 | 0 at global route | global route, run r28 |
+| Routed DRC | 0 | 0 router markers after the route and the ECO's route; sign-off routing 0 violations; the DRC deck passes | sign-off `routing` and `drc`, run r28 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r28 |
+| Clock slew at registers (TT) | 60 ps | 47.9 ps at most, 0 of 4,766 pins over; release 1.1 target 54 ps met | sign-off `clocks`, run r28 |
+| Port register skew | 58.8 ps | 54.7 ps SS, 35.7 ps TT, 26.2 ps FF, no port register over; release 1.1 target 52.9 ps missed, open item | sign-off `clocks`, run r28 |
+| Skew and insertion of core_clk | (reported) | skew 106.5 ps SS, 67.5 ps FF; mean insertion 359.5 ps SS, 212.7 ps FF; port registers -33.5 to +54.7 ps SS from the mean, 17 outside the project's +-30 ps (open item) | `make clock-report` with sign-off's SPEF, run r28 |
+| Cells | about 48,000 | 41,340 at synthesis, 50,400 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r28 |
+| SLVT share | 32% at most | 12.9% (6,525 of 50,400 cells) of the final database and netlist | `make targets`, run r28 |
+| Starting utilization | 48% | 47.71% on the outline frozen with the RTL (core 202.50 x 126.63 um) | `make targets`, run r28 |
+| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.22% VDD and 0.97% VSS at full load, 1.52% and 1.22% at 1.25 times, at the bumps | sign-off `ir` and `make power`, run r28 |
+| Full-load power | (reported) | 54.59 mW (cells 10.233 mW, macros 44.36 mW at the specification's adder, an estimate); simple-only 36.85 mW, idle 25.57 mW; release 1.1 cell target 9.97 mW missed, open item | sign-off `power` and `make power`, run r28 |
+| Idle power | 15% of full load | 9.4% of cell power (0.960 against 10.233 mW) | `make power`, run r28 |
+| Simple-only sequencer power | 10% of its full-load figure | 7.1% (0.039 against 0.552 mW; 5.7% with its clock tree) | `make power`, run r28 |
+| Store macros enabled per cycle | 4 at most | mean 2.04 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist | `make power`, run r28 |
+| Memory BIST | all 14 macros, pass over AHB-Lite | the bench's BIST test passes on the final netlist from all four starts, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, run r28 |
+| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r28 |
+| Line and branch coverage | 90% | 99.5% and 99.4% | sign-off `coverage`, run r28 |
+| Mutants caught | 85% and 70% | 100% and 100% with the queue bank probe; 29 of 30 at a release, which counts no extra bench | sign-off `mutants`, run r28 |
 
-## Status: release 1.1 signed off, with open items
+## Status: release 1.1.1 signed off, three release targets missed
 
-**Release 1.1 is commit 8405ec9, and reads SIGNOFF PASS, and SIGNOFF PASS
-with `--release`.** Run r25 built it by one `make signoff` from an empty
-build folder on a clean clone of that commit, in 2 h 28 min 28 s. Its
-sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt,
-levels and record not applicable), and 8 of 9 project steps pass: `targets`
-fails on the starting utilization alone, an open item in signoff/pending.
-`signoff run signoff/polecat_ms.toml --release` on the same build folder
-reads **SIGNOFF PASS** (29 passed; runs/r25_release_verdict.txt). Every
-target of release 1.1 is met. Release notes: doc/release.rst, section 1
-(figures of both releases side by side in section 1.2). Run record:
-runs/r25_release.rst. The figures of this README come from run r25.
+**Release 1.1.1 is commit 29a8d59. Its sign-off reads SIGNOFF PASS, and
+SIGNOFF PASS with `--release`.** It corrects the x86 decoding of
+release 1.1 (interface datasheet, sections 4.1 to 4.3), qualifies a
+steering assertion that fired after power-up, and gives the routed ECO the
+slew margin of the global route. Run r28 built the layout by `make gds`
+from an empty build folder on a clean clone of commit e10acc0, which holds
+the same RTL, constraints, flow and bench cases as commit 29a8d59, and
+`make signoff` then ran on that build folder (layout step up to date).
+The sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna,
+rebuilt, levels and record not applicable). `signoff run
+signoff/polecat_ms.toml --release` on the same build folder reads
+**SIGNOFF PASS** (runs/r28_release_verdict.txt). Release notes:
+doc/release.rst, section 1. Run record: runs/r28_release.rst. The
+figures of this README come from run r28.
 
-Release 1.1 against release 1.0 (run r18): full-load cell power 9.907
-against 11.076 mW, register clock-pin slew 38.5 against 59.7 ps at TT,
-port skew 23.8 against 53.1 ps, idle 10.0% against 11.7%, sequencer
-simple-only 7.8% against 9.8%, setup +109.5 against +33.3 ps at SS, hold
-+13.4 against +10.5 ps at FF.
+The project's own steps of the same `make signoff` (`build/signoff/status`):
+views 48 min 40 s, their read-back 19 of 19 (0.00 ps on the unsafe side
+at SS, TT and FF), scan shift of the routed netlist through all 16 chains
+(20 of 20), the sign-off and the four-state simulation pass, and
+`make drop targets` fails 3 of its rules (hold at FF in func and shift,
+port-register skew), `make clock-report` fails on 17 port registers
+outside +-30 ps, and `make power` failed on a parse error of its own
+report (a cell's internal power of -1.9e-28 W). Commit 29a8d59 mends the
+parse, and the report, run again on the same sign-off power runs, passes
+34 of 35 rules, failing only the full-load cell power target. The
+four-state simulation (RTL), the power-up runs and scan shift of the
+placed netlist also pass in CI (tests/ci.sh).
 
-The main branch after commit 8405ec9 is not signed off. It adds the input
-setup and hold checks of the timing models as tables of the input
-transition with their read-back (integration notes, section 4.2), the
-store macro gates' clock arrivals in the clock report, the spare cells'
-clearance from the macros in `make targets`, and a place stage that keeps
-each spare group's whole box clear of the macros, besides documents and
-run records. The scripts ran on run r25's databases (runs/r25_release.rst,
-section 5, and design review row T6), not in a `make signoff` of their
-own, and the new placement of the spares has been taken no further than
-the place stage.
+Three targets of release 1.1, which release 1.1.1 keeps, are missed and
+stand in signoff/pending: hold at FF (+0.73 ps against +10 ps), the
+port-register skew (54.7 ps against 52.9 ps, within the specification's
+58.8 ps) and full-load cell power (10.233 mW against 9.97 mW). The
+routed ECO split two clock leaves by slew after the skew stage, which put
+12 port registers (11 of `u_queue/rn_uop[359]` to `[381]` and, behind a port
+pad, `rn_uop[14]`) 37.7 to 54.7 ps after the mean at SS, and nothing after
+it judges the port registers again. The worst hold path is a scan input
+(`g_simple[4].u_simple/src1_q[1]` to `u_control/store_wdata[19]/SI`,
+capture clock 39 ps after launch). The routed ECO repairs hold to 13 ps
+on the routed wires, and this path reads +0.73 ps after the ECO's route
+of every net; it was not traced through the ECO. The decode checks add
+about 800 cells to the A to D1 path, whose setup repair raised the SLVT
+share from 11.2% to 12.9%, and the tree stage padded 90 early port
+registers against 36 in release 1.1. Each miss has one build behind it,
+not three attempts.
 
-**Release 1.0** is commit 41ca48a (run r18, SIGNOFF PASS with
-`--release`); doc/release.rst, section 1.7, says how to rebuild either
-release.
+**Release 1.1** is commit 8405ec9 (run r25) and **release 1.0** commit
+41ca48a (run r18), both SIGNOFF PASS with `--release`; doc/release.rst,
+section 2.7, says how to rebuild them.
 
 What the integrator receives: the hand-off views (`make views`, with a
-late and an early timing model of each corner) and the integration notes
-(doc/integration.rst). The RTL is frozen at commit db4e792 (implementation
-plan, section 8.5); release 1.1 changed it once, to remove 31 constant
-flip-flops.
+late and an early timing model of each corner, input setup and hold as
+tables of the input transition) and the integration notes
+(doc/integration.rst). The RTL was frozen at commit db4e792
+(implementation plan, section 8.5); release 1.1 removed 31 constant
+flip-flops, and release 1.1.1 changes the decoding.
 
-The sign-off of run r25's final database (the sign-off step of `make
+The sign-off of run r28's final database (the sign-off step of `make
 signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`), check by
 check:
 
@@ -106,21 +123,13 @@ check:
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | pass |
 | goals | pass: die area 27,083 um2 against 27,100, and the four bench goals |
 | faults | pass: the stuck data bit planted in queue bank 3 fails the bench's BIST run |
-| power, ir | pass: 53.44 mW, 1.19% drop on VDD and 0.97% on VSS |
-| routing, lvs, drc | pass: 0 violations, 0 shorts, 0 open nets; the DRC deck passes |
-| slack | pass: setup +109.5 ps SS, hold +12.9 ps SS, +13.8 ps TT, +13.4 ps FF, func and shift |
-| clocks | pass: port skew 23.8 ps SS, clock-pin slew at most 38.5 ps at TT |
-| electrical | pass: worst slew 266.7 ps at SS against 320 ps |
-| record | not applicable in this run: it wrote its 23 figures to `runs/signoff.csv` (`--record`) |
+| power, ir | pass: 54.59 mW, 1.22% drop on VDD and 0.97% on VSS |
+| routing, lvs, drc | pass: 0 violations; the DRC deck passes |
+| slack | pass: setup +101.0 ps SS, hold +2.3 ps SS, +2.5 ps TT, +0.73 ps FF, func and shift |
+| clocks | pass: port skew 54.7 ps SS against 58.8 ps, clock-pin slew at most 47.9 ps at TT |
+| electrical | pass: worst slew 242.9 ps at SS against 320 ps |
+| record | not applicable in this run: it wrote its figures to `runs/signoff.csv` (`--record`) |
 | lock, antenna, levels, frozen, rebuilt | not applicable (the build clone had no lock folder beside it; no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view) |
-
-The project's own steps of the same `make signoff` (`build/signoff/status`):
-views 7 min 43 s, their read-back 19 of 19, scan shift of the routed
-netlist through all 16 chains, `make power` 35 of 35 with the release 1.1
-targets, four-state simulation and the clock report pass; `make drop
-targets` fails 1 of its checks (utilization 47.46%). The four-state
-simulation (RTL) and scan shift of the placed netlist also pass in CI
-(tests/ci.sh).
 
 ## Running
 
@@ -147,6 +156,7 @@ registry.
 | `make clock-report` | Skew, insertion delay, gate arrivals and port registers against the mean at SS and FF on the sign-off run's parasitics (`tests/clock/clock_report.tcl`, database in `ODB`) |
 | `make scan-shift` | Scan shift simulation through every chain |
 | `make four-state` | Four-state reset simulation in Icarus |
+| `make power-up` | Idle runs of the RTL from random register values with its assertions, 32 seeds in Verilator |
 
 ## Repository
 
@@ -164,39 +174,37 @@ registry.
 
 ## Open items
 
-Release 1.1 (run r25; signoff/pending and doc/release.rst, section 1.5):
+Release 1.1.1 (run r28; signoff/pending and doc/release.rst, section 1.4):
 
-- The starting utilization is 47.46% against the specification's 48%
-  (0.5 points allowed in `make targets`). The outline was frozen with the
-  RTL at 47.95%, and the netlist without the 31 constant registers keeps
-  it, since the chip's floorplan and the bumps are drawn to it.
-- Cell power at full load is 9.907 mW against the release 1.1 target of
-  9.97 mW, 0.063 mW of margin. The setup repair on scaled wires took the
-  SLVT share from 8.9% (r23) to 11.2%.
-- The routed ECO routes the whole block again (39 min in r25), because
+- Hold at FF is +0.73 ps against the release 1.1 target of +10 ps, on a
+  scan input path whose margin the routed ECO's route of every net took
+  (the sign-off's limit of 0 is met).
+- The port-register skew of `core_clk` is 54.7 ps at SS against the
+  release 1.1 target of 52.9 ps (the specification's 58.8 ps is met), and
+  `make clock-report` finds 17 port registers outside the project's +-30
+  ps, 12 of them behind the clock leaf buffers that the routed ECO added
+  by slew after the skew stage.
+- Full-load cell power is 10.233 mW against the release 1.1 target of
+  9.97 mW (release 1.1: 9.907 mW).
+- The string templates (A4h, A5h, AAh, ABh without rep) add the element
+  size to RSI and RDI, which is the x86 meaning only while the direction
+  flag is clear. The decoder cannot see the flag, and taking the forms to
+  microcode would leave the four-micro-op template path unused.
+- The forms that the micro-ops cannot state, RIP-relative and indexed
+  addresses among them, run as the undefined-opcode flow. They are common
+  in compiled code, so a real workload would spend sequencer cycles that
+  the throughput runs, which draw no such form, do not show.
+- The routed ECO routes the whole block again (57 min in r28), because
   the detailed router of this machine's OpenROAD keeps the wires of only
-  the nets that it routes. With it, `make signoff` from an empty build
-  folder takes about 2 h 30 min.
+  the nets that it routes. With it, the layout takes about 2 h 45 min.
 - At a release the sign-off counts no extra bench, so the queue bank's
-  write-gate mutant, which the queue bank probe catches, still survives
-  there (29 of 30).
-- Release 1.1's timing models carry single-value setup and hold checks,
-  which at SS lie up to 7.8 ps short of flat timing for a 20 ps input
-  transition and 31.0 ps for 80 ps (run r23's views). The main branch
-  writes them as tables of the input transition, which the read-back
-  judges (integration notes, section 4.2); no `make signoff` has run
-  with them.
+  write-gate mutant, which the queue bank probe catches, survives there.
 - The models' generator and their read-back time the input checks by the
   same method (one query per input, as the worst over its registers) and
   share their port-SPEF code, so the read-back is not an independent
   measurement of them.
 - Design review rows T4 and T5 are open, since no metal-only ECO has been
-  made. Row T6 is covered in part: a spare flip-flop of release 1.1 lies
-  0.726 um from a macro against the 1.5 um that `make targets` now
-  holds (`spare_clearance`). The place stage on the main branch keeps
-  each group's whole box clear (1.824 um at the nearest on r25's scan
-  database), which no build has taken past placement (design review,
-  section 3).
+  made.
 - The fault list plants a fault in a queue bank only; the store macros'
   model is the PDK's and is not patched.
 - The AHB-Lite address phase is decoded ahead of its registers, the one
@@ -209,5 +217,5 @@ Release 1.1 (run r25; signoff/pending and doc/release.rst, section 1.5):
 test`, which is `tests/ci.sh`: the model's unit tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the bench at three simple decoders,
 synthesis, floorplan to global placement, `signoff run --early` on the
-placed database, the floorplan check, scan shift through all 16 chains and
-the four-state simulation.
+placed database, the floorplan check, scan shift through all 16 chains,
+the four-state simulation and the power-up runs.
