@@ -15,17 +15,23 @@ always-on supply, with two asynchronous clocks and full scan. Its ports,
 formats and registers are specified in the interface datasheet, and these
 notes give what the chip needs around it.
 
-Every figure below comes from run r25, the signed build of release 1.1,
-unless the text names another run (runs/r25_release.rst). Run r25 replaces
-run r23, the first build of release 1.1. It built the layout, the views
-and every check in one ``make signoff`` from an empty build folder on a
-clean clone of commit 8405ec9, and the sign-off reads SIGNOFF PASS with
-28 checks passed, as does ``signoff run --release`` on the same build
-(29 passed). Eight of the project's nine scripted steps pass.
-``make targets`` meets every release 1.1 target (setup slack 109.5 ps at
-SS against 25 ps, and hold slack 13.4 ps at FF in both modes against
-10 ps) and fails only on the starting utilization (47.46% against 48%),
-which stays an open item. The outline is unchanged at 206.82 x 130.95 um.
+Every figure below comes from run r28, the signed build of release 1.1.1,
+unless the text names another run (runs/r28_release.rst). Release 1.1.1
+changes the decoding of some instruction forms (interface datasheet,
+sections 4.1 to 4.3) and keeps the ports, formats and budgets of release
+1.1. Run r28 built the layout by ``make gds`` on a clean clone of commit
+e10acc0, whose RTL, constraints and flow are those of release 1.1.1, and
+one ``make signoff`` on that build folder then made the views and every
+check. The sign-off reads SIGNOFF PASS with 28 checks passed, as does
+``signoff run --release`` on the same build (29 passed). Six of the
+project's nine scripted steps pass. ``make targets`` passes the starting
+utilization (47.71% against 48%) and the setup target of release 1.1
+(setup slack 101.0 ps at SS against 25 ps), and fails on two release 1.1
+targets, hold slack 0.7 ps at FF in both modes against 10 ps and port
+register skew 54.7 ps at SS against 52.9 ps. The clock report fails
+because 17 of 2,015 port registers lie more than 30 ps from the mean at
+SS, and ``make power`` fails as section 9 describes. The outline is that
+of release 1.1, 206.82 x 130.95 um.
 
 1 Outline and pins
 ==================
@@ -96,11 +102,11 @@ they cross the M8 straps under it, which gives 48 feed points in all.
 ``make bumps`` derives the positions from the queue macros of the
 floorplan and writes the feed points into the sign-off configuration. The
 floorplan-stage estimate of this grid (``make drop``), with its currents
-scaled to the full-load power that the sign-off recorded (53.4 mW),
-reads 0.98% on VDD and 0.99% on VSS at these bumps, and the routed
-sign-off check 1.19% and 0.97% (section 9). Shifted by 25 um in x and y,
+scaled to the full-load power that the sign-off recorded (54.6 mW),
+reads 1.00% on VDD and 1.02% on VSS at these bumps, and the routed
+sign-off check 1.22% and 0.97% (section 9). Shifted by 25 um in x and y,
 the grid would give the block four bumps a rail, and the same estimate
-then reads 1.37% on VDD and 1.36% on VSS (``make targets``).
+then reads 1.40% on VDD and 1.39% on VSS (``make targets``).
 
 The block's static drop limit is 2.4% at full-load power (3% at 1.25 times
 that power), counted from its bumps down. Drop above the bumps adds to it and
@@ -132,32 +138,32 @@ first and last columns. The port budgets of section 4 count from the mean.
 ============  ======  ==========  =========  =========  =========  ==========
 Clock         Corner  Early min   Mid min    Mean       Mid max    Late max
 ============  ======  ==========  =========  =========  =========  ==========
-``core_clk``  SS      229.1       249.2      285.8      328.4      352.6
-``core_clk``  TT      175.0       189.4      216.8      241.4      258.4
-``core_clk``  FF      144.3       155.7      178.7      195.4      210.8
-``fab_clk``   SS      79.9        87.0       96.7       101.0      109.4
-``fab_clk``   TT      60.0        65.0       72.1       75.6       81.6
-``fab_clk``   FF      48.7        52.6       58.3       61.4       66.0
+``core_clk``  SS      250.2       271.7      323.4      378.2      407.0
+``core_clk``  TT      188.4       203.6      243.0      282.7      304.4
+``core_clk``  FF      154.0       165.9      198.0      233.4      250.7
+``fab_clk``   SS      80.5        87.6       97.0       101.9      110.4
+``fab_clk``   TT      60.4        65.5       72.3       76.4       82.4
+``fab_clk``   FF      49.1        53.0       58.6       62.1       66.8
 ============  ======  ==========  =========  =========  =========  ==========
 
-All figures are in ps, over 4,679 ``core_clk`` and 86 ``fab_clk``
+All figures are in ps, over 4,680 ``core_clk`` and 86 ``fab_clk``
 registers. The timing models state the spread with the derates as their
-clock tree paths (``core_clk`` 229.1 to 376.4 ps at SS and 144.3 to
-221.8 ps at FF, ``fab_clk`` 79.9 to 109.4 ps and 48.7 to 66.0 ps). These
+clock tree paths (``core_clk`` 250.2 to 427.7 ps at SS and 154.0 to
+250.7 ps at FF, ``fab_clk`` 80.5 to 110.4 ps and 49.1 to 66.8 ps). These
 match the early minimum and late maximum of the flat timing, except the
-latest ``core_clk`` path, which lies above the latest register by 23.9 ps
-at SS, 19.7 ps at TT and 11.0 ps at FF. At SS it is the read clock pin of
-the macro of queue bank 0 (``u_queue/g_bank[0].u_ram/u_macro``, 376.4 ps),
-which the table leaves out. A chip
+latest ``core_clk`` path, which lies above the latest register by 20.7 ps
+at SS and 7.9 ps at TT. It ends at the clock pin of a macro or clock
+gate, which the table leaves out, and the read-back of run r28 does not
+name it. A chip
 tree that takes the block as one sink should balance it to the mean, because
 the port budgets of the neighbours are counted from there.
 
 The block's own constraints drive every input, the clock ports included,
 from a ``BUFx2_ASAP7_75t_R``. The clock report (``make clock-report``),
 which times the final database with that driving cell on ``core_clk``,
-gives a mean of 327.7 ps at SS instead of 285.8 ps and 196.5 ps at FF
-instead of 178.7 ps. The separate OpenSTA check of the hand-off netlist
-with that driving cell was not repeated on run r25. The chip's own tree
+gives a mean of 359.5 ps at SS instead of 323.4 ps and 212.7 ps at FF
+instead of 198.0 ps. The separate OpenSTA check of the hand-off netlist
+with that driving cell was not repeated on run r28. The chip's own tree
 buffer takes the place of that driving cell, so its delay belongs to the
 chip's tree and the table above leaves it out.
 
@@ -222,13 +228,13 @@ Between two table points a chip's timer follows the straight line, so each
 table is also measured at the midpoint of every segment. Where the flat
 figure at a midpoint lies above the line, both points of the late table are
 raised by the difference, and where it lies below, both points of the early
-table are lowered by it. On run r25's views the late delays were raised by
-up to 1.77 ps and the early delays lowered by up to 3.71 ps.
+table are lowered by it. On run r28's views the late delays were raised by
+up to 1.97 ps and the early delays lowered by up to 3.54 ps.
 
 The late model's checks and latest arcs are therefore no smaller than the
 block's own flat timing with the same derates. Its clock to output is later
-than the earliest change at the port by up to 206.2 ps at SS, 156.4 ps at
-TT and 133.5 ps at FF on the views below, on ``rn_uop_valid``, whose latest
+than the earliest change at the port by up to 257.3 ps at SS, 179.4 ps at
+TT and 138.9 ps at FF on the views below, on ``rn_uop_valid``, whose latest
 path starts at the core reset synchroniser and passes the reset gate while
 the lane valid registers switch earlier. Hold on a path that starts at one
 of the block's outputs must therefore use the early model.
@@ -242,9 +248,10 @@ for minimum delays, in OpenSTA for example at SS:
    read_liberty -min polecat_ms_slow_early.lib
 
 On run r25's views, with the block alone in a wrapper and 4 fF on its
-outputs, this gives 366.1 ps as the earliest clock to output of
-``rn_uop_valid`` at SS, the early model's figure in the table below, and
-627.2 ps as the latest, the late model's own.
+outputs, this gave 366.1 ps as the earliest clock to output of
+``rn_uop_valid`` at SS, the early model's own figure, and 627.2 ps as the
+latest, the late model's own. This session was not repeated on run r28's
+views.
 
 The writer's own clock-to-output tables lie close to the flat timing only
 up to about the 4 fF that the block allows on its outputs. At larger loads
@@ -253,8 +260,8 @@ later ``set_load`` in OpenSTA, keeps each output net's reduced parasitics
 from the first load that it times. The read-back of run r21's views, with
 the writer's models in place of the late models, gave the largest
 shortfalls below, in ps, over all outputs and both edges. This comparison
-was not repeated on run r25's views, whose measured late tables lie above
-the writer's by up to 27.3 ps in delay and 65.3 ps in transition at SS.
+was not repeated on run r28's views, whose measured late tables lie above
+the writer's by up to 28.7 ps in delay and 67.7 ps in transition at SS.
 
 =========  =======  =======  =======  =======  =======  =======
 Load (fF)  SS       SS       TT       TT       FF       FF
@@ -269,8 +276,8 @@ Load (fF)  SS       SS       TT       TT       FF       FF
 The measured tables of both models lie no more than 0.001 ps on the unsafe
 side of the flat timing at any corner, checked at every table point and
 midpoint from 1.44 to 92.16 fF (section 10). The midpoint correction makes
-them pessimistic between points, the late delays by up to 4.1 ps and the
-early delays by up to 3.7 ps, both on ``rn_uop[131]`` between 46 and 92 fF.
+them pessimistic between points, the late delays by up to 3.9 ps and the
+early delays by up to 3.5 ps, both on ``rn_uop[68]`` between 46 and 92 fF.
 
 The writer gives each input check a single value, timed from an ideal
 edge at the input. In both models the setup and hold constraint of every
@@ -283,8 +290,7 @@ clock and hold early data against a late one, as the derates give them.
 The reset inputs carry their recovery checks in the same way. Each table is
 also measured at the midpoint of every segment, and both points of a
 segment are raised where the midpoint lies above the line, by up to
-0.17 ps on the views of run r25's final database made by commit eb89086's
-scripts (run r26). On those views the setup constraints at
+0.06 ps on the views of run r28. On those views the setup constraints at
 80 ps lie up to 31.0 ps above the writer's single values at SS, 30.1 ps at
 TT and 27.7 ps at FF, and the hold constraints up to 28.1, 27.2 and
 25.1 ps below them. Beyond 80 ps a chip's timer extrapolates the tables,
@@ -293,46 +299,47 @@ and the read-back does not judge them there.
 The figures hold with propagated clocks. With ideal clocks OpenSTA takes
 the model's clock tree path out of every arc, as it clocks the registers
 inside at the pin's edge (on the late model of run r25, ``rn_uop[0]``
-then reads 70.0 ps at SS instead of 446.4 ps).
+then reads 70.0 ps at SS instead of 446.4 ps, a probe not repeated on
+run r28).
 
 The read-back (``make views-check``) gives the checks and latest arcs
 below, in ps against the clock pin's edge, each beside the block's own flat
 timing of the same paths (the hand-off netlist with its SPEF and the
 ``func`` SDC, with the block's derates, one corner in each session). Each
 figure is the worst of its port group, and the clock to output is read at
-4 fF. The views were written from run r25's final database by the views
-steps of commit 8405ec9.
+4 fF. The views were written from run r28's final database by the views
+steps of release 1.1.1.
 
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
                                                      model    flat     model    flat     model    flat
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
-Decode group inputs     core     setup               137.8    137.8    59.8     59.8     42.5     42.5
-Decode group inputs     core     hold                202.2    202.2    159.2    159.2    142.6    142.6
-``rn_credit_return``    core     setup               16.1     16.1     -27.2    -27.2    -50.4    -50.4
-``rn_credit_return``    core     hold                107.6    107.6    106.5    106.5    106.7    106.8
-``bf_flush``            core     setup               41.4     41.4     4.2      4.2      -18.2    -18.2
-``bf_flush``            core     hold                151.6    151.6    132.2    132.2    127.4    127.4
-AHB-Lite inputs         fabric   setup               318.8    318.8    199.2    199.2    135.3    135.3
-AHB-Lite inputs         fabric   hold                18.3     18.3     18.4     18.4     18.9     18.9
-``scan_in[14:0]``       core     setup               14.9     14.9     -23.4    -23.4    -39.6    -39.6
-``scan_in[14:0]``       core     hold                218.7    218.7    165.5    165.5    141.0    141.0
-``scan_in[15]``         fabric   setup               118.6    118.6    90.6     90.6     72.8     72.8
-``scan_in[15]``         fabric   hold                -51.2    -51.2    -41.2    -41.2    -32.6    -32.6
-``dg_ready``            core     latest output       577.8    577.8    425.3    425.3    342.1    342.1
-``rn_uop_valid``        core     latest output       627.2    627.2    470.6    470.6    389.5    389.5
-``rn_uop``              core     latest output       528.6    528.6    373.8    373.8    286.8    286.8
-AHB-Lite outputs        fabric   latest output       436.9    436.9    296.5    296.5    217.2    217.2
-``scan_out[14:0]``      core     latest output       696.8    696.8    489.8    489.8    376.8    376.8
-``scan_out[15]``        fabric   latest output       435.2    435.2    301.8    301.8    226.2    226.2
-``core_clk``            core     latest insertion    376.4    352.6    278.1    258.4    221.8    210.8
-``fab_clk``             fabric   latest insertion    109.4    109.4    81.6     81.6     66.0     66.0
+Decode group inputs     core     setup               111.1    111.1    40.2     40.2     28.5     28.5
+Decode group inputs     core     hold                239.4    239.4    187.0    187.0    158.7    158.7
+``rn_credit_return``    core     setup               -46.6    -46.6    -65.2    -65.2    -73.3    -73.3
+``rn_credit_return``    core     hold                185.0    185.0    153.3    153.3    134.9    134.9
+``bf_flush``            core     setup               23.6     23.6     -6.4     -6.4     -22.3    -22.3
+``bf_flush``            core     hold                200.4    200.4    163.8    163.8    145.8    145.8
+AHB-Lite inputs         fabric   setup               318.6    318.6    198.8    198.8    134.7    134.7
+AHB-Lite inputs         fabric   hold                21.9     21.9     21.8     21.8     21.9     22.0
+``scan_in[14:0]``       core     setup               -29.1    -29.1    -51.7    -51.7    -60.1    -60.1
+``scan_in[14:0]``       core     hold                277.8    277.8    207.7    207.7    173.6    173.6
+``scan_in[15]``         fabric   setup               107.8    107.9    79.5     79.5     62.6     62.6
+``scan_in[15]``         fabric   hold                -40.0    -40.0    -31.1    -31.1    -22.9    -22.9
+``dg_ready``            core     latest output       628.2    628.2    451.5    451.5    350.2    350.2
+``rn_uop_valid``        core     latest output       754.1    754.1    542.5    542.5    424.2    424.2
+``rn_uop``              core     latest output       560.0    560.0    399.3    399.3    309.0    309.0
+AHB-Lite outputs        fabric   latest output       422.8    422.8    285.5    285.5    208.7    208.7
+``scan_out[14:0]``      core     latest output       674.2    674.2    484.7    484.7    381.2    381.2
+``scan_out[15]``        fabric   latest output       451.3    451.3    310.2    310.2    231.2    231.2
+``core_clk``            core     latest insertion    427.7    407.0    312.4    304.4    250.7    250.7
+``fab_clk``             fabric   latest insertion    110.4    110.4    82.4     82.4     66.8     66.8
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 
 No row lies on the unsafe side of the flat timing by 0.1 ps or more, and no
 model arc is later than the flat timing by more than 0.5 ps, except the
-latest insertion of ``core_clk``, which counts the queue macro's clock pin
-as section 3 describes.
+latest insertion of ``core_clk`` at SS and TT, which counts a clock pin
+that the flat table leaves out, as section 3 describes.
 
 The read-back of the early models gives the early arcs below beside the
 flat timing, read and timed in the same way. Their hold constraints are the
@@ -342,18 +349,18 @@ late model's and lie within 0.01 ps of the flat timing at every corner.
 Ports                   Clock    Arc                 SS       SS       TT       TT       FF       FF
                                                      model    flat     model    flat     model    flat
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
-``dg_ready``            core     earliest output     459.0    459.0    339.9    339.9    275.6    275.6
-``rn_uop_valid``        core     earliest output     366.1    366.2    276.7    276.7    228.7    228.7
-``rn_uop``              core     earliest output     360.9    360.9    264.6    264.6    209.6    209.6
-AHB-Lite outputs        fabric   earliest output     200.7    200.8    143.5    143.5    110.0    110.0
-``scan_out[14:0]``      core     earliest output     376.8    376.9    279.5    279.6    224.5    224.5
-``scan_out[15]``        fabric   earliest output     368.5    368.5    261.2    261.2    198.5    198.5
-``core_clk``            core     earliest insertion  229.1    229.1    175.0    175.0    144.3    144.3
-``fab_clk``             fabric   earliest insertion  79.9     79.9     60.0     60.0     48.7     48.7
+``dg_ready``            core     earliest output     518.5    518.5    377.6    377.6    294.4    294.4
+``rn_uop_valid``        core     earliest output     425.4    425.4    312.1    312.1    248.3    248.3
+``rn_uop``              core     earliest output     400.8    400.8    293.1    293.1    232.0    232.0
+AHB-Lite outputs        fabric   earliest output     200.8    200.8    143.5    143.5    110.0    110.0
+``scan_out[14:0]``      core     earliest output     425.8    425.8    310.9    310.9    245.1    245.1
+``scan_out[15]``        fabric   earliest output     377.9    377.9    267.5    267.5    202.7    202.7
+``core_clk``            core     earliest insertion  250.2    250.2    188.4    188.4    153.9    153.9
+``fab_clk``             fabric   earliest insertion  80.5     80.5     60.4     60.4     49.1     49.1
 ======================  =======  ==================  =======  =======  =======  =======  =======  =======
 
 No early arc of the table lies later than the flat timing (model less flat
-from -0.03 to 0.00 ps).
+from -0.02 to 0.00 ps).
 
 The read-back also judges the setup and hold constraint of every input in
 both models at nine transitions, the five table points and the four
@@ -361,8 +368,7 @@ midpoints, timed from 80 ps down to 5 ps. At each point the model's
 constraint, as OpenSTA looks it up, stands beside the flat check with the
 same transition at every data input, and the point fails where the model
 lies more than 2 ps below the flat check. The results on the views of run
-r25's final database made by commit eb89086's scripts (run r26) are listed
-below. Each model has 31,356 points at each corner.
+r28 are listed below. Each model has 31,356 points at each corner.
 
 ======  ========  ================  ===============================
 Corner  Model     Points over 2 ps  Most unsafe, flat less model
@@ -377,8 +383,8 @@ FF      early     0                 0.001 ps
 
 The 0.001 ps is the rounding of the read-back's tables. Below 5 ps a timer
 extrapolates the tables, and at the ideal edge of the checks tabled above
-these models lie within 0.2 ps of the flat figures at every corner. The
-most unsafe of them is 0.07 ps below the flat figure, on the setup of
+these models lie within 0.02 ps of the flat figures at every corner. The
+most unsafe of them is 0.02 ps below the flat figure, on the setup of
 ``scan_in[15]`` at SS.
 
 5 Resets
@@ -497,11 +503,11 @@ Step   Access                          Expected
 While BIST runs, a write that sets ``CTRL.decode_enable``, a second start, a
 ``STORE_CMD`` write that sets bit 0 or 1 and a ``PATCH`` write end with
 ERROR and change nothing, and ``dg_ready`` stays low. The testbench's BIST
-run issues this sequence from reset, including those refusals. In the sign-off of run r25 it passed on
+run issues this sequence from reset, including those refusals. In the sign-off of run r28 it passed on
 the final netlist from all four starting states, reading ``BIST_CTRL`` =
-``0x6``. A stuck data bit planted in queue bank 3 failed it with
-``BIST_FAIL`` = ``0x800`` in run r16 (runs/r16_bist.rst), which was not
-repeated on run r25. A test takes 2 x (2 x 256 + 64) x 10
+``0x6``. A stuck data bit planted in the RTL of queue bank 3 failed it
+with ``BIST_FAIL`` = ``0x800`` in the same sign-off (``faults`` check).
+A test takes 2 x (2 x 256 + 64) x 10
 operations plus 3 cycles to drain the last compare.
 
 8 Scan
@@ -514,12 +520,12 @@ hand-off netlist are listed below.
 =============================  ============  =======  ====================
 Chains                         Clock         Length   ``scan_out``
 =============================  ============  =======  ====================
-0, 1, 3, 5, 6, 8, 10, 11, 13   ``core_clk``  311      ``scan_in`` inverted
-2, 4, 7, 9, 12, 14             ``core_clk``  312      ``scan_in``
+0, 1, 3, 5, 7, 9, 11, 13       ``core_clk``  311      ``scan_in`` inverted
+2, 4, 6, 8, 10, 12, 14         ``core_clk``  312      ``scan_in``
 15                             ``fab_clk``   78       ``scan_in``
 =============================  ============  =======  ====================
 
-The chains hold 4,749 flip-flops. ``scan_out`` is the last flip-flop's QN
+The chains hold 4,750 flip-flops. ``scan_out`` is the last flip-flop's QN
 through a buffer, and each ASAP7 scan flip-flop inverts, so a chain of odd
 length returns its input inverted.
 
@@ -531,63 +537,48 @@ input and output delay and the setup uncertainty is 300 ps (the ``shift``
 SDC of the hand-off). In ``func``, ``scan_en`` must be held at 0, and the
 ``func`` SDC and the timing models hold it there by case analysis. The scan
 shift simulation (``make scan-shift``) passed on the routed hand-off
-netlist of run r25 through all 16 chains (20 of 20 checks), with all 14
+netlist of run r28 through all 16 chains (20 of 20 checks), with all 14
 macros clocked and no macro enable high or unknown in 632 shift cycles.
 
 9 Power and IR drop
 ===================
 
 The figures of this section come from ``make power`` on the signed database
-of run r25, with the activity of the bench's full-load, simple-only and idle
+of run r28, with the activity of the bench's full-load, simple-only and idle
 runs on the final netlist, at TT (0.70 V, 25 C) as the sign-off's ``power``
 check takes it. Every figure marked * is an estimate: the macros have
 typical-only views, and each store macro is charged 1.5 mW and each queue
 macro 1.8 mW on top of its Liberty power, as the specification gives.
 
+On run r28 ``make power`` failed. Its report could not read the full-load
+power of one instance (``u_queue/_09159_``, whose internal power the
+sign-off lists as -1.9e-28 W), so it judged no full-load figure and
+stopped before its power tables. The table below therefore gives the
+figures of the sign-off's ``power`` check in each of the three runs, and
+the split of the macro power between store and queue and the power by
+unit are not given.
+
 =====================  ===========  =============  ========  ==========================================
 Power (mW)             Full load    Simple-only    Idle      Activity
 =====================  ===========  =============  ========  ==========================================
-Total *                53.441       36.408         25.600
-Standard cells         9.907        11.803         0.995     Full load: decoders and sequencer busy in
+Total *                54.590       36.850         25.565
+Standard cells         10.233       12.246         0.960     Full load: decoders and sequencer busy in
                                                              turn, queue written and read every cycle
-Of which clock tree    2.058        2.337          0.656     Simple-only: simple instructions at full
+Of which clock tree    2.168        2.437          0.597     Simple-only: simple instructions at full
                                                              rate, no store macro enabled
-Macros *               43.534       24.605         24.605    Idle: no input, queue drained, control
+Macros *               44.358       24.605         24.605    Idle: no input, queue drained, control
                                                              port quiet
-Store, 8 macros *      17.592       13.031         13.031
-Queue, 6 macros *      25.942       11.573         11.573
 =====================  ===========  =============  ========  ==========================================
 
-By unit, cells only unless marked:
-
-==========================  ===========  =============  ========
-Unit (mW)                   Full load    Simple-only    Idle
-==========================  ===========  =============  ========
-``u_input``                 0.787        1.720          0.024
-``u_steer``                 1.346        3.138          0.073
-Simple decoders             0.284        0.947          0.002
-``u_complex``               0.120        0.003          0.002
-``u_sequencer``             0.544        0.042          0.042
-``u_store``                 0.174        0.015          0.015
-``u_merge``                 1.001        1.047          0.012
-``u_queue``                 2.938        1.435          0.062
-``u_control``               0.080        0.080          0.077
-``u_bist``                  0.079        0.063          0.063
-Root clock gates            0.010        0.008          0.002
-Top-level clock buffers     1.708        2.085          0.615
-Other top-level cells       0.837        1.221          0.005
-Queue macros *              25.942       11.573         11.573
-Store macros *              17.592       13.031         13.031
-==========================  ===========  =============  ========
-
-Idle cell power, clock tree included, is 10.0% of the full-load cell power
-(0.995 against 9.907 mW, limit 15%). The sequencer and expanders draw 7.8%
-of their full-load power in the simple-only run (0.042 against 0.544 mW,
-limit 10%; 6.3% with their clock tree). The store enables on average 1.948
-macros per cycle at full load and none in the other two runs, and at most
-four at any edge in each of the bench's eleven runs on the final netlist.
-In simple-only and idle the macros' figures are their leakage and the
-adder alone, so they dominate the totals.
+Idle cell power, clock tree included, is 9.4% of the full-load cell power
+(0.960 against 10.233 mW, limit 15%), from the figures above. The
+sequencer and expanders draw 0.039 mW in the simple-only run, and their
+full-load figure, which the 10% limit is judged against, is not given.
+The store enables on average 2.037 macros per cycle at full load and none
+in the other two runs, and at most four at any edge in each of the bench's
+eleven runs on the final netlist. In simple-only and idle the macros'
+figures are their leakage and the adder alone, so they dominate the
+totals.
 
 Static IR drop, from the sign-off's ``ir`` check at full load and at 1.25
 times full load, with the bumps of section 2:
@@ -595,9 +586,8 @@ times full load, with the bumps of section 2:
 ======  ==================  ==================  ================================================
 Rail    Full load           1.25 times          Worst point
 ======  ==================  ==================  ================================================
-VDD     1.187% (8.31 mV)    1.484% (10.39 mV)   queue bank 4 macro (186.0, 65.4)
-VSS     0.969% (6.79 mV)    1.212% (8.48 mV)    clock buffer ``clkbuf_2_3_0_core_clk_regs``
-                                                (157.2, 83.7)
+VDD     1.217% (8.52 mV)    1.521% (10.64 mV)   queue bank 4 macro (186.0, 65.4)
+VSS     0.974% (6.82 mV)    1.217% (8.52 mV)    queue bank 1 macro (162.6, 65.4)
 Limit   2.4%                3.0%
 ======  ==================  ==================  ================================================
 
@@ -607,7 +597,8 @@ VDD and 32 on VSS). In block coordinates they lie on the M9 straps of each
 rail under its bumps: VDD at x = 49.16, 99.16, 149.16 and 199.16 um, VSS at
 x = 44.16, 54.16, 94.16, 104.16, 144.16, 154.16, 194.16 and 204.16 um, at
 y = 10.16 to 22.16 um, 58.16 to 73.16 um and 109.16 to 121.16 um as the
-bumps of section 2 cover them (``build/power/report.txt`` lists every point).
+bumps of section 2 cover them (``signoff/polecat_ms_bumps.toml`` lists
+every point).
 
 10 Hand-off views
 =================
@@ -736,16 +727,21 @@ read-back fails on a missing or unreadable view, a missing report section,
 a difference in pins or arcs, or a row or load point more than 2 ps on the
 unsafe side.
 
-On run r25, ``make views`` built every view from the final database, both
-timing models of each corner in one session of ``flow/model_tables.tcl``,
-and took about 8 min by the times of its files. ``make views-check`` then
-passed all 19 of its checks. Every view was present and read, the outline
-read 206.820 x 130.950 um in the GDS and the LEF, and the LEF gave the 1,345
-signal pins of section 1, each a port of the netlist. No row of the 4 fF
-tables and no load point lay more than 0.01 ps on the unsafe side at any
-corner.
+On run r28, ``make views`` built every view from the final database, both
+timing models of each corner with their constraint tables in one session
+of ``flow/model_tables.tcl``, and took 48.7 min in ``make signoff``, part
+of it beside the sign-off and power steps. By the times of its files the
+model sessions took 18.1 min at SS, 12.3 min at TT and 16.2 min at FF, the
+last two partly side by side, and their memory was not recorded. A model
+session without the constraint tables took about 1 min a corner on run
+r25. ``make views-check`` then passed all 19 of its checks in 13.9 min,
+with the three corners side by side. Every view was present and read, the
+outline read 206.820 x 130.950 um in the GDS and the LEF, and the LEF gave
+the 1,345 signal pins of section 1, each a port of the netlist. No row of
+the 4 fF tables and no load point lay more than 0.02 ps on the unsafe side
+at any corner.
 
-The comparisons with other models were not repeated on run r25. On the
+The comparisons with other models were not repeated on run r28. On the
 release 1.0 layout rebuilt from commit 41ca48a, the release 1.0 models,
 written without derates, were read back in place of the late models, and
 the late side then failed at every corner with all 20 of its rows over
@@ -758,15 +754,8 @@ section 4.2. In run r21 the model step took 70.6 to 71.0 s a corner, with
 the three corners side by side on a shared machine and 1.4 GB of memory
 each.
 
-The constraint tables were built and judged on the views of run r25's
-final database made by commit eb89086's scripts (run r26). ``make views``
-wrote both models of each corner in 9.0 min at SS and 8.6 min at TT, side
-by side, and in 8.1 min at FF after them, against about 1 min a corner
-before the tables (run r25), at 1.4 to 1.5 GB each. ``make views-check``
-with ``READBACK_JOBS=2`` then passed all 19 of its checks in 15.6 min,
-against 129 s for run r25's own views with three corners side by side.
-On run r23's final database, the SS sessions of the read-back were also
-run on three bad models:
+On run r23's final database, and not on run r28's, the SS sessions of the
+read-back were also run on three bad models:
 
 - Run r23's own models fail the model session, because their 3,484
   setup and hold constraints are single values.
@@ -787,12 +776,10 @@ in all, which is 1% of the block's planned 48,000 cells. Each group serves
 the unit whose cells surround it. The groups are shared out between the
 units by cell count, and each unit is cut into slices of equal cell count,
 west to east and then south to north, with one group at the centre of mass
-of each slice. In release 1.1 a group never starts within 1.5 um of a
-macro, which is the halo and one micron more, but its cells may end
-closer: the BIST unit's flip-flop lies 0.726 um from store macro 7. The
-place stage after release 1.1 keeps each group's whole box 1.5 um clear,
-which moves four groups (the BIST unit's and queue groups 3 to 5) in the
-next build.
+of each slice. Every cell of a group lies at least 1.5 um from every
+macro, which is the halo and one micron more. On run r28 the nearest spare
+cell (``spare_queue_3_ao22``) lies 2.094 um from a macro, which ``make
+targets`` checks (``spare_clearance``).
 
 Every group holds the cells listed below, all in the regular threshold for
 low leakage. The kit has no 2:1 mux, so an AO22 with one of the group's
@@ -824,30 +811,29 @@ cells and their tie nets are marked dont_touch, so that the clock tree,
 repair and the routed ECO neither move, resize nor remove them.
 
 The groups of each unit are listed below with their centres, as placed in
-the place stage of run r25. A group covers about
+the place stage of run r28. A group covers about
 3 x 1.6 um.
 
 ===============  ======  ================================================
 Unit             Groups  Centres (um)
 ===============  ======  ================================================
-``u_input``      4       (14.8, 35.4), (14.3, 95.4), (25.0, 35.2),
-                         (28.6, 98.3)
-``u_steer``      11      (29.0, 27.3), (28.8, 66.2), (28.9, 104.5),
-                         (35.7, 25.6), (35.7, 66.6), (35.4, 105.2),
-                         (43.0, 27.4), (43.2, 69.4), (46.2, 113.5),
-                         (70.8, 95.8), (67.9, 119.7)
-``g_simple``     2       (82.0, 101.5), (122.4, 105.0)
-``u_complex``    1       (120.6, 95.3)
-``u_sequencer``  5       (125.5, 96.4), (125.6, 123.4), (151.4, 23.6),
-                         (149.5, 88.7), (156.6, 38.6)
-``u_store``      2       (115.0, 45.9), (147.3, 32.3)
-``u_control``    1       (108.4, 113.7)
-``u_bist``       1       (125.4, 55.2)
-``u_merge``      4       (152.6, 65.7), (149.0, 100.3), (176.7, 73.6),
-                         (177.1, 102.5)
-``u_queue``      9       (174.2, 22.7), (172.1, 43.2), (173.4, 68.0),
-                         (190.3, 21.7), (193.3, 56.2), (194.2, 98.4),
-                         (200.6, 28.6), (201.1, 61.2), (201.1, 95.8)
+``u_input``      3       (16.7, 35.1), (16.4, 95.4), (26.2, 69.4)
+``u_steer``      11      (29.5, 26.5), (28.8, 65.1), (28.9, 104.1),
+                         (35.6, 25.2), (36.0, 65.9), (36.3, 106.1),
+                         (41.9, 28.2), (41.7, 73.4), (47.1, 115.3),
+                         (70.9, 91.8), (71.0, 119.6)
+``g_simple``     2       (83.9, 104.5), (121.1, 106.5)
+``u_complex``    2       (97.1, 95.8), (142.1, 92.1)
+``u_sequencer``  5       (127.0, 90.0), (126.4, 123.5), (152.3, 21.1),
+                         (149.8, 87.1), (175.4, 42.8)
+``u_store``      2       (116.3, 44.3), (148.0, 31.9)
+``u_control``    1       (110.1, 113.4)
+``u_bist``       1       (148.2, 48.7)
+``u_merge``      4       (151.9, 67.1), (149.7, 99.0), (176.5, 75.5),
+                         (176.9, 103.1)
+``u_queue``      9       (172.4, 20.5), (172.4, 41.9), (172.9, 65.7),
+                         (190.1, 20.7), (194.6, 55.4), (194.3, 96.4),
+                         (200.4, 29.0), (201.6, 63.5), (201.3, 97.3)
 ===============  ======  ================================================
 
 The place stage prints the same table for every build, and the places
