@@ -222,9 +222,9 @@ last column says what covers each row now and what is still missing.
        early model's hold checks against the flat hold checks, and every input's setup and hold constraint in both
        models against the flat check at nine input transitions from 5 to 80 ps, and fails beyond 2 ps on the unsafe
        side. On run r21's views 19 of 19 pass, no point more than 0.01 ps unsafe, and write_timing_model's own late
-       model fails at every corner. On run r23's final database, and on run r25's (run r26), with the constraint tables
-       19 of 19 pass, no constraint point more than 0.001 ps unsafe, and r23's single values fail at SS by up to
-       30.95 ps at 80 ps (integration notes, section 10)
+       model fails at every corner. On run r23's final database, on run r25's (run r26) and on run r28's, whose
+       ``make signoff`` built and read back the tables, 19 of 19 pass with the constraint tables, no point more than
+       0.02 ps unsafe, and r23's single values fail at SS by up to 30.95 ps at 80 ps (integration notes, section 10)
    * - T2
      - medium
      - The eight store macro gates hang on register leaves beside their macros, on both sides of a root in the middle of

@@ -28,9 +28,10 @@ project's nine scripted steps pass. ``make targets`` passes the starting
 utilization (47.71% against 48%) and the setup target of release 1.1
 (setup slack 101.0 ps at SS against 25 ps), and fails on two release 1.1
 targets, hold slack 0.7 ps at FF in both modes against 10 ps and port
-register skew 54.7 ps at SS against 52.9 ps. The clock report fails
-because 17 of 2,015 port registers lie more than 30 ps from the mean at
-SS, and ``make power`` fails as section 9 describes. The outline is that
+register skew 54.7 ps at SS against 52.9 ps. Full-load cell power,
+10.233 mW against 9.97 mW, misses a third (section 9). The clock report
+fails because 17 of 2,015 port registers lie more than 30 ps from the
+mean at SS. The outline is that
 of release 1.1, 206.82 x 130.95 um.
 
 1 Outline and pins
@@ -550,13 +551,11 @@ check takes it. Every figure marked * is an estimate: the macros have
 typical-only views, and each store macro is charged 1.5 mW and each queue
 macro 1.8 mW on top of its Liberty power, as the specification gives.
 
-On run r28 ``make power`` failed. Its report could not read the full-load
-power of one instance (``u_queue/_09159_``, whose internal power the
-sign-off lists as -1.9e-28 W), so it judged no full-load figure and
-stopped before its power tables. The table below therefore gives the
-figures of the sign-off's ``power`` check in each of the three runs, and
-the split of the macro power between store and queue and the power by
-unit are not given.
+In ``make signoff`` the report of ``make power`` failed to read the
+full-load power of one instance (``u_queue/_09159_``, whose internal power
+the sign-off lists as -1.9e-28 W). The figures below come from the same
+report run again with the reader of commit 29a8d59 on the same sign-off
+power runs (runs/r28_release.rst).
 
 =====================  ===========  =============  ========  ==========================================
 Power (mW)             Full load    Simple-only    Idle      Activity
@@ -568,17 +567,40 @@ Of which clock tree    2.168        2.437          0.597     Simple-only: simple
                                                              rate, no store macro enabled
 Macros *               44.358       24.605         24.605    Idle: no input, queue drained, control
                                                              port quiet
+Store, 8 macros *      17.814       13.031         13.031
+Queue, 6 macros *      26.543       11.573         11.573
 =====================  ===========  =============  ========  ==========================================
 
+By unit, cells only unless marked:
+
+==========================  ===========  =============  ========
+Unit (mW)                   Full load    Simple-only    Idle
+==========================  ===========  =============  ========
+``u_input``                 0.784        1.727          0.029
+``u_steer``                 1.402        3.315          0.092
+Simple decoders             0.284        0.972          0.002
+``u_complex``               0.121        0.002          0.001
+``u_sequencer``             0.552        0.039          0.039
+``u_store``                 0.188        0.015          0.015
+``u_merge``                 1.029        1.039          0.013
+``u_queue``                 2.984        1.414          0.061
+``u_control``               0.085        0.084          0.083
+``u_bist``                  0.079        0.063          0.063
+Root clock gates            0.012        0.009          0.002
+Top-level clock buffers     1.699        2.070          0.552
+Other top-level cells       1.013        1.498          0.008
+Queue macros *              26.543       11.573         11.573
+Store macros *              17.814       13.031         13.031
+==========================  ===========  =============  ========
+
 Idle cell power, clock tree included, is 9.4% of the full-load cell power
-(0.960 against 10.233 mW, limit 15%), from the figures above. The
-sequencer and expanders draw 0.039 mW in the simple-only run, and their
-full-load figure, which the 10% limit is judged against, is not given.
-The store enables on average 2.037 macros per cycle at full load and none
-in the other two runs, and at most four at any edge in each of the bench's
-eleven runs on the final netlist. In simple-only and idle the macros'
-figures are their leakage and the adder alone, so they dominate the
-totals.
+(0.960 against 10.233 mW, limit 15%). The sequencer and expanders draw 7.1%
+of their full-load power in the simple-only run (0.039 against 0.552 mW,
+limit 10%; 5.7% with their clock tree). The store enables on average 2.037
+macros per cycle at full load and none in the other two runs, and at most
+four at any edge in each of the bench's eleven runs on the final netlist.
+In simple-only and idle the macros' figures are their leakage and the
+adder alone, so they dominate the totals.
 
 Static IR drop, from the sign-off's ``ir`` check at full load and at 1.25
 times full load, with the bumps of section 2:
@@ -727,15 +749,15 @@ read-back fails on a missing or unreadable view, a missing report section,
 a difference in pins or arcs, or a row or load point more than 2 ps on the
 unsafe side.
 
-On run r28, ``make views`` built every view from the final database, both
-timing models of each corner with their constraint tables in one session
-of ``flow/model_tables.tcl``, and took 48.7 min in ``make signoff``, part
-of it beside the sign-off and power steps. By the times of its files the
-model sessions took 18.1 min at SS, 12.3 min at TT and 16.2 min at FF, the
-last two partly side by side, and their memory was not recorded. A model
-session without the constraint tables took about 1 min a corner on run
-r25. ``make views-check`` then passed all 19 of its checks in 13.9 min,
-with the three corners side by side. Every view was present and read, the
+On run r28, the rules of ``make views`` built every view from the final
+database, both timing models of each corner with their constraint tables
+in one session of ``flow/model_tables.tcl``. The views step of ``make
+signoff`` took 48.7 min, part of it beside the sign-off and power steps.
+By the times of their files the model sessions took 18.1 min at SS,
+12.3 min at TT and 12.2 min at FF, one after another, and their memory was
+not recorded. A model session without the constraint tables took about
+1 min a corner on run r25. ``make views-check`` then passed all 19 of its
+checks in 13.9 min, with the three corners side by side. Every view was present and read, the
 outline read 206.820 x 130.950 um in the GDS and the LEF, and the LEF gave
 the 1,345 signal pins of section 1, each a port of the netlist. No row of
 the 4 fF tables and no load point lay more than 0.02 ps on the unsafe side
