@@ -153,7 +153,9 @@ Finish                                 120.7
 =====================================  ==========
 
 The global route stage was stopped once a minute after its start and run
-again from the tree database, so its time is that of the second run.
+again from the tree database, so its time is that of the second run. Release 1.1.1 is rebuilt from commit 29a8d59 on a clean clone by
+``make signoff`` from an empty build folder, as section 2.7 gives for the
+earlier releases.
 
 1.4 Open items
 --------------
