@@ -52,7 +52,7 @@ run_stage = mkdir -p $(PNR_DIR)/logs && \
             $(OPENROAD) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || \
             { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: floorplan gplace place drop cts groute route eco finish gds check-floorplan
+.PHONY: floorplan gplace place drop cts groute route eco trim finish gds check-floorplan
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 gplace:    $(PNR_DIR)/5_gplace.odb
@@ -61,6 +61,7 @@ cts:       $(PNR_DIR)/7_cts.odb
 groute:    $(PNR_DIR)/8_groute.odb
 route:     $(PNR_DIR)/9_route.odb
 eco:       $(PNR_DIR)/10_eco.odb
+trim:      $(PNR_DIR)/10_2_trim.odb
 finish:    $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(PNR_DEPS)
@@ -100,7 +101,8 @@ $(PNR_DIR)/9_route.spef: $(PNR_DIR)/9_route.odb flow/extract.tcl
 
 # Clock cells of the latest registers in SLVT, without a new route, ahead
 # of the routed ECO, which repairs setup and hold on the swapped tree
-$(PNR_DIR)/9_1_skew.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/skew_eco.tcl flow/eco_common.tcl
+$(PNR_DIR)/9_1_skew.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/skew_eco.tcl flow/eco_common.tcl \
+                         flow/clock_swap.tcl
 	$(call run_stage,skew_eco,9_1_skew)
 
 $(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_1_skew.odb $(PNR_DIR)/9_route.spef flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl
@@ -109,9 +111,19 @@ $(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_1_skew.odb $(PNR_DIR)/9_route.spef flow/ec
 $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/10_1_eco.odb flow/eco_route.tcl
 	$(call run_stage,eco_route,10_eco)
 
-# Fill and the final database start from FINISH_STAGE, the routed ECO's
+$(PNR_DIR)/10_eco.spef: $(PNR_DIR)/10_eco.odb flow/extract.tcl
+	mkdir -p $(PNR_DIR)/logs && env ODB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl \
+	    > $(PNR_DIR)/logs/10_extract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/10_extract.log; exit 1; }
+
+# Threshold swaps on the routed ECO's wires: port-register clocks, power
+# and hold, without a new route
+$(PNR_DIR)/10_2_trim.odb: $(PNR_DIR)/10_eco.odb $(PNR_DIR)/10_eco.spef flow/trim.tcl flow/clock_swap.tcl \
+                          flow/eco_common.tcl
+	$(call run_stage,trim,10_2_trim)
+
+# Fill and the final database start from FINISH_STAGE, the trim stage's
 # database; FINISH_STAGE=9_route finishes an earlier stage.
-FINISH_STAGE ?= 10_eco
+FINISH_STAGE ?= 10_2_trim
 
 $(PNR_DIR)/final.odb: export FINISH_ODB = $(PNR_DIR)/$(FINISH_STAGE).odb
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINISH_STAGE).odb flow/finish.tcl

@@ -22,9 +22,13 @@ report_corners "routed"
 # route repairs hold to 20 ps on estimates, and the extracted wires read up
 # to 15 ps less (r23: +19.0 ps at global route, +5.2 ps extracted at FF),
 # so a margin of 5 ps here left +4.1 ps at sign-off (r23) against the
-# target of +10 ps. The ECO's own route moves hold by a few ps (r24: +3.8
-# ps extracted before it, +6.3 ps after), hence 3 ps above the target.
-set hold_margin 13
+# target of +10 ps. The ECO's own route wires every net again, the clock
+# nets too, and moves hold both ways: r24 +3.8 ps extracted before it,
+# +6.3 ps after; r28 repaired to 13 ps and read +0.73 ps at FF after it,
+# on a scan input fed straight from a register (no cell between, so
+# nothing after the route can slow it without a new route). The margin
+# is the target and that loss of 12.3 ps, rounded up.
+set hold_margin 25
 set setup_margin 30
 
 set_case_analysis 0 [get_ports scan_en]
@@ -139,10 +143,35 @@ puts "Delay chains moved below their gates: $chains_moved"
 # M2 and M3, whose resistance gave single segments of 1.8 kohm. Each such
 # net's sinks are divided by halving along the longer side until a group
 # spans at most leaf_span um (half perimeter) and holds at most leaf_sinks
-# pins, and each group gets a buffer at its centre, driven by the net.
+# pins.
+#
+# Where the net's driver is a clock buffer, the group nearest to it stays
+# on it and each other group gets a copy of that buffer at the group's
+# centre, driven from the buffer's own input: its registers stay at the
+# tree's level. A buffer added below the leaf instead (r28) put one more
+# stage into the clock of the groups' registers, after the skew stage had
+# judged them: 12 port registers came 37.7 to 54.7 ps after the mean at
+# SS, against the project's window of 30 ps and the release target of
+# 52.9 ps. Below any other driver (a clock gate), and where the sinks form
+# one group, each group gets a leaf buffer at its centre, driven by the
+# net.
 set leaf_cell  BUFx12f_ASAP7_75t_L
 set leaf_span  20.0
 set leaf_sinks 12
+
+# Distance from a cell's origin to a group's centre, in um
+proc group_distance {inst centre} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [expr {abs($x / double($dbu) - [lindex $centre 0]) + abs($y / double($dbu) - [lindex $centre 1])}]
+}
+
+proc group_centre {group} {
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
 
 proc sink_groups {sinks span count} {
     set xs [lmap sink $sinks {lindex $sink 0}]
@@ -169,21 +198,50 @@ dict for {net worst} $slow_clocks {
             [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     }
     set groups [sink_groups $sinks $leaf_span $leaf_sinks]
-    puts [format "Clock net %s: %d sinks, %.1f ps at the typical corner, %d groups" \
-        [$net getName] [llength $sinks] $worst [llength $groups]]
+    set driver [$net getFirstOutput]
+    set leaf [expr {[llength $groups] > 1 && $driver ne "NULL" && [is_clock_buffer [$driver getInst]]
+                    && [[[$driver getInst] findITerm A] getNet] ne "NULL" ? [$driver getInst] : ""}]
+    puts [format "Clock net %s: %d sinks, %.1f ps at the typical corner, %d groups, %s" \
+        [$net getName] [llength $sinks] $worst [llength $groups] \
+        [expr {$leaf ne "" ? "copies of [$leaf getName]" : "leaf buffers below it"}]]
+    set kept -1
+    if {$leaf ne ""} {
+        set nearest {}
+        set index 0
+        foreach group $groups {
+            lappend nearest [list $index [group_distance $leaf [group_centre $group]]]
+            incr index
+        }
+        set kept [lindex [lsort -real -index 1 $nearest] 0 0]
+    }
+    set index 0
     foreach group $groups {
-        set xs [lmap sink $group {lindex $sink 0}]
-        set ys [lmap sink $group {lindex $sink 1}]
-        set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-                         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-        insert_buffer -buffer_cell $leaf_cell -net [get_nets [$net getName]] \
+        if {$index == $kept} {
+            incr index
+            continue
+        }
+        incr index
+        set cell [expr {$leaf ne "" ? [[$leaf getMaster] getName] : $leaf_cell}]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
             -load_pins [lmap sink $group {lindex $sink 2}] \
-            -location $centre -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
+            -location [group_centre $group] -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
+        if {$leaf ne ""} {
+            # The copy, the new driver of the group's first sink, takes the
+            # leaf buffer's input net in place of its output
+            set sink [sta::sta_to_db_pin [lindex $group 0 2]]
+            set copy [[[$sink getNet] getFirstOutput] getInst]
+            if {[$copy getMaster] ne [$leaf getMaster]} {
+                error "no copy of [$leaf getName] drives [[$sink getInst] getName]"
+            }
+            set input [$copy findITerm A]
+            $input disconnect
+            $input connect [[$leaf findITerm A] getNet]
+        }
         incr split
     }
     incr split_nets
 }
-puts "Clock nets split: $split_nets, leaf buffers added: $split"
+puts "Clock nets split: $split_nets, clock buffers added: $split"
 
 # Tie cells
 # Synthesis gives each unit one tie cell of each kind, so a tie net can

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] clock_swap.tcl]
 
 # The stage runs on the routed database with its extracted wires, ahead of
 # the routed ECO, which repairs setup and hold on the swapped tree. Run
@@ -32,79 +33,14 @@ file mkdir $reports
 set late_limit   25.0
 set shared_limit 15.0
 
-proc register_offsets {} {
-    lassign [::clock_arrival::measure core_clk] name arrivals means
-    set mean [dict get $means slow]
-    set offsets {}
-    dict for {pin corners} $arrivals {
-        dict set offsets [get_full_name $pin] [list $pin [expr {1e12 * ([dict get $corners slow] - $mean)}]]
-    }
-    return $offsets
-}
-
-proc registers_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[is_clock_buffer $inst] || [string match ICG* $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[registers_below [$output getNet]]
-                }
-            }
-        } elseif {![[$inst getMaster] isBlock]} {
-            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $found
-}
-
-proc fast_twin {master} {
-    if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
-        return ""
-    }
-    return [expr {[[ord::get_db] findMaster $twin] eq "NULL" ? "" : $twin}]
-}
-
 set offsets [register_offsets]
 set port_names [lmap pin [port_register_clocks] {get_full_name $pin}]
-proc port_late {offsets names limit} {
-    lmap name $names {
-        expr {[dict exists $offsets $name] && [lindex [dict get $offsets $name] 1] > $limit
-              ? [lindex [dict get $offsets $name] 0] : [continue]}
-    }
-}
-set late [port_late $offsets $port_names $late_limit]
+set late [ports_outside $offsets $port_names $late_limit late]
 puts [format "Port registers later than %.0f ps after the mean at SS: %d" $late_limit [llength $late]]
 
 set swapped {}
 foreach pin $late {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {![is_clock_buffer $inst] && ![string match ICG* $master]} break
-        set shared 0
-        foreach below [registers_below [$driver getNet]] {
-            set below [string map {\\ {}} $below]
-            if {![dict exists $offsets $below] || [lindex [dict get $offsets $below] 1] <= $shared_limit} {
-                set shared 1
-                break
-            }
-        }
-        if {$shared} break
-        set twin [fast_twin $master]
-        if {$twin ne "" && ![dict exists $swapped [$inst getName]]} {
-            $inst swapMaster [[ord::get_db] findMaster $twin]
-            dict set swapped [$inst getName] "$master $twin"
-        }
-        set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-        set net [$input getNet]
-    }
+    swap_clock_path $pin late $offsets $shared_limit swapped
 }
 
 set channel [open $reports/skew_eco.rpt w]
@@ -119,7 +55,7 @@ set after [lmap name $port_names {
     expr {[dict exists $offsets_after $name] ? [lindex [dict get $offsets_after $name] 1] : [continue]}
 }]
 puts [format "Port registers later than %.0f ps after the mean at SS after the swap: %d, latest %+.1f ps" \
-    $late_limit [llength [port_late $offsets_after $port_names $late_limit]] [tcl::mathfunc::max {*}$after]]
+    $late_limit [llength [ports_outside $offsets_after $port_names $late_limit late]] [tcl::mathfunc::max {*}$after]]
 report_corners "after the swap"
 
 # Setup and hold after the swap are for the record: the routed ECO that
