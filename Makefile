@@ -52,7 +52,7 @@ run_stage = mkdir -p $(PNR_DIR)/logs && \
             $(OPENROAD) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || \
             { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: floorplan gplace place drop cts groute route eco trim finish gds check-floorplan
+.PHONY: floorplan gplace place drop cts groute route eco trim hold finish gds check-floorplan
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 gplace:    $(PNR_DIR)/5_gplace.odb
@@ -62,6 +62,7 @@ groute:    $(PNR_DIR)/8_groute.odb
 route:     $(PNR_DIR)/9_route.odb
 eco:       $(PNR_DIR)/10_eco.odb
 trim:      $(PNR_DIR)/10_2_trim.odb
+hold:      $(PNR_DIR)/hold/10_eco.odb
 finish:    $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(PNR_DEPS)
@@ -108,12 +109,9 @@ $(PNR_DIR)/9_1_skew.odb: $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.spef flow/ske
 $(PNR_DIR)/10_1_eco.odb: $(PNR_DIR)/9_1_skew.odb $(PNR_DIR)/9_route.spef flow/eco.tcl flow/eco_common.tcl flow/route_layers.tcl
 	$(call run_stage,eco,10_1_eco)
 
-$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/10_1_eco.odb flow/eco_route.tcl
+# The ECO's route writes its database and then extracts it
+$(PNR_DIR)/10_eco.odb $(PNR_DIR)/10_eco.spef &: $(PNR_DIR)/10_1_eco.odb flow/eco_route.tcl
 	$(call run_stage,eco_route,10_eco)
-
-$(PNR_DIR)/10_eco.spef: $(PNR_DIR)/10_eco.odb flow/extract.tcl
-	mkdir -p $(PNR_DIR)/logs && env ODB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl \
-	    > $(PNR_DIR)/logs/10_extract.log 2>&1 || { tail -20 $(PNR_DIR)/logs/10_extract.log; exit 1; }
 
 # Threshold swaps on the routed ECO's wires: port-register clocks, power
 # and hold, without a new route
@@ -121,9 +119,19 @@ $(PNR_DIR)/10_2_trim.odb: $(PNR_DIR)/10_eco.odb $(PNR_DIR)/10_eco.spef flow/trim
                           flow/eco_common.tcl
 	$(call run_stage,trim,10_2_trim)
 
-# Fill and the final database start from FINISH_STAGE, the trim stage's
+# Hold repair on the trimmed database's extracted wires, and its route by
+# the ECO's route script in the folder hold/
+$(PNR_DIR)/hold/10_1_eco.odb: $(PNR_DIR)/10_2_trim.odb $(PNR_DIR)/10_eco.spef flow/hold_eco.tcl flow/eco_common.tcl
+	$(call run_stage,hold_eco,10_3_hold)
+
+$(PNR_DIR)/hold/10_eco.odb $(PNR_DIR)/hold/10_eco.spef &: $(PNR_DIR)/hold/10_1_eco.odb flow/eco_route.tcl
+	mkdir -p $(PNR_DIR)/logs && /usr/bin/time -f "10_4_hold_route %e s, %M kB" -o $(PNR_DIR)/logs/10_4_hold_route.time \
+	    env PNR_DIR=$(PNR_DIR)/hold $(OPENROAD) flow/eco_route.tcl > $(PNR_DIR)/logs/10_4_hold_route.log 2>&1 || \
+	    { tail -20 $(PNR_DIR)/logs/10_4_hold_route.log; exit 1; }
+
+# Fill and the final database start from FINISH_STAGE, the hold route's
 # database; FINISH_STAGE=9_route finishes an earlier stage.
-FINISH_STAGE ?= 10_2_trim
+FINISH_STAGE ?= hold/10_eco
 
 $(PNR_DIR)/final.odb: export FINISH_ODB = $(PNR_DIR)/$(FINISH_STAGE).odb
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINISH_STAGE).odb flow/finish.tcl

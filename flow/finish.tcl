@@ -5,9 +5,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # FINISH_ODB finishes another stage's database, such as the routed one
-# while the ECO stage runs; by default the trim stage's.
+# while the ECO stage runs; by default the hold route's.
 set ::clock_tree_built 1
-read_stage [expr {[info exists ::env(FINISH_ODB)] ? $::env(FINISH_ODB) : "$build_dir/10_2_trim.odb"}]
+read_stage [expr {[info exists ::env(FINISH_ODB)] ? $::env(FINISH_ODB) : "$build_dir/hold/10_eco.odb"}]
 
 set block [ord::get_db_block]
 

@@ -216,6 +216,7 @@ proc swap {inst master} {
 proc path_cells {path_end} {
     set cells {}
     foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst ne "NULL" && $inst ne ""} {
             dict set cells [$inst getName] $inst
@@ -224,10 +225,19 @@ proc path_cells {path_end} {
     return [dict values $cells]
 }
 
+# The paths' cells are read at once: a path found by the timer does not
+# outlive the next change to the database or to case analysis. Each item
+# is the endpoint's cell ("" for a port) and the path's cells.
 proc failing_paths {side floor} {
     timing_mode $side
-    return [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$floor - 1e-3}]]
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max [expr {$floor - 1e-3}]] {
+        set end [$path_end pin]
+        lappend found [list [expr {[$end is_top_level_port] ? "" : [sta::sta_to_db_inst [$end instance]]}] \
+                           [path_cells $path_end]]
+    }
+    return $found
 }
 
 # Pins over a slew, capacitance or fanout limit, with their cells
@@ -239,6 +249,7 @@ proc electrical_cells {file} {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
         foreach pin [get_pins -quiet $name] {
             foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                if {[$driver is_top_level_port]} continue
                 set inst [sta::sta_to_db_inst [$driver instance]]
                 if {$inst ne "NULL" && $inst ne ""} {
                     dict set cells [$inst getName] $inst
@@ -276,12 +287,12 @@ proc settle {pass_var hold_floor} {
         for {set setup_round 0} {$setup_round < 20} {incr setup_round} {
             set before $undone
             foreach path [failing_paths max $setup_floor] {
-                incr undone [undo pass [path_cells $path]]
+                incr undone [undo pass [lindex $path 1]]
             }
             if {$undone == $before} break
         }
         foreach path [failing_paths min $hold_floor] {
-            incr undone [undo pass [path_cells $path]]
+            incr undone [undo pass [lindex $path 1]]
         }
         if {[electrical_violations $reports/trim_electrical.rpt] > $electrical_before} {
             incr undone [undo pass [electrical_cells $reports/trim_electrical.rpt]]
@@ -340,8 +351,8 @@ for {set round 0} {$round < 6} {incr round} {
     foreach path $paths {
         # The capturing register keeps its flavour: an RVT register may
         # want a longer hold time.
-        set capture [sta::sta_to_db_inst [[$path pin] instance]]
-        foreach inst [path_cells $path] {
+        lassign $path capture cells
+        foreach inst $cells {
             if {[dict exists $chosen [$inst getName]] || $inst eq $capture
                 || ![dict exists $sta_cells [$inst getName]]} continue
             set twin [slower_twin $inst]
