@@ -833,6 +833,17 @@ stages from the clock tree on are being written and have not run.
      - ``10_eco``
      - Being written
      -
+   * - Trim
+     - Threshold swaps on the routed ECO's wires: port-register clocks,
+       power, hold (section 10.4)
+     - ``10_2_trim``
+     - Scripted after r28
+     -
+   * - Hold
+     - Hold repair on the extracted wires and a new route (section 10.4)
+     - ``hold/10_eco``
+     - Scripted after r28
+     -
    * - Finishing
      - Hand-off views, GDS by KLayout (``make gds``)
      - ``final``
@@ -995,11 +1006,37 @@ routed wires stand. In run r25 it swapped 25 cells above 20 port
 registers, after which the latest port register sat 23.7 ps after the
 mean, and the sign-off's port register skew read 23.8 ps at SS.
 
-The routed ECO then repairs setup to 30 ps and hold to 13 ps on the
-extracted wires, since its own route moves both by a few ps and the
-targets are +25 and +10 ps. In run r25 it added 11 hold buffers and
-repaired no setup path, and the final database read +109.5 ps of setup at
-SS and +13.4 ps of hold at FF.
+The routed ECO then repairs setup to 30 ps and hold to 25 ps on the
+extracted wires, splits clock leaves whose register pins exceed 50 ps of
+slew at TT, and routes every signal net again from its guides. A slow
+leaf's sinks are grouped, and each group but the one nearest the leaf
+buffer gets a copy of that buffer, driven from the buffer's input, so
+that its registers stay at the tree's level (run r28 put a buffer below
+the leaf instead, which left 12 port registers 37.7 to 54.7 ps after the
+mean). The ECO times the nets that it changes on the previous route's
+extraction, which keeps their old parasitics, so its hold repair can
+read a changed path tens of ps too well (run r29's first ECO: 44.7 ps in
+the ECO, +2.1 ps after its route, on a register output relieved of all
+loads but one).
+
+Two stages follow the ECO's route, on its extraction. The trim stage
+changes only threshold flavours, which keeps every footprint, pin and
+wire: port registers more than 25 ps from the mean at SS get their clock
+cells swapped (to SLVT if late, one flavour slower if early, as far up
+the tree as every register below is out on the same side by 15 ps, then,
+for a register still outside, as far up as every register below lies on
+its side of the mean and a cell clocks at most 64 registers, a round that
+is undone if it leaves the farthest port register farther out);
+every other cell with setup slack to spare goes one flavour slower, in
+passes from 400 ps of slack down to 80 ps, and each pass is undone on any
+path that it takes under 50 ps of setup at SS or under the hold it had,
+and on any driver that it takes over a slew, capacitance or fanout
+limit. An LVT cell takes 3 to 5% less internal energy in RVT and an SLVT
+one 10 to 15% less in LVT (the kit's TT Liberty), and leaks a tenth; on
+run r28's routed database the stage swapped 16,690 cells and took
+full-load cell power from 10.233 to 9.920 mW. The hold stage then repairs
+hold to 15 ps on the trimmed database with the same extraction, and the
+ECO's route script routes it again.
 
 10.5 Spare cells and hand-off timing models
 -------------------------------------------

@@ -68,10 +68,11 @@ proc ports_outside {offsets names limit side} {
 # each buffer and clock gate whose registers below all lie beyond
 # shared_limit on the same side: to SLVT for late registers, one flavour
 # slower (SL to L, L to R) for early ones. The walk stops at the first cell
-# that also clocks a register inside shared_limit. Swaps are recorded in
-# the dictionary that swapped_var names, from instance name to
-# "old new" master.
-proc swap_clock_path {pin side offsets shared_limit swapped_var} {
+# that also clocks a register inside shared_limit, or, where max_below is
+# given, more than max_below registers. Swaps are recorded in the
+# dictionary that swapped_var names, from instance name to "old new"
+# master.
+proc swap_clock_path {pin side offsets shared_limit swapped_var {max_below ""}} {
     upvar 1 $swapped_var swapped
     set net [[sta::sta_to_db_pin $pin] getNet]
     while 1 {
@@ -81,7 +82,9 @@ proc swap_clock_path {pin side offsets shared_limit swapped_var} {
         set master [[$inst getMaster] getName]
         if {![is_clock_buffer $inst] && ![string match ICG* $master]} break
         set shared 0
-        foreach below [registers_below [$driver getNet]] {
+        set registers [registers_below [$driver getNet]]
+        if {$max_below ne "" && [llength $registers] > $max_below} break
+        foreach below $registers {
             set below [string map {\\ {}} $below]
             if {![dict exists $offsets $below]} {
                 set shared 1

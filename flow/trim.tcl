@@ -96,20 +96,71 @@ puts "Cells by flavour before: $counts_before"
 # ----------------------------------------------------------------------------
 
 # The clock report's window is +-30 ps of the mean at SS; the stage aims
-# 5 ps inside it, as the skew stage does.
-set window       25.0
-set shared_limit 15.0
+# 5 ps inside it, as the skew stage does. The first round walks a port
+# register's clock path up only through cells whose registers all lie
+# more than 15 ps beyond the mean on the same side. A register that it
+# leaves outside the window hangs on a cell shared with registers nearer
+# the mean. The second round, on offsets measured again, also swaps cells
+# whose registers all lie on the register's side of the mean, but only
+# cells of at most max_below registers, about five leaves of the tree
+# stage's 12 sinks: on the skew stage's database of run r30 with a 12 ps
+# window, the same walk without that bound climbed to the trunk's delay
+# buffers and left a port register 51.7 ps after the mean, and with it
+# the farthest went from 20.3 to 28.3 ps. The second round is undone if
+# it leaves the farthest port register farther from the mean than it was,
+# as it was there.
+set window    25.0
+set max_below 64
+set rounds    [list {15.0 ""} [list 0.0 $max_below]]
 
-set offsets    [register_offsets]
 set port_names [lmap pin [port_register_clocks] {get_full_name $pin}]
+
+# Farthest port register from the mean at SS, in ps
+proc port_extreme {offsets names} {
+    set worst 0.0
+    foreach name $names {
+        if {[dict exists $offsets $name]} {
+            set worst [expr {max($worst, abs([lindex [dict get $offsets $name] 1]))}]
+        }
+    }
+    return $worst
+}
+
 set clock_swaps {}
-foreach side {late early} {
-    set outside [ports_outside $offsets $port_names $window $side]
-    puts [format "Port registers %s by more than %.0f ps at SS: %d" $side $window [llength $outside]]
-    foreach pin $outside {
-        puts $log [format "port %-6s %+7.1f ps  %s" $side \
-            [lindex [dict get $offsets [get_full_name $pin]] 1] [get_full_name $pin]]
-        swap_clock_path $pin $side $offsets $shared_limit clock_swaps
+foreach round $rounds {
+    lassign $round shared_limit limit
+    set offsets [register_offsets]
+    set extreme_before [port_extreme $offsets $port_names]
+    set round_swaps {}
+    foreach side {late early} {
+        set outside [ports_outside $offsets $port_names $window $side]
+        puts [format "Port registers %s by more than %.0f ps at SS (shared limit %.0f ps): %d" \
+            $side $window $shared_limit [llength $outside]]
+        foreach pin $outside {
+            puts $log [format "port %-6s %+7.1f ps  %s  (shared limit %.0f ps)" $side \
+                [lindex [dict get $offsets [get_full_name $pin]] 1] [get_full_name $pin] $shared_limit]
+            swap_clock_path $pin $side $offsets $shared_limit round_swaps $limit
+        }
+    }
+    if {$limit ne "" && [dict size $round_swaps] > 0} {
+        set extreme_after [port_extreme [register_offsets] $port_names]
+        if {$extreme_after > $extreme_before} {
+            dict for {name change} $round_swaps {
+                [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $change 0]]
+            }
+            puts [format "Second round undone: the farthest port register went from %.1f to %.1f ps" \
+                $extreme_before $extreme_after]
+            puts $log [format "undone %d swaps of the second round (%.1f to %.1f ps)" \
+                [dict size $round_swaps] $extreme_before $extreme_after]
+            set round_swaps {}
+        }
+    }
+    # A cell swapped in both rounds keeps its first master as the old one
+    dict for {name change} $round_swaps {
+        if {[dict exists $clock_swaps $name]} {
+            set change "[lindex [dict get $clock_swaps $name] 0] [lindex $change 1]"
+        }
+        dict set clock_swaps $name $change
     }
 }
 dict for {name change} $clock_swaps {
