@@ -837,12 +837,12 @@ stages from the clock tree on are being written and have not run.
      - Threshold swaps on the routed ECO's wires: port-register clocks,
        power, hold (section 10.4)
      - ``10_2_trim``
-     - Scripted after r28
+     - Run r30 (release 1.1.2)
      -
    * - Hold
      - Hold repair on the extracted wires and a new route (section 10.4)
      - ``hold/10_eco``
-     - Scripted after r28
+     - Run r30 (release 1.1.2)
      -
    * - Finishing
      - Hand-off views, GDS by KLayout (``make gds``)
@@ -1033,8 +1033,9 @@ path that it takes under 50 ps of setup at SS or under the hold it had,
 and on any driver that it takes over a slew, capacitance or fanout
 limit. An LVT cell takes 3 to 5% less internal energy in RVT and an SLVT
 one 10 to 15% less in LVT (the kit's TT Liberty), and leaks a tenth; on
-run r28's routed database the stage swapped 16,690 cells and took
-full-load cell power from 10.233 to 9.920 mW. The hold stage then repairs
+run r30 the stage swapped 16,720 cells, and full-load cell power at
+sign-off was 9.914 mW against 10.233 mW in run r28, which had no such
+stage. The hold stage then repairs
 hold to 15 ps on the trimmed database with the same extraction, and the
 ECO's route script routes it again.
 

@@ -6,7 +6,157 @@
 Polecat-MS release notes
 ==============================
 
-1 Release 1.1.1
+1 Release 1.1.2
+===============
+
+Release 1.1.2 is the RTL of release 1.1.1 laid out again by a flow that
+changes after the detailed route, and it meets every target of release
+1.1. The ports, the function, the micro-op format, the outline, the
+microcode image and every limit are those of release 1.1.1. Release
+1.1.2 is commit 061a9ad. Run r30 (runs/r30_release.rst) built it by
+``make signoff`` from an empty build folder on a clean clone, which held
+commit 061a9ad when every stage from the trim stage on and every sign-off
+step ran (the stages before it are those of commit 2aa0092, whose flow
+up to them is the same); the commits after 061a9ad change documents, run
+records and the list of open items. Its sign-off reads **SIGNOFF PASS** (29 passed), as
+does ``--release`` (30 passed, mutants 29 of 30 against 85%;
+runs/r30_release_verdict.txt). ``make
+clock-report``, the project's own check of the port registers against a
+window of 30 ps, fails on one register by 0.3 ps (section 1.4).
+
+1.1 Changes
+-----------
+
+- Routed ECO (implementation plan, section 10.4). A clock leaf whose
+  register pins exceed the slew goal is split by copies of its own
+  buffer, driven from the buffer's input, so that its registers stay at
+  the tree's level; release 1.1.1 put a buffer below the leaf, one clock
+  stage more, after the skew stage had judged the port registers. Hold is
+  repaired to 25 ps on the extracted wires (13 ps before), since the
+  ECO's route of every net took up to 12 ps of hold in run r28.
+- Trim stage (new, ``10_2_trim``). On the routed ECO's database and
+  extraction, by threshold swaps only, which keep every footprint, pin
+  and wire: port registers more than 25 ps from the mean at SS get their
+  clock cells swapped, in two rounds; every other cell with setup slack
+  to spare goes one flavour slower, for power, pass by pass, and a pass is
+  undone on any path that it takes under 50 ps of setup at SS or under
+  the hold floor, and on any pin that it takes over an electrical limit.
+- Hold stage (new, ``hold/10_1_eco`` and ``hold/10_eco``). The routed ECO
+  repairs hold on the previous route's extraction, where the nets that it
+  changes keep their old parasitics. The hold stage repairs hold to 15 ps
+  on the trimmed database with the ECO route's own extraction, and the
+  ECO's route script routes the block again. ``make finish`` starts from
+  ``hold/10_eco``.
+
+1.2 Figures against release 1.1
+-------------------------------
+
+=================================================  ================  ===========  ===========  ===========
+Figure                                             1.1 target        1.1 (r25)    1.1.1 (r28)  1.1.2 (r30)
+=================================================  ================  ===========  ===========  ===========
+Full-load cell power at TT, clock tree included    at most 9.97 mW   9.907 mW     10.233 mW    9.914 mW
+Register clock-pin slew at TT                      at most 54 ps     38.5 ps      47.9 ps      48.1 ps
+Port-register skew of core_clk, worst corner       at most 52.9 ps   23.8 ps      54.7 ps      30.3 ps
+Sequencer simple-only against full load            at most 9%        7.8%         7.1%         6.4%
+Idle cell power against full load                  at most 15%       10.0%        9.4%         8.6%
+Setup at SS, ``func`` and ``shift``                at least +25 ps   +109.5 ps    +101.0 ps    +43.2 ps
+Hold at FF, ``func`` and ``shift``                 at least +10 ps   +13.4 ps     +0.73 ps     +16.0 ps
+=================================================  ================  ===========  ===========  ===========
+
+=============================  ======================  =====================  =====================
+Figure                         Limit                   1.1.1 (r28)            1.1.2 (r30)
+=============================  ======================  =====================  =====================
+Setup slack, SS / TT / FF      0                       +101.0 / +231.7 /      +43.2 / +210.2 /
+                                                       +298.1 ps              +287.1 ps
+Hold slack, SS / TT / FF       0                       +2.3 / +2.5 /          +41.6 / +29.5 /
+                                                       +0.73 ps               +16.0 ps
+Port register skew, SS/TT/FF   58.8 ps                 54.7 / 35.7 / 26.2 ps  30.3 / 24.2 / 20.7 ps
+Mean insertion, skew at SS     (reported)              359.5 ps, 106.5 ps     361.9 ps, 83.7 ps
+Worst slew                     320 ps                  242.9 ps SS            294 ps SS
+Static IR drop VDD / VSS       2.4% (3% at 1.25x)      1.22% / 0.97%          1.21% / 0.97%
+Full-load power *              (reported)              54.59 mW               54.27 mW
+Simple-only, idle power *      (reported)              36.85, 25.57 mW        36.37, 25.46 mW
+Cells, simple-only and idle    (reported)              12.246, 0.960 mW       11.767, 0.852 mW
+SLVT share                     32%                     12.9% (6,525 of        2.1% (1,084 of
+                                                       50,400)                51,267)
+Cells at synthesis, placed     about 48,000            41,340, 50,400         41,340, 51,267
+Starting utilization           48%                     47.71%                 47.71%
+Die area                       27,100 um2              27,083 um2             27,083 um2
+=============================  ======================  =====================  =====================
+
+Figures marked * rest on the macros' typical-only views and the
+specification's adder, so they are estimates. Setup at SS is lower than
+in release 1.1.1 because the trim stage spends slack above its floor of
+50 ps on slower flavours: 16,720 cells went one flavour slower, and the
+SLVT share fell from 12.9% to 2.1%. The hold stage's route then took
+setup from +50.1 to +43.2 ps; the change on that path through the route
+was not traced. The worst slew rose from 242.9 to 294 ps, inside the
+320 ps limit, with the slower flavours.
+
+1.3 Build and verdicts
+----------------------
+
+Run r30 ran ``make signoff`` from 14:36 UTC on 2026-12-24; the layout
+step took 16,234 s (4 h 30 min), of which the three routes of every
+net (the detailed route, the routed ECO's and the hold stage's) took
+8,974 s. The steps (``build/signoff/status``):
+
+.. code-block:: text
+
+   layout       passed   16234 s
+   four-state   passed       2 s
+   power        passed     813 s
+   signoff      passed    1236 s
+   targets      passed     148 s
+   clock-report FAILED      80 s
+   views        passed    3060 s
+   views-check  passed     879 s
+   scan-shift   passed      26 s
+
+The views' read-back passes 19 of 19 (0.00 ps on the unsafe side at SS,
+TT and FF), scan shift on the routed netlist 20 of 20. The sign-off step
+passes 29 checks with the lock among them (frozen,
+antenna, rebuilt, levels and record not applicable), ``make power`` its
+35 rules and ``make targets`` its 17, every release 1.1 target among
+them. Release 1.1.2 is rebuilt from its commit on a clean clone by
+``make signoff`` from an empty build folder, as section 3.7 gives for the
+earlier releases.
+
+1.4 Open items
+--------------
+
+- ``make clock-report`` fails on ``u_queue/rn_uop[365]``, 30.3 ps before
+  the mean at SS against the project's window of 30 ps (20.7 ps at FF).
+  The routed ECO split the clock leaf ``clkbuf_leaf_31_u_queue/_07128_``
+  by copies of its buffer, of the leaf's size, and this register is
+  alone on one of them, so it sees a lighter load than the leaf's 12
+  sinks; the trim stage took that copy to RVT, the slowest flavour, and
+  the copy's parent also clocks registers after the mean. The ECO does
+  not size a copy by its load. The specification's port register skew
+  (58.8 ps) and the release target (52.9 ps) are met at 30.3 ps.
+- The hold stage's route took 6.9 ps of setup at SS from the trim
+  stage's figure on the path from ``u_input/head_q`` into ``u_steer``;
+  the trim stage's floor of 50 ps held it above the target.
+- The routed ECO, the hold stage and their two routes of every net run
+  one after the other (8,974 s of routes in run r30).
+- The string templates add the element size to RSI and RDI, the x86
+  meaning only while the direction flag is clear.
+- The forms taken to the undefined-opcode flow, RIP-relative and indexed
+  addresses among them, are common in compiled code, and the throughput
+  runs draw none of them.
+- At a release the sign-off counts no extra bench, so the queue bank's
+  write-gate mutant survives there.
+- ``flow/hold_eco.tcl`` repeats about 35 lines of ``flow/eco.tcl`` (the
+  record of cells and nets before the repair, the incremental global
+  route and the held detailed placement), which are not shared, to keep
+  ``flow/eco.tcl`` as it was when run r29's routed ECO was checked.
+- The integration notes give release 1.1.1's (run r28's) figures for
+  insertion delays, the models' read-back, spare cells and power by unit;
+  they were not measured again on run r30.
+- Design review rows T4 and T5 are open, since no metal-only ECO has been
+  made.
+
+2 Release 1.1.1
 ===============
 
 Release 1.1.1 corrects the decoding of x86 forms that release 1.1 turned
@@ -20,9 +170,9 @@ that build folder reads **SIGNOFF PASS** (28 passed), as does
 ``--release`` (29 passed; runs/r28_release_verdict.txt). Setup, the
 clock-pin slew, idle and sequencer power meet their release 1.1 targets.
 Hold at FF, the port-register skew and full-load cell power miss theirs
-and stand as open items (section 1.4).
+and stand as open items (section 2.4).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 - Decoding (interface datasheet, sections 4.1 to 4.3). The forms whose
@@ -59,7 +209,7 @@ and stand as open items (section 1.4).
   section 4.2). Both were on the main branch after release 1.1 and are
   built here for the first time.
 
-1.2 Figures against release 1.1
+2.2 Figures against release 1.1
 -------------------------------
 
 The table gives the targets of release 1.1, which release 1.1.1 keeps,
@@ -116,7 +266,7 @@ by 0.326 mW: the steering unit takes 1.384 mW against 1.328 mW, the 90
 port register pads 0.262 mW against 36 pads and 0.150 mW, and the hold
 buffers 0.283 mW against 0.239 mW (runs/r28_power_breakdown_final.txt).
 
-1.3 Build and verdicts
+2.3 Build and verdicts
 ----------------------
 
 Run r28 built the layout by ``make gds`` from an empty build folder on a
@@ -129,7 +279,7 @@ sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna,
 rebuilt, levels and record not applicable). Six of its nine steps pass: the views (2,920 s),
 their read-back (19 of 19, 835 s), scan shift on the routed netlist
 (25 s), the sign-off (1,250 s) and the four-state simulation. The targets
-fail on the three release targets of section 1.4, the clock report on 17
+fail on the three release targets of section 2.4, the clock report on 17
 port registers outside 30 ps of the mean, and ``make power`` on a parse
 error of its own report, which commit 29a8d59 mends; run again on the
 same power runs, the report passes 34 of 35 rules and fails the
@@ -154,10 +304,10 @@ Finish                                 120.7
 
 The global route stage was stopped once a minute after its start and run
 again from the tree database, so its time is that of the second run. Release 1.1.1 is rebuilt from commit 29a8d59 on a clean clone by
-``make signoff`` from an empty build folder, as section 2.7 gives for the
+``make signoff`` from an empty build folder, as section 3.7 gives for the
 earlier releases.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 1.1.1 are listed below.
@@ -184,7 +334,7 @@ The open items of release 1.1.1 are listed below.
 - Design review rows T4 and T5 are open, since no metal-only ECO has been
   made.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 keeps the function, the outline and every limit of release
@@ -196,11 +346,11 @@ build folder on a clean clone of that commit, and the sign-off of its
 database reads **SIGNOFF PASS** (28 passed), as does ``--release``
 (29 passed). Every target of release 1.1 is met. The starting
 utilization is missed and stands as an open item with its figure and
-cause (section 2.5). A first build of release 1.1, run r23 at commit
+cause (section 3.5). A first build of release 1.1, run r23 at commit
 3d3048c, also read SIGNOFF PASS, after a second pass, and missed the
-setup and hold targets (section 2.6).
+setup and hold targets (section 3.6).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes and their reasons are listed below.
@@ -258,7 +408,7 @@ The changes and their reasons are listed below.
   from the latest and the earliest path, at every load. ``make
   views-check`` judges both at 13 loads and fails beyond 2 ps on the
   unsafe side (integration notes, sections 4.2 and 10). The input setup
-  and hold checks are the writer's single values (section 2.5).
+  and hold checks are the writer's single values (section 3.5).
 - Queue bank probe. A second build of the testbench binds a probe into
   each queue macro and fails a macro clock edge without its enable or a
   row written twice without a read. It catches the write clock gate held
@@ -271,7 +421,7 @@ The changes and their reasons are listed below.
 - Design review rows T1 to T6 on the changed plan (design review,
   section 3).
 
-2.2 Figures against release 1.0
+3.2 Figures against release 1.0
 -------------------------------
 
 The targets of release 1.1 are the project's own, judged by ``make power``
@@ -321,7 +471,7 @@ setup repair on scaled wires swaps more cells to faster thresholds (SLVT
 11.2% against 8.9%), so cell power at full load is 0.066 mW higher, 0.063
 mW under the target.
 
-2.3 Build and verdicts
+3.3 Build and verdicts
 ----------------------
 
 Run r25 built release 1.1 by ``make signoff`` from an empty build folder
@@ -329,7 +479,7 @@ on a clean clone of commit 8405ec9, from 06:19:55 to 08:48:23 UTC
 (2 h 28 min 28 s, the layout step 7,943 s of it). Its sign-off reads
 **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and
 record not applicable), and 8 of its 9 steps pass. The ``targets`` step
-fails on the starting utilization alone (section 2.5), and every target
+fails on the starting utilization alone (section 3.5), and every target
 of release 1.1 passes in ``make targets`` and ``make power``. ``signoff
 run signoff/polecat_ms.toml --release`` on the same build folder reads
 **SIGNOFF PASS** (29 passed; runs/r25_release_verdict.txt).
@@ -356,7 +506,7 @@ The checks after the layout took 463 s (views), 129 s (read-back), 18 s
 515 s (power) and 1 s (four-state simulation), in four groups side by
 side. Release 1.0's ``make signoff`` took 3 h 37 min (r18).
 
-2.4 Spare cells and timing models
+3.4 Spare cells and timing models
 ---------------------------------
 
 The 480 spare cells stand in 40 groups over the units (integration notes,
@@ -370,7 +520,7 @@ read-back of r25's views passes 19 of 19, with no check, arc or load
 point of either model on the unsafe side of the flat timing (0.00 ps at
 worst at SS, TT and FF).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The open items of release 1.1 are listed below, each with its figure
@@ -402,7 +552,7 @@ and cause.
   database), which no build has taken past placement (design review,
   section 3).
 
-2.6 Earlier builds r21 and r23
+3.6 Earlier builds r21 and r23
 ------------------------------
 
 Run r21 (runs/r21_candidate.rst) was the first full build of the 1.1
@@ -425,7 +575,7 @@ took 36.5 ps of hold at SS with no stage after it to repair that. Run r25
 counts the port registers as the sign-off does, runs the skew stage
 ahead of the routed ECO and gives the ECO its margins.
 
-2.7 Rebuilding releases 1.0 and 1.1
+3.7 Rebuilding releases 1.0 and 1.1
 -----------------------------------
 
 Either release is rebuilt from its commit on a clean clone, with ``git
@@ -435,7 +585,7 @@ rebuilt release 1.0's layout from its commit, by ``make finish`` through
 the detailed route, and its global route repeated r18's (setup +25.3 ps
 at SS and the same hold buffer counts). Run r25 is release 1.1's build.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit 41ca48a of the main branch. Its layout was built by
@@ -450,7 +600,7 @@ applicable; runs/r18_release_verdict.txt).
 
 The RTL is frozen at commit db4e792 (implementation plan, section 8.5).
 
-3.1 What is signed off
+4.1 What is signed off
 ----------------------
 
 The sign-off command's full run on run r18's routed database passes all
@@ -482,7 +632,7 @@ Die area                       27,100 um2              27,083 um2 (206.82 x 130.
 SLVT share                     32%                     8.4% (4,130 of 49,176)
 =============================  ======================  =====================================
 
-3.2 What is delivered
+4.2 What is delivered
 ---------------------
 
 - The hand-off views, built by ``make views`` from the signed database
@@ -499,7 +649,7 @@ SLVT share                     32%                     8.4% (4,130 of 49,176)
 - The memory BIST record of the final netlist (runs/r16_bist.rst; repeated
   in runs r17 and r18, runs/r18_release.rst).
 
-3.3 Open items
+4.3 Open items
 --------------
 
 Nothing fails in the sign-off of release 1.0. The items below are open

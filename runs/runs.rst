@@ -414,3 +414,23 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 0 router markers after the route and after the ECO route; DRC deck passed
      - 50,400 (``make targets``)
      - 6,121.9 (sign-off)
+   * - r29 routed ECO with leaf copies and 25 ps hold margin, trim stage, hold stage
+     - 2aa0092
+     - stages up to the detailed route and its extraction copied from r28's build folder (commit e10acc0, the same RTL, constraints and flow up to the route), then the skew stage, the routed ECO (867 hold buffers, two leaves split by 10 buffer copies; its route 2,643 s), trim (23 clock and 16,885 power swaps), hold stage (11 buffers) and its route, and ``make signoff``: SIGNOFF PASS (28 passed), ``make targets`` 0 failed, cell power 9.916 mW full load, ``make clock-report`` failed on ``u_queue/rn_uop[365]`` 30.1 ps before the mean at SS; the machine that held the build folder was replaced while the views' read-back and the ``--release`` run were running, and no file of it was kept, so these figures are those its logs printed then
+     - +30.9 extracted
+     - 0
+     - +15.8 extracted
+     - n/a (copied stages)
+     - 0 router markers after the hold stage's route
+     - not kept
+     - not kept
+   * - r30 release 1.1.2: routed ECO with leaf copies, trim stage with a second port-window round, hold stage
+     - 061a9ad (layout and release)
+     - ``make signoff`` from an empty build folder (layout 16,234 s, three routes of every net 8,974 s); SIGNOFF PASS (29 passed), ``--release`` SIGNOFF PASS (30 passed); every release 1.1 target met (cells 9.914 mW full load, port skew 30.3 ps, hold +16.0 ps FF); ``make clock-report`` fails on one port register 30.3 ps before the mean
+     - +43.2 extracted
+     - 0
+     - +16.0 extracted
+     - 0
+     - 0 router markers after each of the three routes; DRC deck passed
+     - 51,267 (``make targets``)
+     - 6,183.8 (sign-off)
