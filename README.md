@@ -214,5 +214,6 @@ test`, which is `tests/ci.sh`: the model's unit tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the bench at three simple decoders,
 synthesis, floorplan to global placement, `signoff run --early` on the
 placed database, the floorplan check, scan shift through all 16 chains,
-the four-state simulation and the power-up runs. A run of `.ci/run` on a clean clone of commit 29a8d59
-with an empty home passed its 10 steps in 10 min 42 s.
+the four-state simulation and the power-up runs. A run of `.ci/run` on a clean clone of commit bd555f2
+with an empty home passed its 10 steps in 10 min 43 s; the commit after
+it changes this line only.
