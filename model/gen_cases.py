@@ -142,7 +142,7 @@ def build_image():
     return image
 
 
-ENTRIES = [pm.ENTRY_UNDEFINED, pm.ENTRY_DIV, pm.ENTRY_IDIV, pm.ENTRY_REP_MOVS, pm.ENTRY_REP_STOS,
+ENTRIES = [pm.ENTRY_UNDEFINED, pm.ENTRY_DIV, pm.ENTRY_IDIV, pm.ENTRY_MOVS, pm.ENTRY_STOS,
            pm.ENTRY_ENTER, pm.ENTRY_INT, pm.ENTRY_CPUID, pm.ENTRY_SYSCALL]
 
 
@@ -319,8 +319,8 @@ class Instructions:
               "lea", "nop", "movi", "c7_reg", "jmp", "f7_test_reg", "ff_jmp_reg", "ff_push_reg", "jcc32",
               "cmov", "setcc_reg", "movx", "imul", "nop_rm"]
     TEMPLATE = ["alu_rm_t", "cmp_mem", "grp1_cmp_mem", "grp1_mem", "ret", "c7_mem", "leave", "call", "f7_test_mem",
-                "ff_call_reg", "ff_call_mem", "ff_jmp_mem", "ff_push_mem", "movs", "stos", "setcc_mem"]
-    MICROCODED = ["div", "idiv", "rep_movs", "rep_stos", "enter", "int3", "int", "cpuid", "undefined",
+                "ff_call_reg", "ff_call_rsp", "ff_call_mem", "ff_jmp_mem", "ff_push_mem", "setcc_mem"]
+    MICROCODED = ["div", "idiv", "movs", "stos", "rep_movs", "rep_stos", "enter", "int3", "int", "cpuid", "undefined",
                   "undefined", "ud2", "pcount", "lea_reg", "ext_undefined"]
     FORMS = ["lock", "rip_relative", "no_base", "indexed", "address_size", "segment", "mov_imm64", "xchg_rex_b",
              "high_byte", "movx_word"]
@@ -486,6 +486,12 @@ class Instructions:
     def row_ff_call_reg(self):
         legacy, rex = self.enc.prefixes()
         return self.enc.build([0xFF] + self.enc.modrm(3, 2), legacy, rex)
+
+    def row_ff_call_rsp(self):
+        legacy, rex = self.enc.prefixes()
+        if rex is not None:
+            rex = rex[:3] + (0,)
+        return self.enc.build([0xFF, 0xD4], legacy, rex)
 
     def row_ff_call_mem(self):
         legacy, rex = self.enc.prefixes()
@@ -707,14 +713,14 @@ def token_slot(ins, token):
         return ins.make("S")
     if token == "T":
         return ins.make("T")
-    if token in ("T2", "T3", "T4"):
-        rows = {"T2": ["ret", "leave", "call", "c7_mem", "ff_jmp_mem", "ff_push_mem", "stos", "setcc_mem",
+    if token in ("T2", "T3"):
+        rows = {"T2": ["ret", "leave", "call", "c7_mem", "ff_jmp_mem", "ff_push_mem", "setcc_mem",
                        "cmp_mem", "grp1_cmp_mem", "f7_test_mem", "ff_call_reg"],
-                "T3": ["alu_rm_t", "grp1_mem", "ff_call_mem"], "T4": ["movs"]}[token]
+                "T3": ["alu_rm_t", "grp1_mem", "ff_call_mem", "ff_call_rsp"]}[token]
         return ins.make("T", ins.rng.choice(rows))
     if token == "M":
         return ins.make("M", ins.rng.choice(["div", "idiv", "undefined", "ud2", "int3", "int", "enter",
-                                             "rep_movs", "rep_stos", "cpuid", "pcount", "ext_undefined",
+                                             "movs", "stos", "rep_movs", "rep_stos", "cpuid", "pcount", "ext_undefined",
                                              "lea_reg"]))
     if token == "ML":
         return ins.make("M", "syscall")
@@ -763,6 +769,7 @@ def flow_sweep(ins):
                 out.append(enc.build([0xF7] + memory, legacy, rex))
             for opcode in (0xA4, 0xA5, 0xAA, 0xAB):
                 out.append(enc.build([opcode], legacy + [0xF3], rex))
+                out.append(enc.build([opcode], legacy, rex))
             out.append(enc.build([0xC8, 0x20, 0x00, 0x00], legacy, rex))
             out.append(enc.build([0xCD, 0x80], legacy, rex))
             out.append(enc.build([0xCC], legacy, rex))
@@ -796,7 +803,7 @@ def case_full_load(image, rng):
     ins = Instructions(rng)
     case = Case("full_load", image)
     shapes = [(["S"] * 6, 3), (["S", "T", "S", "S"], 2), (["S", "S", "M", "S", "S"], 2),
-              (["T", "T", "S", "S"], 2), (["S", "ML"], 1), (["S", "S", "S", "M"], 2), (["T4", "S", "S"], 1)]
+              (["T", "T", "S", "S"], 2), (["S", "ML"], 1), (["S", "S", "S", "M"], 2), (["T3", "S", "S"], 1)]
     bag = [shape for shape, weight in shapes for _ in range(weight)]
     for _ in range(420):
         case.add(tokens(ins, rng.choice(bag)), 0, PATCH_P1)
@@ -830,10 +837,10 @@ def case_idle(image, rng):
 
 LATENCY_SHAPES = [
     ["S"], ["S"] * 6, ["T", "T", "T", "T", "S"], ["T"] * 5 + ["S"], ["T"] * 5 + ["M"], ["M"], ["S", "M"],
-    ["S"] * 5 + ["M"], ["T", "M"], ["S", "S", "T4", "S", "S", "S"], ["S", "S", "S", "S", "S", "T4"],
-    ["S", "T2", "S", "T2", "S", "S"], ["T4", "T4", "S", "S"], ["T4"] * 5 + ["S"], ["T4"] * 5 + ["M"],
+    ["S"] * 5 + ["M"], ["T", "M"], ["S", "S", "T3", "S", "S", "S"], ["S", "S", "S", "S", "S", "T3"],
+    ["S", "T2", "S", "T2", "S", "S"], ["T3", "T3", "S", "S"], ["T3"] * 5 + ["S"], ["T3"] * 5 + ["M"],
     ["T2"] * 5 + ["M"], ["T3"] * 5 + ["S"], ["M", "S"], ["S", "-", "S", "-", "S", "S"], ["M", "M"],
-    ["T4", "S", "S", "S", "S", "S"], ["T3", "T3", "T3", "T3", "T3", "M"], ["ML"], ["S", "S", "S", "S", "ML"],
+    ["T3", "S", "S", "S", "S", "S"], ["T3", "T3", "T3", "T3", "T3", "M"], ["ML"], ["S", "S", "S", "S", "ML"],
     ["T2", "T2", "T2", "T2", "S"], ["T", "T", "T", "T", "T", "M:div"], ["T", "T", "T", "T", "T", "M:idiv"],
     ["-", "-", "-", "-", "-", "S"], ["-", "-", "-", "-", "-", "M"],
 ]
@@ -965,6 +972,9 @@ REVIEW_FORMS = [
     "0f b7 c1", "0f bf 03",
     # NOP r/m memory forms
     "0f 1f 05 00 00 00 00", "67 0f 1f 00",
+    # Stack pointer and direction flag
+    "c3", "66 c3", "48 c3", "ff d4", "41 ff d4", "48 ff d4", "ff d0", "ff 14 24", "ff 54 24 08",
+    "a4", "a5", "66 a5", "48 a5", "aa", "ab", "66 ab", "48 ab", "f3 a5", "f2 aa",
 ]
 
 
@@ -982,7 +992,7 @@ def case_random(image, rng):
     case = Case("random", image)
     review_groups(case, ins, 0, PATCH_P1)
     full = ["S"] * 6
-    for shape in (["S", "S", "T4", "S", "S", "S"], ["S", "S", "S", "S", "S", "T4"], ["S", "T2", "S", "T2", "S", "S"],
+    for shape in (["S", "S", "T3", "S", "S", "S"], ["S", "S", "S", "S", "S", "T3"], ["S", "T2", "S", "T2", "S", "S"],
                   ["S"] * 6):
         case.add(tokens(ins, shape), 0, PATCH_P1)
         case.add(tokens(ins, full), 0, PATCH_P1)

@@ -22,8 +22,8 @@ def ALU(a):
 ENTRY_UNDEFINED = 0x000
 ENTRY_DIV = 0x040
 ENTRY_IDIV = 0x080
-ENTRY_REP_MOVS = 0x0C0
-ENTRY_REP_STOS = 0x100
+ENTRY_MOVS = 0x0C0
+ENTRY_STOS = 0x100
 ENTRY_ENTER = 0x140
 ENTRY_INT = 0x180
 ENTRY_CPUID = 0x1C0
@@ -410,7 +410,7 @@ def decode(raw, length, prefix):
             imm = read.signed(iz)
             return finish("S", [Uop(MOVI, dst=low3, size=osz, imm=u32(imm))], "mov_imm")
         if o == 0xC3:
-            return finish("T", [Uop(LOAD, dst=TEMP, src2=4, mem=1, size=3), Uop(JMPI, src1=TEMP, size=3)], "ret")
+            return finish("T", [Uop(POP, dst=TEMP, size=3), Uop(JMPI, src1=TEMP, size=3)], "ret")
         if o == 0xC7:
             take_modrm()
             if modrm["n"] != 0:
@@ -447,6 +447,9 @@ def decode(raw, length, prefix):
             n = modrm["n"]
             memop = modrm["memop"]
             if n == 2:
+                if not memop and modrm["rm"] == 4:
+                    return finish("T", [Uop(MOV, dst=TEMP, src1=4, size=3), Uop(PUSHIP, size=3),
+                                        Uop(JMPI, src1=TEMP, size=3)], "call_rsp")
                 if not memop:
                     return finish("T", [Uop(PUSHIP, size=3), Uop(JMPI, src1=modrm["rm"], size=3)], "call_reg")
                 return finish("T", [dmem(Uop(LOAD, dst=TEMP, size=3)), Uop(PUSHIP, size=3),
@@ -467,22 +470,10 @@ def decode(raw, length, prefix):
             return undefined("string_segment", read.position)
         if o in (0xA4, 0xA5):
             byte_form = 1 if o == 0xA4 else 0
-            size = 0 if byte_form else osz
-            if rep:
-                return flow(ENTRY_REP_MOVS, "rep_movs", size, byte_form=byte_form)
-            step = 1 if byte_form else 1 << osz
-            return finish("T", [Uop(LOAD, dst=TEMP, src2=6, mem=1, size=size),
-                                Uop(STORE, src1=TEMP, src2=7, mem=1, size=size),
-                                Uop(ALU(0), dst=6, src1=6, size=size, imm=step),
-                                Uop(ALU(0), dst=7, src1=7, size=size, imm=step)], "movs")
+            return flow(ENTRY_MOVS, "rep_movs" if rep else "movs", 0 if byte_form else osz, byte_form=byte_form)
         if o in (0xAA, 0xAB):
             byte_form = 1 if o == 0xAA else 0
-            size = 0 if byte_form else osz
-            if rep:
-                return flow(ENTRY_REP_STOS, "rep_stos", size, byte_form=byte_form)
-            step = 1 if byte_form else 1 << osz
-            return finish("T", [Uop(STORE, src1=0, src2=7, mem=1, size=size),
-                                Uop(ALU(0), dst=7, src1=7, size=size, imm=step)], "stos")
+            return flow(ENTRY_STOS, "rep_stos" if rep else "stos", 0 if byte_form else osz, byte_form=byte_form)
         if o == 0xC8:
             pimm = read.signed(2)
             read.take(1)

@@ -52,7 +52,6 @@ module complex_decoder (
     logic [31:0] imm;
     logic [1:0]  byte_size;
     logic [1:0]  stack_size;
-    logic [31:0] string_bytes;
 
     logic [7:0]  op    [4];
     logic [4:0]  dst   [4];
@@ -72,7 +71,6 @@ module complex_decoder (
     assign n            = reg_index[2:0];
     assign byte_size    = opcode[0] ? osz : 2'd0;
     assign stack_size   = (osz == 2'd1) ? 2'd1 : 2'd3;
-    assign string_bytes = opcode[0] ? (32'd1 << osz) : 32'd1;
 
     // ------------------------------------------------------------------------
     // Displacement and immediate
@@ -191,10 +189,8 @@ module complex_decoder (
 
                 // RET
                 8'hc3: begin
-                    op[0]   = OP_LOAD;
+                    op[0]   = OP_POP;
                     dst[0]  = TEMP;
-                    src2[0] = 5'd4;
-                    mem[0]  = 1'b1;
                     size[0] = 2'd3;
                     op[1]   = OP_JMPI;
                     src1[1] = TEMP;
@@ -255,7 +251,16 @@ module complex_decoder (
                     for (int k = 0; k < 3; k++) begin
                         size[k] = (n == 3'd6) ? stack_size : 2'd3;
                     end
-                    if (n == 3'd2 && !memop) begin
+                    // CALL RSP jumps to RSP as it was before the push
+                    if (n == 3'd2 && !memop && base_index == 5'd4) begin
+                        op[0]   = OP_MOV;
+                        dst[0]  = TEMP;
+                        src1[0] = 5'd4;
+                        op[1]   = OP_PUSHIP;
+                        op[2]   = OP_JMPI;
+                        src1[2] = TEMP;
+                        last    = 4'b0100;
+                    end else if (n == 3'd2 && !memop) begin
                         op[0]   = OP_PUSHIP;
                         op[1]   = OP_JMPI;
                         src1[1] = base_index;
@@ -277,45 +282,6 @@ module complex_decoder (
                             last    = 4'b0010;
                         end
                     end
-                end
-
-                // MOVS
-                8'ha4, 8'ha5: begin
-                    op[0]    = OP_LOAD;
-                    dst[0]   = TEMP;
-                    src2[0]  = 5'd6;
-                    mem[0]   = 1'b1;
-                    op[1]    = OP_STORE;
-                    src1[1]  = TEMP;
-                    src2[1]  = 5'd7;
-                    mem[1]   = 1'b1;
-                    op[2]    = OP_ALU;
-                    dst[2]   = 5'd6;
-                    src1[2]  = 5'd6;
-                    value[2] = string_bytes;
-                    op[3]    = OP_ALU;
-                    dst[3]   = 5'd7;
-                    src1[3]  = 5'd7;
-                    value[3] = string_bytes;
-                    for (int k = 0; k < 4; k++) begin
-                        size[k] = byte_size;
-                    end
-                    last     = 4'b1000;
-                end
-
-                // STOS
-                8'haa, 8'hab: begin
-                    op[0]    = OP_STORE;
-                    src2[0]  = 5'd7;
-                    mem[0]   = 1'b1;
-                    op[1]    = OP_ALU;
-                    dst[1]   = 5'd7;
-                    src1[1]  = 5'd7;
-                    value[1] = string_bytes;
-                    for (int k = 0; k < 2; k++) begin
-                        size[k] = byte_size;
-                    end
-                    last     = 4'b0010;
                 end
 
                 default: begin

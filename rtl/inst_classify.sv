@@ -153,9 +153,11 @@ module inst_classify (
     always_comb begin
         logic       mod3;
         logic [2:0] n;
+        logic       call_rsp;
 
         mod3          = second_byte[7:6] == 2'b11;
         n             = second_byte[5:3];
+        call_rsp      = !rex_b && second_byte[2:0] == 3'd4;
         one_modrm     = 1'b0;
         one_class     = CLASS_M;
         one_entry     = 11'h000;
@@ -280,26 +282,19 @@ module inst_classify (
             8'hff: begin
                 one_modrm = 1'b1;
                 if (n == 3'd2) begin
-                    one_class = mod3 ? CLASS_T2 : CLASS_T3;
+                    one_class = (mod3 && !call_rsp) ? CLASS_T2 : CLASS_T3;
                 end else if (n == 3'd4 || n == 3'd6) begin
                     one_class = mod3 ? CLASS_S : CLASS_T2;
                 end
             end
 
-            // String moves and stores
+            // String moves and stores step RSI and RDI by the direction
+            // flag, which the decoder cannot see, so every form runs a flow
             8'ha4, 8'ha5: begin
-                if (rep) begin
-                    one_entry = 11'h0c0;
-                end else begin
-                    one_class = CLASS_T4;
-                end
+                one_entry = 11'h0c0;
             end
             8'haa, 8'hab: begin
-                if (rep) begin
-                    one_entry = 11'h100;
-                end else begin
-                    one_class = CLASS_T2;
-                end
+                one_entry = 11'h100;
             end
 
             // ENTER carries two immediate bytes and one more byte
