@@ -93,7 +93,7 @@ project's steps named below, except where a row names another run.
      - No stall held program order for a template mid-group, more than six micro-ops in a group, two templates in a group,
        or six simple instructions with three simple decoders
      - Passes planned in D1 (interface datasheet, section 4.4), one per cycle. Registered holds on D2
-     - ``+test=random`` (S S T4 S S S, S S S S S T4, S T2 S T2 S S and six simple, each followed by a full simple group,
+     - ``+test=random`` (S S T3 S S S, S S S S S T3, S T2 S T2 S S and six simple, each followed by a full simple group,
        then 900 random groups with 30% templates) and ``+test=latency``, which holds the same groups. The whole bench at
        ``SIMPLE_DECODERS`` = 3 (``make -C tb bench-s3``, in CI)
    * - R7

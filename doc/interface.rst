@@ -208,12 +208,12 @@ r/m, ALU acc,imm, TEST r/m,r, MOV r/m,r and MOV r,r/m rows, and 80h) and
 4.2 Instruction table
 ---------------------
 
-Each instruction is simple (one micro-op, class S), a template of two to four
-micro-ops (class T2, T3, T4) or microcoded (class M, section 5). The table
+Each instruction is simple (one micro-op, class S), a template of two or
+three micro-ops (class T2 or T3) or microcoded (class M, section 5). The table
 lists every instruction that is not microcoded, with the micro-ops that it
-gives in program order. Any opcode that matches no row, and every row marked
-M, is microcoded, and so are the forms of section 4.3 whose meaning the
-micro-ops cannot carry. ``t`` is temporary register 16.
+gives in program order. Any opcode that matches no row is microcoded, and so
+are the forms of section 4.3 whose meaning the micro-ops cannot carry. ``t``
+is temporary register 16.
 
 .. list-table:: Instruction table
    :header-rows: 1
@@ -290,7 +290,7 @@ micro-ops cannot carry. ``t`` is temporary register 16.
    * - C3h RET
      - none
      - T2
-     - LOAD ``dst`` = t, ``src2`` = 4, ``mem`` = 1, ``size`` = 3; JMPI ``src1`` = t, ``size`` = 3
+     - POP ``dst`` = t, ``size`` = 3; JMPI ``src1`` = t, ``size`` = 3
    * - C7h /0 MOV r/m,imm
      - ``mod`` = 3
      - S
@@ -320,9 +320,13 @@ micro-ops cannot carry. ``t`` is temporary register 16.
      - T2
      - LOAD ``dst`` = t, ``dmem``; TEST ``src1`` = t, ``imm`` = ``iz``
    * - FFh /2 CALL r/m
-     - ``mod`` = 3
+     - ``mod`` = 3, ``rm`` not 4
      - T2
      - PUSHIP ``size`` = 3; JMPI ``src1`` = ``rm``, ``size`` = 3
+   * - same
+     - ``mod`` = 3, ``rm`` = 4
+     - T3
+     - MOV ``dst`` = t, ``src1`` = 4, ``size`` = 3; PUSHIP ``size`` = 3; JMPI ``src1`` = t, ``size`` = 3
    * - same
      - ``memop``
      - T3
@@ -343,15 +347,6 @@ micro-ops cannot carry. ``t`` is temporary register 16.
      - ``memop``
      - T2
      - LOAD ``dst`` = t, ``dmem``, ``size`` = ``ssz``; PUSH ``src1`` = t, ``size`` = ``ssz``
-   * - A4h, A5h MOVS
-     - not ``rep``
-     - T4
-     - LOAD ``dst`` = t, ``src2`` = 6, ``mem`` = 1; STORE ``src1`` = t, ``src2`` = 7, ``mem`` = 1;
-       ALU 0 ``dst`` = ``src1`` = 6, ``imm`` = bytes; ALU 0 ``dst`` = ``src1`` = 7, ``imm`` = bytes
-   * - AAh, ABh STOS
-     - not ``rep``
-     - T2
-     - STORE ``src1`` = 0, ``src2`` = 7, ``mem`` = 1; ALU 0 ``dst`` = ``src1`` = 7, ``imm`` = bytes
    * - 0Fh 80h to 8Fh Jcc rel32
      - none
      - S
@@ -381,18 +376,16 @@ micro-ops cannot carry. ``t`` is temporary register 16.
      - S
      - NOP
 
-In the string rows, bytes is 1 for the even opcode and ``1 << osz`` for the
-odd one, and ``size`` follows the byte-form rule. In all template rows the
-micro-ops take the row's ``size`` unless one is named, and only the last
-micro-op has ``eoi`` set. Every micro-op that the decoders produce carries
-``ilen`` = the slot's length and ``ucode`` = 0.
+In the template rows the micro-ops take the row's ``size`` unless one is
+named, and only the last micro-op has ``eoi`` set. Every micro-op that the
+decoders produce carries ``ilen`` = the slot's length and ``ucode`` = 0.
 
 4.3 Microcoded instructions
 ---------------------------
 
 Each microcoded instruction starts a flow at the entry point below. Every
-opcode that section 4.2 does not cover starts the undefined-opcode flow at
-000h, and so does every instruction of the following forms, whatever its
+other opcode that section 4.2 does not cover starts the undefined-opcode flow
+at 000h, and so does every instruction of the following forms, whatever its
 row, because a micro-op has no field for their address or operand.
 
 * ``lock``.
@@ -414,8 +407,8 @@ Instruction                                 Entry point
 undefined opcode, ``pcount`` above 4, UD2   000h
 F7h /6 DIV                                  040h
 F7h /7 IDIV                                 080h
-A4h, A5h MOVS with ``rep``                  0C0h
-AAh, ABh STOS with ``rep``                  100h
+A4h, A5h MOVS, with or without ``rep``      0C0h
+AAh, ABh STOS, with or without ``rep``      100h
 C8h ENTER                                   140h
 CCh INT3, CDh INT                           180h
 0Fh A2h CPUID                               1C0h
@@ -432,6 +425,11 @@ have a ModRM byte only for F7h, and ``reg`` is 0 for those without one. CDh has 
 immediate bytes, taken as ``pimm``, followed by one more. For an undefined
 opcode ``reg``, ``base``, ``memop``, ``pimm`` and the byte-form flag are zero
 and ``size`` is ``osz``. UD2 is 0Fh 0Bh.
+
+MOVS and STOS are microcoded in every form, because their pointer steps
+follow the direction flag, which the decoder cannot see. The forms with and
+without ``rep`` start the same flow, which tells them apart by the parent's
+``rep`` bit (``cond`` 0, section 5.1).
 
 4.4 Passes through the decoders
 -------------------------------

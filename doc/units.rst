@@ -89,6 +89,12 @@ does not carry.
 Each cycle it issues one pass to the decoders, whose outputs are registered
 as D2.
 
+The complex decoder gives the two or three micro-ops of a template row
+(interface datasheet, section 4.2), or the entry point and parent bundle of
+a microcoded instruction. Its template outputs and the D1 class codes have
+room for four micro-ops (class T4), but no row of the table gives four.
+Class T4 is never set, and ``d2_tmpl_valid[3]`` stays low.
+
 The cluster drives the signals below to the merge and the sequencer.
 
 ==========================  ======  ===========================================================

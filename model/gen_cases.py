@@ -854,6 +854,7 @@ def case_latency(image, rng):
         for shape in LATENCY_SHAPES:
             case.add(tokens(ins, shape), phase, PATCH_P1)
             phase += 1
+    meaning_groups(case, ins, phase, PATCH_P1)
     return case
 
 
@@ -999,6 +1000,101 @@ def case_random(image, rng):
     for _ in range(900):
         case.add(random_group(ins, form_share=0.06), 1, PATCH_P1)
     return case
+
+
+# ----------------------------------------------------------------------------
+# Decode meaning
+# ----------------------------------------------------------------------------
+
+def uop_word(fields, ilen, ucode):
+    op, dst, src1, src2, mem, size, imm, eoi = fields
+    return (eoi << 63 | ilen << 59 | op << 51 | dst << 46 | src1 << 41 | src2 << 36 | mem << 35 | size << 33
+            | ucode << 32 | imm)
+
+
+# Micro-ops as (op, dst, src1, src2, mem, size, imm, eoi), written from the x86 meaning
+POP_JUMP = [(0x33, 16, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)]
+COPY_PUSH_JUMP = [(0x20, 16, 4, 0, 0, 3, 0, 0), (0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)]
+PUSH_JUMP_R12 = [(0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 12, 0, 0, 3, 0, 1)]
+LOAD_PUSH_JUMP = [(0x30, 16, 0, 4, 1, 3, 0, 0), (0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)]
+
+
+# Lines of the image's string flows, traced by hand for each parent
+def movs_byte():
+    return [(0xB0, 16, 0, 0, 0, 0, 0, 0),            # 0C0h, jumps on byte form
+            (0xB2, 16, 0, 0, 0, 0, 0, 0),            # 0C8h
+            (0xB3, 0, 0, 0, 0, 0, 0, 0),             # 0C9h, jumps to 0FDh
+            (0x30, 16, 0, 6, 1, 0, 0, 0),            # 0FDh
+            (0x31, 0, 16, 7, 1, 0, 0, 0),            # 0FEh
+            (0xB6, 1, 1, 0, 0, 0, 0xFFFFFFFF, 0),    # 0FFh
+            (0x31, 0, 0, 7, 1, 0, 0, 0),             # 100h
+            (0xC1, 7, 7, 0, 0, 0, 1, 0),             # 101h, jumps on byte form
+            (0xC5, 1, 1, 0, 0, 0, 0, 1)]             # 108h
+
+
+def movs_word(size):
+    return [(0xB0, 16, 0, 0, 0, size, 0, 0),         # 0C0h
+            (0xB1, 0, 1, 0, 0, 0, 0, 0),             # 0C1h, rep 0 falls through
+            (0xB7, 0, 0, 0, 0, 0, 0, 1)]             # 0C2h
+
+
+def rep_movs_word(size):
+    return [(0xB0, 16, 0, 0, 0, size, 0, 0),         # 0C0h
+            (0xB1, 0, 1, 0, 0, 0, 0, 0),             # 0C1h, rep 1 jumps to 0FDh
+            (0x30, 16, 0, 6, 1, size, 0, 0),         # 0FDh
+            (0x31, 0, 16, 7, 1, size, 0, 0),         # 0FEh
+            (0xB6, 1, 1, 0, 0, 0, 0xFFFFFFFF, 0),    # 0FFh
+            ] + stos_word(size)
+
+
+def stos_byte():
+    return [(0x31, 0, 0, 7, 1, 0, 0, 0),             # 100h
+            (0xC1, 7, 7, 0, 0, 0, 1, 0),             # 101h, jumps on byte form
+            (0xC5, 1, 1, 0, 0, 0, 0, 1)]             # 108h
+
+
+def stos_word(size):
+    return [(0x31, 0, 0, 7, 1, size, 0, 0),          # 100h
+            (0xC1, 7, 7, 0, 0, 0, 1, 0),             # 101h
+            (0xC2, 7, 7, 0, 0, size, 0xFFFFFFF8, 0), # 102h
+            (0xC3, 1, 1, 0, 0, 0, 0xFFFFFFFF, 0),    # 103h
+            (0xC4, 7, 7, 0, 0, 0, 0, 1)]             # 104h
+
+
+# (bytes, prefix summary, ucode, micro-ops)
+MEANING = [
+    ("c3", 0x00, 0, POP_JUMP),
+    ("66 c3", 0x09, 0, POP_JUMP),
+    ("48 c3", 0x21, 0, POP_JUMP),
+    ("ff d4", 0x00, 0, COPY_PUSH_JUMP),
+    ("48 ff d4", 0x21, 0, COPY_PUSH_JUMP),
+    ("41 ff d4", 0x81, 0, PUSH_JUMP_R12),
+    ("ff 14 24", 0x00, 0, LOAD_PUSH_JUMP),
+    ("a4", 0x00, 1, movs_byte()),
+    ("a5", 0x00, 1, movs_word(2)),
+    ("66 a5", 0x09, 1, movs_word(1)),
+    ("48 a5", 0x21, 1, movs_word(3)),
+    ("aa", 0x00, 1, stos_byte()),
+    ("ab", 0x00, 1, stos_word(2)),
+    ("66 ab", 0x09, 1, stos_word(1)),
+    ("48 ab", 0x21, 1, stos_word(3)),
+    ("64 aa", 0x01, 1, stos_byte()),
+    ("f3 a5", 0x11, 1, rep_movs_word(2)),
+    ("f2 aa", 0x11, 1, stos_byte()),
+]
+
+
+def meaning_groups(case, ins, phase, patch):
+    """Each form alone in slot 0, checked against micro-ops written out by hand."""
+    for hex_bytes, prefix, ucode, rows in MEANING:
+        form = ins.enc.listed(hex_bytes)
+        assert (form.length, form.prefix) == (len(bytes.fromhex(hex_bytes)), prefix), hex_bytes
+        expected = [uop_word(row, form.length, ucode) for row in rows]
+        model = [uop.pack() for uop in pm.instruction_uops(form, case.image, patch)[1]]
+        assert model == expected, f"{hex_bytes}: model {[f'{w:016x}' for w in model]}"
+        case.add([form], phase, patch)
+        phase += 1
+    return phase
 
 
 CASES = [case_full_load, case_simple_only, case_idle, case_latency, case_flush, case_credits, case_boot_patch,

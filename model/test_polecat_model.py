@@ -127,9 +127,11 @@ class Simple(unittest.TestCase):
         self.assertEqual(fields(decoded.uops[0]), (0x21, 11, 0, 0, 0, 2, 0x12345678, 1))
 
     def test_templates(self):
+        # C3: RET pops the return address into t, so RSP rises by 8
         decoded = self.one("c3")
+        self.assertEqual(decoded.kind, "T")
         self.assertEqual([fields(uop) for uop in decoded.uops], [
-            (0x30, 16, 0, 4, 1, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)])
+            (0x33, 16, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)])
         decoded = self.one("c9")
         self.assertEqual([fields(uop) for uop in decoded.uops], [
             (0x20, 4, 5, 0, 0, 3, 0, 0), (0x33, 5, 0, 0, 0, 3, 0, 1)])
@@ -172,13 +174,13 @@ class Simple(unittest.TestCase):
             (0x30, 16, 0, 1, 1, 1, 0, 0), (0x18, 0, 16, 0, 0, 1, 0x1234, 1)])
 
     def test_strings(self):
+        # The step of RSI and RDI follows DF, which the decoder cannot see, so no template
         decoded = self.one("48 a5", summary(pcount=1, rex_w=1))
-        self.assertEqual([fields(uop) for uop in decoded.uops], [
-            (0x30, 16, 0, 6, 1, 3, 0, 0), (0x31, 0, 16, 7, 1, 3, 0, 0),
-            (0x10, 6, 6, 0, 0, 3, 8, 0), (0x10, 7, 7, 0, 0, 3, 8, 1)])
+        self.assertEqual((decoded.kind, decoded.entry, decoded.uops), ("M", 0x0C0, []))
+        self.assertEqual((decoded.parent.rep, decoded.parent.byte_form, decoded.parent.size), (0, 0, 3))
         decoded = self.one("aa")
-        self.assertEqual([fields(uop) for uop in decoded.uops], [
-            (0x31, 0, 0, 7, 1, 0, 0, 0), (0x10, 7, 7, 0, 0, 0, 1, 1)])
+        self.assertEqual((decoded.kind, decoded.entry, decoded.uops), ("M", 0x100, []))
+        self.assertEqual((decoded.parent.rep, decoded.parent.byte_form, decoded.parent.size), (0, 1, 0))
 
     def test_two_byte(self):
         decoded = self.one("0f 44 c8")
@@ -288,7 +290,11 @@ class DecodeRules(unittest.TestCase):
         self.undefined("67 f3 ab", 0x12)
         self.undefined("64 a5", 0x01)
         self.undefined("65 f3 a4", 0x12)
-        self.assertEqual(self.template("64 aa", 0x01), [(0x31, 0, 0, 7, 1, 0, 0, 0), (0x10, 7, 7, 0, 0, 0, 1, 1)])
+        # STOS writes ES:RDI, so FS and GS leave it as it is
+        decoded = self.one("64 aa", 0x01)
+        self.assertEqual((decoded.kind, decoded.entry), ("M", 0x100))
+        self.assertEqual((decoded.parent.rep, decoded.parent.byte_form, decoded.parent.size, decoded.parent.ilen),
+                         (0, 1, 0, 2))
 
     # Rule 4
     def test_mov_imm64(self):
@@ -340,11 +346,91 @@ class DecodeRules(unittest.TestCase):
                          [(0x05, 0, 0, 3, 0, 1, 5)])
 
 
+class StackAndStrings(unittest.TestCase):
+    def one(self, hex_bytes, prefix=0):
+        decoded = pm.decode(*slot(hex_bytes, prefix))
+        self.assertEqual(decoded.length, len(bytes.fromhex(hex_bytes.replace(" ", ""))), hex_bytes)
+        return decoded
+
+    def template(self, hex_bytes, prefix=0):
+        decoded = self.one(hex_bytes, prefix)
+        self.assertEqual(decoded.kind, "T", hex_bytes)
+        for uop in decoded.uops:
+            self.assertEqual((uop.ilen, uop.ucode), (decoded.length, 0), hex_bytes)
+        return [fields(uop) for uop in decoded.uops]
+
+    def string(self, hex_bytes, prefix, entry):
+        decoded = self.one(hex_bytes, prefix)
+        self.assertEqual((decoded.kind, decoded.entry, decoded.uops), ("M", entry, []), hex_bytes)
+        parent = decoded.parent
+        self.assertEqual((parent.reg, parent.base, parent.memop, parent.pimm, parent.ilen),
+                         (0, 0, 0, 0, decoded.length), hex_bytes)
+        return parent.rep, parent.byte_form, parent.size, parent.opsize, parent.rex_w
+
+    # RET: POP t, JMPI t, always 64 bits in 64-bit mode
+    def test_ret(self):
+        pop_jump = [(0x33, 16, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)]
+        self.assertEqual(self.template("c3"), pop_jump)
+        self.assertEqual(self.template("66 c3", summary(pcount=1, opsize=1)), pop_jump)
+        self.assertEqual(self.template("48 c3", summary(pcount=1, rex_w=1)), pop_jump)
+
+    # CALL r/m: the target is read before PUSHIP lowers RSP
+    def test_call_rsp(self):
+        copy_push_jump = [(0x20, 16, 4, 0, 0, 3, 0, 0), (0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)]
+        self.assertEqual(self.template("ff d4"), copy_push_jump)
+        self.assertEqual(self.template("48 ff d4", summary(pcount=1, rex_w=1)), copy_push_jump)
+
+    def test_call_other_registers(self):
+        # 41 FF D4: CALL R12, rm = {1, 4}
+        self.assertEqual(self.template("41 ff d4", summary(pcount=1, rex_b=1)),
+                         [(0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 12, 0, 0, 3, 0, 1)])
+        self.assertEqual(self.template("ff d0"), [(0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 0, 0, 0, 3, 0, 1)])
+
+    def test_call_memory_through_rsp(self):
+        # FF 14 24: CALL [RSP], SIB with base 4 and no index
+        self.assertEqual(self.template("ff 14 24"), [
+            (0x30, 16, 0, 4, 1, 3, 0, 0), (0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)])
+        self.assertEqual(self.template("ff 54 24 08"), [
+            (0x30, 16, 0, 4, 1, 3, 8, 0), (0x34, 0, 0, 0, 0, 3, 0, 0), (0x71, 0, 16, 0, 0, 3, 0, 1)])
+
+    # String forms: (rep, byte form, size, opsize, rex_w)
+    def test_strings_without_rep(self):
+        self.assertEqual(self.string("a4", 0x00, 0x0C0), (0, 1, 0, 0, 0))
+        self.assertEqual(self.string("a5", 0x00, 0x0C0), (0, 0, 2, 0, 0))
+        self.assertEqual(self.string("66 a5", summary(pcount=1, opsize=1), 0x0C0), (0, 0, 1, 1, 0))
+        self.assertEqual(self.string("48 a5", summary(pcount=1, rex_w=1), 0x0C0), (0, 0, 3, 0, 1))
+        self.assertEqual(self.string("aa", 0x00, 0x100), (0, 1, 0, 0, 0))
+        self.assertEqual(self.string("66 aa", summary(pcount=1, opsize=1), 0x100), (0, 1, 0, 1, 0))
+        self.assertEqual(self.string("ab", 0x00, 0x100), (0, 0, 2, 0, 0))
+        self.assertEqual(self.string("66 ab", summary(pcount=1, opsize=1), 0x100), (0, 0, 1, 1, 0))
+        self.assertEqual(self.string("48 ab", summary(pcount=1, rex_w=1), 0x100), (0, 0, 3, 0, 1))
+        self.assertEqual(self.string("66 48 ab", summary(pcount=2, opsize=1, rex_w=1), 0x100), (0, 0, 3, 1, 1))
+
+    def test_strings_with_rep(self):
+        self.assertEqual(self.string("f3 a4", summary(pcount=1, rep=1), 0x0C0), (1, 1, 0, 0, 0))
+        self.assertEqual(self.string("f3 a5", summary(pcount=1, rep=1), 0x0C0), (1, 0, 2, 0, 0))
+        self.assertEqual(self.string("f2 aa", summary(pcount=1, rep=1), 0x100), (1, 1, 0, 0, 0))
+        self.assertEqual(self.string("f3 48 ab", summary(pcount=2, rep=1, rex_w=1), 0x100), (1, 0, 3, 0, 1))
+
+    def test_string_flow_reads_rep(self):
+        image = [pm.line(seq=pm.SEQ_END, op=0xEE)] * pm.STORE_LINES
+        image = list(image)
+        image[0x0C0] = pm.line(seq=pm.SEQ_JUMP_IF, cond=pm.COND_REP, target=0x0C8, op=0x01, size_p=1)
+        image[0x0C1] = pm.line(seq=pm.SEQ_END, op=0x02)
+        image[0x0C8] = pm.line(seq=pm.SEQ_END, op=0x03)
+        for hex_bytes, prefix, expected in (("66 a5", summary(pcount=1, opsize=1), [(0x01, 1), (0x02, 0)]),
+                                            ("f3 66 a5", summary(pcount=2, opsize=1, rep=1), [(0x01, 1), (0x03, 0)])):
+            _, uops, trace = pm.instruction_uops(pm.Slot(*slot(hex_bytes, prefix)), image, [0] * 16)
+            self.assertEqual([(uop.op, uop.size) for uop in uops], expected, hex_bytes)
+            self.assertEqual([uop.eoi for uop in uops], [0, 1], hex_bytes)
+            self.assertEqual(trace.reads[0], 0x0C0, hex_bytes)
+
+
 class Microcoded(unittest.TestCase):
     def test_entries(self):
         cases = [("0f 0b", 0x000), ("f7 f1", 0x040), ("f7 7d 08", 0x080), ("f3 a4", 0x0C0), ("f3 ab", 0x100),
-                 ("c8 10 00 01", 0x140), ("cc", 0x180), ("cd 80", 0x180), ("0f a2", 0x1C0), ("0f 05", 0x200),
-                 ("06", 0x000), ("f6 c0 01", 0x000), ("82 c0 01", 0x000)]
+                 ("a5", 0x0C0), ("aa", 0x100), ("c8 10 00 01", 0x140), ("cc", 0x180), ("cd 80", 0x180),
+                 ("0f a2", 0x1C0), ("0f 05", 0x200), ("06", 0x000), ("f6 c0 01", 0x000), ("82 c0 01", 0x000)]
         for hex_bytes, entry in cases:
             pcount = 1 if hex_bytes.startswith("f3") else 0
             decoded = pm.decode(*slot(hex_bytes, summary(pcount=pcount, rep=pcount)))
@@ -398,10 +484,12 @@ class Microcoded(unittest.TestCase):
 class Passes(unittest.TestCase):
     def test_review_groups(self):
         simple = pm.Slot(*slot("01 d8"))
-        t4 = pm.Slot(*slot("a5"))
+        t3 = pm.Slot(*slot("ff d4"))
         t2 = pm.Slot(*slot("c3"))
-        group = [simple, simple, t4, simple, simple, simple]
-        self.assertEqual(pm.passes(group, None, 5), [[0, 1, 2], [3, 4, 5]])
+        flow = pm.Slot(*slot("a5"))
+        # S S T3 S S S: the fourth instruction makes six micro-ops, the fifth would make seven
+        self.assertEqual(pm.passes([simple, simple, t3, simple, simple, simple], None, 5), [[0, 1, 2, 3], [4, 5]])
+        self.assertEqual(pm.passes([simple, simple, flow, simple, simple, simple], None, 5), [[0, 1, 2], [3, 4, 5]])
         self.assertEqual(pm.passes([simple] * 6, None, 3), [[0, 1, 2], [3, 4, 5]])
         self.assertEqual(pm.passes([simple, t2, simple, t2, simple, simple], None, 5),
                          [[0, 1, 2], [3, 4, 5]])

@@ -184,10 +184,6 @@ Release 1.1.2 (run r30; signoff/pending and doc/release.rst, section 1.4):
 - `flow/hold_eco.tcl` repeats about 35 lines of `flow/eco.tcl`.
 - The integration notes' detailed figures come from run r28 (release
   1.1.1) and were not measured again on run r30.
-- The string templates (A4h, A5h, AAh, ABh without rep) add the element
-  size to RSI and RDI, which is the x86 meaning only while the direction
-  flag is clear. The decoder cannot see the flag, and taking the forms to
-  microcode would leave the four-micro-op template path unused.
 - The forms that the micro-ops cannot state, RIP-relative and indexed
   addresses among them, run as the undefined-opcode flow. They are common
   in compiled code, so a real workload would spend sequencer cycles that
