@@ -314,12 +314,13 @@ bumps: $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/4_pdn.odb flow/bumps.tcl
 # views, their read-back and scan shift on the routed netlist; the sign-off
 # run, the targets, whose drop estimate reads the full-load power that the
 # run records in runs/signoff.csv, and the clock report on the run's SS and
-# FF parasitics; power; and the four-state simulation. Together they take
-# about 14 cores (sign-off -j 5, power two runs of two, the views'
-# sessions). Each step writes its output to
-# build/signoff/logs/STEP.log, and its result and wall time in seconds to
-# the status file; the layout's stages have their own times in
-# build/pnr/logs/*.time.
+# FF parasitics; power; and the four-state simulation. The views' sessions
+# run three at a time, which puts the three corners' timing models side by
+# side. Together they take about 15 cores (sign-off -j 5, power two runs of
+# two, three views' sessions of up to four threads, most of them short).
+# Each step writes its output to build/signoff/logs/STEP.log, and its result
+# and wall time in seconds to the status file; the layout's stages have
+# their own times in build/pnr/logs/*.time.
 SIGNOFF_DIR    := build/signoff
 SIGNOFF_STATUS := $(SIGNOFF_DIR)/status
 SIGNOFF_STEPS  := 9
@@ -342,7 +343,7 @@ clock-report:
 signoff:
 	@rm -f $(SIGNOFF_STATUS)
 	@$(call signoff_step,layout,$(MAKE) gds)
-	@{ if grep -q '^layout *passed ' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) views); \
+	@{ if grep -q '^layout *passed ' $(SIGNOFF_STATUS); then $(call signoff_step,views,$(MAKE) -j 3 views); \
 	   else printf '%-12s %s\n' views 'not run' >> $(SIGNOFF_STATUS); fi; \
 	   $(call signoff_step,views-check,$(MAKE) views-check); \
 	   $(call signoff_step,scan-shift,env SCAN_NETLIST=$(VIEWS_DIR)/polecat_ms.v \
