@@ -15,19 +15,18 @@ always-on supply, with two asynchronous clocks and full scan. Its ports,
 formats and registers are specified in the interface datasheet, and these
 notes give what the chip needs around it.
 
-Release 1.1.2 (run r30, runs/r30_release.rst) has the RTL, ports,
-formats, outline and budgets of release 1.1.1 and a layout changed after
-its detailed route by the routed ECO, trim and hold stages (implementation
-plan, section 10.4). Its headline figures are: setup +43.2 ps at SS, hold
-+16.0 ps at FF, port-register skew 30.3 ps at SS, register clock-pin slew
-48.1 ps at TT, and cell power 9.914 mW at full load (release notes,
-section 1). Its hand-off views are those that ``make views`` writes from
-run r30's final database. The figures below were not measured again on
-run r30: insertion delays, the models' read-back tables, IR drop, spare
+Release 1.1.3 (run r31, runs/r31_release.rst) has the ports, formats,
+outline, budgets and flow of release 1.1.2, and mends the decoding of RET,
+CALL through RSP and the string forms (interface datasheet, sections 4.2
+and 4.3), so it was laid out again. Its headline figures are: setup
++45.6 ps at SS, hold +16.0 ps at FF, port-register skew 30.5 ps at SS,
+register clock-pin slew 37.9 ps at TT, static IR drop 1.18% on VDD and
+0.94% on VSS at full load, and cell power 10.100 mW at full load (release
+notes, section 1). Its hand-off views are those that ``make views`` writes
+from run r31's final database. The figures below were not measured again
+on runs r30 and r31: insertion delays, the models' read-back tables, spare
 cells and power by unit come from run r28, release 1.1.1's build, and
-differ on release 1.1.2 by what the stages after the detailed route
-change (clock cells of port registers, 16,720 threshold swaps, 10 hold
-buffers and a new route).
+differ on release 1.1.3 by what its new layout changes.
 
 Every figure below comes from run r28, the signed build of release 1.1.1,
 unless the text names another run (runs/r28_release.rst). Release 1.1.1

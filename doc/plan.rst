@@ -757,8 +757,9 @@ stitching listing, with the macro enables watched.
 Synthesis runs in OpenROAD-flow-scripts with the unit hierarchy kept. The
 stages after it are the project's own Tcl scripts on OpenROAD, each reading
 the previous database from the build folder and writing its own, on eight
-threads. The stages are listed below with their run times in run r03. The
-stages from the clock tree on are being written and have not run.
+threads. The stages are listed below with their run times in run r03,
+which ended at detailed placement. The times of the later stages are in
+the run records (run r31 for release 1.1.3).
 
 .. list-table:: Stages
    :header-rows: 1
@@ -816,38 +817,38 @@ stages from the clock tree on are being written and have not run.
      - Macros on the register tree, port registers padded to the mean
        arrival
      - ``7_cts``
-     - Being written
+     - Scripted
      -
    * - Global routing
      - Signals on M2 to M7, clocks on M4 to M7
      - ``8_groute``
-     - Being written
+     - Scripted
      -
    * - Routing
      - Detailed routing
      - ``9_route``
-     - Being written
+     - Scripted
      -
    * - ECO
      - Timing and electrical repair on the routed database
      - ``10_eco``
-     - Being written
+     - Scripted
      -
    * - Trim
      - Threshold swaps on the routed ECO's wires: port-register clocks,
        power, hold (section 10.4)
      - ``10_2_trim``
-     - Run r30 (release 1.1.2)
+     - Scripted
      -
    * - Hold
      - Hold repair on the extracted wires and a new route (section 10.4)
      - ``hold/10_eco``
-     - Run r30 (release 1.1.2)
+     - Scripted
      -
    * - Finishing
      - Hand-off views, GDS by KLayout (``make gds``)
      - ``final``
-     - Being written
+     - Scripted
      -
 
 Ahead of its detailed placement, the placement stage adds 40 groups of

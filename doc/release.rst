@@ -6,7 +6,167 @@
 Polecat-MS release notes
 ==============================
 
-1 Release 1.1.2
+1 Release 1.1.3
+===============
+
+Release 1.1.3 corrects three rows of the decode table whose micro-ops did
+not carry the meaning of the x86 instruction in 64-bit mode (interface
+datasheet, sections 4.2 and 4.3), and lays the block out again from the
+changed RTL. The ports, the micro-op format, the microcode store and its
+image, the patch table, the constraints, the flow and every limit are
+those of release 1.1.2. Release 1.1.3 is commit 18421b3. Run r31
+(runs/r31_release.rst) built it from an empty build folder on a clean
+clone, by ``make gds`` at commit f1fc43f, whose RTL, constraints and flow
+are those of 18421b3, and then ``make signoff`` at commit 18421b3
+(section 1.3). Its sign-off reads **SIGNOFF PASS** (29
+passed), as does ``--release`` (30 passed, mutants 29 of 30 against 85%;
+runs/r31_release_verdict.txt). Full-load cell power, 10.100 mW against the
+release 1.1 target of 9.97 mW, misses its target, and ``make
+clock-report`` fails on one register by 0.5 ps (section 1.4).
+
+1.1 Changes
+-----------
+
+- RET (C3h) loaded its return address from [RSP] and left RSP unchanged,
+  so after every return the stack pointer stood 8 below the caller's. It
+  now pops the address into the temporary register t and jumps to t.
+- CALL r/m with RSP as its register (FFh /2, ``mod`` 3, ``rm`` 4) pushed
+  the return address before reading its target, and so jumped to the
+  lowered stack pointer. It now copies RSP to t ahead of the push and
+  jumps to t, three micro-ops (class T3). CALL through any other register
+  keeps its two.
+- MOVS (A4h, A5h) and STOS (AAh, ABh) without rep were templates that
+  stepped RSI and RDI with an ALU ADD. The add set the flags, worked at
+  the element's size, so that a byte step did not carry into the rest of
+  the pointer and a doubleword step cleared its upper half, and stepped
+  up whatever the direction flag. The decoder cannot see that flag, so
+  every string form is now microcoded. MOVS starts the flow at 0C0h and
+  STOS the flow at 100h, with or without rep, and the flow tells the two
+  apart by the parent's ``rep`` bit (condition 0). Microcode loaded at
+  these entry points must serve the forms without rep as well. The forms
+  with 67h, and MOVS with FS or GS, still start the undefined-opcode flow.
+- No row of the table now gives four micro-ops. The complex decoder and
+  D1 keep room for a fourth template micro-op (class T4), which no
+  instruction sets.
+- Bench. The latency run ends with 18 groups that hold these forms, each
+  alone in slot 0 from an idle block, whose micro-ops are written out by
+  hand; 14 of them fail on the RTL of release 1.1.2 (verification,
+  section 8). The reference model, its unit tests and the generated cases
+  follow the new rows; the microcode image and patch tables are
+  unchanged.
+- ``make signoff`` writes the views' sessions three at a time.
+
+The bench gives 6.0 and 4.0 micro-ops per cycle and latencies of 8 and 11
+cycles, as before.
+
+1.2 Figures against release 1.1.2
+---------------------------------
+
+The table gives each release 1.1 target against runs r30 and r31. The
+full-load, simple-only and idle cases were regenerated with the decode
+rows, so the power figures of the two runs rest on different workloads.
+
+=================================================  ================  ===========  ===========
+Figure                                             1.1 target        1.1.2 (r30)  1.1.3 (r31)
+=================================================  ================  ===========  ===========
+Full-load cell power at TT, clock tree included    at most 9.97 mW   9.914 mW     10.100 mW
+Register clock-pin slew at TT                      at most 54 ps     48.1 ps      37.9 ps
+Port-register skew of core_clk, worst corner       at most 52.9 ps   30.3 ps      30.5 ps
+Sequencer simple-only against full load            at most 9%        6.4%         8.7%
+Idle cell power against full load                  at most 15%       8.6%         9.2%
+Setup at SS, ``func`` and ``shift``                at least +25 ps   +43.2 ps     +45.6 ps
+Hold at FF, ``func`` and ``shift``                 at least +10 ps   +16.0 ps     +16.0 ps
+=================================================  ================  ===========  ===========
+
+Other figures of both runs follow.
+
+=============================  ======================  =====================  =====================
+Figure                         Limit                   1.1.2 (r30)            1.1.3 (r31)
+=============================  ======================  =====================  =====================
+Setup slack, SS / TT / FF      0                       +43.2 / +210.2 /       +45.6 / +215.5 /
+                                                       +287.1 ps              +292.8 ps
+Hold slack, SS / TT / FF       0                       +41.6 / +29.5 /        +47.1 / +31.8 /
+                                                       +16.0 ps               +16.0 ps
+Port register skew, SS/TT/FF   58.8 ps                 30.3 / 24.2 / 20.7 ps  30.5 / 21.1 / 24.0 ps
+Mean insertion, skew at SS     (reported)              361.9 ps, 83.7 ps      346.6 ps, 90.9 ps
+Worst slew                     320 ps                  294 ps SS              279 ps SS
+Static IR drop VDD / VSS       2.4% (3% at 1.25x)      1.21% / 0.97%          1.18% / 0.94%
+Full-load power *              (reported)              54.27 mW               53.07 mW
+Simple-only, idle power *      (reported)              36.37, 25.46 mW        36.34, 25.53 mW
+Cells, simple-only and idle    (reported)              11.767, 0.852 mW       11.738, 0.926 mW
+SLVT share                     32%                     2.1% (1,084 of         1.9% (962 of
+                                                       51,267)                50,741)
+Cells at synthesis, placed     about 48,000            41,340, 51,267         41,326, 50,741
+Starting utilization           48%                     47.71%                 47.72%
+Die area                       27,100 um2              27,083 um2             27,083 um2
+=============================  ======================  =====================  =====================
+
+Figures marked * rest on the macros' typical-only views and the
+specification's adder, so they are estimates. The block's full-load total
+is lower than in run r30 because the regenerated full-load case enables
+fewer store macros (1.82 a cycle against 2.04), while the cells take
+0.186 mW more: the clock tree 0.080 mW, and u_input, u_steer and the
+simple decoders 0.148 mW, against 0.061 mW less in the sequencer, store
+and merge.
+
+1.3 Build and verdicts
+----------------------
+
+Run r31 ran ``make gds`` from 21:48 UTC on 2026-12-24 on a clean clone of
+commit f1fc43f. Commits 670f3ef and 18421b3 were pulled into the clone
+during the tree repair; they change bench cases, documents and the views'
+rule of ``make signoff``, and no input of a layout stage. The layout took
+15,734 s (4 h 22 min), of which the three routes of every net took
+8,597 s. ``make signoff`` then ran on that build folder from 02:10 UTC,
+found the layout up to date, and gave the steps below
+(``build/signoff/status``).
+
+.. code-block:: text
+
+   layout       passed       0 s
+   four-state   passed       1 s
+   power        FAILED     814 s
+   signoff      passed    1208 s
+   views        passed    1344 s
+   targets      passed     152 s
+   clock-report FAILED      93 s
+   views-check  passed    1212 s
+   scan-shift   passed      26 s
+
+The sign-off step passes 29 checks with the lock among them (frozen,
+antenna, rebuilt, levels and record not applicable). ``make power`` passes
+34 of its 35 rules and fails the release 1.1 target of full-load cell
+power; ``make targets`` passes its 17. The views took 1,344 s and their
+read-back 19 of 19 (0.00 ps on the unsafe side at SS, TT and FF); scan shift on the routed netlist passed 20 of 20.
+
+1.4 Open items
+--------------
+
+- Full-load cell power is 10.100 mW against the release 1.1 target of
+  9.97 mW, after one build. The trim stage keeps 50 ps of setup at SS and
+  left 3,102 LVT and 962 SLVT cells; whether the regenerated workload or
+  the layout gave the rise over run r30 was not separated.
+- ``make clock-report`` fails on ``u_input/g_entry[1].length_q[9]``,
+  30.5 ps before the mean at SS against the project's window of 30 ps
+  (15.4 ps at FF). The trim stage found 10 port registers more than 25 ps
+  early and swapped no clock cell for them. The specification's port
+  register skew (58.8 ps) and the release target (52.9 ps) are met.
+- The layout runs three routes of every net (8,597 s in run r31).
+- The image's flows test the ``rep`` bit only on the path of A5h, so the
+  bench cannot see ``rep`` for A4h, AAh and ABh at the ports.
+- The forms taken to the undefined-opcode flow, RIP-relative and indexed
+  addresses among them, are common in compiled code, and the throughput
+  runs draw none of them.
+- At a release the sign-off counts no extra bench, so the queue bank's
+  write-gate mutant survives there.
+- ``flow/hold_eco.tcl`` repeats about 35 lines of ``flow/eco.tcl``.
+- The integration notes give release 1.1.1's (run r28's) figures for
+  insertion delays, the models' read-back, spare cells and power by unit;
+  they were not measured again on runs r30 and r31.
+- Design review rows T4 and T5 are open, since no metal-only ECO has been
+  made.
+
+2 Release 1.1.2
 ===============
 
 Release 1.1.2 is the RTL of release 1.1.1 laid out again by a flow that
@@ -22,9 +182,9 @@ records and the list of open items. Its sign-off reads **SIGNOFF PASS** (29 pass
 does ``--release`` (30 passed, mutants 29 of 30 against 85%;
 runs/r30_release_verdict.txt). ``make
 clock-report``, the project's own check of the port registers against a
-window of 30 ps, fails on one register by 0.3 ps (section 1.4).
+window of 30 ps, fails on one register by 0.3 ps (section 2.4).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 - Routed ECO (implementation plan, section 10.4). A clock leaf whose
@@ -48,7 +208,7 @@ window of 30 ps, fails on one register by 0.3 ps (section 1.4).
   ECO's route script routes the block again. ``make finish`` starts from
   ``hold/10_eco``.
 
-1.2 Figures against release 1.1
+2.2 Figures against release 1.1
 -------------------------------
 
 =================================================  ================  ===========  ===========  ===========
@@ -93,7 +253,7 @@ setup from +50.1 to +43.2 ps; the change on that path through the route
 was not traced. The worst slew rose from 242.9 to 294 ps, inside the
 320 ps limit, with the slower flavours.
 
-1.3 Build and verdicts
+2.3 Build and verdicts
 ----------------------
 
 Run r30 ran ``make signoff`` from 14:36 UTC on 2026-12-24; the layout
@@ -119,10 +279,10 @@ passes 29 checks with the lock among them (frozen,
 antenna, rebuilt, levels and record not applicable), ``make power`` its
 35 rules and ``make targets`` its 17, every release 1.1 target among
 them. Release 1.1.2 is rebuilt from its commit on a clean clone by
-``make signoff`` from an empty build folder, as section 3.7 gives for the
+``make signoff`` from an empty build folder, as section 4.7 gives for the
 earlier releases.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - ``make clock-report`` fails on ``u_queue/rn_uop[365]``, 30.3 ps before
@@ -156,7 +316,7 @@ earlier releases.
 - Design review rows T4 and T5 are open, since no metal-only ECO has been
   made.
 
-2 Release 1.1.1
+3 Release 1.1.1
 ===============
 
 Release 1.1.1 corrects the decoding of x86 forms that release 1.1 turned
@@ -170,9 +330,9 @@ that build folder reads **SIGNOFF PASS** (28 passed), as does
 ``--release`` (29 passed; runs/r28_release_verdict.txt). Setup, the
 clock-pin slew, idle and sequencer power meet their release 1.1 targets.
 Hold at FF, the port-register skew and full-load cell power miss theirs
-and stand as open items (section 2.4).
+and stand as open items (section 3.4).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 - Decoding (interface datasheet, sections 4.1 to 4.3). The forms whose
@@ -209,7 +369,7 @@ and stand as open items (section 2.4).
   section 4.2). Both were on the main branch after release 1.1 and are
   built here for the first time.
 
-2.2 Figures against release 1.1
+3.2 Figures against release 1.1
 -------------------------------
 
 The table gives the targets of release 1.1, which release 1.1.1 keeps,
@@ -266,7 +426,7 @@ by 0.326 mW: the steering unit takes 1.384 mW against 1.328 mW, the 90
 port register pads 0.262 mW against 36 pads and 0.150 mW, and the hold
 buffers 0.283 mW against 0.239 mW (runs/r28_power_breakdown_final.txt).
 
-2.3 Build and verdicts
+3.3 Build and verdicts
 ----------------------
 
 Run r28 built the layout by ``make gds`` from an empty build folder on a
@@ -279,7 +439,7 @@ sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna,
 rebuilt, levels and record not applicable). Six of its nine steps pass: the views (2,920 s),
 their read-back (19 of 19, 835 s), scan shift on the routed netlist
 (25 s), the sign-off (1,250 s) and the four-state simulation. The targets
-fail on the three release targets of section 2.4, the clock report on 17
+fail on the three release targets of section 3.4, the clock report on 17
 port registers outside 30 ps of the mean, and ``make power`` on a parse
 error of its own report, which commit 29a8d59 mends; run again on the
 same power runs, the report passes 34 of 35 rules and fails the
@@ -304,10 +464,10 @@ Finish                                 120.7
 
 The global route stage was stopped once a minute after its start and run
 again from the tree database, so its time is that of the second run. Release 1.1.1 is rebuilt from commit 29a8d59 on a clean clone by
-``make signoff`` from an empty build folder, as section 3.7 gives for the
+``make signoff`` from an empty build folder, as section 4.7 gives for the
 earlier releases.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.1.1 are listed below.
@@ -334,7 +494,7 @@ The open items of release 1.1.1 are listed below.
 - Design review rows T4 and T5 are open, since no metal-only ECO has been
   made.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 keeps the function, the outline and every limit of release
@@ -346,11 +506,11 @@ build folder on a clean clone of that commit, and the sign-off of its
 database reads **SIGNOFF PASS** (28 passed), as does ``--release``
 (29 passed). Every target of release 1.1 is met. The starting
 utilization is missed and stands as an open item with its figure and
-cause (section 3.5). A first build of release 1.1, run r23 at commit
+cause (section 4.5). A first build of release 1.1, run r23 at commit
 3d3048c, also read SIGNOFF PASS, after a second pass, and missed the
-setup and hold targets (section 3.6).
+setup and hold targets (section 4.6).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes and their reasons are listed below.
@@ -408,7 +568,7 @@ The changes and their reasons are listed below.
   from the latest and the earliest path, at every load. ``make
   views-check`` judges both at 13 loads and fails beyond 2 ps on the
   unsafe side (integration notes, sections 4.2 and 10). The input setup
-  and hold checks are the writer's single values (section 3.5).
+  and hold checks are the writer's single values (section 4.5).
 - Queue bank probe. A second build of the testbench binds a probe into
   each queue macro and fails a macro clock edge without its enable or a
   row written twice without a read. It catches the write clock gate held
@@ -421,7 +581,7 @@ The changes and their reasons are listed below.
 - Design review rows T1 to T6 on the changed plan (design review,
   section 3).
 
-3.2 Figures against release 1.0
+4.2 Figures against release 1.0
 -------------------------------
 
 The targets of release 1.1 are the project's own, judged by ``make power``
@@ -471,7 +631,7 @@ setup repair on scaled wires swaps more cells to faster thresholds (SLVT
 11.2% against 8.9%), so cell power at full load is 0.066 mW higher, 0.063
 mW under the target.
 
-3.3 Build and verdicts
+4.3 Build and verdicts
 ----------------------
 
 Run r25 built release 1.1 by ``make signoff`` from an empty build folder
@@ -479,7 +639,7 @@ on a clean clone of commit 8405ec9, from 06:19:55 to 08:48:23 UTC
 (2 h 28 min 28 s, the layout step 7,943 s of it). Its sign-off reads
 **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and
 record not applicable), and 8 of its 9 steps pass. The ``targets`` step
-fails on the starting utilization alone (section 3.5), and every target
+fails on the starting utilization alone (section 4.5), and every target
 of release 1.1 passes in ``make targets`` and ``make power``. ``signoff
 run signoff/polecat_ms.toml --release`` on the same build folder reads
 **SIGNOFF PASS** (29 passed; runs/r25_release_verdict.txt).
@@ -506,7 +666,7 @@ The checks after the layout took 463 s (views), 129 s (read-back), 18 s
 515 s (power) and 1 s (four-state simulation), in four groups side by
 side. Release 1.0's ``make signoff`` took 3 h 37 min (r18).
 
-3.4 Spare cells and timing models
+4.4 Spare cells and timing models
 ---------------------------------
 
 The 480 spare cells stand in 40 groups over the units (integration notes,
@@ -520,7 +680,7 @@ read-back of r25's views passes 19 of 19, with no check, arc or load
 point of either model on the unsafe side of the flat timing (0.00 ps at
 worst at SS, TT and FF).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The open items of release 1.1 are listed below, each with its figure
@@ -552,7 +712,7 @@ and cause.
   database), which no build has taken past placement (design review,
   section 3).
 
-3.6 Earlier builds r21 and r23
+4.6 Earlier builds r21 and r23
 ------------------------------
 
 Run r21 (runs/r21_candidate.rst) was the first full build of the 1.1
@@ -575,7 +735,7 @@ took 36.5 ps of hold at SS with no stage after it to repair that. Run r25
 counts the port registers as the sign-off does, runs the skew stage
 ahead of the routed ECO and gives the ECO its margins.
 
-3.7 Rebuilding releases 1.0 and 1.1
+4.7 Rebuilding releases 1.0 and 1.1
 -----------------------------------
 
 Either release is rebuilt from its commit on a clean clone, with ``git
@@ -585,7 +745,7 @@ rebuilt release 1.0's layout from its commit, by ``make finish`` through
 the detailed route, and its global route repeated r18's (setup +25.3 ps
 at SS and the same hold buffer counts). Run r25 is release 1.1's build.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 41ca48a of the main branch. Its layout was built by
@@ -600,7 +760,7 @@ applicable; runs/r18_release_verdict.txt).
 
 The RTL is frozen at commit db4e792 (implementation plan, section 8.5).
 
-4.1 What is signed off
+5.1 What is signed off
 ----------------------
 
 The sign-off command's full run on run r18's routed database passes all
@@ -632,7 +792,7 @@ Die area                       27,100 um2              27,083 um2 (206.82 x 130.
 SLVT share                     32%                     8.4% (4,130 of 49,176)
 =============================  ======================  =====================================
 
-4.2 What is delivered
+5.2 What is delivered
 ---------------------
 
 - The hand-off views, built by ``make views`` from the signed database
@@ -649,7 +809,7 @@ SLVT share                     32%                     8.4% (4,130 of 49,176)
 - The memory BIST record of the final netlist (runs/r16_bist.rst; repeated
   in runs r17 and r18, runs/r18_release.rst).
 
-4.3 Open items
+5.3 Open items
 --------------
 
 Nothing fails in the sign-off of release 1.0. The items below are open

@@ -434,3 +434,13 @@ and the specification's uncertainties. Area is standard-cell area without the
      - 0 router markers after each of the three routes; DRC deck passed
      - 51,267 (``make targets``)
      - 6,183.8 (sign-off)
+   * - r31 release 1.1.3: RET, CALL RSP and string forms mended, laid out again with release 1.1.2's flow
+     - f1fc43f (layout), 18421b3 (sign-off, release)
+     - ``make gds`` from an empty build folder (layout 15,734 s, three routes of every net 8,597 s), then ``make signoff``; SIGNOFF PASS (29 passed), ``--release`` SIGNOFF PASS (30 passed); full-load cell power 10.100 mW misses 9.97 mW, every other release 1.1 target met; ``make clock-report`` fails on one port register 30.5 ps before the mean
+     - +45.6 extracted
+     - 0
+     - +16.0 extracted
+     - 0
+     - 0 router markers after each of the three routes; DRC deck passed
+     - 50,741 (``make targets``)
+     - 6,136.9 (sign-off)

@@ -12,8 +12,8 @@ runs memory BIST. The block is implemented flat in ASAP7 at 850 MHz.
 
 ![Units, macros and signal pins of the released database](runs/polecat_ms_units.png)
 
-The picture shows run r30's final database, the signed build of release
-1.1.2, with its cells coloured by unit: the input buffer (orange) and
+The picture shows run r31's final database, the signed build of release
+1.1.3, with its cells coloured by unit: the input buffer (orange) and
 steering (yellow) along the west edge beside the decode-group pins, the
 simple decoders (green), complex decoder (teal), sequencer (blue) and merge
 (violet) across the top, the eight store macros (grey-blue) and the queue
@@ -25,102 +25,106 @@ clocks and resets on the north, scan on the south. The routed layout is in
 ## Targets and results
 
 The table lists each target of the specification against the figure of
-run r30 (release 1.1.2, layout of commit 061a9ad), with the check that
-gave it.
+run r31 (release 1.1.3, commit 18421b3), with the check that gave it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r30 |
-| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r30 |
-| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r30 |
-| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r30 |
-| Core clock at SS | 1.176 ns, WNS 0 | +43.2 ps extracted, TNS 0 (TT +210.2 ps, FF +287.1 ps); release 1.1 target +25 ps met | sign-off `slack`, run r30 |
-| Hold at FF | 0 | +16.0 ps in func and shift; +41.6 ps SS, +29.5 ps TT; release 1.1 target +10 ps met | sign-off `slack`, run r30 |
-| Routing overflow | 0 | 0 at global route | global route, run r30 |
-| Routed DRC | 0 | 0 router markers after the route, the ECO's route and the hold stage's route; sign-off routing 0 violations; the DRC deck passes | sign-off `routing` and `drc`, run r30 |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r30 |
-| Clock slew at registers (TT) | 60 ps | 48.1 ps at most, 0 of 4,766 pins over; release 1.1 target 54 ps met | sign-off `clocks`, run r30 |
-| Port register skew | 58.8 ps | 30.3 ps SS, 24.2 ps TT, 20.7 ps FF, no port register over; release 1.1 target 52.9 ps met | sign-off `clocks`, run r30 |
-| Skew and insertion of core_clk | (reported) | skew 83.7 ps SS, 55.2 ps FF; mean insertion 361.9 ps SS, 213.3 ps FF; port registers -30.3 to +21.3 ps SS from the mean, 1 outside the project's +-30 ps (open item) | `make clock-report` with sign-off's SPEF, run r30 |
-| Cells | about 48,000 | 41,340 at synthesis, 51,267 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r30 |
-| SLVT share | 32% at most | 2.1% (1,084 of 51,267 cells) of the final database and netlist | `make targets`, run r30 |
-| Starting utilization | 48% | 47.71% on the outline frozen with the RTL (core 202.50 x 126.63 um) | `make targets`, run r30 |
-| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.21% VDD and 0.97% VSS at full load, 1.52% and 1.22% at 1.25 times, at the bumps | sign-off `ir` and `make power`, run r30 |
-| Full-load power | (reported) | 54.27 mW (cells 9.914 mW, macros at the specification's adder, an estimate); simple-only 36.37 mW, idle 25.46 mW; release 1.1 cell target 9.97 mW met | sign-off `power` and `make power`, run r30 |
-| Idle power | 15% of full load | 8.6% of cell power (0.852 against 9.914 mW) | `make power`, run r30 |
-| Simple-only sequencer power | 10% of its full-load figure | 6.4% (0.034 against 0.536 mW; 5.2% with its clock tree) | `make power`, run r30 |
-| Store macros enabled per cycle | 4 at most | mean 2.04 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist | `make power`, run r30 |
-| Memory BIST | all 14 macros, pass over AHB-Lite | the bench's BIST test passes on the final netlist, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, run r30 |
-| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r30 |
-| Line and branch coverage | 90% | 99.5% and 99.4% | sign-off `coverage`, run r30 |
-| Mutants caught | 85% and 70% | 100% and 100% (30 of 30, control 20 of 20) | sign-off `mutants`, run r30 |
+| Rename throughput | 6.0 micro-ops per cycle | 6.0 | sign-off `bench`, run r31 |
+| Sequencer throughput | 4.0 micro-ops per cycle | 4.0 | sign-off `bench`, run r31 |
+| Simple-instruction latency | 9 cycles at most | 8 | sign-off `bench`, run r31 |
+| Flow latency | 12 cycles at most | 11 | sign-off `bench`, run r31 |
+| Core clock at SS | 1.176 ns, WNS 0 | +45.6 ps extracted, TNS 0 (TT +215.5 ps, FF +292.8 ps); release 1.1 target +25 ps met | sign-off `slack`, run r31 |
+| Hold at FF | 0 | +16.0 ps in func and shift; +47.1 ps SS, +31.8 ps TT; release 1.1 target +10 ps met | sign-off `slack`, run r31 |
+| Routing overflow | 0 | 0 at global route | global route, run r31 |
+| Routed DRC | 0 | 0 router markers after the route, the ECO's route and the hold stage's route; sign-off routing 0 violations; the DRC deck passes | sign-off `routing` and `drc`, run r31 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off `lvs`, run r31 |
+| Clock slew at registers (TT) | 60 ps | 37.9 ps at most, 0 of 4,758 pins over; release 1.1 target 54 ps met | sign-off `clocks`, run r31 |
+| Port register skew | 58.8 ps | 30.5 ps SS, 21.1 ps TT, 24.0 ps FF, no port register over; release 1.1 target 52.9 ps met | sign-off `clocks`, run r31 |
+| Skew and insertion of core_clk | (reported) | skew 90.9 ps SS, 52.1 ps FF; mean insertion 346.6 ps SS, 204.4 ps FF; port registers -30.5 to +22.9 ps SS from the mean, 1 outside the project's +-30 ps (open item) | `make clock-report` with sign-off's SPEF, run r31 |
+| Cells | about 48,000 | 41,326 at synthesis, 50,741 in the final database (taps, fill and macros aside) | sign-off `record` and `make targets`, run r31 |
+| SLVT share | 32% at most | 1.9% (962 of 50,741 cells) of the final database and netlist | `make targets`, run r31 |
+| Starting utilization | 48% | 47.72% on the outline frozen with the RTL (core 202.50 x 126.63 um) | `make targets`, run r31 |
+| Static IR drop | 2.4% at full load, 3% at 1.25 times | 1.18% VDD and 0.94% VSS at full load, 1.47% and 1.18% at 1.25 times, at the bumps | sign-off `ir` and `make power`, run r31 |
+| Full-load power | (reported) | 53.07 mW (cells 10.100 mW, macros at the specification's adder, an estimate); simple-only 36.34 mW, idle 25.53 mW; release 1.1 cell target 9.97 mW **missed** (open item) | sign-off `power` and `make power`, run r31 |
+| Idle power | 15% of full load | 9.2% of cell power (0.926 against 10.100 mW) | `make power`, run r31 |
+| Simple-only sequencer power | 10% of its full-load figure | 8.7% (0.044 against 0.511 mW; 7.0% with its clock tree) | `make power`, run r31 |
+| Store macros enabled per cycle | 4 at most | mean 1.82 in full load, 0 in simple-only and idle; at most 4 at any edge on the final netlist | `make power`, run r31 |
+| Memory BIST | all 14 macros, pass over AHB-Lite | the bench's BIST test passes on the final netlist, and the stuck bit planted in queue bank 3 fails it | sign-off `gatesim` and `faults`, run r31 |
+| Die area | 27,100 um2 at most | 27,083 um2 (206.82 x 130.95 um) | sign-off `goals`, run r31 |
+| Line and branch coverage | 90% | 99.5% and 99.4% | sign-off `coverage`, run r31 |
+| Mutants caught | 85% and 70% | 100% and 100% (30 of 30, control 20 of 20) | sign-off `mutants`, run r31 |
 
-## Status: release 1.1.2 signed off, every release target met
+## Status: release 1.1.3 signed off, one release target missed
 
-**Release 1.1.2 is commit 061a9ad. Its sign-off reads SIGNOFF PASS, and
-SIGNOFF PASS with `--release`.** It keeps the RTL, ports and function of
-release 1.1.1, which corrected the x86 decoding of release 1.1
-(interface datasheet, sections 4.1 to 4.3), and lays the block out again
-with a routed ECO that splits slow clock leaves by copies of their
-buffer and repairs hold to 25 ps, a trim stage of threshold swaps on the
-ECO's routed wires (port-register clocks and power) and a hold stage
-that repairs hold on the ECO route's extraction and routes the block
-again (implementation plan, section 10.4). Run r30 built it by `make
-signoff` from an empty build folder on a clean clone whose files were
-those of commit 061a9ad when every stage from the trim stage on and every
-sign-off step ran; the commits after it change documents, run records
-and the list of open items only. The sign-off reads **SIGNOFF PASS**
-(29 passed, the lock among them; frozen, antenna, rebuilt, levels and
-record not applicable), and `signoff run signoff/polecat_ms.toml
---release` on the same build folder reads **SIGNOFF PASS** (30 passed, the record among them; mutants 29 of
-30, with the queue bank's write-gate mutant alive, against 85%;
-runs/r30_release_verdict.txt). Release notes: doc/release.rst,
-section 1. Run record: runs/r30_release.rst. The figures of this README
-come from run r30.
+**Release 1.1.3 is commit 18421b3. Its sign-off reads SIGNOFF PASS, and
+SIGNOFF PASS with `--release`.** It mends three rows of the decode table
+whose micro-ops did not carry the x86 meaning in 64-bit mode: RET now pops
+its return address, CALL through RSP reads RSP before its push, and MOVS
+and STOS run the flows of their rep forms in every form, because their
+pointer steps follow the direction flag (interface datasheet, sections 4.2
+and 4.3). The block was laid out again from the changed RTL with the flow
+of release 1.1.2. Run r31 built it by `make gds` from an empty build
+folder on a clean clone of commit f1fc43f, whose RTL, constraints and flow
+are those of 18421b3, and then `make signoff` on that folder at commit
+18421b3; the commits after it change documents, run records and the list
+of open items only. The sign-off reads **SIGNOFF PASS** (29 passed, the
+lock among them; frozen, antenna, rebuilt, levels and record not
+applicable), and `signoff run signoff/polecat_ms.toml --release` on the
+same build folder reads **SIGNOFF PASS** (30 passed, the record among
+them; mutants 29 of 30 against 85%; runs/r31_release_verdict.txt). Release
+notes: doc/release.rst, section 1. Run record: runs/r31_release.rst. The
+figures of this README come from run r31.
 
-The project's own steps of the same `make signoff` (`build/signoff/status`, 8 of 9 steps pass):
-views 51 min, their read-back 19 of 19 (0.00 ps on the unsafe side
-at SS, TT and FF), scan shift of the routed netlist through all 16
-chains (20 of 20), the sign-off, `make power` (35 of 35 rules), `make drop
-targets` (17 of 17, every release 1.1 target among them) and the
-four-state simulation pass. `make clock-report` fails on one port
-register, `u_queue/rn_uop[365]`, 30.3 ps before the mean at SS against
-the project's window of 30 ps: it hangs alone on one of the routed ECO's
-copies of a leaf buffer, which the ECO does not size by its load, and the
-trim stage had already taken that copy to the slowest flavour. The
-four-state simulation (RTL), the power-up runs and scan shift of the
-placed netlist also pass in CI (tests/ci.sh).
+One release 1.1 target is missed: full-load cell power is 10.100 mW
+against 9.97 mW (9.914 mW in release 1.1.2, on a full-load case that the
+decode change regenerated). It stands in signoff/pending after one build.
+Every other release target is met: setup +45.6 ps at SS, hold +16.0 ps at
+FF, port-register skew 30.5 ps, clock-pin slew 37.9 ps, sequencer 8.7%
+and idle 9.2%.
 
-**Release 1.1.1** is commit 29a8d59 (run r28), which missed three
-release targets, **release 1.1** commit 8405ec9 (run r25) and **release
-1.0** commit 41ca48a (run r18), each SIGNOFF PASS with `--release`;
-doc/release.rst, sections 2 and 3.7, say how they were built.
+The project's own steps of the same `make signoff` (`build/signoff/status`,
+7 of 9 steps pass): the views (written three corners at a time),
+their read-back 19 of 19 (0.00 ps on the unsafe side at SS, TT and FF), scan shift of the routed netlist
+20 of 20, the sign-off, `make drop targets` (17 of 17) and the four-state
+simulation pass. `make power` passes 34 of its 35 rules and fails the
+full-load cell power target. `make clock-report` fails on one port
+register, `u_input/g_entry[1].length_q[9]`, 30.5 ps before the mean at SS
+against the project's window of 30 ps. The four-state simulation (RTL),
+the power-up runs and scan shift of the placed netlist also pass in CI
+(tests/ci.sh).
+
+**Release 1.1.2** is commit 061a9ad (run r30), **release 1.1.1** commit
+29a8d59 (run r28), which missed three release targets, **release 1.1**
+commit 8405ec9 (run r25) and **release 1.0** commit 41ca48a (run r18),
+each SIGNOFF PASS with `--release`; doc/release.rst, sections 2, 3 and
+4.7, say how they were built. No ECO or metal-change script lies outside
+the build: every stage of the flow runs in `make gds`.
 
 What the integrator receives: the hand-off views (`make views`, with a
 late and an early timing model of each corner, input setup and hold as
 tables of the input transition) and the integration notes
 (doc/integration.rst), whose detailed figures (insertion delays, model
 read-back, spare cells, power by unit) are those of run r28 and were not
-measured again on run r30. The RTL was frozen at commit db4e792
+measured again on runs r30 and r31. The RTL was frozen at commit db4e792
 (implementation plan, section 8.5); release 1.1 removed 31 constant
-flip-flops, and release 1.1.1 changed the decoding.
+flip-flops, and releases 1.1.1 and 1.1.3 changed the decoding.
 
-The sign-off of run r30's final database (the sign-off step of `make
+The sign-off of run r31's final database (the sign-off step of `make
 signoff`, `signoff run signoff/polecat_ms.toml -j 5 --record`), check by
 check:
 
 | Check | Result |
 | --- | --- |
-| lock | pass: 3 of 3 locked files as locked |
+| lock | pass: 3 of 3 items, 0 of 10 locked files missing or changed |
 | size, design, bench, coverage, mutants, structure, crossings, equiv, gatesim, rtl | pass |
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | pass |
 | goals | pass: die area 27,083 um2 against 27,100, and the four bench goals |
 | faults | pass: the stuck data bit planted in queue bank 3 fails the bench's BIST run |
-| power, ir | pass: 54.27 mW, 1.21% drop on VDD and 0.97% on VSS |
+| power, ir | pass: 53.07 mW, 1.18% drop on VDD and 0.94% on VSS |
 | routing, lvs, drc | pass: 0 violations; the DRC deck passes |
-| slack | pass: setup +43.2 ps SS, hold +41.6 ps SS, +29.5 ps TT, +16.0 ps FF, func and shift |
-| clocks | pass: port skew 30.3 ps SS against 58.8 ps, clock-pin slew at most 48.1 ps at TT |
-| electrical | pass: worst slew 294 ps at SS against 320 ps |
+| slack | pass: setup +45.6 ps SS, hold +47.1 ps SS, +31.8 ps TT, +16.0 ps FF, func and shift |
+| clocks | pass: port skew 30.5 ps SS against 58.8 ps, clock-pin slew at most 37.9 ps at TT |
+| electrical | pass: worst slew 279 ps at SS against 320 ps |
 | record | not applicable in this run: it wrote its figures to `runs/signoff.csv` (`--record`) |
 | antenna, levels, frozen, rebuilt | not applicable (no antenna rules in the kit, no hardened block, nothing frozen, no rebuilt view) |
 
@@ -167,30 +171,36 @@ registry.
 
 ## Open items
 
-Release 1.1.2 (run r30; signoff/pending and doc/release.rst, section 1.4):
+Release 1.1.3 (run r31; signoff/pending and doc/release.rst, section 1.4):
 
-- `make clock-report` finds one port register, `u_queue/rn_uop[365]`,
-  30.3 ps before the mean at SS, outside the project's +-30 ps; the
-  specification's port skew of 58.8 ps and the release target of 52.9 ps
-  are met at 30.3 ps. The routed ECO gives each copy of a split leaf the
-  leaf's buffer whatever its load, and this register is alone on one.
-- The hold stage's route took setup at SS from +50.1 ps (trim stage) to
-  +43.2 ps on the path from `u_input/head_q` into `u_steer`; why the path
-  lost 6.9 ps through that route was not traced.
+- Full-load cell power is 10.100 mW against the release 1.1 target of
+  9.97 mW, after one build. Against run r30 the clock tree takes
+  0.080 mW more and u_input, u_steer and the simple decoders 0.148 mW
+  more; the full-load case was regenerated with the decode rows, and the
+  workload's share was not separated from the layout's. The trim stage
+  keeps 50 ps of setup at SS and left 3,102 LVT and 962 SLVT cells.
+- `make clock-report` finds one port register,
+  `u_input/g_entry[1].length_q[9]`, 30.5 ps before the mean at SS,
+  outside the project's +-30 ps; the specification's port skew of 58.8 ps
+  and the release target of 52.9 ps are met at 30.5 ps. The trim stage
+  found 10 port registers more than 25 ps early and swapped no clock cell
+  for them; why was not traced.
 - The layout runs three routes of every net (detailed route, the routed
-  ECO's and the hold stage's, 8,974 s in run r30), because the detailed
+  ECO's and the hold stage's, 8,597 s in run r31), because the detailed
   router of this machine's OpenROAD keeps the wires of only the nets that
-  it routes; the layout takes about 4 h 30 min.
+  it routes; the layout takes about 4 h 20 min.
+- The test image's flows test the `rep` bit only on the path of A5h, so
+  the bench cannot see `rep` for A4h, AAh and ABh at the ports.
 - `flow/hold_eco.tcl` repeats about 35 lines of `flow/eco.tcl`.
 - The integration notes' detailed figures come from run r28 (release
-  1.1.1) and were not measured again on run r30.
+  1.1.1) and were not measured again on runs r30 and r31.
 - The forms that the micro-ops cannot state, RIP-relative and indexed
   addresses among them, run as the undefined-opcode flow. They are common
   in compiled code, so a real workload would spend sequencer cycles that
   the throughput runs, which draw no such form, do not show.
 - At a release the sign-off counts no extra bench, so the queue bank's
   write-gate mutant, which the queue bank probe catches, survives there
-  (29 of 30 in run r30's `--release`).
+  (29 of 30 in run r31's `--release`).
 - The models' generator and their read-back time the input checks by the
   same method (one query per input, as the worst over its registers) and
   share their port-SPEF code, so the read-back is not an independent
@@ -210,6 +220,7 @@ test`, which is `tests/ci.sh`: the model's unit tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the bench at three simple decoders,
 synthesis, floorplan to global placement, `signoff run --early` on the
 placed database, the floorplan check, scan shift through all 16 chains,
-the four-state simulation and the power-up runs. A run of `.ci/run` on a clean clone of commit bd555f2
-with an empty home passed its 10 steps in 10 min 43 s; the commit after
-it changes this line only.
+the four-state simulation and the power-up runs. A run of `.ci/run` on a
+clean clone of commit 670f3ef with an empty home passed its 10 steps in
+12 min 45 s; the commits after it change the views' rule of `make
+signoff`, documents and run records, which CI does not run.
