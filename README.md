@@ -221,6 +221,5 @@ lock,design,bench,coverage,mutants`, the bench at three simple decoders,
 synthesis, floorplan to global placement, `signoff run --early` on the
 placed database, the floorplan check, scan shift through all 16 chains,
 the four-state simulation and the power-up runs. A run of `.ci/run` on a
-clean clone of commit 670f3ef with an empty home passed its 10 steps in
-12 min 45 s; the commits after it change the views' rule of `make
-signoff`, documents and run records, which CI does not run.
+clean clone of commit dfe47c5 with an empty home passed its 10 steps in
+10 min 11 s; the commit after it changes this line only.
